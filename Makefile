@@ -1,0 +1,21 @@
+# Histogram engine build. Every result is rebuilt from committed files under build/.
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+.PHONY: all bench model signoff clean
+
+all: hist_top-place
+
+include flow/hist_lane/level.mk
+include flow/hist_top/level.mk
+-include model/model.mk
+
+# FUNCTION
+bench:
+	signoff run signoff/hist_top.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/*

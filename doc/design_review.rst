@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below came with a failing case worked through the plan, and the
+plan was changed as stated. The last column names the test or run that covers
+the finding and its state at the commit that this file belongs to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - State word 0 held the origin, eight valid bits and the ambient count.
+       At a one-code bin width the ambient count had 10 bits and saturated
+       after about 1.7 ms at full rate.
+     - high
+     - Word 0 is a 14-bit origin and an 18-bit ambient count. Entering slots
+       are cleared by bin bank writes, with a pending-clear register that
+       reads them as zero until the writes land.
+     - bench run ``test=directed`` (one-code bin width, more than 16,383
+       ambient photons in one zone); pipeline model (pending clear)
+   * - R2
+     - A timestamp for bin 40 issued one slot ahead of its zone's commit
+       (origin 40 to 42) wrote its bin after the origin had moved, into a slot
+       being cleared, so its count was lost.
+     - high
+     - A commit issues only when no older timestamp of its zone is between
+       I1 and W. Younger timestamps get the new origin by forwarding.
+     - pipeline model (exactly-once property, and a variant without the
+       interlock that must fail); bench run ``test=directed``
+   * - R3
+     - At full load during a rebase, with a registered not-full ready, a
+       timestamp waited behind another and a rebase slot and reached its bin
+       seven cycles after acceptance.
+     - medium
+     - ``ts_ready`` follows the arbiter's slot plan a cycle ahead, so a
+       timestamp waits at most one cycle. Latency is at most six in every case.
+     - every bench run prints ``FIGURE count_latency_cycles`` (goal at most 6);
+       pipeline model (latency property)
+   * - R4
+     - After an odd number of transfers, ``rst_n`` alone cleared the ``clk``
+       side of the APB handshake and the held write ran again after release.
+       ``presetn`` alone made the ``clk`` side run the holding register.
+     - high
+     - Each side of the bridge is reset by its own reset or the other domain's
+       through a reset synchronizer. Transfers during either reset complete
+       with ``apb_pslverr`` and no effect.
+     - bench run ``test=resets`` (each reset alone, both, at minimum length,
+       in each cycle of a write and a read, first access after release)
+   * - R5
+     - A frame end at cycle 900 of a full-load rebase was counted as an overrun
+       and dropped, so the next frame's counts added into the same bins.
+     - high
+     - A frame end stops a rebase after the committing zone and starts
+       readout. A frame end during readout is held one deep and counted.
+     - bench run ``test=directed`` (frame end during a full-load rebase and
+       during a stalled readout, checked frame by frame)
+   * - R6
+     - Commits were only allowed to share a later bin read slot, so the commits
+       of zones 126 and 127 never issued and the rebase never ended.
+     - high
+     - The last one or two commits take their own slots (at most 514 slots of
+       the 640 free at half load).
+     - bench run ``test=rebase`` at no, half and full load
+       (``FIGURE rebase_cycles``, goal at most 1,280); pipeline model
+       (deadlock freedom)
+   * - R7
+     - BIST started during readout replaced zones 40 to 127 of every lane with
+       March data, with normal framing.
+     - medium
+     - A BIST start is accepted only while the sequencer is idle, else it
+       completes with ``apb_pslverr``. The sequencer waits for the lanes to
+       initialize again, and sync pulses meanwhile count as overruns.
+     - bench run ``test=bist`` (start during readout and rebase, sync pulses
+       during BIST)
+   * - R8
+     - 13.333 - 8.7 = 4.63 ns, of which the plan gave 3.3 ns to logic and left
+       0.03 ns for uncertainty, setup, derate and skew. Flat timing at ss
+       failed by 0.2 to 0.5 ns.
+     - high
+     - Reserve uncertainty, setup, derate and skew first, then split 1.3 ns at
+       the top and 2.0 ns in the partition. Skid and ready registers stand at
+       the partition's south edge.
+     - the partition's port budgets in its constraints; placed timing of the
+       timestamp and ready paths at ss; flat timing after routing (open)
+   * - R9
+     - A core sized from 0.8 mm2 of synthesized cells placed at about 49%
+       against 45%, because scan, taps, the tree and repair add 25 to 35%.
+     - medium
+     - The core is sized from the expected placed area and fixed from the
+       first placement.
+     - floorplan check script on the placed top (utilization counted flat)
+   * - R10
+     - In R0 the 512x32 has ``addr1[6:2]`` on the east edge 320 to 348 um below
+       the north edge and ``addr1[8:7]`` on the south edge, so the zone bits of
+       the read address travel 320 to 420 um further on the one-cycle paths.
+     - medium
+     - Path budgets, channel widths and the port 1 driver placement follow the
+       real pin positions.
+     - placed timing of the I1 and A paths at ss; channel widths in the
+       floorplan script
+   * - R11
+     - Choosing the readout FIFO depth by cell count could leave a depth that
+       absorbs less output stall than the packer needs.
+     - medium
+     - No change. Any depth from 8 to 32 is accepted, and the plan states the
+       stall that the chosen depth absorbs.
+     - bench run ``test=readout`` (a stall of exactly that length without a
+       pause, and one cycle longer with a pause and no loss)
