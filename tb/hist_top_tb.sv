@@ -1,0 +1,1275 @@
+module hist_top_tb;
+
+  import hist_model_pkg::*;
+
+  localparam real PCLK_PERIOD = 40.0;
+  localparam int  RESET_NS = 160;
+  localparam int  STALE_CYCLES = 40;
+
+  localparam logic [11:0] ID            = 12'h000;
+  localparam logic [11:0] CTRL          = 12'h004;
+  localparam logic [11:0] BIN_SCALE     = 12'h008;
+  localparam logic [11:0] INIT_ORIGIN   = 12'h00C;
+  localparam logic [11:0] AMBIENT_SHIFT = 12'h010;
+  localparam logic [11:0] REBASE_MIN    = 12'h014;
+  localparam logic [11:0] STATUS        = 12'h018;
+  localparam logic [11:0] OVERRUN       = 12'h01C;
+  localparam logic [11:0] FRAME_COUNT   = 12'h020;
+  localparam logic [11:0] REBASE_CYCLES = 12'h024;
+  localparam logic [11:0] BIST_CTRL     = 12'h040;
+  localparam logic [11:0] BIST_STATUS   = 12'h044;
+  localparam logic [11:0] BIST_CYCLES   = 12'h048;
+  localparam logic [11:0] BIST_FAIL     = 12'h080;
+
+  localparam int INIT_BUSY    = 0;
+  localparam int REBASE_BUSY  = 1;
+  localparam int READOUT_BUSY = 2;
+  localparam int FRAME_HELD   = 3;
+  localparam int BIST_BUSY    = 4;
+  localparam int RO_PAUSED    = 5;
+
+  // Total stall that the readout FIFOs absorb at READOUT_FIFO_DEPTH = 16
+  localparam int ABSORBED_STALL = 18;
+
+  typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE} profile_t;
+
+  // CLOCKS
+  real  clk_period;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // DUT PORTS
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [3:0]  ts_valid;
+  logic [6:0]  ts_zone [4];
+  logic [13:0] ts_code [4];
+  logic [3:0]  ts_ready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic        sync_subframe;
+  logic        sync_frame;
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  hist_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .ts0_valid     (ts_valid[0]),
+    .ts0_zone      (ts_zone[0]),
+    .ts0_code      (ts_code[0]),
+    .ts0_ready     (ts_ready[0]),
+    .ts1_valid     (ts_valid[1]),
+    .ts1_zone      (ts_zone[1]),
+    .ts1_code      (ts_code[1]),
+    .ts1_ready     (ts_ready[1]),
+    .ts2_valid     (ts_valid[2]),
+    .ts2_zone      (ts_zone[2]),
+    .ts2_code      (ts_code[2]),
+    .ts2_ready     (ts_ready[2]),
+    .ts3_valid     (ts_valid[3]),
+    .ts3_zone      (ts_zone[3]),
+    .ts3_code      (ts_code[3]),
+    .ts3_ready     (ts_ready[3]),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .sync_subframe (sync_subframe),
+    .sync_frame    (sync_frame),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  hist_model   model;
+  string       test;
+  int unsigned random_state;
+  int unsigned seed;
+  longint      cycle;
+  int          errors;
+
+  int          scale;
+  int          ambient_shift;
+  int          rebase_minimum;
+  int          init_origin;
+
+  profile_t    profile;
+  int          load[4];               // 0 idle, 1 every cycle, 2 every second cycle
+  int          peak_bin[4][128];
+  int          focus_zone[4];
+  int          focus_bin;
+  int          round_robin[4];
+  int          walk_cycles;
+
+  bit          accept_enabled;
+  longint      blocked_since;
+  bit          tracking;
+  realtime     accepted_at[4][$];
+  longint      accepted_cycle[4][$];
+  int          latency_max;
+  int          count_writes;
+  longint      accepts_total;
+
+  bit          rebase_open;
+  longint      rebase_edge;
+  bit          rebase_stopped;
+  bit          late_accept_reported;
+  bit          readout_running;
+  bit          frame_held;
+  bit          bist_running;
+  bit          init_running;
+  longint      frame_edge;
+  bit          finish_pending;
+  int          expected_overrun_subframe;
+  int          expected_overrun_frame;
+  int          frames_done;
+  longint      last_word_cycle;
+  int          readout_cycles_max;
+
+  int          packet_index;
+  logic [31:0] packet_words[5];
+  int          word_count;
+  bit          lane_done[4];
+  int          deferred_zone[4][$];
+  int          deferred_bin[4][$];
+  int          last_rebased_zone[4];
+  int          first_kept_zone[4];
+
+  longint      stall_from;
+  longint      stall_until;
+  int          ready_percent;
+  bit          previous_stalled;
+  realtime     apb_setup_at;
+  realtime     apb_done_at;
+  logic [31:0] previous_data;
+  logic        previous_last;
+
+  // MESSAGES
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int range);
+    return int'(next_random() % range);
+  endfunction
+
+  task automatic finish_run();
+    if (model.error != "")
+      fail(model.error);
+    if (count_writes == 0)
+      fail("no count write was seen, so the latency was not measured");
+    $display("largest candidate set %0d, accepted timestamps %0d, count writes %0d", model.largest, accepts_total, count_writes);
+    $display("FIGURE count_latency_cycles %0d", latency_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // CLOCK GENERATORS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 13.333;
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
+    void'(next_random());
+    pclk = 1'b0;
+    #(1.0 + real'(seed % 17) * 1.37);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #5ms;
+    fail("watchdog: the run did not end within 5 ms of simulated time");
+    finish_run();
+  end
+
+  // APB MASTER
+  // A master in the pclk domain is reset with presetn, so it drops the transfer at once.
+  always @(negedge presetn) begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  end
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output bit error, output bit abandoned);
+    int waited;
+    abandoned = 0;
+    error = 0;
+    read_data = '0;
+    @(posedge pclk);
+    if (!presetn) begin
+      abandoned = 1;
+      return;
+    end
+    apb_setup_at = $realtime;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge pclk);
+    if (!presetn) begin
+      abandoned = 1;
+      return;
+    end
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        abandoned = 1;
+        return;
+      end
+      if (apb_pready)
+        break;
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("APB transfer to 0x%03h got no apb_pready in 64 cycles", address));
+        break;
+      end
+    end
+    apb_done_at = $realtime;
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (!write && error && apb_prdata != 0)
+      fail($sformatf("APB read of 0x%03h with an error returned 0x%08h, not zero", address, apb_prdata));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input bit refused = 0);
+    logic [31:0] unused;
+    bit error;
+    bit abandoned;
+    apb(1, address, data, unused, error, abandoned);
+    if (error != refused)
+      fail($sformatf("APB write of 0x%08h to 0x%03h: apb_pslverr %0d, expected %0d", data, address, error, refused));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit abandoned;
+    apb(0, address, 0, data, error, abandoned);
+    if (error)
+      fail($sformatf("APB read of 0x%03h completed with apb_pslverr", address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int limit_cycles, input string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      read_reg(STATUS, data);
+      if (data[bit_index] == value)
+        break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS bit %0d still %0d after %0d cycles", what, bit_index, !value, limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // SYNC PULSES
+  task automatic pulse(input bit frame);
+    @(posedge clk);
+    sync_subframe <= 1'b1;
+    sync_frame <= frame;
+    @(posedge clk);
+    sync_subframe <= 1'b0;
+    sync_frame <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  function automatic void begin_readout(bit stopping);
+    readout_running = 1;
+    frame_edge = cycle;
+    finish_pending = rebase_open;
+    rebase_stopped = stopping;
+    late_accept_reported = 0;
+    packet_index = 0;
+    word_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_done[lane] = 0;
+      last_rebased_zone[lane] = -1;
+      first_kept_zone[lane] = 128;
+    end
+  endfunction
+
+  function automatic void sample_sync();
+    if (!(sync_subframe && rst_n))
+      return;
+    if (bist_running || init_running) begin
+      if (sync_frame)
+        expected_overrun_frame++;
+      else
+        expected_overrun_subframe++;
+    end else if (readout_running) begin
+      if (sync_frame) begin
+        expected_overrun_frame++;
+        frame_held = 1;
+      end else begin
+        expected_overrun_subframe++;
+      end
+    end else if (rebase_open) begin
+      if (sync_frame)
+        begin_readout(1);
+      else
+        expected_overrun_subframe++;
+    end else if (sync_frame) begin
+      begin_readout(0);
+    end else begin
+      model.start_rebase(rebase_minimum);
+      rebase_open = 1;
+      rebase_edge = cycle;
+    end
+  endfunction
+
+  task automatic wait_rebase(input string what);
+    wait_cycles(12);
+    wait_status(REBASE_BUSY, 0, 4000, what);
+    if (rebase_open) begin
+      model.finish_rebase(0);
+      rebase_open = 0;
+    end
+  endtask
+
+  task automatic wait_readout(input int limit_cycles);
+    longint start;
+    start = cycle;
+    while ((readout_running || frame_held) && cycle - start < limit_cycles)
+      @(posedge clk);
+    if (readout_running || frame_held)
+      fail($sformatf("readout incomplete after %0d cycles: %0d packets of 512", limit_cycles, packet_index));
+  endtask
+
+  // TIMESTAMP LANES
+  function automatic int spread();
+    int r;
+    r = pick(4);
+    return (r == 0) ? -1 : (r == 3) ? 1 : 0;
+  endfunction
+
+  function automatic int far_bin();
+    int top;
+    top = bin_of(16383, scale);
+    return top / 2 + pick(top / 2);
+  endfunction
+
+  function automatic void next_timestamp(int lane, output int zone, output int bin);
+    case (profile)
+      PEAK: begin
+        zone = pick(128);
+        if (pick(8) == 0)
+          bin = peak_bin[lane][zone] - 12 + pick(32);
+        else
+          bin = peak_bin[lane][zone] + spread();
+      end
+      SPRINKLE: begin
+        if (pick(16) == 0) begin
+          zone = round_robin[lane] % 128;
+          round_robin[lane]++;
+          bin = peak_bin[lane][zone] + spread();
+        end else begin
+          zone = pick(128);
+          bin = far_bin();
+        end
+      end
+      LEAVE: begin
+        if (pick(2) == 0) begin
+          zone = (int'((cycle - rebase_edge) / walk_cycles) + pick(3)) % 128;
+          bin = model.origin_of(lane, zone);
+        end else begin
+          zone = pick(128);
+          bin = far_bin();
+        end
+      end
+      FAR: begin
+        zone = pick(128);
+        bin = far_bin();
+      end
+      ONE_ZONE: begin
+        zone = focus_zone[lane];
+        bin = (focus_bin >= 0) ? focus_bin : far_bin();
+      end
+      default: begin
+        zone = 0;
+        bin = 0;
+      end
+    endcase
+    if (bin < 0)
+      bin = 0;
+  endfunction
+
+  function automatic void drive_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      int zone;
+      int bin;
+      if (ts_valid[lane] && !ts_ready[lane] && load[lane] != 0)
+        continue;
+      if (profile == QUIET || load[lane] == 0 || (load[lane] == 2 && cycle % 2 == 0)) begin
+        ts_valid[lane] <= 1'b0;
+        continue;
+      end
+      next_timestamp(lane, zone, bin);
+      ts_valid[lane] <= 1'b1;
+      ts_zone[lane] <= 7'(zone);
+      ts_code[lane] <= 14'(code_of(bin, scale));
+    end
+  endfunction
+
+  function automatic void sample_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      int zone;
+      int bin;
+      if (!(ts_valid[lane] && ts_ready[lane]))
+        continue;
+      zone = int'(ts_zone[lane]);
+      bin = bin_of(int'(ts_code[lane]), scale);
+      accepts_total++;
+      if (!accept_enabled || !rst_n)
+        fail($sformatf("lane %0d accepted a timestamp %0d cycles into a reset, BIST or initialization", lane, cycle - blocked_since));
+      if (tracking) begin
+        accepted_at[lane].push_back($realtime);
+        accepted_cycle[lane].push_back(cycle);
+      end
+      // An accept at the second edge after the frame end is reported once and then counted in
+      // the frame that ends, so that it does not spoil every packet behind it.
+      if (readout_running && cycle == frame_edge + 2 && !lane_done[lane]) begin
+        if (!late_accept_reported)
+          fail($sformatf("lane %0d accepted a timestamp at the second edge after the frame-end pulse was sampled (cycle %0d)",
+                         lane, frame_edge));
+        late_accept_reported = 1;
+        model.apply(lane, zone, bin);
+      end else if (readout_running && cycle > frame_edge + 2 && !lane_done[lane]) begin
+        if (packet_index < 4 * 64 + lane)
+          fail($sformatf("lane %0d accepted a timestamp %0d cycles after the frame end, before its readout reached zone 64",
+                         lane, cycle - frame_edge));
+        deferred_zone[lane].push_back(zone);
+        deferred_bin[lane].push_back(bin);
+      end else begin
+        model.apply(lane, zone, bin);
+      end
+    end
+  endfunction
+
+  // COUNT LATENCY FROM THE SRAM WRITE LOG
+  function automatic void drain_writes();
+    while (sram_probe_pkg::writes.size() > 0) begin
+      sram_probe_pkg::write_event_t entry;
+      logic [31:0] merged;
+      logic [31:0] masked;
+      int lane;
+      bit counted;
+      int latency;
+      entry = sram_probe_pkg::writes.pop_front();
+      if (!tracking)
+        continue;
+      merged = entry.previous;
+      masked = '0;
+      for (int b = 0; b < 4; b++)
+        if (entry.mask[b]) begin
+          merged[8*b +: 8] = entry.data[8*b +: 8];
+          masked[8*b +: 8] = entry.data[8*b +: 8];
+        end
+      if (entry.macro_index < 4) begin
+        lane = entry.macro_index;
+        counted = (masked != 0);
+      end else begin
+        lane = entry.macro_index - 4;
+        counted = (entry.address % 2 == 0) && (merged[31:14] > entry.previous[31:14]);
+      end
+      if (!counted)
+        continue;
+      count_writes++;
+      if (accepted_at[lane].size() == 0) begin
+        fail($sformatf("lane %0d wrote a count (macro %0d address %0d) with no accepted timestamp outstanding",
+                       lane, entry.macro_index, entry.address));
+        continue;
+      end
+      latency = int'((entry.captured - accepted_at[lane][0]) / clk_period + 0.5);
+      void'(accepted_at[lane].pop_front());
+      void'(accepted_cycle[lane].pop_front());
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (tracking && accepted_cycle[lane].size() > 0 && cycle - accepted_cycle[lane][0] > STALE_CYCLES) begin
+        fail($sformatf("lane %0d: timestamp accepted at cycle %0d has no count write after %0d cycles",
+                       lane, accepted_cycle[lane][0], STALE_CYCLES));
+        void'(accepted_at[lane].pop_front());
+        void'(accepted_cycle[lane].pop_front());
+      end
+  endfunction
+
+  task automatic set_tracking(input bit on);
+    tracking = on;
+    sram_probe_pkg::recording = on;
+    sram_probe_pkg::writes.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      accepted_at[lane].delete();
+      accepted_cycle[lane].delete();
+    end
+  endtask
+
+  // READOUT STREAM
+  function automatic void check_packet();
+    int lane;
+    int zone;
+    int kinds;
+    packet_t seen;
+    packet_t expected;
+    lane = packet_index % 4;
+    zone = packet_index / 4;
+    for (int i = 0; i < 5; i++)
+      seen[i] = packet_words[i];
+    kinds = model.check_packet(lane, zone, seen, ambient_shift, expected);
+    if (kinds == 0) begin
+      model.resync(lane, zone, seen);
+      fail($sformatf("packet lane %0d zone %0d (%0d candidates) seen %08h %08h %08h %08h %08h expected %08h %08h %08h %08h %08h",
+                     lane, zone, model.size_of(lane, zone), seen[0], seen[1], seen[2], seen[3], seen[4],
+                     expected[0], expected[1], expected[2], expected[3], expected[4]));
+    end
+    if (rebase_stopped) begin
+      if (kinds == 2 && zone > first_kept_zone[lane])
+        fail($sformatf("lane %0d zone %0d was rebased after zone %0d was left as it was", lane, zone, first_kept_zone[lane]));
+      if (kinds == 1 && zone < last_rebased_zone[lane])
+        fail($sformatf("lane %0d zone %0d was left as it was below rebased zone %0d", lane, zone, last_rebased_zone[lane]));
+      if (kinds == 2)
+        last_rebased_zone[lane] = zone;
+      if (kinds == 1 && zone < first_kept_zone[lane])
+        first_kept_zone[lane] = zone;
+    end
+    if (zone == 127) begin
+      lane_done[lane] = 1;
+      while (deferred_zone[lane].size() > 0)
+        model.apply(lane, deferred_zone[lane].pop_front(), deferred_bin[lane].pop_front());
+    end
+  endfunction
+
+  function automatic void sample_stream();
+    bit beat;
+    beat = m_axis_tvalid && m_axis_tready;
+    if (previous_stalled) begin
+      if (!m_axis_tvalid)
+        fail("m_axis_tvalid fell while m_axis_tready was low");
+      else if (m_axis_tdata !== previous_data || m_axis_tlast !== previous_last)
+        fail("m_axis_tdata or m_axis_tlast changed while m_axis_tready was low");
+    end
+    previous_stalled = m_axis_tvalid && !m_axis_tready;
+    previous_data = m_axis_tdata;
+    previous_last = m_axis_tlast;
+    if (!beat)
+      return;
+    if (!readout_running) begin
+      fail($sformatf("stream word 0x%08h outside a readout", m_axis_tdata));
+      return;
+    end
+    if (m_axis_tlast !== (packet_index == 511 && word_count == 4))
+      fail($sformatf("m_axis_tlast %0d on word %0d of packet %0d", m_axis_tlast, word_count, packet_index));
+    packet_words[word_count] = m_axis_tdata;
+    word_count++;
+    if (word_count < 5)
+      return;
+    check_packet();
+    word_count = 0;
+    packet_index++;
+    if (packet_index < 512)
+      return;
+    readout_running = 0;
+    frames_done++;
+    last_word_cycle = cycle;
+    if (frame_held) begin
+      frame_held = 0;
+      begin_readout(0);
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    bit ready;
+    ready = 1'b1;
+    if (cycle + 1 >= stall_from && cycle + 1 < stall_until)
+      ready = 1'b0;
+    else if (ready_percent < 100 && pick(100) >= ready_percent)
+      ready = 1'b0;
+    m_axis_tready <= ready;
+  endfunction
+
+  // CYCLE MONITOR
+  always @(posedge clk) begin
+    cycle++;
+    sample_sync();
+    if (finish_pending && cycle >= frame_edge + 2) begin
+      model.finish_rebase(rebase_stopped);
+      rebase_open = 0;
+      finish_pending = 0;
+    end
+    sample_lanes();
+    sample_stream();
+    drain_writes();
+    if (!rst_n && m_axis_tvalid)
+      fail("m_axis_tvalid high while rst_n is asserted");
+    drive_lanes();
+    drive_ready();
+  end
+
+  // RESET AND CONFIGURATION
+  function automatic void block_accepts();
+    accept_enabled = 0;
+    blocked_since = cycle;
+  endfunction
+
+  task automatic clear_sequence();
+    rebase_open = 0;
+    readout_running = 0;
+    frame_held = 0;
+    bist_running = 0;
+    init_running = 0;
+    finish_pending = 0;
+    rebase_stopped = 0;
+    expected_overrun_subframe = 0;
+    expected_overrun_frame = 0;
+    frames_done = 0;
+    word_count = 0;
+    packet_index = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      deferred_zone[lane].delete();
+      deferred_bin[lane].delete();
+    end
+  endtask
+
+  task automatic read_retry(input logic [11:0] address, output logic [31:0] data, output int refusals);
+    bit error;
+    bit abandoned;
+    refusals = 0;
+    forever begin
+      apb(0, address, 0, data, error, abandoned);
+      if (!error && !abandoned)
+        break;
+      refusals++;
+      if (refusals > 20) begin
+        fail("APB transfers still refused 20 transfers after reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_init(input string what);
+    init_running = 1;
+    block_accepts();
+    wait_cycles(4);
+    wait_status(INIT_BUSY, 0, 1500, what);
+    init_running = 0;
+  endtask
+
+  task automatic power_on();
+    logic [31:0] data;
+    int refusals;
+    block_accepts();
+    set_tracking(0);
+    // The reset is applied twice at power-on. Registers behind clock gates see an asynchronous
+    // reset only as an edge of the synchronized reset, which a synchronizer that starts at 0 never gives.
+    repeat (2) begin
+      #1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      #(RESET_NS);
+    end
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS * 2);
+    #(real'(pick(4000)) / 100.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    scale = 4095;
+    ambient_shift = 11;
+    rebase_minimum = 4;
+    init_origin = 0;
+    clear_sequence();
+    model.initialize(0);
+    init_running = 1;
+    read_retry(ID, data, refusals);
+    if (data != 32'h4849_5354)
+      fail($sformatf("ID reads 0x%08h", data));
+    wait_init("initialization after reset");
+  endtask
+
+  task automatic configure(input int new_scale, input int origin, input int shift, input int minimum);
+    scale = new_scale;
+    ambient_shift = shift;
+    rebase_minimum = minimum;
+    init_origin = origin;
+    write_reg(BIN_SCALE, new_scale);
+    write_reg(AMBIENT_SHIFT, shift);
+    write_reg(REBASE_MIN, minimum);
+    write_reg(INIT_ORIGIN, origin);
+    write_reg(CTRL, 32'h2);
+    model.initialize(origin);
+    wait_init("CTRL.INIT");
+    accept_enabled = 1;
+    set_tracking(1);
+    write_reg(CTRL, 32'h1);
+  endtask
+
+  task automatic set_peaks(input int spread_bins, input int offset);
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        peak_bin[lane][zone] = init_origin + offset + (lane * 37 + zone * 11) % spread_bins;
+  endtask
+
+  task automatic set_load(input int value);
+    for (int lane = 0; lane < 4; lane++)
+      load[lane] = value;
+  endtask
+
+  task automatic frame_end(input int limit_cycles);
+    pulse(1);
+    wait_readout(limit_cycles);
+  endtask
+
+  task automatic check_overruns();
+    expect_reg(OVERRUN, {16'(expected_overrun_frame), 16'(expected_overrun_subframe)});
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    longint window_start;
+    longint window_accepts;
+    real rate;
+    real worst;
+    worst = 4.0;
+    // even seeds run at 16 codes per bin
+    configure(seed % 2 == 0 ? 255 : 4095, 200, 11, 4);
+    set_peaks(24, -8);
+    set_load(1);
+    profile = PEAK;
+    wait_cycles(1500);
+    for (int subframe = 0; subframe < 3; subframe++) begin
+      profile = SPRINKLE;
+      pulse(0);
+      wait_rebase("rebase at full load");
+      profile = PEAK;
+      wait_cycles(20);
+      window_start = cycle;
+      window_accepts = accepts_total;
+      wait_cycles(400);
+      rate = real'(accepts_total - window_accepts) / real'(cycle - window_start);
+      $display("subframe %0d: %0.3f timestamps per cycle over cycles %0d to %0d", subframe, rate, window_start, cycle);
+      if (rate < worst)
+        worst = rate;
+    end
+    ready_percent = 80;
+    frame_end(6000);
+    ready_percent = 100;
+    check_overruns();
+    expect_reg(FRAME_COUNT, 1);
+    $display("FIGURE timestamps_per_cycle %0.3f", worst);
+  endtask
+
+  task automatic run_rebase();
+    logic [31:0] data;
+    configure(4095, 300, 11, 4);
+    set_peaks(24, -8);
+    set_load(1);
+    profile = PEAK;
+    wait_cycles(1200);
+
+    set_load(2);
+    profile = SPRINKLE;
+    pulse(0);
+    wait_rebase("rebase at half load");
+    read_reg(REBASE_CYCLES, data);
+    $display("FIGURE rebase_cycles %0d", data[15:0]);
+
+    profile = PEAK;
+    wait_cycles(600);
+    set_load(0);
+    wait_cycles(20);
+    pulse(0);
+    wait_rebase("rebase at no load");
+    read_reg(REBASE_CYCLES, data);
+    $display("rebase at no load: %0d cycles", data[15:0]);
+
+    set_load(1);
+    wait_cycles(600);
+    profile = SPRINKLE;
+    pulse(0);
+    wait_cycles(300);
+    pulse(0);
+    wait_rebase("rebase at full load");
+    read_reg(REBASE_CYCLES, data);
+    $display("rebase at full load: %0d cycles", data[15:0]);
+
+    profile = PEAK;
+    wait_cycles(400);
+    frame_end(4000);
+    check_overruns();
+    expect_reg(FRAME_COUNT, 1);
+  endtask
+
+  task automatic run_readout();
+    logic [31:0] data;
+    configure(4095, 100, 9, 4);
+    set_peaks(30, -10);
+    set_load(1);
+    profile = PEAK;
+    wait_cycles(1500);
+    frame_end(4000);
+    readout_cycles_max = int'(last_word_cycle - frame_edge);
+    $display("FIGURE readout_cycles %0d", readout_cycles_max);
+    read_reg(STATUS, data);
+    if (data[RO_PAUSED])
+      fail("STATUS.RO_PAUSED set by a readout with m_axis_tready high");
+
+    // one stall, the same total in two parts, then one cycle more
+    for (int trial = 0; trial < 3; trial++) begin
+      int first;
+      int second;
+      first = (trial == 1) ? 7 : ABSORBED_STALL + trial / 2;
+      second = (trial == 1) ? ABSORBED_STALL - 7 : 0;
+      wait_cycles(800);
+      pulse(1);
+      stall_from = cycle + 400;
+      stall_until = stall_from + first;
+      wait_cycles(900);
+      stall_from = cycle;
+      stall_until = stall_from + second;
+      wait_readout(4000);
+      read_reg(STATUS, data);
+      if (data[RO_PAUSED] != (trial == 2))
+        fail($sformatf("stalls of %0d and %0d cycles: STATUS.RO_PAUSED is %0d", first, second, data[RO_PAUSED]));
+    end
+    check_overruns();
+    expect_reg(FRAME_COUNT, 4);
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] data;
+    bist_result_t expected[8];
+    configure(4095, 500, 11, 4);
+    set_peaks(24, -8);
+    set_load(2);
+    profile = PEAK;
+    wait_cycles(800);
+
+    // refused during a rebase and a readout
+    profile = SPRINKLE;
+    pulse(0);
+    wait_cycles(100);
+    write_reg(BIST_CTRL, 1, 1);
+    write_reg(CTRL, 3, 1);
+    wait_rebase("rebase before BIST");
+    profile = PEAK;
+    wait_cycles(200);
+    pulse(1);
+    wait_cycles(300);
+    write_reg(BIST_CTRL, 1, 1);
+    wait_readout(4000);
+    expect_reg(BIST_STATUS, 0);
+
+    // faulty run
+    sram_probe_pkg::inject(1, 341, 7, 1, sram_probe_pkg::CELL);
+    sram_probe_pkg::inject(2, 163, 30, 0, 1);
+    sram_probe_pkg::inject(5, 127, 0, 0, sram_probe_pkg::CELL);
+    sram_probe_pkg::inject(7, 254, 16, 1, 0);
+    for (int m = 0; m < 8; m++)
+      expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
+    for (int run = 0; run < 2; run++) begin
+      int fail_mask;
+      set_load(0);
+      wait_cycles(20);
+      write_reg(BIST_CTRL, 1);
+      wait_status(BIST_BUSY, 1, 200, "BIST start");
+      block_accepts();
+      set_tracking(0);
+      bist_running = 1;
+      model.initialize(init_origin);
+
+      // offered throughout, and never accepted
+      set_load(2);
+      wait_cycles(2000);
+      pulse(0);
+      wait_cycles(50);
+      pulse(1);
+      wait_status(BIST_BUSY, 0, 14000, "BIST run");
+      bist_running = 0;
+      init_running = 1;
+      sram_probe_pkg::clear_faults();
+      read_reg(STATUS, data);
+      if (data[INIT_BUSY])
+        pulse(0);
+      else
+        fail("STATUS.INIT_BUSY is 0 right after BIST_BUSY fell");
+      set_load(0);
+      wait_status(INIT_BUSY, 0, 1500, "initialization after BIST");
+      init_running = 0;
+
+      read_reg(BIST_CYCLES, data);
+      if (run == 1)
+        $display("FIGURE bist_cycles %0d", data[15:0]);
+      else
+        $display("BIST with faults: %0d cycles", data[15:0]);
+      fail_mask = 0;
+      for (int m = 0; m < 8; m++) begin
+        if (expected[m].failed)
+          fail_mask |= 1 << m;
+        expect_reg(BIST_FAIL + 12'(4 * m), {expected[m].failed, 14'b0, 1'(expected[m].port), 7'b0, 9'(expected[m].address)});
+      end
+      expect_reg(BIST_STATUS, {22'b0, 1'b0, 1'b1, 8'(fail_mask)});
+      for (int m = 0; m < 8; m++)
+        expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
+      accept_enabled = 1;
+      set_tracking(1);
+      set_load(2);
+    end
+    check_overruns();
+
+    // lanes count again after the initialization
+    wait_cycles(1000);
+    frame_end(4000);
+    expect_reg(FRAME_COUNT, 2);
+
+    // rst_n clears the BIST results
+    set_load(0);
+    wait_cycles(10);
+    power_on();
+    expect_reg(BIST_STATUS, 0);
+    expect_reg(BIST_CYCLES, 0);
+  endtask
+
+  task automatic run_directed();
+    // R1: over 16383 ambient photons in one zone at one code per bin
+    configure(4095, 40, 11, 4);
+    set_peaks(24, -8);
+    for (int lane = 0; lane < 4; lane++)
+      focus_zone[lane] = (lane * 41 + 9) % 128;
+    focus_bin = -1;
+    set_load(1);
+    profile = ONE_ZONE;
+    wait_cycles(16600);
+    profile = PEAK;
+    wait_cycles(400);
+    frame_end(4000);
+
+    // R2: timestamps to leaving bins just ahead of their commits
+    set_peaks(1, 6);
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        peak_bin[lane][zone] = model.origin_of(lane, zone) + 6;
+    profile = PEAK;
+    wait_cycles(1500);
+    walk_cycles = 8;
+    profile = LEAVE;
+    pulse(0);
+    wait_rebase("rebase at full load with leaving bins");
+    set_load(2);
+    walk_cycles = 4;
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        peak_bin[lane][zone] = model.origin_of(lane, zone) + 6;
+    profile = PEAK;
+    wait_cycles(1200);
+    profile = LEAVE;
+    pulse(0);
+    wait_rebase("rebase at half load with leaving bins");
+    set_load(1);
+    profile = PEAK;
+    wait_cycles(300);
+    frame_end(4000);
+
+    // R5: frame end during a full-load rebase
+    set_peaks(24, -8);
+    wait_cycles(1200);
+    profile = SPRINKLE;
+    pulse(0);
+    wait_cycles(500);
+    pulse(1);
+    wait_readout(4000);
+    check_overruns();
+
+    // R5: frame end during a stalled readout is held and read out next
+    profile = PEAK;
+    wait_cycles(1000);
+    pulse(1);
+    set_load(0);
+    stall_from = cycle + 200;
+    stall_until = stall_from + 600;
+    wait_cycles(400);
+    pulse(1);
+    wait_cycles(20);
+    expect_reg(STATUS, 32'h0c, 32'h0c);
+    pulse(1);
+    wait_cycles(20);
+    pulse(0);
+    wait_readout(9000);
+    check_overruns();
+    expect_reg(FRAME_COUNT, 5);
+    expect_reg(STATUS, 32'h0, 32'h1f);
+  endtask
+
+  // RESETS
+  task automatic reset_case(input int kind, input bit write, input int offset, input int length);
+    logic [31:0] data;
+    logic [31:0] earlier;
+    logic [31:0] intended;
+    realtime asserted;
+    bit error;
+    bit abandoned;
+    bit cut_clk;
+    bit cut_pclk;
+    int refusals;
+    cut_clk = (kind != 1);
+    cut_pclk = (kind != 0);
+    earlier = 32'(pick(16376));
+    intended = 32'(pick(16376));
+    write_reg(INIT_ORIGIN, earlier);
+    profile = (!cut_clk || pick(2) == 0) ? PEAK : QUIET;
+    wait_cycles(pick(8));
+
+    // reset lands in cycle offset of the transfer
+    fork
+      apb(write, write ? INIT_ORIGIN : REBASE_MIN, intended, data, error, abandoned);
+      begin
+        @(posedge pclk);
+        repeat (offset) @(posedge pclk);
+        #(5.0 + real'(pick(30)));
+        asserted = $realtime;
+        if (cut_clk) begin
+          block_accepts();
+          set_tracking(0);
+          rst_n = 1'b0;
+        end
+        if (cut_pclk)
+          presetn = 1'b0;
+      end
+    join
+    if (!abandoned && apb_done_at < asserted) begin
+      if (error)
+        fail($sformatf("reset kind %0d after the transfer ended (cycle %0d): transfer failed", kind, offset));
+    end else if (!cut_pclk && !error) begin
+      fail($sformatf("rst_n in cycle %0d of a transfer: it completed without apb_pslverr", offset));
+    end
+
+    // minimum length, then an access in the first cycle
+    #(asserted + RESET_NS - $realtime);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    apb(1, INIT_ORIGIN, 32'h1555, data, error, abandoned);
+    if (!error)
+      fail($sformatf("reset kind %0d: write in the first cycle after the reset completed without apb_pslverr", kind));
+    apb(0, INIT_ORIGIN, 0, data, error, abandoned);
+    if (error && !cut_clk)
+      fail("presetn alone: second transfer after the reset completed with apb_pslverr");
+    read_retry(INIT_ORIGIN, data, refusals);
+    if (refusals > 1)
+      fail($sformatf("reset kind %0d: %0d more refusals after the second transfer", kind, refusals));
+
+    if (cut_clk) begin
+      clear_sequence();
+      model.initialize(0);
+      if (data != 0)
+        fail($sformatf("INIT_ORIGIN reads 0x%04h after rst_n, expected its reset value (write %0d, cycle %0d)", data, write, offset));
+      wait_init("initialization after rst_n");
+      expect_reg(BIN_SCALE, 32'hfff);
+      expect_reg(AMBIENT_SHIFT, 11);
+      expect_reg(REBASE_MIN, 4);
+      expect_reg(OVERRUN, 0);
+      expect_reg(CTRL, 0);
+      expect_reg(INIT_ORIGIN, 0);
+      write_reg(BIN_SCALE, scale);
+      write_reg(AMBIENT_SHIFT, ambient_shift);
+      write_reg(REBASE_MIN, rebase_minimum);
+      init_origin = 0;
+      accept_enabled = 1;
+      set_tracking(1);
+      write_reg(CTRL, 1);
+    end else begin
+      if (data != earlier && !(write && data == intended))
+        fail($sformatf("INIT_ORIGIN reads 0x%04h after presetn, expected 0x%04h%s", data, earlier,
+                       write ? $sformatf(" or 0x%04h", intended) : ""));
+      wait_cycles(60);
+      expect_reg(INIT_ORIGIN, data);
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    int length[2];
+    bit error;
+    bit abandoned;
+
+    // register map
+    expect_reg(ID, 32'h4849_5354);
+    expect_reg(CTRL, 0);
+    expect_reg(BIN_SCALE, 32'hfff);
+    expect_reg(INIT_ORIGIN, 0);
+    expect_reg(AMBIENT_SHIFT, 11);
+    expect_reg(REBASE_MIN, 4);
+    expect_reg(STATUS, 0);
+    expect_reg(OVERRUN, 0);
+    expect_reg(FRAME_COUNT, 0);
+    expect_reg(REBASE_CYCLES, 0);
+    expect_reg(BIST_STATUS, 0);
+    expect_reg(BIST_CYCLES, 0);
+    expect_reg(12'h030, 0);
+    write_reg(12'h030, 32'hffff_ffff);
+    expect_reg(12'h030, 0);
+    write_reg(ID, 0);
+    expect_reg(ID, 32'h4849_5354);
+    write_reg(BIN_SCALE, 32'hffff_f123);
+    expect_reg(BIN_SCALE, 32'h123);
+    write_reg(INIT_ORIGIN, 32'hffff_ffff);
+    expect_reg(INIT_ORIGIN, 32'h3fff);
+    write_reg(AMBIENT_SHIFT, 32'hffff_fff5);
+    expect_reg(AMBIENT_SHIFT, 5);
+    write_reg(REBASE_MIN, 32'hfff1_2345);
+    expect_reg(REBASE_MIN, 32'h2345);
+    write_reg(CTRL, 32'hffff_fffc);
+    expect_reg(CTRL, 0);
+    write_reg(BIST_CTRL, 0);
+    expect_reg(BIST_CTRL, 0);
+
+    configure(4095, 60, 11, 4);
+    set_peaks(24, -8);
+    set_load(2);
+
+    // transfer lengths in pclk cycles, from the setup edge to the completing edge
+    for (int write = 0; write < 2; write++) begin
+      apb(write, INIT_ORIGIN, 60, data, error, abandoned);
+      length[write] = int'((apb_done_at - apb_setup_at) / PCLK_PERIOD + 0.5);
+      $display("APB %s takes %0d pclk cycles", write ? "write" : "read", length[write]);
+    end
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset <= length[write] + 1; offset++)
+          reset_case(kind, write, offset, length[write]);
+
+    profile = PEAK;
+    set_load(1);
+    wait_cycles(600);
+    frame_end(4000);
+    check_overruns();
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    errors = 0;
+    cycle = 0;
+    latency_max = 0;
+    count_writes = 0;
+    accepts_total = 0;
+    ts_valid = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      ts_zone[lane] = '0;
+      ts_code[lane] = '0;
+      load[lane] = 0;
+      round_robin[lane] = lane * 32;
+      focus_zone[lane] = 0;
+    end
+    profile = QUIET;
+    walk_cycles = 8;
+    focus_bin = -1;
+    stall_from = 0;
+    stall_until = 0;
+    ready_percent = 100;
+    m_axis_tready = 1'b1;
+    sync_subframe = 1'b0;
+    sync_frame = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+
+    power_on();
+    for (int m = 0; m < 8; m++)
+      if (sram_probe_pkg::instances[m] != 1)
+        fail($sformatf("macro %0d has %0d SRAM models below it, expected one", m, sram_probe_pkg::instances[m]));
+    if (sram_probe_pkg::unknown_instances != 0)
+      fail($sformatf("%0d SRAM models stand outside u_bin_collar<n> and u_state_collar<n>", sram_probe_pkg::unknown_instances));
+
+    case (test)
+      "workload": run_workload();
+      "rebase":   run_rebase();
+      "readout":  run_readout();
+      "bist":     run_bist();
+      "directed": run_directed();
+      "resets":   run_resets();
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(40);
+    finish_run();
+  end
+
+endmodule
