@@ -8,3 +8,120 @@ model = ["tb/models/sram_1rw1r_core.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sram_1rw1r_core.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[files]
+synth = "build/hist_lane/1_synth.v"
+odb = "build/hist_lane/5_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hist_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hist_lane/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hist_lane/capture.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ts_valid", "ts_zone", "ts_code"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["ts_ready"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["st_rd_data", "bin_rd_data"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["st_rd_en", "st_rd_addr", "bin_rd_en", "bin_rd_addr"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["st_wr_*", "bin_wr_*"]
+modes = ["func"]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "ctl_*", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["sts_*", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["ro_ready"]
+modes = ["func"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["ro_valid", "ro_data", "ro_last"]
+modes = ["func"]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["ts_valid", "ts_zone", "ts_code"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 26.3]
+
+[[timing.port]]
+name = ["ts_ready"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 26.3]
+
+[[timing.port]]
+name = ["rst_n", "scan_in"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 29.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 29.5]
+
+[[timing.port]]
+name = ["st_rd_data", "bin_rd_data"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["st_rd_en", "st_rd_addr", "bin_rd_en", "bin_rd_addr"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["st_wr_*", "bin_wr_*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["cfg_*", "ctl_*", "ro_ready"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["sts_*", "ro_valid", "ro_data", "ro_last"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.5]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; the RTL ties scan_out low"

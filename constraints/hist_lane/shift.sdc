@@ -1,0 +1,3 @@
+set mode shift
+set period 50.0
+source [file join [file dirname [info script]] common.sdc]
