@@ -1,0 +1,4 @@
+set mode shift
+set clk_period 50.0
+set pclk_period 50.0
+source [file join [file dirname [info script]] common.sdc]
