@@ -5,7 +5,8 @@ BUILD ?= build
 THREADS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all bench model signoff clean
+.PHONY: all bench ci model signoff clean
+.DELETE_ON_ERROR:
 
 all: hist_top-place
 
@@ -16,6 +17,10 @@ include flow/hist_top/level.mk
 # FUNCTION
 bench:
 	signoff run signoff/hist_top.toml --only lock,design,bench
+
+# CI
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -113,3 +113,19 @@ the finding and its state at the commit that this file belongs to.
        stall that the chosen depth absorbs.
      - bench run ``test=readout`` (a stall of exactly that length without a
        pause, and one cycle longer with a pause and no loss)
+   * - R12
+     - With the R2 interlock, single-zone full-load traffic at the end of a
+       walk left a commit refused with no read to share, and the rebase took
+       consecutive slots until the zone's timestamps had left W. A timestamp
+       waited five cycles in the skid buffer and its count reached the bin
+       bank ten cycles after acceptance.
+     - medium
+     - The interlock is removed. The pending clear is set at the end of the
+       commit's stage R, after every older count of the zone has landed, and
+       the write-history entry that lands on that edge drops the entering
+       slots. An older count into a leaving bin is discarded with that bin,
+       and the rebase takes at most every second slot while timestamps wait.
+     - lane bench R2 case (counts to leaving and entering bins one to three
+       timestamps before and after the commit, one zone at full load through
+       a whole walk, ``FIGURE count_latency_cycles`` at most 6); pipeline
+       model, once it holds this rule in place of the interlock

@@ -194,17 +194,27 @@ operations ahead of it, since state writes land at E4, so stage A forwards
 from three. Younger timestamps get the origin of a commit ahead of them
 through the same forwarding.
 
-A commit writes a zone's new origin. It is issued only when no older timestamp
-of its zone is between I1 and W. Otherwise that timestamp, which passed the
-window test with the old origin, would write its bin after the move, into a
-slot that is being cleared. The origin in force for a timestamp is therefore
-the origin after every older commit.
+A commit writes a zone's new origin. It issues even while older timestamps of
+its zone are in the pipeline, and the origin in force for a timestamp is the
+origin after every older commit. An older timestamp passed the window test
+with the old origin and is counted against it, and a count into a leaving
+bin is discarded with that bin.
 
 Clears of entering slots are bin bank writes through port 0, issued in slots
 that carry no timestamp write. Until they land, a pending-clear register
-(zone and slot mask), set in the same slot as the commit's state write, makes
-reads of those slots return zero, so the move takes effect in one pipeline
-slot.
+(zone and slot mask) makes reads of those slots return zero, so the move
+takes effect in one pipeline slot. The register is set at the end of the
+commit's stage R, on the edge where its state write lands. The last older
+timestamp writes its bin on that same edge, where setting the register takes
+priority over retiring a slot. Every older count is therefore in the bin bank
+before the clears, and none of them retires a pending slot.
+
+The count that lands on that edge is forwarded to the operation one slot
+behind the commit, whose bin read meets that write. Its write-history entry
+therefore drops the halves of the entering slots, and the younger operation
+reads zero there. Any later write to a pending slot is a clear or a younger
+count that started from zero, and it retires the slot, so no clear falls on
+a younger count.
 
 Arbitration
 ~~~~~~~~~~~
@@ -221,6 +231,597 @@ Readout issues one zone every 20 cycles (four bin reads and one state read
 through the pipeline, then the clears), and pushes five words into the
 readout FIFO once the centroid divider has finished. It pauses while the FIFO
 lacks room for a whole packet.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/lane_pipeline.m`` is a Murphi model of one lane's pipeline, cycle by
+cycle, and ``make model`` checks it with Rumur. One rule firing is one rising
+edge of ``clk``. The model holds the stages I1, I2, A, R and W with one
+operation each, the two-entry skid buffer, both memories with the SRAM timing
+above, the origin and ambient fields of state word 0, the bin ring slots (two
+to a word, written with a half-word mask), state forwarding three deep at A,
+bin forwarding two deep at W, the commit interlock, the pending-clear register
+and its clearing writes, the arbiter with its slot plan, and a rebase walk that
+reads every bin word of every zone in order and then commits each zone.
+
+A read captured on the edge that writes the same word returns a separate
+undefined value in the whole word, and any use of it is an error. We reduce
+the counts to one tracked timestamp. The environment may mark one accepted
+timestamp, and every bin slot and ambient count holds one bit that says
+whether it holds the tracked count. An untracked timestamp writes back the
+value it read. A lost, stale or doubled increment of the tracked count then
+shows as a wrong bit, and because any timestamp can be the tracked one, every
+timestamp is covered.
+
+Each run starts from any set of origins, the rebase start pulse comes within
+the first three cycles, and a timestamp to any zone may be offered in every
+cycle until the walk has ended. The pipeline then drains and the idle checks
+apply. The bin of a timestamp and the move of a commit are chosen when the
+operation reaches A, because nothing uses them earlier, and this keeps the
+earlier stages small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - zones per lane
+     - 128
+     - 2
+   * - bin words per zone
+     - 4
+     - 2
+   * - window and ring slots
+     - 8
+     - 4
+   * - absolute bins
+     - 16384
+     - 6 (origin 0 to 2)
+   * - move
+     - -4, -1, 0, +1, +4 (-7 at the clamp)
+     - -2 to +2, clamped
+   * - counts
+     - 16-bit bins, 18-bit ambient
+     - one bit for the tracked count
+   * - timestamps
+     - unbounded
+     - unbounded until the walk ends
+
+The model leaves out the following:
+
+- readout, initialization, the BIST hold and a frame end that stops a rebase;
+- the tracker word, the rebase arithmetic (the move is a free choice),
+  saturation and the scale multiply;
+- a commit that shares a slot with a bin read. With two zones every read has
+  issued before the first finder result is ready. Three zones ran past five
+  minutes (4.5 million states after 255 s, still growing);
+- moves of more than half the ring, and clears that span two words;
+- a second walk that starts while clears of the first are pending.
+
+Decisions
+^^^^^^^^^
+
+The model needed these rules, which are part of this specification. Each of
+the design switches at the top of the model removes one of them, and
+``make model`` runs every such variant and expects its error.
+
+- A commit loads its state write register and the pending-clear register at
+  the same edge, the end of its A. The SRAM captures the state write at E4.
+- A same-edge read and write of one word make the whole 32-bit word undefined,
+  not only the written half. W therefore forwards the whole merged word of a
+  timestamp write, and only the written halves of a clearing write.
+- A clearing write is not issued in a W cycle where the operation in A reads
+  the same bin word, because the unwritten half would read undefined and no
+  forwarding source holds it. The clear moves to the next rebase slot.
+- A timestamp that writes a pending slot clears that pending bit at the same
+  edge. A clearing write takes its mask from the pending bits in its W cycle,
+  so it never zeroes a count written after the commit.
+- The pending-clear register is one deep. A commit also waits until the
+  register is empty and no other commit is in I2 or A. Once the reads are done,
+  the rebase takes clear-only slots, so the walk ends when the last commit's
+  clears have landed.
+- A commit is issuable from the cycle after the W of its zone's last bin read.
+- While a commit that is ready is blocked by an older timestamp of its zone,
+  the arbiter plans every slot for the rebase and ``ts_ready`` stays low. The
+  zone drains and the commit issues within 6 cycles. Without this hold, one
+  timestamp every four cycles to the committing zone blocks the commit for
+  ever, because one of them is always between I2 and W.
+- Slot order within a cycle is: a timestamp that has waited one cycle, then
+  the rebase in a planned slot, then a waiting timestamp, then the rebase in
+  an unplanned slot. The plan alternates while the rebase has work, whether or
+  not the rebase uses its slot.
+
+Properties
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check in the model
+   * - every accepted timestamp is counted exactly once, in a bin or the
+       ambient count, under the origin after every older commit
+     - when idle, the tracked bit sits where an issue-order reference model
+       puts it, and every origin equals the reference
+   * - no bin leaves the window between a timestamp's window test and its
+       write (finding R2)
+     - at W, the timestamp's slot is not pending clear for a younger commit
+   * - no stale or undefined data is used
+     - the state word at A and the bin half-word at W (both halves for a
+       rebase read) equal the value that every older write has left, and are
+       never undefined
+   * - latency is at most 6 cycles (finding R3)
+     - no stage stalls after I1, and a timestamp never waits more than one
+       cycle in the skid buffer, which never overflows
+   * - the rebase walk completes (finding R6)
+     - a ready commit waits at most 6 cycles for its zone, and the end of the
+       walk can be reached from every state
+
+Results
+^^^^^^^
+
+Runs use two threads and a limit of 300 s each. The good model explores its
+states in about 65 s, and the liveness check takes the rest. It took 139 s in
+the run below and up to 190 s under the load of other jobs. The whole target
+took 4 min 45 s. The two threads race to the first error, so the state counts
+of the broken variants change a little from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - result
+     - states
+     - time
+   * - good
+     - none
+     - no error
+     - 1,340,961
+     - 139 s
+   * - no_interlock
+     - no commit interlock
+     - bin left the window before the timestamp reached it
+     - 636,311
+     - 20 s
+   * - no_hold
+     - no hold for a blocked commit
+     - commit starved by timestamps of its zone
+     - 678,707
+     - 21 s
+   * - state_forward_2
+     - state forwarding two deep
+     - undefined state word used at A
+     - 111,887
+     - 2 s
+   * - bin_forward_1
+     - bin forwarding one deep
+     - undefined bin data used by the rebase
+     - 236,056
+     - 3 s
+   * - no_clear_skip
+     - clear issued against a read of its word
+     - undefined bin data used by a timestamp
+     - 565,474
+     - 18 s
+   * - no_pending_drop
+     - pending bit kept after a timestamp write
+     - tracked count not where the reference puts it
+     - 1,262,214
+     - 47 s
+
+Each counterexample is written up for the top-level testbench as a case in
+``tests/cases/murphi_*.txt``, with the zones, codes and sync timing to replay
+it at full size. With a bound of 5 cycles on the commit wait the good model
+fails, so 6 is the tight figure.
+
+Readout and rebase arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebase decision (``lane_rebase_calc``) takes two cycles, because the
+rotation, the sums, the compare and the select do not fit in one cycle at ss.
+The first cycle forms the eight 18-bit sums of three ring slots straight
+from the collector words and registers them with the origin. The second
+rotates them into the six run sums of the window and compares every pair of
+runs once (15 comparators). A run is the densest when it beats every run
+ahead of it in the tie order 2, 3, 1, 4, 0, 5 and is not beaten by any run
+behind it, which gives a one-hot ``k*`` in one compare level. The clamped
+origin, the clear mask and the run start for each of the six runs are formed
+in parallel with the compare, so only a one-hot select follows it.
+
+- The clamp is applied to ``O + move`` whenever the run sum reaches
+  ``REBASE_MIN``, also for a move of zero. An origin above 16376 is then
+  pulled down to 16376.
+- With the clamp, the origin can change by -7 to +4 bins. The clear mask
+  holds ``|new - O|`` ring slots, starting at the slot of the lower of the two
+  origins.
+- ``moved`` is high exactly when the clear mask is not zero.
+- The tracker start ``O + k*`` wraps at 14 bits.
+
+The readout (``lane_readout``) takes one zone record at a time and works
+through a fixed schedule. Edge E0 captures the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - work
+     - FIFO push
+   * - E1
+     - ambient estimate ``a`` (16 bits, saturated)
+     - word 0
+   * - E2
+     - corrected counts ``c`` (16 bits) written over the raw counts
+     - word 1
+   * - E3
+     - peak one-hot from the six 18-bit window sums, lowest offset on a tie
+     -
+   * - E4
+     - peak sum ``s``, sign and magnitude of ``c[p+1] - c[p-1]``
+     -
+   * - E5 to E13
+     - restoring divide, one quotient bit per cycle
+     -
+   * - E14 to E16
+     - position ``((O + p) << 8) + q``, truncated to 22 bits
+     - words 2, 3 and 4
+
+Because ``|c[p+1] - c[p-1]| <= s``, the quotient magnitude is at most 256 and
+needs nine bits, so the divider takes nine iterations with an 18-bit
+remainder. The dividend ``256 * |d|`` is never formed. The remainder starts
+at ``|d| >> 1`` with ``|d|[0]`` as the first bit shifted in, and the sign is
+applied to the quotient, which truncates toward zero. Where ``s = 0`` the
+divider runs on a zero divisor and word 2 is forced to zero.
+
+The unit is busy for 16 cycles, and a record may arrive in the last of them.
+The lane issues a zone every 20 cycles and its record arrives about 10
+cycles later.
+
+``rec_room`` is high while the FIFO's free words are at least the words still
+owed by the record in calculation plus five. The lane issues a zone only while
+``rec_room`` is high, and that zone's record must arrive before the lane
+issues the next one, so at most one record is ever unaccounted for.
+
+Output stall absorbed by the FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We take the four lanes in step, as the sequencer starts them together, a
+record 10 cycles after its issue, and a merger that moves to the next lane in
+the cycle after ``ro_last``. The merger waits once for lane 0's word 2 in the
+first zone. From then on the stream carries one word every cycle, and each
+lane gets a burst of five pops every 20 cycles.
+
+Lane 3 is served last, so its FIFO is the fullest when it issues its next
+zone. It then holds five words (three of the packet being sent and two of
+the next), and three words of the record in calculation are still owed. With
+16 entries that leaves 16 - 5 - 3 - 5 = 3 words of margin. A stall of
+``m_axis_tready`` delays every pop by its length. Counting back from lane 3's
+issue, its last pops lie 1, 2, 18, 19 and 20 cycles earlier, so a stall of 18
+cycles takes three pops away and is absorbed, and a stall of 19 cycles takes
+four and pauses lane 3 for one zone.
+
+Note that the stream drains exactly as fast as the four lanes fill it, so the
+backlog of a stall stays until the readout ends. The 18 cycles are the total
+of all stalls in one readout, not a figure per stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``READOUT_FIFO_DEPTH``
+     - stall absorbed (cycles)
+     - readout, first issue to last word (cycles)
+   * - 8
+     - none, lanes pause in every zone
+     - 3,093
+   * - 13
+     - 0
+     - 2,583
+   * - 16
+     - 18
+     - 2,583
+   * - 32
+     - 79
+     - 2,583
+
+Depths below 13 pause without any stall, and 8 misses the 2,800-cycle frame
+gap. Every cycle of record latency beyond 10 takes one cycle off the absorbed
+stall.
+
+Top units
+---------
+
+Every top unit runs on ``clk`` except the APB side of the bridge. Each is a
+single module in ``rtl/top``, and the SRAM wrappers are in ``rtl/lib``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``apb_bridge``
+     - APB3 slave on ``pclk``, toggle handshake to the ``clk`` side, both side
+       resets
+   * - ``reg_file``
+     - register map, configuration outputs to the lanes, refusal of
+       ``CTRL.INIT`` and ``BIST_CTRL.START`` unless the sequencer is idle
+   * - ``sequencer``
+     - sync pin registers, ``ctl_*`` pulses and ``ctl_hold``, held frame end,
+       overrun counters, ``FRAME_COUNT`` and ``REBASE_CYCLES``
+   * - ``merger``
+     - one packet from each lane in turn onto ``m_axis_*``, lane number,
+       ``tlast``, ``STATUS.RO_PAUSED``
+   * - ``bist_ctrl``
+     - March C- sequence broadcast to all eight collars, ``BIST_CYCLES``,
+       ``DONE`` and ``BUSY``
+   * - ``sram_collar_bin``, ``sram_collar_state``
+     - BIST muxes, read registers, compare and result of one macro
+   * - ``sram_bin``, ``sram_state``
+     - wrappers of the two macros (instance ``u_macro``), both ports on ``clk``
+
+The register file answers in the same cycle as the bridge presents a
+transfer, so a command and the sequencer's idle flag are judged on one edge.
+When a command and a sync pulse meet in the idle state, the command wins and
+the pulse is counted as an overrun, as for any pulse during BIST or
+initialization.
+
+``STATUS.INIT_BUSY`` is the OR of the lanes' ``sts_init_busy``.
+``STATUS.BIST_BUSY`` and ``BIST_STATUS.BUSY`` are the same controller flag.
+After a run the sequencer stays out of the idle state until the lanes have
+initialized again, which shows as ``INIT_BUSY``. The sequencer ignores the
+lanes' busy flags for three cycles after each start pulse, so a lane must raise
+its flag within two cycles of ``ctl_init``, ``ctl_rebase`` or ``ctl_readout``.
+``REBASE_CYCLES`` counts from the edge that samples the boundary at the pin
+register to the edge at which the last lane drops ``sts_rebase_busy``.
+
+``ctl_rebase`` and ``ctl_readout`` are decoded from the sync pin registers and
+the sequencer state, not registered again. A lane drops ``ts_ready`` on the
+edge after it sees ``ctl_readout``, and that is the latest edge that keeps
+``tsN_ready`` low from the second edge after the frame end is sampled. The
+decode, including a register command that suppresses it, is a few gates deep
+and has to fit the lanes' 4.5 ns input budget for ``ctl_*``. ``ctl_init`` and ``ctl_hold`` are registers.
+
+The merger keeps ``ro_ready`` off the ``m_axis_tready`` input path with a
+one-word skid register behind the output register, so ``ro_ready`` is a
+decode of merger registers and meets the lanes' 4.7 ns input budget. With
+``m_axis_tready`` high it moves one word per cycle. It counts lane 3 packets
+to place ``tlast``, so the lanes must deliver exactly 128 packets each per
+readout.
+
+APB bridge and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``pclk`` side captures address, direction and write data into holding
+registers in the setup phase and toggles ``request``. The ``clk`` side passes
+``request`` through ``sync_bit`` and presents the transfer to the register
+file for exactly one cycle, while the synchronized request differs from its
+own copy (``acknowledge``). On that edge it registers the read data and the
+error and toggles ``acknowledge``, which returns through a second
+``sync_bit``. The ``pclk`` side then raises ``apb_pready`` from a register.
+A transfer takes five or six ``pclk`` cycles from the setup phase, depending
+on the phase of the two clocks.
+
+Only ``apb_pwdata[15:0]`` is held, because no writable field lies above
+bit 15. Two paths cross without a synchronizer and need a datapath limit in
+the constraints:
+
+- holding registers to the ``clk`` side, stable for two ``clk`` cycles before
+  the transfer is presented (limit 26.7 ns);
+- response registers to the ``pclk`` side, stable for two ``pclk`` cycles
+  before they are loaded (limit 80 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - reset input
+     - resets
+   * - ``u_clk_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - lanes, collars, register file, sequencer, merger, BIST controller
+   * - ``u_apb_bridge.u_clk_side_reset``
+     - ``clk``
+     - ``presetn`` and ``clk_rst_n``
+     - ``clk`` side of the bridge
+   * - ``u_apb_bridge.u_pclk_side_reset``
+     - ``pclk``
+     - ``presetn`` and ``clk_rst_n``
+     - ``pclk`` side of the bridge
+
+Either reset clears both sides of the bridge at once, so ``request``,
+``acknowledge`` and both synchronizers restart at zero and nothing is replayed
+(finding R4). The ``clk`` side is released at most two ``clk`` edges
+(26.7 ns) after the reset input rises, and the ``pclk`` side on its second
+``pclk`` edge, never sooner than 40 ns, so the ``clk`` side is always out
+first. While the ``pclk`` side is in reset, ``apb_pready`` and
+``apb_pslverr`` are forced high and ``apb_prdata`` is a cleared register, so
+every access completes in its first access cycle with an error. A transfer
+whose setup phase falls before the release reaches the bridge as an access
+phase without a setup, and the bridge completes it with an error one cycle
+later.
+
+A presetn that falls while the ``clk`` side is presenting a transfer clears
+the presenting registers in mid-cycle. The write then takes effect or not,
+never twice, but the register file flops may see a short enable. This is the
+usual hazard of an asynchronous reset assertion and is not covered further.
+
+Every register is cleared asynchronously, so the state does not depend on
+the reset length. The minimum length is set at the APB port, where a
+transfer in flight must finish inside the reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contribution
+     - ``pclk`` cycles
+   * - reset edge asynchronous to ``pclk``
+     - 1
+   * - setup and access phase of the transfer in flight, completed with the
+       forced error
+     - 2
+   * - margin for the two ``clk`` synchronizer stages (26.7 ns)
+     - 1
+   * - minimum length
+     - 4 (160 ns)
+
+BIST
+~~~~
+
+``bist_ctrl`` drives one operation per cycle to all eight collars. March C-
+has ten operations per word, and the run makes two passes (port 0 alone, then
+writes on port 0 and reads on port 1). The controller walks 512 addresses in
+every element, and the state collars ignore operations with address bit 8
+set, so all eight macros run in lockstep and finish together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - reason
+   * - drain
+     - 16
+     - ``ctl_hold`` reaches the lanes two cycles after the start, and an
+       operation already issued lands at most six cycles later
+   * - March C-, two passes
+     - 2 x 10 x 512 = 10,240
+     - one operation per cycle
+   * - flush
+     - 8
+     - last operation through broadcast, collar, macro, capture and result
+       registers (five edges)
+   * - ``BIST_CYCLES``
+     - 10,264
+     - against 12,000
+
+The lanes' initialization after the run (512 cycles) is not part of
+``BIST_CYCLES``. The collar select rises with the first operation and falls
+on the edge after the run ends. ``ctl_init`` leaves the sequencer on that same
+edge, so the first lane operation reaches a macro after the select has
+fallen.
+
+Each collar is placed next to its macro and holds the whole path from the
+controller's broadcast to the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - contents
+   * - 1
+     - sequencing registers (``test_*``)
+     - select, clear, port 0 access, port 0 read, port 1 read, address,
+       data or expected bit
+   * - 2
+     - macro input latches, access tracking
+     - ``read1_taken`` (any port 1 read), ``check0`` and ``check1``
+   * - 3
+     - read register ``rd_data`` (``dout1``), capture register ``dout0_q``
+     - loaded through clock gates opened by the access tracking
+   * - 4
+     - result (``fail``, ``fail_port``, ``fail_addr``)
+     - first mismatch of all 32 bits against the expected bit
+
+The read register is the lane's ``bin_rd_data`` or ``st_rd_data`` and the
+BIST compare point. Nothing stands between ``dout1`` and its D pins. The
+only logic on a functional SRAM input is the 2:1 mux selected by
+``test_select``. ``web0`` is the collar's ``test_read0`` register, which is
+low outside BIST because port 0 only writes in functional operation. The
+bin bank's ``wmask0`` mux reduces to an OR with the select, and the state
+memory's ``wmask0`` is tied high.
+
+Lane units
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``lane_pkg``
+     - operation word that travels with each slot from I1 to W
+   * - ``lane_ingress``
+     - timestamp input register and the planned ``ts_ready``
+   * - ``lane_control``
+     - lane mode (idle, initialization, rebase, readout), initialization walk,
+       frame-end request, input lock and status flags
+   * - ``lane_arbiter``
+     - slot plan, issue select and the state read port (I1)
+   * - ``lane_op_pipe``
+     - operation words of I2, A, R and W
+   * - ``lane_bin_address``
+     - scale multiply (I1, I2), window test and bin read port (A)
+   * - ``lane_ambient``
+     - state forwarding (A), ambient count, commit, tracker and state writes (R)
+   * - ``lane_rmw``
+     - bin forwarding, saturating increment, bin writes and pending clear (W)
+   * - ``lane_collect``
+     - the four bin words and the state words of one zone, rotated into window
+       order, for both the rebase and the readout
+   * - ``lane_rebase_ctrl``
+     - rebase walk, zone evaluation with ``lane_rebase_calc``, result register,
+       commit spacing, commit, tracker and clear slots
+   * - ``lane_readout_ctrl``
+     - readout walk, record hand-over and pause pulse, feeding ``lane_readout``
+
+``lane_pkg`` must be read before the other lane files.
+
+We made the following decisions where the plan leaves the choice open.
+
+- The ready plan assumes a timestamp whenever ``ts_ready`` is high and knows
+  the owner of the next slot, so it is exact and the input register holds one
+  entry. A timestamp accepted in front of a rebase slot issues in the slot
+  after it.
+- ``ts_ready`` falls at the edge that ends the ``ctl_readout`` pulse. A
+  timestamp accepted at that edge is still counted in the frame that ends.
+- While a rebase runs it owns every second slot, and a timestamp never takes
+  one of those slots, even when the rebase has nothing to issue in it.
+- A zone's four words are read in order. The second read also reads state
+  word 0 for the origin. A commit reads word 0 of its own zone, so it shares
+  the first, third or fourth read of a later zone, and a tracker write shares
+  any slot without a commit. A zone that does not move gets no commit, only
+  its tracker write.
+- At most two zones are open, one in the collector and one in the result
+  register. A zone's ring sums are registered one cycle after its last read
+  leaves W, and the result register loads one cycle after that. The next
+  zone's reads wait for that, so at no load most commits and tracker writes
+  take slots of their own (about seven cycles per zone). At half and full
+  load they share read slots, except at the end of the walk.
+- A commit waits until the previous commit has left stage R and every slot of
+  its pending clear has been cleared, because the register holds one zone.
+  The rebase never takes a slot beyond its reserved ones while a timestamp
+  waits, so a timestamp waits at most one cycle, also when the committing
+  zone receives timestamps at full load.
+- Clears use the write port of any rebase slot. A count to a pending slot
+  starts from zero and retires that slot.
+- The macro returns an undefined word when a read meets a write to the same
+  address on one edge. The write history therefore holds the merged word of a
+  count, so either half can be forwarded, but only the written halves of a
+  clear. A clear never lands on the edge where stage A reads the same word.
+  It takes another word or waits for the next rebase slot.
+- Each readout zone takes four slots. Each slot reads one bin word and writes
+  it to zero. The first also reads state word 0 and writes it back with the
+  ambient count cleared, and the second reads state word 1. There are no
+  separate clear slots. The 20-cycle spacing counts from one zone's first read
+  to the next zone's first read, and it keeps running across readouts.
+  ``sts_ro_paused`` pulses in the first cycle of each wait.
+- A frame end during a rebase lets the zone in the result register finish its
+  commit, tracker write and clears. Zones whose reads are still in progress
+  are dropped, because reads change nothing. The readout starts once the
+  rebase's operations have left the pipeline.
+- Initialization starts after reset, on ``ctl_init`` and when ``ctl_hold``
+  falls, so the input stays closed from the end of BIST. It drops a timestamp
+  held in the input register and any pending clear, and it stops a rebase or
+  readout. ``ctl_hold`` is registered, so operations issued in the cycle where
+  it rises still complete. Their writes reach the collars up to six cycles
+  later.
+- ``sts_readout_busy`` stays high from ``ctl_readout`` until the record of
+  zone 127 has been handed over. ``sts_rebase_busy`` stays high until the last
+  clear has landed.
 
 Clocks, resets and scan
 -----------------------
@@ -252,3 +853,344 @@ is ``scan_en``. In test mode every reset synchronizer passes its reset pin
 straight through, so scan controls the resets. Each lane has four chains with
 ports on its west edge; the top has three ``clk`` chains and one ``pclk``
 chain. No chain ends on a synchronizer's first stage.
+
+Partition budgets
+-----------------
+
+Each lane port is constrained against the mean clock arrival at the lane's
+registers, so the same outside delay holds before and after the top's tree.
+The inside budget is what the lane keeps of the 13.333 ns period after the
+outside delay and the 0.40 ns setup uncertainty, before the capture register's
+setup and the 5% derate. Every ``-min`` delay is 0.0 ns, which is pessimistic
+for hold on both sides.
+
+We measured the parts of each outside path in OpenSTA at ss, 1.60 V, 100 C,
+with the platform's wire capacitance (0.215 fF per um on met3). The delays are
+given before derate, and each outside delay adds the 5% late derate to them:
+
+- the collar's read register (``dfxtp_4``) gives its output 0.73 ns after the
+  clock into 100 um of wire, 0.76 ns derated;
+- the collar's 2:1 BIST mux (``mux2_4``, data input to output) takes 0.55 ns
+  into 60 um, 0.73 ns into 400 um and 0.77 ns into 520 um;
+- a ``buf_4`` repeater every 500 um costs 0.69 ns a stage, 1.45 ns per mm
+  derated;
+- the SRAM pin setup is 0.103 ns in the typical Liberty, 0.113 ns with the 10%
+  derate. The SRAMs have no other corner, so every row below that ends at an
+  SRAM pin is an estimate.
+
+Pin positions come from the macro LEFs. The bin bank (R0) sits below the lane
+and the state memory (MX) above it, both centred on the lane, so each memory's
+read port faces the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - inside budget
+     - reason
+   * - ``ts_valid``, ``ts_zone``, ``ts_code`` in, ``ts_ready`` out
+     - 10.0 ns
+     - 2.93 ns
+     - 8.7 ns outside the top and 1.3 ns at the top (port buffer and repeaters
+       over about 500 um of channel). The 2.93 ns holds the 2.0 ns of logic
+       and the reserve for setup, derate and register skew.
+   * - ``st_rd_data``, ``bin_rd_data`` in
+     - 0.80 ns
+     - 12.13 ns
+     - read register in the collar, within 100 um of the lane edge, with
+       nothing between it and the lane
+   * - ``st_rd_en``, ``st_rd_addr[0]``, ``bin_rd_en``, ``bin_rd_addr[1:0]`` out
+     - 0.70 ns
+     - 12.23 ns
+     - BIST mux into 60 um and the SRAM setup. These pins (``csb1`` and the low
+       address bits) lie within 21 um of the edge that faces the lane.
+   * - ``st_rd_addr[3:1]``, ``bin_rd_addr[6:2]`` out
+     - 0.90 ns
+     - 12.03 ns
+     - BIST mux into 400 um. The pins are on the east edge, 314 to 329 um
+       (state memory) and 320 to 348 um (bin bank) from the facing edge.
+   * - ``st_rd_addr[7:4]``, ``bin_rd_addr[8:7]`` out
+     - 0.95 ns
+     - 11.98 ns
+     - BIST mux into 520 um, round the memory's far corner to its far edge
+   * - ``bin_wr_*``, ``st_wr_*`` out
+     - 1.40 ns
+     - 11.53 ns
+     - port 0 collar beyond the memory: a repeater over 480 um down the
+       west channel, then the BIST mux into 300 um and the SRAM setup
+   * - ``rst_n``, ``cfg_*``, ``ctl_*``, ``scan_in`` in, ``sts_*``, ``scan_out`` out
+     - 4.5 ns
+     - 8.43 ns
+     - a top register in the west or north band, up to 2.5 mm of buffered
+       route away (0.76 ns plus 3.6 ns)
+   * - ``ro_ready`` in
+     - 4.7 ns
+     - 8.23 ns
+     - merger register through one gate, then up to 2.5 mm of route
+   * - ``ro_valid``, ``ro_data``, ``ro_last`` out
+     - 5.2 ns
+     - 7.73 ns
+     - up to 2.5 mm of route, then the merger's 4:1 lane select (1.2 ns) ahead
+       of its register
+
+The three memory loops then leave the lane these budgets:
+
+- I1, skid buffer to ``st_rd_addr``: 13.333 − 0.40 − 0.95 = 11.98 ns;
+- A, the one-cycle bin-address path from ``st_rd_data`` to ``bin_rd_addr``:
+  13.333 − 0.40 − 0.80 − 0.95 = 11.18 ns;
+- W, ``bin_rd_data`` to ``bin_wr_*``: 13.333 − 0.40 − 0.80 − 1.40 = 10.73 ns.
+
+The budgets hold only while the top keeps to the assumptions above. The read
+registers must stand beside the lane edge, the port 1 muxes must drive at
+least as strongly as a ``mux2_4``, long channel nets need a repeater every
+500 um, and ``ro_ready`` must leave a merger register through at most one
+gate.
+
+In the shift and capture modes the clock is 50 ns with 1.50 ns of setup
+uncertainty, and the tester's 25 ns at the top's pins sets the pin-fed ports.
+The timestamp ports get 26.3 ns (25 ns and the top's 1.3 ns). ``scan_in``,
+``scan_out`` and ``rst_n`` get 29.5 ns (25 ns and the top's 4.5 ns), since the
+top's reset synchronizer passes its pin straight through in test mode. The
+ports that face top logic and the memories keep their functional delays.
+``test_mode`` and ``scan_en`` are held by case analysis in each mode (0 and 0
+in func, 1 and 1 in shift, 1 and 0 in capture).
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is 720 um wide, over its 683 um bin bank with room for the channel,
+and its height follows from the synthesized netlist. The floorplan script
+adds the area that scan replacement will add, flop by flop from the Liberty
+areas, and 10% for port buffers and repair. It then sizes the core for 57.5%
+utilization, less the 1.6% that the taps take. With the first netlist (21,065
+cells, 1,616 flops, 124,951 um2 and 10,113 um2 more for scan) that gives 138
+rows and a die of 720 by 386.24 um, and the placed lane measured 58.5% with
+taps. The target band is 55 to 60%.
+
+The pins follow the data flow:
+
+- south edge: ``bin_rd_data`` and ``bin_rd_addr[1:0]`` above the bin bank's
+  matching read pins, ``clk`` beside its ``clk1``, the timestamp link between
+  them and the east channel, the remaining read address bits at the east end
+  and ``bin_wr_*`` at the west end, towards the port 0 pins;
+- north edge: ``st_rd_data`` and ``st_rd_addr[0]`` above the state memory's
+  read pins, ``st_wr_*`` and ``cfg_*`` at the west end, and the other read
+  address bits, ``ro_*``, ``ctl_*`` and ``sts_*`` at the east end;
+- west edge: each chain's ``scan_in`` and ``scan_out`` at the middle of the
+  quarter of the lane that the chain covers, with ``scan_en``, ``test_mode``
+  and ``rst_n`` between them.
+
+Signal pins use met2 and met3, and the lane routes on met1 to met4. Its met4
+straps (1.6 um every 27.14 um) are also its power pins (``VDD`` and ``VSS``).
+The skid and ready registers (``u_ingress``) are held in a region eight rows
+high at the south edge, 40 um either side of the timestamp pins. Without it
+the placer put them 450 um from their pins, and the timestamp paths missed by
+0.31 ns.
+
+Floorplan
+---------
+
+``hist_top`` is a macro floorplan. The eight SRAMs and four partitions cover
+about two thirds of the core, so we size the outline twice, from the expected
+placed area and from the stack of macro rows, and take the larger.
+``flow/hist_top/floorplan.tcl`` does both from the synthesized netlist, the
+partition's synthesis report and the macros' LEFs, and writes the figures to
+``build/hist_top/floorplan.rpt``. The figures below are from the first
+synthesis of both levels.
+
+Outline from area
+~~~~~~~~~~~~~~~~~
+
+Utilization is counted flat: the standard cells of both levels, taps
+included and fill and decap left out, plus the SRAMs, over the top's core.
+Scan, taps, the clock tree and repair add 25 to 35% to the synthesized area,
+and we size for the middle of that range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top standard cells, synthesized
+     - 49,585 um2 (5,504 cells)
+   * - ``hist_lane`` standard cells, synthesized
+     - 124,401 um2 each
+   * - expected placed area, 1.30 x (49,585 + 4 x 124,401)
+     - 711,300 um2
+   * - SRAMs, 4 x 284,538 + 4 x 190,713
+     - 1,901,000 um2
+   * - core for 45%
+     - 5.81 mm2, or 3,048 by 1,905 um at 1.6:1
+
+Macro stack
+~~~~~~~~~~~
+
+From south to north the rows follow the data flow of a lane: south band, bin
+banks, bin read band, partitions, state read band, state memories and north
+band. The west band holds the APB bridge, register file, BIST controller,
+reset synchronizers and the test pins.
+
+Every channel is sized from the nets that must run along it. A pin that faces
+a pin of the macro across the channel (within 2 um) connects straight over and
+is not counted, and neither is a partition pin beyond the side of the facing
+memory, which leaves straight into the gap. Each counted net takes one track
+in the channel's direction, and we count half of the tracks as free after the
+supply straps, vias and pin access:
+
+- horizontal bands route along met3 (0.68 um pitch), 1.36 um per net;
+- vertical gaps route along met2 and met4 together (0.31 um), 0.61 um per net;
+- every edge that touches a macro adds a 5 um halo, in which rows are cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - nets counted
+     - width
+   * - south band
+     - 72 bin bank pins on its south edge (port 0 data, mask, low write
+       address, ``addr1[8:7]``)
+     - 102.9 um
+   * - bin read band
+     - 79 partition and bin bank pins that face no pin
+     - 117.4 um
+   * - state read band
+     - 48 partition and state memory pins that face no pin
+     - 75.3 um
+   * - north band (least)
+     - 74 state memory pins on its north edge in MX (port 0 and
+       ``addr1[7:4]``)
+     - 105.6 um
+   * - gap between bin banks
+     - 94: both banks' side pins and the partition's unfaced south pins
+       (timestamps up, writes down to port 0)
+     - 67.7 um
+   * - channel between partitions
+     - the bank gap less the partition's overhang of 2 x 18.45 um, at least
+       20 um for the clock trunk and the BIST bus to the south collars
+     - 30.8 um
+   * - west band
+     - bank 0's side of a gap, and the west units' 9,548 um2 at half density
+     - 61.1 um
+   * - east band
+     - bank 3's side of a gap
+     - 49.2 um
+
+The rows stack to 3,082.6 um by 1,604.3 um. The width binds: it is larger than
+the 3,048 um that the area asks for, so the core is 3,082.92 um by
+1,928.48 um at 1.6:1, and the 324.2 um of spare height goes to the north band,
+away from the timestamp paths. The die adds 5.52 um each side in x and 5.44 um
+in y, for 3,093.96 um by 1,939.36 um (6.00 mm2). The flat utilization
+estimate is 43.9%, just under the 45% target, because the macro rows set the
+width.
+
+The first placement, on the partitions' own abstracts, confirms the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed
+   * - top standard cells, taps included
+     - 116,962 um2 (6,978 cells and 37,305 taps)
+   * - ``hist_lane`` standard cells, taps included
+     - 143,211 um2 each
+   * - flat utilization over the 5.95 mm2 core
+     - 43.6%
+   * - global route, busiest layer
+     - met2 at 8.3%, no overflow on any layer
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - rule
+   * - ``hist_lane`` (``u_lane0`` to ``u_lane3``)
+     - R0, quadrant order west to east, x on the 0.92 um met4 pitch and y on
+       the row grid, so their pins land on the top's tracks
+   * - bin banks
+     - R0, centred under their lane (18.45 um inset), read port facing it
+   * - state memories
+     - MX, centred over their lane (120.11 um inset), read port facing it
+   * - every SRAM
+     - top edge 0.8 um above a multiple of 6.9 um, which routed over these
+       macros where 2.5 and 3.6 um overflowed
+   * - every macro
+     - 5 um halo without rows, status FIRM
+   * - channels between partitions and gaps between bin banks
+     - soft placement blockages, which keep the global placer out and let
+       repair put buffers there
+   * - taps
+     - ``tapvpwrvgnd_1`` every 14 um
+   * - routing
+     - met1 to met5 at the top, clocks on met3 to met5; the partitions keep to
+       met1 to met4
+
+The macros are found by master name and ordered by instance name, so bank
+``n`` and state memory ``n`` (``u_bin_collarn``, ``u_state_collarn``) go with
+``u_lanen``. Row positions with the first netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y of the lower edge
+   * - bin banks
+     - 108.66 um (top edge 525.20 um)
+   * - partitions
+     - 644.64 um
+   * - state memories
+     - 1,114.40 um (top edge 1,511.90 um)
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - south
+     - ``tsN_*`` under the gap east of bin bank N, where lane N's nets rise to
+       the partition, lanes 0 to 3 from west to east
+   * - north
+     - ``m_axis_*`` and ``sync_*``, within 250 um of the middle, over the
+       merger and sequencer
+   * - west, level with the partitions
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+   * - west, north of the partitions
+     - ``apb_*``
+
+Signal pins are on met2 (south and north) and met3 (west).
+
+Power grid
+~~~~~~~~~~
+
+The top has met1 rails on its rows and met4 straps (1.6 um every 27.14 um) in
+its own areas. Met5 straps (1.6 um every 27.2 um) run over the whole block
+and drop by macro grids onto each SRAM's met4 supply pins (``vccd1``,
+``vssd1``) and onto each partition's met4 straps, its power pins. The
+supply pins ``VDD`` and ``VSS`` are the met5 strap ends on the west and east
+die edges (about 140 for each net), where a chip grid would feed the block.
+The top is never fed over its whole straps, since that would hide its own
+drop from the 2% that it is given.
+
+Scan
+~~~~
+
+The top's own flops (1,287 in the first netlist) form three ``clk`` chains
+(``scan_in[18:16]`` to ``scan_out[18:16]``) and one ``pclk`` chain
+(``scan_in[19]`` to ``scan_out[19]``). Each flop's clock is traced back
+through buffers and clock gates to its port, so no chain mixes clocks. The
+``clk`` flops are cut into three horizontal slices of equal count, and each
+chain runs east along the lower half of its slice and back west along the
+upper half, so it starts and ends near its ports on the west edge. A
+synchronizer's first stage is always followed by its own second stage, so it
+drives that flop alone and no chain ends on it. The chains are stitched after
+a rough placement and listed, with the partitions' chains found from the
+scan port nets, in ``build/hist_top/scan_chains.txt``.

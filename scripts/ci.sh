@@ -1,0 +1,43 @@
+#!/bin/bash
+# Runs the landing checks in order and counts them; any failure fails the run.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# FUNCTION
+step top_bench signoff run signoff/hist_top.toml --only lock,design,bench
+step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench
+
+# PARTITION THROUGH PLACEMENT
+step lane_place make --no-print-directory THREADS=$THREADS hist_lane-place
+step lane_floorplan_check make --no-print-directory THREADS=$THREADS hist_lane-check hist_lane-check-fault
+step lane_early signoff run signoff/hist_lane.toml --early build/hist_lane/5_place.odb
+
+# TOP SYNTHESIS
+step top_synth make --no-print-directory THREADS=$THREADS hist_top-synth
+step top_early signoff run signoff/hist_top.toml --early build/hist_top/1_synth.v
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
