@@ -63,7 +63,9 @@
       "tb/hist_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
@@ -73,7 +75,8 @@
       "+test=directed",
       "+test=resets",
       "+test=workload +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

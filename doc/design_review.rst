@@ -125,7 +125,7 @@ the finding and its state at the commit that this file belongs to.
        the write-history entry that lands on that edge drops the entering
        slots. An older count into a leaving bin is discarded with that bin,
        and the rebase takes at most every second slot while timestamps wait.
-     - lane bench R2 case (counts to leaving and entering bins one to three
-       timestamps before and after the commit, one zone at full load through
-       a whole walk, ``FIGURE count_latency_cycles`` at most 6); pipeline
-       model, once it holds this rule in place of the interlock
+     - bench run ``test=directed`` (one zone of each lane at full load
+       through a whole walk, with counts to leaving and entering bins around
+       the commit; every run prints ``FIGURE count_latency_cycles``, goal at
+       most 6); pipeline model with this rule

@@ -542,7 +542,9 @@ It runs once with every operation on port 0 and then once with writes on
 port 0 and reads on port 1, one operation per cycle, so a 512-word macro takes
 10,240 cycles and the run ends within 12,000. For each macro the first
 mismatch sets its ``FAIL`` bit and records its address and port. A new run
-clears the results. After BIST every lane initializes its memories again
+clears the results. A BIST run destroys every count, including that of a
+timestamp accepted in the cycle in which the start takes effect, so software
+reads out or discards the frame before it starts BIST. After BIST every lane initializes its memories again
 (512 cycles) before timestamps are accepted, and the sequencer stays in BIST
 until then.
 

@@ -26,6 +26,9 @@ Bench structure
    * - ``tb/models/``
      - models of ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
        ``sky130_sram_1kbyte_1rw1r_32x256_8`` over one common core
+   * - ``tests/cases/murphi_replay.txt``
+     - stimulus of each pipeline model counterexample at full size, one row
+       per replay
 
 One monitor process runs at every rising edge of ``clk``. It samples the sync
 pins, the timestamp handshakes and the stream, drains the SRAM write log, and
@@ -42,7 +45,22 @@ profile:
   on a zone's peak, zones taken in turn;
 - ``LEAVE``: half the timestamps go to window offset 0 of the zone that the
   rebase is estimated to be walking, the rest far above the windows;
-- ``ONE_ZONE``: every timestamp of a lane to one zone, outside its window.
+- ``ONE_ZONE``: every timestamp of a lane to one zone, outside its window or
+  at a fixed bin;
+- ``WALK``: every timestamp of a lane to one zone, far outside its windows,
+  except in a window of cycles where they rotate between a leaving bin, the
+  entering bin in the same ring slot and the far bin;
+- ``SCRIPT``: a fixed list of zones and codes per lane, or a stream that
+  offers one code on every n-th edge of a window of cycles and holds it until
+  it is accepted or the window closes.
+
+A sync pulse can also be scheduled for an exact edge, so that a replay places
+its timestamps relative to the edge that samples the boundary.
+
+Every ``CTRL.INIT`` is followed by a read-back of ``BIN_SCALE``,
+``INIT_ORIGIN``, ``AMBIENT_SHIFT``, ``REBASE_MIN`` and ``CTRL``. These five
+reads are back-to-back: ``apb_psel`` stays high and each setup phase follows
+the previous ``apb_pready`` on the next edge.
 
 The sink checks the AXI4-Stream rules (data and ``tlast`` hold while
 ``tready`` is low), groups the words into packets, expects lane and zone in
@@ -62,8 +80,10 @@ Each model finds its macro number from its instance path
 (``u_bin_collar<m>`` gives m, ``u_state_collar<m>`` gives 4 + m). Through
 ``sram_probe_pkg`` the bench can make one bit of one word read as a fixed
 value on port 0, port 1 or both, and the model logs every write with the
-rising edge that captured it, the old word and the new data. At start-up the
-bench checks that each of the eight macro numbers was found exactly once.
+rising edge that captured it, the old word and the new data. The bench can
+also couple two words of one macro, so that a write to the first also writes
+the second (an address decoder fault). At start-up the bench checks that each
+of the eight macro numbers was found exactly once.
 
 Reference model
 ---------------
@@ -71,7 +91,7 @@ Reference model
 The model holds, for every zone, its origin, ambient count, the eight bins as
 ring slots, and the tracker word. It applies each accepted timestamp with the
 bin formula of the interface note, applies the rebase rule with the tie order
-2, 3, 1, 4, 0, 5 and the clamp, and forms the five readout words, including
+2, 3, 1, 4, 0, 5 and the clamp (only for a zone that reaches ``REBASE_MIN``), and forms the five readout words, including
 the centroid truncated toward zero.
 
 The point at which a rebase acts on a zone is not visible at the ports, so
@@ -110,9 +130,16 @@ masked bytes and the state writes to word 0 of a zone that raise the
 ambient count (bits 31:14). They occur in acceptance order, so each count
 write takes the oldest queued timestamp, and the latency is the number of
 ``clk`` cycles from the accepting edge to the edge that captured the write.
+The simulated period is 13.334 ns, because each half period is rounded to the
+picosecond, so the time difference is divided by the period and rounded to the
+nearest cycle. An earlier version added 0.5 before the cast to ``int``, which
+itself rounds, and reported a count written six cycles after acceptance as
+seven.
 Every run prints the largest as ``FIGURE count_latency_cycles``. A count
 write with nothing queued, or a timestamp with no count write after 40
-cycles, fails the run. The log is switched off across BIST and resets.
+cycles, fails the run. The log is switched off across BIST and resets, and
+while counts saturate in ``test=limits``, where a saturated count may write
+an unchanged word or none.
 
 Runs
 ----
@@ -136,18 +163,22 @@ Runs
      - ``timestamps_per_cycle``
    * - ``+test=rebase``
      - rebase at half load, at no load, and at full load with a second
-       boundary during it (one ``OVERRUN.SUBFRAME``), then a frame end
+       boundary during it (one ``OVERRUN.SUBFRAME``), then a frame end; then
+       window moves of -4, -1, +1 and +4 in every zone with two counts left in
+       the leaving bin whose ring slot the move clears (slot 2), checked in the
+       next readout
      - R3, R6
      - ``rebase_cycles`` (half load, from ``REBASE_CYCLES``)
    * - ``+test=readout``
-     - frame end with ``tready`` high, then a stall of 18 cycles, stalls of 7
-       and 11 cycles in one readout, and a stall of 19 cycles, each checked
+     - frame end with ``tready`` high, then a stall of 20 cycles, stalls of 7
+       and 13 cycles in one readout, and a stall of 21 cycles, each checked
        on ``STATUS.RO_PAUSED`` and on every packet
      - R11
      - ``readout_cycles`` (frame-end edge to last word)
    * - ``+test=bist``
      - ``BIST_CTRL.START`` and ``CTRL.INIT`` refused during a rebase and a
-       readout, a BIST run with four faults, a clean run, sync pulses during
+       readout, a BIST run with four stuck-at faults and one coupling, a
+       clean run, sync pulses during
        BIST and the following initialization, traffic offered throughout,
        then a counted frame and ``rst_n`` clearing the results
      - R7
@@ -155,9 +186,11 @@ Runs
    * - ``+test=directed``
      - 16,600 ambient photons in one zone of each lane at one code per bin,
        timestamps to leaving bins near their zones' commits at full and half
-       load, a frame end in a full-load rebase, and frame ends during a
-       stalled readout (held, counted twice, read out next)
-     - R1, R2, R5
+       load, a frame end in a full-load rebase, frame ends during a
+       stalled readout (held, counted twice, read out next), the single-zone
+       walk and the replays of the pipeline model counterexamples (both
+       below)
+     - R1, R2, R5, R12
      -
    * - ``+test=resets``
      - register map, then ``rst_n``, ``presetn`` and both for 160 ns in every
@@ -169,12 +202,73 @@ Runs
      - the same with other data and clock phases
      - R4
      -
+   * - ``+test=limits``
+     - ``INIT_ORIGIN`` at 16383 and 16380 with a rebase, a bin counted to
+       65535 in lanes 0 and 1 and an ambient count to 262143 in lanes 2 and 3
+       (262,200 timestamps each), a frame counted from zero after that, and
+       ``OVERRUN.FRAME`` driven to 65535 by frame ends every second cycle
+     -
+     -
 
 The faults of the BIST run are: macro 1 word 341 bit 7 stuck at 1 on both
 ports, macro 2 word 163 bit 30 stuck at 0 on port 1, macro 5 word 127 bit 0
 stuck at 0 on both ports, and macro 7 word 254 bit 16 stuck at 1 on port 0.
 They give failures at those words, on port 1 for macro 2 and on port 0 for
-the others. The faults are removed when BIST ends.
+the others. In macro 3 a write to word 507 also writes word 505. March C-
+finds that only in its first descending element, where word 507 is written
+before word 505 is read, so macro 3 fails at word 505 on port 0. The faults
+are removed when BIST ends.
+
+Single-zone walk (R12)
+----------------------
+
+Every lane sends all of its timestamps to one zone at full load (zone 127,
+126, 127 and 64 in lanes 0 to 3), after a preload that makes the zone move by
++4 (lanes 0 and 1) or -4 (lanes 2 and 3). A first walk with far timestamps
+only gives the walk length, 1,040 cycles. In a second walk the timestamps in
+the 81 cycles around the zone's estimated commit (its share of the measured
+walk length) rotate between a leaving bin, the entering bin in the same ring
+slot and the far bin. The readout after each walk checks every count, and the
+run prints the longest latency of the second walk (6 cycles).
+
+Pipeline model replays
+----------------------
+
+Each row of ``tests/cases/murphi_replay.txt`` names a case file, the origin,
+the preload of the zone, the code of the stream, whether a boundary is
+sampled at cycle 0, the parameter that varies (the shift of the stream
+against the boundary, or its period) and its range, the stream's first edge,
+period and length, the timestamps sent after the rebase, and a limit on
+``REBASE_CYCLES``. The four lanes replay four values of the varied parameter
+at once, each from a new initialization, and every replay ends with a frame
+end whose packets are checked against the model. Before a row is replayed the
+bench reads its case file, which must still state the row's ``INIT_ORIGIN``
+(or take its setup from another case) and name the row's code, so a case that
+is rewritten fails the run until its row follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - replay
+   * - ``murphi_bin_forwarding.txt``
+     - one timestamp 1 to 8 cycles before the boundary, and pairs 1 to 3
+       cycles apart without a rebase
+   * - ``murphi_clear_collision.txt``
+     - code 41 held for 64 cycles from 0 to 7 cycles after the boundary,
+       origin 41 moving by -1
+   * - ``murphi_commit_behind_stamp.txt``
+     - code 40 held for 64 cycles from 0 to 7 cycles after the boundary,
+       origin 40 moving by +1, then 20 timestamps each at codes 47 and 48
+   * - ``murphi_commit_starvation.txt``
+     - code 100 every fourth cycle for 2,000 cycles (``REBASE_CYCLES`` at
+       most 1,280), and in every cycle for 2,000 cycles
+   * - ``murphi_pending_drop.txt``
+     - code 40 held for 64 cycles from 0 to 7 cycles after the boundary,
+       origin 41 moving by -1
+   * - ``murphi_state_forwarding.txt``
+     - ambient pairs 1 to 5 cycles apart without a rebase
+
 
 In the reset cases a transfer that ends before the reset must pass. One in
 flight must end with ``apb_pslverr`` under ``rst_n`` alone, and under
@@ -185,7 +279,48 @@ reset value and the held write is not replayed. After ``presetn`` alone
 ``INIT_ORIGIN`` holds the old or the written value and keeps it, and the
 lanes, which run traffic through the reset, are checked by the final frame.
 
-All runs together take about 2.5 s of CPU time.
+All runs together take about 8 to 10 s of CPU time, of which
+``test=limits`` takes about 6.5 s.
+
+Mutants
+-------
+
+``signoff run signoff/hist_top.toml --only mutants`` takes about 7 minutes
+with three cores. The draw on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - before the back-to-back reads, the coupling and ``test=limits``
+     - 23
+     - 16
+   * - now
+     - 26
+     - 16
+
+The back-to-back reads catch an APB bridge that completes an access phase
+without a setup, the coupling catches a wrong descending BIST address, and
+``test=limits`` catches ``OVERRUN.FRAME`` saturating early. These survive:
+
+- a clear mask bit of one candidate run stuck at 0 (``lane_rebase_calc``,
+  slot 2). The window moves in ``test=rebase`` clear slot 2 for moves of -4,
+  -1, +1 and +4. A mutant in the candidate of run 2 or 3 only changes moves
+  forced by the clamp from an origin above 16376, whose entering slots still
+  hold zeros from the initialization;
+- ``a_reads`` stuck at 0 in the write control (``hist_lane``). The clear
+  collision replay does not reach the edge where a clear meets a read of its
+  word at full size;
+- ``ts_ready`` raised while a timestamp waits, when the next slot is free.
+  It only accepts more timestamps, and the specification does not fix the
+  ready pattern during a rebase;
+- an unreset first stage of the APB request synchronizer, which the clock
+  flushes during every reset of the minimum length;
+- in control logic, a state read register loaded in idle cycles, an unreset
+  and a stuck valid bit of the operation word at A, and a BIST wait counter
+  bit during the march, none of which reaches an output.
 
 Positions taken on the specification
 ------------------------------------
@@ -204,8 +339,12 @@ choice, and each one can fail against a design that reads it differently:
   that such timestamps count under the old or the new origin.
 - The tracker word is written for every rebased zone, also when the run sum
   is below ``REBASE_MIN``.
-- The absorbed stall is the plan's 18 cycles as a total per readout. It
-  rests on a record latency of 10 cycles, and every cycle less adds one.
+- The absorbed stall is the plan's 20 cycles as a total per readout
+  (``ABSORBED_STALL`` in the bench). The plan derives it from a record
+  latency of 8 cycles.
+- A zone whose run sum is below ``REBASE_MIN`` keeps an origin above 16376.
+  The interface note only says that it does not move, and the plan says that
+  the clamp applies once the run sum reaches ``REBASE_MIN``.
 - ``BIST_STATUS.BUSY`` falls when March C- ends, and the initialization that
   follows shows as ``STATUS.INIT_BUSY``.
 - ``STATUS`` reads 0 after the power-on initialization.
@@ -224,8 +363,16 @@ Not checked
   during reset, BIST and initialization, acceptances at or after the second
   edge after a frame end, and acceptances before a lane's zone 64 packet
   has left.
-- Saturation of a bin at 65535 and of the ambient count at 262143, and the
-  ``INIT_ORIGIN`` values above 16376.
+- Count latency while counts saturate. The bench fails no run on a latency
+  above 6 cycles, because the goal reads the printed figure.
+- ``OVERRUN.SUBFRAME`` saturation, and frame ends near the end of a readout,
+  where the edge at which a held frame end starts the next readout is not
+  specified.
+- The exact cycle of a zone's commit in the single-zone walk. Its window is
+  estimated from the first walk, and the zone's reads and commit are only
+  seen through the candidate sets.
+- Faults that March C- finds only in its descending elements, other than the
+  one coupling above.
 - That a write in flight during ``presetn`` takes effect at most once:
   repeating a register write leaves no trace at the ports.
 - Configuration changes while timestamps flow, scan, ``test_mode``, and the

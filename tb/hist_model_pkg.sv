@@ -87,13 +87,15 @@ package hist_model_pkg;
       if (runs[order[i]] > runs[best])
         best = order[i];
     origin = int'(zone.origin);
+    // A zone under REBASE_MIN keeps its origin, also above the clamp
     moved = origin;
-    if (runs[best] >= minimum)
+    if (runs[best] >= minimum) begin
       moved = origin + moves[best];
-    if (moved < 0)
-      moved = 0;
-    if (moved > ORIGIN_LIMIT)
-      moved = ORIGIN_LIMIT;
+      if (moved < 0)
+        moved = 0;
+      if (moved > ORIGIN_LIMIT)
+        moved = ORIGIN_LIMIT;
+    end
 
     result = zone;
     for (int bin = moved; bin < moved + 8; bin++)
@@ -189,8 +191,13 @@ package hist_model_pkg;
               result.port = port;
             end
           end
-          if (writes[element] >= 0)
+          if (writes[element] >= 0) begin
+            int coupled;
             memory[address] = {32{writes[element] == 1}};
+            coupled = sram_probe_pkg::coupled_to(macro_index, address);
+            if (coupled >= 0 && coupled < words)
+              memory[coupled] = memory[address];
+          end
         end
     return result;
   endfunction

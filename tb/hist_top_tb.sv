@@ -5,6 +5,8 @@ module hist_top_tb;
   localparam real PCLK_PERIOD = 40.0;
   localparam int  RESET_NS = 160;
   localparam int  STALE_CYCLES = 40;
+  localparam int  FAR_BIN = 12000;
+  localparam string REPLAY_TABLE = "tests/cases/murphi_replay.txt";
 
   localparam logic [11:0] ID            = 12'h000;
   localparam logic [11:0] CTRL          = 12'h004;
@@ -28,10 +30,11 @@ module hist_top_tb;
   localparam int BIST_BUSY    = 4;
   localparam int RO_PAUSED    = 5;
 
-  // Total stall that the readout FIFOs absorb at READOUT_FIFO_DEPTH = 16
-  localparam int ABSORBED_STALL = 18;
+  // Total output stall absorbed at READOUT_FIFO_DEPTH = 16, from the plan's
+  // derivation in "Output stall absorbed by the FIFO"
+  localparam int ABSORBED_STALL = 20;
 
-  typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE} profile_t;
+  typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE, WALK, SCRIPT} profile_t;
 
   // CLOCKS
   real  clk_period;
@@ -122,9 +125,25 @@ module hist_top_tb;
   int          load[4];               // 0 idle, 1 every cycle, 2 every second cycle
   int          peak_bin[4][128];
   int          focus_zone[4];
-  int          focus_bin;
+  int          focus_bin[4];
   int          round_robin[4];
   int          walk_cycles;
+  longint      window_from[4];
+  longint      window_to[4];
+  int          leave_bin[4];
+  int          enter_bin[4];
+  int          walk_step[4];
+
+  // SCRIPTED TRAFFIC
+  int          script_zone[4][$];
+  int          script_code[4][$];
+  int          stream_zone[4];
+  int          stream_code[4];
+  longint      stream_first[4];
+  longint      stream_last[4];
+  int          stream_period[4];
+  bit          stream_pending[4];
+  longint      sync_at;
 
   bit          accept_enabled;
   longint      blocked_since;
@@ -132,6 +151,7 @@ module hist_top_tb;
   realtime     accepted_at[4][$];
   longint      accepted_cycle[4][$];
   int          latency_max;
+  int          phase_latency_max;
   int          count_writes;
   longint      accepts_total;
 
@@ -226,9 +246,13 @@ module hist_top_tb;
   end
 
   // WATCHDOG
+  // The limits run counts an ambient value to 262143 and needs the longer limit.
+  int watchdog_ms;
+
   initial begin
-    #5ms;
-    fail("watchdog: the run did not end within 5 ms of simulated time");
+    wait (watchdog_ms > 0);
+    #(real'(watchdog_ms) * 1.0e6);
+    fail($sformatf("watchdog: the run did not end within %0d ms of simulated time", watchdog_ms));
     finish_run();
   end
 
@@ -449,7 +473,19 @@ module hist_top_tb;
       end
       ONE_ZONE: begin
         zone = focus_zone[lane];
-        bin = (focus_bin >= 0) ? focus_bin : far_bin();
+        bin = (focus_bin[lane] >= 0) ? focus_bin[lane] : far_bin();
+      end
+      WALK: begin
+        zone = focus_zone[lane];
+        bin = FAR_BIN;
+        if (cycle + 1 >= window_from[lane] && cycle + 1 <= window_to[lane]) begin
+          case (walk_step[lane] % 3)
+            0: bin = leave_bin[lane];
+            1: bin = enter_bin[lane];
+            default: bin = FAR_BIN;
+          endcase
+          walk_step[lane]++;
+        end
       end
       default: begin
         zone = 0;
@@ -460,10 +496,45 @@ module hist_top_tb;
       bin = 0;
   endfunction
 
+  // A stream offers a timestamp on every period-th edge of its window and holds it until it
+  // is accepted or the window closes. Outside a stream the lane sends its script in order.
+  function automatic void drive_script(int lane);
+    longint next_edge;
+    next_edge = cycle + 1;
+    if (ts_valid[lane] && ts_ready[lane])
+      stream_pending[lane] = 0;
+    if (stream_period[lane] > 0 && next_edge >= stream_first[lane] && next_edge <= stream_last[lane]) begin
+      if ((next_edge - stream_first[lane]) % stream_period[lane] == 0)
+        stream_pending[lane] = 1;
+      ts_valid[lane] <= stream_pending[lane];
+      ts_zone[lane] <= 7'(stream_zone[lane]);
+      ts_code[lane] <= 14'(stream_code[lane]);
+      return;
+    end
+    if (stream_pending[lane]) begin
+      stream_pending[lane] = 0;
+      ts_valid[lane] <= 1'b0;
+      return;
+    end
+    if (ts_valid[lane] && !ts_ready[lane])
+      return;
+    if (script_code[lane].size() == 0) begin
+      ts_valid[lane] <= 1'b0;
+      return;
+    end
+    ts_valid[lane] <= 1'b1;
+    ts_zone[lane] <= 7'(script_zone[lane].pop_front());
+    ts_code[lane] <= 14'(script_code[lane].pop_front());
+  endfunction
+
   function automatic void drive_lanes();
     for (int lane = 0; lane < 4; lane++) begin
       int zone;
       int bin;
+      if (profile == SCRIPT) begin
+        drive_script(lane);
+        continue;
+      end
       if (ts_valid[lane] && !ts_ready[lane] && load[lane] != 0)
         continue;
       if (profile == QUIET || load[lane] == 0 || (load[lane] == 2 && cycle % 2 == 0)) begin
@@ -546,11 +617,15 @@ module hist_top_tb;
                        lane, entry.macro_index, entry.address));
         continue;
       end
-      latency = int'((entry.captured - accepted_at[lane][0]) / clk_period + 0.5);
+      // A cast to int rounds to the nearest integer. The simulated period is 13.334 ns,
+      // so adding 0.5 first turned an exact 6 into 7.
+      latency = int'((entry.captured - accepted_at[lane][0]) / clk_period);
       void'(accepted_at[lane].pop_front());
       void'(accepted_cycle[lane].pop_front());
       if (latency > latency_max)
         latency_max = latency;
+      if (latency > phase_latency_max)
+        phase_latency_max = latency;
     end
     for (int lane = 0; lane < 4; lane++)
       if (tracking && accepted_cycle[lane].size() > 0 && cycle - accepted_cycle[lane][0] > STALE_CYCLES) begin
@@ -670,6 +745,12 @@ module hist_top_tb;
       fail("m_axis_tvalid high while rst_n is asserted");
     drive_lanes();
     drive_ready();
+    if (sync_at > 0) begin
+      sync_subframe <= (cycle + 1 == sync_at);
+      sync_frame <= 1'b0;
+      if (cycle + 1 > sync_at)
+        sync_at = 0;
+    end
   end
 
   // RESET AND CONFIGURATION
@@ -756,6 +837,35 @@ module hist_top_tb;
     wait_init("initialization after reset");
   endtask
 
+  // Reads the configuration back with psel held high from one transfer to the next, as
+  // APB3 allows. The bridge must take each setup phase right after the previous pready.
+  task automatic check_configuration();
+    logic [11:0] address[5];
+    logic [31:0] expected[5];
+    int waited;
+    address = '{BIN_SCALE, INIT_ORIGIN, AMBIENT_SHIFT, REBASE_MIN, CTRL};
+    expected = '{32'(scale), 32'(init_origin), 32'(ambient_shift), 32'(rebase_minimum), 32'h1};
+    @(posedge pclk);
+    for (int i = 0; i < 5; i++) begin
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b0;
+      apb_paddr <= address[i];
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (!apb_pready && waited < 64);
+      if (!apb_pready || apb_pslverr || apb_prdata !== expected[i])
+        fail($sformatf("back-to-back read of 0x%03h: pready %0d pslverr %0d data 0x%08h, expected 0x%08h",
+                       address[i], apb_pready, apb_pslverr, apb_prdata, expected[i]));
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
   task automatic configure(input int new_scale, input int origin, input int shift, input int minimum);
     scale = new_scale;
     ambient_shift = shift;
@@ -771,6 +881,7 @@ module hist_top_tb;
     accept_enabled = 1;
     set_tracking(1);
     write_reg(CTRL, 32'h1);
+    check_configuration();
   endtask
 
   task automatic set_peaks(input int spread_bins, input int offset);
@@ -790,7 +901,8 @@ module hist_top_tb;
   endtask
 
   task automatic check_overruns();
-    expect_reg(OVERRUN, {16'(expected_overrun_frame), 16'(expected_overrun_subframe)});
+    expect_reg(OVERRUN, {16'(expected_overrun_frame > 65535 ? 65535 : expected_overrun_frame),
+                         16'(expected_overrun_subframe > 65535 ? 65535 : expected_overrun_subframe)});
   endtask
 
   // RUNS
@@ -867,6 +979,9 @@ module hist_top_tb;
     frame_end(4000);
     check_overruns();
     expect_reg(FRAME_COUNT, 1);
+
+    run_moves();
+    expect_reg(FRAME_COUNT, 3);
   endtask
 
   task automatic run_readout();
@@ -934,6 +1049,7 @@ module hist_top_tb;
     sram_probe_pkg::inject(2, 163, 30, 0, 1);
     sram_probe_pkg::inject(5, 127, 0, 0, sram_probe_pkg::CELL);
     sram_probe_pkg::inject(7, 254, 16, 1, 0);
+    sram_probe_pkg::couple(3, 507, 505);
     for (int m = 0; m < 8; m++)
       expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
     for (int run = 0; run < 2; run++) begin
@@ -1005,7 +1121,7 @@ module hist_top_tb;
     set_peaks(24, -8);
     for (int lane = 0; lane < 4; lane++)
       focus_zone[lane] = (lane * 41 + 9) % 128;
-    focus_bin = -1;
+    focus_bin = '{-1, -1, -1, -1};
     set_load(1);
     profile = ONE_ZONE;
     wait_cycles(16600);
@@ -1067,6 +1183,366 @@ module hist_top_tb;
     check_overruns();
     expect_reg(FRAME_COUNT, 5);
     expect_reg(STATUS, 32'h0, 32'h1f);
+
+    // R12: one zone per lane at full load through a whole walk
+    run_single_zone_walk();
+
+    // pipeline model counterexamples at full size
+    run_replays();
+  endtask
+
+  // SCRIPT HELPERS
+  task automatic wait_script(input string what);
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      busy = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (script_code[lane].size() > 0 || ts_valid[lane] || stream_pending[lane])
+          busy = 1;
+      if (busy && cycle - start > 20000) begin
+        fail($sformatf("%s: scripted timestamps still waiting after 20000 cycles", what));
+        break;
+      end
+    end while (busy);
+  endtask
+
+  function automatic void queue_codes(int lane, int zone, int code, int count);
+    repeat (count) begin
+      script_zone[lane].push_back(zone);
+      script_code[lane].push_back(code);
+    end
+  endfunction
+
+  // A list such as "44:10,45:10" queues ten timestamps at code 44, then ten at 45
+  function automatic void queue_list(int lane, int zone, string list);
+    int start;
+    int code;
+    int count;
+    if (list == "-")
+      return;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if ($sscanf(list.substr(start, i - 1), "%d:%d", code, count) != 2)
+          fail($sformatf("replay table: cannot read \"%s\"", list));
+        else
+          queue_codes(lane, zone, code, count);
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic bit contains(string text, string key);
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key)
+        return 1;
+    return 0;
+  endfunction
+
+  // MURPHI REPLAYS
+  // Each row of the replay table gives the stimulus of one counterexample at full size. The
+  // case file must still state the setup and the code that the row uses, so a rewritten case
+  // fails here until its row follows it.
+  task automatic check_case_file(input string name, input int origin, input int code);
+    int file;
+    string line;
+    string text;
+    file = $fopen({"tests/cases/", name}, "r");
+    if (file == 0) begin
+      fail($sformatf("replay table names %s, which cannot be read", name));
+      return;
+    end
+    text = "";
+    while ($fgets(line, file) != 0)
+      text = {text, line};
+    $fclose(file);
+    if (contains(text, "INIT_ORIGIN = ") && !contains(text, $sformatf("INIT_ORIGIN = %0d", origin)))
+      fail($sformatf("%s no longer sets INIT_ORIGIN = %0d", name, origin));
+    if (contains(text, "As murphi_") == contains(text, "INIT_ORIGIN = "))
+      fail($sformatf("%s: INIT_ORIGIN is neither stated nor taken from another case", name));
+    if (!contains(text, $sformatf("code %0d", code)))
+      fail($sformatf("%s no longer names code %0d", name, code));
+  endtask
+
+  task automatic replay_case(input string name, input int origin, input string preload, input int zone,
+                             input int code, input int rebase, input string vary, input int from, input int to,
+                             input int first, input int period, input int count, input string after, input int limit);
+    int value;
+    logic [31:0] data;
+    check_case_file(name, origin, code);
+    if (vary != "shift" && vary != "period") begin
+      fail($sformatf("replay table: %s varies \"%s\"", name, vary));
+      return;
+    end
+    value = from;
+
+    // one value of the varied parameter per lane
+    while (value <= to) begin
+      bit active[4];
+      longint base;
+      longint last_edge;
+      configure(4095, origin, 11, 4);
+      profile = SCRIPT;
+      for (int lane = 0; lane < 4; lane++) begin
+        active[lane] = (value + lane <= to);
+        if (active[lane])
+          queue_list(lane, zone, preload);
+      end
+      wait_script({name, " preload"});
+      wait_cycles(20);
+
+      base = cycle + 40;
+      last_edge = base;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!active[lane])
+          continue;
+        stream_zone[lane] = zone;
+        stream_code[lane] = code;
+        stream_period[lane] = (vary == "period") ? value + lane : period;
+        stream_first[lane] = base + first + ((vary == "shift") ? value + lane : 0);
+        stream_last[lane] = stream_first[lane] + longint'(stream_period[lane]) * count - 1;
+        if (stream_last[lane] > last_edge)
+          last_edge = stream_last[lane];
+      end
+      if (rebase)
+        sync_at = base;
+      while (cycle <= last_edge + 2)
+        @(posedge clk);
+      for (int lane = 0; lane < 4; lane++)
+        stream_period[lane] = 0;
+
+      if (rebase) begin
+        wait_rebase({name, " rebase"});
+        read_reg(REBASE_CYCLES, data);
+        if (limit > 0 && data[15:0] > limit)
+          fail($sformatf("%s: REBASE_CYCLES %0d, over %0d", name, data[15:0], limit));
+      end
+      for (int lane = 0; lane < 4; lane++)
+        if (active[lane])
+          queue_list(lane, zone, after);
+      wait_script({name, " traffic after the rebase"});
+      profile = QUIET;
+      wait_cycles(10);
+      frame_end(4000);
+      check_overruns();
+      value += 4;
+    end
+  endtask
+
+  task automatic run_replays();
+    int file;
+    string line;
+    string name;
+    string preload;
+    string vary;
+    string after;
+    int origin;
+    int zone;
+    int code;
+    int rebase;
+    int from;
+    int to;
+    int first;
+    int period;
+    int count;
+    int limit;
+    int rows;
+    file = $fopen(REPLAY_TABLE, "r");
+    if (file == 0) begin
+      fail({"cannot read ", REPLAY_TABLE});
+      return;
+    end
+    rows = 0;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %d %s %d %d %d %s %d %d %d %d %d %s %d", name, origin, preload, zone, code, rebase,
+                  vary, from, to, first, period, count, after, limit) != 14) begin
+        fail($sformatf("replay table: cannot read line \"%s\"", line));
+        continue;
+      end
+      $display("replay %s: code %0d, %s %0d to %0d", name, code, vary, from, to);
+      replay_case(name, origin, preload, zone, code, rebase, vary, from, to, first, period, count, after, limit);
+      rows++;
+    end
+    $fclose(file);
+    if (rows == 0)
+      fail({REPLAY_TABLE, " holds no replay"});
+  endtask
+
+  // SINGLE-ZONE WALK (R12)
+  // Every lane sends all of its timestamps to one zone at full load through a whole walk.
+  // The first walk finds when the walk ends. In the second, the timestamps near the zone's
+  // commit alternate between a leaving bin, the entering bin in the same ring slot, and a
+  // bin far outside both windows.
+  task automatic preload_walk_zones(input int origin);
+    int zones[4] = '{127, 126, 127, 64};
+    profile = SCRIPT;
+    for (int lane = 0; lane < 4; lane++) begin
+      focus_zone[lane] = zones[lane];
+      if (lane < 2) begin
+        queue_codes(lane, zones[lane], origin + 5, 20);
+        queue_codes(lane, zones[lane], origin + 6, 20);
+        queue_codes(lane, zones[lane], origin + 7, 40);
+        leave_bin[lane] = origin + 1;
+        enter_bin[lane] = origin + 9;
+      end else begin
+        queue_codes(lane, zones[lane], origin, 40);
+        queue_codes(lane, zones[lane], origin + 1, 20);
+        queue_codes(lane, zones[lane], origin + 2, 20);
+        leave_bin[lane] = origin + 5;
+        enter_bin[lane] = origin - 3;
+      end
+      window_from[lane] = 0;
+      window_to[lane] = -1;
+      walk_step[lane] = 0;
+    end
+    wait_script("single-zone preload");
+  endtask
+
+  task automatic run_single_zone_walk();
+    logic [31:0] data;
+    int walk_length;
+    configure(4095, 200, 11, 4);
+    preload_walk_zones(200);
+    set_load(1);
+    profile = WALK;
+    wait_cycles(20);
+    pulse(0);
+    wait_rebase("single-zone walk at full load");
+    read_reg(REBASE_CYCLES, data);
+    walk_length = int'(data[15:0]);
+    $display("single-zone walk at full load: %0d cycles", walk_length);
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+
+    configure(4095, 200, 11, 4);
+    preload_walk_zones(200);
+    set_load(1);
+    for (int lane = 0; lane < 4; lane++) begin
+      longint commit_edge;
+      commit_edge = cycle + 21 + longint'(walk_length) * (focus_zone[lane] + 1) / 128;
+      window_from[lane] = commit_edge - 40;
+      window_to[lane] = commit_edge + 40;
+    end
+    phase_latency_max = 0;
+    profile = WALK;
+    wait_cycles(20);
+    pulse(0);
+    wait_rebase("single-zone walk with leaving and entering bins");
+    wait_cycles(60);
+    $display("single-zone walk with leaving and entering bins: longest count latency %0d cycles", phase_latency_max);
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+    check_overruns();
+  endtask
+
+  // WINDOW MOVES
+  // Each zone moves by -4, -1, +1 or +4 with a count left in the leaving bin whose ring slot
+  // the move clears, so a clear that misses a slot shows in the next packet.
+  task automatic run_moves();
+    int origins[2] = '{203, 202};
+    for (int phase = 0; phase < 2; phase++) begin
+      int origin;
+      origin = origins[phase];
+      configure(4095, origin, 11, 4);
+      profile = SCRIPT;
+      for (int lane = 0; lane < 4; lane++)
+        for (int zone = 0; zone < 128; zone++) begin
+          int densest;
+          int stale;
+          if (phase == 0) begin
+            densest = (zone % 2 == 0) ? origin : origin + 1;
+            stale = origin + 7;
+          end else begin
+            densest = (zone % 2 == 0) ? origin + 4 : origin + 5;
+            stale = origin;
+          end
+          for (int i = 0; i < 3; i++)
+            queue_codes(lane, zone, densest + i, 3);
+          queue_codes(lane, zone, stale, 2);
+        end
+      wait_script("preload for window moves");
+      profile = QUIET;
+      wait_cycles(10);
+      pulse(0);
+      wait_rebase("rebase with counts in the leaving bins");
+      frame_end(4000);
+    end
+    check_overruns();
+  endtask
+
+  // LIMITS
+  task automatic run_limits();
+    logic [31:0] data;
+
+    // origins above the clamp
+    for (int trial = 0; trial < 2; trial++) begin
+      configure(4095, trial == 0 ? 16383 : 16380, 11, 4);
+      set_peaks(8, -6);
+      set_load(2);
+      profile = PEAK;
+      wait_cycles(1000);
+      profile = QUIET;
+      wait_cycles(10);
+      pulse(0);
+      wait_rebase("rebase from origins above 16376");
+      frame_end(4000);
+    end
+
+    // a bin at 65535 in lanes 0 and 1, an ambient count at 262143 in lanes 2 and 3
+    // Saturated counts may write an unchanged word or none, so the write log is off here.
+    configure(4095, 1000, 11, 4);
+    set_tracking(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      focus_zone[lane] = (lane * 29 + 3) % 128;
+      focus_bin[lane] = (lane < 2) ? 1003 : -1;
+    end
+    set_load(1);
+    profile = ONE_ZONE;
+    wait_cycles(262200);
+    profile = QUIET;
+    wait_cycles(20);
+    set_tracking(1);
+    frame_end(4000);
+    focus_bin = '{-1, -1, -1, -1};
+
+    // counts start again from zero
+    set_peaks(24, -8);
+    profile = PEAK;
+    wait_cycles(600);
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+    check_overruns();
+
+    // OVERRUN.FRAME saturates. A frame end every second cycle keeps one held behind each
+    // readout. None is sent near the end of a readout, because the edge at which the held
+    // frame end starts the next readout is not visible at the ports.
+    pulse(1);
+    while (expected_overrun_frame <= 65536) begin
+      @(posedge clk);
+      if (readout_running && packet_index < 480 && !sync_subframe) begin
+        sync_subframe <= 1'b1;
+        sync_frame <= 1'b1;
+      end else begin
+        sync_subframe <= 1'b0;
+        sync_frame <= 1'b0;
+      end
+    end
+    @(posedge clk);
+    sync_subframe <= 1'b0;
+    sync_frame <= 1'b0;
+    wait_readout(6000);
+    check_overruns();
+    write_reg(OVERRUN, 0);
+    expected_overrun_frame = 0;
+    expected_overrun_subframe = 0;
+    check_overruns();
   endtask
 
   // RESETS
@@ -1198,7 +1674,7 @@ module hist_top_tb;
     // transfer lengths in pclk cycles, from the setup edge to the completing edge
     for (int write = 0; write < 2; write++) begin
       apb(write, INIT_ORIGIN, 60, data, error, abandoned);
-      length[write] = int'((apb_done_at - apb_setup_at) / PCLK_PERIOD + 0.5);
+      length[write] = int'((apb_done_at - apb_setup_at) / PCLK_PERIOD);
       $display("APB %s takes %0d pclk cycles", write ? "write" : "read", length[write]);
     end
 
@@ -1232,7 +1708,8 @@ module hist_top_tb;
     end
     profile = QUIET;
     walk_cycles = 8;
-    focus_bin = -1;
+    focus_bin = '{-1, -1, -1, -1};
+    sync_at = 0;
     stall_from = 0;
     stall_until = 0;
     ready_percent = 100;
@@ -1251,6 +1728,7 @@ module hist_top_tb;
     presetn = 1'b1;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    watchdog_ms = (test == "limits") ? 9 : 5;
 
     power_on();
     for (int m = 0; m < 8; m++)
@@ -1266,6 +1744,7 @@ module hist_top_tb;
       "bist":     run_bist();
       "directed": run_directed();
       "resets":   run_resets();
+      "limits":   run_limits();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(40);

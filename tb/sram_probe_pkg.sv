@@ -20,7 +20,15 @@ package sram_probe_pkg;
     logic [31:0] previous;
   } write_event_t;
 
+  // A write to address from also writes address to (an address decoder fault)
+  typedef struct {
+    int          macro_index;
+    int          from;
+    int          to;
+  } coupling_t;
+
   fault_t       faults[$];
+  coupling_t    couplings[$];
   write_event_t writes[$];
   bit           recording;
   int           instances[8];
@@ -81,8 +89,24 @@ package sram_probe_pkg;
     faults.push_back(fault);
   endfunction
 
+  function automatic void couple(int macro_index, int from, int to);
+    coupling_t coupling;
+    coupling.macro_index = macro_index;
+    coupling.from = from;
+    coupling.to = to;
+    couplings.push_back(coupling);
+  endfunction
+
+  function automatic int coupled_to(int macro_index, int address);
+    foreach (couplings[i])
+      if (couplings[i].macro_index == macro_index && couplings[i].from == address)
+        return couplings[i].to;
+    return -1;
+  endfunction
+
   function automatic void clear_faults();
     faults.delete();
+    couplings.delete();
   endfunction
 
   function automatic logic [31:0] read_through(int macro_index, int port, int address, logic [31:0] data);

@@ -47,6 +47,7 @@ module sram_1rw1r_core #(
   // PORT 0 WRITE OR READ AFTER THE FALLING EDGE
   always @(negedge clk0) begin
     logic [31:0] word;
+    int          coupled;
     if (!csb0_reg && !web0_reg) begin
       word = mem[addr0_reg];
       for (int b = 0; b < 4; b++)
@@ -54,6 +55,9 @@ module sram_1rw1r_core #(
           word[8*b +: 8] = din0_reg[8*b +: 8];
       sram_probe_pkg::note_write(captured0, macro_index, int'(addr0_reg), wmask0_reg, din0_reg, mem[addr0_reg]);
       mem[addr0_reg] = word;
+      coupled = sram_probe_pkg::coupled_to(macro_index, int'(addr0_reg));
+      if (coupled >= 0 && coupled < WORDS)
+        mem[coupled] = word;
       dout0 <= 'x;
     end else if (!csb0_reg) begin
       dout0 <= sram_probe_pkg::read_through(macro_index, 0, int'(addr0_reg), mem[addr0_reg]);
