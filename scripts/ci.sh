@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION
-step top_bench signoff run signoff/hist_top.toml --only lock,design,bench
+step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,goals,mutants
 step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench
 
 # PARTITION THROUGH PLACEMENT
