@@ -235,15 +235,26 @@ lacks room for a whole packet.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``model/lane_pipeline.m`` is a Murphi model of one lane's pipeline, cycle by
-cycle, and ``make model`` checks it with Rumur. One rule firing is one rising
-edge of ``clk``. The model holds the stages I1, I2, A, R and W with one
-operation each, the two-entry skid buffer, both memories with the SRAM timing
-above, the origin and ambient fields of state word 0, the bin ring slots (two
-to a word, written with a half-word mask), state forwarding three deep at A,
-bin forwarding two deep at W, the commit interlock, the pending-clear register
-and its clearing writes, the arbiter with its slot plan, and a rebase walk that
-reads every bin word of every zone in order and then commits each zone.
+``model/lane_pipeline.m`` is a Murphi model of one lane's pipeline as built,
+cycle by cycle, and ``make model`` checks it with Rumur. One rule firing is
+one rising edge of ``clk``. The model holds:
+
+- the head register and the planned ``ts_ready`` of ``lane_ingress``, and the
+  arbiter's slot plan, which reserves every second slot for the rebase while
+  the rebase runs, whether the rebase uses the slot or not;
+- the stages I1, I2, A, R and W with one operation each;
+- both memories with the SRAM timing above, the origin and ambient fields of
+  state word 0, and the bin ring slots (two to a word, written with a
+  half-word mask);
+- state forwarding three deep at A, and bin forwarding two deep at W with the
+  compares made at R, the pending-clear test below them, and the history
+  entry that drops the entering halves;
+- the pending-clear register, its retiring writes and the clear select with
+  its skip of the word that A reads;
+- the rebase controller: the walk over every bin word of every zone, the open
+  zone count, the collector's origin per zone, the two-cycle evaluation, the
+  result register, commit and tracker operations, the commit spacing and the
+  clear carriers.
 
 A read captured on the edge that writes the same word returns a separate
 undefined value in the whole word, and any use of it is an error. We reduce
@@ -254,12 +265,12 @@ value it read. A lost, stale or doubled increment of the tracked count then
 shows as a wrong bit, and because any timestamp can be the tracked one, every
 timestamp is covered.
 
-Each run starts from any set of origins, the rebase start pulse comes within
+Each run starts from any pair of origins, the rebase start pulse comes within
 the first three cycles, and a timestamp to any zone may be offered in every
-cycle until the walk has ended. The pipeline then drains and the idle checks
-apply. The bin of a timestamp and the move of a commit are chosen when the
-operation reaches A, because nothing uses them earlier, and this keeps the
-earlier stages small.
+cycle that ``ts_ready`` is high until the walk has ended. The pipeline then
+drains and the idle checks apply. The bin of a timestamp is chosen when it
+reaches A, and the new origin of a zone when the zone is evaluated, because
+nothing uses either earlier.
 
 .. list-table::
    :header-rows: 1
@@ -272,16 +283,16 @@ earlier stages small.
      - 2
    * - bin words per zone
      - 4
-     - 2
+     - 2 (the origin is taken with word 1 in both)
    * - window and ring slots
      - 8
      - 4
    * - absolute bins
      - 16384
-     - 6 (origin 0 to 2)
+     - 1 to 6 (origins 1 to 3)
    * - move
      - -4, -1, 0, +1, +4 (-7 at the clamp)
-     - -2 to +2, clamped
+     - any move that keeps the origin in 1 to 3
    * - counts
      - 16-bit bins, 18-bit ambient
      - one bit for the tracked count
@@ -289,52 +300,61 @@ earlier stages small.
      - unbounded
      - unbounded until the walk ends
 
+The origins start at 1 on purpose. With origins 0 to 2 a move of two bins
+enters slots 0 and 1, one word, which the commit's own clear covers, and the
+variants without the history drop and without the commit spacing passed. With
+origins 1 to 3 a move of two bins enters slots 1 and 2 in different words, as
+the design's moves of four and seven do.
+
 The model leaves out the following:
 
 - readout, initialization, the BIST hold and a frame end that stops a rebase;
-- the tracker word, the rebase arithmetic (the move is a free choice),
-  saturation and the scale multiply;
-- a commit that shares a slot with a bin read. With two zones every read has
-  issued before the first finder result is ready. Three zones ran past five
-  minutes (4.5 million states after 255 s, still growing);
-- moves of more than half the ring, and clears that span two words;
+- the tracker word's contents, the rebase arithmetic (the new origin is a
+  free choice), saturation and the scale multiply;
+- a commit that shares a slot with a bin read. With two zones of two words
+  every read has issued before the first result is ready. A third zone or
+  four words per zone would cover it, but already a seventh bin with origins
+  0 to 3 ran past five minutes (over 10 million states after 300 s);
 - a second walk that starts while clears of the first are pending.
 
 Decisions
 ^^^^^^^^^
 
-The model needed these rules, which are part of this specification. Each of
-the design switches at the top of the model removes one of them, and
-``make model`` runs every such variant and expects its error.
+These rules are part of this specification. Each design switch at the top of
+the model removes one of them, and ``make model`` runs every such variant and
+expects its error.
 
-- A commit loads its state write register and the pending-clear register at
-  the same edge, the end of its A. The SRAM captures the state write at E4.
-- A same-edge read and write of one word make the whole 32-bit word undefined,
-  not only the written half. W therefore forwards the whole merged word of a
-  timestamp write, and only the written halves of a clearing write.
-- A clearing write is not issued in a W cycle where the operation in A reads
-  the same bin word, because the unwritten half would read undefined and no
-  forwarding source holds it. The clear moves to the next rebase slot.
-- A timestamp that writes a pending slot clears that pending bit at the same
-  edge. A clearing write takes its mask from the pending bits in its W cycle,
-  so it never zeroes a count written after the commit.
-- The pending-clear register is one deep. A commit also waits until the
-  register is empty and no other commit is in I2 or A. Once the reads are done,
-  the rebase takes clear-only slots, so the walk ends when the last commit's
-  clears have landed.
-- A commit is issuable from the cycle after the W of its zone's last bin read.
-- While a commit that is ready is blocked by an older timestamp of its zone,
-  the arbiter plans every slot for the rebase and ``ts_ready`` stays low. The
-  zone drains and the commit issues within 6 cycles. Without this hold, one
-  timestamp every four cycles to the committing zone blocks the commit for
-  ever, because one of them is always between I2 and W.
-- Slot order within a cycle is: a timestamp that has waited one cycle, then
-  the rebase in a planned slot, then a waiting timestamp, then the rebase in
-  an unplanned slot. The plan alternates while the rebase has work, whether or
-  not the rebase uses its slot.
+- The pending-clear register loads at the end of the commit's stage R, on the
+  edge where the commit's state write lands and the last older count writes
+  its bin. Loading wins over retiring a slot on that edge (``PENDING_AT_R``).
+- The write-history entry made on that edge drops the halves of the entering
+  slots, so the operation one slot behind the commit reads zero there and not
+  the older count (``STALE_DROP``). It matters only when the entering slots
+  span more than one word, because the commit's own clear covers the first.
+- Any later write to a pending slot retires it, a count as well as a clear
+  (``PENDING_RETIRE``).
+- A clear skips the word that stage A reads on the same edge, because the
+  unwritten half would read undefined and no forwarding source holds it. The
+  clear moves to the next carrier (``CLEAR_SKIP``).
+- A commit waits until no commit is between I1 and R and the pending-clear
+  register was empty in the cycle before (``COMMIT_WAIT``), since the
+  register holds one zone.
+- While the rebase runs, the slot plan reserves every second slot for it
+  (``SLOT_PLAN``). A rebase operation also takes any slot that has no
+  timestamp waiting.
+- A same-edge read and write of one word make the whole 32-bit word
+  undefined. A count's history entry therefore holds the whole merged word,
+  and a clear's entry only the halves it wrote.
+- State forwarding is three deep (``STATE_FORWARD_DEPTH``) and bin forwarding
+  two deep (``BIN_FORWARD_DEPTH``).
 
 Properties
 ^^^^^^^^^^
+
+The reference follows issue order. It classifies a timestamp at A against
+the origin after every older commit, places the tracked count when the
+timestamp writes at W, and drops it when the commit of its zone reaches W
+with its bin outside the new window.
 
 .. list-table::
    :header-rows: 1
@@ -342,31 +362,38 @@ Properties
    * - property
      - check in the model
    * - every accepted timestamp is counted exactly once, in a bin or the
-       ambient count, under the origin after every older commit
-     - when idle, the tracked bit sits where an issue-order reference model
-       puts it, and every origin equals the reference
-   * - no bin leaves the window between a timestamp's window test and its
-       write (finding R2)
-     - at W, the timestamp's slot is not pending clear for a younger commit
-   * - no stale or undefined data is used
-     - the state word at A and the bin half-word at W (both halves for a
-       rebase read) equal the value that every older write has left, and are
-       never undefined
+       ambient count, under the origin in force when it reaches its bins
+     - every state word at A and every bin half-word at W (both halves for a
+       rebase read) equals the reference, and when idle the tracked bit sits
+       where the reference puts it and every origin equals the reference
+   * - a count into a leaving bin is discarded with that bin
+     - a timestamp never reads the dropped tracked count
+   * - no clear wipes a younger count
+     - a clear writes only slots whose reference is zero and that no count
+       has written since the commit
+   * - no undefined data is used
+     - the state word at A and the bin data at W are never undefined, and a
+       commit's origin is the one its result was computed from
    * - latency is at most 6 cycles (finding R3)
-     - no stage stalls after I1, and a timestamp never waits more than one
-       cycle in the skid buffer, which never overflows
-   * - the rebase walk completes (finding R6)
-     - a ready commit waits at most 6 cycles for its zone, and the end of the
-       walk can be reached from every state
+     - no stage stalls after I1, and the head register never holds a
+       timestamp for more than one cycle and is never overwritten
+   * - the rebase walk completes (findings R6 and R12)
+     - while the walk runs it takes a step (a read, commit or tracker
+       operation, an evaluation or a retired pending slot) at least every
+       8 cycles, and the pending-clear register is never overwritten
+
+A carrier whose clear is skipped is not a step, so a clear that never lands
+shows as a stall. With a limit of 7 cycles the good model fails, so 8 is the
+tight figure. A bounded step is a stronger check than Rumur's liveness
+property, which an environment that stops sending would meet, and the
+liveness search alone ran past five minutes.
 
 Results
 ^^^^^^^
 
-Runs use two threads and a limit of 300 s each. The good model explores its
-states in about 65 s, and the liveness check takes the rest. It took 139 s in
-the run below and up to 190 s under the load of other jobs. The whole target
-took 4 min 45 s. The two threads race to the first error, so the state counts
-of the broken variants change a little from run to run.
+Runs use two threads and a limit of 300 s each. The whole target took about
+10 minutes, and the good model took 181 and 186 s in two runs on a shared
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -379,43 +406,53 @@ of the broken variants change a little from run to run.
    * - good
      - none
      - no error
-     - 1,340,961
-     - 139 s
-   * - no_interlock
-     - no commit interlock
-     - bin left the window before the timestamp reached it
-     - 636,311
-     - 20 s
-   * - no_hold
-     - no hold for a blocked commit
-     - commit starved by timestamps of its zone
-     - 678,707
-     - 21 s
+     - 3,767,137
+     - 186 s
    * - state_forward_2
      - state forwarding two deep
      - undefined state word used at A
-     - 111,887
-     - 2 s
+     - 60,017
+     - under 1 s
    * - bin_forward_1
      - bin forwarding one deep
      - undefined bin data used by the rebase
-     - 236,056
-     - 3 s
+     - 168,637
+     - 4 s
+   * - no_stale_drop
+     - history entry keeps the entering halves
+     - discarded count read from an entering slot
+     - 1,814,126
+     - 83 s
+   * - pending_at_a
+     - pending clear set at the end of A
+     - undefined bin data used by a timestamp
+     - 912,863
+     - 39 s
+   * - no_retire
+     - a count does not retire its pending slot
+     - clear wiped a younger count
+     - 2,079,148
+     - 97 s
    * - no_clear_skip
      - clear issued against a read of its word
      - undefined bin data used by a timestamp
-     - 565,474
-     - 18 s
-   * - no_pending_drop
-     - pending bit kept after a timestamp write
-     - tracked count not where the reference puts it
-     - 1,262,214
-     - 47 s
+     - 885,973
+     - 37 s
+   * - no_commit_wait
+     - commit does not wait for the register to empty
+     - pending-clear register overwritten
+     - 2,279,812
+     - 113 s
+   * - no_slot_plan
+     - rebase keeps every slot while it runs
+     - timestamp waits more than one cycle
+     - 392
+     - under 1 s
 
-Each counterexample is written up for the top-level testbench as a case in
-``tests/cases/murphi_*.txt``, with the zones, codes and sync timing to replay
-it at full size. With a bound of 5 cycles on the commit wait the good model
-fails, so 6 is the tight figure.
+The two threads race to the first error, so the state counts of the broken
+variants change a little from run to run. Each counterexample is written up
+for the top-level testbench as a case in ``tests/cases/murphi_*.txt``, with
+the zones, codes and sync timing to replay it at full size.
 
 Readout and rebase arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,8 +513,11 @@ applied to the quotient, which truncates toward zero. Where ``s = 0`` the
 divider runs on a zero divisor and word 2 is forced to zero.
 
 The unit is busy for 16 cycles, and a record may arrive in the last of them.
-The lane issues a zone every 20 cycles and its record arrives about 10
-cycles later.
+The lane issues a zone every 20 cycles and its record arrives 8 cycles after
+the zone's first read issues. The fourth read issues three cycles after the
+first and leaves W four cycles later, ``lane_readout_ctrl`` registers the
+record valid on that edge, and ``lane_readout`` captures the record on the
+next one.
 
 ``rec_room`` is high while the FIFO's free words are at least the words still
 owed by the record in calculation plus five. The lane issues a zone only while
@@ -488,22 +528,24 @@ Output stall absorbed by the FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 We take the four lanes in step, as the sequencer starts them together, a
-record 10 cycles after its issue, and a merger that moves to the next lane in
-the cycle after ``ro_last``. The merger waits once for lane 0's word 2 in the
+record 8 cycles after its issue, and a merger that moves to the next lane in
+the cycle after ``ro_last``. A record pushes words 0 and 1 on the two edges
+after its capture and words 2 to 4 at E14 to E16, so 9, 10 and 22 to 24
+cycles after its issue. The merger waits once for lane 0's word 2 in the
 first zone. From then on the stream carries one word every cycle, and each
 lane gets a burst of five pops every 20 cycles.
 
 Lane 3 is served last, so its FIFO is the fullest when it issues its next
-zone. It then holds five words (three of the packet being sent and two of
-the next), and three words of the record in calculation are still owed. With
-16 entries that leaves 16 - 5 - 3 - 5 = 3 words of margin. A stall of
-``m_axis_tready`` delays every pop by its length. Counting back from lane 3's
-issue, its last pops lie 1, 2, 18, 19 and 20 cycles earlier, so a stall of 18
-cycles takes three pops away and is absorbed, and a stall of 19 cycles takes
-four and pauses lane 3 for one zone.
+zone. It then holds three words (the last word of the packet being sent and
+words 0 and 1 of the next), and three words of the record in calculation are
+still owed. With 16 entries that leaves 16 - 3 - 3 - 5 = 5 words of margin. A
+stall of ``m_axis_tready`` delays every pop by its length. Counting back from
+lane 3's issue, its last pops lie 1, 2, 3, 4 and 20 cycles earlier, so a
+stall of 20 cycles takes five pops away and is absorbed, and a stall of 21
+cycles takes six and pauses lane 3 for one zone.
 
 Note that the stream drains exactly as fast as the four lanes fill it, so the
-backlog of a stall stays until the readout ends. The 18 cycles are the total
+backlog of a stall stays until the readout ends. The 20 cycles are the total
 of all stalls in one readout, not a figure per stall.
 
 .. list-table::
@@ -514,20 +556,26 @@ of all stalls in one readout, not a figure per stall.
      - readout, first issue to last word (cycles)
    * - 8
      - none, lanes pause in every zone
-     - 3,093
-   * - 13
+     - 2,887
+   * - 11
      - 0
-     - 2,583
+     - 2,581
+   * - 13
+     - 2
+     - 2,581
    * - 16
-     - 18
-     - 2,583
+     - 20
+     - 2,581
    * - 32
-     - 79
-     - 2,583
+     - 81
+     - 2,581
 
-Depths below 13 pause without any stall, and 8 misses the 2,800-cycle frame
-gap. Every cycle of record latency beyond 10 takes one cycle off the absorbed
-stall.
+Depths below 11 pause without any stall, and 8 misses the 2,800-cycle frame
+gap. Every cycle of record latency beyond 8 would take one cycle off the
+absorbed stall. The first issue comes three cycles after the edge that
+samples the frame-end pulse. We checked every row of the table in simulation
+with the depth changed in a copy of the RTL, with stalls of the stated length
+and one cycle longer.
 
 Top units
 ---------

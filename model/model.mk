@@ -7,16 +7,11 @@ MODEL_TIMEOUT := 300
 
 # VARIANTS
 # Each broken variant flips one design switch and must stop on its own error.
-MODEL_VARIANTS := good no_interlock no_hold state_forward_2 bin_forward_1 no_clear_skip no_pending_drop
+MODEL_VARIANTS := good state_forward_2 bin_forward_1 no_stale_drop pending_at_a no_retire \
+                  no_clear_skip no_commit_wait no_slot_plan
 
 model_edit_good :=
 model_expect_good :=
-
-model_edit_no_interlock := s/^  COMMIT_INTERLOCK : 1;/  COMMIT_INTERLOCK : 0;/
-model_expect_no_interlock := bin left the window before the timestamp reached it
-
-model_edit_no_hold := s/^  COMMIT_HOLD : 1;/  COMMIT_HOLD : 0;/
-model_expect_no_hold := commit starved by timestamps of its zone
 
 model_edit_state_forward_2 := s/^  STATE_FORWARD_DEPTH : 3;/  STATE_FORWARD_DEPTH : 2;/
 model_expect_state_forward_2 := undefined state word used at A
@@ -24,11 +19,23 @@ model_expect_state_forward_2 := undefined state word used at A
 model_edit_bin_forward_1 := s/^  BIN_FORWARD_DEPTH : 2;/  BIN_FORWARD_DEPTH : 1;/
 model_expect_bin_forward_1 := undefined bin data used by the rebase
 
+model_edit_no_stale_drop := s/^  STALE_DROP : 1;/  STALE_DROP : 0;/
+model_expect_no_stale_drop := discarded count read from an entering slot
+
+model_edit_pending_at_a := s/^  PENDING_AT_R : 1;/  PENDING_AT_R : 0;/
+model_expect_pending_at_a := undefined bin data used by a timestamp
+
+model_edit_no_retire := s/^  PENDING_RETIRE : 1;/  PENDING_RETIRE : 0;/
+model_expect_no_retire := clear wiped a younger count
+
 model_edit_no_clear_skip := s/^  CLEAR_SKIP : 1;/  CLEAR_SKIP : 0;/
 model_expect_no_clear_skip := undefined bin data used by a timestamp
 
-model_edit_no_pending_drop := s/^  PENDING_DROP : 1;/  PENDING_DROP : 0;/
-model_expect_no_pending_drop := tracked count applied exactly once
+model_edit_no_commit_wait := s/^  COMMIT_WAIT : 1;/  COMMIT_WAIT : 0;/
+model_expect_no_commit_wait := pending-clear register overwritten
+
+model_edit_no_slot_plan := s/^  SLOT_PLAN : 1;/  SLOT_PLAN : 0;/
+model_expect_no_slot_plan := timestamp waits more than one cycle
 
 # BUILD AND RUN
 .PHONY: model model-always

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run below is at ss 1.60 V 100 C with 5% derates and 0.40 ns setup
+uncertainty, after placement with ideal clocks and estimated wiring. Hold at
+that stage is read before any hold repair. SRAM paths rest on typical-only
+views and are estimates. No run has been routed yet, so the DRC column is
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane-place-1
+     - hist_lane
+     - placement
+     - -2.902
+     - -133.640
+     - -0.138 (ss, ideal clocks)
+     - not run
+     - not run
+     - 155,737 um2 (59%)
+     - lane-place-rebase-depth.rst
+   * - lane-place-2
+     - hist_lane
+     - placement
+     - +0.456
+     - 0
+     - -0.197 (ss, reset removal, ideal clocks)
+     - not run
+     - not run
+     - 143,211 um2 (53%)
+     - lane-place-rebase-depth.rst
+   * - top-place-1
+     - hist_top
+     - placement and a global route estimate
+     - +1.307
+     - 0
+     - +0.060 (ff)
+     - 0 on every layer
+     - not run
+     - die 3,093.96 x 1,939.36 um, 43.6% flat
+     - top-place-first.rst
+
+Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
+aababb6 (top RTL and flow).
