@@ -50,6 +50,33 @@ empty.
      - not run
      - die 3,093.96 x 1,939.36 um, 43.6% flat
      - top-place-first.rst
+   * - lane-place-3
+     - hist_lane
+     - placement
+     - +0.100
+     - 0
+     - -0.186 (ss, reset removal, ideal clocks)
+     - not run
+     - not run
+     - 141,996 um2 (57%), 720 x 364.48 um
+     - this table (outline resized, see below)
+   * - top-place-2
+     - hist_top
+     - placement and a global route estimate
+     - +1.268
+     - 0
+     - +0.059 (ff)
+     - 0 on every layer
+     - not run
+     - die 3,093.96 x 1,939.36 um, 43.5% flat
+     - this table
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
+
+Run lane-place-2 placed at 53.4% against the floorplan check's band of 55 to
+60%, because the floorplan still allowed 10% of area for repair, which the
+3 ns miss of lane-place-1 had needed. With 3% allowed, lane-place-3 came out
+at 56.7% with taps on an outline 21.76 um lower (130 rows), and top-place-2
+was rerun on its views. Both are the state of the commit that adds this
+paragraph.

@@ -31,11 +31,12 @@ foreach flop [all_registers -edge_triggered -cells] {
 puts "hist_lane: $cell_count cells, $flop_count flops, [format %.0f $cell_area] um2 synthesized, [format %.0f $scan_area] um2 more for scan"
 
 # OUTLINE
-# Repair and port buffers add about 10% to the scanned area, and the taps take 1.6% of the core.
+# Repair and port buffers add about 3% to the scanned area once the rebase decision takes two cycles
+# (10% before, when repair fought a 3 ns miss), and the taps take 1.6% of the core.
 set target_utilization 0.575
 set core_width [expr {714.48 - 5.52}]
 set row_height 2.72
-set placed_area [expr {($cell_area + $scan_area) * 1.10}]
+set placed_area [expr {($cell_area + $scan_area) * 1.03}]
 set core_height [expr {$placed_area / ($target_utilization - 0.016) / $core_width}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_top [expr {5.44 + $rows * $row_height}]

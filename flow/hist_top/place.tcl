@@ -54,4 +54,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/place_c
 
 # PICTURE
 # Drawn last, because the session ends once the image is written.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/hist_top_place.png
+# The detailed view draws standard cells that are smaller than a pixel at this scale.
+save_image -resolution 3.2 -display_option {Misc/Detailed\ view true} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Layers/met4 false} \
+  -display_option {Layers/met5 false} $build/hist_top_place.png
