@@ -577,6 +577,13 @@ samples the frame-end pulse. We checked every row of the table in simulation
 with the depth changed in a copy of the RTL, with stalls of the stated length
 and one cycle longer.
 
+We keep ``READOUT_FIFO_DEPTH`` at 16. The first synthesis gave 20,401 cells
+for the lane at that depth, and each entry costs about 52 cells, so no depth
+in the accepted range brings the lane near the 15,000-cell estimate. The
+smallest depth that reads out without pausing (11) would save about 260
+cells, 1.3% of the lane, and absorb no stall at all. At 16 the FIFOs absorb
+20 cycles of ``m_axis_tready`` low in one readout.
+
 Top units
 ---------
 

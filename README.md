@@ -19,11 +19,28 @@ the top's own cells in the bands between them.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless a row says otherwise. Timing
+Figures come from commit 56272e2 (the RTL is unchanged since 9903597) unless a row says otherwise. Timing
 is after placement with ideal clocks, so it is not sign-off timing. SRAM
 timing rests on typical-only views and is an estimate.
 
-RESULTS_TABLE
+| target | specification | measured | source |
+|---|---|---|---|
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | setup met after placement with ideal clocks: `hist_lane` +0.100 ns, `hist_top` +1.268 ns | runs lane-place-3, top-place-2 |
+| hold | met at ss and ff | top +0.059 ns at ff; partition -0.186 ns at ss (reset removal, no hold repair yet) | lane-place-3, top-place-2 |
+| throughput | 4 timestamps per cycle | 4.000 (`FIGURE timestamps_per_cycle`, goal at least 3.99) | bench `test=workload` |
+| count latency | at most 6 cycles | 6 | bench, every run |
+| rebase at half load | at most 1,280 cycles | 962 | bench `test=rebase` |
+| readout | at most 2,800 cycles | 2,584 | bench `test=readout` |
+| BIST, eight macros | at most 12,000 cycles | 10,264 | bench `test=bist` |
+| readout FIFO | 8 to 32 words | 16, absorbs 20 cycles of output stall | bench `test=readout` |
+| scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 438 to 439 in each partition, 406, 408 and 406 (clk) and 67 (pclk) at the top | lane-place-3, top-place-2 |
+| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 20,401 synthesized, 24,033 placed (3,366 taps); top 5,504 synthesized, 45,269 placed (38,266 taps); flat 89,671 placed without taps | synthesis and placement reports |
+| utilization | 45% flat | 43.5% flat; partition 56.7% | top-place-2 |
+| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, 1.60:1); partition 720 x 364.48 um | top-place-2 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI |
+| pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3.77 million states, 186 s); each of 8 broken variants stops on its own error | `make model` |
+| coverage | 90% of lines and branches | not measured yet | |
+| static IR drop | 3% per rail (1% partition, 2% top) | not run yet | |
 
 ## State
 
@@ -34,11 +51,42 @@ made.
 
 Closed:
 
-CLOSED_LIST
+- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and
+  the review table (`doc/design_review.rst`, findings R1 to R12, each with its
+  test or run).
+- RTL of both levels at full size; the testbench and reference model pass all
+  nine runs, and the locked goals pass.
+- The Murphi model of the lane pipeline on the rule as built.
+- Constraints by mode for both levels, with the partition's port budgets; the
+  early sign-off runs (lock, sdc, constrained, exceptions, taps) pass at both
+  levels.
+- The flow through placement at both levels, the partition's floorplan and
+  scan check, and CI (`make ci`).
 
 Open:
 
-OPEN_LIST
+- Clock tree, hold repair, routing, GDS and the whole `signoff` run at either
+  level. `signoff/pending` lists every check that waits for them.
+- Flat timing across both levels, the scan shift simulation through every
+  chain, the four-state reset simulation and the IR-drop run.
+- Coverage and gate-level simulation. `[[crossing]]` entries for the APB
+  bridge and the resets are not written yet.
+- The cell estimates of the requirements are not met: the partition is
+  20,401 cells against about 15,000, and the design places 89,671 cells
+  (without taps) against about 71,000. No depth of the readout FIFO closes
+  that gap (plan, "Output stall absorbed by the FIFO").
+- Flat utilization is 43.5% against 45%, because the macro row sets the width.
+- Mutant survivors that no test catches yet: the rebase clear mask for slot 2
+  in one run, and the clear-collision stage-A read in `hist_lane`; four more
+  reach no output (doc/verification.rst).
+- SRAM timing rests on typical-only views (an estimate), and the one SRAM
+  Liberty file is read into both corners of the top (STA-1140), so fast-corner
+  SRAM paths are not trusted. pdngen left 8 met4 to met5 vias out at the bin
+  banks' south edge (PDN-0110).
+- The pipeline model leaves out readout, initialization, BIST, a commit that
+  shares a slot with a bin read, and clears across three words (plan,
+  "Pipeline model").
+- Repeated logic: the two collar modules share their BIST sequencing code.
 
 ## Use
 
