@@ -1140,7 +1140,8 @@ in y, for 3,093.96 um by 1,939.36 um (6.00 mm2). The flat utilization
 estimate is 43.9%, just under the 45% target, because the macro rows set the
 width.
 
-The first placement, on the partitions' own abstracts, confirms the estimate:
+The placement on the partitions' own abstracts (run top-place-2) confirms the
+estimate:
 
 .. list-table::
    :header-rows: 1
@@ -1148,11 +1149,11 @@ The first placement, on the partitions' own abstracts, confirms the estimate:
    * - figure
      - placed
    * - top standard cells, taps included
-     - 116,962 um2 (6,978 cells and 37,305 taps)
+     - 118,464 um2 (7,003 cells and 38,266 taps)
    * - ``hist_lane`` standard cells, taps included
-     - 143,211 um2 each
+     - 141,996 um2 each
    * - flat utilization over the 5.95 mm2 core
-     - 43.6%
+     - 43.5%
    * - global route, busiest layer
      - met2 at 8.3%, no overflow on any layer
 
@@ -1187,7 +1188,9 @@ Placement rules
 
 The macros are found by master name and ordered by instance name, so bank
 ``n`` and state memory ``n`` (``u_bin_collarn``, ``u_state_collarn``) go with
-``u_lanen``. Row positions with the first netlists:
+``u_lanen``. Row positions of run top-place-2, as the floorplan stage
+computes them (the placed macros sit 0.29 to 0.67 um higher, which is still
+open):
 
 .. list-table::
    :header-rows: 1
@@ -1199,7 +1202,7 @@ The macros are found by master name and ordered by instance name, so bank
    * - partitions
      - 644.64 um
    * - state memories
-     - 1,114.40 um (top edge 1,511.90 um)
+     - 1,086.80 um (top edge 1,484.30 um)
 
 Pins
 ~~~~

@@ -36,6 +36,10 @@ step lane_early signoff run signoff/hist_lane.toml --early build/hist_lane/5_pla
 step top_synth make --no-print-directory THREADS=$THREADS hist_top-synth
 step top_early signoff run signoff/hist_top.toml --early build/hist_top/1_synth.v
 
+# TOP THROUGH PLACEMENT
+step top_place make --no-print-directory THREADS=$THREADS hist_top-place
+step top_floorplan_check make --no-print-directory THREADS=$THREADS hist_top-check hist_top-check-fault
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

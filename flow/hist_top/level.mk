@@ -28,7 +28,8 @@ LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_F
 # With the placeholder this file is only read, so the top never starts the partition's own flow.
 LANE_SYNTH_STAT := $(BUILD)/hist_lane/synth_stat.txt
 
-.PHONY: hist_top-synth hist_top-floorplan hist_top-pdn hist_top-scan hist_top-place hist_top-clean
+.PHONY: hist_top-synth hist_top-floorplan hist_top-pdn hist_top-scan hist_top-place hist_top-check \
+        hist_top-check-fault hist_top-clean
 
 hist_top-synth: $(TOP_BUILD)/1_synth.v
 hist_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -119,6 +120,21 @@ $(eval $(call top_stamp,place,$(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TO
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.inputs
 	$(call top_openroad,place)
+
+# CHECKS
+# Utilization is counted flat, so the check also reads the partition's own placed database.
+TOP_CHECK = TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(BUILD)/hist_lane openroad -no_init -no_splash -exit -threads $(THREADS)
+
+hist_top-check: $(TOP_BUILD)/5_place.odb $(BUILD)/hist_lane/5_place.odb
+	$(TOP_CHECK) scripts/check_top_floorplan.tcl
+
+# The check must fail on the placed top with state memory 1 turned to R0, and name that item.
+hist_top-check-fault: $(TOP_BUILD)/5_place.odb $(BUILD)/hist_lane/5_place.odb
+	$(TOP_CHECK) tests/cases/hist_top_flipped_sram.tcl > $(TOP_BUILD)/logs/check_flipped_sram.log 2>&1
+	CHECK_DB=$(TOP_BUILD)/check_flipped_sram.odb $(TOP_CHECK) scripts/check_top_floorplan.tcl \
+	  > $(TOP_BUILD)/logs/check_flipped_sram_result.log 2>&1; status=$$?; \
+	  cat $(TOP_BUILD)/logs/check_flipped_sram_result.log; test $$status -ne 0
+	grep -q '^FAIL macro orientation: u_state_collar1/u_ram/u_macro in R0' $(TOP_BUILD)/logs/check_flipped_sram_result.log
 
 hist_top-clean:
 	rm -rf $(TOP_BUILD)
