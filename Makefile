@@ -18,6 +18,17 @@ include flow/hist_top/level.mk
 bench:
 	signoff run signoff/hist_top.toml --only lock,design,bench
 
+# OWN CHECKS
+RESET_X_SRAMS ?= kit
+
+.PHONY: reset-x reset-x-fault
+
+reset-x:
+	scripts/reset_x.sh --srams $(RESET_X_SRAMS)
+
+reset-x-fault:
+	scripts/reset_x.sh --srams $(RESET_X_SRAMS) --fault
+
 # CI
 ci:
 	scripts/ci.sh

@@ -282,6 +282,110 @@ lanes, which run traffic through the reset, are checked by the final frame.
 All runs together take about 8 to 10 s of CPU time, of which
 ``test=limits`` takes about 6.5 s.
 
+Four-state reset simulation
+---------------------------
+
+We also run a short Icarus simulation of ``hist_top`` in which every
+register and memory word starts at X, to show that no control output is
+unknown once the resets have acted. ``make reset-x`` builds the RTL in the
+order of the file list in ``design.json`` with the bench
+``tests/reset_x/hist_top_reset_x_tb.sv``, the PDK's functional model of
+``sky130_fd_sc_hd__sdlclkp_1`` (``-DFUNCTIONAL -DUNIT_DELAY=#0``) and the
+SRAM models. ``scripts/reset_x.sh`` prints a PASS or FAIL line for each
+check, ends with the count of both, and exits with 1 on a miss and 2 when the
+simulation cannot be built or run.
+
+The stimulus is kept to what the interface note allows:
+
+- ``clk`` runs at 13.334 ns (each half period rounded to the picosecond) with
+  its first rising edge at 3 ns, so that no edge meets the release.
+  ``pclk`` runs at 40 ns.
+- ``rst_n`` and ``presetn`` are asserted together at time 0 and released at
+  160 ns, the minimum length. The power-on reset is applied once.
+- ``tsN_zone`` and ``tsN_code`` are X whenever ``tsN_valid`` is low, and the
+  APB address, direction, data and ``apb_penable`` whenever ``apb_psel`` is
+  low. ``scan_in`` is X throughout. ``tsN_valid``, ``m_axis_tready`` and the
+  sync inputs are X until 10 ns before the release. ``test_mode`` and
+  ``scan_en`` are 0.
+- One APB read is made during the reset. After the release the bench reads
+  ``ID``, sets ``CTRL.ENABLE``, writes an unlisted address and offers
+  timestamps in about five cycles of eight per lane. A subframe boundary
+  follows, then a frame end whose 2,560 words are taken with
+  ``m_axis_tready`` high in three cycles of four, and a BIST start that is
+  refused during the readout. ``m_axis_tready`` stays low until the frame
+  end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - sampled at
+     - must be
+   * - ``tsN_ready``, ``m_axis_tvalid``
+     - every ``clk`` edge from time 0 to the third edge after the release
+     - 0
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - the access edge of the transfer during the reset
+     - 1, 1 and zero
+   * - ``tsN_ready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``scan_out``
+     - every ``clk`` edge from the third edge after the release to the end
+     - 0 or 1 in every bit
+   * - ``apb_pready``, ``apb_pslverr``
+     - every ``pclk`` edge from the third edge after the release to the end
+     - 0 or 1
+
+Icarus 13 cannot read the project's SRAM models. ``tb/sram_probe_pkg.sv``
+declares unpacked structs, which Icarus does not support, and
+``tb/models/sram_1rw1r_core.sv`` (line 56) calls ``note_write`` as a
+statement through its package scope, which the Icarus parser rejects. The
+check therefore uses the PDK's OpenRAM models by default (``RESET_X_SRAMS=kit``),
+from
+copies made under ``build/reset_x/`` at run time with ``VERBOSE`` cleared
+and the memory array declared before its first use. These models give no X
+when a port 1 read meets a port 0 write of the same word on one edge, so the
+script counts such pairs and prints the count as a NOTE.
+
+``make reset-x-fault`` copies ``rtl/top/merger.sv`` to ``build/``, deletes the
+reset value of ``m_axis_tvalid`` and passes only when the check then fails on
+``m_axis_tvalid``. Because ``m_axis_tready`` is low until the frame end, the
+output register is not reloaded before then and stays X.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAM models
+     - result
+   * - ``make reset-x RESET_X_SRAMS=tb``
+     - ``tb/models``
+     - fails, Icarus cannot read the two files above
+   * - ``make reset-x``
+     - OpenRAM
+     - 15 passed, 0 failed, 5,834 ``clk`` edges after the reset, about 4 s
+   * - ``make reset-x-fault``
+     - OpenRAM
+     - check 13 passed, 2 failed (``m_axis_tvalid`` X at all 15 edges in
+       reset and at 2,385 edges after it), so the target passes
+
+Every control output was seen at both 0 and 1 except ``scan_out``, which the
+RTL ties to 0 until scan insertion. The kit run counts 18 same-address read
+and write pairs.
+
+The simulation leaves out:
+
+- the scan modes, where ``scan_out`` is not checked;
+- either reset alone, a reset during traffic and a second reset in one run;
+- the data outputs ``m_axis_tdata`` and ``apb_prdata`` outside the transfer
+  during the reset;
+- the X that the project's SRAM models return on a same-address read and
+  write, which the OpenRAM models do not give;
+- netlists, which ``signoff`` simulates with Verilator.
+
+Note that a single power-on reset is enough here. The reset synchronizer's
+flops fall from X to 0 at time 0, which every register behind it sees as a
+reset edge. Under Verilator they start at 0 and give no edge, which is why
+the main bench resets twice at power-on.
+
 Mutants
 -------
 

@@ -27,6 +27,9 @@ step() {
 step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,goals,mutants
 step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench
 
+# FOUR-STATE RESET
+step reset_x make --no-print-directory reset-x reset-x-fault
+
 # PARTITION THROUGH PLACEMENT
 step lane_place make --no-print-directory THREADS=$THREADS hist_lane-place
 step lane_floorplan_check make --no-print-directory THREADS=$THREADS hist_lane-check hist_lane-check-fault
