@@ -60,15 +60,20 @@ Closed:
 - Constraints by mode for both levels, with the partition's port budgets; the
   early sign-off runs (lock, sdc, constrained, exceptions, taps) pass at both
   levels.
-- The flow through placement at both levels, the partition's floorplan and
-  scan check, and CI (`make ci`).
+- The flow through placement at both levels, the floorplan and scan checks of
+  both levels, the four-state reset simulation (Icarus, on the kit's OpenRAM
+  models, because Icarus cannot read the bench's SRAM models), and CI
+  (`make ci`).
 
 Open:
 
 - Clock tree, hold repair, routing, GDS and the whole `signoff` run at either
   level. `signoff/pending` lists every check that waits for them.
 - Flat timing across both levels, the scan shift simulation through every
-  chain, the four-state reset simulation and the IR-drop run.
+  chain and the IR-drop run.
+- The placed SRAMs sit 0.29 to 0.67 um above the rows that the floorplan
+  stage computes, so their top edges miss the planned offset from the
+  6.9 um grid.
 - Coverage and gate-level simulation. `[[crossing]]` entries for the APB
   bridge and the resets are not written yet.
 - The cell estimates of the requirements are not met: the partition is
@@ -100,6 +105,7 @@ pipeline model.
 |---|---|
 | `make ci` | the test command: bench, partition flow through placement, floorplan check, early sign-off runs of both levels |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
+| `make reset-x` | the four-state reset simulation, and `make reset-x-fault` its bad input |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI, about 5 minutes) |
 | `make hist_lane-place` | synthesis, floorplan, power grid, scan and placement of the partition |
 | `make hist_lane-abstract` | LEF and Liberty views of the placed partition, one corner per session |
