@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run below is at ss 1.60 V 100 C with 5% derates and 0.40 ns setup
-uncertainty, after placement with ideal clocks and estimated wiring. Hold at
-that stage is read before any hold repair. SRAM paths rest on typical-only
-views and are estimates. No run has been routed yet, so the DRC column is
-empty.
+uncertainty. Placement runs use ideal clocks and estimated wiring, and their
+hold is read before any hold repair. Clock tree and global route runs use the
+propagated clock with wiring estimated from placement or from the global
+route, and their hold is read at ff after repair. SRAM paths rest on
+typical-only views and are estimates. No run has been routed in detail yet,
+so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,66 @@ empty.
      - not run
      - die 3,093.96 x 1,939.36 um, 43.5% flat
      - this table
+   * - lane-cts-1
+     - hist_lane
+     - clock tree
+     - +0.052
+     - 0
+     - +0.041 (ff)
+     - not run
+     - not run
+     - 150,094 um2 (60%)
+     - lane-cts-grt.rst
+   * - lane-cts-2
+     - hist_lane
+     - clock tree
+     - +0.060
+     - 0
+     - +0.039 (ff)
+     - not run
+     - not run
+     - 150,582 um2 (60%)
+     - lane-cts-grt.rst
+   * - lane-grt-1
+     - hist_lane
+     - global route, stopped unfinished
+     - not read
+     - not read
+     - not read
+     - not cleared after 50 extra iterations
+     - not run
+     - 150,094 um2 (60%) from the tree
+     - lane-cts-grt.rst
+   * - lane-grt-2
+     - hist_lane
+     - global route and antenna repair
+     - -1.681
+     - -33.360
+     - +0.030 (ff)
+     - 0 on every layer
+     - not run
+     - 151,558 um2 (60%)
+     - lane-cts-grt.rst
+   * - lane-grt-3
+     - hist_lane
+     - global route, repair and antenna repair (database not written)
+     - -0.366
+     - -0.764
+     - +0.062 (ff)
+     - 0 on every layer
+     - not run
+     - 151,618 um2 (60%)
+     - lane-cts-grt.rst
+   * - lane-grt-4
+     - hist_lane
+     - global route, repair and antenna repair, twice
+     - +0.053
+     - 0
+     - +0.018 (ff)
+     - 0 on every layer
+     - not run
+     - 151,792 um2 (61%)
+     - lane-cts-grt.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

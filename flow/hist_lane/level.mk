@@ -7,7 +7,7 @@ LANE_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 LANE_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 .PHONY: hist_lane-synth hist_lane-floorplan hist_lane-pdn hist_lane-scan hist_lane-place hist_lane-abstract \
-        hist_lane-check hist_lane-check-fault hist_lane-clean FORCE
+        hist_lane-cts hist_lane-grt hist_lane-check hist_lane-check-fault hist_lane-clean FORCE
 
 hist_lane-synth: $(LANE_BUILD)/1_synth.v
 hist_lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
@@ -15,6 +15,8 @@ hist_lane-pdn: $(LANE_BUILD)/3_pdn.odb
 hist_lane-scan: $(LANE_BUILD)/4_scan.odb
 hist_lane-place: $(LANE_BUILD)/5_place.odb
 hist_lane-abstract: $(LANE_BUILD)/hist_lane.lef
+hist_lane-cts: $(LANE_BUILD)/6_cts.odb
+hist_lane-grt: $(LANE_BUILD)/7_grt.odb
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, so a rebuilt but identical database stops the chain.
@@ -74,6 +76,18 @@ $(eval $(call lane_stamp,place,$(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $
 
 $(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/place.inputs
 	$(call lane_openroad,place)
+
+# CLOCK TREE
+$(eval $(call lane_stamp,cts,$(LANE_BUILD)/5_place.odb $(LANE_FLOW)/cts.tcl $(LANE_SDC)))
+
+$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/cts.inputs
+	$(call lane_openroad,cts)
+
+# GLOBAL ROUTE
+$(eval $(call lane_stamp,grt,$(LANE_BUILD)/6_cts.odb $(LANE_FLOW)/grt.tcl $(LANE_SDC)))
+
+$(LANE_BUILD)/7_grt.odb: $(LANE_BUILD)/grt.inputs
+	$(call lane_openroad,grt)
 
 # ABSTRACT
 # One session for each corner, because a view written with several corners loaded takes the slow clock-to-output.
