@@ -26,7 +26,8 @@ timing rests on typical-only views and is an estimate.
 | target | specification | measured | source |
 |---|---|---|---|
 | `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | setup met after placement with ideal clocks: `hist_lane` +0.100 ns, `hist_top` +1.268 ns | runs lane-place-3, top-place-2 |
-| hold | met at ss and ff | top +0.059 ns at ff; partition -0.186 ns at ss (reset removal, no hold repair yet) | lane-place-3, top-place-2 |
+| hold | met at ss and ff | top +0.059 ns at ff after placement; partition +0.018 ns at ff after its tree and global route | top-place-2, lane-grt-4 |
+| partition after clock tree and global route | setup met at ss | +0.053 ns at ss, TNS 0, no overflow, no antenna violations, 151,792 um2 (61%), estimated RC from the platform | lane-grt-4 |
 | throughput | 4 timestamps per cycle | 4.000 (`FIGURE timestamps_per_cycle`, goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962 | bench `test=rebase` |
@@ -67,8 +68,11 @@ Closed:
 
 Open:
 
-- Clock tree, hold repair, routing, GDS and the whole `signoff` run at either
-  level. `signoff/pending` lists every check that waits for them.
+- Detailed routing, GDS and the whole `signoff` run at either level; the
+  clock tree and global route exist for the partition only (`make
+  hist_lane-grt`, outside CI), with hold at ff only 0.018 ns above zero and a
+  register clock spread of 0.86 ns that the port-register skew check may not
+  pass. `signoff/pending` lists every check that waits for them.
 - Flat timing across both levels, the scan shift simulation through every
   chain and the IR-drop run.
 - The placed SRAMs sit 0.29 to 0.67 um above the rows that the floorplan
