@@ -137,7 +137,7 @@ var
   tracked_bin : bin_t;
   tracked_used : boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function in_window(b : bin_t; o : origin_t) : boolean;
 begin

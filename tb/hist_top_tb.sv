@@ -1191,7 +1191,7 @@ module hist_top_tb;
     run_replays();
   endtask
 
-  // SCRIPT HELPERS
+  // SCRIPT TASKS
   task automatic wait_script(input string what);
     longint start;
     bit busy;
