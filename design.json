@@ -76,7 +76,9 @@
       "+test=resets",
       "+test=workload +seed=2",
       "+test=resets +seed=3",
-      "+test=limits"
+      "+test=limits",
+      "+test=frames",
+      "+test=origins"
     ]
   },
   "spec": "doc/plan.rst",

@@ -129,3 +129,70 @@ the finding and its state at the commit that this file belongs to.
        through a whole walk, with counts to leaving and entering bins around
        the commit; every run prints ``FIGURE count_latency_cycles``, goal at
        most 6); pipeline model with this rule
+   * - R13
+     - The plan started a rebase only at boundaries that were not frame ends,
+       and the readout cleared the bins without moving the window. With one
+       subframe per frame no window ever moved, and with two, every second
+       move was missing. A reference model written from the plan skipped the
+       same moves, so the comparison passed.
+     - high
+     - The readout moves every window at the frame end by the rebase rule on
+       the frame's raw counts, with the rebase calculation shared, and writes
+       the new origin with the cleared ambient count and a new tracker word.
+       The packet keeps the origin in force during the frame. After a stopped
+       rebase, zones not reached move at the readout.
+     - bench run ``test=frames`` (a target that moves four bins at every
+       boundary with one and with two subframes per frame, and a frame end
+       that stops a rebase, each checked against the expected origin)
+   * - R14
+     - After an odd number of transfers the bridge rested with its toggles at
+       1. ``presetn`` alone cleared the ``clk``-side synchronizer, the toggle
+       copy and the ``pclk`` holding registers asynchronously, at slightly
+       different times. A ``clk`` edge between them saw the toggles differ
+       and wrote a partly cleared address and data into the register file,
+       which ``presetn`` does not reset. ``rst_n`` alone did the same towards
+       the ``pclk`` side. RTL simulation clears all the flops at once, so the
+       bench passed.
+     - high
+     - The bridge uses a four-phase handshake, and no reset acts on the
+       request, the acknowledge or the registers that they qualify. A reset
+       can only hold the ``pclk`` side's control, which raises a request one
+       edge after a clean load, and a falling request is never a transfer.
+       A request that rises while ``clk_rst_n`` is low is acknowledged with an
+       error and not presented.
+     - ``scripts/apb_bridge_checks.sh`` (``test=resets`` with both seeds and
+       ``test=bist``, with a checker bound in the bridge that fails when a
+       crossing source changes between edges of its own clock or when a
+       transfer is presented or completes without an APB setup phase behind
+       it); bench run ``test=resets`` (each reset alone at rest after one,
+       two and three transfers)
+   * - R15
+     - After reset or BIST every zone started at ``INIT_ORIGIN``, one value for
+       all of them. At 64 codes per bin a target at code 8,000 is in bin 125
+       while the windows cover bins 0 to 7, so every echo went to the ambient
+       count, and the rebase, which only sees the eight stored bins, never
+       moved a window toward it. No zone could be given an origin of its own,
+       and a change of ``SCALE`` left the origins in the old units.
+     - high
+     - ``ORIGIN_LOAD`` (0x028) gives one zone of the named lanes the origin
+       in ``INIT_ORIGIN`` and clears its bins, ambient count and tracker word
+       through the lanes' initialization walk. It is refused unless the
+       sequencer is idle. Every origin is 0 after reset, and software loads
+       the origins again, or runs ``CTRL.INIT``, after changing ``SCALE``.
+     - bench run ``test=origins`` (a target at code 8,000 at 64 codes per
+       bin, in the ambient count at origin 0 and in the window after loads
+       made under full-load traffic, and a load refused during a rebase)
+   * - R16
+     - Eight subframes of 20 background counts per bin, and a window that
+       moved after the fourth. The bin that entered counted 80 background and
+       60 echo counts, but the ambient count covered the whole frame, so the
+       readout subtracted 160 and reported 0 where 60 was right. The model
+       followed the same rule, and static windows hid it.
+     - high
+     - State word 1 keeps the subframe in which each ring slot entered, and
+       the readout subtracts ``floor(a * (N - e) / N)`` from each bin, with
+       ``N`` the subframes of the frame. The tracker in the same word is cut
+       to ``k*``, the move and whether the run sum reached ``REBASE_MIN``.
+     - bench run ``test=frames`` (one zone per lane with moves after the
+       2nd, 4th, 5th and 7th subframe, peak, sum and position checked by
+       hand, all packets against the model)

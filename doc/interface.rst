@@ -150,7 +150,9 @@ timestamp per cycle, and the four lanes together take four per cycle.
   ``CTRL.INIT`` command;
 - while ``CTRL.ENABLE`` is 0;
 - while BIST runs;
-- from the frame end until the lane's readout has read its last zone;
+- for a few cycles of an ``ORIGIN_LOAD`` command, in the lanes that it names;
+- from the frame end until the lane's readout has read and moved its last
+  zone;
 - in the cycles that a rebase takes for itself (at most every second cycle
   while the rebase has work).
 
@@ -180,8 +182,10 @@ ports.
 Rebase
 ------
 
-At a subframe boundary that does not end a frame, every lane rebases its 128
-zones in order. For each zone the rebase reads the raw counts ``b[0]`` to
+Every window moves at every subframe boundary. At a boundary that does not
+end a frame, every lane rebases its 128 zones in order, and at a frame end the
+readout moves each zone by the same rule after reading it out (see Readout).
+For each zone the rebase reads the raw counts ``b[0]`` to
 ``b[7]`` in window order and forms the six run sums
 ``r[k] = b[k] + b[k+1] + b[k+2]`` for ``k`` = 0 to 5. The densest run ``k*`` is
 the one with the largest sum; among equal sums the first in the order
@@ -210,10 +214,30 @@ origin is clamped to 0 to 16376. Counts in bins that stay inside the window
 are kept, and bins that enter the window start at zero. Counts of bins that
 leave the window are discarded. The ambient count is kept.
 
-The rebase also records the densest run in the zone's tracker word:
-bits 13:0 hold ``O + k*`` (the absolute bin where the run starts, with the
-origin from before the move) and bits 31:14 hold ``r[k*]``. The tracker word
-is zero after initialization and is kept by the readout.
+Each zone has a tracker word, which is zero after initialization. The rebase
+writes it for every zone it evaluates, also where the run sum is below
+``REBASE_MIN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - ``r[k*]`` reached ``REBASE_MIN``
+   * - 30:27
+     - move applied, two's complement (-7 to +4 with the clamp)
+   * - 26:24
+     - ``k*``
+   * - 23:0
+     - entry subframe of each ring slot: slot ``s`` (absolute bin ``n`` with
+       ``n mod 8 = s``) at bits ``3s+2:3s``
+
+The subframe index counts the subframe boundaries since the last frame end,
+ignored ones included, and stops at 7, so the first subframe of a frame has
+index 0 and the eighth and later ones have index 7. A bin that enters the
+window in a rebase gets the index of the boundary that started that rebase,
+and the other slots keep theirs.
 
 A rebase of one lane takes at most 1,280 cycles with that lane loaded at one
 timestamp every two cycles. The cycles of the last rebase, from the boundary
@@ -233,8 +257,19 @@ zone it forms the ambient estimate per bin
 
   ``a = min(ambient >> AMBIENT_SHIFT.SHIFT, 65535)``
 
-and the corrected counts ``c[i] = max(b[i] - a, 0)``, for window offsets
-``i`` = 0 to 7. The peak is the offset ``p`` in 1 to 6 that gives the largest
+and for each window offset ``i`` = 0 to 7 the share of it that fell while
+that bin was counting,
+
+  ``a[i] = floor(a * max(N - e[i], 0) / N)``
+
+where ``N`` is the index of the frame's last subframe plus one (1 to 8) and
+``e[i]`` the entry subframe of the bin's ring slot. The corrected counts are
+``c[i] = max(b[i] - a[i], 0)``. A bin that counted for the whole frame has
+``e[i] = 0`` and loses ``a`` itself. For example, with eight subframes of 20
+background counts per bin, ``a`` is 160, and a bin that entered after the
+fourth subframe (``e = 4``) with 80 background and 60 echo counts loses 80
+and keeps 60. Past eight subframes ``N`` stays at 8 and every later bin is
+taken to have counted one eighth of the frame. The peak is the offset ``p`` in 1 to 6 that gives the largest
 ``s = c[p-1] + c[p] + c[p+1]``; among equal sums the lowest ``p`` wins. With
 ``s > 0`` the centroid is
 
@@ -242,8 +277,16 @@ and the corrected counts ``c[i] = max(b[i] - a, 0)``, for window offsets
 
   ``position = ((O + p) << 8) + q``
 
-in absolute bins with eight fraction bits. The readout then clears the zone's
-bins and ambient count. The origin and the tracker word are kept.
+in absolute bins with eight fraction bits.
+
+The readout then clears the zone's bins and ambient count and moves its
+window for the next frame. The move applies the rebase rule (run sums, tie
+order, ``REBASE_MIN``, clamp and tracker bits 31:24) to the raw counts
+``b[i]`` of the frame, before the ambient subtraction, and sets every entry
+subframe to 0. Since every bin is cleared, no entering bin needs a clear of
+its own. The packet reports the origin and the
+tracker word that were in force during the frame, and the next frame's
+packet shows the moved origin and the new tracker word.
 
 Each zone gives a packet of five words:
 
@@ -294,7 +337,7 @@ Each zone gives a packet of five words:
      - zero
    * - 4
      - 31:0
-     - tracker word
+     - tracker word (see Rebase)
 
 The stream carries the packets of lane 0 zone 0, lane 1 zone 0, lane 2 zone 0,
 lane 3 zone 0, lane 0 zone 1 and so on, 512 packets and 2,560 words for each
@@ -326,13 +369,14 @@ The sequencer reacts to ``sync_subframe`` pulses, sampled at the pin register.
    * - rebase running
      - ignored, ``OVERRUN.SUBFRAME`` counts
      - each lane stops its rebase after the zone that is committing, and readout
-       starts; zones not yet rebased keep their origins
+       starts; zones not yet rebased keep their origins through the frame and
+       move only at the readout, while rebased zones move again there
    * - readout running
      - ignored, ``OVERRUN.SUBFRAME`` counts
      - held, ``OVERRUN.FRAME`` counts; a second frame end while one is held
        only counts. The held frame end starts a readout when the running one
        ends
-   * - BIST or initialization
+   * - BIST, initialization or a zone load
      - ignored, ``OVERRUN.SUBFRAME`` counts
      - ignored, ``OVERRUN.FRAME`` counts
 
@@ -385,7 +429,8 @@ Reserved bits read zero.
      - 13:0
      - RW
      - 0
-     - origin that initialization writes to every zone
+     - origin that initialization writes to every zone, and a zone load to
+       one zone
    * - 0x010
      - ``AMBIENT_SHIFT``
      - 3:0
@@ -460,6 +505,19 @@ Reserved bits read zero.
      - RO
      - 0
      - cycles of the last rebase, from the boundary to the last lane's end
+   * - 0x028
+     - ``ORIGIN_LOAD``
+     - 6:0
+     - W
+     - 0
+     - ``ZONE``: zone to load; reads 0
+   * -
+     -
+     - 11:8
+     - W
+     - 0
+     - ``LANES``: one bit per lane; writing a nonzero value loads ``ZONE`` in
+       those lanes; reads 0
    * - 0x040
      - ``BIST_CTRL``
      - 0
@@ -509,12 +567,43 @@ Reserved bits read zero.
      - 0
      - macro m failed
 
-A write of ``CTRL.INIT`` or ``BIST_CTRL.START`` is refused with
-``apb_pslverr`` high, and has no effect, unless the sequencer is idle: no
-rebase, readout, held frame end, initialization or BIST. Configuration
+A write of ``CTRL.INIT``, ``BIST_CTRL.START`` or ``ORIGIN_LOAD`` with
+``LANES`` not zero is refused with ``apb_pslverr`` high, and has no effect,
+unless the sequencer is idle: no rebase, readout, held frame end,
+initialization, zone load or BIST. Configuration
 registers (``BIN_SCALE``, ``INIT_ORIGIN``, ``AMBIENT_SHIFT``, ``REBASE_MIN``)
 take effect at once; changing one while timestamps flow or a rebase or readout
 runs gives counts that mix the old and new value.
+
+Window origins
+~~~~~~~~~~~~~~
+
+Every origin is 0 after ``rst_n``, because ``INIT_ORIGIN`` resets to 0 and the
+initialization that follows the release writes it to every zone. ``CTRL.INIT``
+and the initialization after BIST write the current ``INIT_ORIGIN`` to every
+zone.
+
+A write to ``ORIGIN_LOAD`` gives one zone its own starting origin. In each lane
+named in ``LANES``, zone ``ZONE`` takes ``INIT_ORIGIN`` as its origin, and its
+eight bins, ambient count and tracker word are cleared, as an initialization
+would leave them. Other zones and lanes are not touched. Software writes
+``INIT_ORIGIN`` and then ``ORIGIN_LOAD``, once for each zone number and each
+origin that the lanes need there, so 512 zones take at most 512 loads. A write with ``LANES`` zero is no command and is never
+refused.
+
+During a load ``STATUS.INIT_BUSY`` is 1 and the named lanes hold
+``tsN_ready`` low for at least four cycles. A timestamp to the loaded zone
+accepted before ``tsN_ready`` falls is counted before the load, so its count is
+cleared with the rest of the zone. One accepted after ``tsN_ready`` rises again
+counts against the loaded origin. A load keeps the sequencer out of the idle
+state for at most 9 cycles, less than one APB transfer takes, so loads
+written back to back are not refused.
+
+Origins are in bins of the ``BIN_SCALE`` in force when they were written, and a
+change of ``SCALE`` does not convert them. Software must load every zone's
+origin again, or run ``CTRL.INIT``, after changing ``SCALE``. With 64 codes per
+bin (``SCALE`` = 63), for example, a target at code 8,000 lies in bin 125,
+and a zone counts it only once its origin is between 118 and 125.
 
 Memory BIST
 -----------
@@ -553,7 +642,7 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 two-stage synchronizers. Each must be held low for at least 4 cycles of
-``pclk`` (160 ns), which covers two stages of both clocks.
+``pclk``, which is 12 cycles of ``clk`` (160 ns).
 
 .. list-table::
    :header-rows: 1
@@ -564,14 +653,17 @@ two-stage synchronizers. Each must be held low for at least 4 cycles of
      - The ``clk`` domain returns to its reset state: registers to their reset
        values, lanes idle with ``tsN_ready`` low, the stream idle with
        ``m_axis_tvalid`` low, BIST results cleared. The memories keep their
-       contents until the initialization that follows the release. The APB
-       bridge is reset on both sides, so a transfer in flight completes with
-       ``apb_pslverr`` high, and any transfer while the reset lasts completes
-       with an error and has no effect.
+       contents until the initialization that follows the release. The
+       ``pclk`` side of the APB bridge is held in reset, so a transfer in
+       flight completes with ``apb_pslverr`` high, and any transfer while the
+       reset lasts completes with an error. Neither leaves an effect behind
+       the reset.
    * - ``presetn`` alone
-     - The APB bridge is reset on both sides. A transfer in flight is
-       abandoned; a write in flight has taken effect or not, never twice.
-       The register file, the lanes and the stream are not affected.
+     - The ``pclk`` side of the APB bridge is reset, and the master abandons a
+       transfer in flight. A write in flight takes effect exactly once if the
+       bridge had passed it on before the reset, and otherwise not at all.
+       The register file, the lanes and the stream are not affected, and no
+       transfer is presented to the register file because of the reset.
    * - both
      - Both of the above.
 
@@ -579,11 +671,13 @@ While either reset is asserted, or its synchronized copy in the ``pclk``
 domain has not been released, a transfer completes in its first access cycle
 with ``apb_pslverr`` high and ``apb_prdata`` zero, and has no effect. The
 ``pclk`` side leaves reset on the second rising edge of ``pclk`` after both
-``presetn`` and the synchronized ``rst_n`` are high; a transfer whose setup
+``presetn`` and the synchronized ``rst_n`` are high. A transfer whose setup
 phase starts after that completes normally, and one that starts before it
-completes with an error. After ``rst_n`` rises, the lanes initialize their
-memories (``STATUS.INIT_BUSY``) and then accept timestamps once
-``CTRL.ENABLE`` is 1.
+completes with an error. A transfer may wait in its access phase for up to
+five ``pclk`` cycles more than usual, when it follows another at once or
+when a reset has cut a transfer that the bridge had passed on. After
+``rst_n`` rises, the lanes initialize their memories (``STATUS.INIT_BUSY``)
+and then accept timestamps once ``CTRL.ENABLE`` is 1.
 
 Scan
 ----
@@ -607,7 +701,8 @@ Where requests meet
    * - a timestamp against its zone's rebase commit
      - counted once, against the old or the new origin (see Rebase)
    * - timestamps offered after a frame end
-     - not accepted until the lane's readout has read its last zone; they are
+     - not accepted until the lane's readout has read and moved its last zone;
+       they are
        then counted into the next frame
    * - a timestamp accepted at the edge that samples the frame-end pulse, or
        at the next edge
@@ -617,6 +712,12 @@ Where requests meet
      - as in the sequencing table
    * - ``BIST_CTRL.START`` during a rebase, readout or initialization
      - refused with ``apb_pslverr``
+   * - ``ORIGIN_LOAD`` during a rebase, readout, initialization, zone load or
+       BIST
+     - refused with ``apb_pslverr``, no zone changes
+   * - a timestamp to a zone that is being loaded
+     - counted before the load and cleared with the zone if accepted before
+       ``tsN_ready`` falls, else counted against the loaded origin
    * - APB transfer during either reset
      - error, no effect
    * - reads of ``OVERRUN`` and a counting event in the same cycle

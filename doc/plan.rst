@@ -56,6 +56,16 @@ Lane ports
      - in
      - 1
      - BIST owns the memories: no operation issues and ``ts_ready`` is low
+   * - ``ctl_subframe``
+     - in
+     - 3
+     - subframe index within the frame, from the sequencer (see Readout and
+       rebase arithmetic)
+   * - ``ctl_load``, ``ctl_load_zone``
+     - in
+     - 1, 7
+     - one-cycle pulse from the sequencer that initializes zone
+       ``ctl_load_zone`` alone with ``cfg_init_origin``
    * - ``sts_init_busy``, ``sts_rebase_busy``, ``sts_readout_busy``, ``sts_ro_paused``
      - out
      - 1
@@ -132,11 +142,11 @@ owns words ``2z`` and ``2z + 1``.
      - 31:14
      - ambient count
    * - 1
-     - 13:0
-     - tracker: start of the densest run at the last rebase
+     - 23:0
+     - entry subframe of each ring slot, slot ``s`` at bits ``3s+2:3s``
    * - 1
-     - 31:14
-     - tracker: its run sum
+     - 31:24
+     - tracker of the last move (interface note, Rebase)
 
 A timestamp reads exactly one state word (word 0).
 
@@ -227,9 +237,9 @@ shares a slot with a later bin read wherever one follows, so only the last
 one or two commits take slots of their own: at most 514 slots, of the 640
 free slots in 1,280 cycles at half load.
 
-Readout issues one zone every 20 cycles (four bin reads and one state read
-through the pipeline, then the clears), and pushes five words into the
-readout FIFO once the centroid divider has finished. It pauses while the FIFO
+Readout issues one zone every 20 cycles (four bin reads that also clear the
+bins, then a commit and a tracker write that move the window), and pushes
+five words into the readout FIFO once the centroid divider has finished. It pauses while the FIFO
 lacks room for a whole packet.
 
 Pipeline model
@@ -308,7 +318,8 @@ the design's moves of four and seven do.
 
 The model leaves out the following:
 
-- readout, initialization, the BIST hold and a frame end that stops a rebase;
+- readout, initialization and the zone load, the BIST hold and a frame end
+  that stops a rebase;
 - the tracker word's contents, the rebase arithmetic (the new origin is a
   free choice), saturation and the scale multiply;
 - a commit that shares a slot with a bin read. With two zones of two words
@@ -477,6 +488,32 @@ in parallel with the compare, so only a one-hot select follows it.
 - ``moved`` is high exactly when the clear mask is not zero.
 - The tracker start ``O + k*`` wraps at 14 bits.
 
+The readout moves every window at the frame end with the same unit, which is
+idle then because a readout never overlaps a rebase. In readout mode the
+collector rotates by the record's origin and gives that origin to the
+calculation. The run sums load on the edge where the record arrives (the same
+registered copy of the fourth read leaving W that ``lane_readout`` uses), and
+the result register loads one cycle later with a zero clear mask, because the
+readout has already written zeros over all eight bins. The zone's commit
+issues in the cycle after the record arrives and enters stage A one cycle
+after the result register has loaded, which leaves a cycle of margin. Its
+tracker write follows in the next slot. The commit reads state word 0, which the first read of the zone has
+already written back with the ambient count cleared, and writes the new
+origin over it. Timestamps are locked out for the whole walk, so no count can
+land between the zone's reads and its commit.
+
+The sequencer's ``ctl_subframe`` counts the boundaries of the frame, ignored
+ones included, from 0 after each frame end and saturating at 7. It changes on
+the edge that samples ``ctl_rebase`` or ``ctl_readout``, so the rebase takes
+it one edge after its start. The result register writes state word 1 whole:
+the calculation's 8-bit tracker in bits 31:24, and the entry subframes with
+that index in the slots of the clear mask and the zone's old entries
+elsewhere. The old entries come from the collector, which keeps state word 1
+per zone parity like the origin. For the readout's move every entry is zero.
+A bin that enters after a boundary that the walk ignores is still marked
+with the walk's own index, so that the entry does not depend on where the
+walk stood when the pulse came.
+
 The readout (``lane_readout``) takes one zone record at a time and works
 through a fixed schedule. Edge E0 captures the record.
 
@@ -486,24 +523,41 @@ through a fixed schedule. Edge E0 captures the record.
    * - edge
      - work
      - FIFO push
-   * - E1
-     - ambient estimate ``a`` (16 bits, saturated)
-     - word 0
-   * - E2
-     - corrected counts ``c`` (16 bits) written over the raw counts
-     - word 1
-   * - E3
+   * - E1 to E4
+     - corrected counts ``c`` (16 bits) of two offsets per cycle, 0 and 1
+       first, written over the raw counts
+     - words 0 and 1 at E1 and E2
+   * - E5
      - peak one-hot from the six 18-bit window sums, lowest offset on a tie
      -
-   * - E4
+   * - E6
      - peak sum ``s``, sign and magnitude of ``c[p+1] - c[p-1]``
      -
-   * - E5 to E13
+   * - E7 to E15
      - restoring divide, one quotient bit per cycle
      -
-   * - E14 to E16
+   * - E16 to E18
      - position ``((O + p) << 8) + q``, truncated to 22 bits
      - words 2, 3 and 4
+
+The ambient correction needs ``a / N`` and ``a mod N`` (interface note,
+Readout). They are worked out before the record arrives. The edge where the
+collector takes state word 0 is registered, and on the next edge
+``a = min(ambient >> AMBIENT_SHIFT, 65535)`` is loaded into a 16-bit register
+that then shifts out ``a`` and takes in the quotient, four bits a cycle, with
+a 3-bit remainder. That ends one edge before the record is captured. ``N`` is
+the sequencer's ``ctl_subframe`` plus one, taken on the ``ctl_readout`` edge
+before the sequencer clears the index.
+
+Two correction units take ``count[0]`` and ``count[1]``, and the count bank
+moves down by two offsets each cycle, so after four cycles the corrected
+counts are back in window order. Each unit finds the entry ``e`` of its
+offset from state word 1 (ring slot ``(O + i) mod 8``), forms
+``m = N - e``, and subtracts ``m * (a / N) + floor(m * (a mod N) / N)``,
+which equals ``floor(a * m / N)``. The first term is a shift-add of three
+terms, the second a 6-bit by 4-bit division. Two units instead of eight
+parallel subtractors cost two cycles of schedule, which the 20-cycle zone
+spacing has room for.
 
 Because ``|c[p+1] - c[p-1]| <= s``, the quotient magnitude is at most 256 and
 needs nine bits, so the divider takes nine iterations with an 18-bit
@@ -512,7 +566,7 @@ at ``|d| >> 1`` with ``|d|[0]`` as the first bit shifted in, and the sign is
 applied to the quotient, which truncates toward zero. Where ``s = 0`` the
 divider runs on a zero divisor and word 2 is forced to zero.
 
-The unit is busy for 16 cycles, and a record may arrive in the last of them.
+The unit is busy for 18 cycles, and a record may arrive in the last of them.
 The lane issues a zone every 20 cycles and its record arrives 8 cycles after
 the zone's first read issues. The fourth read issues three cycles after the
 first and leaves W four cycles later, ``lane_readout_ctrl`` registers the
@@ -530,22 +584,22 @@ Output stall absorbed by the FIFO
 We take the four lanes in step, as the sequencer starts them together, a
 record 8 cycles after its issue, and a merger that moves to the next lane in
 the cycle after ``ro_last``. A record pushes words 0 and 1 on the two edges
-after its capture and words 2 to 4 at E14 to E16, so 9, 10 and 22 to 24
+after its capture and words 2 to 4 at E16 to E18, so 9, 10 and 24 to 26
 cycles after its issue. The merger waits once for lane 0's word 2 in the
 first zone. From then on the stream carries one word every cycle, and each
 lane gets a burst of five pops every 20 cycles.
 
 Lane 3 is served last, so its FIFO is the fullest when it issues its next
-zone. It then holds three words (the last word of the packet being sent and
-words 0 and 1 of the next), and three words of the record in calculation are
-still owed. With 16 entries that leaves 16 - 3 - 3 - 5 = 5 words of margin. A
-stall of ``m_axis_tready`` delays every pop by its length. Counting back from
-lane 3's issue, its last pops lie 1, 2, 3, 4 and 20 cycles earlier, so a
-stall of 20 cycles takes five pops away and is absorbed, and a stall of 21
-cycles takes six and pauses lane 3 for one zone.
+zone. It then holds five words (the last three words of the packet being
+sent and words 0 and 1 of the next), and three words of the record in
+calculation are still owed. With 16 entries that leaves 16 - 5 - 3 - 5 = 3
+words of margin. A stall of ``m_axis_tready`` delays every pop by its length.
+Counting back from lane 3's issue, its last pops lie 1, 2, 18, 19 and 20
+cycles earlier, so a stall of 18 cycles takes three pops away and is
+absorbed, and a stall of 19 cycles takes four and pauses lane 3 for one zone.
 
 Note that the stream drains exactly as fast as the four lanes fill it, so the
-backlog of a stall stays until the readout ends. The 20 cycles are the total
+backlog of a stall stays until the readout ends. The 18 cycles are the total
 of all stalls in one readout, not a figure per stall.
 
 .. list-table::
@@ -556,21 +610,21 @@ of all stalls in one readout, not a figure per stall.
      - readout, first issue to last word (cycles)
    * - 8
      - none, lanes pause in every zone
-     - 2,887
+     - 3,093
    * - 11
-     - 0
-     - 2,581
+     - none, lanes pause
+     - 2,583
    * - 13
-     - 2
-     - 2,581
+     - 0
+     - 2,583
    * - 16
-     - 20
-     - 2,581
+     - 18
+     - 2,583
    * - 32
-     - 81
-     - 2,581
+     - 79
+     - 2,583
 
-Depths below 11 pause without any stall, and 8 misses the 2,800-cycle frame
+Depths below 13 pause without any stall, and 8 misses the 2,800-cycle frame
 gap. Every cycle of record latency beyond 8 would take one cycle off the
 absorbed stall. The first issue comes three cycles after the edge that
 samples the frame-end pulse. We checked every row of the table in simulation
@@ -580,9 +634,10 @@ and one cycle longer.
 We keep ``READOUT_FIFO_DEPTH`` at 16. The first synthesis gave 20,401 cells
 for the lane at that depth, and each entry costs about 52 cells, so no depth
 in the accepted range brings the lane near the 15,000-cell estimate. The
-smallest depth that reads out without pausing (11) would save about 260
-cells, 1.3% of the lane, and absorb no stall at all. At 16 the FIFOs absorb
-20 cycles of ``m_axis_tready`` low in one readout.
+smallest depth that reads out without pausing (13) would save about 160
+cells and absorb no stall at all. At 16 the FIFOs absorb 18 cycles of
+``m_axis_tready`` low in one readout. They absorbed 20 before the ambient
+correction of late bins lengthened the schedule by two cycles.
 
 Top units
 ---------
@@ -596,11 +651,12 @@ single module in ``rtl/top``, and the SRAM wrappers are in ``rtl/lib``.
    * - unit
      - job
    * - ``apb_bridge``
-     - APB3 slave on ``pclk``, toggle handshake to the ``clk`` side, both side
-       resets
+     - APB3 slave on ``pclk``, four-phase handshake to the ``clk`` side,
+       reset of the ``pclk`` side
    * - ``reg_file``
      - register map, configuration outputs to the lanes, refusal of
-       ``CTRL.INIT`` and ``BIST_CTRL.START`` unless the sequencer is idle
+       ``CTRL.INIT``, ``BIST_CTRL.START`` and ``ORIGIN_LOAD`` unless the
+       sequencer is idle
    * - ``sequencer``
      - sync pin registers, ``ctl_*`` pulses and ``ctl_hold``, held frame end,
        overrun counters, ``FRAME_COUNT`` and ``REBASE_CYCLES``
@@ -635,7 +691,8 @@ the sequencer state, not registered again. A lane drops ``ts_ready`` on the
 edge after it sees ``ctl_readout``, and that is the latest edge that keeps
 ``tsN_ready`` low from the second edge after the frame end is sampled. The
 decode, including a register command that suppresses it, is a few gates deep
-and has to fit the lanes' 4.5 ns input budget for ``ctl_*``. ``ctl_init`` and ``ctl_hold`` are registers.
+and has to fit the lanes' 4.5 ns input budget for ``ctl_*``. ``ctl_init``,
+``ctl_load``, ``ctl_load_zone`` and ``ctl_hold`` are registers.
 
 The merger keeps ``ro_ready`` off the ``m_axis_tready`` input path with a
 one-word skid register behind the output register, so ``ro_ready`` is a
@@ -647,80 +704,126 @@ readout.
 APB bridge and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``pclk`` side captures address, direction and write data into holding
-registers in the setup phase and toggles ``request``. The ``clk`` side passes
-``request`` through ``sync_bit`` and presents the transfer to the register
-file for exactly one cycle, while the synchronized request differs from its
-own copy (``acknowledge``). On that edge it registers the read data and the
-error and toggles ``acknowledge``, which returns through a second
-``sync_bit``. The ``pclk`` side then raises ``apb_pready`` from a register.
-A transfer takes five or six ``pclk`` cycles from the setup phase, depending
-on the phase of the two clocks.
+The bridge carries each transfer from ``pclk`` to ``clk`` by a four-phase
+handshake. In the setup phase the ``pclk`` side loads address, direction and
+write data into holding registers and sets ``loaded``, and on the next edge it
+raises ``request``. The ``clk`` side passes ``request`` through ``sync_bit``
+and presents the transfer to the register file for exactly one cycle, on the
+edge after the synchronized request rises. On that edge it registers the read
+data and the error, and one edge later it raises ``acknowledge``, which
+returns through a second ``sync_bit``. The ``pclk`` side then raises
+``apb_pready`` from a register and drops ``request``, and ``acknowledge``
+follows it down. A transfer takes eight ``pclk`` cycles from the setup edge
+in the bench. If the handshake has not returned to zero when the next setup
+phase comes, the transfer waits in its access phase and loads the holding
+registers once both ``request`` and the synchronized ``acknowledge`` are low,
+which takes at most five more ``pclk`` cycles.
 
 Only ``apb_pwdata[15:0]`` is held, because no writable field lies above
 bit 15. Two paths cross without a synchronizer and need a datapath limit in
 the constraints:
 
-- holding registers to the ``clk`` side, stable for two ``clk`` cycles before
-  the transfer is presented (limit 26.7 ns);
+- holding registers to the ``clk`` side, loaded a ``pclk`` cycle before the
+  request rises and so stable for more than two ``clk`` cycles before the
+  transfer is presented (limit 26.7 ns);
 - response registers to the ``pclk`` side, stable for two ``pclk`` cycles
   before they are loaded (limit 80 ns).
+
+Resets
+^^^^^^
+
+Neither reset acts on ``request``, ``acknowledge``, their synchronizers, the
+holding registers or the response registers. Each of them changes only on an
+edge of its own clock as a step of the handshake, so a reset of one domain
+can never present a transfer or a response, whatever the skew of either
+reset tree. A transfer is a rising ``request``, and no reset can raise it.
 
 .. list-table::
    :header-rows: 1
 
    * - synchronizer
      - clock
-     - reset input
-     - resets
+     - input
+     - drives
    * - ``u_clk_reset_sync``
      - ``clk``
      - ``rst_n``
-     - lanes, collars, register file, sequencer, merger, BIST controller
-   * - ``u_apb_bridge.u_clk_side_reset``
-     - ``clk``
-     - ``presetn`` and ``clk_rst_n``
-     - ``clk`` side of the bridge
+     - ``clk_rst_n``: lanes, collars, register file, sequencer, merger,
+       BIST controller, and the presentation of the bridge
    * - ``u_apb_bridge.u_pclk_side_reset``
      - ``pclk``
      - ``presetn`` and ``clk_rst_n``
-     - ``pclk`` side of the bridge
+     - control of the ``pclk`` side: ``pending``, ``loaded`` and the
+       response registers of the port
+   * - ``u_apb_bridge.u_request_sync``
+     - ``clk``
+     - ``request``
+     - presentation and ``acknowledge``, no reset
+   * - ``u_apb_bridge.u_acknowledge_sync``
+     - ``pclk``
+     - ``acknowledge``
+     - completion and the next load, no reset
 
-Either reset clears both sides of the bridge at once, so ``request``,
-``acknowledge`` and both synchronizers restart at zero and nothing is replayed
-(finding R4). The ``clk`` side is released at most two ``clk`` edges
-(26.7 ns) after the reset input rises, and the ``pclk`` side on its second
-``pclk`` edge, never sooner than 40 ns, so the ``clk`` side is always out
-first. While the ``pclk`` side is in reset, ``apb_pready`` and
-``apb_pslverr`` are forced high and ``apb_prdata`` is a cleared register, so
-every access completes in its first access cycle with an error. A transfer
-whose setup phase falls before the release reaches the bridge as an access
-phase without a setup, and the bridge completes it with an error one cycle
-later.
+The ``pclk`` side is held in reset by either reset. While it is, ``apb_pready``
+and ``apb_pslverr`` are forced high and ``apb_prdata`` is a cleared register,
+so every access completes in its first access cycle with an error. A
+transfer whose setup phase falls before the release reaches the bridge as an
+access phase without a setup, and the bridge completes it with an error one
+cycle later.
 
-A presetn that falls while the ``clk`` side is presenting a transfer clears
-the presenting registers in mid-cycle. The write then takes effect or not,
-never twice, but the register file flops may see a short enable. This is the
-usual hazard of an asynchronous reset assertion and is not covered further.
+With ``presetn`` alone:
 
-Every register is cleared asynchronously, so the state does not depend on
-the reset length. The minimum length is set at the APB port, where a
-transfer in flight must finish inside the reset:
+- A raised ``request`` stays up until its acknowledge returns, so a write
+  whose request rose before the reset takes effect exactly once.
+- A reset that meets the load edge can leave the holding registers partly
+  loaded. It also clears ``loaded`` before the next edge, so that request is
+  never raised. The flag ``held`` has no reset and keeps the holding
+  registers closed on the edge where a request from a clean load may still
+  rise.
+- After the release the bridge may still be returning a handshake to zero.
+  The next transfer then waits in its access phase.
+
+With ``rst_n`` alone:
+
+- A transfer in flight completes at once with an error, because the ``pclk``
+  side is in reset. If its request rose before the reset, the register file
+  may have taken it, and ``rst_n`` then clears its effect.
+- The ``clk`` side keeps running the handshake. A request that rises while
+  ``clk_rst_n`` is low is acknowledged with an error and never presented,
+  and ``clk_rst_n`` blocks the presentation combinationally, because the
+  register file is already in reset.
+
+At power-up ``request`` and ``acknowledge`` may start at any value. The
+``clk`` side copies whatever request it sees into ``taken`` on its first edge
+in reset without presenting it, and any raised request completes its own
+handshake, so the bridge is idle within a few ``pclk`` cycles of the
+release, and earlier if the reset is longer.
+
+Every other register is cleared asynchronously. The minimum length of each
+reset is set by the APB port, where a transfer in flight must finish inside
+the reset, and by a request raised just before ``rst_n``, which must reach
+the ``clk`` side while ``clk_rst_n`` is still low:
 
 .. list-table::
    :header-rows: 1
 
    * - contribution
      - ``pclk`` cycles
+     - ``clk`` cycles
    * - reset edge asynchronous to ``pclk``
      - 1
+     - 3
    * - setup and access phase of the transfer in flight, completed with the
        forced error
      - 2
-   * - margin for the two ``clk`` synchronizer stages (26.7 ns)
+     - 6
+   * - a request raised before the reset, through two synchronizer stages to
+       its presenting edge
      - 1
-   * - minimum length
+     - 3
+   * - minimum length, for ``presetn`` and for ``rst_n``
      - 4 (160 ns)
+     - 12 (160 ns)
 
 BIST
 ~~~~
@@ -802,8 +905,9 @@ Lane units
    * - ``lane_ingress``
      - timestamp input register and the planned ``ts_ready``
    * - ``lane_control``
-     - lane mode (idle, initialization, rebase, readout), initialization walk,
-       frame-end request, input lock and status flags
+     - lane mode (idle, initialization, rebase, readout), initialization walk
+       of every zone or of one loaded zone, frame-end request, input lock and
+       status flags
    * - ``lane_arbiter``
      - slot plan, issue select and the state read port (I1)
    * - ``lane_op_pipe``
@@ -818,10 +922,12 @@ Lane units
      - the four bin words and the state words of one zone, rotated into window
        order, for both the rebase and the readout
    * - ``lane_rebase_ctrl``
-     - rebase walk, zone evaluation with ``lane_rebase_calc``, result register,
-       commit spacing, commit, tracker and clear slots
+     - rebase walk, zone evaluation with ``lane_rebase_calc`` (also for the
+       readout's move), result register, commit spacing, commit, tracker and
+       clear slots
    * - ``lane_readout_ctrl``
-     - readout walk, record hand-over and pause pulse, feeding ``lane_readout``
+     - readout walk, record hand-over, commit and tracker write of the
+       frame-end move, pause pulse, feeding ``lane_readout``
 
 ``lane_pkg`` must be read before the other lane files.
 
@@ -836,9 +942,11 @@ We made the following decisions where the plan leaves the choice open.
 - While a rebase runs it owns every second slot, and a timestamp never takes
   one of those slots, even when the rebase has nothing to issue in it.
 - A zone's four words are read in order. The second read also reads state
-  word 0 for the origin. A commit reads word 0 of its own zone, so it shares
-  the first, third or fourth read of a later zone, and a tracker write shares
-  any slot without a commit. A zone that does not move gets no commit, only
+  word 0 for the origin, and the first of the others that carries no commit
+  reads state word 1 for the entry subframes. The fourth read keeps the port
+  for state word 1 if no earlier read could take it. A commit reads word 0 of
+  its own zone, so it shares the first, third or fourth read of a later zone,
+  and a tracker write shares any slot without a commit. A zone that does not move gets no commit, only
   its tracker write.
 - At most two zones are open, one in the collector and one in the result
   register. A zone's ring sums are registered one cycle after its last read
@@ -858,24 +966,42 @@ We made the following decisions where the plan leaves the choice open.
   count, so either half can be forwarded, but only the written halves of a
   clear. A clear never lands on the edge where stage A reads the same word.
   It takes another word or waits for the next rebase slot.
-- Each readout zone takes four slots. Each slot reads one bin word and writes
-  it to zero. The first also reads state word 0 and writes it back with the
-  ambient count cleared, and the second reads state word 1. There are no
-  separate clear slots. The 20-cycle spacing counts from one zone's first read
-  to the next zone's first read, and it keeps running across readouts.
-  ``sts_ro_paused`` pulses in the first cycle of each wait.
+- Each readout zone takes six slots. Each of the first four reads one bin
+  word and writes it to zero. The first also reads state word 0 and writes it
+  back with the ambient count cleared, and the second reads state word 1.
+  The commit and the tracker write of the frame-end move follow once the
+  record has arrived. There are no separate clear slots. The 20-cycle spacing
+  counts from one zone's first read to the next zone's first read, and it
+  keeps running across readouts. ``sts_ro_paused`` pulses in the first cycle
+  of each wait.
 - A frame end during a rebase lets the zone in the result register finish its
   commit, tracker write and clears. Zones whose reads are still in progress
   are dropped, because reads change nothing. The readout starts once the
-  rebase's operations have left the pipeline.
+  rebase's operations have left the pipeline. The zones that the rebase did
+  not reach move only at the readout, and those that it moved move again
+  there, from the counts that their windows hold at the frame end.
+- The input opens again when the tracker write of zone 127 has issued, seven
+  cycles later than after its last read, so a timestamp of the next frame
+  always meets the moved origin.
 - Initialization starts after reset, on ``ctl_init`` and when ``ctl_hold``
   falls, so the input stays closed from the end of BIST. It drops a timestamp
   held in the input register and any pending clear, and it stops a rebase or
   readout. ``ctl_hold`` is registered, so operations issued in the cycle where
   it rises still complete. Their writes reach the collars up to six cycles
   later.
-- ``sts_readout_busy`` stays high from ``ctl_readout`` until the record of
-  zone 127 has been handed over. ``sts_rebase_busy`` stays high until the last
+- A zone load (``ctl_load``) runs the same walk over four slots: the zone's
+  four bin words are written to zero, state word 0 gets ``cfg_init_origin``
+  with a zero ambient count, and state word 1 is written to zero. ``ts_ready``
+  is low from the second edge after the pulse until the last of the four
+  slots has issued, so no timestamp issues between them. A timestamp already held in
+  the input register is kept and issues ahead of the load, because timestamps
+  win the slot, and counts to the loaded zone from older timestamps land
+  before the load's writes and are cleared by them. Younger timestamps take
+  the new origin and the zero bins through the usual forwarding. The load
+  stops nothing and leaves the pending clear alone, since the sequencer only
+  starts one while the lanes are idle and no clear is pending.
+- ``sts_readout_busy`` stays high from ``ctl_readout`` until the tracker
+  write of zone 127 has left the pipeline. ``sts_rebase_busy`` stays high until the last
   clear has landed.
 
 Clocks, resets and scan
@@ -897,10 +1023,10 @@ Clocks, resets and scan
      - 50 ns
      - APB side of the bridge
 
-The APB bridge carries each transfer across by a toggle handshake through
-two-flop synchronizers. Each side is reset by its own reset or by the other
-domain's, through a reset synchronizer, so both toggles, the ``clk``-side copy
-and the holding registers always restart equal.
+The APB bridge carries each transfer across by a four-phase handshake
+through two-flop synchronizers. The handshake and the registers that it
+qualifies have no reset. Only the ``pclk`` side's control is reset, by
+either reset, as described under "APB bridge and resets".
 
 Register banks with an enable sit behind clock gates
 (``sky130_fd_sc_hd__sdlclkp`` in the ``clock_gate`` wrapper) whose test enable
@@ -1042,6 +1168,99 @@ The skid and ready registers (``u_ingress``) are held in a region eight rows
 high at the south edge, 40 um either side of the timestamp pins. Without it
 the placer put them 450 um from their pins, and the timestamp paths missed by
 0.31 ns.
+
+Lane flow
+~~~~~~~~~
+
+After placement the lane's own stages build the tree, route and write the
+views. Each stage saves a database in ``build/hist_lane`` and reruns only when
+the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - work
+   * - clock tree
+     - ``6_cts.odb``
+     - tree without non-default rules, then design, setup and hold repair
+   * - global route
+     - ``7_grt.odb``
+     - repair on route parasitics, antenna diodes, then setup and a last hold
+       repair with 0.10 ns of margin
+   * - detailed route
+     - ``8_route.odb``
+     - met1 to met4, then the antenna check, with diodes and another route
+       where it fails
+   * - repair round
+     - ``8_1_eco.odb``
+     - setup and hold repair on the extracted ss and ff parasitics; only new
+       and resized cells move, and only their nets are routed again
+   * - fill
+     - ``9_fill.odb``
+     - fill cells, no decap
+   * - final
+     - ``10_final.odb``, ``hist_lane.gds``
+     - DEF, netlists with and without supply pins, picture, GDS, SPEF for
+       each corner and timing of each mode
+
+Until the lane is extracted, wire RC comes from the platform's layer values,
+which were fitted to its nominal rules. Sign-off extracts ss with the maximum
+rules and ff with the minimum ones, so the flow scales each layer by the
+ratio of those rules to the nominal ones, averaged over their width and
+spacing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacitance at ss
+     - resistance at ss
+     - capacitance at ff
+     - resistance at ff
+   * - li1
+     - 1.071
+     - 1.329
+     - 0.918
+     - 0.747
+   * - met1
+     - 1.027
+     - 1.345
+     - 0.920
+     - 0.757
+   * - met2
+     - 1.062
+     - 1.345
+     - 0.944
+     - 0.757
+   * - met3
+     - 1.022
+     - 1.359
+     - 0.909
+     - 0.743
+   * - met4
+     - 1.072
+     - 1.359
+     - 0.927
+     - 0.743
+
+Vias get the PDK's resistance per cut (mcon 9.3, via 4.5, via2 and via3 3.41,
+via4 0.38 ohm), which is also what sign-off uses.
+
+Repair runs with ``scan_en`` and ``test_mode`` free, so the enable gets a
+buffer tree and the shift and reset bypass paths get hold repair at the
+functional period. The final timing then reads each mode in its own session
+with its own SDC.
+
+The views for the top (``make hist_lane-views``) are written from the final
+database with its extracted SPEF, one corner per session, from the
+functional SDC without a driving cell on ``clk``. With
+``LANE_ABSTRACT_SOURCE=placed`` they come from the placed lane with ideal
+clocks instead, for a top that must start before the lane is routed. The
+abstract gives each signal pin the gate and diffusion area of the cells on
+its net inside the lane, so the top's antenna check sees the gate behind an
+input pin.
 
 Floorplan
 ---------
@@ -1188,9 +1407,10 @@ Placement rules
 
 The macros are found by master name and ordered by instance name, so bank
 ``n`` and state memory ``n`` (``u_bin_collarn``, ``u_state_collarn``) go with
-``u_lanen``. Row positions of run top-place-2, as the floorplan stage
-computes them (the placed macros sit 0.29 to 0.67 um higher, which is still
-open):
+``u_lanen``. The floorplan stage sets each macro's lower-left corner in the
+database, since ``place_macro`` moves a macro onto its pins' track grid and
+lifted the SRAMs 0.29 to 0.67 um off these rows. Row positions of run
+top-place-2:
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,14 @@ state in which the zone was never rebased. Identical states are merged. A
 packet passes when it equals the readout of one candidate, and the zone then
 continues from that candidate, cleared. For a stopped rebase the bench also
 checks that, in each lane, no zone kept its origin below a zone that was
-rebased. A set larger than 256 states fails the run. The traffic during
+rebased. A set larger than 256 states fails the run.
+
+Each packet is also the point at which the model moves the zone for the next
+frame. Every candidate that matches the packet goes on, moved by the rebase
+rule on its raw counts and cleared, because equal packets can come from
+different counts. The bench counts the subframe boundaries as the sequencer
+does, so that the model can mark entering bins with their subframe and scale
+the ambient estimate of each bin at the readout. The traffic during
 rebases keeps the sets small (under 30 states in every run so far, the largest in
 ``test=directed``).
 
@@ -170,8 +177,8 @@ Runs
      - R3, R6
      - ``rebase_cycles`` (half load, from ``REBASE_CYCLES``)
    * - ``+test=readout``
-     - frame end with ``tready`` high, then a stall of 20 cycles, stalls of 7
-       and 13 cycles in one readout, and a stall of 21 cycles, each checked
+     - frame end with ``tready`` high, then a stall of 18 cycles, stalls of 7
+       and 11 cycles in one readout, and a stall of 19 cycles, each checked
        on ``STATUS.RO_PAUSED`` and on every packet
      - R11
      - ``readout_cycles`` (frame-end edge to last word)
@@ -188,8 +195,8 @@ Runs
        timestamps to leaving bins near their zones' commits at full and half
        load, a frame end in a full-load rebase, frame ends during a
        stalled readout (held, counted twice, read out next), the single-zone
-       walk and the replays of the pipeline model counterexamples (both
-       below)
+       walk, the replays of the pipeline model counterexamples, counts into
+       entering slots and one busy zone at half load (all below)
      - R1, R2, R5, R12
      -
    * - ``+test=resets``
@@ -208,6 +215,23 @@ Runs
        (262,200 timestamps each), a frame counted from zero after that, and
        ``OVERRUN.FRAME`` driven to 65535 by frame ends every second cycle
      -
+     -
+   * - ``+test=frames``
+     - a target in every zone that needs a move of +4 (lanes 0 and 1) or -4
+       (lanes 2 and 3) at every boundary: four frames of one subframe, three
+       frames of two, and a frame end 300 cycles into a rebase at no load.
+       Every packet's origin is checked against the target's window as well
+       as against the model. Then one zone per lane through eight subframes
+       of 20 background counts per bin, with one or two window moves and an
+       echo in the bins that enter late, where the peak, its sum and the
+       position are checked against figures worked out by hand.
+     - R13, R16
+     -
+   * - ``+test=origins``
+     - a target at code 8,000 at 64 codes per bin, first at origin 0, then
+       after ``ORIGIN_LOAD`` of 127 zones in every lane under full-load
+       traffic, then a load refused during a rebase
+     - R15
      -
 
 The faults of the BIST run are: macro 1 word 341 bit 7 stuck at 1 on both
@@ -230,6 +254,142 @@ the 81 cycles around the zone's estimated commit (its share of the measured
 walk length) rotate between a leaving bin, the entering bin in the same ring
 slot and the far bin. The readout after each walk checks every count, and the
 run prints the longest latency of the second walk (6 cycles).
+
+Entering slots of a commit
+--------------------------
+
+The bench also watches the clears of every rebase in the write log. A state
+write that changes a zone's origin while a rebase runs arms the watch on the
+ring slots that enter the zone's new window. The first write to such a slot
+after the commit's edge is either its clear or a count that started from
+zero. From then on the run fails on:
+
+- a zero write to a slot that holds a count;
+- a commit of another zone while a slot of the watched one still waits for
+  its clear;
+- a rebase that ends with a slot never cleared.
+
+Writes captured on the commit's own edge belong to older timestamps and are
+not watched. Every run prints how many counts reached an entering slot before
+its clear, how many followed them while the clear of the word still waited,
+and how many clears were masked around such a count. We showed the watch
+failing on a copy of ``lane_rmw`` in which only a clear retires a pending
+slot. The directed run then stops on "a clear wrote ring slot 2 over a count"
+in the pending-drop replay and on ring slot 6 in the code 110 rows below,
+besides the packet mismatches.
+
+Deferred clears
+~~~~~~~~~~~~~~~
+
+``tests/cases/pending_clear_retire.txt`` moves zone 5 of every lane from
+origin 100 to 104, so bins 108 to 111 enter in ring slots 4 to 7 (words 2 and
+3). A stream of one code is held for 64 cycles from 0 to 15 cycles after the
+boundary, one start per lane, through the ``replay_case`` task. Timestamps
+before the commit count in the ambient count and the later ones in the bin,
+and the model checks both exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - ring slot
+     - counts before the clear
+     - clears masked around a count
+   * - 108
+     - 4, word 2 low
+     - 0
+     - 0
+   * - 109
+     - 5, word 2 high
+     - 0
+     - 0
+   * - 110
+     - 6, word 3 low
+     - 16
+     - 16
+   * - 111
+     - 7, word 3 high
+     - 16
+     - 16
+
+The commit's own slot clears word 2 on the edge after the pending-clear
+register is set, one edge before the first younger count can write, so bins
+108 and 109 never meet a pending slot. Word 3 waits for the next rebase slot,
+and a count to bin 110 or 111 issued right behind the commit lands first. Its
+slot is retired and the clear of word 3 carries the mask of the other half
+only. No count ever followed a retired slot while the clear of its word still
+waited. The task fails when no count reaches a pending slot or no clear is
+masked.
+
+Busy zone at half load
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane preloads three timestamps at window offsets 5 to 7 of each zone
+(20 for zone 5), so every zone moves by +4 from origin 200. Through the
+rebase each lane then sends one timestamp every second cycle, all to zone 5,
+which keeps two or three of them between I1 and W. For the first 240 cycles
+they rotate between a leaving bin (201), the entering bin in the same ring
+slot (209) and a far bin, and after that they go to the far bin. The run
+fails if ``REBASE_CYCLES`` exceeds 1,280 or the rebase has not ended after
+4,000 cycles. The frame end then checks every zone against the model, in
+which every zone has moved, so a zone left without its commit fails its
+packet. The rebase took 1,040 cycles. On a copy of ``lane_rebase_ctrl`` that
+again holds a commit while a timestamp of its zone is between I1 and W, the
+rebase never ended and zones 7 to 127 kept their origins.
+
+Zone origins
+~~~~~~~~~~~~
+
+``+test=origins`` runs at ``SCALE`` = 63, where code 8,000 is bin 125. The
+``PEAK`` profile sends every zone timestamps at bins 124 to 126, one in eight
+spread over 32 bins, at full load. After the first frame at origin 0 the
+bench loads zones 0 to 126 with origin 122 in lanes 0 and 1 and 121 in lanes
+2 and 3, while the traffic runs, and leaves zone 127 at 0. The model applies
+a load at the first edge where ``tsN_ready`` is sampled low after it was high
+during the write, so every timestamp accepted before that edge counts before
+the load. Each packet of the next frame must equal the model's and report the
+loaded origin. A load written during a rebase must complete with
+``apb_pslverr`` and leave zone 9 as it was, a write with ``LANES`` zero
+during the same rebase must complete without it, and ``ORIGIN_LOAD`` must
+read zero. The run prints, for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - origin
+     - ambient
+     - peak offset
+     - peak sum
+     - position (bins)
+   * - lane 0 zone 9, first frame
+     - 0
+     - 5
+     - 0
+     - 0
+     - 0
+   * - lane 0 zone 9, loaded
+     - 122
+     - 4
+     - 3
+     - 49
+     - 124.90 (code 7,994)
+   * - lane 2 zone 9, loaded
+     - 121
+     - 3
+     - 4
+     - 21
+     - 125.05 (code 8,003)
+   * - lane 0 zone 127, not loaded
+     - 0
+     - 67
+     - 0
+     - 0
+     - 0
+
+A copy of ``lane_control`` that loads zone 0 whatever ``ctl_load_zone`` says
+fails on the packets, and a copy of ``reg_file`` that accepts a load during a
+rebase fails on the missing ``apb_pslverr``.
 
 Pipeline model replays
 ----------------------
@@ -386,6 +546,166 @@ flops fall from X to 0 at time 0, which every register behind it sees as a
 reset edge. Under Verilator they start at 0 and give no edge, which is why
 the main bench resets twice at power-on.
 
+Scan shift, flat timing and targets
+-----------------------------------
+
+Three scripts cover what ``signoff`` does not judge: that every scan chain
+shifts, that the paths across the partition edge close with both levels
+flat, and the targets that no signoff check or bench goal measures. Each
+takes the latest stage database of each level, the final one once routing
+exists, but stops at a stage that is older than the one before it, since that
+is left over from an earlier run. Each prints a PASS or FAIL line per item and
+exits with 1 on a miss and 2 when a tool, file or report section is missing.
+``CHECK_OUT`` sets where their files go (``build/`` by default).
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` (``scripts/scan_shift.sh``) writes each level's netlist
+from its database and simulates it in Icarus with the PDK's cell models and
+``tests/scan_shift/scan_shift_tb.sv``: ``hist_lane`` alone with its 4 chains,
+then ``hist_top`` with the lane's netlist in all four instances and all 20
+chains. The SRAMs are port-only stubs whose outputs stay X.
+
+The bench holds ``test_mode`` and ``scan_en`` high, both resets released and
+every functional input low, and clocks ``clk`` and ``pclk`` together at
+20 MHz. Each chain gets a single one, as many zeros as it holds, then 0011
+repeated. Every bit at ``scan_out`` must equal the input delayed by exactly
+the length in ``build/<level>/scan_chains.txt``. A partition chain of the top
+takes its length from the lane's list.
+
+Flops are given a 1 ns clock-to-output (``-DUNIT_DELAY=#1``). With zero delay
+a flop behind a deeper clock branch took its neighbour's new value in the same
+time step, and lane chain 1 came out seven flops short.
+
+``make scan-shift-fault`` applies ``tests/cases/hist_lane_skipped_scan_flop.tcl``,
+which connects flop 201 of lane chain 2 to the scan input of flop 200, and
+passes only when chain 2 alone fails with the one out an edge early. A list
+with one flop name removed from chain 1 and its header lowered to 438 also
+failed (the one came out after 439 edges).
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` (``scripts/flat_timing.sh`` and ``scripts/flat_timing.tcl``)
+reads the top's netlist in OpenSTA with the four ``hist_lane`` instances
+linked to the lane's netlist, the top's SPEF, and the lane's SPEF once per
+instance (``read_spef -path u_laneN``). Setup is timed at ss_100C_1v60 and
+hold at ff_n40C_1v95, one corner per session. The constraints are
+``constraints/hist_top/func.sdc``. The ``clk`` period must equal the one in
+``signoff/hist_top.limits.toml``, and the ``clk`` uncertainties and timestamp
+budgets are set again from that file. Rows that start or end at an SRAM pin
+are estimates, because the SRAMs have only a typical view.
+
+With ``FLAT_PARASITICS=extracted`` the run needs each level's final netlist
+and SPEF for both corners (``build/<level>/<level>.v`` and
+``<level>_<corner>.spef``) and fails if one is missing. The default ``auto``
+takes them when all six exist, and otherwise the latest placed databases with
+parasitics estimated from placement (one SPEF for both corners), which the
+report states. Clocks are propagated from the top's clock tree stage on.
+Before that they are ideal, the clock arrival is not measured and the run
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (per lane)
+     - paths
+   * - ``timestamp_in``, ``timestamp_out``
+     - ``tsN_valid``, ``tsN_zone``, ``tsN_code`` to the lane's registers, and
+       its ready register to ``tsN_ready``
+   * - ``bin_address``
+     - state collar read register, through ``st_rd_data`` and the window test,
+       to the bin bank's ``addr1`` and ``csb1``
+   * - ``read_modify_write``
+     - bin collar read register, through ``bin_rd_data``, the increment and
+       the BIST mux, to the bin bank's port 0 pins
+   * - ``partition_edge``
+     - every path through any lane pin
+
+The lane registers the bin bank read address a cycle early, because the ring
+slot does not depend on the origin, so the one-cycle bin-address path ends at
+``csb1``. The report also gives the late clock arrival at ss for each lane's
+registers, the top's ``clk`` registers and the SRAM clock pins. It has no
+limit of its own, since the crossing paths carry its effect.
+
+``make flat-timing-fault`` times the same databases without and with
+``tests/cases/flat_timing_late_lane_clock.tcl``, which clocks lane 2's
+registers 2.5 ns late. It passes when the run with the case fails and
+``ts2_ready`` loses at least 1.5 ns of setup slack.
+
+Targets
+~~~~~~~
+
+``make targets`` (``scripts/targets.tcl``) reads both levels' databases and
+chain lists in OpenROAD and prints one row per target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - core aspect ratio
+     - 1.5 to 1.7
+   * - flat utilization (standard cells of both levels with taps, without fill
+       and decap, plus the SRAMs, over the top's core)
+     - 40 to 45%
+   * - plain channels between partitions
+     - at most 40 um
+   * - scan chains, longest chain
+     - at most 20, at most 1,100 flops
+   * - full scan
+     - every flop of each level on exactly one listed chain
+   * - partition chains
+     - top chains 0 to 15 are the four chains of each partition, with its
+       ``scan_in`` and ``scan_out`` pins on its west edge
+
+``signoff`` judges the clocks, uncertainties, port budgets and each level's
+share of the IR drop (1% and 2%), the bench goals cover throughput, latency,
+rebase, readout and BIST cycles, and flat timing shows the skew.
+``make targets-fault`` sources ``tests/cases/hist_top_wide_channel.tcl``,
+which moves ``u_lane3`` 15 um east, and passes when that channel is a miss.
+
+Results
+~~~~~~~
+
+The runs below used the top's clock tree database and the lane's global route
+database. Neither level is routed, so the timing rests on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make scan-shift``
+     - 4 lane chains (438 and 439 flops) and 20 top chains (the top's own
+       407, 408, 407 and 70 flops) pass
+     - 70 s
+   * - ``make flat-timing``
+     - fails: setup on ``partition_edge`` -0.07 to -0.51 ns
+       (``u_clk_reset_sync.stage2`` to ``u_rebase/walk_zone``), hold on
+       ``read_modify_write`` -0.03 to -0.31 ns and on ``partition_edge``
+       -0.61 to -0.79 ns (lane registers to bin bank port 0)
+     - 32 s
+   * - ``make targets``
+     - all met: flat utilization 44.5%, channels 30.72 um, longest chain 439
+     - 2 s
+   * - each ``-fault`` target
+     - passes (chain 2 one flop short, ``ts2_ready`` 0.86 to -1.76 ns,
+       channel 45.72 um)
+     - 10, 60 and 2 s
+
+The timestamp paths met (setup 0.60 ns, hold 0.20 ns at worst) and the
+bin-address path had 5.27 ns of setup slack. The lanes' registers were
+clocked at 6.30 ns on average and the SRAM clock pins at 9.19 to 10.38 ns,
+which causes the hold misses into port 0. The top's tree had aimed the lanes'
+registers at 7.90 ns from the abstract's 2.49 ns insertion delay, while the
+flat netlist gives 1.95 ns inside the lane.
+
+Not covered: scan capture, timing of the shift, flat timing of the shift and
+capture modes and of ``pclk``, and any run on extracted parasitics.
+
 Mutants
 -------
 
@@ -401,8 +721,14 @@ with three cores. The draw on the current RTL:
    * - before the back-to-back reads, the coupling and ``test=limits``
      - 23
      - 16
-   * - now
+   * - before the zone load and the entering-slot watch
      - 26
+     - 16
+   * - with them, on a draw that includes the zone load
+     - 27
+     - 16
+   * - with the frame-end move and the late-bin correction
+     - 28
      - 16
 
 The back-to-back reads catch an APB bridge that completes an access phase
@@ -424,13 +750,21 @@ without a setup, the coupling catches a wrong descending BIST address, and
   flushes during every reset of the minimum length;
 - in control logic, a state read register loaded in idle cycles, an unreset
   and a stuck valid bit of the operation word at A, and a BIST wait counter
-  bit during the march, none of which reaches an output.
+  bit during the march, none of which reaches an output;
+- an unreset ``state_ready`` in ``lane_readout``. A spurious first division
+  after power-on is loaded over by the first zone's own before any record
+  uses it.
 
 Positions taken on the specification
 ------------------------------------
 
 The bench takes these readings where the interface note or the plan leaves a
 choice, and each one can fail against a design that reads it differently:
+
+- A zone load takes effect on the first edge where ``tsN_ready`` is low after
+  it was high during the ``ORIGIN_LOAD`` write. The note only says that
+  timestamps accepted before ``tsN_ready`` falls are counted before the load,
+  and a design that closed the input later but loaded first would fail.
 
 - A timestamp accepted at the second edge after the frame-end pulse is
   sampled is an error. The note says that timestamps at the sampling edge and
@@ -443,7 +777,7 @@ choice, and each one can fail against a design that reads it differently:
   that such timestamps count under the old or the new origin.
 - The tracker word is written for every rebased zone, also when the run sum
   is below ``REBASE_MIN``.
-- The absorbed stall is the plan's 20 cycles as a total per readout
+- The absorbed stall is the plan's 18 cycles as a total per readout
   (``ABSORBED_STALL`` in the bench). The plan derives it from a record
   latency of 8 cycles.
 - A zone whose run sum is below ``REBASE_MIN`` keeps an origin above 16376.

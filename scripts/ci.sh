@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
+
+# The top is placed against the placed partition's views, so CI never routes the partition.
+export LANE_ABSTRACT_SOURCE=placed
 passed=0
 failed=0
 failures=()
@@ -24,8 +27,9 @@ step() {
 }
 
 # FUNCTION
-step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,goals,mutants
-step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench
+step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,goals,mutants,coverage
+step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench,coverage
+step apb_checks make --no-print-directory apb-checks
 
 # FOUR-STATE RESET
 step reset_x make --no-print-directory reset-x reset-x-fault
@@ -42,6 +46,10 @@ step top_early signoff run signoff/hist_top.toml --early build/hist_top/1_synth.
 # TOP THROUGH PLACEMENT
 step top_place make --no-print-directory THREADS=$THREADS hist_top-place
 step top_floorplan_check make --no-print-directory THREADS=$THREADS hist_top-check hist_top-check-fault
+
+# SCAN AND TARGETS ON THE PLACED LEVELS
+step scan_shift make --no-print-directory scan-shift scan-shift-fault
+step targets make --no-print-directory targets targets-fault
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

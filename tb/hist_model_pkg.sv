@@ -18,7 +18,7 @@ package hist_model_pkg;
     logic [7:0][15:0] slot;       // ring slot = absolute bin mod 8
     logic [7:0][15:0] seen;
     logic [3:0]       words_read;
-    logic [31:0]      tracker;
+    logic [31:0]      tracker;    // 31 minimum reached, 30:27 move, 26:24 k*, 23:0 entry subframes
     logic             pending;
     logic             rebased;
   } zone_t;
@@ -68,8 +68,13 @@ package hist_model_pkg;
     return result;
   endfunction
 
+  function automatic int entry_of(zone_t zone, int slot);
+    return int'(zone.tracker[3 * slot +: 3]);
+  endfunction
+
   // REBASE OF ONE ZONE
-  function automatic zone_t commit(zone_t zone, int minimum);
+  // Bins that enter are marked with the subframe index of the rebase's boundary.
+  function automatic zone_t commit(zone_t zone, int minimum, int subframe);
     zone_t result;
     int counts[8];
     int runs[6];
@@ -102,7 +107,12 @@ package hist_model_pkg;
       if (bin < origin || bin > origin + 7)
         result.slot[bin % 8] = '0;
     result.origin = 14'(moved);
-    result.tracker = {18'(runs[best]), 14'(origin + best)};
+    result.tracker[31] = (runs[best] >= minimum);
+    result.tracker[30:27] = 4'(moved - origin);
+    result.tracker[26:24] = 3'(best);
+    for (int bin = moved; bin < moved + 8; bin++)
+      if (bin < origin || bin > origin + 7)
+        result.tracker[3 * (bin % 8) +: 3] = 3'(subframe);
     result.seen = '0;
     result.words_read = '0;
     result.pending = 1'b0;
@@ -110,10 +120,28 @@ package hist_model_pkg;
     return result;
   endfunction
 
+  // FRAME-END MOVE
+  // The readout moves the window by the rebase rule on every raw count of the
+  // frame, then starts the zone from zero.
+  function automatic zone_t settle(zone_t zone, int minimum);
+    zone_t result;
+    zone.seen = zone.slot;
+    result = commit(zone, minimum, 0);
+    result.ambient = '0;
+    result.slot = '0;
+    result.tracker[23:0] = '0;
+    result.rebased = 1'b0;
+    return result;
+  endfunction
+
   // READOUT WORDS
-  function automatic packet_t packet_of(int lane, int zone_index, zone_t zone, int shift);
+  // A bin that entered in subframe e of a frame of N subframes counted for N - e of
+  // them and loses floor(a * (N - e) / N).
+  function automatic packet_t packet_of(int lane, int zone_index, zone_t zone, int shift, int length);
     packet_t words;
     int ambient_per_bin;
+    int entry;
+    int share;
     int raw[8];
     int corrected[8];
     int peak;
@@ -128,7 +156,9 @@ package hist_model_pkg;
     bin_full = 1'b0;
     for (int i = 0; i < 8; i++) begin
       raw[i] = window_bin(zone, i);
-      corrected[i] = (raw[i] > ambient_per_bin) ? raw[i] - ambient_per_bin : 0;
+      entry = entry_of(zone, (int'(zone.origin) + i) % 8);
+      share = (entry < length) ? (ambient_per_bin * (length - entry)) / length : 0;
+      corrected[i] = (raw[i] > share) ? raw[i] - share : 0;
       if (raw[i] == BIN_LIMIT)
         bin_full = 1'b1;
     end
@@ -206,6 +236,7 @@ package hist_model_pkg;
   class hist_model;
     zone_t candidates[LANES][ZONES][$];
     int    rebase_minimum;
+    int    rebase_subframe;
     int    largest;
     string error;
 
@@ -218,6 +249,16 @@ package hist_model_pkg;
           candidates[lane][z].delete();
           candidates[lane][z].push_back(zone);
         end
+    endfunction
+
+    // A zone load leaves one zone as an initialization does: the loaded origin, no
+    // counts and a zero tracker.
+    function void load(int lane, int z, int origin);
+      zone_t zone;
+      zone = '0;
+      zone.origin = 14'(origin);
+      candidates[lane][z].delete();
+      candidates[lane][z].push_back(zone);
     endfunction
 
     function void add(ref zone_t set[$], input zone_t zone);
@@ -234,8 +275,9 @@ package hist_model_pkg;
         error = $sformatf("lane %0d zone %0d has %0d candidate states, over the bound of %0d", lane, z, size, MAX_CANDIDATES);
     endfunction
 
-    function void start_rebase(int minimum);
+    function void start_rebase(int minimum, int subframe);
       rebase_minimum = minimum;
+      rebase_subframe = subframe;
       for (int lane = 0; lane < LANES; lane++)
         for (int z = 0; z < ZONES; z++)
           foreach (candidates[lane][z][i]) begin
@@ -259,7 +301,7 @@ package hist_model_pkg;
           add(next, count(zone, bin, 1'b0));
           continue;
         end
-        add(next, count(commit(zone, rebase_minimum), bin, 1'b0));
+        add(next, count(commit(zone, rebase_minimum, rebase_subframe), bin, 1'b0));
         offset = bin - int'(zone.origin);
         if (offset < 0 || offset > 7) begin
           add(next, count(zone, bin, 1'b0));
@@ -287,7 +329,7 @@ package hist_model_pkg;
               add(next, zone);
               continue;
             end
-            add(next, commit(zone, rebase_minimum));
+            add(next, commit(zone, rebase_minimum, rebase_subframe));
             if (stopped) begin
               zone.pending = 1'b0;
               zone.seen = '0;
@@ -300,14 +342,15 @@ package hist_model_pkg;
         end
     endfunction
 
-    // After a mismatch the zone takes the origin and tracker that the design read out.
-    function void resync(int lane, int z, packet_t seen);
-      zone_t cleared;
-      cleared = '0;
-      cleared.origin = seen[0][22:9];
-      cleared.tracker = seen[4];
+    // After a mismatch the zone takes the origin and tracker that the design read out,
+    // and the frame-end move on the counts of the first candidate.
+    function void resync(int lane, int z, packet_t seen, int minimum);
+      zone_t zone;
+      zone = candidates[lane][z][0];
+      zone.origin = seen[0][22:9];
+      zone.tracker = seen[4];
       candidates[lane][z].delete();
-      candidates[lane][z].push_back(cleared);
+      candidates[lane][z].push_back(settle(zone, minimum));
     endfunction
 
     function int origin_of(int lane, int z);
@@ -318,36 +361,28 @@ package hist_model_pkg;
       return candidates[lane][z].size();
     endfunction
 
-    // Returns 0 for no match, else 1 (kept its origin), 2 (rebased) or 3 (either).
-    function int check_packet(int lane, int z, packet_t seen, int shift, output packet_t expected);
+    // Returns 0 for no match, else 1 (kept its origin), 2 (rebased) or 3 (either). Every
+    // candidate that matches goes on with its frame-end move, since equal packets can
+    // come from different counts.
+    function int check_packet(int lane, int z, packet_t seen, int shift, int minimum, int length, output packet_t expected);
       int kinds;
-      zone_t cleared;
-      bit found;
-      found = 0;
+      zone_t next[$];
       kinds = 0;
-      expected = packet_of(lane, z, candidates[lane][z][0], shift);
+      expected = packet_of(lane, z, candidates[lane][z][0], shift, length);
       foreach (candidates[lane][z][i]) begin
         packet_t words;
-        words = packet_of(lane, z, candidates[lane][z][i], shift);
+        words = packet_of(lane, z, candidates[lane][z][i], shift, length);
         if (words == seen) begin
-          if (!found) begin
-            cleared = candidates[lane][z][i];
+          if (kinds == 0)
             expected = words;
-          end
-          found = 1;
           kinds |= candidates[lane][z][i].rebased ? 2 : 1;
+          add(next, settle(candidates[lane][z][i], minimum));
         end
       end
-      if (!found)
+      if (kinds == 0)
         return 0;
-      cleared.ambient = '0;
-      cleared.slot = '0;
-      cleared.seen = '0;
-      cleared.words_read = '0;
-      cleared.pending = 1'b0;
-      cleared.rebased = 1'b0;
-      candidates[lane][z].delete();
-      candidates[lane][z].push_back(cleared);
+      candidates[lane][z] = next;
+      check_size(lane, z, next.size());
       return kinds;
     endfunction
   endclass

@@ -7,6 +7,7 @@ module hist_top_tb;
   localparam int  STALE_CYCLES = 40;
   localparam int  FAR_BIN = 12000;
   localparam string REPLAY_TABLE = "tests/cases/murphi_replay.txt";
+  localparam int    PENDING_CODES[4] = '{108, 109, 110, 111};
 
   localparam logic [11:0] ID            = 12'h000;
   localparam logic [11:0] CTRL          = 12'h004;
@@ -18,6 +19,7 @@ module hist_top_tb;
   localparam logic [11:0] OVERRUN       = 12'h01C;
   localparam logic [11:0] FRAME_COUNT   = 12'h020;
   localparam logic [11:0] REBASE_CYCLES = 12'h024;
+  localparam logic [11:0] ORIGIN_LOAD   = 12'h028;
   localparam logic [11:0] BIST_CTRL     = 12'h040;
   localparam logic [11:0] BIST_STATUS   = 12'h044;
   localparam logic [11:0] BIST_CYCLES   = 12'h048;
@@ -32,7 +34,7 @@ module hist_top_tb;
 
   // Total output stall absorbed at READOUT_FIFO_DEPTH = 16, from the plan's
   // derivation in "Output stall absorbed by the FIFO"
-  localparam int ABSORBED_STALL = 20;
+  localparam int ABSORBED_STALL = 18;
 
   typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE, WALK, SCRIPT} profile_t;
 
@@ -156,6 +158,8 @@ module hist_top_tb;
   longint      accepts_total;
 
   bit          rebase_open;
+  int          subframe_index;        // as the sequencer counts it, 0 to 7
+  int          frame_length;          // subframes of the frame being read out
   longint      rebase_edge;
   bit          rebase_stopped;
   bit          late_accept_reported;
@@ -171,6 +175,18 @@ module hist_top_tb;
   longint      last_word_cycle;
   int          readout_cycles_max;
 
+  int          entering_zone[4];      // zone whose entering slots are watched, -1 for none
+  int          entering_state[4][8];  // 0 kept, 1 waiting for its clear, 2 counted, 3 cleared
+  realtime     entering_since[4];
+  int          early_counts;
+  int          early_repeats;
+  int          masked_clears;
+
+  bit          load_pending[4];
+  bit          load_ready_seen[4];
+  int          load_zone;
+  int          loaded_origin;
+
   int          packet_index;
   logic [31:0] packet_words[5];
   int          word_count;
@@ -178,6 +194,9 @@ module hist_top_tb;
   int          deferred_zone[4][$];
   int          deferred_bin[4][$];
   int          last_rebased_zone[4];
+  int          packet_origin[4][128];
+  packet_t     packet_last[4][128];
+  int          wanted_origin[4][128];     // -1 where no origin is expected
   int          first_kept_zone[4];
 
   longint      stall_from;
@@ -214,6 +233,8 @@ module hist_top_tb;
       fail("no count write was seen, so the latency was not measured");
     $display("largest candidate set %0d, accepted timestamps %0d, count writes %0d", model.largest, accepts_total, count_writes);
     $display("FIGURE count_latency_cycles %0d", latency_max);
+    $display("entering slots: %0d counted before their clear, %0d counted again while the clear of the word waited, %0d clears masked around a count",
+             early_counts, early_repeats, masked_clears);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -263,6 +284,13 @@ module hist_top_tb;
     apb_penable = 1'b0;
   end
 
+  // APB response as the master samples it, just ahead of the pclk edge
+  clocking apb_response @(posedge pclk);
+    input apb_pready, apb_pslverr, apb_prdata;
+  endclocking
+
+  // The master's outputs change 1 ns after the pclk edge. Driven on the edge itself, the design
+  // saw them early in the coverage build, whose simulator orders the processes differently.
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] read_data, output bit error, output bit abandoned);
     int waited;
@@ -275,25 +303,25 @@ module hist_top_tb;
       return;
     end
     apb_setup_at = $realtime;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
+    apb_psel <= #1 1'b1;
+    apb_penable <= #1 1'b0;
+    apb_pwrite <= #1 write;
+    apb_paddr <= #1 address;
+    apb_pwdata <= #1 data;
     @(posedge pclk);
     if (!presetn) begin
       abandoned = 1;
       return;
     end
-    apb_penable <= 1'b1;
+    apb_penable <= #1 1'b1;
     waited = 0;
     forever begin
-      @(posedge pclk);
+      @(apb_response);
       if (!presetn) begin
         abandoned = 1;
         return;
       end
-      if (apb_pready)
+      if (apb_response.apb_pready)
         break;
       waited++;
       if (waited > 64) begin
@@ -302,12 +330,12 @@ module hist_top_tb;
       end
     end
     apb_done_at = $realtime;
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    if (!write && error && apb_prdata != 0)
-      fail($sformatf("APB read of 0x%03h with an error returned 0x%08h, not zero", address, apb_prdata));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    read_data = apb_response.apb_prdata;
+    error = apb_response.apb_pslverr;
+    if (!write && error && apb_response.apb_prdata != 0)
+      fail($sformatf("APB read of 0x%03h with an error returned 0x%08h, not zero", address, apb_response.apb_prdata));
+    apb_psel <= #1 1'b0;
+    apb_penable <= #1 1'b0;
   endtask
 
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input bit refused = 0);
@@ -364,9 +392,11 @@ module hist_top_tb;
     @(posedge clk);
   endtask
 
-  function automatic void begin_readout(bit stopping);
+  function automatic void begin_readout(bit stopping, int length);
     readout_running = 1;
+    frame_length = length;
     frame_edge = cycle;
+    close_entering(0);
     finish_pending = rebase_open;
     rebase_stopped = stopping;
     late_accept_reported = 0;
@@ -380,8 +410,15 @@ module hist_top_tb;
   endfunction
 
   function automatic void sample_sync();
+    int length;
     if (!(sync_subframe && rst_n))
       return;
+    // Every boundary counts, ignored ones too, and every frame end restarts the index.
+    length = subframe_index + 1;
+    if (sync_frame)
+      subframe_index = 0;
+    else if (subframe_index < 7)
+      subframe_index++;
     if (bist_running || init_running) begin
       if (sync_frame)
         expected_overrun_frame++;
@@ -396,13 +433,14 @@ module hist_top_tb;
       end
     end else if (rebase_open) begin
       if (sync_frame)
-        begin_readout(1);
+        begin_readout(1, length);
       else
         expected_overrun_subframe++;
     end else if (sync_frame) begin
-      begin_readout(0);
+      begin_readout(0, length);
     end else begin
-      model.start_rebase(rebase_minimum);
+      model.start_rebase(rebase_minimum, subframe_index);
+      close_entering(0);
       rebase_open = 1;
       rebase_edge = cycle;
     end
@@ -414,6 +452,7 @@ module hist_top_tb;
     if (rebase_open) begin
       model.finish_rebase(0);
       rebase_open = 0;
+      close_entering(1);
     end
   endtask
 
@@ -552,6 +591,16 @@ module hist_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       int zone;
       int bin;
+      // A zone load takes effect where ready first falls after the write, so it is applied
+      // behind every timestamp accepted before that edge.
+      if (load_pending[lane]) begin
+        if (ts_ready[lane]) begin
+          load_ready_seen[lane] = 1;
+        end else if (load_ready_seen[lane]) begin
+          model.load(lane, load_zone, loaded_origin);
+          load_pending[lane] = 0;
+        end
+      end
       if (!(ts_valid[lane] && ts_ready[lane]))
         continue;
       zone = int'(ts_zone[lane]);
@@ -583,6 +632,89 @@ module hist_top_tb;
     end
   endfunction
 
+  // ENTERING SLOTS OF A COMMIT
+  // A commit seen in the state write log arms a watch on the ring slots that enter its
+  // zone's window. The first write to such a slot is either its clear or a count that
+  // started from zero, and a clear must never land on a slot that already holds a count.
+  // Writes captured on the commit's own edge belong to older timestamps and are skipped.
+  function automatic void close_entering(bit check);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (check && entering_zone[lane] >= 0)
+        for (int slot = 0; slot < 8; slot++)
+          if (entering_state[lane][slot] == 1)
+            fail($sformatf("lane %0d zone %0d: ring slot %0d entered the window and was never cleared",
+                           lane, entering_zone[lane], slot));
+      entering_zone[lane] = -1;
+    end
+  endfunction
+
+  function automatic void watch_entering(sram_probe_pkg::write_event_t entry, logic [31:0] merged);
+    int lane;
+    int word;
+    if (!rebase_open || readout_running)
+      return;
+
+    // commit
+    if (entry.macro_index >= 4) begin
+      int old_origin;
+      int new_origin;
+      lane = entry.macro_index - 4;
+      if (entry.address % 2 != 0 || merged[13:0] == entry.previous[13:0])
+        return;
+      if (entering_zone[lane] >= 0)
+        for (int slot = 0; slot < 8; slot++)
+          if (entering_state[lane][slot] == 1)
+            fail($sformatf("lane %0d: zone %0d committed while ring slot %0d of zone %0d still waits for its clear",
+                           lane, entry.address / 2, slot, entering_zone[lane]));
+      entering_zone[lane] = entry.address / 2;
+      entering_since[lane] = entry.captured;
+      old_origin = int'(entry.previous[13:0]);
+      new_origin = int'(merged[13:0]);
+      for (int slot = 0; slot < 8; slot++)
+        entering_state[lane][slot] = 0;
+      for (int bin = new_origin; bin < new_origin + 8; bin++)
+        if (bin < old_origin || bin > old_origin + 7)
+          entering_state[lane][bin % 8] = 1;
+      return;
+    end
+
+    // bin writes of the watched zone
+    lane = entry.macro_index;
+    if (entering_zone[lane] != entry.address / 4 || entry.captured <= entering_since[lane])
+      return;
+    word = entry.address % 4;
+    for (int half = 0; half < 2; half++) begin
+      int slot;
+      int mate;
+      bit zero;
+      if (!entry.mask[2 * half])
+        continue;
+      slot = 2 * word + half;
+      mate = slot ^ 1;
+      zero = (entry.data[16 * half +: 16] == 0);
+      case (entering_state[lane][slot])
+        1: begin
+          entering_state[lane][slot] = zero ? 3 : 2;
+          if (!zero)
+            early_counts++;
+          else if (!entry.mask[2 * (mate % 2)] && entering_state[lane][mate] == 2)
+            masked_clears++;
+        end
+        2: begin
+          if (zero)
+            fail($sformatf("lane %0d zone %0d: a clear wrote ring slot %0d over a count", lane, entering_zone[lane], slot));
+          else if (entering_state[lane][mate] == 1)
+            early_repeats++;
+        end
+        3: begin
+          if (!zero)
+            entering_state[lane][slot] = 2;
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
   // COUNT LATENCY FROM THE SRAM WRITE LOG
   function automatic void drain_writes();
     while (sram_probe_pkg::writes.size() > 0) begin
@@ -602,6 +734,7 @@ module hist_top_tb;
           merged[8*b +: 8] = entry.data[8*b +: 8];
           masked[8*b +: 8] = entry.data[8*b +: 8];
         end
+      watch_entering(entry, merged);
       if (entry.macro_index < 4) begin
         lane = entry.macro_index;
         counted = (masked != 0);
@@ -657,9 +790,14 @@ module hist_top_tb;
     zone = packet_index / 4;
     for (int i = 0; i < 5; i++)
       seen[i] = packet_words[i];
-    kinds = model.check_packet(lane, zone, seen, ambient_shift, expected);
+    kinds = model.check_packet(lane, zone, seen, ambient_shift, rebase_minimum, frame_length, expected);
+    packet_origin[lane][zone] = int'(seen[0][22:9]);
+    packet_last[lane][zone] = seen;
+    if (wanted_origin[lane][zone] >= 0 && packet_origin[lane][zone] != wanted_origin[lane][zone])
+      fail($sformatf("packet lane %0d zone %0d reports origin %0d, the target's window is at %0d",
+                     lane, zone, packet_origin[lane][zone], wanted_origin[lane][zone]));
     if (kinds == 0) begin
-      model.resync(lane, zone, seen);
+      model.resync(lane, zone, seen, rebase_minimum);
       fail($sformatf("packet lane %0d zone %0d (%0d candidates) seen %08h %08h %08h %08h %08h expected %08h %08h %08h %08h %08h",
                      lane, zone, model.size_of(lane, zone), seen[0], seen[1], seen[2], seen[3], seen[4],
                      expected[0], expected[1], expected[2], expected[3], expected[4]));
@@ -713,9 +851,10 @@ module hist_top_tb;
     readout_running = 0;
     frames_done++;
     last_word_cycle = cycle;
+    // A held frame starts with every entry at zero, so its length changes nothing.
     if (frame_held) begin
       frame_held = 0;
-      begin_readout(0);
+      begin_readout(0, subframe_index + 1);
     end
   endfunction
 
@@ -761,6 +900,7 @@ module hist_top_tb;
 
   task automatic clear_sequence();
     rebase_open = 0;
+    subframe_index = 0;
     readout_running = 0;
     frame_held = 0;
     bist_running = 0;
@@ -847,23 +987,23 @@ module hist_top_tb;
     expected = '{32'(scale), 32'(init_origin), 32'(ambient_shift), 32'(rebase_minimum), 32'h1};
     @(posedge pclk);
     for (int i = 0; i < 5; i++) begin
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= 1'b0;
-      apb_paddr <= address[i];
+      apb_psel <= #1 1'b1;
+      apb_penable <= #1 1'b0;
+      apb_pwrite <= #1 1'b0;
+      apb_paddr <= #1 address[i];
       @(posedge pclk);
-      apb_penable <= 1'b1;
+      apb_penable <= #1 1'b1;
       waited = 0;
       do begin
-        @(posedge pclk);
+        @(apb_response);
         waited++;
-      end while (!apb_pready && waited < 64);
-      if (!apb_pready || apb_pslverr || apb_prdata !== expected[i])
+      end while (!apb_response.apb_pready && waited < 64);
+      if (!apb_response.apb_pready || apb_response.apb_pslverr || apb_response.apb_prdata !== expected[i])
         fail($sformatf("back-to-back read of 0x%03h: pready %0d pslverr %0d data 0x%08h, expected 0x%08h",
-                       address[i], apb_pready, apb_pslverr, apb_prdata, expected[i]));
+                       address[i], apb_response.apb_pready, apb_response.apb_pslverr, apb_response.apb_prdata, expected[i]));
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_psel <= #1 1'b0;
+    apb_penable <= #1 1'b0;
   endtask
 
   task automatic configure(input int new_scale, input int origin, input int shift, input int minimum);
@@ -1189,6 +1329,10 @@ module hist_top_tb;
 
     // pipeline model counterexamples at full size
     run_replays();
+
+    // counts into entering slots, and one busy zone through a rebase at half load
+    run_pending_clears();
+    run_busy_zone();
   endtask
 
   // SCRIPT TASKS
@@ -1476,6 +1620,205 @@ module hist_top_tb;
     check_overruns();
   endtask
 
+  // WINDOWS THAT FOLLOW A TARGET
+  // Each zone's target stays on window offsets 5 to 7 (lanes 0 and 1) or 0 to 2 (lanes 2
+  // and 3) of the window that it should have, so every boundary moves the window by +4 or
+  // -4, frame ends included. A later subframe of a frame sends twice the counts of the one
+  // before, so that it decides the frame-end move.
+  function automatic int target_step(int lane);
+    return (lane < 2) ? 4 : -4;
+  endfunction
+
+  task automatic queue_target(input int lane, input int window, input int weight);
+    int start;
+    start = window + ((lane < 2) ? 5 : 0);
+    for (int zone = 0; zone < 128; zone++)
+      for (int i = 0; i < 3; i++)
+        queue_codes(lane, zone, code_of(start + i, scale), 2 * weight);
+  endtask
+
+  task automatic want_origins(input int origin, input int boundaries);
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        wanted_origin[lane][zone] = origin + target_step(lane) * boundaries;
+  endtask
+
+  task automatic forget_origins();
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        wanted_origin[lane][zone] = -1;
+  endtask
+
+  task automatic run_frames();
+    int origin;
+    int rebased;
+    int kept;
+    origin = 2000;
+
+    // one subframe per frame
+    configure(4095, origin, 11, 4);
+    for (int frame = 0; frame < 4; frame++) begin
+      profile = SCRIPT;
+      for (int lane = 0; lane < 4; lane++)
+        queue_target(lane, origin + target_step(lane) * frame, 1);
+      want_origins(origin, frame);
+      wait_script("target with one subframe per frame");
+      profile = QUIET;
+      wait_cycles(10);
+      frame_end(4000);
+    end
+    forget_origins();
+
+    // two subframes per frame
+    configure(4095, origin, 11, 4);
+    for (int frame = 0; frame < 3; frame++) begin
+      for (int subframe = 0; subframe < 2; subframe++) begin
+        profile = SCRIPT;
+        for (int lane = 0; lane < 4; lane++)
+          queue_target(lane, origin + target_step(lane) * (2 * frame + subframe), subframe + 1);
+        wait_script("target with two subframes per frame");
+        profile = QUIET;
+        wait_cycles(10);
+        if (subframe == 0) begin
+          pulse(0);
+          wait_rebase("rebase behind the target");
+        end
+      end
+      want_origins(origin, 2 * frame + 1);
+      frame_end(4000);
+    end
+    forget_origins();
+
+    // A frame end stops the rebase partway. Zones that the rebase moved by +4 (-4) have
+    // their counts on offsets 1 to 3 (4 to 6) and move back by one at the readout. The
+    // others still hold them on offsets 5 to 7 (0 to 2) and move by +4 (-4).
+    configure(4095, origin, 11, 4);
+    profile = SCRIPT;
+    for (int lane = 0; lane < 4; lane++)
+      queue_target(lane, origin, 1);
+    wait_script("target before a stopped rebase");
+    profile = QUIET;
+    wait_cycles(10);
+    pulse(0);
+    wait_cycles(300);
+    frame_end(4000);
+    rebased = 0;
+    kept = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        if (packet_origin[lane][zone] == origin) begin
+          wanted_origin[lane][zone] = origin + target_step(lane);
+          kept++;
+        end else begin
+          wanted_origin[lane][zone] = packet_origin[lane][zone] - target_step(lane) / 4;
+          rebased++;
+        end
+    $display("stopped rebase: %0d zones moved before the frame end, %0d at the readout only", rebased, kept);
+    if (rebased == 0 || kept == 0)
+      fail("the frame end did not stop the rebase partway");
+    wait_cycles(20);
+    frame_end(4000);
+    forget_origins();
+    check_overruns();
+
+    run_late_bins();
+  endtask
+
+  // AMBIENT UNDER A MOVING WINDOW
+  // One zone per lane counts eight subframes of 20 background counts in every window bin
+  // and 20 outside the window, with an echo that moves the window once (lanes 0 to 2) or
+  // twice (lane 3). A bin that enters late counted the background of fewer subframes,
+  // and the readout must subtract only that share. Offsets are from the first origin.
+  localparam int LATE_ZONE = 9;
+
+  function automatic int late_echo(int lane, int subframe, int offset);
+    case (lane)
+      0: begin
+        if (subframe == 3 && offset >= 4 && offset <= 6)
+          return 20;
+        if (subframe >= 4 && offset == 8)
+          return 15;
+      end
+      1: begin
+        if (subframe == 1 && offset >= 1 && offset <= 3)
+          return 20;
+        if (subframe >= 2 && offset == -1)
+          return 10;
+      end
+      2: begin
+        if (subframe == 6 && offset >= 5 && offset <= 7)
+          return 25;
+        if (subframe == 7 && (offset == 9 || offset == 10))
+          return 40;
+      end
+      default: begin
+        if (subframe == 1 && offset >= 4 && offset <= 6)
+          return 30;
+        if (subframe == 4 && offset >= 5 && offset <= 7)
+          return 40;
+        if (subframe >= 2 && offset == 8)
+          return 15;
+        if (subframe >= 5 && offset == 9)
+          return 25;
+      end
+    endcase
+    return 0;
+  endfunction
+
+  // window origin in each subframe, from the first origin
+  function automatic int late_shift(int lane, int subframe);
+    case (lane)
+      0:       return (subframe >= 4) ? 1 : 0;
+      1:       return (subframe >= 2) ? -1 : 0;
+      2:       return (subframe >= 7) ? 4 : 0;
+      default: return (subframe >= 5) ? 2 : (subframe >= 2) ? 1 : 0;
+    endcase
+  endfunction
+
+  task automatic run_late_bins();
+    int origin;
+    int peak[4];
+    int peak_sum[4];
+    int fraction[4];
+    origin = 3000;
+    peak = '{6, 1, 5, 6};
+    peak_sum = '{80, 80, 80, 205};
+    fraction = '{128, -128, 128, 43};
+    configure(4095, origin, 0, 4);
+    for (int subframe = 0; subframe < 8; subframe++) begin
+      profile = SCRIPT;
+      for (int lane = 0; lane < 4; lane++) begin
+        int window;
+        window = origin + late_shift(lane, subframe);
+        for (int bin = window; bin < window + 8; bin++)
+          queue_codes(lane, LATE_ZONE, code_of(bin, scale), 20);
+        queue_codes(lane, LATE_ZONE, code_of(origin + 200, scale), 20);
+        for (int offset = -4; offset < 12; offset++)
+          queue_codes(lane, LATE_ZONE, code_of(origin + offset, scale), late_echo(lane, subframe, offset));
+      end
+      wait_script("background and echo of a moving window");
+      profile = QUIET;
+      wait_cycles(10);
+      if (subframe < 7) begin
+        pulse(0);
+        wait_rebase("rebase under background");
+      end
+    end
+    frame_end(4000);
+
+    // the late bins' corrected counts decide the peak
+    for (int lane = 0; lane < 4; lane++) begin
+      packet_t seen;
+      int position;
+      seen = packet_last[lane][LATE_ZONE];
+      position = ((origin + late_shift(lane, 7) + peak[lane]) << 8) + fraction[lane];
+      if (int'(seen[2][24:22]) != peak[lane] || int'(seen[3][17:0]) != peak_sum[lane] || int'(seen[2][21:0]) != position)
+        fail($sformatf("lane %0d zone %0d after late bins: peak %0d, sum %0d, position %0d, expected %0d, %0d and %0d",
+                       lane, LATE_ZONE, seen[2][24:22], seen[3][17:0], seen[2][21:0], peak[lane], peak_sum[lane], position));
+    end
+    check_overruns();
+  endtask
+
   // LIMITS
   task automatic run_limits();
     logic [31:0] data;
@@ -1545,6 +1888,154 @@ module hist_top_tb;
     check_overruns();
   endtask
 
+  // DEFERRED CLEARS
+  // Zone 5 moves from origin 100 to 104, and timestamps to one of the entering bins 108 to
+  // 111 follow its commit. The write-log watch must see counts land in pending slots and
+  // clears masked around them, or the runs missed the case.
+  task automatic run_pending_clears();
+    int counted;
+    int repeated;
+    int masked;
+    counted = early_counts;
+    repeated = early_repeats;
+    masked = masked_clears;
+    foreach (PENDING_CODES[i]) begin
+      $display("pending clears: code %0d, shift 0 to 15", PENDING_CODES[i]);
+      replay_case("pending_clear_retire.txt", 100, "105:1,106:3,107:3", 5, PENDING_CODES[i], 1, "shift", 0, 15, 0, 1, 64, "-", 0);
+    end
+    counted = early_counts - counted;
+    repeated = early_repeats - repeated;
+    masked = masked_clears - masked;
+    $display("pending clears: %0d counts before a clear, %0d more while it waited, %0d masked clears", counted, repeated, masked);
+    if (counted == 0 || masked == 0)
+      fail("pending clears: no count reached an entering slot ahead of the clear of its word");
+  endtask
+
+  // BUSY ZONE AT HALF LOAD
+  // Every lane sends one timestamp every second cycle, all to zone 5, through a whole
+  // rebase in which every zone moves by +4. Around zone 5's commit the timestamps rotate
+  // between a leaving bin, the entering bin in the same ring slot and a far bin.
+  task automatic run_busy_zone();
+    logic [31:0] data;
+    int origin;
+    origin = 200;
+    configure(4095, origin, 11, 4);
+    profile = SCRIPT;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int zone = 0; zone < 128; zone++)
+        for (int i = 5; i < 8; i++)
+          queue_codes(lane, zone, origin + i, (zone == 5) ? 20 : 3);
+      focus_zone[lane] = 5;
+      leave_bin[lane] = origin + 1;
+      enter_bin[lane] = origin + 9;
+      walk_step[lane] = 0;
+    end
+    wait_script("busy zone preload");
+    for (int lane = 0; lane < 4; lane++) begin
+      window_from[lane] = cycle + 1;
+      window_to[lane] = cycle + 240;
+    end
+    set_load(2);
+    profile = WALK;
+    pulse(0);
+    wait_rebase("rebase with one busy zone at half load");
+    read_reg(REBASE_CYCLES, data);
+    $display("busy zone at half load: rebase %0d cycles", data[15:0]);
+    if (data[15:0] > 1280)
+      fail($sformatf("busy zone at half load: REBASE_CYCLES %0d, over 1280", data[15:0]));
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+    check_overruns();
+  endtask
+
+  // ZONE ORIGINS
+  // Loads one zone's origin in the lanes of a mask while timestamps flow. The model takes
+  // the load where ready falls after it was seen high during the write.
+  task automatic load_zone_origin(input logic [3:0] lanes, input int zone, input int origin);
+    longint start;
+    if (origin != init_origin) begin
+      write_reg(INIT_ORIGIN, origin);
+      init_origin = origin;
+    end
+    load_zone = zone;
+    loaded_origin = origin;
+    for (int lane = 0; lane < 4; lane++) begin
+      load_pending[lane] = lanes[lane];
+      load_ready_seen[lane] = 0;
+    end
+    write_reg(ORIGIN_LOAD, {20'b0, lanes, 1'b0, 7'(zone)});
+    start = cycle;
+    while ((load_pending[0] || load_pending[1] || load_pending[2] || load_pending[3]) && cycle - start < 100)
+      @(posedge clk);
+    for (int lane = 0; lane < 4; lane++)
+      if (load_pending[lane]) begin
+        fail($sformatf("load of zone %0d: lane %0d never dropped ts_ready", zone, lane));
+        load_pending[lane] = 0;
+      end
+  endtask
+
+  function automatic void show_zone(string what, int lane, int zone);
+    packet_t words;
+    words = packet_last[lane][zone];
+    $display("%s: lane %0d zone %0d origin %0d, ambient %0d, peak offset %0d, peak sum %0d, position %0.2f bins (code %0.0f)",
+             what, lane, zone, words[0][22:9], words[1][17:0], words[2][24:22], words[3][17:0],
+             real'(words[2][21:0]) / 256.0, real'(words[2][21:0]) / 256.0 * 4096.0 / real'(scale + 1));
+  endfunction
+
+  // A target at code 8,000 lies in bin 125 at 64 codes per bin, far above the windows that
+  // an initialization to origin 0 gives. Loaded origins bring it into the windows of every
+  // zone but 127. Lanes 0 and 1 get origin 122 and lanes 2 and 3 origin 121.
+  task automatic run_origins();
+    configure(63, 0, 11, 4);
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 128; zone++)
+        peak_bin[lane][zone] = bin_of(8000, 63);
+    set_load(1);
+    profile = PEAK;
+    wait_cycles(600);
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+    show_zone("origin 0 from the initialization", 0, 9);
+
+    // loads while the target is counted
+    profile = PEAK;
+    for (int zone = 0; zone < 127; zone++)
+      load_zone_origin(4'b0011, zone, 122);
+    for (int zone = 0; zone < 127; zone++)
+      load_zone_origin(4'b1100, zone, 121);
+    wait_cycles(600);
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+    show_zone("loaded origin", 0, 9);
+    show_zone("loaded origin", 2, 9);
+    show_zone("zone not loaded", 0, 127);
+    for (int lane = 0; lane < 4; lane++)
+      for (int zone = 0; zone < 127; zone++)
+        if (packet_last[lane][zone][0][22:9] != ((lane < 2) ? 122 : 121))
+          fail($sformatf("lane %0d zone %0d reads out origin %0d, not the loaded one", lane, zone, packet_last[lane][zone][0][22:9]));
+
+    // refused while a rebase runs, and a write without lanes, which is no command
+    set_load(2);
+    profile = PEAK;
+    pulse(0);
+    wait_cycles(40);
+    write_reg(INIT_ORIGIN, 300);
+    init_origin = 300;
+    write_reg(ORIGIN_LOAD, 32'h0f09, 1);
+    write_reg(ORIGIN_LOAD, 32'h0009, 0);
+    expect_reg(ORIGIN_LOAD, 0);
+    wait_rebase("rebase with a refused load");
+    profile = QUIET;
+    wait_cycles(10);
+    frame_end(4000);
+    show_zone("after a refused load", 0, 9);
+    check_overruns();
+    expect_reg(FRAME_COUNT, 3);
+  endtask
+
   // RESETS
   task automatic reset_case(input int kind, input bit write, input int offset, input int length);
     logic [31:0] data;
@@ -1588,8 +2079,9 @@ module hist_top_tb;
       fail($sformatf("rst_n in cycle %0d of a transfer: it completed without apb_pslverr", offset));
     end
 
-    // minimum length, then an access in the first cycle
-    #(asserted + RESET_NS - $realtime);
+    // minimum length, or longer where the transfer in flight outlasts it, then an access in the first cycle
+    if ($realtime < asserted + RESET_NS)
+      #(asserted + RESET_NS - $realtime);
     rst_n = 1'b1;
     presetn = 1'b1;
     apb(1, INIT_ORIGIN, 32'h1555, data, error, abandoned);
@@ -1627,6 +2119,59 @@ module hist_top_tb;
                        write ? $sformatf(" or 0x%04h", intended) : ""));
       wait_cycles(60);
       expect_reg(INIT_ORIGIN, data);
+    end
+  endtask
+
+  // A reset of one domain alone while the bridge is at rest. Counts of one to three transfers
+  // leave a toggle handshake at either parity, with both toggles at 1 after an odd number.
+  task automatic idle_reset(input bit clk_domain, input int count);
+    logic [31:0] data;
+    logic [31:0] value;
+    int refusals;
+
+    // transfers, then a reset at a random phase of both clocks
+    wait_cycles(30);
+    for (int index = 0; index < count; index++) begin
+      value = 32'(pick(16376));
+      write_reg(INIT_ORIGIN, value);
+    end
+    repeat (pick(4)) @(posedge pclk);
+    #(real'(pick(4000)) / 100.0);
+
+    if (clk_domain) begin
+      block_accepts();
+      set_tracking(0);
+      rst_n = 1'b0;
+    end else begin
+      presetn = 1'b0;
+    end
+    #(real'(RESET_NS) + real'(pick(4000)) / 100.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    read_retry(INIT_ORIGIN, data, refusals);
+    if (clk_domain) begin
+      if (data != 0)
+        fail($sformatf("INIT_ORIGIN reads 0x%04h after rst_n alone at rest (%0d transfers), expected 0", data, count));
+      clear_sequence();
+      model.initialize(0);
+      wait_init("initialization after rst_n at rest");
+      expect_reg(BIN_SCALE, 32'hfff);
+      expect_reg(CTRL, 0);
+      expect_reg(BIST_STATUS, 0);
+      write_reg(BIN_SCALE, scale);
+      write_reg(AMBIENT_SHIFT, ambient_shift);
+      write_reg(REBASE_MIN, rebase_minimum);
+      init_origin = 0;
+      accept_enabled = 1;
+      set_tracking(1);
+      write_reg(CTRL, 1);
+    end else begin
+      if (data != value)
+        fail($sformatf("INIT_ORIGIN reads 0x%04h after presetn alone at rest (%0d transfers), expected 0x%04h", data, count, value));
+      expect_reg(BIN_SCALE, scale);
+      expect_reg(CTRL, 1);
+      expect_reg(BIST_STATUS, 0, 32'h200);
     end
   endtask
 
@@ -1683,6 +2228,13 @@ module hist_top_tb;
         for (int offset = 0; offset <= length[write] + 1; offset++)
           reset_case(kind, write, offset, length[write]);
 
+    // each reset alone at rest, after odd and even transfer counts
+    for (int round = 0; round < 4; round++)
+      for (int count = 1; count <= 3; count++) begin
+        idle_reset(0, count);
+        idle_reset(1, count);
+      end
+
     profile = PEAK;
     set_load(1);
     wait_cycles(600);
@@ -1694,6 +2246,7 @@ module hist_top_tb;
   initial begin
     model = new();
     errors = 0;
+    close_entering(0);
     cycle = 0;
     latency_max = 0;
     count_writes = 0;
@@ -1729,6 +2282,7 @@ module hist_top_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     watchdog_ms = (test == "limits") ? 9 : 5;
+    forget_origins();
 
     power_on();
     for (int m = 0; m < 8; m++)
@@ -1745,6 +2299,8 @@ module hist_top_tb;
       "directed": run_directed();
       "resets":   run_resets();
       "limits":   run_limits();
+      "origins":  run_origins();
+      "frames":   run_frames();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(40);

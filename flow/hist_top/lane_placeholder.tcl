@@ -33,6 +33,9 @@ set lane_ports {
     {ctl_rebase        input  1  north}
     {ctl_readout       input  1  north}
     {ctl_hold          input  1  north}
+    {ctl_subframe      input  3  north}
+    {ctl_load          input  1  north}
+    {ctl_load_zone     input  7  north}
     {sts_init_busy     output 1  north}
     {sts_rebase_busy   output 1  north}
     {sts_readout_busy  output 1  north}

@@ -30,6 +30,9 @@ module hist_lane
   input  logic        ctl_rebase,
   input  logic        ctl_readout,
   input  logic        ctl_hold,
+  input  logic [2:0]  ctl_subframe,
+  input  logic        ctl_load,
+  input  logic [6:0]  ctl_load_zone,
 
   output logic        sts_init_busy,
   output logic        sts_rebase_busy,
@@ -102,6 +105,7 @@ module hist_lane
   logic         origin_parity;
   logic [127:0] window_bins;
   logic [13:0]  rebase_origin;
+  logic [23:0]  rebase_entries;
   logic [6:0]   record_zone;
   logic [31:0]  record_state;
   logic [31:0]  record_tracker;
@@ -136,6 +140,8 @@ module hist_lane
     .ctl_rebase         (ctl_rebase),
     .ctl_readout        (ctl_readout),
     .ctl_hold           (ctl_hold),
+    .ctl_load           (ctl_load),
+    .ctl_load_zone      (ctl_load_zone),
     .rebase_done        (rebase_done),
     .readout_reads_done (readout_reads_done),
     .readout_done       (readout_done),
@@ -252,6 +258,7 @@ module hist_lane
     .origin_parity  (origin_parity),
     .window_bins    (window_bins),
     .rebase_origin  (rebase_origin),
+    .rebase_entries (rebase_entries),
     .record_zone    (record_zone),
     .record_state   (record_state),
     .record_tracker (record_tracker)
@@ -267,6 +274,7 @@ module hist_lane
     .abort          (init_start),
     .taken          (rebase_taken),
     .cfg_rebase_min (cfg_rebase_min),
+    .subframe       (ctl_subframe),
     .issue_op       (issue_op),
     .op_i2          (op_i2),
     .op_a           (op_a),
@@ -274,6 +282,7 @@ module hist_lane
     .op_w           (op_w),
     .window_bins    (window_bins),
     .rebase_origin  (rebase_origin),
+    .rebase_entries (rebase_entries),
     .origin_parity  (origin_parity),
     .pending_words  (pending_words),
     .rebase_op      (rebase_op),
@@ -311,6 +320,9 @@ module hist_lane
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .cfg_ambient_shift (cfg_ambient_shift),
+    .frame_end         (ctl_readout),
+    .subframe          (ctl_subframe),
+    .state_valid       (op_a.valid & op_a.grab_state0),
     .rec_valid         (rec_valid),
     .rec_zone          (record_zone),
     .rec_origin        (record_state[13:0]),

@@ -14,7 +14,8 @@ module lane_collect
   input  logic         origin_parity,   // zone parity of the rebase zone
 
   output logic [127:0] window_bins,     // raw count of offset i at bits 16i+15:16i
-  output logic [13:0]  rebase_origin,
+  output logic [13:0]  rebase_origin,   // origin of the zone under evaluation
+  output logic [23:0]  rebase_entries,  // its entry subframes
   output logic [6:0]   record_zone,
   output logic [31:0]  record_state,
   output logic [31:0]  record_tracker
@@ -24,8 +25,8 @@ module lane_collect
   logic [2:0]   rotate;
   logic [3:0]   word_clk;
   logic [1:0]   origin_clk;
+  logic [1:0]   tracker_clk;
   logic         state_clk;
-  logic         tracker_clk;
 
   // BIN WORDS
   for (genvar word = 0; word < 4; word++) begin : g_word
@@ -61,7 +62,7 @@ module lane_collect
     end
   end
 
-  // READOUT STATE WORDS
+  // READOUT STATE WORD 0
   clock_gate u_state_gate (
     .clk         (clk),
     .enable      (op_a.valid & op_a.grab_state0),
@@ -74,22 +75,44 @@ module lane_collect
     record_zone  <= op_a.zone;
   end
 
-  clock_gate u_tracker_gate (
-    .clk         (clk),
-    .enable      (op_a.valid & op_a.grab_state1),
-    .test_enable (scan_en),
-    .gated_clk   (tracker_clk)
-  );
+  // STATE WORD 1
+  // Kept per zone parity like the origin, because the rebase reads it for
+  // its entry subframes while the zone before may still wait for evaluation.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_tracker
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (op_a.valid & op_a.grab_state1 & (op_a.zone[0] == 1'(parity))),
+      .test_enable (scan_en),
+      .gated_clk   (tracker_clk[parity])
+    );
 
-  always_ff @(posedge tracker_clk) begin
-    record_tracker <= state_word;
+    logic [31:0] word;
+
+    always_ff @(posedge tracker_clk[parity]) begin
+      word <= state_word;
+    end
   end
 
+  assign record_tracker = record_zone[0] ? g_tracker[1].word : g_tracker[0].word;
+
   // ROTATION
-  // Absolute bin origin + i sits in ring slot (origin + i) mod 8.
-  assign rebase_origin = origin_parity ? g_origin[1].origin : g_origin[0].origin;
-  assign rotate        = rebase_view ? rebase_origin[2:0] : record_state[2:0];
-  assign ring_bins     = {g_word[3].data, g_word[2].data, g_word[1].data, g_word[0].data};
+  // Absolute bin origin + i sits in ring slot (origin + i) mod 8. The readout
+  // evaluates its zone's move with the same calculation as the rebase, so the
+  // record's origin takes the place of the rebase origin.
+  always_comb begin
+    if (!rebase_view) begin
+      rebase_origin = record_state[13:0];
+    end else if (origin_parity) begin
+      rebase_origin = g_origin[1].origin;
+    end else begin
+      rebase_origin = g_origin[0].origin;
+    end
+  end
+
+  assign rebase_entries = origin_parity ? g_tracker[1].word[23:0] : g_tracker[0].word[23:0];
+
+  assign rotate    = rebase_origin[2:0];
+  assign ring_bins = {g_word[3].data, g_word[2].data, g_word[1].data, g_word[0].data};
 
   always_comb begin
     for (int offset = 0; offset < 8; offset++) begin

@@ -10,6 +10,8 @@ module lane_control
   input  logic       ctl_rebase,
   input  logic       ctl_readout,
   input  logic       ctl_hold,
+  input  logic       ctl_load,          // initialize one zone, ctl_load_zone
+  input  logic [6:0] ctl_load_zone,
 
   input  logic       rebase_done,
   input  logic       readout_reads_done,
@@ -42,6 +44,10 @@ module lane_control
   mode_t      mode;
   mode_t      mode_next;
   logic       init_request;
+  logic       load_request;
+  logic       load_start;
+  logic [6:0] load_zone;
+  logic       zone_only;         // the running initialization covers load_zone alone
   logic       readout_request;
   logic       readout_request_next;
   logic       readout_lock;
@@ -75,12 +81,47 @@ module lane_control
   end
 
   assign init_start = init_request & ~ctl_hold & ~hold;
-  assign init_last  = init_taken & (init_index == 9'd511);
+
+  // ZONE LOAD REQUEST
+  // A load runs the initialization walk over the four bin words and two state
+  // words of one zone. It keeps a timestamp held in the input register, which
+  // issues ahead of the load because timestamps win the slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_request <= 1'b0;
+    end else if (ctl_load) begin
+      load_request <= 1'b1;
+    end else if (init_start | load_start) begin
+      load_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_zone <= '0;
+    end else if (ctl_load) begin
+      load_zone <= ctl_load_zone;
+    end
+  end
+
+  assign load_start = load_request & ~init_request & ~ctl_hold & ~hold & (mode == IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zone_only <= 1'b0;
+    end else if (init_start) begin
+      zone_only <= 1'b0;
+    end else if (load_start) begin
+      zone_only <= 1'b1;
+    end
+  end
+
+  assign init_last = init_taken & (zone_only ? (init_index[1:0] == 2'd3) : (init_index == 9'd511));
 
   // MODE
   always_comb begin
     mode_next = mode;
-    if (init_start) begin
+    if (init_start | load_start) begin
       mode_next = INIT;
     end else begin
       case (mode)
@@ -164,14 +205,14 @@ module lane_control
     end
   end
 
-  assign ready_allow = cfg_enable & ~ctl_hold & ~hold & ~init_request
+  assign ready_allow = cfg_enable & ~ctl_hold & ~hold & ~init_request & ~load_request
                      & (mode_next != INIT) & ~readout_lock_next;
 
   // INITIALIZATION WALK
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_index <= '0;
-    end else if (init_start) begin
+    end else if (init_start | load_start) begin
       init_index <= '0;
     end else if (init_taken) begin
       init_index <= init_index + 9'd1;
@@ -179,14 +220,22 @@ module lane_control
   end
 
   always_comb begin
-    init_op             = '0;
-    init_op.valid       = mode_init;
-    init_op.zone        = init_index[8:2];
-    init_op.word        = init_index[1:0];
-    init_op.bin_zero    = 1'b1;
-    init_op.state_addr  = init_index[7:0];
-    if (!init_index[8]) begin
-      init_op.state_write = STATE_INIT;
+    init_op          = '0;
+    init_op.valid    = mode_init;
+    init_op.word     = init_index[1:0];
+    init_op.bin_zero = 1'b1;
+    if (zone_only) begin
+      init_op.zone       = load_zone;
+      init_op.state_addr = {load_zone, init_index[0]};
+      if (!init_index[1]) begin
+        init_op.state_write = STATE_INIT;
+      end
+    end else begin
+      init_op.zone       = init_index[8:2];
+      init_op.state_addr = init_index[7:0];
+      if (!init_index[8]) begin
+        init_op.state_write = STATE_INIT;
+      end
     end
   end
 
@@ -197,7 +246,8 @@ module lane_control
       sts_rebase_busy  <= 1'b0;
       sts_readout_busy <= 1'b0;
     end else begin
-      sts_init_busy    <= (mode_next == INIT) | (init_request & ~init_start) | ctl_init | hold_release;
+      sts_init_busy    <= (mode_next == INIT) | (init_request & ~init_start) | (load_request & ~load_start)
+                        | ctl_init | ctl_load | hold_release;
       sts_rebase_busy  <= (mode_next == REBASE);
       sts_readout_busy <= (mode_next == READOUT) | readout_request_next;
     end

@@ -4,8 +4,8 @@ package lane_pkg;
   typedef enum logic [2:0] {
     STATE_KEEP,       // no state write
     STATE_AMBIENT,    // timestamp outside its window: ambient count + 1
-    STATE_COMMIT,     // rebase commit: new origin, ambient kept
-    STATE_TRACKER,    // rebase: word 1 of the zone in the result register
+    STATE_COMMIT,     // window move: new origin, ambient kept
+    STATE_TRACKER,    // word 1 of the zone in the result register
     STATE_DRAIN,      // readout: ambient to zero, origin kept
     STATE_INIT        // initialization value
   } state_write_t;

@@ -6,6 +6,9 @@ module lane_readout #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [3:0]   cfg_ambient_shift,
+  input  logic         frame_end,        // ctl_readout: frame length taken
+  input  logic [2:0]   subframe,         // sequencer's subframe index
+  input  logic         state_valid,      // zone's state word 0 into the collector
 
   input  logic         rec_valid,
   input  logic [6:0]   rec_zone,
@@ -26,17 +29,18 @@ module lane_readout #(
   localparam logic [15:0] BIN_FULL     = 16'hFFFF;
 
   // Schedule steps after the record is captured
-  localparam logic [3:0] STEP_WORD0   = 4'd0;    // also ambient estimate
-  localparam logic [3:0] STEP_WORD1   = 4'd1;    // also corrected counts
-  localparam logic [3:0] STEP_SELECT  = 4'd3;    // peak operands, divider start
-  localparam logic [3:0] STEP_DIVLAST = 4'd12;   // ninth quotient bit
-  localparam logic [3:0] STEP_WORD2   = 4'd13;
-  localparam logic [3:0] STEP_WORD3   = 4'd14;
-  localparam logic [3:0] STEP_WORD4   = 4'd15;
+  localparam logic [4:0] STEP_WORD0   = 5'd0;    // also offsets 0 and 1 corrected
+  localparam logic [4:0] STEP_WORD1   = 5'd1;
+  localparam logic [4:0] STEP_LASTFIX = 5'd3;    // offsets 6 and 7 corrected
+  localparam logic [4:0] STEP_SELECT  = 5'd5;    // peak operands, divider start
+  localparam logic [4:0] STEP_DIVLAST = 5'd14;   // ninth quotient bit
+  localparam logic [4:0] STEP_WORD2   = 5'd15;
+  localparam logic [4:0] STEP_WORD3   = 5'd16;
+  localparam logic [4:0] STEP_WORD4   = 5'd17;
 
   // CONTROL
   logic       busy;
-  logic [3:0] step;
+  logic [4:0] step;
   logic [2:0] owed_words;          // words of the current record not yet pushed
 
   // RECORD
@@ -44,13 +48,29 @@ module lane_readout #(
   logic [13:0] origin_q;
   logic [17:0] ambient_q;
   logic [31:0] tracker_q;
-  logic [15:0] count [8];          // raw until step 1, then corrected
+  logic [15:0] count [8];          // raw, rotated through the correction, then corrected
+
+  // AMBIENT SHARE
+  logic [2:0]  last_subframe;
+  logic [3:0]  frame_length;       // subframes in the frame, N
+  logic        state_ready;
+  logic        dividing;
+  logic [1:0]  divide_round;
+  logic [17:0] ambient_shifted;
+  logic [15:0] share_quotient;     // a, then a / N
+  logic [2:0]  share_residue;      // a mod N
+  logic [15:0] quotient_next;
+  logic [2:0]  residue_next;
+  logic [3:0]  share_trial [4];    // residue with the next dividend bit
+  logic [2:0]  fix_offset [2];
+  logic [2:0]  fix_slot [2];
+  logic [2:0]  fix_entry [2];
+  logic [15:0] fix_estimate [2];
+  logic [16:0] fix_excess [2];     // count less its estimate, borrow on top
+  logic [15:0] fix_count [2];
+  logic        fixing;
 
   // ARITHMETIC
-  logic [17:0] ambient_shifted;
-  logic [15:0] estimate;
-  logic [16:0] excess [8];         // count less estimate, borrow on top
-  logic [15:0] corrected [8];
   logic [17:0] peak_window [6];    // window k is centred on offset k + 1
   logic [5:0]  window_beats [6];
   logic [5:0]  peak_onehot_next;
@@ -89,6 +109,7 @@ module lane_readout #(
   logic count_clk;
   logic peak_clk;
   logic divide_clk;
+  logic share_clk;
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,7 +121,7 @@ module lane_readout #(
       step <= '0;
     end else if (busy) begin
       busy <= (step != STEP_WORD4);
-      step <= step + 1'b1;
+      step <= step + 5'd1;
     end
   end
 
@@ -133,30 +154,104 @@ module lane_readout #(
     tracker_q <= rec_tracker;
   end
 
+  // The count bank moves down by two offsets in each correction step, so
+  // the two correction units always take count[0] and count[1].
+  assign fixing = busy && (step <= STEP_LASTFIX);
+
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (rec_valid || (busy && step == STEP_WORD1)),
+    .enable      (rec_valid || fixing),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      count[i] <= rec_valid ? rec_bins[16*i +: 16] : corrected[i];
+    for (int i = 0; i < 6; i++) begin
+      count[i] <= rec_valid ? rec_bins[16*i +: 16] : count[i+2];
+    end
+    count[6] <= rec_valid ? rec_bins[111:96] : fix_count[0];
+    count[7] <= rec_valid ? rec_bins[127:112] : fix_count[1];
+  end
+
+  // FRAME LENGTH
+  // Taken with the frame-end pulse, before the sequencer restarts its index.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_subframe <= '0;
+    end else if (frame_end) begin
+      last_subframe <= subframe;
     end
   end
 
-  // AMBIENT ESTIMATE
-  assign ambient_shifted = ambient_q >> cfg_ambient_shift;
+  assign frame_length = {1'b0, last_subframe} + 4'd1;
 
-  always_ff @(posedge clk) begin
-    estimate <= (|ambient_shifted[17:16]) ? 16'hFFFF : ambient_shifted[15:0];
-  end
+  // AMBIENT PER SUBFRAME
+  // a / N and a mod N are worked out while the zone's bins are still being
+  // read, four quotient bits a cycle, and are ready one cycle before the
+  // record arrives. The quotient replaces a bit by bit in one register.
+  assign ambient_shifted = rec_ambient >> cfg_ambient_shift;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      excess[i]    = {1'b0, count[i]} - {1'b0, estimate};
-      corrected[i] = excess[i][16] ? 16'd0 : excess[i][15:0];
+    quotient_next = share_quotient;
+    residue_next  = share_residue;
+    for (int i = 0; i < 4; i++) begin
+      share_trial[i] = {residue_next, quotient_next[15]};
+      quotient_next  = {quotient_next[14:0], 1'b0};
+      if (share_trial[i] >= frame_length) begin
+        residue_next     = 3'(share_trial[i] - frame_length);
+        quotient_next[0] = 1'b1;
+      end else begin
+        residue_next = share_trial[i][2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_ready  <= 1'b0;
+      dividing     <= 1'b0;
+      divide_round <= '0;
+    end else begin
+      state_ready <= state_valid;
+      if (state_ready) begin
+        dividing     <= 1'b1;
+        divide_round <= '0;
+      end else if (dividing) begin
+        dividing     <= (divide_round != 2'd3);
+        divide_round <= divide_round + 2'd1;
+      end
+    end
+  end
+
+  clock_gate u_share_gate (
+    .clk         (clk),
+    .enable      (state_ready || dividing),
+    .test_enable (scan_en),
+    .gated_clk   (share_clk)
+  );
+
+  always_ff @(posedge share_clk) begin
+    if (state_ready) begin
+      share_quotient <= (|ambient_shifted[17:16]) ? 16'hFFFF : ambient_shifted[15:0];
+      share_residue  <= '0;
+    end else begin
+      share_quotient <= quotient_next;
+      share_residue  <= residue_next;
+    end
+  end
+
+  // AMBIENT CORRECTION
+  // A bin that entered in subframe e counted for N - e of the N subframes,
+  // and loses floor(a * (N - e) / N), formed as (N - e) * (a / N) plus
+  // floor((N - e) * (a mod N) / N). Entries are kept per ring slot.
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      fix_offset[unit]   = {step[1:0], 1'(unit)};
+      fix_slot[unit]     = origin_q[2:0] + fix_offset[unit];
+      fix_entry[unit]    = tracker_q[3*fix_slot[unit] +: 3];
+      fix_estimate[unit] = ambient_share(fix_entry[unit], share_quotient, share_residue, frame_length);
+      fix_excess[unit]   = {1'b0, count[unit]} - {1'b0, fix_estimate[unit]};
+      fix_count[unit]    = fix_excess[unit][16] ? 16'd0 : fix_excess[unit][15:0];
     end
   end
 
@@ -299,5 +394,22 @@ module lane_readout #(
   assign ro_valid = !fifo_empty;
   assign ro_data  = pop_data[31:0];
   assign ro_last  = ro_valid && pop_data[32];
+
+  // FUNCTIONS
+  // A bin that counted since the frame began (e = 0) loses a itself. An entry
+  // beyond the frame's last subframe cannot occur and counts as none.
+  function automatic logic [15:0] ambient_share(input logic [2:0] entry, input logic [15:0] quotient,
+                                                input logic [2:0] residue, input logic [3:0] length);
+    logic [3:0]  share;
+    logic [15:0] whole;
+    logic [5:0]  spread;
+    share  = ({1'b0, entry} < length) ? length - {1'b0, entry} : 4'd0;
+    whole  = share[3] ? {quotient[12:0], 3'b000}
+           : ((share[2] ? {quotient[13:0], 2'b00} : 16'd0)
+            + (share[1] ? {quotient[14:0], 1'b0} : 16'd0)
+            + (share[0] ? quotient : 16'd0));
+    spread = 6'(share) * 6'(residue);
+    return whole + 16'(spread / 6'(length));
+  endfunction
 
 endmodule

@@ -10,7 +10,7 @@ module lane_rebase_calc (
 
   output logic [13:0]  new_origin,      // valid in the cycle after load
   output logic [7:0]   clear_mask,
-  output logic [31:0]  tracker,
+  output logic [7:0]   tracker,         // run sum reached, move, k*
   output logic         moved
 );
 
@@ -28,9 +28,10 @@ module lane_rebase_calc (
 
   logic [13:0] candidate      [6];
   logic [7:0]  candidate_mask [6];
-  logic [13:0] run_start      [6];
+  logic [3:0]  candidate_move [6];
   logic [13:0] chosen_origin  [6];
   logic [7:0]  chosen_mask    [6];
+  logic [7:0]  chosen_tracker [6];
 
   // RUN SUMS
   always_comb begin
@@ -95,19 +96,21 @@ module lane_rebase_calc (
 
   // CANDIDATE MOVES
   // Worked out for every run, threshold included, so only the one-hot select
-  // follows the compare.
+  // follows the compare. The move is the low four bits of the origin
+  // difference, which is exact for the -7 to +4 that the clamp allows.
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       candidate[k]      = clamp_origin(base_origin, run_move(k));
       candidate_mask[k] = entering_slots(base_origin, candidate[k]);
-      run_start[k]      = base_origin + 14'(k);
+      candidate_move[k] = candidate[k][3:0] - base_origin[3:0];
     end
   end
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      chosen_origin[k] = meets_min[k] ? candidate[k] : base_origin;
-      chosen_mask[k]   = meets_min[k] ? candidate_mask[k] : 8'd0;
+      chosen_origin[k]  = meets_min[k] ? candidate[k] : base_origin;
+      chosen_mask[k]    = meets_min[k] ? candidate_mask[k] : 8'd0;
+      chosen_tracker[k] = {meets_min[k], meets_min[k] ? candidate_move[k] : 4'd0, 3'(k)};
     end
   end
 
@@ -120,7 +123,7 @@ module lane_rebase_calc (
     for (int k = 0; k < 6; k++) begin
       new_origin = new_origin | ({14{densest[k]}} & chosen_origin[k]);
       clear_mask = clear_mask | ({8{densest[k]}} & chosen_mask[k]);
-      tracker    = tracker | ({32{densest[k]}} & {run_sum[k], run_start[k]});
+      tracker    = tracker | ({8{densest[k]}} & chosen_tracker[k]);
       moved      = moved | (densest[k] & (|chosen_mask[k]));
     end
   end

@@ -1,4 +1,4 @@
-// APB3 slave in the pclk domain, carrying each transfer to the clk domain by a toggle handshake.
+// APB3 slave in the pclk domain, passing each transfer to the clk domain by a four-phase handshake.
 module apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
@@ -24,52 +24,62 @@ module apb_bridge (
   input  logic        reg_error
 );
 
-  // SIDE RESETS
-  // Each side is held in reset by either domain, so both toggles, the clk-side copy and the
-  // holding registers restart equal. The clk side always leaves reset first.
-  logic side_rst_in_n;
-  logic pclk_side_rst_n;
-  logic clk_side_rst_n;
+  // Neither reset acts on request, acknowledge or the registers that they qualify. Each changes
+  // only on its own clock edge as a step of the handshake, so a reset of one domain alone can
+  // never present a transfer or a response, whatever the skew of either reset tree.
 
-  assign side_rst_in_n = presetn & clk_rst_n;
+  // PCLK SIDE RESET
+  // Either reset holds this side, so a transfer while either domain is in reset completes
+  // with an error.
+  logic pclk_side_in_n;
+  logic pclk_rst_n;
+
+  assign pclk_side_in_n = presetn & clk_rst_n;
 
   reset_sync u_pclk_side_reset (
     .clk       (pclk),
-    .rst_in_n  (side_rst_in_n),
+    .rst_in_n  (pclk_side_in_n),
     .test_mode (test_mode),
-    .rst_out_n (pclk_side_rst_n)
-  );
-
-  reset_sync u_clk_side_reset (
-    .clk       (clk),
-    .rst_in_n  (side_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (clk_side_rst_n)
+    .rst_out_n (pclk_rst_n)
   );
 
   // PCLK SIDE
-  logic        request;       // toggles once per transfer
-  logic        pending;
+  logic        request;
+  logic        acknowledge;
   logic        acknowledge_sync;
-  logic        response;
+  logic        pending;      // an access phase waits for this transfer
+  logic        loaded;       // the holding registers hold the pending transfer
+  logic        held;         // the holding registers must not load
+  logic        busy;
   logic        setup;
+  logic        load;
   logic        orphan;
+  logic        response;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
   logic [31:0] response_data;
   logic        response_error;
 
+  sync_bit u_acknowledge_sync (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  assign busy     = request || acknowledge_sync;
   assign setup    = apb_psel && !apb_penable && !pending && !pready_q;
-  assign response = pending && (acknowledge_sync == request);
+  assign load     = (setup || pending) && !busy && !held;
+  assign response = pending && loaded && request && acknowledge_sync;
 
   // An access phase without a setup that this side saw began before the reset ended.
   assign orphan = apb_psel && apb_penable && !pending && !pready_q;
 
-  always_ff @(posedge pclk or negedge pclk_side_rst_n) begin
-    if (!pclk_side_rst_n) begin
-      request   <= 1'b0;
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
       pending   <= 1'b0;
+      loaded    <= 1'b0;
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
@@ -78,16 +88,18 @@ module apb_bridge (
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
 
-      if (setup) begin
-        request <= !request;
+      if (setup)
         pending <= 1'b1;
-      end
+
+      if (load)
+        loaded <= 1'b1;
 
       if (response) begin
         pending   <= 1'b0;
+        loaded    <= 1'b0;
         pready_q  <= 1'b1;
         pslverr_q <= response_error;
-        prdata_q  <= reg_write ? 32'd0 : response_data;
+        prdata_q  <= (reg_write || response_error) ? 32'd0 : response_data;
       end
 
       if (orphan) begin
@@ -97,79 +109,77 @@ module apb_bridge (
     end
   end
 
+  // A reset that meets a load edge can leave the holding registers partly loaded, and it
+  // clears loaded before the next edge, so the request rises only after a clean load. held
+  // has no reset, so a reset that clears loaded cannot reopen the holding registers on the
+  // edge where the request may still rise.
+  always_ff @(posedge pclk) begin
+    held <= load || (held && (loaded || request));
+
+    if (request)
+      request <= !acknowledge_sync;
+    else
+      request <= loaded && !acknowledge_sync;
+  end
+
   // HOLDING REGISTERS
   logic hold_clk;
 
   clock_gate u_hold_gate (
     .clk         (pclk),
-    .enable      (setup),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge pclk_side_rst_n) begin
-    if (!pclk_side_rst_n) begin
-      reg_write <= 1'b0;
-      reg_addr  <= '0;
-      reg_wdata <= '0;
-    end else begin
-      reg_write <= apb_pwrite;
-      reg_addr  <= apb_paddr;
-      reg_wdata <= apb_pwdata;
-    end
+  always_ff @(posedge hold_clk) begin
+    reg_write <= apb_pwrite;
+    reg_addr  <= apb_paddr;
+    reg_wdata <= apb_pwdata;
   end
 
   // While this side is in reset, every access completes at once with an error.
-  assign apb_pready  = pready_q || !pclk_side_rst_n;
-  assign apb_pslverr = pslverr_q || !pclk_side_rst_n;
+  assign apb_pready  = pready_q || !pclk_rst_n;
+  assign apb_pslverr = pslverr_q || !pclk_rst_n;
   assign apb_prdata  = prdata_q;
 
   // CLK SIDE
   logic request_sync;
-  logic acknowledge;      // the clk-side copy of the request toggle
+  logic taken;        // request_sync one edge later
+  logic fresh;
 
   sync_bit u_request_sync (
     .clk      (clk),
-    .rst_n    (clk_side_rst_n),
+    .rst_n    (1'b1),
     .data_in  (request),
     .data_out (request_sync)
   );
 
-  // The holding registers have been stable for two clk cycles when reg_valid rises.
-  assign reg_valid = request_sync ^ acknowledge;
+  // A request that rises while this domain is in reset is acknowledged with an error and never
+  // presented. clk_rst_n stops a presentation at once, because the register file is already in
+  // reset.
+  assign fresh     = request_sync && !taken;
+  assign reg_valid = fresh && clk_rst_n;
 
-  always_ff @(posedge clk or negedge clk_side_rst_n) begin
-    if (!clk_side_rst_n) begin
-      acknowledge    <= 1'b0;
-      response_error <= 1'b0;
-    end else if (reg_valid) begin
-      acknowledge    <= request_sync;
-      response_error <= reg_error;
-    end
+  always_ff @(posedge clk) begin
+    taken       <= request_sync;
+    acknowledge <= taken;
+
+    if (fresh)
+      response_error <= reg_error || !reg_valid;
   end
 
   logic response_clk;
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (reg_valid),
+    .enable      (fresh),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge clk_side_rst_n) begin
-    if (!clk_side_rst_n) begin
-      response_data <= '0;
-    end else begin
-      response_data <= reg_rdata;
-    end
+  always_ff @(posedge response_clk) begin
+    response_data <= reg_rdata;
   end
-
-  sync_bit u_acknowledge_sync (
-    .clk      (pclk),
-    .rst_n    (pclk_side_rst_n),
-    .data_in  (acknowledge),
-    .data_out (acknowledge_sync)
-  );
 
 endmodule

@@ -72,6 +72,9 @@ module hist_top (
   logic        cmd_init;
   logic        cmd_bist_start;
   logic        cmd_overrun_clear;
+  logic        cmd_load;
+  logic [3:0]  cmd_load_lanes;
+  logic [6:0]  cmd_load_zone;
 
   apb_bridge u_apb_bridge (
     .pclk        (pclk),
@@ -133,6 +136,9 @@ module hist_top (
     .cmd_init             (cmd_init),
     .cmd_bist_start       (cmd_bist_start),
     .cmd_overrun_clear    (cmd_overrun_clear),
+    .cmd_load             (cmd_load),
+    .cmd_load_lanes       (cmd_load_lanes),
+    .cmd_load_zone        (cmd_load_zone),
     .seq_idle             (seq_idle),
     .seq_init_busy        (seq_init_busy),
     .seq_rebase_busy      (seq_rebase_busy),
@@ -156,6 +162,9 @@ module hist_top (
   logic       ctl_rebase;
   logic       ctl_readout;
   logic       ctl_hold;
+  logic [3:0] ctl_load;
+  logic [6:0] ctl_load_zone;
+  logic [2:0] ctl_subframe;
   logic [3:0] lane_init_busy;
   logic [3:0] lane_rebase_busy;
   logic [3:0] lane_readout_busy;
@@ -170,6 +179,9 @@ module hist_top (
     .cmd_init          (cmd_init),
     .cmd_bist_start    (cmd_bist_start),
     .cmd_overrun_clear (cmd_overrun_clear),
+    .cmd_load          (cmd_load),
+    .cmd_load_lanes    (cmd_load_lanes),
+    .cmd_load_zone     (cmd_load_zone),
     .bist_finish       (bist_finish),
     .lane_init_busy    (lane_init_busy),
     .lane_rebase_busy  (lane_rebase_busy),
@@ -178,6 +190,9 @@ module hist_top (
     .ctl_rebase        (ctl_rebase),
     .ctl_readout       (ctl_readout),
     .ctl_hold          (ctl_hold),
+    .ctl_load          (ctl_load),
+    .ctl_load_zone     (ctl_load_zone),
+    .ctl_subframe      (ctl_subframe),
     .idle              (seq_idle),
     .init_busy         (seq_init_busy),
     .rebase_busy       (seq_rebase_busy),
@@ -273,6 +288,9 @@ module hist_top (
     .ctl_rebase        (ctl_rebase),
     .ctl_readout       (ctl_readout),
     .ctl_hold          (ctl_hold),
+    .ctl_load          (ctl_load[0]),
+    .ctl_load_zone     (ctl_load_zone),
+    .ctl_subframe      (ctl_subframe),
     .sts_init_busy     (lane_init_busy[0]),
     .sts_rebase_busy   (lane_rebase_busy[0]),
     .sts_readout_busy  (lane_readout_busy[0]),
@@ -316,6 +334,9 @@ module hist_top (
     .ctl_rebase        (ctl_rebase),
     .ctl_readout       (ctl_readout),
     .ctl_hold          (ctl_hold),
+    .ctl_load          (ctl_load[1]),
+    .ctl_load_zone     (ctl_load_zone),
+    .ctl_subframe      (ctl_subframe),
     .sts_init_busy     (lane_init_busy[1]),
     .sts_rebase_busy   (lane_rebase_busy[1]),
     .sts_readout_busy  (lane_readout_busy[1]),
@@ -359,6 +380,9 @@ module hist_top (
     .ctl_rebase        (ctl_rebase),
     .ctl_readout       (ctl_readout),
     .ctl_hold          (ctl_hold),
+    .ctl_load          (ctl_load[2]),
+    .ctl_load_zone     (ctl_load_zone),
+    .ctl_subframe      (ctl_subframe),
     .sts_init_busy     (lane_init_busy[2]),
     .sts_rebase_busy   (lane_rebase_busy[2]),
     .sts_readout_busy  (lane_readout_busy[2]),
@@ -402,6 +426,9 @@ module hist_top (
     .ctl_rebase        (ctl_rebase),
     .ctl_readout       (ctl_readout),
     .ctl_hold          (ctl_hold),
+    .ctl_load          (ctl_load[3]),
+    .ctl_load_zone     (ctl_load_zone),
+    .ctl_subframe      (ctl_subframe),
     .sts_init_busy     (lane_init_busy[3]),
     .sts_rebase_busy   (lane_rebase_busy[3]),
     .sts_readout_busy  (lane_readout_busy[3]),

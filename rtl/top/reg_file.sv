@@ -20,6 +20,9 @@ module reg_file (
   output logic             cmd_init,
   output logic             cmd_bist_start,
   output logic             cmd_overrun_clear,
+  output logic             cmd_load,
+  output logic [3:0]       cmd_load_lanes,
+  output logic [6:0]       cmd_load_zone,
 
   input  logic             seq_idle,
   input  logic             seq_init_busy,
@@ -51,6 +54,7 @@ module reg_file (
   localparam logic [9:0] ADDR_OVERRUN       = 10'h007;
   localparam logic [9:0] ADDR_FRAME_COUNT   = 10'h008;
   localparam logic [9:0] ADDR_REBASE_CYCLES = 10'h009;
+  localparam logic [9:0] ADDR_ORIGIN_LOAD   = 10'h00A;
   localparam logic [9:0] ADDR_BIST_CTRL     = 10'h010;
   localparam logic [9:0] ADDR_BIST_STATUS   = 10'h011;
   localparam logic [9:0] ADDR_BIST_CYCLES   = 10'h012;
@@ -63,19 +67,24 @@ module reg_file (
   logic write_ctrl;
   logic init_request;
   logic bist_request;
+  logic load_request;
   logic refused;
 
   assign write        = reg_valid && reg_write;
   assign write_ctrl   = write && (reg_addr == ADDR_CTRL);
   assign init_request = write_ctrl && reg_wdata[1];
   assign bist_request = write && (reg_addr == ADDR_BIST_CTRL) && reg_wdata[0];
+  assign load_request = write && (reg_addr == ADDR_ORIGIN_LOAD) && (reg_wdata[11:8] != '0);
 
-  // CTRL.INIT and BIST_CTRL.START need an idle sequencer, and a refused write changes nothing.
-  assign refused   = (init_request || bist_request) && !seq_idle;
+  // The commands need an idle sequencer, and a refused write changes nothing.
+  assign refused   = (init_request || bist_request || load_request) && !seq_idle;
   assign reg_error = refused;
 
   assign cmd_init          = init_request && seq_idle;
   assign cmd_bist_start    = bist_request && seq_idle;
+  assign cmd_load          = load_request && seq_idle;
+  assign cmd_load_lanes    = reg_wdata[11:8];
+  assign cmd_load_zone     = reg_wdata[6:0];
   assign cmd_overrun_clear = write && (reg_addr == ADDR_OVERRUN);
 
   // CONTROL

@@ -10,6 +10,9 @@ module sequencer (
   input  logic        cmd_init,
   input  logic        cmd_bist_start,
   input  logic        cmd_overrun_clear,
+  input  logic        cmd_load,
+  input  logic [3:0]  cmd_load_lanes,
+  input  logic [6:0]  cmd_load_zone,
   input  logic        bist_finish,
 
   input  logic [3:0]  lane_init_busy,
@@ -20,6 +23,9 @@ module sequencer (
   output logic        ctl_rebase,
   output logic        ctl_readout,
   output logic        ctl_hold,
+  output logic [3:0]  ctl_load,         // one bit per lane
+  output logic [6:0]  ctl_load_zone,
+  output logic [2:0]  ctl_subframe,     // subframe index within the frame
 
   output logic        idle,
   output logic        init_busy,
@@ -88,7 +94,7 @@ module sequencer (
   logic start_rebase;
   logic readout_restart;  // held frame end, started when the running readout ends
 
-  assign command       = cmd_bist_start || cmd_init;
+  assign command       = cmd_bist_start || cmd_init || cmd_load;
   assign start_readout = frame_end && (((state == IDLE) && !command) || (state == REBASE));
   assign start_rebase  = boundary && (state == IDLE) && !command;
   assign ctl_readout   = start_readout || readout_restart;
@@ -113,8 +119,10 @@ module sequencer (
       readout_restart <= 1'b0;
       ctl_init        <= 1'b0;
       ctl_hold        <= 1'b0;
+      ctl_load        <= '0;
     end else begin
       ctl_init        <= 1'b0;
+      ctl_load        <= '0;
       readout_restart <= 1'b0;
 
       if (guard != 2'd0) begin
@@ -136,6 +144,10 @@ module sequencer (
             state    <= INIT;
             guard    <= GUARD_CYCLES;
             ctl_init <= 1'b1;
+          end else if (cmd_load) begin
+            state    <= INIT;
+            guard    <= GUARD_CYCLES;
+            ctl_load <= cmd_load_lanes;
           end else if (start_readout) begin
             state <= READOUT;
             guard <= GUARD_CYCLES;
@@ -179,6 +191,15 @@ module sequencer (
           state <= INIT;
         end
       endcase
+    end
+  end
+
+  // LOADED ZONE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_load_zone <= '0;
+    end else if (cmd_load) begin
+      ctl_load_zone <= cmd_load_zone;
     end
   end
 
@@ -234,6 +255,19 @@ module sequencer (
       overrun_frame <= '0;
     end else if (overrun_frame != 16'hFFFF) begin
       overrun_frame <= overrun_frame + 16'd1;
+    end
+  end
+
+  // SUBFRAME INDEX
+  // Counts every boundary of the frame, ignored ones too, and restarts at every
+  // frame end. It stops at 7, so the eighth and later subframes share index 7.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_subframe <= '0;
+    end else if (frame_end) begin
+      ctl_subframe <= '0;
+    end else if (boundary && (ctl_subframe != 3'd7)) begin
+      ctl_subframe <= ctl_subframe + 3'd1;
     end
   end
 

@@ -1,0 +1,71 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+# The checker is bound inside apb_bridge, which the signoff bench does not allow, so it runs
+# here on a bench build of its own. A check that cannot run fails with status 2.
+build=${APB_CHECKS_BUILD:-build/apb_bridge_checks}
+runs=("+test=resets" "+test=resets +seed=3" "+test=bist")
+
+cannot_run() {
+  echo "FAIL $*"
+  exit 2
+}
+
+for tool in verilator python3 make; do
+  command -v $tool > /dev/null || cannot_run "$tool not found"
+done
+rm -rf "$build"
+mkdir -p "$build"
+
+# FILES FROM DESIGN.JSON
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+[ ${#rtl[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || cannot_run "design.json lists no RTL or bench files"
+
+# CLOCK GATE CELL
+# Behaviour of sky130_fd_sc_hd__sdlclkp_1, whose kit model Verilator cannot read.
+cat > "$build/sdlclkp.sv" << 'EOF'
+module sky130_fd_sc_hd__sdlclkp_1 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
+  logic enable_latch;
+  always_latch
+    if (!CLK)
+      enable_latch = GATE || SCE;
+  assign GCLK = CLK && enable_latch;
+endmodule
+EOF
+
+# BUILD
+packages=()
+others=()
+for file in "${bench[@]}"; do
+  case $file in
+    *_pkg.sv) packages+=("$file") ;;
+    *) others+=("$file") ;;
+  esac
+done
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir "$build/obj" --top-module hist_top_tb -o bench \
+  -Itb -Irtl/lane -Irtl/lib -Irtl/top \
+  rtl/lane/lane_pkg.sv "${packages[@]}" tb/models/*.sv "$build/sdlclkp.sv" \
+  $(printf '%s\n' "${rtl[@]}" | grep -v '^rtl/lane/lane_pkg.sv$') "${others[@]}" tb/apb_bridge_checks.sv \
+  > "$build/build.log" 2>&1
+[ -x "$build/obj/bench" ] || cannot_run "bench build, see $build/build.log"
+
+# RUNS
+missed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')
+  log=$build/$name.log
+  timeout 300 "$build/obj/bench" $plusargs +period_ns=13.333 > "$log" 2>&1
+  summary=$(grep -E '^apb_bridge_checks: [0-9]+ failures$' "$log" | tail -1)
+  [ -n "$summary" ] || cannot_run "$plusargs ended without the checker's summary, see $log"
+  grep -h '^CHECK FAIL' "$log" | head -5
+  if [ "$summary" = "apb_bridge_checks: 0 failures" ] && grep -q '^BENCH PASS' "$log"; then
+    echo "PASS $plusargs: $summary"
+  else
+    echo "FAIL $plusargs: $summary, $(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)"
+    missed=1
+  fi
+done
+exit $missed
