@@ -524,19 +524,22 @@ through a fixed schedule. Edge E0 captures the record.
      - work
      - FIFO push
    * - E1 to E4
-     - corrected counts ``c`` (16 bits) of two offsets per cycle, 0 and 1
-       first, written over the raw counts
+     - ambient estimates of two offsets per cycle, 0 and 1 first
      - words 0 and 1 at E1 and E2
-   * - E5
-     - peak one-hot from the six 18-bit window sums, lowest offset on a tie
+   * - E2 to E5
+     - corrected counts ``c`` (16 bits) of the two offsets estimated on the
+       edge before, written over the raw counts
      -
    * - E6
+     - peak one-hot from the six 18-bit window sums, lowest offset on a tie
+     -
+   * - E7
      - peak sum ``s``, sign and magnitude of ``c[p+1] - c[p-1]``
      -
-   * - E7 to E15
+   * - E8 to E16
      - restoring divide, one quotient bit per cycle
      -
-   * - E16 to E18
+   * - E17 to E19
      - position ``((O + p) << 8) + q``, truncated to 22 bits
      - words 2, 3 and 4
 
@@ -555,9 +558,10 @@ counts are back in window order. Each unit finds the entry ``e`` of its
 offset from state word 1 (ring slot ``(O + i) mod 8``), forms
 ``m = N - e``, and subtracts ``m * (a / N) + floor(m * (a mod N) / N)``,
 which equals ``floor(a * m / N)``. The first term is a shift-add of three
-terms, the second a 6-bit by 4-bit division. Two units instead of eight
-parallel subtractors cost two cycles of schedule, which the 20-cycle zone
-spacing has room for.
+terms, the second a 6-bit by 4-bit division. The entry select, the estimate
+and the 17-bit subtraction do not fit in one cycle at ss, so each estimate is
+registered one cycle before its subtraction. The correction then spans the
+edges E1 to E5, which the 20-cycle zone spacing has room for.
 
 Because ``|c[p+1] - c[p-1]| <= s``, the quotient magnitude is at most 256 and
 needs nine bits, so the divider takes nine iterations with an 18-bit
@@ -566,7 +570,7 @@ at ``|d| >> 1`` with ``|d|[0]`` as the first bit shifted in, and the sign is
 applied to the quotient, which truncates toward zero. Where ``s = 0`` the
 divider runs on a zero divisor and word 2 is forced to zero.
 
-The unit is busy for 18 cycles, and a record may arrive in the last of them.
+The unit is busy for 19 cycles, and a record may arrive in the last of them.
 The lane issues a zone every 20 cycles and its record arrives 8 cycles after
 the zone's first read issues. The fourth read issues three cycles after the
 first and leaves W four cycles later, ``lane_readout_ctrl`` registers the
@@ -584,22 +588,22 @@ Output stall absorbed by the FIFO
 We take the four lanes in step, as the sequencer starts them together, a
 record 8 cycles after its issue, and a merger that moves to the next lane in
 the cycle after ``ro_last``. A record pushes words 0 and 1 on the two edges
-after its capture and words 2 to 4 at E16 to E18, so 9, 10 and 24 to 26
+after its capture and words 2 to 4 at E17 to E19, so 9, 10 and 25 to 27
 cycles after its issue. The merger waits once for lane 0's word 2 in the
 first zone. From then on the stream carries one word every cycle, and each
 lane gets a burst of five pops every 20 cycles.
 
 Lane 3 is served last, so its FIFO is the fullest when it issues its next
-zone. It then holds five words (the last three words of the packet being
+zone. It then holds six words (the last four words of the packet being
 sent and words 0 and 1 of the next), and three words of the record in
-calculation are still owed. With 16 entries that leaves 16 - 5 - 3 - 5 = 3
+calculation are still owed. With 16 entries that leaves 16 - 6 - 3 - 5 = 2
 words of margin. A stall of ``m_axis_tready`` delays every pop by its length.
-Counting back from lane 3's issue, its last pops lie 1, 2, 18, 19 and 20
-cycles earlier, so a stall of 18 cycles takes three pops away and is
-absorbed, and a stall of 19 cycles takes four and pauses lane 3 for one zone.
+Counting back from lane 3's issue, its last pops lie 1, 17, 18, 19 and 20
+cycles earlier, so a stall of 17 cycles takes two pops away and is absorbed,
+and a stall of 18 cycles takes three and pauses lane 3 for one zone.
 
 Note that the stream drains exactly as fast as the four lanes fill it, so the
-backlog of a stall stays until the readout ends. The 18 cycles are the total
+backlog of a stall stays until the readout ends. The 17 cycles are the total
 of all stalls in one readout, not a figure per stall.
 
 .. list-table::
@@ -610,34 +614,38 @@ of all stalls in one readout, not a figure per stall.
      - readout, first issue to last word (cycles)
    * - 8
      - none, lanes pause in every zone
-     - 3,093
+     - not simulated
    * - 11
      - none, lanes pause
-     - 2,583
+     - not simulated
    * - 13
+     - none, lanes pause
+     - not simulated
+   * - 14
      - 0
-     - 2,583
+     - 2,584
    * - 16
-     - 18
-     - 2,583
+     - 17
+     - 2,584
    * - 32
-     - 79
-     - 2,583
+     - 78
+     - 2,584
 
-Depths below 13 pause without any stall, and 8 misses the 2,800-cycle frame
+Depths below 14 pause without any stall, and 8 misses the 2,800-cycle frame
 gap. Every cycle of record latency beyond 8 would take one cycle off the
 absorbed stall. The first issue comes three cycles after the edge that
-samples the frame-end pulse. We checked every row of the table in simulation
-with the depth changed in a copy of the RTL, with stalls of the stated length
-and one cycle longer.
+samples the frame-end pulse. The bench checks the row for depth 16 with
+stalls of the stated length and one cycle longer. The other rows follow from
+the count of pops above and have not been simulated with the 19-cycle
+schedule.
 
 We keep ``READOUT_FIFO_DEPTH`` at 16. The first synthesis gave 20,401 cells
 for the lane at that depth, and each entry costs about 52 cells, so no depth
 in the accepted range brings the lane near the 15,000-cell estimate. The
-smallest depth that reads out without pausing (13) would save about 160
-cells and absorb no stall at all. At 16 the FIFOs absorb 18 cycles of
+smallest depth that reads out without pausing (14) would save about 100
+cells and absorb no stall at all. At 16 the FIFOs absorb 17 cycles of
 ``m_axis_tready`` low in one readout. They absorbed 20 before the ambient
-correction of late bins lengthened the schedule by two cycles.
+correction of late bins lengthened the schedule by three cycles.
 
 Top units
 ---------

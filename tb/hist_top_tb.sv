@@ -34,7 +34,7 @@ module hist_top_tb;
 
   // Total output stall absorbed at READOUT_FIFO_DEPTH = 16, from the plan's
   // derivation in "Output stall absorbed by the FIFO"
-  localparam int ABSORBED_STALL = 18;
+  localparam int ABSORBED_STALL = 17;
 
   typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE, WALK, SCRIPT} profile_t;
 

@@ -29,14 +29,15 @@ module lane_readout #(
   localparam logic [15:0] BIN_FULL     = 16'hFFFF;
 
   // Schedule steps after the record is captured
-  localparam logic [4:0] STEP_WORD0   = 5'd0;    // also offsets 0 and 1 corrected
-  localparam logic [4:0] STEP_WORD1   = 5'd1;
-  localparam logic [4:0] STEP_LASTFIX = 5'd3;    // offsets 6 and 7 corrected
-  localparam logic [4:0] STEP_SELECT  = 5'd5;    // peak operands, divider start
-  localparam logic [4:0] STEP_DIVLAST = 5'd14;   // ninth quotient bit
-  localparam logic [4:0] STEP_WORD2   = 5'd15;
-  localparam logic [4:0] STEP_WORD3   = 5'd16;
-  localparam logic [4:0] STEP_WORD4   = 5'd17;
+  localparam logic [4:0] STEP_WORD0    = 5'd0;    // also estimates for offsets 0 and 1
+  localparam logic [4:0] STEP_WORD1    = 5'd1;
+  localparam logic [4:0] STEP_FIRSTFIX = 5'd1;    // offsets 0 and 1 corrected
+  localparam logic [4:0] STEP_LASTFIX  = 5'd4;    // offsets 6 and 7 corrected
+  localparam logic [4:0] STEP_SELECT   = 5'd6;    // peak operands, divider start
+  localparam logic [4:0] STEP_DIVLAST  = 5'd15;   // ninth quotient bit
+  localparam logic [4:0] STEP_WORD2    = 5'd16;
+  localparam logic [4:0] STEP_WORD3    = 5'd17;
+  localparam logic [4:0] STEP_WORD4    = 5'd18;
 
   // CONTROL
   logic       busy;
@@ -66,8 +67,10 @@ module lane_readout #(
   logic [2:0]  fix_slot [2];
   logic [2:0]  fix_entry [2];
   logic [15:0] fix_estimate [2];
+  logic [15:0] fix_estimate_q [2]; // for the offsets corrected in the next step
   logic [16:0] fix_excess [2];     // count less its estimate, borrow on top
   logic [15:0] fix_count [2];
+  logic        estimating;
   logic        fixing;
 
   // ARITHMETIC
@@ -110,6 +113,7 @@ module lane_readout #(
   logic peak_clk;
   logic divide_clk;
   logic share_clk;
+  logic estimate_clk;
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +160,7 @@ module lane_readout #(
 
   // The count bank moves down by two offsets in each correction step, so
   // the two correction units always take count[0] and count[1].
-  assign fixing = busy && (step <= STEP_LASTFIX);
+  assign fixing = busy && (step >= STEP_FIRSTFIX) && (step <= STEP_LASTFIX);
 
   clock_gate u_count_gate (
     .clk         (clk),
@@ -250,8 +254,31 @@ module lane_readout #(
       fix_slot[unit]     = origin_q[2:0] + fix_offset[unit];
       fix_entry[unit]    = tracker_q[3*fix_slot[unit] +: 3];
       fix_estimate[unit] = ambient_share(fix_entry[unit], share_quotient, share_residue, frame_length);
-      fix_excess[unit]   = {1'b0, count[unit]} - {1'b0, fix_estimate[unit]};
-      fix_count[unit]    = fix_excess[unit][16] ? 16'd0 : fix_excess[unit][15:0];
+    end
+  end
+
+  // The estimates are registered one step ahead of the subtraction, because
+  // the entry select, the estimate and the subtraction do not fit in one
+  // cycle at the slow corner.
+  assign estimating = busy && (step < STEP_LASTFIX);
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (estimating),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    for (int unit = 0; unit < 2; unit++) begin
+      fix_estimate_q[unit] <= fix_estimate[unit];
+    end
+  end
+
+  always_comb begin
+    for (int unit = 0; unit < 2; unit++) begin
+      fix_excess[unit] = {1'b0, count[unit]} - {1'b0, fix_estimate_q[unit]};
+      fix_count[unit]  = fix_excess[unit][16] ? 16'd0 : fix_excess[unit][15:0];
     end
   end
 
