@@ -6,8 +6,9 @@ uncertainty. Placement runs use ideal clocks and estimated wiring, and their
 hold is read before any hold repair. Clock tree and global route runs use the
 propagated clock with wiring estimated from placement or from the global
 route, and their hold is read at ff after repair. SRAM paths rest on
-typical-only views and are estimates. No run has been routed in detail yet,
-so the DRC column is empty.
+typical-only views and are estimates. For a routed run the DRC column gives
+the router's markers and the antenna check, and the KLayout deck where a GDS
+was streamed.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,106 @@ so the DRC column is empty.
      - not run
      - 151,792 um2 (61%)
      - lane-cts-grt.rst
+   * - lane-route-1
+     - hist_lane
+     - detailed route of lane-grt-4, stopped at one marker after 40 minutes
+     - not read
+     - not read
+     - not read
+     - 0 on every layer
+     - 1 met1 spacing marker, no GDS
+     - 151,792 um2 (61%)
+     - lane-route.rst
+   * - lane-grt-5
+     - hist_lane
+     - global route on the new RTL, stopped in repair (GRT-0183)
+     - -3.218 (before repair)
+     - -131.2
+     - not read
+     - 0 on every layer
+     - not run
+     - not read
+     - lane-route.rst
+   * - lane-grt-6
+     - hist_lane
+     - global route, stopped after setup repair (GRT-0232)
+     - -0.330 (repair estimate)
+     - -0.9
+     - not read
+     - stopped on congestion
+     - not run
+     - +3.0% in repair
+     - lane-route.rst
+   * - lane-grt-7
+     - hist_lane
+     - global route with routability-driven placement
+     - -0.409
+     - -6.745
+     - +0.085 (ff)
+     - 0 on every layer
+     - not run
+     - 153,347 um2 (62%)
+     - lane-route.rst
+   * - lane-route-2
+     - hist_lane
+     - detailed route and antenna repair
+     - -0.004 (extracted)
+     - -0.004
+     - +0.080 (ff, extracted)
+     - 0 on every layer
+     - 0 router markers, 0 antenna nets
+     - 153,420 um2 (62%)
+     - lane-route.rst
+   * - lane-final-1
+     - hist_lane
+     - repair round for timing only, fill, GDS and views
+     - +0.237 (extracted)
+     - 0
+     - +0.068 (ff, extracted)
+     - 0 on every layer
+     - 0 router markers, 38 slew and capacitance misses
+     - not read
+     - lane-route.rst
+   * - lane-final-2
+     - hist_lane
+     - repair round with electrical repair, then sign-off
+     - +0.154 (sign-off)
+     - 0
+     - +0.070 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck and router), 3 antenna nets
+     - 149,453 um2 of cells, 61.8%
+     - lane-route.rst
+   * - lane-final-3
+     - hist_lane
+     - leaf clock and antenna round, then sign-off
+     - +0.135 (sign-off)
+     - 0
+     - +0.070 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck and router), 0 antenna nets, LVS clean
+     - 149,497 um2 of cells, 61.8%
+     - lane-route.rst
+   * - top-route-1
+     - hist_top
+     - clock tree, global and detailed route, fill, extraction on the placed lane's views
+     - -1.471 (sign-off)
+     - -22.280
+     - +0.028 (ff, sign-off)
+     - 0 on every layer
+     - 0 router markers, 119 antenna nets, no GDS
+     - 145,419 um2 of top cells, 44.0% flat
+     - top-route.rst
+   * - top-route-2
+     - hist_top
+     - the same on the routed lane's views
+     - +0.262 (global route)
+     - 0
+     - +0.033 (ff, global route)
+     - 0 on every layer
+     - see top-route.rst
+     - 44.0% flat
+     - top-route.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

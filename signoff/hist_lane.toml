@@ -11,7 +11,8 @@ model = ["tb/models/sram_1rw1r_core.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x
 
 [files]
 synth = "build/hist_lane/1_synth.v"
-odb = "build/hist_lane/5_place.odb"
+odb = "build/hist_lane/10_final.odb"
+gds = "build/hist_lane/hist_lane.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/hist_top/1_synth.v"
-odb = "build/hist_top/5_place.odb"
+odb = "build/hist_top/10_final.odb"
+gds = "build/hist_top/hist_top.gds"
 
 [[mode]]
 name = "func"
@@ -17,17 +18,22 @@ sdc = ["constraints/hist_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/hist_top/capture.sdc"]
 
+# The layout is made with copies of the SRAM LEFs that give every input pin 0.06 um2 of gate area, so that
+# the antenna check sees the channel nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/hist_top/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sram_1rw1r_core.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/hist_top/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sram_1rw1r_core.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "hist_lane"
 lef = "build/hist_lane/hist_lane.lef"
+gds = "build/hist_lane/hist_lane.gds"
 lib = { slow = "build/hist_lane/hist_lane_ss_100C_1v60.lib", typical = "build/hist_lane/hist_lane_tt_025C_1v80.lib", fast = "build/hist_lane/hist_lane_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
@@ -60,3 +66,49 @@ input_ns = [0.0, 6.7]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 6.7]
+
+# The supplies are fed at their block pins, the met5 strap ends on the west and east die edges.
+[power]
+mode = "func"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
+modes = ["func"]
+reason = "outside reset pin, released to clk by u_clk_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_bridge.u_pclk_side_reset.stage1", "u_apb_bridge.u_pclk_side_reset.stage2"]
+modes = ["func"]
+reason = "outside reset pin, released to pclk by the bridge's pclk-side reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.stage2"]
+modes = ["func"]
+reason = "the clk domain reset also holds the pclk side of the bridge, and its release is synchronized to pclk there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge, two flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.reg_write", "u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata"]
+reason = "holding registers, loaded a pclk cycle before the request rises and read only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "response registers, loaded a clk cycle before acknowledge rises and taken only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses every reset synchronizer, so the tester drives both resets straight to the flops"

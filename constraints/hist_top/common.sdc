@@ -118,8 +118,9 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_ports {rst_n presetn}]
 
     # APB CROSSINGS
-    # The bridge passes held registers by a toggle through two-flop synchronizers. The holding registers are
-    # stable for two clk cycles before the clk side uses them, and the response registers for two pclk cycles.
+    # The bridge passes held registers by a four-phase handshake through two-flop synchronizers. The holding
+    # registers are stable for more than two clk cycles before the clk side uses them, and the response
+    # registers for two pclk cycles. The same bounds cover clk_rst_n into the pclk side reset synchronizer.
     set_max_delay -ignore_clock_latency 26.7 -from [get_clocks pclk] -to [get_clocks clk]
     set_max_delay -ignore_clock_latency 80.0 -from [get_clocks clk] -to [get_clocks pclk]
     # Hold is not checked between the unrelated clocks, because the synchronizers absorb any arrival.
@@ -142,4 +143,12 @@ if {$mode eq "func"} {
     set_input_delay {*}$pclk_outside -min 0.0 $pclk_test_in
     set_output_delay {*}$pclk_outside -max 25.0 $pclk_test_out
     set_output_delay {*}$pclk_outside -min 0.0 $pclk_test_out
+
+    # RESET PINS TO THE APB OUTPUTS
+    # test_mode passes both reset pins straight to the reset of the bridge's pclk side, which forces apb_pready
+    # and apb_pslverr high and clears apb_prdata, so the pins reach those outputs through gates alone. The test
+    # program must change a reset pin at least one cycle before it strobes the APB outputs, and these paths
+    # get two cycles.
+    set_multicycle_path -setup 2 -from [get_ports {rst_n presetn}] -to $apb_out
+    set_multicycle_path -hold 1 -from [get_ports {rst_n presetn}] -to $apb_out
 }

@@ -1,5 +1,4 @@
 set build $::env(LANE_BUILD)
-set platform $::env(PLATFORM_DIR)
 file mkdir $build/reports
 
 # CORNERS
@@ -9,13 +8,15 @@ read_liberty -corner ff $::env(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 read_db $build/5_place.odb
 read_sdc constraints/hist_lane/func.sdc
-source $platform/setRC.tcl
+source flow/hist_lane/rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # CLOCK TREE
+# The tree's nets get no non-default rule, because global route stopped on one during repair (GRT-0183, heap
+# underflow on a gated clock net).
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
@@ -28,16 +29,15 @@ set ::clock_tree_built 1
 read_sdc constraints/hist_lane/func.sdc
 estimate_parasitics -placement
 
-# SCAN ENABLE FANOUT
+# TEST CONTROLS
 # Under case analysis the scan_en net is never buffered, and its 1,790 loads then switch in 38 ns in shift mode.
-# The enable is left free for the electrical repair, so it gets a buffer tree like any other net.
-unset_case_analysis [get_ports scan_en]
-repair_design
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical_shift.rpt
-set_case_analysis 0 [get_ports scan_en]
+# Both test controls stay free through repair, so the enable gets a buffer tree like any other net and the
+# shift and reset bypass paths get hold repair at the functional period.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
 repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical_shift.rpt
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
@@ -46,7 +46,10 @@ optimize_mirroring
 check_placement -verbose
 
 # REPORTS
+# Hold is reported with the test controls free, and setup in the functional mode.
 estimate_parasitics -placement
+report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -digits 3 > $build/reports/cts_hold_ff_test.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 > $build/reports/cts_setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -digits 3 > $build/reports/cts_hold_ff.rpt
 report_checks -path_delay min -scenes ss -group_path_count 5 -sort_by_slack -digits 3 > $build/reports/cts_hold_ss.rpt

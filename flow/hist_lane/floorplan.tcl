@@ -87,23 +87,24 @@ proc pin_x {master pin offset} {
 }
 
 # SOUTH EDGE
+# place_pin centres a pin on its location, so each fixed pin is pushed inside the die edge to keep it whole.
 foreach bit {0 1} {
-    place_pin -pin_name "bin_rd_addr\[$bit\]" -layer met2 -location [list [pin_x $bin_bank "addr1\[$bit\]" $bin_offset] 0]
+    place_pin -pin_name "bin_rd_addr\[$bit\]" -layer met2 -force_to_die_boundary -location [list [pin_x $bin_bank "addr1\[$bit\]" $bin_offset] 0]
 }
 for {set bit 0} {$bit < 32} {incr bit} {
-    place_pin -pin_name "bin_rd_data\[$bit\]" -layer met2 -location [list [pin_x $bin_bank "dout1\[$bit\]" $bin_offset] 0]
+    place_pin -pin_name "bin_rd_data\[$bit\]" -layer met2 -force_to_die_boundary -location [list [pin_x $bin_bank "dout1\[$bit\]" $bin_offset] 0]
 }
 # The lane's clock pin sits beside the bin bank's read clock, so the top's tree reaches both from one branch.
-place_pin -pin_name clk -layer met2 -location [list [expr {[pin_x $bin_bank clk1 $bin_offset] + 4.6}] 0]
+place_pin -pin_name clk -layer met2 -force_to_die_boundary -location [list [expr {[pin_x $bin_bank clk1 $bin_offset] + 4.6}] 0]
 
 set_io_pin_constraint -region bottom:2-150 -pin_names [lane_pins bin_wr_*]
 set_io_pin_constraint -region bottom:625-668 -pin_names [lane_pins ts_*]
 set_io_pin_constraint -region bottom:682-718 -pin_names [lane_pins {bin_rd_en {bin_rd_addr\[[2-8]\]}}]
 
 # NORTH EDGE
-place_pin -pin_name {st_rd_addr[0]} -layer met2 -location [list [pin_x $state_memory {addr1[0]} $state_offset] $die_height]
+place_pin -pin_name {st_rd_addr[0]} -layer met2 -force_to_die_boundary -location [list [pin_x $state_memory {addr1[0]} $state_offset] $die_height]
 for {set bit 0} {$bit < 32} {incr bit} {
-    place_pin -pin_name "st_rd_data\[$bit\]" -layer met2 -location [list [pin_x $state_memory "dout1\[$bit\]" $state_offset] $die_height]
+    place_pin -pin_name "st_rd_data\[$bit\]" -layer met2 -force_to_die_boundary -location [list [pin_x $state_memory "dout1\[$bit\]" $state_offset] $die_height]
 }
 
 set_io_pin_constraint -region top:2-115 -pin_names [lane_pins st_wr_*]

@@ -1,5 +1,4 @@
 set build $::env(LANE_BUILD)
-set platform $::env(PLATFORM_DIR)
 file mkdir $build/reports
 
 # CORNERS
@@ -10,8 +9,12 @@ read_liberty -corner ff $::env(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/hist_lane/func.sdc
-source $platform/setRC.tcl
+source flow/hist_lane/rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}]
+
+# TEST CONTROLS
+# As after the tree, the shift and reset bypass paths are repaired with the test controls free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ROUTING RESOURCES
 # At 60% utilization the heavier tile settings (0.6, 0.45, 0.2, 0.15) still overflowed after 50 extra iterations.
@@ -66,9 +69,12 @@ route_overflow $build/reports/grt_usage_timing.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 
 # The diodes and their detours bring back slew and setup misses, so repair runs once more and then the antennas.
+# Hold is repaired last with a wider margin, because the setup pass eats into it and the top's flat timing
+# reads hold a few picoseconds worse than the lane alone.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 tee -file $build/reports/grt_usage_antenna.rpt "global_route -end_incremental -verbose"
@@ -78,7 +84,10 @@ check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.rpt
 
 # TIMING WITH ROUTE PARASITICS
+# Hold is reported with the test controls free, and setup in the functional mode.
 estimate_parasitics -global_routing
+report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -digits 3 > $build/reports/grt_hold_ff_test.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 > $build/reports/grt_setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -digits 3 > $build/reports/grt_hold_ff.rpt
 report_checks -path_delay min -scenes ss -group_path_count 5 -sort_by_slack -digits 3 > $build/reports/grt_hold_ss.rpt

@@ -43,8 +43,9 @@ foreach port {scan_en test_mode} {
 }
 
 # GLOBAL PLACEMENT
+# Routability mode spreads the readout FIFO and its arithmetic, where the global route overflowed after repair.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -skip_initial_place -density 0.65
+global_placement -timing_driven -routability_driven -skip_initial_place -density 0.65
 
 # REPAIR
 estimate_parasitics -placement

@@ -213,12 +213,19 @@ set lane_y [snap_up [expr {$bank_y + $bank_height + $bin_read_band}] $row_height
 set state_y [sram_top [expr {$lane_y + $lane_height + $state_read_band}] $state_height]
 set lane_pitch [expr {$lane_width + $lane_channel}]
 
+# place_macro moves a macro onto its pins' track grid, which lifted the SRAMs 0.29 to 0.67 um off these rows.
+# The lower-left corner is set in the database instead, on the manufacturing grid.
+proc place_at {inst x y orientation} {
+    $inst setOrient $orientation
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+
 set placement {}
 for {set n 0} {$n < 4} {incr n} {
     set lane_x [snap_up [expr {$margin_x + $west_band + $n * $lane_pitch}] 0.92]
-    place_macro -macro_name [[lindex $lanes $n] getName] -location [list $lane_x $lane_y] -orientation R0
-    place_macro -macro_name [[lindex $bin_banks $n] getName] -location [list [expr {$lane_x + $bank_inset}] $bank_y] -orientation R0
-    place_macro -macro_name [[lindex $state_memories $n] getName] -location [list [expr {$lane_x + $state_inset}] $state_y] -orientation MX
+    place_at [lindex $lanes $n] $lane_x $lane_y R0
+    place_at [lindex $bin_banks $n] [expr {$lane_x + $bank_inset}] $bank_y R0
+    place_at [lindex $state_memories $n] [expr {$lane_x + $state_inset}] $state_y MX
     lappend placement $lane_x
 }
 foreach inst [concat $lanes $bin_banks $state_memories] {

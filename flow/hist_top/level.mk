@@ -8,6 +8,7 @@ TOP_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(TOP_BUILD)/lib/$(name)_TT_1p8V_25C.lib)
+SRAM_CORNER_LIBS := $(foreach corner,ss ff,$(foreach name,$(SRAM_NAMES),$(TOP_BUILD)/lib/$(corner)/$(name)_TT_1p8V_25C.lib))
 
 # LANE VIEWS
 # abstract: the partition's own views from hist_lane-abstract. placeholder: a registered stand-in
@@ -28,7 +29,8 @@ LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_F
 # With the placeholder this file is only read, so the top never starts the partition's own flow.
 LANE_SYNTH_STAT := $(BUILD)/hist_lane/synth_stat.txt
 
-.PHONY: hist_top-synth hist_top-floorplan hist_top-pdn hist_top-scan hist_top-place hist_top-check \
+.PHONY: hist_top-synth hist_top-floorplan hist_top-pdn hist_top-scan hist_top-place hist_top-cts hist_top-grt \
+        hist_top-route hist_top-final hist_top-check \
         hist_top-check-fault hist_top-clean
 
 hist_top-synth: $(TOP_BUILD)/1_synth.v
@@ -36,6 +38,10 @@ hist_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 hist_top-pdn: $(TOP_BUILD)/3_pdn.odb
 hist_top-scan: $(TOP_BUILD)/4_scan.odb
 hist_top-place: $(TOP_BUILD)/5_place.odb
+hist_top-cts: $(TOP_BUILD)/6_cts.odb
+hist_top-grt: $(TOP_BUILD)/7_grt.odb
+hist_top-route: $(TOP_BUILD)/8_route.odb
+hist_top-final: $(TOP_BUILD)/hist_top.gds $(TOP_SPEF)
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, so a rebuilt but identical file stops the chain.
@@ -53,22 +59,41 @@ FORCE:
 # An SDC name that matches nothing is only a warning in OpenSTA, so the log is searched for it.
 # Qt draws the layout picture off screen, because the build machines have no display.
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) LIB_DIR=$(TOP_LIB_DIR) SRAM_DIR=$(SRAM_DIR) \
-  SRAM_LIB_DIR=$(TOP_BUILD)/lib LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
-  LANE_SYNTH_STAT=$(LANE_SYNTH_STAT) QT_QPA_PLATFORM=offscreen THREADS=$(THREADS)
+  SRAM_LIB_DIR=$(TOP_BUILD)/lib TOP_LEF_DIR=$(TOP_BUILD)/lef LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
+  LANE_SYNTH_STAT=$(LANE_SYNTH_STAT) PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen THREADS=$(THREADS)
 
 define top_openroad
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) openroad -no_init -no_splash -exit -threads $(THREADS) -log $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(1).tcl \
-	  > /dev/null
+	$(TOP_ENV) $(2) openroad -no_init -no_splash -exit -threads $(THREADS) $(TOP_FLOW)/$(1).tcl \
+	  > $(TOP_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || { tail -5 $(TOP_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
 	@if grep -E 'STA-(0337|0338|0339|0340|0341|0342|0343|0344|0345|0346|0347|0348|0349|0350|0351|0352|0353|0354|0355|0356|0357|0358|0359|0360|0361|0362|0363|0364|0365|0366|0367|0368|0369)' \
-	  $(TOP_BUILD)/logs/$(1).log; then rm -f $@; exit 1; fi
+	  $(TOP_BUILD)/logs/$(or $(3),$(1)).log; then rm -f $@; exit 1; fi
 endef
 
 # SRAM VIEWS
 # Run-time copies of the typical views without the 0.04 ns input slew limit, which stops repair_design.
+# The layout stages read one copy for each corner, renamed, since OpenSTA refuses a library name twice.
 $(TOP_BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+$(TOP_BUILD)/lib/ss/%.lib: $(TOP_BUILD)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e '1s/^library *(\([^)]*\))/library (\1_ss)/' $< > $@
+
+$(TOP_BUILD)/lib/ff/%.lib: $(TOP_BUILD)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e '1s/^library *(\([^)]*\))/library (\1_ff)/' $< > $@
+
+# ANTENNA VIEWS
+# The SRAM LEFs give their input pins no gate area, so antenna repair would pass over the nets into them.
+# The layout reads run-time copies with 0.06 um2 on every input pin. The partition's abstract carries its
+# own pin areas.
+TOP_LEFS := $(foreach name,$(SRAM_NAMES),$(TOP_BUILD)/lef/$(name).lef)
+
+$(TOP_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # PLACEHOLDER LANE
 $(TOP_BUILD)/placeholder/hist_lane_%.lib: $(TOP_FLOW)/lane_placeholder.tcl
@@ -78,8 +103,12 @@ $(TOP_BUILD)/placeholder/hist_lane_%.lib: $(TOP_FLOW)/lane_placeholder.tcl
 
 $(TOP_BUILD)/placeholder/hist_lane.lef: $(TOP_BUILD)/placeholder/hist_lane_ss_100C_1v60.lib
 
+# The partition's views are plain prerequisites, hashed into the stamps below. The abstract rule in the
+# partition's own level.mk rebuilds them only when its inputs change, and the synthesis report comes with
+# the partition's netlist.
 ifneq ($(LANE_VIEWS),placeholder)
-$(LANE_VIEW_FILES) $(LANE_SYNTH_STAT): hist_lane-abstract
+$(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_FAST): $(LANE_LEF) ;
+$(LANE_SYNTH_STAT): $(BUILD)/hist_lane/1_synth.v ;
 endif
 
 # SYNTHESIS
@@ -97,7 +126,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
 	cp $(TOP_ORFS)/reports/sky130hd/hist_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 
 # FLOORPLAN
-$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(SRAM_LIBS) $(LANE_SYNTH_STAT)))
+$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_LEFS) $(SRAM_CORNER_LIBS) $(LANE_SYNTH_STAT)))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(call top_openroad,floorplan)
@@ -120,6 +149,66 @@ $(eval $(call top_stamp,place,$(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TO
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.inputs
 	$(call top_openroad,place)
+
+# CLOCK TREE
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call top_openroad,cts)
+
+# GLOBAL ROUTE
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/grt.inputs
+	$(call top_openroad,grt)
+
+# DETAILED ROUTE
+$(eval $(call top_stamp,route,$(TOP_BUILD)/7_grt.odb $(TOP_FLOW)/route.tcl))
+
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
+	$(call top_openroad,route)
+
+# FILL
+$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/fill.tcl))
+
+$(TOP_BUILD)/9_fill.odb: $(TOP_BUILD)/fill.inputs
+	$(call top_openroad,fill)
+
+# FINAL DATABASE, DEF AND NETLISTS
+$(eval $(call top_stamp,final,$(TOP_BUILD)/9_fill.odb $(TOP_FLOW)/final.tcl))
+
+$(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/final.inputs
+	$(call top_openroad,final)
+
+# GDS
+# KLayout finds the LEF files of its technology file relative to the DEF, so the technology file is written
+# beside the DEF. The SRAMs and the partition are merged from their own GDS.
+LANE_GDS := $(BUILD)/hist_lane/hist_lane.gds
+SRAM_GDS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/sky130hd.lyt $(TOP_LEFS) $(LANE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP_BUILD) \
+	  --lef-files $(TOP_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(TOP_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(TOP_LEFS) $(LANE_LEF)
+
+$(eval $(call top_stamp,gds,$(TOP_BUILD)/10_final.odb $(TOP_BUILD)/klayout.lyt $(LANE_GDS) $(SRAM_GDS)))
+
+$(TOP_BUILD)/hist_top.gds: $(TOP_BUILD)/gds.inputs
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=hist_top -rd in_def=$(TOP_BUILD)/10_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS) $(LANE_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@! grep -i 'warning' $(TOP_BUILD)/logs/gds.log
+
+# PARASITICS
+# One session for each corner, with the extraction rules that sign-off takes for it.
+TOP_SPEF := $(TOP_BUILD)/hist_top_ss_100C_1v60.spef
+$(eval $(call top_stamp,extract,$(TOP_BUILD)/10_final.odb $(TOP_FLOW)/extract.tcl))
+
+$(TOP_SPEF): $(TOP_BUILD)/extract.inputs
+	$(call top_openroad,extract,CORNER=ss_100C_1v60,extract_ss)
+	$(call top_openroad,extract,CORNER=tt_025C_1v80,extract_tt)
+	$(call top_openroad,extract,CORNER=ff_n40C_1v95,extract_ff)
 
 # CHECKS
 # Utilization is counted flat, so the check also reads the partition's own placed database.

@@ -1,13 +1,13 @@
 # LIBRARIES
-# Slow and fast corners in one session. The SRAMs have a typical view only, read into both corners.
+# Slow and fast corners in one session. The SRAMs have a typical view only, and each corner reads its own
+# renamed copy of it, because a second read of one library name is refused (STA-1140).
 proc read_views {} {
     set lib_dir $::env(LIB_DIR)
-    set sram_libs [glob $::env(SRAM_LIB_DIR)/sky130_sram_*.lib]
     define_corners ss ff
     foreach {corner name lane_lib} [list ss ss_100C_1v60 $::env(LANE_LIB_SLOW) ff ff_n40C_1v95 $::env(LANE_LIB_FAST)] {
         read_liberty -corner $corner $lib_dir/sky130_fd_sc_hd__$name.lib
         read_liberty -corner $corner $lane_lib
-        foreach lib $sram_libs {
+        foreach lib [glob $::env(SRAM_LIB_DIR)/$corner/sky130_sram_*.lib] {
             read_liberty -corner $corner $lib
         }
     }
@@ -18,11 +18,31 @@ proc read_physical {} {
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
     read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
     foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-        read_lef $::env(SRAM_DIR)/lef/$name.lef
+        read_lef $::env(TOP_LEF_DIR)/$name.lef
     }
     read_lef $::env(LANE_LEF)
 }
 
 proc set_parasitics {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# MODES
+# read_sdc adds to the constraints in force, so the functional exceptions on the reset pins and between the
+# clocks are taken off before another mode is read.
+proc read_mode {mode} {
+    unset_path_exceptions -from [get_ports {rst_n presetn}]
+    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+    read_sdc constraints/hist_top/$mode.sdc
+}
+
+# Hold repair in the test modes, where rst_n and presetn reach the flops' reset pins straight and the bridge
+# crossings are timed as ordinary paths, and then back to the functional mode.
+proc repair_test_hold {margin} {
+    foreach mode {capture shift} {
+        read_mode $mode
+        repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+    }
+    read_mode func
 }

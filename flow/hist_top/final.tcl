@@ -1,0 +1,26 @@
+set build $::env(TOP_BUILD)
+
+read_db $build/9_fill.odb
+
+# DATABASE AND DEF
+# Both are written before any extraction, which drops the router's patches.
+write_db $build/10_final.odb
+write_def $build/10_final.def
+
+# NETLISTS
+# Taps and fill have no function, so the netlist for timing and simulation leaves them out.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/hist_top.v
+write_verilog -include_pwr_gnd $build/hist_top_pg.v
+
+# PICTURE
+# Supplies, met5 and physical cells are left out, so that the channels and their wiring show.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Layers/met5 false} $build/hist_top_route.png

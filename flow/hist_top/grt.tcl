@@ -1,0 +1,102 @@
+source flow/hist_top/views.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/6_cts.odb
+read_views
+set ::clock_tree_built 1
+read_sdc constraints/hist_top/func.sdc
+set_parasitics
+
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ROUTING RESOURCES
+# The top uses under a tenth of each layer, but its congestion sits at the SRAM pin rows, where the macro
+# pins take most of the tracks. A tile setting of 0.6 on met1 and 0.45 on met2 left those spots short and
+# had not cleared after 50 extra iterations, so only a tenth is kept back.
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1-met5 0.1
+
+# GLOBAL ROUTE
+# The route may end congested, so that the usage table and congestion map are written, and the stage then fails.
+pin_access
+tee -file $reports/grt_usage.rpt \
+    "global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose"
+
+proc route_overflow {report} {
+    set overflow -1
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    close $file
+    if {$overflow != 0} {
+        write_db $::env(TOP_BUILD)/7_grt_congested.odb
+        error "hist_top: global route overflow $overflow in $report (-1: no usage table)"
+    }
+}
+route_overflow $reports/grt_usage.rpt
+
+proc repair_and_reroute {report} {
+    global_route -start_incremental
+    detailed_placement
+    tee -file $report "global_route -end_incremental -verbose"
+    route_overflow $report
+}
+
+# REPAIR WITH ROUTE PARASITICS
+# scan_en is freed for the electrical repair, because it switches every cycle in shift mode.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+repair_and_reroute $reports/grt_usage_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+repair_test_hold 0.05
+repair_and_reroute $reports/grt_usage_timing.rpt
+
+# ANTENNAS
+# The SRAM inputs carry 0.06 um2 of gate area from the run-time LEF copies, so their long channel nets are
+# repaired here like any other.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+
+# Diodes and their detours add load, so slew and setup are repaired once more before a last antenna pass.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+repair_test_hold 0.03
+repair_and_reroute $reports/grt_usage_antenna.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# TIMING WITH ROUTE PARASITICS
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 > $reports/grt_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -digits 3 > $reports/grt_hold_ff.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 -sort_by_slack -digits 3 > $reports/grt_hold_ss.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_design_area
+
+set summary [open $reports/grt_summary.txt w]
+foreach corner {ss ff} {
+    puts $summary [format "%s  setup WNS %.3f  TNS %.3f  hold WNS %.3f  hold TNS %.3f" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+close $summary
+
+write_db $build/7_grt.odb
+write_guides $build/7_grt.guide
