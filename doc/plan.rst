@@ -1203,8 +1203,14 @@ the content of its inputs changes.
        where it fails
    * - repair round
      - ``8_1_eco.odb``
-     - setup and hold repair on the extracted ss and ff parasitics; only new
-       and resized cells move, and only their nets are routed again
+     - electrical, setup and hold repair on the extracted ss and ff
+       parasitics. Only new and resized cells move, and only their nets are
+       routed again
+   * - leaf clocks and antennas
+     - ``8_2_eco_clock.odb``
+     - a stronger leaf buffer for each port register more than 0.25 ns
+       after the mean clock arrival at ss, then antenna repair with another
+       route
    * - fill
      - ``9_fill.odb``
      - fill cells, no decap
