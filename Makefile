@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 .PHONY: all bench ci model signoff clean
 .DELETE_ON_ERROR:
 
-all: hist_top-place
+all: hist_top-final
 
 include flow/hist_lane/level.mk
 include flow/hist_top/level.mk
@@ -62,6 +62,24 @@ targets-fault:
 .PHONY: apb-checks
 apb-checks:
 	APB_CHECKS_BUILD=$(BUILD)/apb_bridge_checks scripts/apb_bridge_checks.sh
+
+# SIGN-OFF
+# Both levels to GDS, the whole check of each level, then the project's own scripts. Every step
+# runs even when one before it fails, and the target fails if any of them did.
+SIGNOFF_JOBS ?= 6
+
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) hist_lane-final hist_lane-views
+	$(MAKE) --no-print-directory THREADS=$(THREADS) hist_top-final
+	status=0; \
+	signoff run signoff/hist_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/hist_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault || status=1; \
+	$(MAKE) --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-fault || status=1; \
+	$(MAKE) --no-print-directory targets targets-fault || status=1; \
+	$(MAKE) --no-print-directory reset-x reset-x-fault apb-checks || status=1; \
+	exit $$status
 
 # CI
 ci:
