@@ -869,6 +869,11 @@ module hist_top_tb;
   endfunction
 
   // CYCLE MONITOR
+  // Registers start at random values in the gate-level runs. A synchronized reset that starts
+  // low gives no edge, so its registers clear on the first clock edge under reset, and the
+  // stream is judged from the edge after that.
+  bit reset_clocked = 0;
+
   always @(posedge clk) begin
     cycle++;
     sample_sync();
@@ -878,10 +883,13 @@ module hist_top_tb;
       finish_pending = 0;
     end
     sample_lanes();
-    sample_stream();
+    if (reset_clocked)
+      sample_stream();
     drain_writes();
-    if (!rst_n && m_axis_tvalid)
+    if (!rst_n && m_axis_tvalid && reset_clocked)
       fail("m_axis_tvalid high while rst_n is asserted");
+    if (!rst_n)
+      reset_clocked = 1;
     drive_lanes();
     drive_ready();
     if (sync_at > 0) begin
