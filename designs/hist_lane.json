@@ -62,7 +62,10 @@
       "+test=directed",
       "+test=resets",
       "+test=workload +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=limits",
+      "+test=frames",
+      "+test=origins"
     ]
   },
   "spec": "doc/plan.rst",

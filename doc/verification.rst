@@ -66,6 +66,16 @@ The sink checks the AXI4-Stream rules (data and ``tlast`` hold while
 ``tready`` is low), groups the words into packets, expects lane and zone in
 quadrant order and ``tlast`` on word 4 of packet 511 only.
 
+A readout that starts from idle, not from a held frame end or a stopped
+rebase, and sees ``m_axis_tready`` high throughout must deliver its last word
+at most 2,587 cycles after the frame-end edge. That is the plan's first issue
+three cycles after the edge plus its 2,584 cycles to the last word at a FIFO
+depth of 16. Many readouts end at 2,586, one cycle earlier, so the figure is
+a bound and not an exact value. Every rebase that is not stopped by a frame
+end must also give ``REBASE_CYCLES`` of at most 1,280, at any load. The
+rebase owns every second slot whatever the load and needs at most 514 slots,
+so the half-load figure of the specification holds at full load too.
+
 SRAM models
 -----------
 
@@ -177,8 +187,9 @@ Runs
      - R3, R6
      - ``rebase_cycles`` (half load, from ``REBASE_CYCLES``)
    * - ``+test=readout``
-     - frame end with ``tready`` high, then a stall of 18 cycles, stalls of 7
-       and 11 cycles in one readout, and a stall of 19 cycles, each checked
+     - three frame ends with ``tready`` high, the last two 800 and 801 cycles
+       after the readout before, then a stall of 17 cycles, stalls of 7
+       and 10 cycles in one readout, and a stall of 18 cycles, each checked
        on ``STATUS.RO_PAUSED`` and on every packet
      - R11
      - ``readout_cycles`` (frame-end edge to last word)
@@ -196,7 +207,8 @@ Runs
        load, a frame end in a full-load rebase, frame ends during a
        stalled readout (held, counted twice, read out next), the single-zone
        walk, the replays of the pipeline model counterexamples, counts into
-       entering slots and one busy zone at half load (all below)
+       entering slots, one busy zone at half load and a stale count in a
+       high half (all below)
      - R1, R2, R5, R12
      -
    * - ``+test=resets``
@@ -210,9 +222,12 @@ Runs
      - R4
      -
    * - ``+test=limits``
-     - ``INIT_ORIGIN`` at 16383 and 16380 with a rebase, a bin counted to
-       65535 in lanes 0 and 1 and an ambient count to 262143 in lanes 2 and 3
-       (262,200 timestamps each), a frame counted from zero after that, and
+     - ``INIT_ORIGIN`` at 16383 and 16380 with a rebase, four bins counted to
+       65535 in lanes 0 and 1 (65,600 timestamps each, one zone per bin, at
+       window offsets 0, 7, 2 and 5 in lane 0 and 1, 6, 3 and 4 in lane 1) and
+       an ambient count to 262143 in lanes 2 and 3 (262,400 timestamps), each
+       checked with its packet's saturation flags, a frame counted from zero
+       after that, and
        ``OVERRUN.FRAME`` driven to 65535 by frame ends every second cycle
      -
      -
@@ -320,6 +335,22 @@ slot is retired and the clear of word 3 carries the mask of the other half
 only. No count ever followed a retired slot while the clear of its word still
 waited. The task fails when no count reaches a pending slot or no clear is
 masked.
+
+Stale count in a high half
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/stale_forwarding_high_half.txt`` repeats the stale forwarding
+replay in ring slot 3, the high half of word 1, where the pipeline model's
+case used slot 2. Zone 0 of every lane moves from origin 40 to 44, and one
+stream per lane (starts 0 to 3 cycles after the boundary) takes codes 43 and
+51 in turn, one per accepted timestamp. During a rebase timestamps and rebase
+slots alternate, so in one of two runs, one starting with each code, a
+code-43 count lands on the edge that sets the pending clear while a code-51
+timestamp reads word 1. Forty timestamps at code 50 after the rebase put the
+peak on offsets 5 to 7, so the bin 51 count shows in the peak sum. The
+preload puts five counts in bin 43, so bin 43 always holds more counts than
+there were code-51 timestamps ahead of the commit. A bin 51 that took over
+the bin 43 count therefore matches no commit point of the model.
 
 Busy zone at half load
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -439,8 +470,8 @@ reset value and the held write is not replayed. After ``presetn`` alone
 ``INIT_ORIGIN`` holds the old or the written value and keeps it, and the
 lanes, which run traffic through the reset, are checked by the final frame.
 
-All runs together take about 8 to 10 s of CPU time, of which
-``test=limits`` takes about 6.5 s.
+All runs together take about 10 s of CPU time, of which ``test=limits``
+takes about 4.3 s and ``test=directed`` about 3 s.
 
 Four-state reset simulation
 ---------------------------
@@ -709,51 +740,102 @@ capture modes and of ``pclk``, and any run on extracted parasitics.
 Mutants
 -------
 
-``signoff run signoff/hist_top.toml --only mutants`` takes about 7 minutes
-with three cores. The draw on the current RTL:
+Both levels draw their own mutants. ``signoff run signoff/hist_top.toml
+--only mutants -j 4`` takes about 6 minutes and puts mutants in any instance
+of the top. ``signoff run signoff/hist_lane.toml --only mutants -j 4`` takes
+about 5 minutes and puts them in ``u_lane0`` alone, with the same bench and
+the eleven runs of the top. The draws on the current RTL:
 
 .. list-table::
    :header-rows: 1
 
-   * - bench
+   * - run and bench
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
-   * - before the back-to-back reads, the coupling and ``test=limits``
+   * - top, before the back-to-back reads, the coupling and ``test=limits``
      - 23
      - 16
-   * - before the zone load and the entering-slot watch
+   * - top, before the zone load and the entering-slot watch
      - 26
      - 16
-   * - with them, on a draw that includes the zone load
+   * - top, with them, on a draw that includes the zone load
      - 27
      - 16
-   * - with the frame-end move and the late-bin correction
+   * - top, with the frame-end move and the late-bin correction
      - 28
      - 16
+   * - top, with the checks below
+     - 28
+     - 16
+   * - lane, eight runs
+     - 20
+     - 16
+   * - lane, eleven runs and the checks below
+     - 26
+     - 18
 
 The back-to-back reads catch an APB bridge that completes an access phase
 without a setup, the coupling catches a wrong descending BIST address, and
-``test=limits`` catches ``OVERRUN.FRAME`` saturating early. These survive:
+``test=limits`` catches ``OVERRUN.FRAME`` saturating early.
 
-- a clear mask bit of one candidate run stuck at 0 (``lane_rebase_calc``,
-  slot 2). The window moves in ``test=rebase`` clear slot 2 for moves of -4,
-  -1, +1 and +4. A mutant in the candidate of run 2 or 3 only changes moves
-  forced by the clamp from an origin above 16376, whose entering slots still
-  hold zeros from the initialization;
-- ``a_reads`` stuck at 0 in the write control (``hist_lane``). The clear
-  collision replay does not reach the edge where a clear meets a read of its
-  word at full size;
-- ``ts_ready`` raised while a timestamp waits, when the next slot is free.
-  It only accepts more timestamps, and the specification does not fix the
-  ready pattern during a rebase;
-- an unreset first stage of the APB request synchronizer, which the clock
-  flushes during every reset of the minimum length;
+The lane's draw showed these gaps, and each got a check:
+
+- ``test=limits``, ``test=frames`` and ``test=origins`` were missing from
+  the lane's run list. With them the lane catches a state valid stuck at 1
+  in the readout (late-bin correction), an input lock that never opens after
+  a readout, and two control mutants of the readout division and the
+  rebase's in-flight flag;
+- the saturation flag was formed from eight offsets but only offset 3 ever
+  saturated. Saturated bins at all eight offsets catch a lost flag at
+  offsets 0 and 1 and an inverted bit of the offset 7 compare;
+- the stale count replay covered the low half only. The high-half replay
+  catches the entering-slot drop of the high half stuck at 0;
+- the zone spacing counter stepping 0, 1, 0 while idle delays a readout's
+  first issue in every second start. The readout bound catches it (2,588
+  cycles in ``test=rebase``), and the two extra frame ends of
+  ``test=readout`` give it both phases;
+- a state word 1 read in every rebase read slot keeps commits from sharing
+  slots. It made the busy zone rebase of ``test=directed`` take 1,296
+  cycles for some phases of the traffic and about 1,040 for others, so every
+  rebase that the bench waits for is now held to 1,280 cycles.
+
+These survive in the lane's draw:
+
+- ``ts_ready`` raised while a timestamp waits, when the next slot is free
+  (``lane_ingress``). The ready pattern during a rebase changes from two
+  cycles high and two low to one high and one low. It accepts the same
+  number of timestamps, loses none and stays within the 6-cycle latency, and
+  the specification does not fix the pattern;
+- the clock of one readout FIFO entry inverted at its clock gate. The entry
+  is written half a cycle early, which only shows on ``ro_data`` while
+  ``ro_valid`` is low. The merger never takes a word then, so nothing at the
+  top's ports changes;
+- ``moved`` stuck at 1 in ``lane_rebase_calc``. Zones that keep their origin
+  get a commit with the same origin and no clears. Only the rebase length
+  changes (1,035 against 962 cycles at half load, 1,166 against 1,054 at full
+  load), within the 1,280 that the specification allows;
+- the readout's zone spacing check without ``active``, and ``active`` held at
+  1 in the readout walk. The lane then offers a first read of zone 0 while
+  idle, which the arbiter never takes outside a readout, and can pulse
+  ``sts_ro_paused`` only while idle with its FIFO almost full. Lane 0 is
+  served first and never holds that many words after its last zone;
+- ``done`` of the readout walk without its in-flight term. The lane leaves
+  readout mode about five cycles early, before the last tracker write has
+  left the pipeline, and the sequencer becomes idle that much earlier. That
+  is some 30 cycles before the last word leaves, and the specification does
+  not fix when a readout ends inside the stream.
+
+These survive in the top's draw:
+
+- the same ``ts_ready`` mutant, in the ready term of ``lane_ingress``;
+- ``a_reads`` stuck at 0 in the write control (``hist_lane``). A clear can
+  meet a stage A read of its word only when the rebase takes a slot that
+  no timestamp waits for, two slots ahead of a timestamp to the committed
+  zone. No replay reaches that edge at full size;
 - in control logic, a state read register loaded in idle cycles, an unreset
-  and a stuck valid bit of the operation word at A, and a BIST wait counter
-  bit during the march, none of which reaches an output;
-- an unreset ``state_ready`` in ``lane_readout``. A spurious first division
-  after power-on is loaded over by the first zone's own before any record
-  uses it.
+  operation word at A and a BIST wait counter bit during the march, none of
+  which reaches an output, and the rebase's ``entries_done`` register
+  inverted, which has not been analysed.
 
 Positions taken on the specification
 ------------------------------------
@@ -777,7 +859,7 @@ choice, and each one can fail against a design that reads it differently:
   that such timestamps count under the old or the new origin.
 - The tracker word is written for every rebased zone, also when the run sum
   is below ``REBASE_MIN``.
-- The absorbed stall is the plan's 18 cycles as a total per readout
+- The absorbed stall is the plan's 17 cycles as a total per readout
   (``ABSORBED_STALL`` in the bench). The plan derives it from a record
   latency of 8 cycles.
 - A zone whose run sum is below ``REBASE_MIN`` keeps an origin above 16376.

@@ -126,3 +126,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane takes its reset already synchronized from the top, so it has no reset bypass that test_mode would drive; the port stays in the partition's test interface, which the top wires to every lane"

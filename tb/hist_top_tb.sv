@@ -8,6 +8,7 @@ module hist_top_tb;
   localparam int  FAR_BIN = 12000;
   localparam string REPLAY_TABLE = "tests/cases/murphi_replay.txt";
   localparam int    PENDING_CODES[4] = '{108, 109, 110, 111};
+  localparam int    SATURATED_OFFSETS[2][4] = '{'{0, 7, 2, 5}, '{1, 6, 3, 4}};
 
   localparam logic [11:0] ID            = 12'h000;
   localparam logic [11:0] CTRL          = 12'h004;
@@ -35,6 +36,16 @@ module hist_top_tb;
   // Total output stall absorbed at READOUT_FIFO_DEPTH = 16, from the plan's
   // derivation in "Output stall absorbed by the FIFO"
   localparam int ABSORBED_STALL = 17;
+
+  // Latest last word after the frame-end edge with m_axis_tready high: the first issue three
+  // cycles after the edge, and 2,584 cycles from there at a FIFO depth of 16 (plan, "Output
+  // stall absorbed by the FIFO"). Many readouts end one cycle earlier, at 2,586, so the
+  // figure is checked as a bound.
+  localparam int READOUT_CYCLES = 2587;
+
+  // A rebase owns every second slot at any load and needs at most 514 slots, so it ends
+  // within the 1,280 cycles that the specification gives at half load.
+  localparam int REBASE_LIMIT = 1280;
 
   typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE, WALK, SCRIPT} profile_t;
 
@@ -144,6 +155,7 @@ module hist_top_tb;
   longint      stream_first[4];
   longint      stream_last[4];
   int          stream_period[4];
+  int          stream_other[4];       // second code taken in turn with the first, -1 for none
   bit          stream_pending[4];
   longint      sync_at;
 
@@ -174,6 +186,7 @@ module hist_top_tb;
   int          frames_done;
   longint      last_word_cycle;
   int          readout_cycles_max;
+  bit          readout_timed;         // started from idle and never stalled
 
   int          entering_zone[4];      // zone whose entering slots are watched, -1 for none
   int          entering_state[4][8];  // 0 kept, 1 waiting for its clear, 2 counted, 3 cleared
@@ -399,6 +412,7 @@ module hist_top_tb;
     close_entering(0);
     finish_pending = rebase_open;
     rebase_stopped = stopping;
+    readout_timed = !stopping && !frame_held;
     late_accept_reported = 0;
     packet_index = 0;
     word_count = 0;
@@ -447,6 +461,7 @@ module hist_top_tb;
   endfunction
 
   task automatic wait_rebase(input string what);
+    logic [31:0] data;
     wait_cycles(12);
     wait_status(REBASE_BUSY, 0, 4000, what);
     if (rebase_open) begin
@@ -454,6 +469,9 @@ module hist_top_tb;
       rebase_open = 0;
       close_entering(1);
     end
+    read_reg(REBASE_CYCLES, data);
+    if (data[15:0] > REBASE_LIMIT)
+      fail($sformatf("%s: REBASE_CYCLES %0d, over %0d", what, data[15:0], REBASE_LIMIT));
   endtask
 
   task automatic wait_readout(input int limit_cycles);
@@ -540,8 +558,15 @@ module hist_top_tb;
   function automatic void drive_script(int lane);
     longint next_edge;
     next_edge = cycle + 1;
-    if (ts_valid[lane] && ts_ready[lane])
+    if (ts_valid[lane] && ts_ready[lane]) begin
       stream_pending[lane] = 0;
+      if (stream_other[lane] >= 0) begin
+        int code;
+        code = stream_code[lane];
+        stream_code[lane] = stream_other[lane];
+        stream_other[lane] = code;
+      end
+    end
     if (stream_period[lane] > 0 && next_edge >= stream_first[lane] && next_edge <= stream_last[lane]) begin
       if ((next_edge - stream_first[lane]) % stream_period[lane] == 0)
         stream_pending[lane] = 1;
@@ -831,6 +856,8 @@ module hist_top_tb;
     previous_stalled = m_axis_tvalid && !m_axis_tready;
     previous_data = m_axis_tdata;
     previous_last = m_axis_tlast;
+    if (readout_running && !m_axis_tready)
+      readout_timed = 0;
     if (!beat)
       return;
     if (!readout_running) begin
@@ -851,10 +878,13 @@ module hist_top_tb;
     readout_running = 0;
     frames_done++;
     last_word_cycle = cycle;
+    if (readout_timed && last_word_cycle - frame_edge > READOUT_CYCLES)
+      fail($sformatf("readout from idle with m_axis_tready high took %0d cycles from the frame-end edge to the last word, over %0d",
+                     last_word_cycle - frame_edge, READOUT_CYCLES));
     // A held frame starts with every entry at zero, so its length changes nothing.
     if (frame_held) begin
-      frame_held = 0;
       begin_readout(0, subframe_index + 1);
+      frame_held = 0;
     end
   endfunction
 
@@ -1146,6 +1176,12 @@ module hist_top_tb;
     if (data[RO_PAUSED])
       fail("STATUS.RO_PAUSED set by a readout with m_axis_tready high");
 
+    // two more frame ends one cycle apart in their distance from the last readout
+    for (int extra = 0; extra < 2; extra++) begin
+      wait_cycles(800 + extra);
+      frame_end(4000);
+    end
+
     // one stall, the same total in two parts, then one cycle more
     for (int trial = 0; trial < 3; trial++) begin
       int first;
@@ -1165,7 +1201,7 @@ module hist_top_tb;
         fail($sformatf("stalls of %0d and %0d cycles: STATUS.RO_PAUSED is %0d", first, second, data[RO_PAUSED]));
     end
     check_overruns();
-    expect_reg(FRAME_COUNT, 4);
+    expect_reg(FRAME_COUNT, 6);
   endtask
 
   task automatic run_bist();
@@ -1338,9 +1374,11 @@ module hist_top_tb;
     // pipeline model counterexamples at full size
     run_replays();
 
-    // counts into entering slots, and one busy zone through a rebase at half load
+    // counts into entering slots, one busy zone through a rebase at half load, and a stale
+    // count in the high half of a word
     run_pending_clears();
     run_busy_zone();
+    run_stale_high_half();
   endtask
 
   // SCRIPT TASKS
@@ -1420,7 +1458,8 @@ module hist_top_tb;
 
   task automatic replay_case(input string name, input int origin, input string preload, input int zone,
                              input int code, input int rebase, input string vary, input int from, input int to,
-                             input int first, input int period, input int count, input string after, input int limit);
+                             input int first, input int period, input int count, input string after, input int limit,
+                             input int other = -1);
     int value;
     logic [31:0] data;
     check_case_file(name, origin, code);
@@ -1452,6 +1491,7 @@ module hist_top_tb;
           continue;
         stream_zone[lane] = zone;
         stream_code[lane] = code;
+        stream_other[lane] = other;
         stream_period[lane] = (vary == "period") ? value + lane : period;
         stream_first[lane] = base + first + ((vary == "shift") ? value + lane : 0);
         stream_last[lane] = stream_first[lane] + longint'(stream_period[lane]) * count - 1;
@@ -1462,8 +1502,10 @@ module hist_top_tb;
         sync_at = base;
       while (cycle <= last_edge + 2)
         @(posedge clk);
-      for (int lane = 0; lane < 4; lane++)
+      for (int lane = 0; lane < 4; lane++) begin
         stream_period[lane] = 0;
+        stream_other[lane] = -1;
+      end
 
       if (rebase) begin
         wait_rebase({name, " rebase"});
@@ -1845,17 +1887,25 @@ module hist_top_tb;
       frame_end(4000);
     end
 
-    // a bin at 65535 in lanes 0 and 1, an ambient count at 262143 in lanes 2 and 3
+    // four bins at 65535 in lanes 0 and 1, an ambient count at 262143 in lanes 2 and 3
     // Saturated counts may write an unchanged word or none, so the write log is off here.
+    // Each saturated bin has a zone of its own and another window offset, because the flag
+    // in word 0 is formed from all eight offsets.
     configure(4095, 1000, 11, 4);
     set_tracking(0);
     for (int lane = 0; lane < 4; lane++) begin
       focus_zone[lane] = (lane * 29 + 3) % 128;
-      focus_bin[lane] = (lane < 2) ? 1003 : -1;
+      focus_bin[lane] = -1;
     end
     set_load(1);
     profile = ONE_ZONE;
-    wait_cycles(262200);
+    for (int step = 0; step < 4; step++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        focus_zone[lane] = (lane * 29 + 3 + step * 32) % 128;
+        focus_bin[lane] = 1000 + SATURATED_OFFSETS[lane][step];
+      end
+      wait_cycles(65600);
+    end
     profile = QUIET;
     wait_cycles(20);
     set_tracking(1);
@@ -1917,6 +1967,18 @@ module hist_top_tb;
     $display("pending clears: %0d counts before a clear, %0d more while it waited, %0d masked clears", counted, repeated, masked);
     if (counted == 0 || masked == 0)
       fail("pending clears: no count reached an entering slot ahead of the clear of its word");
+  endtask
+
+  // STALE COUNT IN A HIGH HALF
+  // Zone 0 moves from origin 40 to 44, and one stream takes codes 43 (leaving) and 51
+  // (entering, the same ring slot 3 in the high half of word 1) in turn. One of the two
+  // orders puts a code-43 count on the edge where the pending clear is set, right ahead of a
+  // code-51 read of the word. The preload leaves more counts in bin 43 than any commit
+  // point could move into bin 51, so a forwarded stale count matches no candidate.
+  task automatic run_stale_high_half();
+    for (int order = 0; order < 2; order++)
+      replay_case("stale_forwarding_high_half.txt", 40, "43:5,45:10,46:10,47:10", 0, order ? 51 : 43, 1,
+                  "shift", 0, 3, 0, 1, 64, "50:40", 0, order ? 43 : 51);
   endtask
 
   // BUSY ZONE AT HALF LOAD
@@ -2266,6 +2328,7 @@ module hist_top_tb;
       load[lane] = 0;
       round_robin[lane] = lane * 32;
       focus_zone[lane] = 0;
+      stream_other[lane] = -1;
     end
     profile = QUIET;
     walk_cycles = 8;
