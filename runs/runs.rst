@@ -233,6 +233,26 @@ was streamed.
      - see top-route.rst
      - 44.0% flat
      - top-route.rst
+   * - top-route-3
+     - hist_top
+     - clock tree rebuilt in parts, global route; stopped in detailed route
+     - +0.184 (global route)
+     - 0
+     - +0.041 (ff, global route)
+     - 0 on every layer
+     - 0 antenna nets after global route
+     - not read
+     - top-route.rst
+   * - lane-release-1
+     - hist_lane
+     - GDS, views and the whole sign-off run, commit 7b73f6e
+     - +0.154 (sign-off, func)
+     - 0
+     - +0.040 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean
+     - 149,691 um2 of cells, 61.9%
+     - release-1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -204,3 +204,87 @@ Not checked
   top-route-1, which was routed from an older top netlist than the bench RTL.
 - The remaining ``PDN-0110`` warnings lie at the partition row's edges,
   where the top's met4 straps and met1 rails end within 0.8 um of a halo.
+
+Clock tree rebuilt (top-route-3)
+--------------------------------
+
+The sign-off run of top-route-1 failed port register skew at 2.46 ns (limit
+0.5 ns) and clock pin slew at 743 ps at tt (limit 150 ps), with 35 clock pins
+over the 1.5 ns slew limit. The top's registers were clocked 5.1 to 8.5 ns
+after the ``clk`` pin at ss. Reading the tree gave three causes, none of them
+the balancing of gated against free branches that we had first assumed:
+
+- the tree builder put the 35 clock gates on a tree of their own and padded
+  the register tree with seven ``clkbuf_16`` delay stages to match it (2.24
+  to 5.09 ns at ss);
+- the five-stage trunk from the west edge zig-zagged (y from 1,011 to
+  636 um), took 2.24 ns, and its last stage drove four long loads with 0.70 ns
+  of slew;
+- the whole-die tree used ``clkbuf_8`` levels of 0.4 to 0.7 ns each, SRAM
+  clock pins hung on leaf nets 400 to 470 um away, and one clock gate stood
+  430 um from its flops and drove them with 1.5 ns of slew.
+
+``cts.tcl`` now builds the tree in parts. A spine runs from the west ``clk``
+pin along the state read band, a ``clkbuf_16`` root followed by a
+``clkinv_16`` every 750 um, which covers about twice the distance of a
+``clkbuf_16`` in the same time at ss. The clock pins are grouped on a grid of
+eight columns by floorplan band, flops apart from clock gates, and each group
+gets a feeder on the spine, a buffer at its centre and its own tree from the
+tree builder (``-clk_nets``, ``-apply_ndr none``). The tree builder refuses a
+net driven by an inverter (``CTS-0056``), so every tap net is driven by a
+buffer. The four partition pins have a chain of their own along the bin read
+band. Clock gates move to the centre of their flops and are sized to
+``sdlclkp_4``. Leaf nets over 0.19 ns of slew are split into parts of at most
+four sinks within 60 um, and each SRAM clock pin gets its own ``clkbuf_8``
+beside the nearest leaf driver. Delay cells ahead of each feeder then bring
+every branch to the latest one, a partition counting its pin plus its
+2.28 ns insertion delay, and a second pass trims leaf nets that come out
+early. The ``pclk`` tree is delayed to the mean ``clk`` arrival, so that the
+test modes' bridge crossings time as ordinary paths, and hold is repaired
+under the shift and capture constraints too.
+
+In the test modes both reset pins reach ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` through gates alone, so those port-to-port paths could never
+fit 25 ns in and 25 ns out. They have a two-cycle path in the test modes, with
+its reason in the SDC. The tester must therefore change a reset pin at least
+one cycle before it strobes the APB outputs.
+
+At the clock tree of top-route-3 (partition views of lane-final-3), read by
+our own script with one corner loaded and placement parasitics, not by
+``signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-1
+     - top-route-3
+   * - top register arrival, ss (ns)
+     - 5.10 to 8.47
+     - 4.40 to 4.96
+   * - partition registers, pin plus insertion, ss (ns)
+     - 7.25
+     - 4.46 to 4.58
+   * - SRAM clock pins, ss (ns)
+     - 7.67 to 8.49
+     - about 4.7 to 5.1
+   * - port register offset from the mean, ss (ns)
+     - 2.46
+     - 0.179
+   * - clock pin slew at tt (ps)
+     - 743
+     - 143
+   * - setup at ss / hold at ff after global route (ns)
+     - +0.262 / +0.033
+     - +0.184 / +0.041
+   * - shift and capture, worst setup / hold at ss (ns)
+     - -12.87 / -7.85
+     - +10.63 / +0.199
+
+The tree is still 4.6 ns deep at ss. The far partition pin is about 3 mm
+from the west ``clk`` pin and arrives at 2.2 ns at best, and its registers
+see the clock 2.28 ns after the pin, so the top's registers cannot be earlier
+than about 4.5 ns while the two stay aligned. The rebuilt tree costs about
+240 delay cells, 250 leaf split buffers and 36 hold buffers for the test
+modes. top-route-3 was stopped in detailed route when the release build
+started, so its routed figures are in the release record.
