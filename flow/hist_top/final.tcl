@@ -2,6 +2,18 @@ set build $::env(TOP_BUILD)
 
 read_db $build/9_fill.odb
 
+# NAME CLASHES
+# The clock tree stage names some buffers and their output nets alike, which Verilog does not
+# allow in one module, so those nets get a suffix before anything is written.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "final: net $name renamed ${name}_net"
+    }
+}
+
 # DATABASE AND DEF
 # Both are written before any extraction, which drops the router's patches.
 write_db $build/10_final.odb
