@@ -210,6 +210,9 @@ $(TOP_SPEF): $(TOP_BUILD)/extract.inputs
 	$(call top_openroad,extract,CORNER=tt_025C_1v80,extract_tt)
 	$(call top_openroad,extract,CORNER=ff_n40C_1v95,extract_ff)
 
+# Named again here, because make expands a rule's prerequisites where it reads them.
+hist_top-final: $(TOP_SPEF)
+
 # CHECKS
 # Utilization is counted flat, so the check also reads the partition's own placed database.
 TOP_CHECK = TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(BUILD)/hist_lane openroad -no_init -no_splash -exit -threads $(THREADS)
