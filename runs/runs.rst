@@ -253,6 +253,16 @@ was streamed.
      - 0 (KLayout deck, router, antenna), LVS clean
      - 149,691 um2 of cells, 61.9%
      - release-1.rst
+   * - top-release-1
+     - hist_top
+     - GDS and the whole sign-off run (DRC and LVS unfinished), commit 315286d
+     - -0.303 (sign-off, 3 endpoints)
+     - -0.759
+     - +0.122 (ff, sign-off)
+     - 0 on every layer
+     - 0 router markers, 21 antenna nets
+     - 44.8% flat
+     - release-1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

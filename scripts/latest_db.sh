@@ -1,23 +1,19 @@
-# Prints the database of the latest stage of a level, from the given stage on. A stage older than the one
-# before it was left over from an earlier run, so the search stops there.
+# Prints the most recently written database of a level, from the given stage on. Sub-stages such as
+# 8_1_eco and databases kept beside a stage (8_route_clean) share a stage number, so the stage order
+# cannot tell a leftover from an earlier run, and the write time decides.
 latest_db() {
   local level=$1
   local first_stage=$2
   local found=""
-  local previous=""
-  local stage
   local path
-  while read -r stage path; do
-    if [ -n "$previous" ] && [ "$path" -ot "$previous" ]; then
-      echo "NOTE $path is older than $previous and is left out" >&2
+  local stage
+  for path in $(ls -t "$build/$level"/[0-9]*_*.odb 2> /dev/null); do
+    stage=$(basename "$path")
+    stage=${stage%%_*}
+    if [ "$stage" -ge "$first_stage" ]; then
+      found=$path
       break
     fi
-    previous=$path
-    [ "$stage" -ge "$first_stage" ] && found=$path
-  done < <(for path in "$build/$level"/[0-9]*_*.odb; do
-             [ -f "$path" ] || continue
-             stage=$(basename "$path")
-             echo "${stage%%_*} $path"
-           done | sort -n)
+  done
   [ -n "$found" ] && echo "$found"
 }

@@ -112,3 +112,8 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses every reset synchronizer, so the tester drives both resets straight to the flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the byte address bits are not decoded, and no writable field lies above bit 15, so the bridge holds only apb_pwdata[15:0]"

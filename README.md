@@ -3,99 +3,109 @@
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
 cycle, scale it to a bin, and count it into an eight-bin window of its zone or
-into the zone's ambient count. At every subframe boundary each window moves
-toward its densest three-bin run. At every frame end each zone is read out as
-five words (ambient count, peak position by three-bin centroid, peak sum,
-tracker) on one 32-bit AXI4-Stream. The lanes are four copies of one hardened
-partition, `hist_lane`; the eight SRAMs, their March C- BIST collars, the APB
-register file, the subframe sequencer and the readout merger sit at the top.
-Scan is full, with clock gating.
+into the zone's ambient count. At every subframe boundary, frame ends
+included, each window moves toward its densest three-bin run. At every frame
+end each zone is read out as five words (ambient count, peak position by
+three-bin centroid with the ambient estimate scaled by how long each bin
+counted, peak sum, entry subframes and tracker) on one 32-bit AXI4-Stream.
+The lanes are four copies of one hardened partition, `hist_lane`; the eight
+SRAMs, their March C- BIST collars, the APB register file, the subframe
+sequencer and the readout merger sit at the top. Scan is full, with clock
+gating.
 
-![hist_top after placement](runs/hist_top_place.png)
+![hist_top after detailed routing](runs/hist_top_route.png)
 
-The picture shows the placed top (3.09 x 1.94 mm): bin banks in the south row,
-the four partitions in the middle row, state memories in the north row, and
-the top's own cells in the bands between them.
+The picture shows the routed top (3.09 x 1.94 mm): bin banks in the south
+row, the four partitions in the middle row, state memories in the north row,
+and the top's own cells in the bands between them.
 
 ## Targets and results
 
-Figures come from commit 56272e2 (the RTL is unchanged since 9903597) unless a row says otherwise. Timing
-is after placement with ideal clocks, so it is not sign-off timing. SRAM
-timing rests on typical-only views and is an estimate.
+Figures come from release build 1 (`runs/release-1.rst`): the RTL of commit
+7b73f6e, built from synthesis to GDS at both levels in one folder, the
+partition with the scripts of that commit and the top with those of commit
+315286d, unless a row says otherwise. The RTL has not changed since. Timing is sign-off timing from `signoff` on extracted parasitics
+with 5% OCV. SRAM timing rests on typical-only views and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | setup met after placement with ideal clocks: `hist_lane` +0.100 ns, `hist_top` +1.268 ns | runs lane-place-3, top-place-2 |
-| hold | met at ss and ff | top +0.059 ns at ff after placement; partition +0.018 ns at ff after its tree and global route | top-place-2, lane-grt-4 |
-| partition after clock tree and global route | setup met at ss | +0.053 ns at ss, TNS 0, no overflow, no antenna violations, 151,792 um2 (61%), estimated RC from the platform | lane-grt-4 |
-| throughput | 4 timestamps per cycle | 4.000 (`FIGURE timestamps_per_cycle`, goal at least 3.99) | bench `test=workload` |
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.154 ns; `hist_top` -0.303 ns on 3 of 3,688 endpoints (the synchronized reset to `u_lane3`), everything else met | release-1, whole `signoff` runs |
+| hold | met at ss and ff | `hist_lane` +0.040 ns at ff; `hist_top` +0.122 ns at ff | release-1 |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.80 ns, hold +0.040 ns; `hist_top` setup +13.30 ns, hold +0.109 ns at ff | release-1 |
+| throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
-| rebase at half load | at most 1,280 cycles | 962 | bench `test=rebase` |
-| readout | at most 2,800 cycles | 2,584 | bench `test=readout` |
+| rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone at one timestamp every two cycles | bench `test=rebase`, `test=directed` |
+| readout | at most 2,800 cycles | 2,587 | bench `test=readout` |
 | BIST, eight macros | at most 12,000 cycles | 10,264 | bench `test=bist` |
-| readout FIFO | 8 to 32 words | 16, absorbs 20 cycles of output stall | bench `test=readout` |
-| scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 438 to 439 in each partition, 406, 408 and 406 (clk) and 67 (pclk) at the top | lane-place-3, top-place-2 |
-| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 20,401 synthesized, 24,033 placed (3,366 taps); top 5,504 synthesized, 45,269 placed (38,266 taps); flat 89,671 placed without taps | synthesis and placement reports |
-| utilization | 45% flat | 43.5% flat; partition 56.7% | top-place-2 |
-| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, 1.60:1); partition 720 x 364.48 um | top-place-2 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI |
-| pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3.77 million states, 186 s); each of 8 broken variants stops on its own error | `make model` |
-| coverage | 90% of lines and branches | not measured yet | |
-| static IR drop | 3% per rail (1% partition, 2% top) | not run yet | |
+| readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
+| scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 411, 412 and 410 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists | `make scan-shift`, `make targets` |
+| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 19,415 synthesized, 20,755 placed; top 5,574 synthesized | release-1 |
+| utilization | 45% flat | 44.8% flat (top cells 144,280 um2 + 4 x 153,870 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2) | `make targets` |
+| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, 1.60:1); partition 720 x 361.76 um | release-1 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125 mW, an estimate (SRAM power from the specification's figures) | release-1 |
+| coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | release-1, CI |
+| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 28 of 30, 16 of 20; `hist_lane` 26 of 30, 18 of 20 | release-1, CI |
+| pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes; each of 8 broken variants stops on its own error | `make model` (last run on the R12 rule) |
 
 ## State
 
-The design is **not signed off**. It is at the placed trial netlist: RTL,
-testbench, pipeline model, constraints and the flow through placement exist
-for both levels. Nothing has been routed, so no whole `signoff` run has been
-made.
+The design is **not signed off**. Both levels have been built to GDS from one
+commit and judged by a whole `signoff` run each. Every check that misses
+stands in `signoff/pending` with its figure and cause. The RTL is not frozen
+yet, because the partition's last two misses may still call for a change.
 
 Closed:
 
-- The specification (`doc/plan.rst`), the interface (`doc/interface.rst`) and
-  the review table (`doc/design_review.rst`, findings R1 to R12, each with its
-  test or run).
-- RTL of both levels at full size; the testbench and reference model pass all
-  nine runs, and the locked goals pass.
-- The Murphi model of the lane pipeline on the rule as built.
-- Constraints by mode for both levels, with the partition's port budgets; the
-  early sign-off runs (lock, sdc, constrained, exceptions, taps) pass at both
-  levels.
-- The flow through placement at both levels, the floorplan and scan checks of
-  both levels, the four-state reset simulation (Icarus, on the kit's OpenRAM
-  models, because Icarus cannot read the bench's SRAM models), and CI
-  (`make ci`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the
+  review table (`doc/design_review.rst`, R1 to R16). R13 to R16 came from a
+  second reading of the plan: windows now move at frame ends too, the ambient
+  estimate of each bin is scaled by the part of the frame in which it counted,
+  each zone's starting origin can be loaded over APB (`ORIGIN_LOAD`), and the
+  APB bridge uses a four-phase handshake whose crossing registers no reset
+  touches. Two further cases (a clear erasing counts after a move, a busy zone
+  blocking its commit) were tested and found already handled by the design
+  as built.
+- RTL of both levels; the testbench and reference model pass all eleven runs.
+- `hist_lane` to GDS with its views (LEF, Liberty one corner per session,
+  SPEF, netlists). Its whole `signoff` run passes every check except two
+  (below).
+- `hist_top` clock tree built in parts (`runs/top-route.rst`), routed, filled
+  and streamed with the SRAM and partition GDS.
+- Own checks, each seen failing on a bad input: scan shift through every
+  chain, flat timing across both levels, targets that `signoff` does not
+  measure, floorplan and scan checks, the four-state reset simulation and the
+  APB bridge checker. Coverage, mutants, scan shift and targets run in CI.
 
 Open:
 
-- Detailed routing, GDS and the whole `signoff` run at either level; the
-  clock tree and global route exist for the partition only (`make
-  hist_lane-grt`, outside CI), with hold at ff only 0.018 ns above zero and a
-  register clock spread of 0.86 ns that the port-register skew check may not
-  pass. `signoff/pending` lists every check that waits for them.
-- Flat timing across both levels, the scan shift simulation through every
-  chain and the IR-drop run.
-- The placed SRAMs sit 0.29 to 0.67 um above the rows that the floorplan
-  stage computes, so their top edges miss the planned offset from the
-  6.9 um grid.
-- Coverage and gate-level simulation. `[[crossing]]` entries for the APB
-  bridge and the resets are not written yet.
+- `hist_lane`: six pins over the slew limit and one over the capacitance
+  limit at ss, and port register skew of 0.348 ns against 0.3 ns
+  (`signoff/pending`). Repairing them changes the partition's views, which
+  reruns the top from its floorplan.
+- `hist_top`: setup -0.303 ns at ss on the synchronized reset's path to
+  `u_lane3` (flat timing: -0.34 to -0.97 ns into `u_lane1` to `u_lane3`),
+  19 pins over the slew limit and 3 over capacitance, clock pin slew of
+  407 ps at tt on 26 of 1,302 pins (limit 150 ps), and 21 nets over the
+  antenna rule after three antenna rounds. The whole run's DRC, LVS and
+  mutant checks had not finished when this was written (`runs/release-1.rst`).
+- The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
+  3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
+- The two-cycle test-mode paths from the reset pins to the APB outputs have a
+  written reason but no proof or bench assertion yet.
 - The cell estimates of the requirements are not met: the partition is
-  20,401 cells against about 15,000, and the design places 89,671 cells
-  (without taps) against about 71,000. No depth of the readout FIFO closes
-  that gap (plan, "Output stall absorbed by the FIFO").
-- Flat utilization is 43.5% against 45%, because the macro row sets the width.
-- Mutant survivors that no test catches yet: the rebase clear mask for slot 2
-  in one run, and the clear-collision stage-A read in `hist_lane`; four more
-  reach no output (doc/verification.rst).
-- SRAM timing rests on typical-only views (an estimate), and the one SRAM
-  Liberty file is read into both corners of the top (STA-1140), so fast-corner
-  SRAM paths are not trusted. pdngen left 8 met4 to met5 vias out at the bin
-  banks' south edge (PDN-0110).
-- The pipeline model leaves out readout, initialization, BIST, a commit that
-  shares a slot with a bin read, and clears across three words (plan,
-  "Pipeline model").
-- Repeated logic: the two collar modules share their BIST sequencing code.
+  19,415 cells against about 15,000 (`doc/plan.rst`, "Output stall absorbed
+  by the FIFO").
+- Mutant survivors that no test catches (`doc/verification.rst`, Mutants),
+  among them a `ts_ready` pattern that the specification leaves free and
+  states that reach no output.
+- The lane's `test_mode` input is read by nothing inside the partition and
+  is listed as allowed, with its reason, in `signoff/hist_lane.toml`.
+- The pipeline model leaves out readout, initialization, BIST, origin loads,
+  a commit that shares a slot with a bin read, and clears across three words
+  (plan, "Pipeline model"). It was not rerun after the frame-end move, which
+  adds no pipeline hazard.
+- Repeated code: the two collar modules share their BIST sequencing, and the
+  two levels' final-database scripts are near copies.
 
 ## Use
 
@@ -107,28 +117,29 @@ pipeline model.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, partition flow through placement, floorplan check, early sign-off runs of both levels |
+| `make ci` | the test command: bench, goals, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets |
+| `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each, and the own scripts (hours, outside CI) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
-| `make reset-x` | the four-state reset simulation, and `make reset-x-fault` its bad input |
-| `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI, about 5 minutes) |
-| `make hist_lane-place` | synthesis, floorplan, power grid, scan and placement of the partition |
-| `make hist_lane-abstract` | LEF and Liberty views of the placed partition, one corner per session |
-| `make hist_top-place` | the same stages for the top, on the partition's views |
+| `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
+| `make hist_top-final` | the top to GDS and SPEF on the partition's views |
+| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x` | the own scripts, each with a `-fault` target that must fail |
+| `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when the content
-of its inputs changes. `THREADS` sets the thread count (default 4).
+of its inputs changes. `THREADS` sets the thread count (default 4); the
+release build used 8.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `lane/` (partition), `top/`, `lib/` (wrappers for SRAMs, clock gates, synchronizers) |
-| `tb/` | top-level testbench, reference model, SRAM models with fault injection and a write log |
+| `tb/` | top-level testbench, reference model, SRAM models with fault injection and a write log, the bridge checker |
 | `model/` | Murphi model of the lane pipeline |
 | `constraints/` | SDC for each level and mode (`func`, `shift`, `capture`) |
 | `flow/` | ORFS synthesis settings and the own Tcl stages of each level |
-| `scripts/` | CI steps and the floorplan and scan check |
+| `scripts/` | CI, floorplan and scan checks, scan shift, flat timing, targets |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, verification |
-| `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | test inputs written by the project |
+| `runs/` | run table, run records, layout pictures and `signoff.csv` |
+| `tests/` | test inputs written by the project (`cases/`), the scan shift bench |
