@@ -109,8 +109,9 @@ specification's figure). It missed on:
 - structure: 18 unread APB inputs (the byte address bits and
   ``apb_pwdata[31:16]``), now listed with their reason.
 
-Its DRC, LVS, mutant and level checks had not finished when this record was
-written, so they are not judged here.
+LVS passed, with the partitions and SRAMs as black boxes (the partition's own
+LVS passed in its run). The DRC, mutant and level checks had not finished
+when this record was written, so they are not judged here.
 
 Own scripts on the same build
 -----------------------------

@@ -255,12 +255,12 @@ was streamed.
      - release-1.rst
    * - top-release-1
      - hist_top
-     - GDS and the whole sign-off run (DRC and LVS unfinished), commit 315286d
+     - GDS and the whole sign-off run (DRC unfinished), commit 315286d
      - -0.303 (sign-off, 3 endpoints)
      - -0.759
      - +0.122 (ff, sign-off)
      - 0 on every layer
-     - 0 router markers, 21 antenna nets
+     - 0 router markers, 21 antenna nets, LVS clean
      - 44.8% flat
      - release-1.rst
 

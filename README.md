@@ -86,8 +86,9 @@ Open:
   `u_lane3` (flat timing: -0.34 to -0.97 ns into `u_lane1` to `u_lane3`),
   19 pins over the slew limit and 3 over capacitance, clock pin slew of
   407 ps at tt on 26 of 1,302 pins (limit 150 ps), and 21 nets over the
-  antenna rule after three antenna rounds. The whole run's DRC, LVS and
-  mutant checks had not finished when this was written (`runs/release-1.rst`).
+  antenna rule after three antenna rounds. LVS passes (partitions and SRAMs as
+  black boxes); the whole run's DRC and mutant checks had not finished when
+  this was written (`runs/release-1.rst`).
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
   3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
 - The two-cycle test-mode paths from the reset pins to the APB outputs have a
