@@ -33,13 +33,16 @@ reset-x-fault:
 CHECK_OUT ?= $(BUILD)
 FLAT_PARASITICS ?= auto
 
-.PHONY: scan-shift scan-shift-fault flat-timing flat-timing-fault targets targets-fault
+.PHONY: scan-shift scan-shift-fault scan-shift-strobe-fault flat-timing flat-timing-fault targets targets-fault
 
 scan-shift:
 	BUILD=$(BUILD) scripts/scan_shift.sh --out $(CHECK_OUT)/scan_shift
 
 scan-shift-fault:
 	BUILD=$(BUILD) scripts/scan_shift.sh --fault --out $(CHECK_OUT)/scan_shift_fault
+
+scan-shift-strobe-fault:
+	BUILD=$(BUILD) scripts/scan_shift.sh --early-strobe --out $(CHECK_OUT)/scan_shift_strobe_fault
 
 flat-timing:
 	BUILD=$(BUILD) scripts/flat_timing.sh --parasitics $(FLAT_PARASITICS) --out $(CHECK_OUT)/flat_timing
@@ -74,7 +77,7 @@ signoff:
 	status=0; \
 	signoff run signoff/hist_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/hist_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-fault || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
 	$(MAKE) --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-timing-fault || status=1; \
 	$(MAKE) --no-print-directory targets targets-fault || status=1; \

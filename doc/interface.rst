@@ -688,6 +688,13 @@ most 1,100 flops: ``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` for lane n,
 ``scan_in[18:16]`` for the ``clk`` domain of the top and ``scan_in[19]`` for
 its ``pclk`` domain. The chain list is a hand-off file of the layout.
 
+With ``test_mode`` at 1 both reset pins bypass their synchronizers, so
+``rst_n`` and ``presetn`` reach ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` through gates alone. The test program must change a reset pin
+at least one ``pclk`` cycle before it strobes these outputs, because the
+paths are timed over two cycles. While either pin is low ``apb_pready`` and
+``apb_pslverr`` are 1 and ``apb_prdata`` is zero.
+
 Where requests meet
 -------------------
 

@@ -615,6 +615,44 @@ passes only when chain 2 alone fails with the one out an edge early. A list
 with one flop name removed from chain 1 and its header lowered to 438 also
 failed (the one came out after 439 edges).
 
+After the shift the top's bench pulses ``presetn`` and then ``rst_n`` with
+``test_mode`` still high, to hold the tester to the rule of the interface
+note's Scan section. Before each pulse it shifts ones through the ``pclk``
+chain, so that the APB output registers hold ones. The pin falls in shift mode
+and rises in capture mode, each time at a falling edge. At the second rising
+edge of ``pclk`` after each change the bench strobes the APB outputs and
+expects the following values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strobe
+     - ``apb_pready``
+     - ``apb_pslverr``
+     - ``apb_prdata``
+   * - before the pulse
+     - 1
+     - 1
+     - ``ffffffff``
+   * - pin low
+     - 1
+     - 1
+     - 0
+   * - pin released
+     - 0
+     - 0
+     - 0
+
+``tests/scan_shift/reset_strobe_check.sv`` watches both reset pins,
+``test_mode`` and the strobes, and reports every strobe at the first ``pclk``
+edge after a change. The bench prints one PASS or FAIL line for the six
+strobes. ``make scan-shift-strobe-fault`` runs the top with
+``+early_strobe``, which strobes on the first edge, and passes only when the
+checker reports all four strobes that follow a change while every chain and
+every value still passes. The values cannot show this fault, because the
+simulation has no real gate delay. The sequence needs scan chains, so it runs
+on netlists only.
+
 Flat timing
 ~~~~~~~~~~~
 

@@ -48,7 +48,7 @@ step top_place make --no-print-directory THREADS=$THREADS hist_top-place
 step top_floorplan_check make --no-print-directory THREADS=$THREADS hist_top-check hist_top-check-fault
 
 # SCAN AND TARGETS ON THE PLACED LEVELS
-step scan_shift make --no-print-directory scan-shift scan-shift-fault
+step scan_shift make --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault
 step targets make --no-print-directory targets targets-fault
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -2,14 +2,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/scan_shift.sh [--level hist_lane|hist_top|all] [--fault] [--out DIR]"
+usage="usage: scripts/scan_shift.sh [--level hist_lane|hist_top|all] [--fault | --early-strobe] [--out DIR]"
 levels=all
 fault=0
+early_strobe=0
 out=${BUILD:-build}/scan_shift
 while [ $# -gt 0 ]; do
   case $1 in
     --level) levels=${2:-}; shift ;;
     --fault) fault=1 ;;
+    --early-strobe) early_strobe=1 ;;
     --out) out=${2:-}; shift ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -20,6 +22,8 @@ case $levels in
   hist_lane|hist_top) ;;
   *) echo "$usage"; exit 2 ;;
 esac
+[ $fault = 1 ] && [ $early_strobe = 1 ] && { echo "$usage"; exit 2; }
+[ $early_strobe = 1 ] && levels=hist_top
 build=${BUILD:-build}
 
 # A check that cannot run fails with status 2, a check that runs and misses fails with status 1.
@@ -102,13 +106,16 @@ for level in $levels; do
   folder=$out/$level
   netlists=("$out/hist_lane/netlist.v")
   defines=()
+  plusargs=()
   if [ $level = hist_top ]; then
     top_db=$(latest_db hist_top 4) || cannot_run "no scanned database of hist_top under $build/hist_top"
     top_list=$build/hist_top/scan_chains.txt
     echo "NOTE hist_top from $top_db"
     export_netlist "$top_db" "$folder"
-    netlists=("$folder/netlist.v" "${netlists[@]}" tests/scan_shift/sky130_sram_*_stub.sv)
+    netlists=("$folder/netlist.v" "${netlists[@]}" tests/scan_shift/sky130_sram_*_stub.sv
+      tests/scan_shift/reset_strobe_check.sv)
     defines=(-DHIST_TOP)
+    [ $early_strobe = 1 ] && plusargs=(+early_strobe)
 
     chain_lengths "$top_list" "$out/hist_lane/chains.txt" > "$folder/chains.txt" 2> "$folder/chains.err" \
       || cannot_run "$top_list: $(head -1 "$folder/chains.err")"
@@ -123,7 +130,7 @@ for level in $levels; do
   [ $? = 0 ] && [ -f "$folder/scan_shift.vvp" ] || cannot_run "$level does not compile, see $folder/compile.log"
 
   # SHIFT
-  timeout 240 vvp -n "$folder/scan_shift.vvp" +chains="$folder/chains.txt" > "$folder/sim.log" 2>&1
+  timeout 240 vvp -n "$folder/scan_shift.vvp" +chains="$folder/chains.txt" "${plusargs[@]}" > "$folder/sim.log" 2>&1
   [ $? = 124 ] && cannot_run "$level simulation took more than 240 s"
   echo "=== $level"
   grep -E '^(PASS|FAIL|NOTE) ' "$folder/sim.log"
@@ -134,7 +141,39 @@ for level in $levels; do
   failed=$(echo "$summary" | awk '{ print $3 }')
   [ "$passed" -gt 0 ] || [ "$failed" -gt 0 ] || cannot_run "$level shifted no chain"
   [ "$failed" = 0 ] || status=1
+
+  # RESET PINS TO THE APB OUTPUTS
+  if [ $level = hist_top ]; then
+    strobes=$(grep -E '^(PASS|FAIL) reset pins to APB outputs: ' "$folder/sim.log" | tail -1)
+    [ -n "$strobes" ] || cannot_run "hist_top simulation ended without the reset pin strobes, see $folder/sim.log"
+    case $strobes in
+      FAIL*) status=1 ;;
+    esac
+  fi
 done
+
+# EARLY STROBE VERDICT
+# Every chain must still pass, and every first strobe after a reset pin change must be reported early while
+# the values themselves stay right, since the simulation has no real gate delay.
+if [ $early_strobe = 1 ]; then
+  verdict=$(awk '
+    /^FAIL chain / { chain = 1 }
+    /^FAIL reset pins to APB outputs: / {
+      for (i = 2; i <= NF; i++) {
+        if ($i == "first") first = $(i - 1)
+        if ($i == "early,") early = $(i - 1)
+        if ($i == "wrong") wrong = $(i - 1)
+      }
+    }
+    END { print (!chain && first > 0 && early == first && wrong == 0) ? "caught" : "missed" }
+  ' "$out/hist_top/sim.log")
+  if [ $status = 1 ] && [ "$verdict" = caught ]; then
+    echo "PASS fault caught: every strobe on the first pclk edge after a reset pin change reported"
+    exit 0
+  fi
+  echo "FAIL fault missed: strobes on the first pclk edge after a reset pin change"
+  exit 1
+fi
 
 if [ $fault = 0 ]; then
   exit $status

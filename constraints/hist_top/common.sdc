@@ -147,8 +147,10 @@ if {$mode eq "func"} {
     # RESET PINS TO THE APB OUTPUTS
     # test_mode passes both reset pins straight to the reset of the bridge's pclk side, which forces apb_pready
     # and apb_pslverr high and clears apb_prdata, so the pins reach those outputs through gates alone. The test
-    # program must change a reset pin at least one cycle before it strobes the APB outputs, and these paths
-    # get two cycles.
+    # program must change a reset pin at least one cycle before it strobes the APB outputs ("Interface of
+    # hist_top", section Scan), and these paths get two cycles. The scan shift bench holds its tester to that
+    # rule with tests/scan_shift/reset_strobe_check.sv, which fails on a strobe at the first pclk edge after
+    # a change.
     set_multicycle_path -setup 2 -from [get_ports {rst_n presetn}] -to $apb_out
     set_multicycle_path -hold 1 -from [get_ports {rst_n presetn}] -to $apb_out
 }

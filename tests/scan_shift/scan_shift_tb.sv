@@ -13,26 +13,31 @@ module scan_shift_tb;
   // DUT PORTS
   logic              clk;
   logic              rst_n;
+  logic              presetn;
   logic              test_mode;
   logic              scan_en;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
 `ifdef HIST_TOP
+  wire [31:0] apb_prdata;
+  wire        apb_pready;
+  wire        apb_pslverr;
+
   // Every functional input is held low, as a tester holds it during shift.
   hist_top dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (clk),
-    .presetn       (rst_n),
+    .presetn       (presetn),
     .apb_paddr     (12'd0),
     .apb_psel      (1'b0),
     .apb_penable   (1'b0),
     .apb_pwrite    (1'b0),
     .apb_pwdata    (32'd0),
-    .apb_prdata    (),
-    .apb_pready    (),
-    .apb_pslverr   (),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
     .ts0_valid     (1'b0),
     .ts0_zone      (7'd0),
     .ts0_code      (14'd0),
@@ -156,6 +161,69 @@ module scan_shift_tb;
     forever #(HALF_NS) clk = ~clk;
   end
 
+`ifdef HIST_TOP
+  // RESET PINS TO THE APB OUTPUTS
+  // In the test modes both reset pins reach the APB outputs through gates alone, and the test constraints
+  // give those paths two cycles. The tester therefore changes a reset pin at a falling edge and strobes
+  // the outputs at a rising edge of pclk, never the first one after the change. +early_strobe breaks that
+  // rule, and reset_strobe_check must report every such strobe.
+  logic strobe;
+  bit   early_strobe;
+  int   wrong;
+
+  reset_strobe_check check (
+    .pclk      (clk),
+    .test_mode (test_mode),
+    .rst_n     (rst_n),
+    .presetn   (presetn),
+    .strobe    (strobe)
+  );
+
+  task automatic strobe_apb(string step, logic pready, logic pslverr, logic [31:0] prdata);
+    strobe = 1'b1;
+    @(posedge clk);
+    if (apb_pready !== pready || apb_pslverr !== pslverr || apb_prdata !== prdata) begin
+      wrong++;
+      $display("NOTE %s: pready %b pslverr %b prdata %h, expected %b %b %h", step, apb_pready, apb_pslverr,
+               apb_prdata, pready, pslverr, prdata);
+    end
+    @(negedge clk);
+    strobe = 1'b0;
+  endtask
+
+  task automatic drive_reset(string pin, logic value);
+    if (pin == "rst_n")
+      rst_n = value;
+    else
+      presetn = value;
+    if (!early_strobe)
+      @(negedge clk);
+  endtask
+
+  // Ones shifted through the pclk chain set every APB output register, so the reset visibly clears them.
+  // The release is taken in capture mode, where those registers load 0 with no transfer on the bus.
+  task automatic pulse_reset(string pin);
+    scan_en     = 1'b1;
+    scan_in[19] = 1'b1;
+    repeat (length[19] + 1) @(negedge clk);
+    strobe_apb({pin, " high, pclk chain loaded with ones"}, 1'b1, 1'b1, 32'hffff_ffff);
+
+    drive_reset(pin, 1'b0);
+    strobe_apb({pin, " low"}, 1'b1, 1'b1, 32'd0);
+
+    scan_en = 1'b0;
+    @(negedge clk);
+    drive_reset(pin, 1'b1);
+    strobe_apb({pin, " released"}, 1'b0, 1'b0, 32'd0);
+  endtask
+
+  initial begin
+    strobe = 1'b0;
+    wrong  = 0;
+    early_strobe = $test$plusargs("early_strobe");
+  end
+`endif
+
   // SHIFT AND COMPARE
   int checked [CHAINS];
   int misses [CHAINS];
@@ -167,6 +235,7 @@ module scan_shift_tb;
     int edges;
     logic expected;
     rst_n     = 1'b1;
+    presetn   = 1'b1;
     test_mode = 1'b1;
     scan_en   = 1'b1;
     scan_in   = '0;
@@ -201,6 +270,11 @@ module scan_shift_tb;
       end
     end
 
+`ifdef HIST_TOP
+    pulse_reset("presetn");
+    pulse_reset("rst_n");
+`endif
+
     // VERDICT
     passed = 0;
     failed = 0;
@@ -215,6 +289,11 @@ module scan_shift_tb;
         failed++;
       end
     end
+`ifdef HIST_TOP
+    $display("%s reset pins to APB outputs: %0d strobes, %0d first after a reset pin change, %0d early, %0d wrong",
+             (check.early == 0 && wrong == 0 && check.first_strobes == 4) ? "PASS" : "FAIL",
+             check.strobes, check.first_strobes, check.early, wrong);
+`endif
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

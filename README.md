@@ -72,9 +72,11 @@ Closed:
 - `hist_top` clock tree built in parts (`runs/top-route.rst`), routed, filled
   and streamed with the SRAM and partition GDS.
 - Own checks, each seen failing on a bad input: scan shift through every
-  chain, flat timing across both levels, targets that `signoff` does not
-  measure, floorplan and scan checks, the four-state reset simulation and the
-  APB bridge checker. Coverage, mutants, scan shift and targets run in CI.
+  chain, the test program's reset pin rule behind the two-cycle test-mode
+  paths to the APB outputs (in the scan shift bench), flat timing across both
+  levels, targets that `signoff` does not measure, floorplan and scan checks,
+  the four-state reset simulation and the APB bridge checker. Coverage,
+  mutants, scan shift and targets run in CI.
 
 Open:
 
@@ -91,8 +93,6 @@ Open:
   this was written (`runs/release-1.rst`).
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
   3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
-- The two-cycle test-mode paths from the reset pins to the APB outputs have a
-  written reason but no proof or bench assertion yet.
 - The cell estimates of the requirements are not met: the partition is
   19,415 cells against about 15,000 (`doc/plan.rst`, "Output stall absorbed
   by the FIFO").
