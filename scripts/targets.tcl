@@ -10,25 +10,13 @@ proc cannot_run {message} {
     exit 2
 }
 
-# The placed stage (5) or any later one, so the final database is taken once it exists. A stage older than
-# the one before it was left over from an earlier run, so the search stops there.
+# The placed stage (5) or any later one. Sub-stages such as 8_1_eco and databases kept beside a stage share a
+# stage number, so the stage order cannot tell a leftover from an earlier run, and the write time decides.
 proc latest_db {level} {
-    set stages {}
-    foreach path [glob -nocomplain $::build/$level/\[0-9\]*_*.odb] {
-        if {[regexp {^(\d+)_} [file tail $path] -> stage]} {
-            lappend stages [list $stage $path]
-        }
-    }
     set found ""
-    set previous ""
-    foreach entry [lsort -integer -index 0 $stages] {
-        lassign $entry stage path
-        if {$previous ne "" && [file mtime $path] < [file mtime $previous]} {
-            puts "NOTE $path is older than $previous and is left out"
-            break
-        }
-        set previous $path
-        if {$stage >= 5} {
+    foreach path [glob -nocomplain $::build/$level/\[0-9\]*_*.odb] {
+        if {![regexp {^(\d+)_} [file tail $path] -> stage] || $stage < 5} continue
+        if {$found eq "" || [file mtime $path] > [file mtime $found]} {
             set found $path
         }
     }
