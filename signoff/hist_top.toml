@@ -1,5 +1,8 @@
 include = "signoff/hist_top.limits.toml"
 design = "design.json"
+# The top is 3.1 x 1.9 mm with four partitions and eight SRAMs: its DRC and LVS decks need longer than
+# the default time-outs.
+patience = 4
 
 [files]
 synth = "build/hist_top/1_synth.v"
