@@ -6,12 +6,15 @@ define_corners ss ff
 read_liberty -corner ss $::env(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner ff $::env(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-read_db $build/8_1_eco.odb
+set source $::env(ECO_SOURCE)
+set result $::env(ECO_RESULT)
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc constraints/hist_lane/func.sdc
 source flow/hist_lane/rc.tcl
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}]
 set_routing_layers -signal met1-met4 -clock met3-met4
-estimate_parasitics -global_routing
+set block [ord::get_db_block]
 
 # PORT REGISTERS
 set port_registers {}
@@ -25,83 +28,152 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
     if {[$pin is_top_level_port]} continue
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 
-# LATE LEAVES
-# Sign-off holds every port register to within 0.3 ns of the mean clock arrival at ss. The tree leaves a few
-# leaves late (clknet_leaf_69_clk_regs reached peak_onehot[0] 0.31 ns after the mean), so the leaf buffer of
-# each port register that arrives more than 0.25 ns after the mean is made one size stronger.
-lassign [::clock_arrival::measure clk] clock latencies means
-set mean [dict get $means ss]
-set stronger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set leaves {}
-dict for {pin corners} $latencies {
-    set register [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $port_registers $register] || [dict get $corners ss] - $mean < 0.25e-9} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set leaf [get_cells -of_objects $driver]
-    if {[dict exists $stronger [get_property $leaf ref_name]]} {
-        dict set leaves [get_full_name $leaf] [dict get $stronger [get_property $leaf ref_name]]
-    }
-}
-puts "hist_lane: mean arrival [format %.3f [expr {$mean * 1e9}]] ns at ss, [dict size $leaves] leaf buffers made stronger"
+# EXTRACTED PARASITICS
+# The round reads the parasitics extracted from the database it starts from, with the rules of sign-off, so that
+# its electrical and clock checks see the wires and diodes of the previous routing as sign-off will.
+read_spef -corner ss $build/${source}_ss_100C_1v60.spef
+read_spef -corner ff $build/${source}_ff_n40C_1v95.spef
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+# LATE CLOCK PATHS
+# Sign-off holds every port register to within 0.3 ns of the mean arrival. For each port register more than
+# 0.25 ns after the mean at ss, the nearest cell on its clock path that has a stronger size is upsized. Behind
+# the FIFO entries' clock gates the leaves are clkbuf_16 already, but the gate (sdlclkp_1) drives a clkbuf_16
+# with a slow edge, and its _4 size takes 0.17 ns off.
+set stronger {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_4
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+    sky130_fd_sc_hd__dlclkp_1 sky130_fd_sc_hd__dlclkp_4
+    sky130_fd_sc_hd__dlclkp_2 sky130_fd_sc_hd__dlclkp_4
 }
 
-global_route -start_incremental
-dict for {leaf master} $leaves {
-    replace_cell $leaf $master
-}
-
-# LEGALIZATION
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $leaves [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-set touched {}
-foreach inst [$block getInsts] {
-    if {[dict get $before [$inst getName]] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
+proc late_cells {port_registers stronger summary} {
+    lassign [::clock_arrival::measure clk] clock latencies means
+    set mean [dict get $means ss]
+    set cells {}
+    set late 0
+    set worst 0
+    dict for {pin corners} $latencies {
+        set register [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $port_registers $register]} continue
+        set offset [expr {abs([dict get $corners ss] - $mean)}]
+        set worst [expr {max($worst, $offset)}]
+        if {[dict get $corners ss] - $mean < 0.25e-9} continue
+        incr late
+        set sink $pin
+        while {1} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+            if {$driver eq ""} break
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[dict exists $stronger $master]} {
+                dict set cells [get_full_name $cell] [dict get $stronger $master]
+                break
+            }
+            set sink [get_pins -quiet -of_objects $cell -filter "direction == input && name == A"]
+            if {$sink eq ""} {
+                set sink [get_pins -quiet -of_objects $cell -filter "direction == input && name == CLK"]
+            }
+            if {$sink eq ""} break
         }
     }
+    puts $summary [format "  mean %.3f ns at ss, worst port register %.3f ns from it, %d late, %d clock cells made stronger" \
+        [expr {$mean * 1e9}] [expr {$worst * 1e9}] $late [dict size $cells]]
+    return $cells
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+proc slack_line {} {
+    set line ""
+    foreach corner {ss ff} {
+        append line [format "  %s setup %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner]]
+    }
+    return $line
+}
+
+# REPAIR
+# A round with no pin over its slew or capacitance limit and no late clock path to strengthen writes its
+# database unchanged. Otherwise it repairs, routes again and repairs antennas, and the next round judges that
+# routing on its own extraction. Changes made by the last round are judged by sign-off alone.
+set summary [open $build/reports/${result}_summary.txt w]
+set report $build/reports/${result}_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -scene ss > $report
+set violators [regexp -all {VIOLATED} [read [set channel [open $report]]]]
+close $channel
+puts $summary "$source, extracted:[slack_line]"
+puts $summary "  $violators slew and capacitance checks over the limit at ss"
+set cells [late_cells $port_registers $stronger $summary]
+close $summary
+
+if {$violators > 0 || [dict size $cells] > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+
+    global_route -start_incremental
+    dict for {cell master} $cells {
+        replace_cell $cell $master
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+
+    # LEGALIZATION
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # TOUCHED NETS
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq \
+                [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "hist_lane: [dict size $touched] nets routed again"
+    global_connect
+    global_route -end_incremental
+
+    # DETAILED ROUTE AND ANTENNAS
+    set route_options [list -verbose 1 -output_drc $build/reports/${result}_drc.rpt]
+    detailed_route {*}$route_options
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        if {[check_antennas] == 0} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        global_connect
+        detailed_route {*}$route_options
     }
 }
-puts "hist_lane: [dict size $touched] nets routed again"
-global_route -end_incremental
 
-# DETAILED ROUTE AND ANTENNAS
-# Nets rerouted by the repair round can break the antenna rules again, so the check and its repair follow each route.
-set route_options [list -verbose 1 -output_drc $build/reports/eco_clock_drc.rpt]
-detailed_route {*}$route_options
-for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas] == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    global_connect
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $build/reports/eco_clock_antennas.rpt
+check_antennas -report_file $build/reports/${result}_antennas.rpt
 if {![design_is_routed]} {
     error "hist_lane: nets are left unrouted after the clock round"
 }
 
-write_db $build/8_2_eco_clock.odb
+write_db $build/$result.odb

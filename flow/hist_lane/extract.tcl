@@ -2,13 +2,21 @@ set build $::env(LANE_BUILD)
 set corner $::env(CORNER)
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-# The routed database is extracted for the repair round, and the final one for sign-off and the views.
-if {$::env(EXTRACT_SOURCE) eq "route"} {
-    read_db $build/8_route.odb
-    set spef $build/8_route_$corner.spef
-} else {
-    read_db $build/10_final.odb
-    set spef $build/hist_lane_$corner.spef
+# The routed database is extracted for the repair round, the database before each clock round for that round,
+# and the final one for sign-off and the views.
+switch $::env(EXTRACT_SOURCE) {
+    route {
+        read_db $build/8_route.odb
+        set spef $build/8_route_$corner.spef
+    }
+    final {
+        read_db $build/10_final.odb
+        set spef $build/hist_lane_$corner.spef
+    }
+    default {
+        read_db $build/$::env(EXTRACT_SOURCE).odb
+        set spef $build/$::env(EXTRACT_SOURCE)_$corner.spef
+    }
 }
 
 # VIA RESISTANCE

@@ -1,6 +1,6 @@
 set build $::env(LANE_BUILD)
 
-read_db $build/8_2_eco_clock.odb
+read_db $build/8_3_eco_clock.odb
 
 # FILL
 # Plain fill cells only, because decap cells placed after routing can break spacing to the routed wires.

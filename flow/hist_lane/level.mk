@@ -117,14 +117,35 @@ $(eval $(call lane_stamp,eco,$(LANE_BUILD)/8_route.odb $(LANE_BUILD)/8_route_ss_
 $(LANE_BUILD)/8_1_eco.odb: $(LANE_BUILD)/eco.inputs
 	$(call lane_openroad,eco)
 
-# LATE LEAVES AND ANTENNAS
-$(eval $(call lane_stamp,eco_clock,$(LANE_BUILD)/8_1_eco.odb $(LANE_FLOW)/eco_clock.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
+# LATE CLOCK PATHS, ELECTRICAL REPAIR AND ANTENNAS
+# Two rounds, each on the extracted parasitics of the database before it, so that the second judges the wires
+# and diodes of the first.
+$(eval $(call lane_stamp,eco_extract,$(LANE_BUILD)/8_1_eco.odb $(LANE_FLOW)/extract.tcl))
+
+$(LANE_BUILD)/8_1_eco_ss_100C_1v60.spef: $(LANE_BUILD)/eco_extract.inputs
+	$(call lane_openroad,extract,EXTRACT_SOURCE=8_1_eco CORNER=ss_100C_1v60,extract_eco_ss)
+	$(call lane_openroad,extract,EXTRACT_SOURCE=8_1_eco CORNER=ff_n40C_1v95,extract_eco_ff)
+
+$(eval $(call lane_stamp,eco_clock,$(LANE_BUILD)/8_1_eco.odb $(LANE_BUILD)/8_1_eco_ss_100C_1v60.spef \
+  $(LANE_FLOW)/eco_clock.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
 
 $(LANE_BUILD)/8_2_eco_clock.odb: $(LANE_BUILD)/eco_clock.inputs
-	$(call lane_openroad,eco_clock)
+	$(call lane_openroad,eco_clock,ECO_SOURCE=8_1_eco ECO_RESULT=8_2_eco_clock)
+
+$(eval $(call lane_stamp,eco_clock_extract,$(LANE_BUILD)/8_2_eco_clock.odb $(LANE_FLOW)/extract.tcl))
+
+$(LANE_BUILD)/8_2_eco_clock_ss_100C_1v60.spef: $(LANE_BUILD)/eco_clock_extract.inputs
+	$(call lane_openroad,extract,EXTRACT_SOURCE=8_2_eco_clock CORNER=ss_100C_1v60,extract_eco_clock_ss)
+	$(call lane_openroad,extract,EXTRACT_SOURCE=8_2_eco_clock CORNER=ff_n40C_1v95,extract_eco_clock_ff)
+
+$(eval $(call lane_stamp,eco_clock_2,$(LANE_BUILD)/8_2_eco_clock.odb $(LANE_BUILD)/8_2_eco_clock_ss_100C_1v60.spef \
+  $(LANE_FLOW)/eco_clock.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
+
+$(LANE_BUILD)/8_3_eco_clock.odb: $(LANE_BUILD)/eco_clock_2.inputs
+	$(call lane_openroad,eco_clock,ECO_SOURCE=8_2_eco_clock ECO_RESULT=8_3_eco_clock,eco_clock_2)
 
 # FILL
-$(eval $(call lane_stamp,fill,$(LANE_BUILD)/8_2_eco_clock.odb $(LANE_FLOW)/fill.tcl))
+$(eval $(call lane_stamp,fill,$(LANE_BUILD)/8_3_eco_clock.odb $(LANE_FLOW)/fill.tcl))
 
 $(LANE_BUILD)/9_fill.odb: $(LANE_BUILD)/fill.inputs
 	$(call lane_openroad,fill)
