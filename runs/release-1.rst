@@ -111,7 +111,21 @@ specification's figure). It missed on:
 
 LVS passed, with the partitions and SRAMs as black boxes (the partition's own
 LVS passed in its run). The DRC, mutant and level checks had not finished
-when this record was written, so they are not judged here.
+when the first run was stopped.
+
+A second whole run on the same build (``signoff run signoff/hist_top.toml -j 6
+--record``, with ``patience = 4`` for the top's decks) finished in 1,285 s.
+It repeated the figures above and added:
+
+- drc: clean on the KLayout deck (SRAMs as the kit's black boxes, density
+  not checked);
+- mutants: 28 of 30, 16 of 20 in control;
+- record: the top's figures written to ``runs/signoff.csv``;
+- lvs: an error, because the partition's own run did not yet stand in the
+  default sign-off folder. Run again with ``--only lvs,levels`` after the
+  partition's whole run, LVS passed (12 of 12 items);
+- levels: open, because the partition's own run was OPEN (electrical and
+  clocks) and so does not sign off the GDS that the top merges.
 
 Own scripts on the same build
 -----------------------------
