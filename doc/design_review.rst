@@ -88,7 +88,9 @@ the finding and its state at the commit that this file belongs to.
        the top and 2.0 ns in the partition. Skid and ready registers stand at
        the partition's south edge.
      - the partition's port budgets in its constraints; placed timing of the
-       timestamp and ready paths at ss; flat timing after routing (open)
+       timestamp and ready paths at ss; flat timing after routing on
+       extracted parasitics of both levels (release build 1): timestamp
+       inputs +0.357 ns at worst (``ts3_valid``), ready outputs +2.155 ns
    * - R9
      - A core sized from 0.8 mm2 of synthesized cells placed at about 49%
        against 45%, because scan, taps, the tree and repair add 25 to 35%.
