@@ -2,7 +2,24 @@ set build $::env(TOP_BUILD)
 set corner $::env(CORNER)
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-read_db $build/10_final.odb
+# The routed database is extracted for the repair round, and the final one for sign-off.
+if {$::env(EXTRACT_SOURCE) eq "route"} {
+    read_db $build/8_route.odb
+    set spef $build/8_route_$corner.spef
+
+    # A SPEF name such as clock_split_54:14 is read as a pin when an instance shares the net's name, which
+    # leaves that clock net half annotated. Such nets get the final stage's suffix before extraction, and
+    # the repair round renames them alike.
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+        }
+    }
+} else {
+    read_db $build/10_final.odb
+    set spef $build/hist_top_$corner.spef
+}
 
 # VIA RESISTANCE
 # The technology LEF gives no cut resistance and the rules hold none, so the PDK's ohms per cut are set here.
@@ -19,4 +36,4 @@ switch -glob $corner {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules.$rc.calibre
-write_spef $build/hist_top_$corner.spef
+write_spef $spef

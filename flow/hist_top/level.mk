@@ -30,7 +30,7 @@ LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_F
 LANE_SYNTH_STAT := $(BUILD)/hist_lane/synth_stat.txt
 
 .PHONY: hist_top-synth hist_top-floorplan hist_top-pdn hist_top-scan hist_top-place hist_top-cts hist_top-grt \
-        hist_top-route hist_top-final hist_top-check \
+        hist_top-route hist_top-eco hist_top-final hist_top-check \
         hist_top-check-fault hist_top-clean
 
 hist_top-synth: $(TOP_BUILD)/1_synth.v
@@ -41,6 +41,7 @@ hist_top-place: $(TOP_BUILD)/5_place.odb
 hist_top-cts: $(TOP_BUILD)/6_cts.odb
 hist_top-grt: $(TOP_BUILD)/7_grt.odb
 hist_top-route: $(TOP_BUILD)/8_route.odb
+hist_top-eco: $(TOP_BUILD)/8_1_eco.odb
 hist_top-final: $(TOP_BUILD)/hist_top.gds $(TOP_SPEF)
 
 # CONTENT STAMPS
@@ -168,6 +169,22 @@ $(eval $(call top_stamp,route,$(TOP_BUILD)/7_grt.odb $(TOP_FLOW)/route.tcl))
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_openroad,route)
 
+# REPAIR ROUND
+# The routed top is extracted at ss and ff, and repair runs once more on those parasitics. The round is
+# built only by hist_top-eco and fill still reads the routed database, because the round's detailed route
+# has not yet converged on the top (runs/top-eco.rst).
+$(eval $(call top_stamp,route_extract,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/extract.tcl))
+
+$(TOP_BUILD)/8_route_ss_100C_1v60.spef: $(TOP_BUILD)/route_extract.inputs
+	$(call top_openroad,extract,EXTRACT_SOURCE=route CORNER=ss_100C_1v60,extract_route_ss)
+	$(call top_openroad,extract,EXTRACT_SOURCE=route CORNER=ff_n40C_1v95,extract_route_ff)
+
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss_100C_1v60.spef $(TOP_FLOW)/eco.tcl \
+  $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+
+$(TOP_BUILD)/8_1_eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call top_openroad,eco)
+
 # FILL
 $(eval $(call top_stamp,fill,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/fill.tcl))
 
@@ -206,9 +223,9 @@ TOP_SPEF := $(TOP_BUILD)/hist_top_ss_100C_1v60.spef
 $(eval $(call top_stamp,extract,$(TOP_BUILD)/10_final.odb $(TOP_FLOW)/extract.tcl))
 
 $(TOP_SPEF): $(TOP_BUILD)/extract.inputs
-	$(call top_openroad,extract,CORNER=ss_100C_1v60,extract_ss)
-	$(call top_openroad,extract,CORNER=tt_025C_1v80,extract_tt)
-	$(call top_openroad,extract,CORNER=ff_n40C_1v95,extract_ff)
+	$(call top_openroad,extract,EXTRACT_SOURCE=final CORNER=ss_100C_1v60,extract_ss)
+	$(call top_openroad,extract,EXTRACT_SOURCE=final CORNER=tt_025C_1v80,extract_tt)
+	$(call top_openroad,extract,EXTRACT_SOURCE=final CORNER=ff_n40C_1v95,extract_ff)
 
 # Named again here, because make expands a rule's prerequisites where it reads them.
 hist_top-final: $(TOP_SPEF)

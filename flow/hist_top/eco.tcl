@@ -1,0 +1,314 @@
+source flow/hist_top/views.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/8_route.odb
+read_views
+
+# NAME CLASHES
+# As in the route extraction, so that the SPEF names match.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+set ::clock_tree_built 1
+read_sdc constraints/hist_top/func.sdc
+set_parasitics
+
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1-met5 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# EXTRACTED PARASITICS
+# The placement estimate is made first, so that nets which repair changes are estimated again from
+# placement. Without it they fall back to wire load models (EST-0027), which here means no wire at all.
+estimate_parasitics -placement
+read_spef -corner ss $build/8_route_ss_100C_1v60.spef
+read_spef -corner ff $build/8_route_ff_n40C_1v95.spef
+
+set summary [open $reports/eco_summary.txt w]
+proc slack_line {label} {
+    set line $label
+    foreach corner {ss ff} {
+        append line [format "  %s setup %.3f TNS %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] \
+            [sta::total_negative_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    }
+    return $line
+}
+
+# Register clock pins over 0.20 ns of slew at ss. Sign-off allows 150 ps at tt, which is 0.22 to 0.24 ns
+# at ss on these nets.
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > 0.20} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc report_state {label} {
+    upvar summary summary reports reports
+    puts $summary [slack_line $label]
+    puts $summary "$label  [llength [slow_clock_pins]] clock pins over 0.20 ns at ss"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_$label.rpt
+    report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} \
+      -digits 3 > $reports/eco_setup_ss_$label.rpt
+    report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -digits 3 > $reports/eco_hold_ff_$label.rpt
+    flush $summary
+}
+report_state routed
+check_antennas -report_file $reports/eco_antennas_routed.rpt
+
+# CELLS BEFORE REPAIR
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc changed_nets {} {
+    upvar block block before before
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq \
+                [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# The repair must stay an ECO. Past this many changed nets the incremental routes take longer than a new
+# global route, and the antenna rounds lose the long nets again.
+set net_limit 300
+proc check_net_count {label} {
+    upvar net_limit net_limit summary summary
+    set count [dict size [uplevel changed_nets]]
+    puts $summary "$label  $count nets changed"
+    flush $summary
+    puts "eco: $count nets changed after $label"
+    if {$count > $net_limit} {
+        error "hist_top: $count nets changed after $label, more than $net_limit"
+    }
+}
+
+global_route -start_incremental
+
+# CLOCK LEAVES
+# The tree builder clustered a few leaf nets across a macro row (clknet_2_1__leaf_u_bin_collar2/read0_clk
+# drives three registers beside it and four 432 um away). The far loads move to a clkbuf_4 at their centre,
+# fed by a clkbuf_8 beside the leaf driver, so that the long wire no longer loads the driver. Where the driver
+# is a plain buffer, the feed buffer takes its input from the driver's own input net, which keeps the far
+# registers at the same depth of the tree. It still moves them up to 0.66 ns earlier at ss, because it skips
+# the loaded driver and its slow wire.
+proc pin_xy {pin} {
+    return [lmap value [sta::pin_location $pin] {expr {$value * 1e6}}]
+}
+
+set slow_nets {}
+foreach pin [slow_clock_pins] {
+    set net [get_nets -of_objects $pin]
+    dict set slow_nets [get_full_name $net] $net
+}
+set reach 150
+dict for {name net} $slow_nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [pin_xy $driver] driver_x driver_y
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_xy $pin] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far $pin
+            set far_x [expr {$far_x + $x}]
+            set far_y [expr {$far_y + $y}]
+        }
+    }
+    if {[llength $far] == 0} {
+        puts "eco: $name has no load beyond $reach um, left as it is"
+        continue
+    }
+    set centre [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]
+    set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $far -location $centre \
+      -buffer_name clk_far_leaf -net_name clk_far_leaf]
+    set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net \
+      -load_pins [get_pins -of_objects $leaf -filter "direction == input"] -location [list $driver_x $driver_y] \
+      -buffer_name clk_far_feed -net_name clk_far_feed]
+    set driver_cell [get_cells -of_objects $driver]
+    if {[regexp {__(clk)?buf_\d+$} [get_property $driver_cell ref_name]]} {
+        set source [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+        set input [[sta::sta_to_db_inst $feed] findITerm A]
+        $input disconnect
+        $input connect [sta::sta_to_db_net $source]
+    }
+    puts "eco: $name, [llength $far] loads moved to [get_full_name $leaf] behind [get_full_name $feed]"
+}
+
+# LONG NETS INTO THE PARTITIONS
+# A partition pin behind a long wire sees over 1 ns of slew, and the partition's setup time grows with it
+# (u_lane3/ctl_readout needs 2.45 ns at 1.35 ns, u_lane2/ctl_readout 2.21 ns at 1.01 ns). On each net into
+# a partition pin within the setup margin, the loads beyond 600 um of the driver move to a buf_8 halfway
+# to them, and again from that buffer, until every load lies within 600 um of its driver. Repeaters are
+# placed here rather than by repair_design -max_wire_length, which would buffer every long net on the die,
+# most of which have nanoseconds to spare.
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == hist_lane" *] -filter "direction == input"]
+set long_nets {}
+foreach pin $partition_pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < 0.2} {
+        set net [get_nets -of_objects $pin]
+        dict set long_nets [get_full_name $net] $net
+    }
+}
+set reach 600
+dict for {name net} $long_nets {
+    set count 0
+    while {$count < 6} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        lassign [pin_xy $driver] driver_x driver_y
+        set far {}
+        set far_x 0
+        set far_y 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [pin_xy $pin] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $pin
+                set far_x [expr {$far_x + $x}]
+                set far_y [expr {$far_y + $y}]
+            }
+        }
+        if {[llength $far] == 0} break
+        set halfway [list [expr {($driver_x + $far_x / [llength $far]) / 2}] \
+                          [expr {($driver_y + $far_y / [llength $far]) / 2}]]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $far -location $halfway \
+          -buffer_name long_net_repeater -net_name long_net_repeater]
+        set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+        incr count
+    }
+    puts "eco: $name, $count repeaters"
+}
+check_net_count "clock and long net buffers"
+
+# ELECTRICAL REPAIR
+# Each mode is repaired under its own case analysis, as sign-off reads it. With scan_en and test_mode left
+# free, as in the route stage, a 20% margin found 191 pins, against 19 that sign-off sees, and the
+# changes reached 293 nets. The margin is 10% on extracted wires, which leaves room for the diodes that
+# the antenna rounds add.
+repair_design -slew_margin 10 -cap_margin 10
+foreach mode {shift capture} {
+    read_mode $mode
+    repair_design -slew_margin 10 -cap_margin 10
+}
+read_mode func
+
+# SLEW LEFT OVER
+# repair_design judges a net by its placement estimate, so a net whose routed wire is much longer than
+# that (u_state_collar3/din0[9], 136 fF over a 550 um span) stays over the limit. Each net that is still
+# over a slew or capacitance limit gets a buf_8 beside its driver, which then carries the wire.
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_left.rpt
+set left_nets {}
+set file [open $reports/eco_electrical_left.rpt]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            set net [get_nets -of_objects $pin]
+            dict set left_nets [get_full_name $net] $net
+        }
+    }
+}
+close $file
+dict for {name net} $left_nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
+      -load_pins [get_pins -of_objects $net -filter "direction == input"] -location [pin_xy $driver] \
+      -buffer_name slew_driver -net_name slew_driver]
+    puts "eco: $name driven by [get_full_name $buffer]"
+}
+check_net_count "electrical repair"
+
+# TIMING REPAIR
+# Buffer removal is left out, because it would take the long net repeaters out again.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+repair_test_hold 0.03
+report_state repaired
+check_net_count "timing repair"
+
+# LEGALIZATION
+# Only the cells that repair adds or resizes may move, so every other cell is locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# The router keeps the wires of every net, so the nets of new, resized or moved cells lose theirs and are
+# routed again from the incremental global route.
+set touched [changed_nets]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts $summary "legalized  [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets routed again"
+flush $summary
+global_connect
+global_route -end_incremental -verbose
+
+# DETAILED ROUTE
+set route_options [list -verbose 1 -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log]
+detailed_route {*}$route_options
+write_db $build/8_1_eco_routed.odb
+
+# ANTENNAS
+# As in the route stage, one repair iteration a round, followed by a detailed route. Only one round runs
+# here, because every detailed_route call routes the whole die again from its guides (12 to 50 minutes on
+# six threads), and only the nets routed again above can carry new violations. If the repair stops
+# (GRT-0183), the last routed database is kept with its violations.
+check_antennas -report_file $reports/eco_antennas_first.rpt
+for {set round 1} {$round <= 1} {incr round} {
+    if {[check_antennas] == 0} break
+    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+        puts "eco: antenna repair stopped in round $round ($message), routed database of round [expr {$round - 1}] kept"
+        close $summary
+        file copy -force $build/8_1_eco_routed.odb $build/8_1_eco.odb
+        exit
+    }
+    global_connect
+    detailed_route {*}$route_options
+    write_db $build/8_1_eco_routed.odb
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+if {![design_is_routed]} {
+    error "hist_top: nets are left unrouted after the repair round"
+}
+close $summary
+
+write_db $build/8_1_eco.odb
