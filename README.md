@@ -21,17 +21,22 @@ and the top's own cells in the bands between them.
 
 ## Targets and results
 
-Figures come from release build 1 (`runs/release-1.rst`): the RTL of commit
-7b73f6e, built from synthesis to GDS at both levels in one folder, the
-partition with the scripts of that commit and the top with those of commit
-315286d, unless a row says otherwise. The RTL has not changed since. Timing is sign-off timing from `signoff` on extracted parasitics
-with 5% OCV. SRAM timing rests on typical-only views and is an estimate.
+Figures for `hist_lane` come from release build 2 (`runs/lane-eco-clock.rst`):
+the RTL of commit 7b73f6e with the partition scripts of commit c03e261, whose
+whole `signoff` run signs the partition off. Figures for `hist_top` come from
+release build 1 (`runs/release-1.rst`): the same RTL with the top scripts of
+commit 315286d, on the partition views of that build. Timing is sign-off
+timing from `signoff` on extracted parasitics with 5% OCV. SRAM timing rests
+on typical-only views and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.154 ns; `hist_top` -0.303 ns on 3 of 3,688 endpoints (the synchronized reset to `u_lane3`), everything else met | release-1, whole `signoff` runs |
-| hold | met at ss and ff | `hist_lane` +0.040 ns at ff; `hist_top` +0.122 ns at ff | release-1 |
-| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.80 ns, hold +0.040 ns; `hist_top` setup +13.30 ns, hold +0.109 ns at ff | release-1 |
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` -0.303 ns on 3 of 3,688 endpoints (long wires into partition pins), everything else met | `hist_lane` release 2, `hist_top` release 1 |
+| hold | met at ss and ff | `hist_lane` +0.040 ns at ff; `hist_top` +0.122 ns at ff | as above |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +13.30 ns, hold +0.109 ns at ff | as above |
+| slew, capacitance | 1.5 ns, Liberty limits | `hist_lane` none over; `hist_top` 19 slew and 3 capacitance pins over at ss | as above |
+| clock pin slew, port register skew | 150 ps at tt, 0.3 ns | `hist_lane` 146 ps and 0.277 ns; `hist_top` 407 ps on 26 of 1,302 pins, skew met | as above |
+| antenna, DRC, LVS | clean | `hist_lane` clean; `hist_top` DRC and LVS clean, 21 nets over the antenna rule | as above |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone at one timestamp every two cycles | bench `test=rebase`, `test=directed` |
@@ -39,38 +44,54 @@ with 5% OCV. SRAM timing rests on typical-only views and is an estimate.
 | BIST, eight macros | at most 12,000 cycles | 10,264 | bench `test=bist` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 411, 412 and 410 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists | `make scan-shift`, `make targets` |
-| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 19,415 synthesized, 20,755 placed; top 5,574 synthesized | release-1 |
-| utilization | 45% flat | 44.8% flat (top cells 144,280 um2 + 4 x 153,870 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2) | `make targets` |
-| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, 1.60:1); partition 720 x 361.76 um | release-1 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125 mW, an estimate (SRAM power from the specification's figures) | release-1 |
-| coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | release-1, CI |
-| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 28 of 30, 16 of 20; `hist_lane` 26 of 30, 18 of 20 | release-1, CI |
-| pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes; each of 8 broken variants stops on its own error | `make model` (last run on the R12 rule) |
+| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized | release 2, release 1 |
+| utilization | 45% flat | 44.8% flat (top cells 145,028 um2 + 4 x 153,870 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2) | `make targets` |
+| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1); partition 720 x 361.76 um | release 1 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125 mW, an estimate (SRAM power from the specification's figures) | as above |
+| coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs, CI |
+| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 28 of 30, 16 of 20; `hist_lane` 26 of 30, 18 of 20 | whole runs, CI |
+| pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3,767,137 states); each of 8 broken variants stops on its own error | `make model` at commit 0d791e4 |
+
+## RTL freeze
+
+The RTL is frozen at commit 7b73f6e; `rtl/` has not changed since. A later
+RTL change needs a reason from a report, a review finding or a failing test.
+At freeze the design measures:
+
+| figure | value |
+|---|---|
+| standard-cell area, flat | 760,508 um2 (top 145,028 um2 and 4 x 153,870 um2 in the partitions) |
+| SRAM area | 1,901,004 um2 (four 512x32 and four 256x32 macros) |
+| placed utilization, flat | 44.8% of the 5,945,350 um2 core |
+| outline at that utilization | die 3,093.96 x 1,939.36 um, 6,000,278 um2 (core aspect ratio 1.60) |
+| partition outline | 720 x 361.76 um, 260,467 um2, 61.9% placed |
+
+The figures are from `make targets` on the final databases of release build
+1. The partition's repair rounds of release build 2 added 34 um2 of cells and
+left its outline as it was.
 
 ## State
 
-The design is **not signed off**. Both levels have been built to GDS from one
-commit and judged by a whole `signoff` run each. Every check that misses
-stands in `signoff/pending` with its figure and cause. The RTL is not frozen
-yet, because the partition's last two misses may still call for a change.
+The design is **not signed off**. `hist_lane` is signed off by its whole
+`signoff` run (SIGNOFF PASS, 27 checks). `hist_top` has been built to GDS and
+judged by a whole run whose misses stand in `signoff/pending` with their
+figures and causes.
 
 Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the
-  review table (`doc/design_review.rst`, R1 to R16). R13 to R16 came from a
-  second reading of the plan: windows now move at frame ends too, the ambient
-  estimate of each bin is scaled by the part of the frame in which it counted,
-  each zone's starting origin can be loaded over APB (`ORIGIN_LOAD`), and the
-  APB bridge uses a four-phase handshake whose crossing registers no reset
-  touches. Two further cases (a clear erasing counts after a move, a busy zone
-  blocking its commit) were tested and found already handled by the design
-  as built.
-- RTL of both levels; the testbench and reference model pass all eleven runs.
+  review table (`doc/design_review.rst`, R1 to R16, with two further cases
+  found already handled).
+- RTL of both levels, frozen; the testbench and reference model pass all
+  eleven runs.
 - `hist_lane` to GDS with its views (LEF, Liberty one corner per session,
-  SPEF, netlists). Its whole `signoff` run passes every check except two
-  (below).
+  SPEF, netlists), signed off. Two clock and electrical repair rounds on
+  extracted parasitics closed its slew, capacitance and port skew misses
+  (`runs/lane-eco-clock.rst`).
 - `hist_top` clock tree built in parts (`runs/top-route.rst`), routed, filled
-  and streamed with the SRAM and partition GDS.
+  and streamed with the SRAM and partition GDS. Its whole run passes DRC,
+  LVS (partitions and SRAMs as black boxes), crossings, equivalence, the
+  gate-level bench, coverage, mutants, power and IR drop.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule behind the two-cycle test-mode
   paths to the APB outputs (in the scan shift bench), flat timing across both
@@ -80,17 +101,20 @@ Closed:
 
 Open:
 
-- `hist_lane`: six pins over the slew limit and one over the capacitance
-  limit at ss, and port register skew of 0.348 ns against 0.3 ns
-  (`signoff/pending`). Repairing them changes the partition's views, which
-  reruns the top from its floorplan.
-- `hist_top`: setup -0.303 ns at ss on the synchronized reset's path to
-  `u_lane3` (flat timing: -0.34 to -0.97 ns into `u_lane1` to `u_lane3`),
-  19 pins over the slew limit and 3 over capacitance, clock pin slew of
-  407 ps at tt on 26 of 1,302 pins (limit 150 ps), and 21 nets over the
-  antenna rule after three antenna rounds. LVS passes (partitions and SRAMs as
-  black boxes); the whole run's DRC and mutant checks had not finished when
-  this was written (`runs/release-1.rst`).
+- `hist_top` setup at ss: -0.303 ns on three endpoints, all long wires into
+  partition pins (`ctl_readout` runs 1.74 mm, 812 um of it on met1, and
+  reaches `u_lane3` with 1.35 ns of slew). Flat timing shows the same paths
+  into `u_lane1` to `u_lane3` at -0.34 to -0.97 ns.
+- `hist_top` electrical (19 slew and 3 capacitance pins at ss), clock pin
+  slew (407 ps at tt on 26 pins behind one leaf at `u_bin_collar2`) and 21
+  antenna nets. A repair round on the routed top (`make hist_top-eco`,
+  `runs/top-eco.rst`) reaches +0.236 ns of setup with no electrical miss
+  on its estimate while touching 161 nets, but its detailed route reroutes
+  the whole top and had not converged after 49 minutes, so it is not yet in
+  the chain to fill.
+- `hist_top` levels: the top was judged on release build 1's partition
+  views; release build 2 of the top, on the signed-off partition, was
+  routing when this was written.
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
   3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
 - The cell estimates of the requirements are not met: the partition is
@@ -103,8 +127,7 @@ Open:
   is listed as allowed, with its reason, in `signoff/hist_lane.toml`.
 - The pipeline model leaves out readout, initialization, BIST, origin loads,
   a commit that shares a slot with a bin read, and clears across three words
-  (plan, "Pipeline model"). It was not rerun after the frame-end move, which
-  adds no pipeline hazard.
+  (plan, "Pipeline model").
 - Repeated code: the two collar modules share their BIST sequencing, and the
   two levels' final-database scripts are near copies.
 
@@ -123,12 +146,14 @@ pipeline model.
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
-| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x` | the own scripts, each with a `-fault` target that must fail |
+| `make hist_top-eco` | the repair round on the routed top, outside the chain to fill (`runs/top-eco.rst`) |
+| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x` | the own scripts, each with a `-fault` target that must fail (`scan-shift-strobe-fault` for the reset pin rule) |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when the content
-of its inputs changes. `THREADS` sets the thread count (default 4); the
-release build used 8.
+of its inputs changes. `THREADS` sets the thread count (default 4). The
+release builds used 8, except 6 for the partition's repair rounds of
+release build 2.
 
 ## Repository
 
