@@ -263,6 +263,36 @@ was streamed.
      - 0 router markers, 21 antenna nets, LVS clean
      - 44.8% flat
      - release-1.rst
+   * - lane-release-2
+     - hist_lane
+     - GDS, views and the whole sign-off run (SIGNOFF PASS), scripts of commit c03e261
+     - +0.159 (sign-off, func)
+     - 0
+     - +0.040 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean
+     - 149,725 um2 of cells, 61.9%
+     - lane-eco-clock.rst
+   * - top-eco-1
+     - hist_top
+     - repair round on top-release-1's routed database, stopped in its first antenna round (DRT-0352)
+     - -0.463 (sign-off groups, 5 endpoints)
+     - not read
+     - -0.062 (tt), -0.053 (ff)
+     - 76 (plain global route after the incremental one stalled)
+     - 0 router markers, 215 antenna nets
+     - 220 buffers and 664 resized cells added
+     - top-eco.rst
+   * - top-eco-2
+     - hist_top
+     - repair round on top-release-1's routed database, detailed route stopped at 18 markers after 49 minutes
+     - +0.236 (estimated)
+     - 0
+     - +0.033 (ff, estimated)
+     - 0 (incremental)
+     - 18 router markers when stopped, antennas not checked
+     - 161 nets changed
+     - top-eco.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
