@@ -1,18 +1,27 @@
-# Prints the most recently written database of a level, from the given stage on. Sub-stages such as
-# 8_1_eco and databases kept beside a stage (8_route_clean) share a stage number, so the stage order
-# cannot tell a leftover from an earlier run, and the write time decides.
+# Prints the database of a level from the latest stage on or after the given one, and among sub-stages of one
+# number (8_1_eco, 8_2_eco_clock, 8_route) the newest. A stage that make found unchanged keeps its old write
+# time, so the time decides only within one number. A database older than the given stage's own was left
+# over from an earlier run.
 latest_db() {
   local level=$1
   local first_stage=$2
   local found=""
+  local found_stage=-1
+  local reference
   local path
   local stage
-  for path in $(ls -t "$build/$level"/[0-9]*_*.odb 2> /dev/null); do
+  reference=$(ls "$build/$level/${first_stage}"_*.odb 2> /dev/null | head -n 1)
+  for path in "$build/$level"/[0-9]*_*.odb; do
+    [ -f "$path" ] || continue
     stage=$(basename "$path")
     stage=${stage%%_*}
-    if [ "$stage" -ge "$first_stage" ]; then
+    [ "$stage" -ge "$first_stage" ] || continue
+    if [ -n "$reference" ] && [ "$path" -ot "$reference" ]; then
+      continue
+    fi
+    if [ "$stage" -gt "$found_stage" ] || { [ "$stage" -eq "$found_stage" ] && [ "$path" -nt "$found" ]; }; then
       found=$path
-      break
+      found_stage=$stage
     fi
   done
   [ -n "$found" ] && echo "$found"

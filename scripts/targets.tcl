@@ -10,14 +10,19 @@ proc cannot_run {message} {
     exit 2
 }
 
-# The placed stage (5) or any later one. Sub-stages such as 8_1_eco and databases kept beside a stage share a
-# stage number, so the stage order cannot tell a leftover from an earlier run, and the write time decides.
+# The latest stage from placement (5) on, and among sub-stages of one number (8_1_eco, 8_2_eco_clock,
+# 8_route) the newest. A stage that make found unchanged keeps its old write time, so the time decides only
+# within one number. A database older than the placement is left over from an earlier run.
 proc latest_db {level} {
+    set placed $::build/$level/5_place.odb
     set found ""
+    set found_stage -1
     foreach path [glob -nocomplain $::build/$level/\[0-9\]*_*.odb] {
         if {![regexp {^(\d+)_} [file tail $path] -> stage] || $stage < 5} continue
-        if {$found eq "" || [file mtime $path] > [file mtime $found]} {
+        if {[file exists $placed] && [file mtime $path] < [file mtime $placed]} continue
+        if {$stage > $found_stage || ($stage == $found_stage && [file mtime $path] > [file mtime $found])} {
             set found $path
+            set found_stage $stage
         }
     }
     if {$found eq ""} {
