@@ -273,6 +273,16 @@ was streamed.
      - 0 (KLayout deck, router, antenna), LVS clean
      - 149,725 um2 of cells, 61.9%
      - lane-eco-clock.rst
+   * - top-release-2
+     - hist_top
+     - GDS and the whole sign-off run on lane-release-2's views, scripts of commit 376158f
+     - -0.096 (sign-off, 2 endpoints)
+     - -0.097
+     - +0.041 (ff, sign-off, func); +0.002 (shift, capture)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 32 antenna nets, LVS clean
+     - 44.8% flat
+     - release-2.rst
    * - top-eco-1
      - hist_top
      - repair round on top-release-1's routed database, stopped in its first antenna round (DRT-0352)

@@ -21,22 +21,20 @@ and the top's own cells in the bands between them.
 
 ## Targets and results
 
-Figures for `hist_lane` come from release build 2 (`runs/lane-eco-clock.rst`):
-the RTL of commit 7b73f6e with the partition scripts of commit c03e261, whose
-whole `signoff` run signs the partition off. Figures for `hist_top` come from
-release build 1 (`runs/release-1.rst`): the same RTL with the top scripts of
-commit 315286d, on the partition views of that build. Timing is sign-off
-timing from `signoff` on extracted parasitics with 5% OCV. SRAM timing rests
-on typical-only views and is an estimate.
+Figures come from release build 2 (`runs/release-2.rst`): the RTL of commit
+7b73f6e, the partition scripts of commit c03e261 and the top scripts of
+commit 376158f, built in one folder. Timing is sign-off timing from
+`signoff` on extracted parasitics with 5% OCV. SRAM timing rests on
+typical-only views and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` -0.303 ns on 3 of 3,688 endpoints (long wires into partition pins), everything else met | `hist_lane` release 2, `hist_top` release 1 |
-| hold | met at ss and ff | `hist_lane` +0.040 ns at ff; `hist_top` +0.122 ns at ff | as above |
-| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +13.30 ns, hold +0.109 ns at ff | as above |
-| slew, capacitance | 1.5 ns, Liberty limits | `hist_lane` none over; `hist_top` 19 slew and 3 capacitance pins over at ss | as above |
-| clock pin slew, port register skew | 150 ps at tt, 0.3 ns | `hist_lane` 146 ps and 0.277 ns; `hist_top` 407 ps on 26 of 1,302 pins, skew met | as above |
-| antenna, DRC, LVS | clean | `hist_lane` clean; `hist_top` DRC and LVS clean, 21 nets over the antenna rule | as above |
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` -0.096 ns on 2 of 3,688 endpoints (long wires into partition pins), everything else met | whole `signoff` runs |
+| hold | met at ss and ff | `hist_lane` +0.040 ns at ff; `hist_top` +0.041 ns at ff | whole runs |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +9.53 ns, hold +0.002 ns at ff | whole runs |
+| slew, capacitance | 1.5 ns, Liberty limits | `hist_lane` none over; `hist_top` 32 slew pins and 1 capacitance pin over at ss | whole runs |
+| clock pin slew, port register skew | 150 ps at tt, 0.3 ns | `hist_lane` 146 ps and 0.277 ns; `hist_top` 377 ps on 12 of 1,302 pins, skew met | whole runs |
+| antenna, DRC, LVS | clean | `hist_lane` clean; `hist_top` DRC and LVS clean, 32 nets over the antenna rule | whole runs |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone at one timestamp every two cycles | bench `test=rebase`, `test=directed` |
@@ -44,10 +42,10 @@ on typical-only views and is an estimate.
 | BIST, eight macros | at most 12,000 cycles | 10,264 | bench `test=bist` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 411, 412 and 410 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists | `make scan-shift`, `make targets` |
-| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized | release 2, release 1 |
-| utilization | 45% flat | 44.8% flat (top cells 145,028 um2 + 4 x 153,870 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2) | `make targets` |
-| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1); partition 720 x 361.76 um | release 1 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125 mW, an estimate (SRAM power from the specification's figures) | as above |
+| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized, 12,348 placed; 95,372 placed in all | whole runs |
+| utilization | 45% flat | 44.8% flat (top cells 145,461 um2 + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2) | `make targets` |
+| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1); partition 720 x 361.76 um | release 2 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125.5 mW, an estimate (SRAM power from the specification's figures) | whole runs |
 | coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs, CI |
 | mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 28 of 30, 16 of 20; `hist_lane` 26 of 30, 18 of 20 | whole runs, CI |
 | pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3,767,137 states); each of 8 broken variants stops on its own error | `make model` at commit 0d791e4 |
@@ -60,22 +58,21 @@ At freeze the design measures:
 
 | figure | value |
 |---|---|
-| standard-cell area, flat | 760,508 um2 (top 145,028 um2 and 4 x 153,870 um2 in the partitions) |
+| standard-cell area, flat | 761,077 um2 (top 145,461 um2 and 4 x 153,904 um2 in the partitions) |
 | SRAM area | 1,901,004 um2 (four 512x32 and four 256x32 macros) |
 | placed utilization, flat | 44.8% of the 5,945,350 um2 core |
 | outline at that utilization | die 3,093.96 x 1,939.36 um, 6,000,278 um2 (core aspect ratio 1.60) |
 | partition outline | 720 x 361.76 um, 260,467 um2, 61.9% placed |
 
 The figures are from `make targets` on the final databases of release build
-1. The partition's repair rounds of release build 2 added 34 um2 of cells and
-left its outline as it was.
+2.
 
 ## State
 
 The design is **not signed off**. `hist_lane` is signed off by its whole
-`signoff` run (SIGNOFF PASS, 27 checks). `hist_top` has been built to GDS and
-judged by a whole run whose misses stand in `signoff/pending` with their
-figures and causes.
+`signoff` run (SIGNOFF PASS, 27 checks). `hist_top` has been built to GDS on
+the signed-off partition and judged by a whole run, whose verdict is OPEN:
+every miss stands in `signoff/pending` with its figure and cause.
 
 Closed:
 
@@ -90,8 +87,8 @@ Closed:
   (`runs/lane-eco-clock.rst`).
 - `hist_top` clock tree built in parts (`runs/top-route.rst`), routed, filled
   and streamed with the SRAM and partition GDS. Its whole run passes DRC,
-  LVS (partitions and SRAMs as black boxes), crossings, equivalence, the
-  gate-level bench, coverage, mutants, power and IR drop.
+  LVS (partitions and SRAMs as black boxes), levels, crossings, equivalence,
+  the gate-level bench, coverage, mutants, power and IR drop.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule behind the two-cycle test-mode
   paths to the APB outputs (in the scan shift bench), flat timing across both
@@ -101,25 +98,24 @@ Closed:
 
 Open:
 
-- `hist_top` setup at ss: -0.303 ns on three endpoints, all long wires into
-  partition pins (`ctl_readout` runs 1.74 mm, 812 um of it on met1, and
-  reaches `u_lane3` with 1.35 ns of slew). Flat timing shows the same paths
-  into `u_lane1` to `u_lane3` at -0.34 to -0.97 ns.
-- `hist_top` electrical (19 slew and 3 capacitance pins at ss), clock pin
-  slew (407 ps at tt on 26 pins behind one leaf at `u_bin_collar2`) and 21
-  antenna nets. A repair round on the routed top (`make hist_top-eco`,
-  `runs/top-eco.rst`) reaches +0.236 ns of setup with no electrical miss
-  on its estimate while touching 161 nets, but its detailed route reroutes
-  the whole top and had not converged after 49 minutes, so it is not yet in
-  the chain to fill.
-- `hist_top` levels: the top was judged on release build 1's partition
-  views; release build 2 of the top, on the signed-off partition, was
-  routing when this was written.
+- `hist_top` setup at ss: -0.096 ns on two endpoints, the command path from
+  the APB decode into `u_lane3` and `u_lane2` over long wires into partition
+  pins (in release build 1, `ctl_readout` ran 1.74 mm, 812 um of it on met1,
+  and reached `u_lane3` with 1.35 ns of slew). Flat timing shows the same
+  paths into `u_lane1` to `u_lane3` at -0.23 to -0.68 ns.
+- `hist_top` electrical (32 slew pins and 1 capacitance pin at ss), clock pin
+  slew (377 ps at tt on 12 pins behind leaf nets that cross a macro row) and
+  32 antenna nets. A repair round on the routed top (`make hist_top-eco`,
+  `runs/top-eco.rst`) reached +0.236 ns of setup with no electrical miss on
+  its estimate while touching 161 nets of release build 1, but its detailed
+  route reroutes the whole top and had not converged after 49 minutes, so
+  it is not yet in the chain to fill. The route stage's antenna rounds
+  reroute the whole top too, 12 to 32 minutes each.
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
   3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
 - The cell estimates of the requirements are not met: the partition is
   19,415 cells against about 15,000 (`doc/plan.rst`, "Output stall absorbed
-  by the FIFO").
+  by the FIFO"), and the design places 95,372 cells against about 71,000.
 - Mutant survivors that no test catches (`doc/verification.rst`, Mutants),
   among them a `ts_ready` pattern that the specification leaves free and
   states that reach no output.
