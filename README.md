@@ -124,8 +124,11 @@ Open:
 - The pipeline model leaves out readout, initialization, BIST, origin loads,
   a commit that shares a slot with a bin read, and clears across three words
   (plan, "Pipeline model").
-- Repeated code: the two collar modules share their BIST sequencing, and the
-  two levels' final-database scripts are near copies.
+- Repeated code: the two collar modules share their BIST sequencing, the
+  two levels' final-database scripts are near copies, and the three repair
+  stages (`flow/hist_lane/eco.tcl`, `eco_clock.tcl`, `flow/hist_top/eco.tcl`)
+  each carry the same cell snapshot, locked legalization and rerouting of
+  touched nets, which belong in one shared file.
 
 ## Use
 
