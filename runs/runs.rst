@@ -303,6 +303,16 @@ was streamed.
      - 18 router markers when stopped, antennas not checked
      - 161 nets changed
      - top-eco.rst
+   * - top-eco-3
+     - hist_top
+     - repair round on top-release-2's routed database, detailed route stopped on DRT-1231 (pins without access point)
+     - +0.097 (estimated)
+     - 0
+     - +0.041 (ff, estimated)
+     - 0 (incremental)
+     - not reached
+     - 137 nets changed
+     - top-eco.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -233,3 +233,41 @@ What failed or was not checked
   but the hold paths of these registers were not read on extracted wires.
   The next run should feed the far buffer from the leaf net itself, or
   size it, and compare arrivals before routing.
+
+Third run
+---------
+
+The third run applied the second run's script unchanged to the routed top
+of release build 2 (``make THREADS=8 hist_top-eco`` in a build folder of its
+own). The session's routed slack matched sign-off's (-0.096 ns at ss), and
+repair touched fewer nets than on release build 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (release build 2)
+     - after repair, estimated
+   * - setup, func, ss
+     - -0.096 ns, TNS -0.097 ns
+     - +0.097 ns
+   * - hold, func, ss / ff
+     - +0.190 / +0.041 ns
+     - +0.220 / +0.041 ns
+   * - register clock pins over 0.20 ns at ss
+     - 17
+     - 4
+   * - nets changed (clock and repeaters, electrical, timing)
+     - 
+     - 17, 120, 137
+
+Detailed routing stopped in its 0th iteration on pins that the repair had
+not touched::
+
+    [ERROR DRT-1231] Pin u_state_collar2/rd_data\[0\]$_DFF_PN0_/RESET_B does not have access point
+    [ERROR DRT-1231] Pin u_state_collar3/rd_data\[3\]$_DFF_PN0_/RESET_B does not have access point
+
+The known remedy is to destroy the wires of the nets on such pins as well and
+route again. It was not tried, because a further detailed route and antenna
+round could not finish before this release was written, so the run has no
+sign-off figures and the stage stays outside the chain to fill.
