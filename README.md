@@ -108,8 +108,10 @@ Open:
   32 antenna nets. A repair round on the routed top (`make hist_top-eco`,
   `runs/top-eco.rst`) reached +0.236 ns of setup with no electrical miss on
   its estimate while touching 161 nets of release build 1, but its detailed
-  route reroutes the whole top and had not converged after 49 minutes, so
-  it is not yet in the chain to fill. The route stage's antenna rounds
+  route reroutes the whole top and had not converged after 49 minutes. On
+  release build 2 it reached +0.097 ns with 137 nets, and its route stopped
+  on two pins without access point (DRT-1231). It is not yet in the chain to
+  fill. The route stage's antenna rounds
   reroute the whole top too, 12 to 32 minutes each.
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
   3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
