@@ -71,8 +71,11 @@ The figures are from `make targets` on the final databases of release build
 
 The design is **not signed off**. `hist_lane` is signed off by its whole
 `signoff` run (SIGNOFF PASS, 27 checks). `hist_top` has been built to GDS on
-the signed-off partition and judged by a whole run, whose verdict is OPEN:
-every miss stands in `signoff/pending` with its figure and cause.
+the signed-off partition and judged by a whole run. That run's only failure
+outside `signoff/pending` was the pending row for levels, left from release
+build 1, which had nothing under it any more. The row was removed and levels
+passed when run again alone, so every remaining miss stands in
+`signoff/pending` with its figure and cause.
 
 Closed:
 
