@@ -639,13 +639,44 @@ stalls of the stated length and one cycle longer. The other rows follow from
 the count of pops above and have not been simulated with the 19-cycle
 schedule.
 
-We keep ``READOUT_FIFO_DEPTH`` at 16. The first synthesis gave 20,401 cells
-for the lane at that depth, and each entry costs about 52 cells, so no depth
-in the accepted range brings the lane near the 15,000-cell estimate. The
-smallest depth that reads out without pausing (14) would save about 100
-cells and absorb no stall at all. At 16 the FIFOs absorb 17 cycles of
-``m_axis_tready`` low in one readout. They absorbed 20 before the ambient
-correction of late bins lengthened the schedule by three cycles.
+We keep ``READOUT_FIFO_DEPTH`` at 16 for the output stall that it absorbs.
+At 16 the FIFOs absorb 17 cycles of ``m_axis_tready`` low in one readout.
+They absorbed 20 before the ambient correction of late bins lengthened the
+schedule by three cycles. The smallest depth that reads out without pausing
+(14) absorbs no stall at all.
+
+The depth moves the lane by about 80 to 90 cells per entry, and no depth in
+the accepted range brings it near the requirements' 15,000-cell estimate.
+We synthesized the lane with the flow's settings and only the depth changed
+(``VERILOG_TOP_PARAMS="READOUT_FIFO_DEPTH 14"`` and so on), on the RTL of
+commit 7b73f6e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``READOUT_FIFO_DEPTH``
+     - lane cells
+     - of which ``lane_fifo``
+     - lane area (um2)
+   * - 8
+     - 18,785
+     - 804
+     - 115,264
+   * - 14
+     - 19,533
+     - 1,552
+     - 121,655
+   * - 16
+     - 19,415
+     - 1,427
+     - 122,769
+   * - 32
+     - 20,844
+     - 2,859
+     - 138,275
+
+Depth 14 takes 1,114 um2 less than 16 but maps to 118 more cells. The row
+for 16 is the flow netlist of release build 2 (see Size).
 
 Top units
 ---------
@@ -1151,11 +1182,12 @@ Lane outline
 The lane is 720 um wide, over its 683 um bin bank with room for the channel,
 and its height follows from the synthesized netlist. The floorplan script
 adds the area that scan replacement will add, flop by flop from the Liberty
-areas, and 10% for port buffers and repair. It then sizes the core for 57.5%
-utilization, less the 1.6% that the taps take. With the first netlist (21,065
-cells, 1,616 flops, 124,951 um2 and 10,113 um2 more for scan) that gives 138
-rows and a die of 720 by 386.24 um, and the placed lane measured 58.5% with
-taps. The target band is 55 to 60%.
+areas, and 3% for port buffers and repair. It then sizes the core for 57.5%
+utilization, less the 1.6% that the taps take. With the netlist of release
+build 2 (19,415 cells, 1,847 flops, 122,769 um2 and 11,559 um2 more for scan)
+that gives 129 rows and a die of 720 by 361.76 um. The placed lane measured
+56.7% with taps, inside the target band of 55 to 60%, and the final lane
+61.9% once the clock tree, repair and antenna diodes were added.
 
 The pins follow the data flow:
 
@@ -1276,6 +1308,299 @@ abstract gives each signal pin the gate and diffusion area of the cells on
 its net inside the lane, so the top's antenna check sees the gate behind an
 input pin.
 
+Size
+----
+
+The requirements estimate a partition of about 15,000 cells, about 11,000
+cells of the top's own and about 71,000 placed in all. The design is larger,
+and we replace those estimates with the size measured on release build 2
+(RTL of commit 7b73f6e). Synthesized cells are the cells of each level's
+flow netlist, and placed cells are the instances of its final database
+without taps, fill and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+   * - ``hist_lane``
+     - about 15,000
+     - 19,415
+     - 20,756
+   * - ``hist_top``, own cells
+     - about 11,000
+     - 5,574
+     - 12,348
+   * - one partition and the top
+     - about 26,000
+     - 24,989
+     - 33,104
+   * - the top with four partitions
+     - about 71,000
+     - 83,234
+     - 95,372
+
+Nothing was added to the design to reach a size, and nothing was taken out
+or reduced to approach the estimates. The readout FIFO depth, and what it
+does to the lane's size, is settled under "Output stall absorbed by the
+FIFO".
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flow keeps the hierarchy only of modules above 200 gate equivalents, so
+its own report does not count every unit. For the tables below each level was
+synthesized a second time with the flow's scripts and settings
+(``flow/hist_lane/config.mk`` and ``flow/hist_top/config.mk``, with area
+mapping and no adder map), except that every module keeps its hierarchy.
+``scripts/unit_sizes.sh`` runs both syntheses and the counts, and the three
+tables of this section after the first one are its output. It ran on the RTL
+and flow settings of commit f4adff0 (the RTL of 7b73f6e), with ``BUILD`` set
+to the folder of release build 2, and takes under a minute with two threads.
+
+Each row gives one instance of a unit with its own cells. Wrappers from
+``rtl/lib`` (clock gates, synchronizers) count with the unit that holds them,
+and the SRAMs and partitions are left out. ``lane_fifo`` sits inside
+``lane_readout`` and ``lane_rebase_calc`` inside ``lane_rebase_ctrl``, and
+each has its own row. ``lane_pkg`` holds only types. Logic cannot merge
+across module boundaries in this synthesis, so the units add up to 66 cells
+more than the lane's flow netlist and 14 more than the top's.
+
+.. Generated by scripts/unit_sizes.sh at commit f4adff0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - flops each
+     - area each (um2)
+   * - ``hist_lane``
+     - 1
+     - 10
+     - 0
+     - 53
+   * - ``lane_ambient``
+     - 1
+     - 749
+     - 117
+     - 5,645
+   * - ``lane_arbiter``
+     - 1
+     - 278
+     - 1
+     - 1,300
+   * - ``lane_bin_address``
+     - 1
+     - 2,269
+     - 55
+     - 11,295
+   * - ``lane_collect``
+     - 1
+     - 1,637
+     - 259
+     - 11,644
+   * - ``lane_control``
+     - 1
+     - 206
+     - 29
+     - 1,610
+   * - ``lane_fifo``
+     - 1
+     - 1,427
+     - 541
+     - 15,744
+   * - ``lane_ingress``
+     - 1
+     - 100
+     - 23
+     - 920
+   * - ``lane_op_pipe``
+     - 1
+     - 124
+     - 124
+     - 3,103
+   * - ``lane_readout``
+     - 1
+     - 6,481
+     - 323
+     - 35,981
+   * - ``lane_readout_ctrl``
+     - 1
+     - 182
+     - 20
+     - 1,280
+   * - ``lane_rebase_calc``
+     - 1
+     - 4,721
+     - 122
+     - 23,788
+   * - ``lane_rebase_ctrl``
+     - 1
+     - 393
+     - 94
+     - 3,531
+   * - ``lane_rmw``
+     - 1
+     - 904
+     - 139
+     - 6,954
+   * - all units
+     -
+     - 19,481
+     - 1,847
+     - 122,847
+   * - flow netlist
+     -
+     - 19,415
+     - 1,847
+     - 122,769
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - flops each
+     - area each (um2)
+   * - ``hist_top``
+     - 1
+     - 12
+     - 2
+     - 103
+   * - ``apb_bridge``
+     - 1
+     - 221
+     - 106
+     - 3,025
+   * - ``bist_ctrl``
+     - 1
+     - 344
+     - 56
+     - 2,884
+   * - ``merger``
+     - 1
+     - 678
+     - 79
+     - 4,521
+   * - ``reg_file``
+     - 1
+     - 557
+     - 47
+     - 3,607
+   * - ``sequencer``
+     - 1
+     - 608
+     - 108
+     - 5,184
+   * - ``sram_collar_bin``
+     - 4
+     - 401
+     - 115
+     - 3,935
+   * - ``sram_collar_state``
+     - 4
+     - 391
+     - 111
+     - 3,800
+   * - all units
+     -
+     - 5,588
+     - 1,302
+     - 50,263
+   * - flow netlist
+     -
+     - 5,574
+     - 1,302
+     - 50,247
+
+Placed cells
+~~~~~~~~~~~~
+
+The same script counts the final databases (``10_final.odb``) of release
+build 2. A placed cell whose name is in the flow netlist is counted as kept
+from synthesis. Every other cell is counted by what it does. A cell on a
+clock net belongs to the clock tree, and the rest are delay cells, buffers
+or antenna diodes. The cells removed after synthesis are buffers that
+synthesis wrote (and one tie cell in the lane), which the layout stages took
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ``hist_lane``
+     - ``hist_top``
+     - in all, with 4 ``hist_lane``
+   * - synthesized
+     - 19,415
+     - 5,574
+     - 83,234
+   * - removed after synthesis
+     - 592
+     - 182
+     - 2,550
+   * - kept from synthesis
+     - 18,823
+     - 5,392
+     - 80,684
+   * - buffers from repair and port buffering
+     - 897
+     - 1,828
+     - 5,416
+   * - delay cells from hold repair
+     - 186
+     - 71
+     - 815
+   * - clock tree
+     - 506
+     - 549
+     - 2,573
+   * - antenna diodes
+     - 344
+     - 4,508
+     - 5,884
+   * - placed (taps, fill and decap left out)
+     - 20,756
+     - 12,348
+     - 95,372
+
+Size against the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design places 24,372 cells more than the estimate of 71,000. The four
+partitions account for 23,024 of them and the top for 1,348. Each partition
+synthesizes to 4,415 cells above its estimate, and the layout stages add
+another 1,341 (6.9%).
+
+The estimate came before the units were designed. Two of them hold 65% of
+the 19,481 cells in the lane's unit table:
+
+- The readout, ``lane_readout`` with its FIFO, has 7,908 cells (41%). It
+  holds the two ambient correction units, each with its entry select,
+  shift-add, 6-bit by 4-bit division and 17-bit subtraction, the six 18-bit
+  window sums with the peak select, the nine-step centroid divider and the
+  FIFO of sixteen 33-bit words (see Readout and rebase arithmetic).
+- The rebase decision, ``lane_rebase_calc``, has 4,721 cells (24%). It forms
+  eight 18-bit sums, compares every pair of runs once (15 comparators) and
+  builds the clamped origin and clear mask of all six runs beside the
+  compare, so that the decision fits two cycles at ss.
+
+Next come ``lane_bin_address`` with the scale multiply (2,269 cells) and
+the collector (1,637 cells). The lane's 1,847 flops take a third of its
+synthesized area, and 541 of them are in the FIFO.
+
+The top synthesizes to half its estimate, 5,574 cells. Its cells sit in
+bands around the macro rows of a 3.09 by 1.94 mm die, so its nets are long,
+and the layout stages more than double the count. The antenna repair after
+global and detailed routing inserted 4,508 diodes, repair and port
+buffering added 1,828 buffers, the clock tree 549 cells and hold repair 71
+delay cells, while 182 buffers from synthesis were removed.
+
 Floorplan
 ---------
 
@@ -1285,7 +1610,9 @@ placed area and from the stack of macro rows, and take the larger.
 ``flow/hist_top/floorplan.tcl`` does both from the synthesized netlist, the
 partition's synthesis report and the macros' LEFs, and writes the figures to
 ``build/hist_top/floorplan.rpt``. The figures below are from the first
-synthesis of both levels.
+synthesis of both levels. With the netlists of release build 2 (see Size) the
+area asks for 5.79 mm2, or 3,043 um of width at 1.6:1, and the macro stack
+still binds at 3,082.8 um, so the outline derived here stands.
 
 Outline from area
 ~~~~~~~~~~~~~~~~~

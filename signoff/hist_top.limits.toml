@@ -86,3 +86,8 @@ max = 2800
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# Outline at RTL freeze, 3,093.96 x 1,939.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 6000310

@@ -42,7 +42,7 @@ typical-only views and is an estimate.
 | BIST, eight macros | at most 12,000 cycles | 10,264 | bench `test=bist` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 411, 412 and 410 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists | `make scan-shift`, `make targets` |
-| size | partition about 15,000 cells, top about 11,000, 71,000 placed | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized, 12,348 placed; 95,372 placed in all | whole runs |
+| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized, 12,348 placed; 95,372 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
 | utilization | 45% flat | 44.8% flat (top cells 145,461 um2 + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2) | `make targets` |
 | outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1); partition 720 x 361.76 um | release 2 |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125.5 mW, an estimate (SRAM power from the specification's figures) | whole runs |
@@ -170,6 +170,6 @@ release build 2.
 | `flow/` | ORFS synthesis settings and the own Tcl stages of each level |
 | `scripts/` | CI, floorplan and scan checks, scan shift, flat timing, targets |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, verification |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), review table, verification |
 | `runs/` | run table, run records, layout pictures and `signoff.csv` |
 | `tests/` | test inputs written by the project (`cases/`), the scan shift bench |
