@@ -66,6 +66,18 @@ targets-fault:
 apb-checks:
 	APB_CHECKS_BUILD=$(BUILD)/apb_bridge_checks scripts/apb_bridge_checks.sh
 
+# HAND-OFF
+# Views for chip integration in $(BUILD)/handoff, read from the final results of both levels. No file of the
+# flow is a prerequisite, so make never starts a stage for them, and a missing result fails the script.
+.PHONY: handoff handoff-fault
+
+handoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/handoff.sh
+
+# The check must fail on a linked copy of the hand-off with one view removed and one emptied, and name both.
+handoff-fault:
+	BUILD=$(BUILD) scripts/handoff.sh --fault --out $(CHECK_OUT)/handoff_fault
+
 # SIGN-OFF
 # Both levels to GDS, the whole check of each level, then the project's own scripts. Every step
 # runs even when one before it fails, and the target fails if any of them did.

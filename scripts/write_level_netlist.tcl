@@ -20,13 +20,20 @@ if {[info exists ::env(LANE_LIB)]} {
 
 # NETLIST
 # Taps, fill and decap have no signal pins. Antenna diodes stay, because they load their nets.
+set name [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : "netlist"}]
 set physical {}
 foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
     if {[regexp {__(tapvpwrvgnd|fill|decap)} $master]} {
         lappend physical $master
     }
 }
-write_verilog -remove_cells $physical $out/netlist.v
+write_verilog -remove_cells $physical $out/$name.v
+
+# POWER NETLIST
+# For layout and LVS every cell stays, with its supply pins.
+if {[info exists ::env(LEVEL_POWER)] && $::env(LEVEL_POWER)} {
+    write_verilog -include_pwr_gnd $out/${name}_pg.v
+}
 
 # ESTIMATED PARASITICS
 # Only for a database that has no extracted SPEF yet. The platform's wire RC serves every corner.

@@ -30,53 +30,5 @@ if {$corner ne "ss_100C_1v60"} {
 write_abstract_lef -bloat_occupied_layers $build/hist_lane_abstract.lef
 
 # PIN ANTENNA AREAS
-# The abstract carries no antenna figures, so the top would see no gate behind an input pin and check nothing
-# on that net. Each pin gets the gate and diffusion areas that the cell LEF gives for the pins on its net.
-set cell_areas {}
-set file [open $platform/lef/sky130_fd_sc_hd_merged.lef]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
-    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
-    if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line -> kind area]} {
-        dict set cell_areas $master/$pin $kind $area
-    }
-}
-close $file
-
-set block [ord::get_db_block]
-set pin_areas {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
-    set gate 0.0
-    set diff 0.0
-    foreach iterm [[$bterm getNet] getITerms] {
-        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-        if {[dict exists $cell_areas $key GATE]} {
-            set gate [expr {$gate + [dict get $cell_areas $key GATE]}]
-        }
-        if {[dict exists $cell_areas $key DIFF]} {
-            set diff [expr {$diff + [dict get $cell_areas $key DIFF]}]
-        }
-    }
-    dict set pin_areas [$bterm getName] [list $gate $diff]
-}
-
-set source [open $build/hist_lane_abstract.lef]
-set lef [open $build/hist_lane.lef w]
-foreach line [split [string trimright [read $source] "\n"] "\n"] {
-    puts $lef $line
-    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
-        set current $pin
-    }
-    if {[regexp {^\s+USE (SIGNAL|CLOCK)} $line] && [dict exists $pin_areas $current]} {
-        lassign [dict get $pin_areas $current] gate diff
-        if {$gate > 0} {
-            puts $lef [format "    ANTENNAGATEAREA %.4f ;" $gate]
-        }
-        if {$diff > 0} {
-            puts $lef [format "    ANTENNADIFFAREA %.4f ;" $diff]
-        }
-    }
-}
-close $source
-close $lef
+source scripts/pin_antenna.tcl
+write_pin_antenna_lef $build/hist_lane_abstract.lef $build/hist_lane.lef [list $platform/lef/sky130_fd_sc_hd_merged.lef]
