@@ -199,7 +199,7 @@ LANE_ABSTRACT_INPUTS = $(LANE_BUILD)/10_final.odb $(LANE_SPEF)
 else
 LANE_ABSTRACT_INPUTS = $(LANE_BUILD)/5_place.odb
 endif
-$(eval $(call lane_stamp,abstract,$(LANE_ABSTRACT_INPUTS) $(LANE_FLOW)/abstract.tcl $(LANE_SDC)))
+$(eval $(call lane_stamp,abstract,$(LANE_ABSTRACT_INPUTS) $(LANE_FLOW)/abstract.tcl scripts/pin_antenna.tcl $(LANE_SDC)))
 
 $(LANE_BUILD)/hist_lane.lef: $(LANE_BUILD)/abstract.inputs
 	$(call lane_openroad,abstract,ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNER=ss_100C_1v60,abstract_ss)

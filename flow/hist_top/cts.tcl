@@ -1,4 +1,5 @@
 source flow/hist_top/views.tcl
+source flow/hist_top/clock.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -13,21 +14,6 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__pro
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
 set_routing_layers -signal met1-met5 -clock met3-met5
 
-# PARTITION INSERTION DELAY
-# The partition's registers see the clock its max_clock_tree_path after its pin, so its pin is balanced
-# that much ahead of the top's registers.
-proc insertion_delay {lib_file} {
-    set file [open $lib_file]
-    set text [read $file]
-    close $file
-    set clock_pin [string first {pin("clk")} $text]
-    set arc [string first max_clock_tree_path $text $clock_pin]
-    if {$clock_pin < 0 || $arc < 0 || ![regexp -start $arc {values\s*\(\s*"\s*([-0-9.eE]+)} $text -> delay]} {
-        error "cts: no max_clock_tree_path on clk in $lib_file"
-    }
-    return $delay
-}
-set lane_insertion [dict create ss [insertion_delay $::env(LANE_LIB_SLOW)] ff [insertion_delay $::env(LANE_LIB_FAST)]]
 puts "cts: hist_lane insertion delay [dict get $lane_insertion ss] ns at ss, [dict get $lane_insertion ff] ns at ff"
 
 # MACRO CLOCK PINS
@@ -160,20 +146,6 @@ foreach name [dict keys $groups] {
 # centre, which drives the region's tap net, so the spine carries no branch wire. A feeder inverts where the
 # spine before it has inverted an odd number of times. The tap nets are driven by buffers, because the tree
 # builder refuses a net driven by an inverter (CTS-0056).
-proc place_new {master_name name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-proc add_stage {master_name name net_name x y upstream} {
-    set inst [place_new $master_name $name $x $y]
-    set net [odb::dbNet_create [ord::get_db_block] $net_name]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $upstream
-    [$inst getFirstOutput] connect $net
-    return [list $inst $net]
-}
 proc feeder_cell {inversions} {
     return [expr {$inversions % 2 ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_16"}]
 }
@@ -269,29 +241,14 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets [list [[[$block fin
 set ::clock_tree_built 1
 read_sdc constraints/hist_top/func.sdc
 
-proc top_register_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set name [get_full_name $pin]
-        if {[string match u_lane* $name] || [string match */u_macro/* $name]} continue
-        if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        lappend pins $pin
-    }
-    return $pins
-}
-proc mean_arrival {pins property} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin $property]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
 
 # LEAF SLEW
 # The tree builder ends its trees on leaf nets of up to 15 sinks, which in the sparser regions spread over a few
 # hundred um and reach 0.24 ns of clock pin slew at tt, against the 0.15 ns limit. The sinks of a leaf net with
 # more than 0.19 ns at ss are split in halves across their longer side until each part has at most four sinks
-# within 60 um, and each part gets a clkbuf_8 at its centre.
+# within 60 um, and each part gets a clkbuf_8 at its centre. A leaf whose sinks span over 200 um is split too,
+# whatever its estimate, because such a net crossed a macro row in release build 2 and reached 377 ps at tt
+# after routing while its placement estimate stayed under 0.19 ns at ss.
 proc split_sinks {iterms} {
     set xs [lmap iterm $iterms {lindex [pin_location $iterm] 0}]
     set ys [lmap iterm $iterms {lindex [pin_location $iterm] 1}]
@@ -328,7 +285,12 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$driver eq "NULL" || [llength $sinks] <= 4 || $worst <= 0.19} continue
+    if {$driver eq "NULL" || [llength $sinks] <= 1} continue
+    set xs [lmap iterm $sinks {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [pin_location $iterm] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set leaf [expr {[llength [lsearch -all -inline -not -exact [lmap iterm $sinks {dict exists $register_pins $iterm}] 1]] == 0}]
+    if {([llength $sinks] <= 4 || $worst <= 0.19) && !($leaf && $span > [ord::microns_to_dbu 200])} continue
     if {![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
     foreach part [split_sinks $sinks] {
         lassign [group_centre $part] x y
@@ -338,7 +300,8 @@ foreach net [$block getNets] {
             $iterm connect $part_net
         }
     }
-    puts [format "cts: %s split, %d sinks, %.3f ns slew at ss" [$net getName] [llength $sinks] $worst]
+    puts [format "cts: %s split, %d sinks over %.0f um, %.3f ns slew at ss" [$net getName] [llength $sinks] \
+        [ord::dbu_to_microns $span] $worst]
 }
 global_connect
 
@@ -462,30 +425,6 @@ proc branch_arrivals {} {
     return $arrivals
 }
 
-# Delay cells, longest first, with their delay at ss into a light load
-set delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2 0.87
-    sky130_fd_sc_hd__clkdlybuf4s25_2 0.48
-    sky130_fd_sc_hd__clkdlybuf4s18_2 0.33
-    sky130_fd_sc_hd__clkbuf_2 0.17
-}
-set delay_count 0
-
-# One delay cell ahead of the input A of inst, the longest that fits lag; 0 when none does.
-proc delay_ahead_of {inst lag} {
-    global delay_cells delay_count
-    foreach {cell delay} $delay_cells {
-        if {$lag >= $delay + 0.05 || ($cell eq "sky130_fd_sc_hd__clkbuf_2" && $lag >= 0.12)} {
-            set input [$inst findITerm A]
-            set upstream [$input getNet]
-            $input disconnect
-            lassign [add_stage $cell clk_delay_[incr delay_count] clk_delay_$delay_count {*}[$inst getLocation] $upstream] cell net
-            $input connect $net
-            return 1
-        }
-    }
-    return 0
-}
 
 estimate_parasitics -placement
 set arrivals [branch_arrivals]
@@ -564,13 +503,7 @@ lassign [centre_of [$pclk_port_net getITerms]] pclk_x pclk_y
 set pclk_delays 0
 for {set round 1} {$round <= 8} {incr round} {
     set lag [expr {$clk_mean - [mean_arrival $pclk_pins arrival_max_rise]}]
-    set chosen ""
-    foreach {cell delay} $delay_cells {
-        if {$lag >= $delay + 0.05 || ($cell eq "sky130_fd_sc_hd__clkbuf_2" && $lag >= 0.12)} {
-            set chosen $cell
-            break
-        }
-    }
+    set chosen [delay_cell_for $lag]
     if {$chosen eq ""} break
     set loads [$pclk_port_net getITerms]
     lassign [add_stage $chosen clk_delay_[incr delay_count] clk_delay_$delay_count $pclk_x $pclk_y $pclk_port_net] cell net
@@ -593,30 +526,6 @@ read_sdc constraints/hist_top/func.sdc
 estimate_parasitics -placement
 
 # ARRIVALS BEFORE REPAIR
-proc report_arrivals {file_name} {
-    global lane_insertion
-    set report [open $file_name w]
-    puts $report [format "%-48s %10s %10s" pin "ss max" "ff min"]
-    foreach pin [get_pins -hierarchical {u_lane*/clk */u_macro/clk0 */u_macro/clk1}] {
-        set name [get_full_name $pin]
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {[string match u_lane*/clk $name]} {
-            puts $report [format "%-48s %10.3f %10.3f   with insertion %.3f %.3f" $name $late $early \
-                [expr {$late + [dict get $lane_insertion ss]}] [expr {$early + [dict get $lane_insertion ff]}]]
-        } else {
-            puts $report [format "%-48s %10.3f %10.3f" $name $late $early]
-        }
-    }
-    set registers [top_register_pins]
-    set late_values [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
-    set early_values [lsort -real [lmap pin $registers {get_property $pin arrival_min_rise}]]
-    puts $report [format "%-48s %10.3f %10.3f" "clk registers, earliest" [lindex $late_values 0] [lindex $early_values 0]]
-    puts $report [format "%-48s %10.3f %10.3f" "clk registers, mean" [mean_arrival $registers arrival_max_rise] \
-        [mean_arrival $registers arrival_min_rise]]
-    puts $report [format "%-48s %10.3f %10.3f" "clk registers, latest" [lindex $late_values end] [lindex $early_values end]]
-    close $report
-}
 report_arrivals $reports/cts_arrivals_tree.rpt
 
 # SCAN ENABLE FANOUT
@@ -626,8 +535,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -max_wire_length 800
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 repair_test_hold 0.05
 

@@ -1,4 +1,5 @@
 source flow/hist_top/views.tcl
+source flow/common/eco_steps.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -67,34 +68,14 @@ report_state routed
 check_antennas -report_file $reports/eco_antennas_routed.rpt
 
 # CELLS BEFORE REPAIR
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-
-proc changed_nets {} {
-    upvar block block before before
-    set nets {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq \
-                [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return $nets
-}
+set before [cell_snapshot]
 
 # The repair must stay an ECO. Past this many changed nets the incremental routes take longer than a new
 # global route, and the antenna rounds lose the long nets again.
 set net_limit 300
 proc check_net_count {label} {
     upvar net_limit net_limit summary summary
-    set count [dict size [uplevel changed_nets]]
+    set count [dict size [changed_nets [uplevel {set before}]]]
     puts $summary "$label  $count nets changed"
     flush $summary
     puts "eco: $count nets changed after $label"
@@ -249,66 +230,18 @@ repair_test_hold 0.03
 report_state repaired
 check_net_count "timing repair"
 
-# LEGALIZATION
-# Only the cells that repair adds or resizes may move, so every other cell is locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# The router keeps the wires of every net, so the nets of new, resized or moved cells lose theirs and are
-# routed again from the incremental global route.
-set touched [changed_nets]
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+legalize_changed $before
+set touched [changed_nets $before]
 puts $summary "legalized  [dict size $touched] nets routed again"
+close $summary
 puts "eco: [dict size $touched] nets routed again"
-flush $summary
+if {[dict size $touched] == 0} {
+    write_db $build/8_1_eco.odb
+    exit
+}
+release_wires $touched
 global_connect
 global_route -end_incremental -verbose
 
-# DETAILED ROUTE
-set route_options [list -verbose 1 -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log]
-detailed_route {*}$route_options
-write_db $build/8_1_eco_routed.odb
-
-# ANTENNAS
-# As in the route stage, one repair iteration a round, followed by a detailed route. Only one round runs
-# here, because every detailed_route call routes the whole die again from its guides (12 to 50 minutes on
-# six threads), and only the nets routed again above can carry new violations. If the repair stops
-# (GRT-0183), the last routed database is kept with its violations.
-check_antennas -report_file $reports/eco_antennas_first.rpt
-for {set round 1} {$round <= 1} {incr round} {
-    if {[check_antennas] == 0} break
-    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
-        puts "eco: antenna repair stopped in round $round ($message), routed database of round [expr {$round - 1}] kept"
-        close $summary
-        file copy -force $build/8_1_eco_routed.odb $build/8_1_eco.odb
-        exit
-    }
-    global_connect
-    detailed_route {*}$route_options
-    write_db $build/8_1_eco_routed.odb
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-if {![design_is_routed]} {
-    error "hist_top: nets are left unrouted after the repair round"
-}
-close $summary
-
-write_db $build/8_1_eco.odb
+# The detailed route runs in sessions of its own (eco_route.tcl), which can start again from this database.
+write_db $build/8_1_eco_unrouted.odb

@@ -1,6 +1,6 @@
 set build $::env(TOP_BUILD)
 
-read_db $build/8_route.odb
+read_db $build/8_1_eco.odb
 
 # FILL
 # Plain fill cells only, because decap cells placed after routing can break spacing to the routed wires.

@@ -3,11 +3,12 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/6_cts.odb
+read_db $build/6_1_balance.odb
 read_views
 set ::clock_tree_built 1
 read_sdc constraints/hist_top/func.sdc
 set_parasitics
+set block [ord::get_db_block]
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
@@ -59,7 +60,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_and_reroute $reports/grt_usage_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 repair_test_hold 0.05
 repair_and_reroute $reports/grt_usage_timing.rpt
@@ -70,15 +71,8 @@ repair_and_reroute $reports/grt_usage_timing.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_connect
 
-# Diodes and their detours add load, so slew and setup are repaired once more before a last antenna pass.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-repair_test_hold 0.03
-repair_and_reroute $reports/grt_usage_antenna.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_connect
+# The repair after the diodes, with its incremental route, came back with 65,534 overflow on met5 once the
+# antenna repair had inserted jumpers, so electrical and timing repair wait for the routed database (8_1_eco).
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.rpt
 

@@ -152,13 +152,19 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.inputs
 	$(call top_openroad,place)
 
 # CLOCK TREE
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_openroad,cts)
 
 # GLOBAL ROUTE
-$(eval $(call top_stamp,grt,$(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+# PARTITION CLOCK BALANCE
+$(eval $(call top_stamp,balance,$(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/balance.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+
+$(TOP_BUILD)/6_1_balance.odb: $(TOP_BUILD)/balance.inputs
+	$(call top_openroad,balance)
+
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/6_1_balance.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)
@@ -170,9 +176,10 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_openroad,route)
 
 # REPAIR ROUND
-# The routed top is extracted at ss and ff, and repair runs once more on those parasitics. The round is
-# built only by hist_top-eco and fill still reads the routed database, because the round's detailed route
-# has not yet converged on the top (runs/top-eco.rst).
+# The routed top is extracted at ss and ff, and repair runs once more on those parasitics. A round with
+# nothing to change writes the routed database as it is. Otherwise its detailed route runs in a session of
+# its own, and a session that stops on pins without access point (DRT-1231) is started again from the
+# repaired database with those pins' nets released as well, at most three times.
 $(eval $(call top_stamp,route_extract,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/extract.tcl))
 
 $(TOP_BUILD)/8_route_ss_100C_1v60.spef: $(TOP_BUILD)/route_extract.inputs
@@ -180,13 +187,24 @@ $(TOP_BUILD)/8_route_ss_100C_1v60.spef: $(TOP_BUILD)/route_extract.inputs
 	$(call top_openroad,extract,EXTRACT_SOURCE=route CORNER=ff_n40C_1v95,extract_route_ff)
 
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss_100C_1v60.spef $(TOP_FLOW)/eco.tcl \
-  $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+  $(TOP_FLOW)/eco_route.tcl flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
 
 $(TOP_BUILD)/8_1_eco.odb: $(TOP_BUILD)/eco.inputs
+	rm -f $(TOP_BUILD)/8_1_eco_unrouted.odb $(TOP_BUILD)/eco_release_pins.txt
 	$(call top_openroad,eco)
+	@if [ -f $(TOP_BUILD)/8_1_eco_unrouted.odb ]; then \
+	  for attempt in 1 2 3; do \
+	    log=$(TOP_BUILD)/logs/eco_route_$$attempt.log; \
+	    $(TOP_ENV) ECO_RELEASE_PINS=$(TOP_BUILD)/eco_release_pins.txt openroad -no_init -no_splash -exit \
+	      -threads $(THREADS) $(TOP_FLOW)/eco_route.tcl > $$log 2>&1 && exit 0; \
+	    grep -q 'DRT-1231' $$log || { tail -5 $$log; rm -f $@; exit 1; }; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(TOP_BUILD)/eco_release_pins.txt; \
+	    echo "hist_top: eco route attempt $$attempt stopped on DRT-1231, $$(wc -l < $(TOP_BUILD)/eco_release_pins.txt) pins released"; \
+	  done; rm -f $@; exit 1; \
+	fi
 
 # FILL
-$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_route.odb $(TOP_FLOW)/fill.tcl))
+$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_1_eco.odb $(TOP_FLOW)/fill.tcl))
 
 $(TOP_BUILD)/9_fill.odb: $(TOP_BUILD)/fill.inputs
 	$(call top_openroad,fill)

@@ -21,10 +21,13 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 # PORT BUFFERS AND REPAIR
 # The SDC holds scan_en and test_mode constant, which would leave their nets (one load on every flop)
 # unbuffered. They are freed for repair and held again for the reports.
+# Routed wires of 1.5 mm and more came out 30% above their global-route capacitance in release build 2 and
+# reached partition pins with over 1 ns of slew, where the partition's setup time grows with it. They also
+# carried most of the antenna violations, so every net is buffered for its length before global route.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 
 # DETAILED PLACEMENT
 detailed_placement

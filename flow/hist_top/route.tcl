@@ -19,7 +19,7 @@ write_db $build/8_route_clean.odb
 # heap underflow (GRT-0183) and left the new diodes unrouted, so the last routed database is kept then,
 # with its violations in the report.
 check_antennas -report_file $reports/route_antennas_first.rpt
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     if {[check_antennas] == 0} break
     if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
         puts "hist_top: antenna repair stopped in round $round ($message), routed database of round [expr {$round - 1}] kept"
