@@ -24,31 +24,40 @@ signed off, and its misses are listed at the end.
 Hand-off files
 --------------
 
+``make handoff`` reads the final results of both levels and writes every
+view into ``build/handoff/``, with a ``listing.txt`` of file, size and
+contents. It fails when a view is missing or empty.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - files
+     - files in ``build/handoff/``
    * - layout
-     - ``build/hist_top/hist_top.gds`` (partition and SRAM GDS merged),
-       ``build/hist_top/10_final.def``
+     - ``hist_top.gds`` (partition and SRAM layouts merged), ``hist_lane.gds``
+   * - abstracts
+     - ``hist_top.lef``, ``hist_lane.lef``, with antenna gate and diffusion
+       areas on every pin
+   * - timing views
+     - ``hist_top_<corner>.lib`` and ``hist_lane_<corner>.lib`` for ss, tt and
+       ff, func mode, each written in a session with only its corner loaded;
+       arcs through the SRAMs rest on their typical-only views
    * - netlists
-     - ``build/hist_top/hist_top.v``, ``build/hist_top/hist_top_pg.v`` (with
-       supply pins), ``build/hist_lane/hist_lane.v`` for the four partitions
+     - ``hist_top.v``, ``hist_lane.v`` for simulation, ``hist_top_pg.v``,
+       ``hist_lane_pg.v`` with supply pins for layout and LVS
    * - parasitics
-     - ``build/hist_top/hist_top_<corner>.spef`` and
-       ``build/hist_lane/hist_lane_<corner>.spef`` for ss_100C_1v60,
-       tt_025C_1v80 and ff_n40C_1v95
+     - ``hist_top_<corner>.spef``, ``hist_lane_<corner>.spef`` for
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - constraints
-     - ``constraints/hist_top/func.sdc``, ``shift.sdc`` and ``capture.sdc``,
-       which source ``common.sdc``
-   * - partition views
-     - ``build/hist_lane/hist_lane.lef``, ``build/hist_lane/hist_lane_<corner>.lib``
+     - ``hist_top_<mode>_<corner>.sdc`` and ``hist_lane_<mode>_<corner>.sdc``
+       for func, shift and capture, resolved on the final database from
+       ``constraints/``
    * - scan chains
-     - ``build/hist_top/scan_chains.txt``, ``build/hist_lane/scan_chains.txt``
-
-No abstract or timing model of ``hist_top`` itself is written yet. The chip
-reads the DEF or GDS and times the block from its netlists and SPEF.
+     - ``hist_top_scan_chains.txt``, ``hist_lane_scan_chains.txt``
+       (generated, with chain, clock, ports, length and flop order)
+   * - BIST registers
+     - ``hist_top_bist_registers.csv`` (generated from the interface
+       document's register tables)
 
 Pins of hist_top
 ----------------

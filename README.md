@@ -152,6 +152,7 @@ pipeline model.
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
 | `make hist_top-eco` | the repair round on the routed top, outside the chain to fill (`runs/top-eco.rst`) |
 | `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x` | the own scripts, each with a `-fault` target that must fail (`scan-shift-strobe-fault` for the reset pin rule) |
+| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list and BIST register map of both levels, read from their final results into `build/handoff/` with `listing.txt`; `make handoff-fault` must fail on a copy with one view removed and one emptied |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when the content
