@@ -145,7 +145,7 @@ pipeline model.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, goals, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets |
+| `make ci` | the test command: bench, mutants and coverage (the goals, which include the outline, are judged by the whole runs of `make signoff`), the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets |
 | `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each, and the own scripts (hours, outside CI) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
