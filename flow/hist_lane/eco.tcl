@@ -1,5 +1,6 @@
 set build $::env(LANE_BUILD)
 file mkdir $build/reports
+source flow/common/eco_steps.tcl
 
 # CORNERS
 define_corners ss ff
@@ -31,11 +32,7 @@ puts $summary [slack_line "routed"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
 
 # CELLS BEFORE REPAIR
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set before [cell_snapshot]
 
 # REPAIR
 # Extracted wires load some drivers more than the route estimate did (38 slew and capacitance misses at ss), so
@@ -46,43 +43,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# The router keeps the wires of every net, so the nets of new, resized or moved cells lose theirs and are
-# routed again from the incremental global route.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq \
-            [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+legalize_changed $before
+set touched [changed_nets $before]
+release_wires $touched
 puts "hist_lane: [dict size $touched] nets routed again"
 global_connect
 global_route -end_incremental

@@ -1,5 +1,6 @@
 set build $::env(LANE_BUILD)
 file mkdir $build/reports
+source flow/common/eco_steps.tcl
 
 # CORNERS
 define_corners ss ff
@@ -109,10 +110,7 @@ set cells [late_cells $port_registers $stronger $summary]
 close $summary
 
 if {$violators > 0 || [dict size $cells] > 0} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
+    set before [cell_snapshot]
 
     global_route -start_incremental
     dict for {cell master} $cells {
@@ -121,41 +119,9 @@ if {$violators > 0 || [dict size $cells] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
-    # LEGALIZATION
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # TOUCHED NETS
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq \
-                [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    legalize_changed $before
+    set touched [changed_nets $before]
+    release_wires $touched
     puts "hist_lane: [dict size $touched] nets routed again"
     global_connect
     global_route -end_incremental

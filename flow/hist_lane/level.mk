@@ -111,7 +111,7 @@ $(LANE_BUILD)/8_route_ss_100C_1v60.spef: $(LANE_BUILD)/route_extract.inputs
 	$(call lane_openroad,extract,EXTRACT_SOURCE=route CORNER=ss_100C_1v60,extract_route_ss)
 	$(call lane_openroad,extract,EXTRACT_SOURCE=route CORNER=ff_n40C_1v95,extract_route_ff)
 
-$(eval $(call lane_stamp,eco,$(LANE_BUILD)/8_route.odb $(LANE_BUILD)/8_route_ss_100C_1v60.spef $(LANE_FLOW)/eco.tcl \
+$(eval $(call lane_stamp,eco,$(LANE_BUILD)/8_route.odb $(LANE_BUILD)/8_route_ss_100C_1v60.spef $(LANE_FLOW)/eco.tcl flow/common/eco_steps.tcl \
   $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
 
 $(LANE_BUILD)/8_1_eco.odb: $(LANE_BUILD)/eco.inputs
@@ -127,7 +127,7 @@ $(LANE_BUILD)/8_1_eco_ss_100C_1v60.spef: $(LANE_BUILD)/eco_extract.inputs
 	$(call lane_openroad,extract,EXTRACT_SOURCE=8_1_eco CORNER=ff_n40C_1v95,extract_eco_ff)
 
 $(eval $(call lane_stamp,eco_clock,$(LANE_BUILD)/8_1_eco.odb $(LANE_BUILD)/8_1_eco_ss_100C_1v60.spef \
-  $(LANE_FLOW)/eco_clock.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
+  $(LANE_FLOW)/eco_clock.tcl flow/common/eco_steps.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
 
 $(LANE_BUILD)/8_2_eco_clock.odb: $(LANE_BUILD)/eco_clock.inputs
 	$(call lane_openroad,eco_clock,ECO_SOURCE=8_1_eco ECO_RESULT=8_2_eco_clock)
@@ -139,7 +139,7 @@ $(LANE_BUILD)/8_2_eco_clock_ss_100C_1v60.spef: $(LANE_BUILD)/eco_clock_extract.i
 	$(call lane_openroad,extract,EXTRACT_SOURCE=8_2_eco_clock CORNER=ff_n40C_1v95,extract_eco_clock_ff)
 
 $(eval $(call lane_stamp,eco_clock_2,$(LANE_BUILD)/8_2_eco_clock.odb $(LANE_BUILD)/8_2_eco_clock_ss_100C_1v60.spef \
-  $(LANE_FLOW)/eco_clock.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
+  $(LANE_FLOW)/eco_clock.tcl flow/common/eco_steps.tcl $(LANE_FLOW)/rc.tcl $(LANE_SDC)))
 
 $(LANE_BUILD)/8_3_eco_clock.odb: $(LANE_BUILD)/eco_clock_2.inputs
 	$(call lane_openroad,eco_clock,ECO_SOURCE=8_2_eco_clock ECO_RESULT=8_3_eco_clock,eco_clock_2)
