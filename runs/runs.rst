@@ -313,6 +313,36 @@ was streamed.
      - not reached
      - 137 nets changed
      - top-eco.rst
+   * - lane-diode-1
+     - hist_lane
+     - release build 2's partition rebuilt from placement with a diode on every input pin, to the repair rounds and final database
+     - -0.221
+     - -0.221
+     - +0.094 (ff)
+     - 0
+     - not checked (left out)
+     - 156 diodes added
+     - release-3.rst
+   * - top-grt-3
+     - hist_top
+     - global route of release build 3 (length buffers, leaf split by span, partition clock balance, 0.2 ns setup margin); three earlier tries stopped on EST-0104 (twice) and on 65,534 met5 overflow after the jumpers
+     - +0.216 (estimated)
+     - 0
+     - +0.036 (ff, estimated)
+     - 0
+     - 6 antenna nets
+     - 52% with taps
+     - release-3.rst
+   * - top-release-3
+     - hist_top
+     - first detailed route (0 markers, 34 min at 8 threads), probed on extracted parasitics; antenna rounds running when landed, no sign-off run
+     - -0.208 (flow STA, extracted)
+     - -0.331
+     - +0.001 (ff)
+     - 0
+     - 63 antenna nets before the rounds
+     - 52% with taps
+     - release-3.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
