@@ -69,19 +69,22 @@ The figures are from `make targets` on the final databases of release build
 
 ## State
 
-The design is **not signed off**. `hist_lane` is signed off by its whole
-`signoff` run (SIGNOFF PASS, 27 checks). `hist_top` has been built to GDS on
-the signed-off partition and judged by a whole run. That run's only failure
-outside `signoff/pending` was the pending row for levels, left from release
-build 1, which had nothing under it any more. The row was removed and levels
-passed when run again alone, so every remaining miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been made.
+`hist_lane` is signed off by its whole `signoff` run of release build 2
+(SIGNOFF PASS, 27 checks). `hist_top` was last judged by a whole run in
+release build 2, whose misses stand in `signoff/pending` with their figures
+and causes. Release build 3 (`runs/release-3.rst`, top scripts of commit
+a053e43) takes those misses at their causes before detailed routing, but it
+had not reached fill when this state was written, so it has no sign-off
+figures. The figures in the table above are still those of release build 2.
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the
-  review table (`doc/design_review.rst`, R1 to R16, with two further cases
-  found already handled).
+- Specification (`doc/plan.rst`, with a size section that gives each unit's
+  synthesized cells and the placed totals), interface (`doc/interface.rst`),
+  integration notes (`doc/integration.rst`) and the review table
+  (`doc/design_review.rst`, R1 to R16, with two further cases found already
+  handled).
 - RTL of both levels, frozen; the testbench and reference model pass all
   eleven runs.
 - `hist_lane` to GDS with its views (LEF, Liberty one corner per session,
@@ -89,38 +92,54 @@ Closed:
   extracted parasitics closed its slew, capacitance and port skew misses
   (`runs/lane-eco-clock.rst`).
 - `hist_top` clock tree built in parts (`runs/top-route.rst`), routed, filled
-  and streamed with the SRAM and partition GDS. Its whole run passes DRC,
-  LVS (partitions and SRAMs as black boxes), levels, crossings, equivalence,
-  the gate-level bench, coverage, mutants, power and IR drop.
+  and streamed with the SRAM and partition GDS. Its whole run of release
+  build 2 passes DRC, LVS (partitions and SRAMs as black boxes), levels,
+  crossings, equivalence, the gate-level bench, coverage, mutants, power and
+  IR drop.
+- The top's repair round on extracted parasitics is in the chain to fill,
+  and its detailed route starts again with the nets of pins without access
+  point (DRT-1231) released. The three repair stages share their snapshot,
+  locked legalization and rerouting (`flow/common/eco_steps.tcl`); the
+  partition's databases came out byte-identical after the move.
+- `make handoff` writes every view of both levels for chip integration
+  (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff, netlists, SPEF,
+  SDC by mode and corner, the scan chain list and the BIST register map) and
+  fails on a missing or empty view.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule behind the two-cycle test-mode
   paths to the APB outputs (in the scan shift bench), flat timing across both
   levels, targets that `signoff` does not measure, floorplan and scan checks,
-  the four-state reset simulation and the APB bridge checker. Coverage,
-  mutants, scan shift and targets run in CI.
+  the four-state reset simulation, the APB bridge checker and the hand-off
+  views. Coverage, mutants, scan shift and targets run in CI. The goals are
+  judged only by whole runs, because the outline goal needs the layout.
 
 Open:
 
-- `hist_top` setup at ss: -0.096 ns on two endpoints, the command path from
-  the APB decode into `u_lane3` and `u_lane2` over long wires into partition
-  pins (in release build 1, `ctl_readout` ran 1.74 mm, 812 um of it on met1,
-  and reached `u_lane3` with 1.35 ns of slew). Flat timing shows the same
-  paths into `u_lane1` to `u_lane3` at -0.23 to -0.68 ns.
-- `hist_top` electrical (32 slew pins and 1 capacitance pin at ss), clock pin
-  slew (377 ps at tt on 12 pins behind leaf nets that cross a macro row) and
-  32 antenna nets. A repair round on the routed top (`make hist_top-eco`,
-  `runs/top-eco.rst`) reached +0.236 ns of setup with no electrical miss on
-  its estimate while touching 161 nets of release build 1, but its detailed
-  route reroutes the whole top and had not converged after 49 minutes. On
-  release build 2 it reached +0.097 ns with 137 nets, and its route stopped
-  on two pins without access point (DRT-1231). It is not yet in the chain to
-  fill. The route stage's antenna rounds
-  reroute the whole top too, 12 to 32 minutes each.
+- `hist_top` setup at ss: -0.096 ns on two endpoints in release build 2, the
+  command path from the clk reset synchronizer through the bridge's
+  `reg_valid` term, the command decode and the sequencer into `u_lane3` and
+  `u_lane2`. Flat timing shows the same paths into `u_lane1` to `u_lane3` at
+  -0.23 to -0.68 ns. Release build 3 buffered the long wires (0.18 ns of slew
+  at the pin instead of 1.04) and balanced the partition clock pins, but its
+  first detailed route still reads -0.208 ns in the flow's own timing on
+  extracted wires: the logic alone takes 7.4 ns at ss. Left to try: the
+  repair round on that route, then a register on the command decode (an RTL
+  change after freeze).
+- `hist_top` electrical (32 slew pins and 1 capacitance pin at ss in release
+  build 2; in release build 3 the global-route antenna diodes overload a few
+  collar nets, up to 2.35 ns), clock pin slew (377 ps at tt on 12 pins in
+  release build 2; one pin over 0.20 ns at ss in release build 3's first
+  route) and antennas (32 nets after the rounds of release build 2, 63 before
+  the rounds of release build 3). Each antenna round reroutes the whole top.
+  A diode on every partition input pin was tried and cost the partition
+  0.22 ns of setup, so it was left out (`runs/release-3.rst`).
+- Release 1.0: the clean `make signoff`, `make handoff` and `signoff run
+  --release` have not been run. BIST and collar figures on the final
+  netlists are not yet measured.
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
-  3 mm from the `clk` pin plus the partition's 2.28 ns insertion delay.
-- The cell estimates of the requirements are not met: the partition is
-  19,415 cells against about 15,000 (`doc/plan.rst`, "Output stall absorbed
-  by the FIFO"), and the design places 95,372 cells against about 71,000.
+  3 mm from the `clk` pin plus the partition's 2.58 ns insertion delay.
+- The cell estimates of the requirements are not met; the specification's
+  size section now gives the measured size and its reasons.
 - Mutant survivors that no test catches (`doc/verification.rst`, Mutants),
   among them a `ts_ready` pattern that the specification leaves free and
   states that reach no output.
@@ -130,10 +149,8 @@ Open:
   a commit that shares a slot with a bin read, and clears across three words
   (plan, "Pipeline model").
 - Repeated code: the two collar modules share their BIST sequencing, the
-  two levels' final-database scripts are near copies, and the three repair
-  stages (`flow/hist_lane/eco.tcl`, `eco_clock.tcl`, `flow/hist_top/eco.tcl`)
-  each carry the same cell snapshot, locked legalization and rerouting of
-  touched nets, which belong in one shared file.
+  two levels' final-database scripts are near copies, and the hand-off chain
+  generator repeats 20 lines of chain tracing from the top's floorplan check.
 
 ## Use
 
@@ -150,7 +167,7 @@ pipeline model.
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
-| `make hist_top-eco` | the repair round on the routed top, outside the chain to fill (`runs/top-eco.rst`) |
+| `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which fill reads |
 | `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x` | the own scripts, each with a `-fault` target that must fail (`scan-shift-strobe-fault` for the reset pin rule) |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list and BIST register map of both levels, read from their final results into `build/handoff/` with `listing.txt`; `make handoff-fault` must fail on a copy with one view removed and one emptied |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
