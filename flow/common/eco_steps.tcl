@@ -25,11 +25,14 @@ proc changed_nets {before} {
 }
 
 # LEGALIZATION
-# Only the cells that repair adds or resizes may move, so every other cell is locked around it.
-proc legalize_changed {before} {
+# Only the cells that repair adds or resizes may move, so every other cell is locked around it. Cells of the
+# masters in free_masters stay movable, because the legalizer does not keep a new cell off a locked cell's
+# padding (conb_1 at the top, DPL-0011).
+proc legalize_changed {before {free_masters {}}} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
+        if {[[$inst getMaster] getName] in $free_masters} continue
         if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] \
                 && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -230,7 +230,7 @@ repair_test_hold 0.03
 report_state repaired
 check_net_count "timing repair"
 
-legalize_changed $before
+legalize_changed $before sky130_fd_sc_hd__conb_1
 set touched [changed_nets $before]
 puts $summary "legalized  [dict size $touched] nets routed again"
 close $summary
