@@ -76,6 +76,11 @@ end must also give ``REBASE_CYCLES`` of at most 1,280, at any load. The
 rebase owns every second slot whatever the load and needs at most 514 slots,
 so the half-load figure of the specification holds at full load too.
 
+Once 500 packets have left, every lane owes at most its last three packets,
+15 words, which its FIFO of 16 holds. No lane can then lack room for a packet,
+so a stall that begins there pauses no readout however long it lasts, and
+``STATUS.RO_PAUSED`` must stay 0.
+
 SRAM models
 -----------
 
@@ -90,7 +95,8 @@ Each model finds its macro number from its instance path
 (``u_bin_collar<m>`` gives m, ``u_state_collar<m>`` gives 4 + m). Through
 ``sram_probe_pkg`` the bench can make one bit of one word read as a fixed
 value on port 0, port 1 or both, and the model logs every write with the
-rising edge that captured it, the old word and the new data. The bench can
+rising edge that captured it, the old word and the new data, and every port 1
+read with its edge and address. The bench can
 also couple two words of one macro, so that a write to the first also writes
 the second (an address decoder fault). At start-up the bench checks that each
 of the eight macro numbers was found exactly once.
@@ -189,7 +195,8 @@ Runs
    * - ``+test=readout``
      - three frame ends with ``tready`` high, the last two 800 and 801 cycles
        after the readout before, then a stall of 17 cycles, stalls of 7
-       and 10 cycles in one readout, and a stall of 18 cycles, each checked
+       and 10 cycles in one readout, a stall of 18 cycles, and a stall of
+       100 cycles once 500 packets have left, each checked
        on ``STATUS.RO_PAUSED`` and on every packet
      - R11
      - ``readout_cycles`` (frame-end edge to last word)
@@ -207,8 +214,8 @@ Runs
        load, a frame end in a full-load rebase, frame ends during a
        stalled readout (held, counted twice, read out next), the single-zone
        walk, the replays of the pipeline model counterexamples, counts into
-       entering slots, one busy zone at half load and a stale count in a
-       high half (all below)
+       entering slots, one busy zone at half load, a stale count in a
+       high half and a clear on the edge of a macro read (all below)
      - R1, R2, R5, R12
      -
    * - ``+test=resets``
@@ -352,6 +359,41 @@ preload puts five counts in bin 43, so bin 43 always holds more counts than
 there were code-51 timestamps ahead of the commit. A bin 51 that took over
 the bin 43 count therefore matches no commit point of the model.
 
+Clear on the edge of a macro read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/clear_collision_spaced.txt`` reaches the edge of the clear
+collision replay at full size. There a timestamp is held on every edge, so
+the one that reads word 0 on the edge of its clear takes the word from the
+write of the timestamp two slots ahead, and never uses the macro's read. Here
+zone 0 of every lane moves from origin 41 to 40 (bin 40 enters in ring slot
+0, the low half of word 0), and code 41 (slot 1, the high half) is offered on
+every third edge and held until accepted, 21 times from 0 to 15 cycles after
+the boundary, one start per lane. The gaps leave free slots that the commit
+takes, and in some starts a code-41 timestamp issues two slots behind it and
+reads word 0 from the macro on the edge where the commit's slot would clear
+it. The clear must skip that word. Two counts in bin 41 before the boundary
+make a read of undefined data show in the packet.
+
+Commits and state reads of a rebase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more checks read the memory logs while a rebase runs, outside a readout:
+
+- A state write to word 0 must count an ambient photon or change the origin.
+  A word written back unchanged, below a saturated ambient count, is a commit
+  of a zone that keeps its window, which the plan rules out.
+- Each state read is paired with the bin read of its slot two edges later. A
+  timestamp reads word 0 of its own zone, which sets its bin read apart. Of
+  the rebase reads of a zone's words 0, 2 and 3, each must carry a commit's
+  read of word 0 of another zone, or the zone's own word 1 while that is
+  unread, or no state read once it has been read, and word 1 must have been
+  read by the fourth. This is the plan's rule for sharing the state read port,
+  and it sets how often a commit can share a read slot.
+
+Every run prints how many rebase reads it checked (88,255 in
+``test=directed``, 4,608 in ``test=workload``).
+
 Busy zone at half load
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -470,8 +512,11 @@ reset value and the held write is not replayed. After ``presetn`` alone
 ``INIT_ORIGIN`` holds the old or the written value and keeps it, and the
 lanes, which run traffic through the reset, are checked by the final frame.
 
-All runs together take about 10 s of CPU time, of which ``test=limits``
-takes about 4.3 s and ``test=directed`` about 3 s.
+All runs together take about 13.5 s (``rtl_simulation_s`` of ``signoff run
+signoff/hist_top.toml --only lock,design,bench -j 4`` on a shared machine).
+The bench of commit f4adff0, without the checks that the Mutants section
+adds, gave 12.9 s in the same way just before. ``test=limits`` takes about
+5 s and ``test=directed`` about 3.6 s.
 
 Four-state reset simulation
 ---------------------------
@@ -779,7 +824,7 @@ Mutants
 -------
 
 Both levels draw their own mutants. ``signoff run signoff/hist_top.toml
---only mutants -j 4`` takes about 6 minutes and puts mutants in any instance
+--only mutants -j 4`` takes about 7 minutes and puts mutants in any instance
 of the top. ``signoff run signoff/hist_lane.toml --only mutants -j 4`` takes
 about 5 minutes and puts them in ``u_lane0`` alone, with the same bench and
 the eleven runs of the top. The draws on the current RTL:
@@ -802,15 +847,28 @@ the eleven runs of the top. The draws on the current RTL:
    * - top, with the frame-end move and the late-bin correction
      - 28
      - 16
-   * - top, with the checks below
+   * - top, release build 2 whole run
      - 28
      - 16
+   * - top, with the survivor checks (below)
+     - 29
+     - 18
    * - lane, eight runs
      - 20
      - 16
-   * - lane, eleven runs and the checks below
+   * - lane, eleven runs, release build 2 whole run
      - 26
      - 18
+   * - lane, with the survivor checks (below)
+     - 28
+     - 19
+
+The last row of each level comes from ``signoff run signoff/<level>.toml
+--only lock,design,bench,mutants -j 4`` on the frozen RTL of commit 7b73f6e
+with the bench that adds the survivor checks (top 6 min 49 s, lane 5 min
+11 s). The same run on the bench of commit f4adff0 gave 28 and 16 at the top,
+as the whole run of release build 2 did, and its mutants check took 481 s
+against 408 s, because a survivor runs all eleven runs.
 
 The back-to-back reads catch an APB bridge that completes an access phase
 without a setup, the coupling catches a wrong descending BIST address, and
@@ -837,43 +895,82 @@ The lane's draw showed these gaps, and each got a check:
   cycles for some phases of the traffic and about 1,040 for others, so every
   rebase that the bench waits for is now held to 1,280 cycles.
 
-These survive in the lane's draw:
+The survivors of the release build 2 runs got these checks. Each one fails
+on a copy of the RTL with the mutation made by hand and passes on the real
+RTL in all eleven runs, and the bench before them passed on every copy.
 
-- ``ts_ready`` raised while a timestamp waits, when the next slot is free
-  (``lane_ingress``). The ready pattern during a rebase changes from two
-  cycles high and two low to one high and one low. It accepts the same
-  number of timestamps, loses none and stays within the 6-cycle latency, and
-  the specification does not fix the pattern;
-- the clock of one readout FIFO entry inverted at its clock gate. The entry
-  is written half a cycle early, which only shows on ``ro_data`` while
-  ``ro_valid`` is low. The merger never takes a word then, so nothing at the
-  top's ports changes;
-- ``moved`` stuck at 1 in ``lane_rebase_calc``. Zones that keep their origin
-  get a commit with the same origin and no clears. Only the rebase length
-  changes (1,035 against 962 cycles at half load, 1,166 against 1,054 at full
-  load), within the 1,280 that the specification allows;
-- the readout's zone spacing check without ``active``, and ``active`` held at
-  1 in the readout walk. The lane then offers a first read of zone 0 while
-  idle, which the arbiter never takes outside a readout, and can pulse
-  ``sts_ro_paused`` only while idle with its FIFO almost full. Lane 0 is
-  served first and never holds that many words after its last zone;
-- ``done`` of the readout walk without its in-flight term. The lane leaves
-  readout mode about five cycles early, before the last tracker write has
-  left the pipeline, and the sequencer becomes idle that much earlier. That
-  is some 30 cycles before the last word leaves, and the specification does
-  not fix when a readout ends inside the stream.
+- ``a_reads`` stuck at 0 in ``hist_lane`` (line 237, top draw, ``u_lane1``).
+  The clear of a pending word no longer skips the word that stage A reads on
+  the same edge. The collision replay never reached the macro's read there,
+  because its timestamps follow each other and the one behind the clear is
+  forwarded from the write history. The spaced replay (Clear on the edge of a
+  macro read) fails in ``test=directed`` with a short bin 41 in zone 0 of the
+  mutated lane, whichever lane carries the mutation.
+- ``moved`` stuck at 1 in ``lane_rebase_calc`` (line 127, lane draw). Zones
+  that keep their origin get a commit that writes state word 0 back
+  unchanged, and the rebase only grows longer (1,035 against 962 cycles at
+  half load). The unchanged-word check fails it in eight runs.
+- ``zone_due`` without ``active & ~reads_end`` and ``active`` held at 1 in
+  ``lane_readout_ctrl`` (lines 54 and 124, lane draw). Both let an idle lane
+  0 pulse ``sts_ro_paused`` when its FIFO lacks room for a packet. The stall
+  after packet 500 in ``test=readout`` keeps more than 11 words in the FIFO
+  after the last zone, and ``STATUS.RO_PAUSED`` reads 1.
+- ``entries_done`` inverted in ``lane_rebase_ctrl`` (line 248, top draw).
+  Every zone then reads state word 1 in its fourth read, so a commit never
+  shares that read, and only ``REBASE_CYCLES`` changes (1,044 against 1,040
+  in the busy-zone run). The read-slot check fails it in every run with a
+  rebase.
+- ``rd_en`` stuck at 1 in the port 1 mux of ``sram_collar_state`` (line 74,
+  top draw, ``u_state_collar2``). The mux drives the macro's ``csb1`` as well
+  as ``read1_taken``, so the macro reads in every functional cycle. Stage A
+  takes the read register only behind a read of its own, so no output
+  changes. The read-slot check fails it on the extra reads at the macro's
+  pins, in eight runs.
 
-These survive in the top's draw:
+These remain, with the reason:
 
-- the same ``ts_ready`` mutant, in the ready term of ``lane_ingress``;
-- ``a_reads`` stuck at 0 in the write control (``hist_lane``). A clear can
-  meet a stage A read of its word only when the rebase takes a slot that
-  no timestamp waits for, two slots ahead of a timestamp to the committed
-  zone. No replay reaches that edge at full size;
-- in control logic, a state read register loaded in idle cycles, an unreset
-  operation word at A and a BIST wait counter bit during the march, none of
-  which reaches an output, and the rebase's ``entries_done`` register
-  inverted, which has not been analysed.
+- ``ts_ready`` without the held-head term, in both draws (``lane_ingress``
+  line 60 at the top, ``held_after`` without ``~pop`` at line 57 in the
+  lane). Both give the same ready. The term matters only in the cycle after
+  a timestamp is held behind a rebase slot, and the next slot is then always
+  free, so the held timestamp issues while a new one is taken on the same
+  edge. During a rebase ready goes one cycle high and one low instead of two
+  and two. The lane takes as many timestamps, loses none, and every count
+  still lands within 6 cycles. This mutant is the plan's ready rule (full
+  head or no free next slot) taken literally, and the RTL adds one more low
+  cycle that neither note asks for. A test would have to require that cycle.
+  The mutant changes an output, so it is not equivalent, and it stays a
+  survivor.
+- The clock of readout FIFO entry 4 inverted at its clock gate (lane draw).
+  The entry is written at the falling edge of its push cycle with the same
+  data. It is read early only when the read pointer equals the write
+  pointer, with the FIFO empty and ``ro_valid`` low, and the merger never
+  takes a word then. The lane's ``ro_data`` changes while ``ro_valid`` is
+  low, and no output of the top changes. It is equivalent at the top's ports,
+  the only ones the bench sees.
+- ``done`` of the readout walk without its in-flight term (line 116, lane
+  draw). Lane 0 leaves readout mode about four cycles early. The sequencer
+  ends a readout when all four lanes have dropped ``sts_readout_busy``, and
+  lane 0, which the merger serves first, never finishes after the others
+  unless timestamps taken at the frame-end edges delay its first read. Then
+  the readout ends up to four cycles earlier, a cycle that the interface note
+  does not fix (see Not checked). It stays a survivor.
+- ``op_a`` without its reset (``lane_op_pipe`` line 14, top draw,
+  ``u_lane2``). It loads ``op_i2``, which is reset, on every edge, and the
+  lane's reset from ``u_clk_reset_sync`` stays low for at least one rising
+  edge after ``rst_n`` rises, so ``op_a`` is zero before the reset ends.
+  Until that edge it reaches only registers held in reset, the macros' read
+  enables and collector registers that are loaded again before use, and the
+  initialization after every reset rewrites both memories. It is equivalent.
+- Bit 2 of ``wait_count`` inverted at the end of each March element
+  (``bist_ctrl`` line 100, top draw). In ``RUN`` the counter only holds, and
+  ``DRAIN`` and ``FLUSH`` load it when they are entered (15 and 7). Nothing
+  else reads it, so it is equivalent.
+
+``signoff`` still counts the last two as survivors, because its proofs of
+them did not finish in their time (their proof logs are empty). Its proof of
+the FIFO clock mutant finds the difference on the lane's own ``ro_data``,
+which the bench cannot see.
 
 Positions taken on the specification
 ------------------------------------

@@ -37,6 +37,10 @@ module hist_top_tb;
   // derivation in "Output stall absorbed by the FIFO"
   localparam int ABSORBED_STALL = 17;
 
+  // Stall at the end of a readout: after packet 500 each lane owes only zones 125 to 127
+  localparam int TAIL_PACKETS = 500;
+  localparam int TAIL_STALL   = 100;
+
   // Latest last word after the frame-end edge with m_axis_tready high: the first issue three
   // cycles after the edge, and 2,584 cycles from there at a FIFO depth of 16 (plan, "Output
   // stall absorbed by the FIFO"). Many readouts end one cycle earlier, at 2,586, so the
@@ -195,6 +199,11 @@ module hist_top_tb;
   int          early_repeats;
   int          masked_clears;
 
+  realtime     state_read_at[4][$];
+  int          state_read_address[4][$];
+  int          entries_zone[4];       // zone of the walk whose state word 1 was read, -1 for none
+  int          rebase_reads;
+
   bit          load_pending[4];
   bit          load_ready_seen[4];
   int          load_zone;
@@ -248,6 +257,7 @@ module hist_top_tb;
     $display("FIGURE count_latency_cycles %0d", latency_max);
     $display("entering slots: %0d counted before their clear, %0d counted again while the clear of the word waited, %0d clears masked around a count",
              early_counts, early_repeats, masked_clears);
+    $display("rebase reads checked against their state reads: %0d", rebase_reads);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -455,6 +465,7 @@ module hist_top_tb;
     end else begin
       model.start_rebase(rebase_minimum, subframe_index);
       close_entering(0);
+      entries_zone = '{-1, -1, -1, -1};
       rebase_open = 1;
       rebase_edge = cycle;
     end
@@ -684,6 +695,11 @@ module hist_top_tb;
       int old_origin;
       int new_origin;
       lane = entry.macro_index - 4;
+      // A rebase writes word 0 only to count an ambient photon or to move the window, so an
+      // unchanged word below a saturated ambient count is a commit of a zone that keeps its origin.
+      if (entry.address % 2 == 0 && merged === entry.previous && entry.previous[31:14] != '1)
+        fail($sformatf("lane %0d zone %0d: state word 0 rewritten unchanged during a rebase (origin %0d kept, yet committed)",
+                       lane, entry.address / 2, entry.previous[13:0]));
       if (entry.address % 2 != 0 || merged[13:0] == entry.previous[13:0])
         return;
       if (entering_zone[lane] >= 0)
@@ -794,10 +810,67 @@ module hist_top_tb;
       end
   endfunction
 
+  // REBASE READ SLOTS FROM THE PORT 1 READ LOG
+  // A state read goes with the bin read of its slot two edges later. Of a zone's rebase reads,
+  // the second reads the origin, and each of the others reads word 0 of a committing zone, or
+  // word 1 of its own zone if that is still unread, or nothing once it has been read. The
+  // fourth read takes word 1 if no earlier one could. A timestamp reads word 0 of its own
+  // zone, which tells its bin read apart.
+  function automatic void drain_reads();
+    while (sram_probe_pkg::reads.size() > 0) begin
+      sram_probe_pkg::read_event_t entry;
+      int lane;
+      int zone;
+      int word;
+      int state_address;
+      entry = sram_probe_pkg::reads.pop_front();
+      if (entry.macro_index >= 4) begin
+        lane = entry.macro_index - 4;
+        state_read_at[lane].push_back(entry.captured);
+        state_read_address[lane].push_back(entry.address);
+        if (state_read_at[lane].size() > 8) begin
+          void'(state_read_at[lane].pop_front());
+          void'(state_read_address[lane].pop_front());
+        end
+        continue;
+      end
+
+      // bin reads of a rebase
+      lane = entry.macro_index;
+      zone = entry.address / 4;
+      word = entry.address % 4;
+      if (!rebase_open || readout_running || word == 1)
+        continue;
+      state_address = -1;
+      foreach (state_read_at[lane][i])
+        if (entry.captured - state_read_at[lane][i] > 1.5 * clk_period &&
+            entry.captured - state_read_at[lane][i] < 2.5 * clk_period)
+          state_address = state_read_address[lane][i];
+      if (state_address == 2 * zone)
+        continue;
+      rebase_reads++;
+      if (state_address == 2 * zone + 1) begin
+        if (entries_zone[lane] == zone)
+          fail($sformatf("lane %0d zone %0d: rebase read of word %0d reads state word 1 a second time", lane, zone, word));
+        entries_zone[lane] = zone;
+      end else if (state_address < 0) begin
+        if (entries_zone[lane] != zone)
+          fail($sformatf("lane %0d zone %0d: rebase read of word %0d carries neither a commit nor the unread state word 1",
+                         lane, zone, word));
+      end else if (state_address % 2 != 0) begin
+        fail($sformatf("lane %0d zone %0d: rebase read of word %0d reads state word 1 of zone %0d", lane, zone, word,
+                       state_address / 2));
+      end
+      if (word == 3 && entries_zone[lane] != zone)
+        fail($sformatf("lane %0d zone %0d: its last rebase read has passed without a read of state word 1", lane, zone));
+    end
+  endfunction
+
   task automatic set_tracking(input bit on);
     tracking = on;
     sram_probe_pkg::recording = on;
     sram_probe_pkg::writes.delete();
+    sram_probe_pkg::reads.delete();
     for (int lane = 0; lane < 4; lane++) begin
       accepted_at[lane].delete();
       accepted_cycle[lane].delete();
@@ -916,6 +989,7 @@ module hist_top_tb;
     if (reset_clocked)
       sample_stream();
     drain_writes();
+    drain_reads();
     if (!rst_n && m_axis_tvalid && reset_clocked)
       fail("m_axis_tvalid high while rst_n is asserted");
     if (!rst_n)
@@ -1200,8 +1274,22 @@ module hist_top_tb;
       if (data[RO_PAUSED] != (trial == 2))
         fail($sformatf("stalls of %0d and %0d cycles: STATUS.RO_PAUSED is %0d", first, second, data[RO_PAUSED]));
     end
+
+    // stall after packet 500
+    // From here every lane owes at most its last three packets, 15 words, which fit in its
+    // FIFO, so no lane can lack room and the stall pauses nothing however long it lasts.
+    wait_cycles(800);
+    pulse(1);
+    while (packet_index < TAIL_PACKETS && readout_running)
+      @(posedge clk);
+    stall_from = cycle + 1;
+    stall_until = stall_from + TAIL_STALL;
+    wait_readout(4000);
+    read_reg(STATUS, data);
+    if (data[RO_PAUSED])
+      fail($sformatf("a stall of %0d cycles after packet %0d set STATUS.RO_PAUSED", TAIL_STALL, TAIL_PACKETS));
     check_overruns();
-    expect_reg(FRAME_COUNT, 6);
+    expect_reg(FRAME_COUNT, 7);
   endtask
 
   task automatic run_bist();
@@ -1379,6 +1467,7 @@ module hist_top_tb;
     run_pending_clears();
     run_busy_zone();
     run_stale_high_half();
+    run_spaced_collision();
   endtask
 
   // SCRIPT TASKS
@@ -1981,6 +2070,15 @@ module hist_top_tb;
                   "shift", 0, 3, 0, 1, 64, "50:40", 0, order ? 43 : 51);
   endtask
 
+  // CLEAR ON THE EDGE OF A SPACED READ
+  // The collision replay holds a timestamp on every edge, so the one that reads word 0 on the
+  // edge of its clear finds the word of the timestamp two slots ahead in the write history and
+  // never uses the macro's read. Offered on every third edge, the timestamps leave free slots
+  // that the commit takes, and the read behind it comes from the macro.
+  task automatic run_spaced_collision();
+    replay_case("clear_collision_spaced.txt", 41, "41:2,42:10,43:10,44:10", 0, 41, 1, "shift", 0, 15, 0, 3, 21, "-", 0);
+  endtask
+
   // BUSY ZONE AT HALF LOAD
   // Every lane sends one timestamp every second cycle, all to zone 5, through a whole
   // rebase in which every zone moves by +4. Around zone 5's commit the timestamps rotate
@@ -2317,6 +2415,8 @@ module hist_top_tb;
     model = new();
     errors = 0;
     close_entering(0);
+    entries_zone = '{-1, -1, -1, -1};
+    rebase_reads = 0;
     cycle = 0;
     latency_max = 0;
     count_writes = 0;

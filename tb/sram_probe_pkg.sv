@@ -20,6 +20,12 @@ package sram_probe_pkg;
     logic [31:0] previous;
   } write_event_t;
 
+  typedef struct {
+    realtime     captured;      // rising edge that captured the read
+    int          macro_index;
+    int          address;
+  } read_event_t;
+
   // A write to address from also writes address to (an address decoder fault)
   typedef struct {
     int          macro_index;
@@ -30,6 +36,7 @@ package sram_probe_pkg;
   fault_t       faults[$];
   coupling_t    couplings[$];
   write_event_t writes[$];
+  read_event_t  reads[$];
   bit           recording;
   int           instances[8];
   int           unknown_instances;
@@ -132,6 +139,17 @@ package sram_probe_pkg;
     entry.data = data;
     entry.previous = previous;
     writes.push_back(entry);
+  endfunction
+
+  // PORT 1 READ LOG
+  function automatic void note_read(realtime captured, int macro_index, int address);
+    read_event_t entry;
+    if (!recording || macro_index < 0)
+      return;
+    entry.captured = captured;
+    entry.macro_index = macro_index;
+    entry.address = address;
+    reads.push_back(entry);
   endfunction
 
 endpackage

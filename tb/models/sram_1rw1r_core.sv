@@ -42,6 +42,8 @@ module sram_1rw1r_core #(
   always @(posedge clk1) begin
     csb1_reg <= csb1;
     addr1_reg <= addr1;
+    if (!csb1)
+      sram_probe_pkg::note_read($realtime, macro_index, int'(addr1));
   end
 
   // PORT 0 WRITE OR READ AFTER THE FALLING EDGE
