@@ -47,7 +47,7 @@ typical-only views and is an estimate.
 | outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1); partition 720 x 361.76 um | release 2 |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.42% (VSS), total 125.5 mW, an estimate (SRAM power from the specification's figures) | whole runs |
 | coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs, CI |
-| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 28 of 30, 16 of 20; `hist_lane` 26 of 30, 18 of 20 | whole runs, CI |
+| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 29 of 30, 18 of 20; `hist_lane` 28 of 30, 19 of 20 | `signoff run --only mutants` at commit 2dc7e31, CI |
 | pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3,767,137 states); each of 8 broken variants stops on its own error | `make model` at commit 0d791e4 |
 
 ## RTL freeze
@@ -140,9 +140,11 @@ Open:
   3 mm from the `clk` pin plus the partition's 2.58 ns insertion delay.
 - The cell estimates of the requirements are not met; the specification's
   size section now gives the measured size and its reasons.
-- Mutant survivors that no test catches (`doc/verification.rst`, Mutants),
-  among them a `ts_ready` pattern that the specification leaves free and
-  states that reach no output.
+- Six mutant survivors (`doc/verification.rst`, Mutants): a `ts_ready`
+  pattern and a readout end up to four cycles early, which the specification
+  leaves free and no test judges, and three argued equivalent (two of them
+  because signoff's proofs timed out), one of which differs only inside the
+  partition.
 - The lane's `test_mode` input is read by nothing inside the partition and
   is listed as allowed, with its reason, in `signoff/hist_lane.toml`.
 - The pipeline model leaves out readout, initialization, BIST, origin loads,
