@@ -61,6 +61,21 @@ targets-fault:
 	  cat $(CHECK_OUT)/targets_fault/result.log; test $$status -eq 1
 	grep -q '^channel u_lane2 to u_lane3 .*MISS$$' $(CHECK_OUT)/targets_fault/result.log
 
+# BIST and the collars on the final netlists. The fault targets must see the check fail.
+.PHONY: bist-netlist bist-netlist-fault collar-check collar-check-fault
+
+bist-netlist:
+	BUILD=$(BUILD) scripts/bist_netlist.sh --out $(CHECK_OUT)/bist_netlist
+
+bist-netlist-fault:
+	BUILD=$(BUILD) scripts/bist_netlist.sh --fault --out $(CHECK_OUT)/bist_netlist_fault
+
+collar-check:
+	BUILD=$(BUILD) python3 scripts/collar_check.py --out $(CHECK_OUT)/collar_check
+
+collar-check-fault:
+	BUILD=$(BUILD) python3 scripts/collar_check.py --fault --out $(CHECK_OUT)/collar_check_fault
+
 # The bridge checker is bound inside the design, so it runs on a bench build of its own.
 .PHONY: apb-checks
 apb-checks:
@@ -94,6 +109,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing-fault || status=1; \
 	$(MAKE) --no-print-directory targets targets-fault || status=1; \
 	$(MAKE) --no-print-directory reset-x reset-x-fault apb-checks || status=1; \
+	$(MAKE) --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
 	exit $$status
 
 # CI

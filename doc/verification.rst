@@ -29,6 +29,9 @@ Bench structure
    * - ``tests/cases/murphi_replay.txt``
      - stimulus of each pipeline model counterexample at full size, one row
        per replay
+   * - ``tests/cases/bist_faults.txt``
+     - the stuck-at fault sets ``port0`` and ``port1`` of the BIST runs,
+       also read by the netlist BIST bench
 
 One monitor process runs at every rising edge of ``clk``. It samples the sync
 pins, the timestamp handshakes and the stream, drains the SRAM write log, and
@@ -202,8 +205,9 @@ Runs
      - ``readout_cycles`` (frame-end edge to last word)
    * - ``+test=bist``
      - ``BIST_CTRL.START`` and ``CTRL.INIT`` refused during a rebase and a
-       readout, a BIST run with four stuck-at faults and one coupling, a
-       clean run, sync pulses during
+       readout, a BIST run with four stuck-at faults and one coupling, a run
+       with one port 0 fault in every macro, one with one port 1 fault in
+       every macro, a clean run, sync pulses during
        BIST and the following initialization, traffic offered throughout,
        then a counted frame and ``rst_n`` clearing the results
      - R7
@@ -264,6 +268,17 @@ the others. In macro 3 a write to word 507 also writes word 505. March C-
 finds that only in its first descending element, where word 507 is written
 before word 505 is read, so macro 3 fails at word 505 on port 0. The faults
 are removed when BIST ends.
+
+The second and third runs take the sets ``port0`` and ``port1`` of
+``tests/cases/bist_faults.txt``. Each set holds one stuck-at read fault in
+every macro, on port 0 or on port 1 alone, at the first and last words and
+in between, stuck at 0 and at 1. A port 0 fault is found in the first pass
+and a port 1 fault only in the second, so every macro must report exactly
+the word and port of its fault. Before the run the bench also checks that
+its March C- model finds each fault first, at that word and port, so a set
+in which one fault hides another fails. These two runs catch a state memory
+collar whose port 1 compare never records a failure, which the bench passed
+while its only port 1 fault was in macro 2.
 
 Single-zone walk (R12)
 ----------------------
@@ -819,6 +834,212 @@ flat netlist gives 1.95 ns inside the lane.
 
 Not covered: scan capture, timing of the shift, flat timing of the shift and
 capture modes and of ``pclk``, and any run on extracted parasitics.
+
+BIST, collars and scan on the final netlists
+--------------------------------------------
+
+Two more scripts read the final netlists of both levels
+(``build/<level>/<level>.v``, written with ``10_final.odb``). Each fails with
+status 2 when a netlist or database is missing or a netlist is older than
+its database, and with status 1 on a miss.
+
+BIST
+~~~~
+
+``make bist-netlist`` (``scripts/bist_netlist.sh``) simulates ``hist_top.v``
+with ``hist_lane.v`` in all four instances in Icarus, with the PDK's cell
+models (``-DFUNCTIONAL -DUNIT_DELAY=#1``) and the PDK's OpenRAM models of
+both macros, because Icarus cannot read the bench's own. The script copies
+the OpenRAM models under new names at run time, and
+``tests/bist_netlist/sram_read_faults.sv`` wraps each one with a stuck-at
+read fault per port, taken from ``tests/cases/bist_faults.txt``. Every flop
+without a reset starts at 0 (a run-time copy of the PDK primitive
+``udp_dff$P`` gets an initial value). The APB handshake registers have no
+reset by design, and in a four-state netlist simulation they stay X and
+every transfer returns X.
+
+The bench ``tests/bist_netlist/bist_netlist_tb.sv`` releases both resets,
+waits for the power-on initialization, writes ``BIST_CTRL.START``, polls
+``BIST_STATUS.BUSY`` and the initialization that follows, and reads
+``BIST_CYCLES``, ``BIST_STATUS`` and the eight ``BIST_FAIL_ADDR`` registers.
+Timestamps, sync pulses and scan stay idle. It runs without faults, with set
+``port0`` and with set ``port1``. A run passes when ``BIST_CYCLES`` is above
+10,240 and at most 12,000, ``BIST_STATUS`` shows ``DONE`` with the expected
+``FAIL`` bits, and every macro reports exactly the word and port of its
+fault, or no failure.
+
+``make bist-netlist-fault`` injects set ``port1`` and checks the results
+against set ``port0``. It passes only when all eight macros fail their check
+while the cycle count still passes.
+
+Collars
+~~~~~~~
+
+``make collar-check`` (``scripts/collar_check.py``) reads both netlists and
+the PDK's typical Liberty for pin directions and cell functions, and checks
+every pin of the eight macros except the clocks (960 pins).
+
+An input pin (``csb0``, ``web0``, ``wmask0``, ``addr0``, ``din0``, ``csb1``,
+``addr1``) is followed back through combinational cells to its sources:
+registers, partition pins, top ports and tie cells. Registers of the macro's
+own collar whose names begin with ``test_`` are BIST sources, all others are
+functional. The pin passes when either holds:
+
+- it has no functional source and is driven by one BIST register or one tie
+  cell through buffers and inverters alone (``web0``, whose functional value
+  is constant, and the state memories' ``wmask0``);
+- it has one functional source, the collar's ``test_select`` and at most one
+  other BIST register, and the cells between them form one 2:1 mux. With
+  ``test_select`` low the pin must follow the functional source, or its
+  inverse, for every value of the other sources, and with ``test_select``
+  high it must not depend on it. At most two gate levels may lie between the
+  functional source and the pin, the depth of a NAND-NAND mux.
+
+Buffers and inverters are allowed on every input path and are counted, in
+the top and in the partition. A functional source at a partition pin is
+followed into ``hist_lane.v`` through buffers and inverters to its register,
+or to the first gate where the lane's output is combinational by design
+(the bin bank's write port and ``csb1``, and the state memory's read port).
+
+An output pin (``dout0``, ``dout1``) passes when its data reaches the D pin
+of exactly one register through wire, antenna diodes and non-inverting
+buffers. These buffers are the flow's placement and repair buffers, and the
+script counts them. Any other cell, an inverter, a partition pin or a second
+register fails the pin.
+
+``make collar-check-fault`` applies ``tests/cases/collar_second_mux.txt`` to
+the parsed top netlist: a ``mux2_1`` selected by ``scan_en`` in front of
+``addr0[3]`` of lane 2's bin bank, and an ``and2_1`` between ``dout1[5]`` of
+lane 1's state memory and its read register. It passes only when exactly
+those two pins fail.
+
+Scan
+~~~~
+
+``make scan-shift`` and ``make targets`` (above) already cover the chains on
+the final databases: the shift through all 20 chains, the chain count and
+lengths, full scan at both levels, top chains 0 to 15 as the partitions' own
+chains, and the partition's scan pins on its west edge in its final
+database. No script was added for scan.
+
+Results
+~~~~~~~
+
+The runs below used the final netlists and databases of release build 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make bist-netlist``
+     - passes. ``BIST_CYCLES`` is 10,264 in all three runs. Without faults
+       every macro passes, with ``port0`` and ``port1`` each macro fails at
+       its fault's word on its port
+     - 92 s (27, 29 and 28 s per run)
+   * - ``make bist-netlist-fault``
+     - passes (8 of 8 macros differ from set ``port0``)
+     - 51 s
+   * - ``make collar-check``
+     - 960 of 960 pins pass
+     - 3 s
+   * - ``make collar-check-fault``
+     - passes (958 of 960, the two edited pins fail)
+     - 3 s
+   * - ``make scan-shift``
+     - 4 lane chains (461, 462, 462 and 462 flops) and 20 top chains pass,
+       the top's own with 411, 412 and 410 flops (``clk``) and 69 (``pclk``)
+     - 95 s
+   * - ``make targets``
+     - all met: 20 chains, longest 462 flops, 1,302 top and 1,847 lane scan
+       flops each on one chain, 16 partition chains, 8 of 8 lane scan pins
+       on the west edge
+     - 6 s
+
+The collar check found these structures, the same in all four collars of
+each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - collar mux
+     - gate levels
+     - buffers
+     - inverters
+     - functional source
+   * - bin bank ``addr0``, ``din0``
+     - three ``nand2``
+     - 2
+     - 2 to 4
+     - 0 or 1
+     - lane gate
+   * - bin bank ``addr1``
+     - three ``nand2``
+     - 2
+     - 1 to 3
+     - 0
+     - lane register
+   * - bin bank ``wmask0``
+     - ``or2``, since the BIST value is 1
+     - 1
+     - 2
+     - 1
+     - lane gate
+   * - ``csb0``
+     - ``mux2i``
+     - 1
+     - 3
+     - 0
+     - lane gate (bin bank), lane register (state memory)
+   * - ``csb1``
+     - ``a21oi``, with a ``nand2`` on the BIST side
+     - 1
+     - 2 or 3
+     - 0
+     - lane gate
+   * - state memory ``addr0``, ``din0``
+     - three ``nand2``
+     - 2
+     - 2 to 4
+     - 0
+     - lane register
+   * - state memory ``addr1``
+     - three ``nand2``
+     - 2
+     - 1 to 3
+     - 0
+     - lane gate
+   * - ``web0``, state memory ``wmask0``
+     - none (``test_read0``, a tie cell)
+     - 0
+     - 0
+     - 0
+     - none
+   * - ``dout1``
+     -
+     -
+     - 0
+     -
+     - collar read register ``rd_data``
+   * - ``dout0``
+     -
+     -
+     - 0 to 5
+     -
+     - collar register ``dout0_q``
+
+The functional read data (``dout1``) reaches ``rd_data`` through wire alone.
+The port 0 read data, which only BIST uses, passes up to five long-wire
+buffers of ``repair_design`` (``wireN``) before ``dout0_q`` in bin banks 1 to
+3 and state memory 0, so the collars
+meet "nothing between a macro's outputs and its capture register" only with
+the flow's buffers allowed. The check does not see timing, only structure.
+
+Not covered: coupling and other faults that are not stuck-at read faults on
+the netlists, BIST with traffic or sync pulses on the netlists, and any
+start state of the unreset flops other than all zeros.
 
 Mutants
 -------

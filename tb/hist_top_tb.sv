@@ -7,6 +7,7 @@ module hist_top_tb;
   localparam int  STALE_CYCLES = 40;
   localparam int  FAR_BIN = 12000;
   localparam string REPLAY_TABLE = "tests/cases/murphi_replay.txt";
+  localparam string BIST_FAULT_TABLE = "tests/cases/bist_faults.txt";
   localparam int    PENDING_CODES[4] = '{108, 109, 110, 111};
   localparam int    SATURATED_OFFSETS[2][4] = '{'{0, 7, 2, 5}, '{1, 6, 3, 4}};
 
@@ -1292,6 +1293,60 @@ module hist_top_tb;
     expect_reg(FRAME_COUNT, 7);
   endtask
 
+  // BIST FAULT SETS
+  // Each set of the fault table holds one stuck-at read fault per macro, all on one port.
+  int fault_words[8];
+  int fault_ports[8];
+
+  task automatic inject_fault_set(input string set_name);
+    int    file;
+    int    rows;
+    string line;
+    string row_set;
+    int    macro_index;
+    int    word;
+    int    bit_index;
+    int    value;
+    int    port;
+    bit    seen[8];
+    file = $fopen(BIST_FAULT_TABLE, "r");
+    if (file == 0) begin
+      fail({"cannot read ", BIST_FAULT_TABLE});
+      return;
+    end
+    rows = 0;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %d %d %d %d %d", row_set, macro_index, word, bit_index, value, port) != 6) begin
+        fail($sformatf("fault table: cannot read line \"%s\"", line));
+        continue;
+      end
+      if (row_set != set_name)
+        continue;
+      if (macro_index < 0 || macro_index > 7 || seen[macro_index] || port < 0 || port > 1) begin
+        fail($sformatf("fault set %s: bad or second row for macro %0d", set_name, macro_index));
+        continue;
+      end
+      seen[macro_index] = 1;
+      fault_words[macro_index] = word;
+      fault_ports[macro_index] = port;
+      sram_probe_pkg::inject(macro_index, word, bit_index, value[0], port);
+      rows++;
+    end
+    $fclose(file);
+    if (rows != 8)
+      fail($sformatf("fault set %s holds %0d faults, expected one per macro", set_name, rows));
+  endtask
+
+  // March C- must find every fault of a set first, at its own word and port.
+  task automatic check_fault_set(input bist_result_t expected[8]);
+    for (int m = 0; m < 8; m++)
+      if (!expected[m].failed || expected[m].address != fault_words[m] || expected[m].port != fault_ports[m])
+        fail($sformatf("macro %0d: the fault at word %0d port %0d is not the first failure", m, fault_words[m],
+                       fault_ports[m]));
+  endtask
+
   task automatic run_bist();
     logic [31:0] data;
     bist_result_t expected[8];
@@ -1316,16 +1371,25 @@ module hist_top_tb;
     wait_readout(4000);
     expect_reg(BIST_STATUS, 0);
 
-    // faulty run
-    sram_probe_pkg::inject(1, 341, 7, 1, sram_probe_pkg::CELL);
-    sram_probe_pkg::inject(2, 163, 30, 0, 1);
-    sram_probe_pkg::inject(5, 127, 0, 0, sram_probe_pkg::CELL);
-    sram_probe_pkg::inject(7, 254, 16, 1, 0);
-    sram_probe_pkg::couple(3, 507, 505);
-    for (int m = 0; m < 8; m++)
-      expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
-    for (int run = 0; run < 2; run++) begin
+    // Run 0 has cell faults and a coupling, runs 1 and 2 one port fault in every macro, run 3 none.
+    for (int run = 0; run < 4; run++) begin
       int fail_mask;
+      case (run)
+        0: begin
+          sram_probe_pkg::inject(1, 341, 7, 1, sram_probe_pkg::CELL);
+          sram_probe_pkg::inject(2, 163, 30, 0, 1);
+          sram_probe_pkg::inject(5, 127, 0, 0, sram_probe_pkg::CELL);
+          sram_probe_pkg::inject(7, 254, 16, 1, 0);
+          sram_probe_pkg::couple(3, 507, 505);
+        end
+        1: inject_fault_set("port0");
+        2: inject_fault_set("port1");
+        default: ;
+      endcase
+      for (int m = 0; m < 8; m++)
+        expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
+      if (run == 1 || run == 2)
+        check_fault_set(expected);
       set_load(0);
       wait_cycles(20);
       write_reg(BIST_CTRL, 1);
@@ -1355,7 +1419,7 @@ module hist_top_tb;
       init_running = 0;
 
       read_reg(BIST_CYCLES, data);
-      if (run == 1)
+      if (run == 3)
         $display("FIGURE bist_cycles %0d", data[15:0]);
       else
         $display("BIST with faults: %0d cycles", data[15:0]);
@@ -1366,8 +1430,6 @@ module hist_top_tb;
         expect_reg(BIST_FAIL + 12'(4 * m), {expected[m].failed, 14'b0, 1'(expected[m].port), 7'b0, 9'(expected[m].address)});
       end
       expect_reg(BIST_STATUS, {22'b0, 1'b0, 1'b1, 8'(fail_mask)});
-      for (int m = 0; m < 8; m++)
-        expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
       accept_enabled = 1;
       set_tracking(1);
       set_load(2);

@@ -39,7 +39,8 @@ typical-only views and is an estimate.
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone at one timestamp every two cycles | bench `test=rebase`, `test=directed` |
 | readout | at most 2,800 cycles | 2,587 | bench `test=readout` |
-| BIST, eight macros | at most 12,000 cycles | 10,264 | bench `test=bist` |
+| BIST, eight macros | at most 12,000 cycles | 10,264; one port 0 and one port 1 fault per macro each found at its word and port, on RTL and on the final netlists | bench `test=bist`, `make bist-netlist` |
+| collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass; `dout0`, read only by BIST, passes up to 5 long-wire buffers in 4 macros | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 411, 412 and 410 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists | `make scan-shift`, `make targets` |
 | size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized, 12,348 placed; 95,372 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
@@ -134,8 +135,8 @@ Open:
   A diode on every partition input pin was tried and cost the partition
   0.22 ns of setup, so it was left out (`runs/release-3.rst`).
 - Release 1.0: the clean `make signoff`, `make handoff` and `signoff run
-  --release` have not been run. BIST and collar figures on the final
-  netlists are not yet measured.
+  --release` have not been run. The BIST, collar and scan figures on the
+  final netlists come from release build 2's netlists.
 - The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
   3 mm from the `clk` pin plus the partition's 2.58 ns insertion delay.
 - The cell estimates of the requirements are not met; the specification's
@@ -170,7 +171,7 @@ pipeline model.
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
 | `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which fill reads |
-| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x` | the own scripts, each with a `-fault` target that must fail (`scan-shift-strobe-fault` for the reset pin rule) |
+| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check` | the own scripts, each with a `-fault` target that must fail (`scan-shift-strobe-fault` for the reset pin rule) |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list and BIST register map of both levels, read from their final results into `build/handoff/` with `listing.txt`; `make handoff-fault` must fail on a copy with one view removed and one emptied |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
@@ -192,4 +193,4 @@ release build 2.
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), review table, verification |
 | `runs/` | run table, run records, layout pictures and `signoff.csv` |
-| `tests/` | test inputs written by the project (`cases/`), the scan shift bench |
+| `tests/` | test inputs written by the project (`cases/`), the scan shift and netlist BIST benches |
