@@ -271,3 +271,50 @@ The known remedy is to destroy the wires of the nets on such pins as well and
 route again. It was not tried, because a further detailed route and antenna
 round could not finish before this release was written, so the run has no
 sign-off figures and the stage stays outside the chain to fill.
+
+Run 4: on release build 3's first detailed route
+------------------------------------------------
+
+The round is now a stage of the chain to fill. It ran by hand (scripts of
+commit 09429ea, 8 threads) on a copy of release build 3's first detailed
+route (``8_route_clean.odb``, before any antenna round), with that route's
+ss and ff extraction. Its first try stopped in legalization, where a new
+cell had been put on the padding of a locked ``conb_1``::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     u_state_collar0/_502_
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``conb_1`` cells now stay movable in the round's legalization. The second
+try:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (release build 3, flow timing on extraction)
+     - after repair, estimated
+   * - setup, func, ss
+     - -0.208 ns, TNS -0.331 ns
+     - +0.247 ns
+   * - hold, ff
+     - +0.001 ns
+     - +0.051 ns
+   * - register clock pins over 0.20 ns at ss
+     - 1
+     - 0
+   * - nets changed (clock and repeaters, electrical, timing)
+     -
+     - 7, 126, 150; 151 routed again
+
+Its detailed route (``eco_route.tcl``) did not stop on DRT-1231 this time,
+so the restart was not needed. It again routed the whole top from its
+guides: the 0th iteration passed 3,743 violations at 90%.
+It was down to 17 markers after the 10th iteration and to 5 by the 41st,
+about 45 minutes in, and was still in its stubborn-tile iterations when the
+session's work was landed, so neither its antenna round nor the extraction
+that would judge the repair has run. The route stage's own second antenna
+round on release build 3 stalled the same way (6 markers over several
+20-minute iterations) and was stopped. Both routers leave a handful of
+markers that take most of the time, which is the next thing to read in the
+maze logs.
