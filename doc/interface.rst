@@ -719,6 +719,10 @@ Where requests meet
      - as in the sequencing table
    * - ``BIST_CTRL.START`` during a rebase, readout or initialization
      - refused with ``apb_pslverr``
+   * - ``CTRL.INIT``, ``BIST_CTRL.START`` or ``ORIGIN_LOAD`` reaching the
+       ``clk`` domain in the cycle that a sync pulse is sampled in the idle
+       state
+     - refused with ``apb_pslverr``; the pulse starts its rebase or readout
    * - ``ORIGIN_LOAD`` during a rebase, readout, initialization, zone load or
        BIST
      - refused with ``apb_pslverr``, no zone changes

@@ -714,9 +714,11 @@ single module in ``rtl/top``, and the SRAM wrappers are in ``rtl/lib``.
 
 The register file answers in the same cycle as the bridge presents a
 transfer, so a command and the sequencer's idle flag are judged on one edge.
-When a command and a sync pulse meet in the idle state, the command wins and
-the pulse is counted as an overrun, as for any pulse during BIST or
-initialization.
+When a command and a sync pulse meet in the idle state, the pulse wins. The
+sequencer offers the register file its idle flag only while the sync pin
+register holds no pulse, so the command is refused with ``apb_pslverr`` and
+the rebase or readout starts as from any idle state. This keeps the APB decode
+off ``ctl_rebase`` and ``ctl_readout``, which cross the top to every lane.
 
 ``STATUS.INIT_BUSY`` is the OR of the lanes' ``sts_init_busy``.
 ``STATUS.BIST_BUSY`` and ``BIST_STATUS.BUSY`` are the same controller flag.
@@ -731,8 +733,8 @@ register to the edge at which the last lane drops ``sts_rebase_busy``.
 the sequencer state, not registered again. A lane drops ``ts_ready`` on the
 edge after it sees ``ctl_readout``, and that is the latest edge that keeps
 ``tsN_ready`` low from the second edge after the frame end is sampled. The
-decode, including a register command that suppresses it, is a few gates deep
-and has to fit the lanes' 4.5 ns input budget for ``ctl_*``. ``ctl_init``,
+decode reads only the pin registers and the state register, and has to fit
+the lanes' 4.5 ns input budget for ``ctl_*``. ``ctl_init``,
 ``ctl_load``, ``ctl_load_zone`` and ``ctl_hold`` are registers.
 
 The merger keeps ``ro_ready`` off the ``m_axis_tready`` input path with a

@@ -89,14 +89,13 @@ module sequencer (
   // START PULSES
   // ctl_rebase and ctl_readout are decoded from the pin registers rather than registered again,
   // because ts_ready must be low from the second edge after the pin register samples a frame end.
-  logic command;
+  // A sync pulse wins over a command on the same edge, so no APB decode lies on these paths to the lanes.
   logic start_readout;
   logic start_rebase;
   logic readout_restart;  // held frame end, started when the running readout ends
 
-  assign command       = cmd_bist_start || cmd_init || cmd_load;
-  assign start_readout = frame_end && (((state == IDLE) && !command) || (state == REBASE));
-  assign start_rebase  = boundary && (state == IDLE) && !command;
+  assign start_readout = frame_end && ((state == IDLE) || (state == REBASE));
+  assign start_rebase  = boundary && (state == IDLE);
   assign ctl_readout   = start_readout || readout_restart;
   assign ctl_rebase    = start_rebase;
 
@@ -137,7 +136,13 @@ module sequencer (
         end
 
         IDLE: begin
-          if (cmd_bist_start) begin
+          if (start_readout) begin
+            state <= READOUT;
+            guard <= GUARD_CYCLES;
+          end else if (start_rebase) begin
+            state <= REBASE;
+            guard <= GUARD_CYCLES;
+          end else if (cmd_bist_start) begin
             state    <= BIST;
             ctl_hold <= 1'b1;
           end else if (cmd_init) begin
@@ -148,12 +153,6 @@ module sequencer (
             state    <= INIT;
             guard    <= GUARD_CYCLES;
             ctl_load <= cmd_load_lanes;
-          end else if (start_readout) begin
-            state <= READOUT;
-            guard <= GUARD_CYCLES;
-          end else if (start_rebase) begin
-            state <= REBASE;
-            guard <= GUARD_CYCLES;
           end
         end
 
@@ -212,14 +211,14 @@ module sequencer (
     end
   end
 
-  assign idle         = (state == IDLE);
+  // Commands are taken only in the idle state with no pulse at the pin register.
+  assign idle         = (state == IDLE) && !subframe_q;
   assign rebase_busy  = (state == REBASE);
   assign readout_busy = (state == READOUT);
 
   // OVERRUN COUNTERS
-  // A pulse that meets a command in the idle state is counted, because the command wins.
-  assign count_subframe = boundary && ((state != IDLE) || command);
-  assign count_frame    = frame_end && ((state == READOUT) || (state == BIST) || (state == INIT) || ((state == IDLE) && command));
+  assign count_subframe = boundary && (state != IDLE);
+  assign count_frame    = frame_end && ((state == READOUT) || (state == BIST) || (state == INIT));
 
   logic subframe_clk;
   logic frame_clk;
