@@ -102,6 +102,7 @@ proc pin_xy {pin} {
 }
 
 set slow_nets {}
+set far_cells {}
 foreach pin [slow_clock_pins] {
     set net [get_nets -of_objects $pin]
     dict set slow_nets [get_full_name $net] $net
@@ -145,6 +146,9 @@ dict for {name net} $slow_nets {
         set input [[sta::sta_to_db_inst $feed] findITerm A]
         $input disconnect
         $input connect [sta::sta_to_db_net $source]
+    }
+    foreach pin $far {
+        lappend far_cells [get_cells -of_objects $pin]
     }
     puts "eco: $name, [llength $far] loads moved to [get_full_name $leaf] behind [get_full_name $feed]"
 }
@@ -253,6 +257,24 @@ check_net_count "electrical repair"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 repair_test_hold 0.03
+
+# HOLD BEHIND NEW CLOCK LEAVES
+# A register moved behind a far leaf gains a clock stage, whose routed wire the estimate undercounts. On
+# release build 4 the repair saw +0.036 ns at ff on u_bin_collar1/dout0_q SCD, and sign-off -0.088 ns at ff
+# and -0.137 ns at tt, a corner this session does not load. Data pins of those registers with less than
+# 0.25 ns of hold slack get a delay cell beside the pin, where setup has 1.5 ns to spare.
+foreach cell $far_cells {
+    foreach name {D SCD} {
+        set pin [get_pins -quiet [get_full_name $cell]/$name]
+        if {[llength $pin] != 1} continue
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $hold >= 0.25 || ($setup ne "INF" && $setup < 1.5)} continue
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [pin_xy $pin] -buffer_name far_leaf_hold -net_name far_leaf_hold
+        puts "eco: [get_full_name $pin] hold [format %.3f $hold] setup $setup, delay cell added"
+    }
+}
 report_state repaired
 check_net_count "timing repair"
 

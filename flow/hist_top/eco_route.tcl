@@ -43,9 +43,9 @@ if {![design_is_routed -verbose]} {
 write_db $build/8_1_eco_routed.odb
 
 # ANTENNAS
-# Up to two rounds of repair, each followed by a detailed route. Every detailed_route call reroutes what
+# Up to three rounds of repair, each followed by a detailed route. Every detailed_route call reroutes what
 # lost its wires, and only those nets can carry new violations.
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $reports/eco_antennas_round$round.rpt
     set violations [antenna_violations $reports/eco_antennas_round$round.rpt]
     if {[dict size $violations] == 0} break
