@@ -651,7 +651,10 @@ To run it:
 #. Read out or discard the frame, since a run destroys every count.
 #. Make sure the sequencer is idle (no rebase, readout, held frame end,
    initialization or zone load). Otherwise the start is refused with
-   ``apb_pslverr`` and has no effect.
+   ``apb_pslverr`` and has no effect. A start that reaches the ``clk``
+   domain in the cycle of a sync pulse is refused too, because the pulse
+   wins, so software should write it between sync pulses and retry on
+   ``apb_pslverr``.
 #. Write 1 to ``BIST_CTRL.START``. Every lane holds ``tsN_ready`` low, and
    sync pulses are counted as overruns until the lanes have initialized
    again.

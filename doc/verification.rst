@@ -847,8 +847,21 @@ limit of its own, since the crossing paths carry its effect.
 
 ``make flat-timing-fault`` times the same databases without and with
 ``tests/cases/flat_timing_late_lane_clock.tcl``, which clocks lane 2's
-registers 2.5 ns late. It passes when the run with the case fails and
-``ts2_ready`` loses at least 1.5 ns of setup slack.
+registers 2.5 ns late. It passes when the run with the case fails,
+``ts2_ready`` loses at least 1.5 ns of setup slack and ends negative, and the
+ready paths of the other three lanes keep their slack to within 0.05 ns.
+
+The port budgets are referred to the register nearest the mean clock arrival,
+and that register can be in lane 2 (``u_lane2/u_readout/count[0][22]`` at ss
+on release build 4). A late lane 2 would then carry the board's clock along,
+so ``ts2_ready`` kept its slack and the other lanes' timestamp inputs failed
+instead. The case therefore moves every budget that names such a register to
+the register outside lane 2 with the nearest clean arrival before it delays
+the lane, and writes the constraints before and after the move next to the
+results. On the release build 4 databases with extracted parasitics,
+``make flat-timing-fault`` moved the budgets to
+``u_lane3/u_ambient/oldest_data[19]`` (same arrival to 1 ps) and
+``ts2_ready`` went from +2.228 to -0.388 ns.
 
 Targets
 ~~~~~~~

@@ -34,7 +34,7 @@ cannot_run() {
 
 # FAULT RUN
 # Lane 2 clocked 2.5 ns late must fail the check and cost its ready output most of that in setup slack,
-# against a run of the same databases without the case.
+# against a run of the same databases without the case, while the other lanes' ready outputs keep theirs.
 if [ $fault = 1 ]; then
   rm -rf "$out"
   mkdir -p "$out"
@@ -47,13 +47,31 @@ if [ $fault = 1 ]; then
   [ $case_status != 2 ] || cannot_run "run with the case, see $out/late_lane.log"
   grep '^FAIL' "$out/late_lane.log"
   slack() {
-    awk '$1 == "path" && $2 == "timestamp_out" && $3 == "u_lane2" { print $4 }' "$1"
+    awk -v lane=$2 '$1 == "path" && $2 == "timestamp_out" && $3 == lane { print $4 }' "$1"
   }
-  before=$(slack "$out/clean/setup.txt")
-  after=$(slack "$out/late_lane/setup.txt")
+  before=$(slack "$out/clean/setup.txt" u_lane2)
+  after=$(slack "$out/late_lane/setup.txt" u_lane2)
   [ -n "$before" ] && [ -n "$after" ] || cannot_run "no ts2_ready path in one of the runs"
   echo "NOTE ts2_ready setup slack $before ns without the case, $after ns with it"
-  if [ $case_status = 1 ] && awk -v before="$before" -v after="$after" 'BEGIN { exit !(before - after >= 1.5 && after < 0) }'; then
+  arrival() {
+    awk '$1 == "skew" && $2 == "u_lane2" { print $5 }' "$1"
+  }
+  clean_arrival=$(arrival "$out/clean/setup.txt")
+  late_arrival=$(arrival "$out/late_lane/setup.txt")
+  [ -z "$clean_arrival" ] || [ -z "$late_arrival" ] \
+    || echo "NOTE lane 2 mean clock arrival $clean_arrival ns without the case, $late_arrival ns with it"
+
+  # The port budgets must keep the clock of the clean tree, so the other lanes' ready paths keep their slack.
+  moved=""
+  for lane in u_lane0 u_lane1 u_lane3; do
+    awk -v before="$(slack "$out/clean/setup.txt" $lane)" -v after="$(slack "$out/late_lane/setup.txt" $lane)" \
+      'BEGIN { exit !(before == "" || after == "" || before - after > 0.05 || after - before > 0.05) }' \
+      && moved="$moved $lane"
+  done
+  [ -z "$moved" ] || echo "FAIL ready path slack moved in$moved, so the case moved the port budgets' clock"
+
+  if [ $case_status = 1 ] && [ -z "$moved" ] \
+    && awk -v before="$before" -v after="$after" 'BEGIN { exit !(before - after >= 1.5 && after < 0) }'; then
     echo "PASS fault caught: lane 2 clocked 2.5 ns late"
     exit 0
   fi

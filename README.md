@@ -145,9 +145,6 @@ Open:
   tt; a hold round on the routed wires, or leaving register leaves of the
   collars unsplit, is next.
 - `hist_top` antennas: one net (ratio 476 against 400) after the round.
-- Flat timing's fault target missed its fault on release build 4: the late
-  lane clock failed the check but did not move the `ts2_ready` path it must
-  move. The cause is not found.
 - Flat utilization is 45.0%, just over the 45% bound, because of the antenna
   diodes and repair buffers.
 - Release 1.0: the clean `make signoff`, `make handoff` and `signoff run
