@@ -79,7 +79,8 @@
       "+test=resets +seed=3",
       "+test=limits",
       "+test=frames",
-      "+test=origins"
+      "+test=origins",
+      "+test=collisions"
     ]
   },
   "spec": "doc/plan.rst",

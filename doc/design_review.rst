@@ -213,3 +213,20 @@ the finding and its state at the commit that this file belongs to.
      - ``scripts/apb_bridge_checks.sh`` (a fresh request in the first cycle
        after the ``clk`` reset release fails the bound checker), bench run
        ``test=resets``; sign-off timing of the top
+   * - R18
+     - On the routed top of release build 4, setup at ss missed by 0.352 ns
+       on the path from ``u_apb_bridge/taken`` through the APB command decode
+       and ``u_sequencer`` over 2.5 mm to ``u_lane3/ctl_readout``. A command
+       in the idle state suppressed the start pulses, so ``ctl_readout`` and
+       ``ctl_rebase`` waited for the register file to decode every write.
+     - medium
+     - A sync pulse wins over a command that reaches the ``clk`` domain on
+       the edge that samples it. The idle flag offered to the register file
+       excludes a sampled pulse, so the command is refused with
+       ``apb_pslverr``, and the pulse starts its rebase or readout with no
+       overrun counted. No cycle is added to any command or start.
+     - bench run ``test=collisions`` (a boundary and a frame end at every
+       offset from -3 to +3 edges around the presentation of ``CTRL.INIT``
+       and ``ORIGIN_LOAD``, -1 to +1 for ``BIST_CTRL.START``; the offset 0
+       cases fail on the sequencer that let the command win); sign-off
+       timing of the top, not yet run at this RTL

@@ -259,6 +259,14 @@ Runs
        traffic, then a load refused during a rebase
      - R15
      -
+   * - ``+test=collisions``
+     - a boundary and then a frame end at every offset from -3 to +3 edges
+       around the edge that presents ``CTRL.INIT`` and ``ORIGIN_LOAD`` (zone
+       77, every lane), and from -1 to +1 around ``BIST_CTRL.START``, each
+       checked on ``apb_pslverr``, ``STATUS``, ``OVERRUN``, ``FRAME_COUNT``
+       and a readout against the model (below)
+     - R18
+     -
 
 The faults of the BIST run are: macro 1 word 341 bit 7 stuck at 1 on both
 ports, macro 2 word 163 bit 30 stuck at 0 on port 1, macro 5 word 127 bit 0
@@ -291,6 +299,48 @@ the 81 cycles around the zone's estimated commit (its share of the measured
 walk length) rotate between a leaving bin, the entering bin in the same ring
 slot and the far bin. The readout after each walk checks every count, and the
 run prints the longest latency of the second walk (6 cycles).
+
+Commands against sync pulses (R18)
+----------------------------------
+
+Offset 0 means that the sync pin register samples the pulse on the edge at
+which the bridge presents the command write to the register file. Up to
+offset 0 the write must end with ``apb_pslverr`` and change nothing, and the
+pulse must start its rebase or readout without an overrun. From offset 1 the
+command runs and the pulse is counted in ``OVERRUN``. ``BIST_CTRL.START``
+takes offsets -1 to +1 only, because every start that is taken costs a BIST
+run of about 10,300 cycles.
+
+Each case first sends 100 cycles of traffic and writes an ``INIT_ORIGIN``
+that no zone holds, so a command that runs when it should have been refused
+shows in the next readout. After the write the bench reads ``STATUS`` (rebase,
+readout, initialization or BIST busy), waits for that run to end, reads out
+a frame against the model (the pulse's own readout at a refused frame end),
+and checks ``OVERRUN``, ``FRAME_COUNT`` and ``CTRL``. The write log is off
+from the command to the end of its outcome, so a wrong outcome is reported
+first by the write's response.
+
+The presenting edge is not visible at the ports. Before each case the bench
+loads zone 127 of lane 0, whose ``ts0_ready`` is first sampled low four edges
+after the edge that presents the write, and so learns how many ``clk`` edges
+after its ``pclk`` setup edge a write is presented. The simulated clocks drift
+by about 2 ps per ``pclk`` cycle (three ``clk`` periods of 13.334 ns against
+40 ns), so the load starts only when its ``pclk`` edge lies at least 0.25 ns
+from a ``clk`` edge, and the command, about 20 ``pclk`` cycles later, is then
+presented after the same number of edges. Every ``CTRL.INIT`` and
+``ORIGIN_LOAD`` that is taken must also drop ``ts0_ready`` at the predicted
+edge. The method reads pins only and needs no probe that a netlist may lack,
+but it has not yet run on the netlists. The run passes at all 17 ``pclk``
+phases of the bench (seeds 1 to 17), and waited for a clear edge 0 to 11 times
+in each.
+
+A copy of the design with the sequencer of commit 4687c0a, under which the
+command won and the pulse was counted as an overrun, failed the run with
+17,678 errors, the first of them ``CTRL.INIT, boundary sampled at offset 0:
+apb_pslverr 0, expected 1`` (``signoff run signoff/hist_top.toml --only
+lock,design,bench -j 3`` on that copy, where the other eleven runs passed).
+Scratch builds of the same copy that ran only the offset 0 cases failed in
+all six on ``apb_pslverr`` and ``STATUS``, and one that left them out passed.
 
 Entering slots of a commit
 --------------------------
@@ -531,7 +581,9 @@ All runs together take about 13.5 s (``rtl_simulation_s`` of ``signoff run
 signoff/hist_top.toml --only lock,design,bench -j 4`` on a shared machine).
 The bench of commit f4adff0, without the checks that the Mutants section
 adds, gave 12.9 s in the same way just before. ``test=limits`` takes about
-5 s and ``test=directed`` about 3.6 s.
+5 s and ``test=directed`` about 3.6 s. With ``test=collisions`` added, the
+twelve runs gave 18.8 s at ``-j 3`` on a busier machine, where the eleven
+before it gave 17.6 s, and ``test=collisions`` itself took 1.6 to 1.7 s.
 
 APB bridge checker
 ------------------
@@ -1156,7 +1208,7 @@ Both levels draw their own mutants. ``signoff run signoff/hist_top.toml
 --only mutants -j 4`` takes about 7 minutes and puts mutants in any instance
 of the top. ``signoff run signoff/hist_lane.toml --only mutants -j 4`` takes
 about 5 minutes and puts them in ``u_lane0`` alone, with the same bench and
-the eleven runs of the top. The draws on the current RTL:
+the same runs as the top. The draws on the current RTL:
 
 .. list-table::
    :header-rows: 1

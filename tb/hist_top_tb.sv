@@ -163,6 +163,7 @@ module hist_top_tb;
   int          stream_other[4];       // second code taken in turn with the first, -1 for none
   bit          stream_pending[4];
   longint      sync_at;
+  bit          sync_at_frame;         // the scheduled pulse is a frame end
 
   bit          accept_enabled;
   longint      blocked_since;
@@ -227,6 +228,10 @@ module hist_top_tb;
   int          ready_percent;
   bit          previous_stalled;
   realtime     apb_setup_at;
+  longint      apb_setup_cycle;
+  realtime     clk_edge_at;
+  bit          ready_seen_high[4];
+  longint      ready_fell_at[4];      // last edge that sampled ts_ready low after high
   realtime     apb_done_at;
   logic [31:0] previous_data;
   logic        previous_last;
@@ -327,6 +332,7 @@ module hist_top_tb;
       return;
     end
     apb_setup_at = $realtime;
+    apb_setup_cycle = cycle;
     apb_psel <= #1 1'b1;
     apb_penable <= #1 1'b0;
     apb_pwrite <= #1 write;
@@ -980,6 +986,12 @@ module hist_top_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_edge_at = $realtime;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ready_seen_high[lane] && !ts_ready[lane])
+        ready_fell_at[lane] = cycle;
+      ready_seen_high[lane] = (ts_ready[lane] === 1'b1);
+    end
     sample_sync();
     if (finish_pending && cycle >= frame_edge + 2) begin
       model.finish_rebase(rebase_stopped);
@@ -999,7 +1011,7 @@ module hist_top_tb;
     drive_ready();
     if (sync_at > 0) begin
       sync_subframe <= (cycle + 1 == sync_at);
-      sync_frame <= 1'b0;
+      sync_frame <= sync_at_frame && (cycle + 1 == sync_at);
       if (cycle + 1 > sync_at)
         sync_at = 0;
     end
@@ -2266,6 +2278,204 @@ module hist_top_tb;
     expect_reg(FRAME_COUNT, 3);
   endtask
 
+  // COMMANDS AGAINST SYNC PULSES
+  // Each case places one sync pulse at an offset in edges from the edge that presents a command write.
+  // Up to offset 0 the command is refused and the pulse starts its rebase or readout, and after that
+  // the command runs and the pulse is counted as an overrun.
+  typedef enum int {CMD_INIT, CMD_LOAD, CMD_BIST} command_t;
+
+  localparam int      PRESENT_TO_READY = 4;   // presenting edge to the first edge that samples ts_ready low
+  localparam realtime PHASE_MARGIN = 0.25;
+  localparam int      COLLISION_ZONE = 77;
+
+  int collision_index;
+  int phase_waits;
+
+  task automatic wait_clear_phase();
+    realtime phase;
+    repeat (8) @(posedge pclk);
+    forever begin
+      @(posedge pclk);
+      phase = $realtime - clk_edge_at;
+      if (phase > PHASE_MARGIN && phase < clk_period - PHASE_MARGIN)
+        break;
+      phase_waits++;
+      repeat (50) @(posedge pclk);
+    end
+  endtask
+
+  // A zone load in lane 0 drops ts0_ready exactly PRESENT_TO_READY edges after the edge that presents
+  // its write, which gives the presenting edge from the pins. The clocks drift by about 2 ps a pclk
+  // cycle, so the load starts only with its pclk edge well clear of a clk edge, and the next write
+  // then presents the same number of edges after its own setup edge.
+  task automatic measure_presentation(output int edges);
+    wait_clear_phase();
+    ready_fell_at[0] = 0;
+    load_zone_origin(4'b0001, 127, init_origin);
+    edges = int'(ready_fell_at[0] - apb_setup_cycle) - PRESENT_TO_READY;
+  endtask
+
+  task automatic collision_case(input command_t command, input bit frame, input int offset);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic [31:0] status_mask;
+    logic [31:0] status_expected;
+    string       what;
+    string       pulse_name;
+    int          edges;
+    longint      presented;
+    bit          refused;
+    bit          error;
+    bit          abandoned;
+
+    case (command)
+      CMD_INIT: begin
+        address = CTRL;
+        data = 32'h3;
+        what = "CTRL.INIT";
+      end
+      CMD_LOAD: begin
+        address = ORIGIN_LOAD;
+        data = {20'b0, 4'b1111, 1'b0, 7'(COLLISION_ZONE)};
+        what = "ORIGIN_LOAD";
+      end
+      default: begin
+        address = BIST_CTRL;
+        data = 32'h1;
+        what = "BIST_CTRL.START";
+      end
+    endcase
+    pulse_name = "boundary";
+    if (frame)
+      pulse_name = "frame end";
+    what = $sformatf("%s, %s sampled at offset %0d", what, pulse_name, offset);
+    refused = (offset <= 0);
+
+    // counts in the zones, then an origin that no zone has
+    profile = PEAK;
+    set_load(1);
+    wait_cycles(100);
+    set_load(0);
+    profile = QUIET;
+    wait_cycles(10);
+    collision_index++;
+    init_origin = 3000 + 16 * collision_index;
+    write_reg(INIT_ORIGIN, init_origin);
+    measure_presentation(edges);
+    if (edges + offset < 3) begin
+      fail($sformatf("%s: the write presents %0d edges after its setup edge, too early to place the pulse", what, edges));
+      return;
+    end
+
+    // what the bench expects once the command is taken
+    if (!refused) begin
+      block_accepts();
+      if (command == CMD_BIST)
+        bist_running = 1;
+      else
+        init_running = 1;
+      if (command == CMD_LOAD) begin
+        load_zone = COLLISION_ZONE;
+        loaded_origin = init_origin;
+        for (int lane = 0; lane < 4; lane++) begin
+          load_pending[lane] = 1;
+          load_ready_seen[lane] = 0;
+        end
+      end else begin
+        model.initialize(init_origin);
+      end
+    end
+
+    // command and pulse
+    // The write log is off until the outcome is known, so that a wrong outcome is reported by the
+    // write's response and not first by the rebase checks of the log.
+    set_tracking(0);
+    repeat (8) @(posedge pclk);
+    ready_fell_at[0] = 0;
+    fork
+      apb(1, address, data, unused, error, abandoned);
+      begin
+        @(posedge pclk);
+        presented = cycle + edges;
+        sync_at_frame = frame;
+        sync_at = presented + offset;
+      end
+    join
+    if (error != refused)
+      fail($sformatf("%s: apb_pslverr %0d, expected %0d", what, error, refused));
+    if (sync_at != 0)
+      fail($sformatf("%s: the write ended before the pulse was sent", what));
+    sync_at_frame = 0;
+
+    // the pulse's run or the command's
+    read_reg(STATUS, status);
+    status_mask = 32'h1f;
+    if (refused)
+      status_expected = frame ? 32'h04 : 32'h02;
+    else if (command == CMD_INIT)
+      status_expected = 32'h01;
+    else if (command == CMD_LOAD) begin
+      status_expected = 32'h00;
+      status_mask = 32'h1e;
+    end else begin
+      status_expected = 32'h10;
+      status_mask = 32'h1e;
+    end
+    if ((status & status_mask) != status_expected)
+      fail($sformatf("%s: STATUS 0x%02h after the write, expected 0x%02h (mask 0x%02h)", what, status, status_expected, status_mask));
+    if (!refused && command != CMD_BIST && ready_fell_at[0] != presented + PRESENT_TO_READY)
+      fail($sformatf("%s: ts0_ready fell at edge %0d, %0d edges after the edge %0d predicted to present the write",
+                     what, ready_fell_at[0], ready_fell_at[0] - presented, presented));
+
+    if (refused && frame) begin
+      wait_readout(4000);
+    end else if (refused) begin
+      wait_rebase(what);
+    end else begin
+      if (command == CMD_BIST) begin
+        wait_status(BIST_BUSY, 0, 14000, what);
+        bist_running = 0;
+        init_running = 1;
+        expect_reg(BIST_STATUS, 32'h100);
+      end
+      wait_status(INIT_BUSY, 0, 1500, what);
+      init_running = 0;
+      accept_enabled = 1;
+      for (int lane = 0; lane < 4; lane++)
+        if (load_pending[lane]) begin
+          fail($sformatf("%s: lane %0d never dropped ts_ready for the load", what, lane));
+          load_pending[lane] = 0;
+        end
+    end
+    set_tracking(1);
+
+    // the zones, the overrun counts and the frames
+    if (!(refused && frame))
+      frame_end(4000);
+    check_overruns();
+    expect_reg(FRAME_COUNT, frames_done);
+    expect_reg(CTRL, 1);
+  endtask
+
+  task automatic run_collisions();
+    configure(4095, 1000, 11, 4);
+    set_peaks(24, -8);
+    collision_index = 0;
+    phase_waits = 0;
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int offset = -3; offset <= 3; offset++)
+        collision_case(CMD_INIT, frame, offset);
+      for (int offset = -3; offset <= 3; offset++)
+        collision_case(CMD_LOAD, frame, offset);
+      for (int offset = -1; offset <= 1; offset++)
+        collision_case(CMD_BIST, frame, offset);
+    end
+    expect_reg(BIST_STATUS, 32'h100);
+    $display("%0d commands against sync pulses, %0d waits of 50 pclk cycles for a pclk edge clear of clk", collision_index, phase_waits);
+  endtask
+
   // RESETS
   task automatic reset_case(input int kind, input bit write, input int offset, input int length);
     logic [31:0] data;
@@ -2496,6 +2706,7 @@ module hist_top_tb;
     walk_cycles = 8;
     focus_bin = '{-1, -1, -1, -1};
     sync_at = 0;
+    sync_at_frame = 0;
     stall_from = 0;
     stall_until = 0;
     ready_percent = 100;
@@ -2534,6 +2745,7 @@ module hist_top_tb;
       "limits":   run_limits();
       "origins":  run_origins();
       "frames":   run_frames();
+      "collisions": run_collisions();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(40);
