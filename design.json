@@ -24,6 +24,7 @@
     "rtl/top/apb_bridge.sv",
     "rtl/top/bist_ctrl.sv",
     "rtl/top/hist_top.sv",
+    "rtl/top/lane_start.sv",
     "rtl/top/merger.sv",
     "rtl/top/reg_file.sv",
     "rtl/top/sequencer.sv",

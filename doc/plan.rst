@@ -730,11 +730,16 @@ its flag within two cycles of ``ctl_init``, ``ctl_rebase`` or ``ctl_readout``.
 register to the edge at which the last lane drops ``sts_rebase_busy``.
 
 ``ctl_rebase`` and ``ctl_readout`` are decoded from the sync pin registers and
-the sequencer state, not registered again. A lane drops ``ts_ready`` on the
+the sequencer state, not registered again. Each lane takes them from its own
+``lane_start`` beside it, which holds copies of the two pin registers, of
+the idle and rebase state flags and of the held readout restart, loaded from
+the sequencer's next state on the same edges, so every lane's pulses equal
+the sequencer's own. The long wire to the far lane then ends at a register
+instead of running into the lane's 4.5 ns input budget. A lane drops ``ts_ready`` on the
 edge after it sees ``ctl_readout``, and that is the latest edge that keeps
 ``tsN_ready`` low from the second edge after the frame end is sampled. The
-decode reads only the pin registers and the state register, and has to fit
-the lanes' 4.5 ns input budget for ``ctl_*``. ``ctl_init``,
+decode is two gates deep and has to fit the lanes' 4.5 ns input budget for
+``ctl_*``. ``ctl_init``,
 ``ctl_load``, ``ctl_load_zone`` and ``ctl_hold`` are registers.
 
 The merger keeps ``ro_ready`` off the ``m_axis_tready`` input path with a

@@ -159,7 +159,6 @@ module hist_top (
 
   // SEQUENCER
   logic       ctl_init;
-  logic       ctl_rebase;
   logic       ctl_readout;
   logic       ctl_hold;
   logic [3:0] ctl_load;
@@ -187,12 +186,14 @@ module hist_top (
     .lane_rebase_busy  (lane_rebase_busy),
     .lane_readout_busy (lane_readout_busy),
     .ctl_init          (ctl_init),
-    .ctl_rebase        (ctl_rebase),
     .ctl_readout       (ctl_readout),
     .ctl_hold          (ctl_hold),
     .ctl_load          (ctl_load),
     .ctl_load_zone     (ctl_load_zone),
     .ctl_subframe      (ctl_subframe),
+    .idle_next         (seq_idle_next),
+    .rebase_next       (seq_rebase_next),
+    .restart_next      (seq_restart_next),
     .idle              (seq_idle),
     .init_busy         (seq_init_busy),
     .rebase_busy       (seq_rebase_busy),
@@ -202,6 +203,63 @@ module hist_top (
     .overrun_frame     (seq_overrun_frame),
     .frame_count       (seq_frame_count),
     .rebase_cycles     (seq_rebase_cycles)
+  );
+
+  // LANE START PULSES
+  // Each lane's rebase and readout pulses are decoded beside it, so the 2.5 mm to the far lane lies before a
+  // register and not on the path into the lane.
+  logic       seq_idle_next;
+  logic       seq_rebase_next;
+  logic       seq_restart_next;
+  logic [3:0] lane_ctl_rebase;
+  logic [3:0] lane_ctl_readout;
+
+  lane_start u_start0 (
+    .clk           (clk),
+    .rst_n         (clk_rst_n),
+    .sync_subframe (sync_subframe),
+    .sync_frame    (sync_frame),
+    .idle_next     (seq_idle_next),
+    .rebase_next   (seq_rebase_next),
+    .restart_next  (seq_restart_next),
+    .ctl_rebase    (lane_ctl_rebase[0]),
+    .ctl_readout   (lane_ctl_readout[0])
+  );
+
+  lane_start u_start1 (
+    .clk           (clk),
+    .rst_n         (clk_rst_n),
+    .sync_subframe (sync_subframe),
+    .sync_frame    (sync_frame),
+    .idle_next     (seq_idle_next),
+    .rebase_next   (seq_rebase_next),
+    .restart_next  (seq_restart_next),
+    .ctl_rebase    (lane_ctl_rebase[1]),
+    .ctl_readout   (lane_ctl_readout[1])
+  );
+
+  lane_start u_start2 (
+    .clk           (clk),
+    .rst_n         (clk_rst_n),
+    .sync_subframe (sync_subframe),
+    .sync_frame    (sync_frame),
+    .idle_next     (seq_idle_next),
+    .rebase_next   (seq_rebase_next),
+    .restart_next  (seq_restart_next),
+    .ctl_rebase    (lane_ctl_rebase[2]),
+    .ctl_readout   (lane_ctl_readout[2])
+  );
+
+  lane_start u_start3 (
+    .clk           (clk),
+    .rst_n         (clk_rst_n),
+    .sync_subframe (sync_subframe),
+    .sync_frame    (sync_frame),
+    .idle_next     (seq_idle_next),
+    .rebase_next   (seq_rebase_next),
+    .restart_next  (seq_restart_next),
+    .ctl_rebase    (lane_ctl_rebase[3]),
+    .ctl_readout   (lane_ctl_readout[3])
   );
 
   // READOUT MERGER
@@ -285,8 +343,8 @@ module hist_top (
     .cfg_ambient_shift (cfg_ambient_shift),
     .cfg_rebase_min    (cfg_rebase_min),
     .ctl_init          (ctl_init),
-    .ctl_rebase        (ctl_rebase),
-    .ctl_readout       (ctl_readout),
+    .ctl_rebase        (lane_ctl_rebase[0]),
+    .ctl_readout       (lane_ctl_readout[0]),
     .ctl_hold          (ctl_hold),
     .ctl_load          (ctl_load[0]),
     .ctl_load_zone     (ctl_load_zone),
@@ -331,8 +389,8 @@ module hist_top (
     .cfg_ambient_shift (cfg_ambient_shift),
     .cfg_rebase_min    (cfg_rebase_min),
     .ctl_init          (ctl_init),
-    .ctl_rebase        (ctl_rebase),
-    .ctl_readout       (ctl_readout),
+    .ctl_rebase        (lane_ctl_rebase[1]),
+    .ctl_readout       (lane_ctl_readout[1]),
     .ctl_hold          (ctl_hold),
     .ctl_load          (ctl_load[1]),
     .ctl_load_zone     (ctl_load_zone),
@@ -377,8 +435,8 @@ module hist_top (
     .cfg_ambient_shift (cfg_ambient_shift),
     .cfg_rebase_min    (cfg_rebase_min),
     .ctl_init          (ctl_init),
-    .ctl_rebase        (ctl_rebase),
-    .ctl_readout       (ctl_readout),
+    .ctl_rebase        (lane_ctl_rebase[2]),
+    .ctl_readout       (lane_ctl_readout[2]),
     .ctl_hold          (ctl_hold),
     .ctl_load          (ctl_load[2]),
     .ctl_load_zone     (ctl_load_zone),
@@ -423,8 +481,8 @@ module hist_top (
     .cfg_ambient_shift (cfg_ambient_shift),
     .cfg_rebase_min    (cfg_rebase_min),
     .ctl_init          (ctl_init),
-    .ctl_rebase        (ctl_rebase),
-    .ctl_readout       (ctl_readout),
+    .ctl_rebase        (lane_ctl_rebase[3]),
+    .ctl_readout       (lane_ctl_readout[3]),
     .ctl_hold          (ctl_hold),
     .ctl_load          (ctl_load[3]),
     .ctl_load_zone     (ctl_load_zone),

@@ -20,8 +20,10 @@ module sequencer (
   input  logic [3:0]  lane_readout_busy,
 
   output logic        ctl_init,
-  output logic        ctl_rebase,
   output logic        ctl_readout,
+  output logic        idle_next,        // next-state flags for the start registers beside each lane
+  output logic        rebase_next,
+  output logic        restart_next,
   output logic        ctl_hold,
   output logic [3:0]  ctl_load,         // one bit per lane
   output logic [6:0]  ctl_load_zone,
@@ -97,7 +99,6 @@ module sequencer (
   assign start_readout = frame_end && ((state == IDLE) || (state == REBASE));
   assign start_rebase  = boundary && (state == IDLE);
   assign ctl_readout   = start_readout || readout_restart;
-  assign ctl_rebase    = start_rebase;
 
   // STATE
   logic held_next;
@@ -110,6 +111,54 @@ module sequencer (
   assign readout_done = (state == READOUT) && lanes_done;
   assign rebase_done  = (state == REBASE) && (lanes_done || frame_end);
 
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      INIT: begin
+        if (lanes_done)
+          state_next = IDLE;
+      end
+
+      IDLE: begin
+        if (start_readout)
+          state_next = READOUT;
+        else if (start_rebase)
+          state_next = REBASE;
+        else if (cmd_bist_start)
+          state_next = BIST;
+        else if (cmd_init || cmd_load)
+          state_next = INIT;
+      end
+
+      REBASE: begin
+        if (start_readout)
+          state_next = READOUT;
+        else if (lanes_done)
+          state_next = IDLE;
+      end
+
+      READOUT: begin
+        if (lanes_done && !held_next)
+          state_next = IDLE;
+      end
+
+      BIST: begin
+        if (bist_finish)
+          state_next = INIT;
+      end
+
+      default: begin
+        state_next = INIT;
+      end
+    endcase
+  end
+
+  assign idle_next    = (state_next == IDLE);
+  assign rebase_next  = (state_next == REBASE);
+  assign restart_next = (state == READOUT) && lanes_done && held_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= INIT;
@@ -120,37 +169,25 @@ module sequencer (
       ctl_hold        <= 1'b0;
       ctl_load        <= '0;
     end else begin
+      state           <= state_next;
       ctl_init        <= 1'b0;
       ctl_load        <= '0;
-      readout_restart <= 1'b0;
+      readout_restart <= restart_next;
 
       if (guard != 2'd0) begin
         guard <= guard - 2'd1;
       end
 
       case (state)
-        INIT: begin
-          if (lanes_done) begin
-            state <= IDLE;
-          end
-        end
-
         IDLE: begin
-          if (start_readout) begin
-            state <= READOUT;
-            guard <= GUARD_CYCLES;
-          end else if (start_rebase) begin
-            state <= REBASE;
+          if (start_readout || start_rebase) begin
             guard <= GUARD_CYCLES;
           end else if (cmd_bist_start) begin
-            state    <= BIST;
             ctl_hold <= 1'b1;
           end else if (cmd_init) begin
-            state    <= INIT;
             guard    <= GUARD_CYCLES;
             ctl_init <= 1'b1;
           end else if (cmd_load) begin
-            state    <= INIT;
             guard    <= GUARD_CYCLES;
             ctl_load <= cmd_load_lanes;
           end
@@ -158,10 +195,7 @@ module sequencer (
 
         REBASE: begin
           if (start_readout) begin
-            state <= READOUT;
             guard <= GUARD_CYCLES;
-          end else if (lanes_done) begin
-            state <= IDLE;
           end
         end
 
@@ -169,26 +203,20 @@ module sequencer (
           if (lanes_done && held_next) begin
             guard           <= GUARD_CYCLES;
             frame_held      <= 1'b0;
-            readout_restart <= 1'b1;
-          end else if (lanes_done) begin
-            state <= IDLE;
-          end else begin
+          end else if (!lanes_done) begin
             frame_held <= held_next;
           end
         end
 
         BIST: begin
           if (bist_finish) begin
-            state    <= INIT;
             guard    <= GUARD_CYCLES;
             ctl_hold <= 1'b0;
             ctl_init <= 1'b1;
           end
         end
 
-        default: begin
-          state <= INIT;
-        end
+        default: ;
       endcase
     end
   end
