@@ -230,3 +230,19 @@ the finding and its state at the commit that this file belongs to.
        and ``ORIGIN_LOAD``, -1 to +1 for ``BIST_CTRL.START``; the offset 0
        cases fail on the sequencer that let the command win); sign-off
        timing of the top, not yet run at this RTL
+   * - R19
+     - On the routed top-6, with R18 in place, setup at ss still missed by
+       0.085 ns from ``u_sequencer/frame_q`` to ``u_lane3/ctl_readout``, and
+       flat timing read -0.465 ns into ``u_lane3/u_rebase/full_zone[6]``.
+       The sequencer sits above ``u_lane0`` and ``u_lane1``, so the decode
+       waited for 0.7 mm of wire from the sync pin register and then drove
+       2.2 mm to the far lane's pin, 4.6 ns before the lane's own 3.5 ns.
+     - medium
+     - Each lane takes its start pulses from its own ``lane_start``, with
+       copies of the two sync pin registers, the idle and rebase flags and
+       the readout restart, loaded from the sequencer's next state on the
+       same edges. The pulses equal the sequencer's own on every cycle, and
+       no cycle is added.
+     - every bench run (the lanes start from the copies, and the sequencer
+       and merger from its own registers); sign-off timing and flat timing
+       of the top in the release run
