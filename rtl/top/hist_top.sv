@@ -169,6 +169,10 @@ module hist_top (
   logic [3:0] lane_readout_busy;
   logic [3:0] lane_ro_paused;
 
+  logic       seq_idle_next;
+  logic       seq_rebase_next;
+  logic       seq_restart_next;
+
   sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (clk_rst_n),
@@ -208,11 +212,9 @@ module hist_top (
   // LANE START PULSES
   // Each lane's rebase and readout pulses are decoded beside it, so the 2.5 mm to the far lane lies before a
   // register and not on the path into the lane.
-  logic       seq_idle_next;
-  logic       seq_rebase_next;
-  logic       seq_restart_next;
   logic [3:0] lane_ctl_rebase;
   logic [3:0] lane_ctl_readout;
+
 
   lane_start u_start0 (
     .clk           (clk),
