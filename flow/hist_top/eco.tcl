@@ -177,6 +177,14 @@ foreach pin $partition_pins {
 }
 set reach 600
 dict for {name net} $long_nets {
+    # The driver gets a buf_8 beside it first, so that no segment before a repeater is left on a register
+    # output. On top-7, ctl_load_zone[5] drove 417 fF up to its repeater, and two repeaters saw up to 2.2 ns.
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
+      -load_pins [get_pins -of_objects $net -filter "direction == input"] -location [pin_xy $driver] \
+      -buffer_name long_net_driver -net_name long_net_driver]
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     set count 0
     while {$count < 6} {
         set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -201,15 +209,7 @@ dict for {name net} $long_nets {
         set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
         incr count
     }
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {$count == 0 && [llength $driver] == 1} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net \
-          -load_pins [get_pins -of_objects $net -filter "direction == input"] -location [pin_xy $driver] \
-          -buffer_name long_net_driver -net_name long_net_driver
-        puts "eco: $name, no load beyond $reach um, buf_8 beside its driver"
-        continue
-    }
-    puts "eco: $name, $count repeaters"
+    puts "eco: $name, buf_8 beside its driver and $count repeaters"
 }
 check_net_count "clock and long net buffers"
 
