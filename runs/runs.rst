@@ -383,6 +383,36 @@ was streamed.
      - clean
      - 149,725 um2
      - release-4.rst
+   * - top-6
+     - hist_top
+     - GDS and whole sign-off run on release build 4's partition, RTL with the pulse winning over a command (R18), delay cells behind new clock leaves and a third antenna round (scripts of commit 76c381d, 4 threads)
+     - -0.085 (sign-off, 1 endpoint)
+     - -0.085
+     - +0.042 (sign-off)
+     - 0
+     - DRC clean, 0 antenna nets; 13 slew pins on one net
+     - 113,100 um2 top cells
+     - release-1.0.rst
+   * - top-7
+     - hist_top
+     - as top-6 with the lane start registers (R19), commit 1a88acf, 4 threads; flat timing +0.287
+     - +0.292 (sign-off)
+     - 0
+     - +0.029 (sign-off)
+     - 0
+     - DRC clean, 0 antenna nets; 6 slew pins and 1 capacitance pin on repeater chains
+     - 111,100 um2 top cells, 45.0% flat
+     - release-1.0.rst
+   * - top-8
+     - hist_top
+     - top-7's routed database through the repair round of commit ebf051b (a buf_8 beside the driver of every long net into a partition), 4 threads; flat timing +0.258
+     - +0.292 (sign-off)
+     - 0
+     - met (sign-off; the figure was lost with the machine)
+     - 0
+     - DRC clean, 0 antenna nets, electrical limits met
+     - 159,375 um2 top cells with diodes, 45.0% flat
+     - release-1.0.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
