@@ -121,12 +121,12 @@ signoff:
 	status=0; \
 	signoff run signoff/hist_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/hist_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
-	$(MAKE) --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
-	$(MAKE) --no-print-directory flat-timing-fault || status=1; \
-	$(MAKE) --no-print-directory targets targets-fault || status=1; \
-	$(MAKE) --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
-	$(MAKE) --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
+	$(MAKE) -k --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
+	$(MAKE) -k --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
+	$(MAKE) -k --no-print-directory flat-timing-fault || status=1; \
+	$(MAKE) -k --no-print-directory targets targets-fault || status=1; \
+	$(MAKE) -k --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
+	$(MAKE) -k --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
 	exit $$status
 
 # CI

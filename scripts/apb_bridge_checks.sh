@@ -48,6 +48,8 @@ if [ $fault = 1 ]; then
 fi
 
 # BUILD
+# The bench compiles at -O0, because gcc takes about 19 minutes on its 10 MB main file at the default -Os
+# and 85 s at -O0, while the three runs still take about 8 s each.
 packages=()
 others=()
 for file in "${bench[@]}"; do
@@ -57,7 +59,7 @@ for file in "${bench[@]}"; do
   esac
 done
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --Mdir "$build/obj" --top-module hist_top_tb -o bench \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -j 4 --Mdir "$build/obj" --top-module hist_top_tb -o bench \
   -Itb -Irtl/lane -Irtl/lib -Irtl/top \
   rtl/lane/lane_pkg.sv "${packages[@]}" tb/models/*.sv "$build/sdlclkp.sv" \
   $(printf '%s\n' "${rtl[@]}" | grep -v '^rtl/lane/lane_pkg.sv$') "${others[@]}" tb/apb_bridge_checks.sv \
@@ -80,4 +82,15 @@ for plusargs in "${runs[@]}"; do
     missed=1
   fi
 done
-exit $missed
+if [ $fault = 0 ]; then
+  exit $missed
+fi
+
+# FAULT VERDICT
+# Like the other fault targets, this one passes when the checker reports the bad bridge.
+if [ "$summary" != "apb_bridge_checks: 0 failures" ]; then
+  echo "PASS fault caught: $summary on the bridge whose live flop waits 63 more edges"
+  exit 0
+fi
+echo "FAIL fault missed: the checker reported nothing on the bridge whose live flop waits 63 more edges"
+exit 1

@@ -31,7 +31,7 @@ step() {
 # judged in the whole runs of make signoff.
 step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,mutants,coverage
 step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench,coverage
-step apb_checks make --no-print-directory apb-checks
+step apb_checks make --no-print-directory apb-checks apb-checks-fault
 
 # FOUR-STATE RESET
 step reset_x make --no-print-directory reset-x reset-x-fault
