@@ -229,7 +229,7 @@ the finding and its state at the commit that this file belongs to.
        offset from -3 to +3 edges around the presentation of ``CTRL.INIT``
        and ``ORIGIN_LOAD``, -1 to +1 for ``BIST_CTRL.START``; the offset 0
        cases fail on the sequencer that let the command win); sign-off
-       timing of the top, not yet run at this RTL
+       timing of the top in release 1.0
    * - R19
      - On the routed top-6, with R18 in place, setup at ss still missed by
        0.085 ns from ``u_sequencer/frame_q`` to ``u_lane3/ctl_readout``, and
@@ -245,4 +245,6 @@ the finding and its state at the commit that this file belongs to.
        no cycle is added.
      - every bench run (the lanes start from the copies, and the sequencer
        and merger from its own registers); sign-off timing and flat timing
-       of the top in the release run
+       of the top in release 1.0. No region holds the copies, and the placer
+       put three of them together above the gap between lanes 1 and 2, so
+       the wire to the far lane remains, now behind a register

@@ -14,19 +14,23 @@ The behaviour at the ports and the register map are in "Interface of
 hist_top", and the floorplan and budgets are derived in "Histogram engine:
 specification".
 
-Every figure here was measured on release build 2 (run record "Release build
-2: the top on the signed-off partition"), the RTL of commit 7b73f6e built to
-GDS at both levels in one build folder, and each table names the report or
-session that gave it. Paths under ``build/`` are those of that folder. The
-figures will be replaced by those of the release run. Release build 2 is not
-signed off, and its misses are listed at the end.
+Every figure here was measured on release 1.0 (run record "Release 1.0"):
+``make signoff`` at commit 88af2c2 in a build folder that began empty,
+which built both levels from synthesis to GDS, ran the whole ``signoff`` run
+of each level (SIGNOFF PASS at both) and then the project's own scripts.
+Each table names the report or session that gave its figures, and paths
+under ``build/`` are those of that folder. Figures that ``signoff`` does not
+report come from the final databases of both levels, read in our own
+OpenROAD sessions or by the project's own scripts, which we ran on the
+build folder with their outputs elsewhere.
 
 Hand-off files
 --------------
 
 ``make handoff`` reads the final results of both levels and writes every
 view into ``build/handoff/``, with a ``listing.txt`` of file, size and
-contents. It fails when a view is missing or empty.
+contents. It fails when a view is missing or empty. ``make signoff`` does not
+run it. On release 1.0 it wrote all 41 views listed below in 2 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +69,10 @@ Pins of hist_top
 The 256 signal pins are on met2 (0.14 by 0.485 um, 0.92 um apart) on the
 south and north edges and on met3 (0.8 by 0.3 um, 1.36 um apart) on the west
 edge. The east edge carries supply pins only. Positions are pin centres from
-the die's lower-left corner, read from ``build/hist_top/10_final.odb``.
-``place_pins`` chose the bit order inside each region, and the table gives it
-as placed.
+the die's lower-left corner, read from ``build/hist_top/10_final.odb``. The
+floorplan script gives each interface its edge and span
+(``flow/hist_top/floorplan.tcl``, section PINS), ``place_pins`` chose the
+order inside each span, and the table gives it as placed.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +132,9 @@ Pins of hist_lane
 The partition is only seen inside ``hist_top``, but its abstract
 (``build/hist_lane/hist_lane.lef``, 720 by 361.76 um) sets the channels
 around it. It obstructs li1 to met4 over its whole area, so only met5 crosses
-it. Signal pins are on met2 (0.14 by 0.49 um) on the south and north edges and
-on met3 (0.8 by 0.3 um) on the west edge. Positions are from the partition's
-lower-left corner.
+it. Signal pins are on met2 (0.14 by 0.485 or 0.49 um) on the south and
+north edges and on met3 (0.8 by 0.3 um) on the west edge. Positions are from
+the partition's lower-left corner, read from release 1.0's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +225,14 @@ die edges (``flow/hist_top/pdn.tcl``, section FEED POINTS):
      - 142 strap ends, 71 on each edge
      - y = 19.04 + 27.2 k um, k = 0 to 70
 
-The top's sign-off feeds each net at exactly these pins as ideal sources
-(``[power]`` in the top's sign-off configuration), as the chip grid will. A
-chip grid must reach every strap end on both edges. One that feeds fewer ends
-changes the drop, which must then be computed again.
+The top's sign-off feeds each net at exactly these pins as ideal sources, as
+the chip grid will (the ``ir`` check feeds a net over its block pins on their
+highest layer). A chip grid must reach every strap end on both edges. One
+that feeds fewer ends changes the drop, which must then be computed again.
 
 The specification shares the 3% limit per rail out as 1% inside a partition
-and 2% at the top. The static drops of release build 2, from the ``ir`` check
-of each level's whole sign-off run:
+and 2% at the top. Each level's static drop is judged by the ``ir`` check of
+its whole sign-off run, at tt and the power of the bench's workload.
 
 .. list-table::
    :header-rows: 1
@@ -244,67 +249,82 @@ of each level's whole sign-off run:
      - 5.84 mW
    * - ``hist_top``, each partition and SRAM as a load on its pins
      - 2% (36 mV)
-     - 8.25 mV (0.46%), at ``u_bin_collar1``'s ``vccd1``
-     - 7.63 mV (0.42%), at ``u_bin_collar1``'s ``vssd1``
-     - 125.5 mW (estimate)
-   * - both at a partition register
-     - 3% (54 mV)
-     - 2.7 mV (2.58 mV at ``u_lane1``'s straps and 0.11 mV inside)
-     - 2.5 mV
-     -
+     - 8.29 mV (0.46%)
+     - 7.67 mV (0.43%)
+     - 125.9 mW (an estimate, 92.2 mW of it in the SRAMs)
 
-Sources: ``build/signoff/hist_lane/ir/VDD.log`` and ``VSS.log``,
-``build/signoff/hist_top/ir/VDD.log``, ``VSS.log`` and the two
-``*.voltage.csv`` files. The top's 125.5 mW (about 70 mA) holds 92.2 mW for
-the SRAMs (the typical Liberty's internal power plus the specification's
-10 mW per 512x32 and 6 mW per 256x32), 23.4 mW for the four partitions from
-their own workload run, and 9.9 mW of top cells.
+The figures are the worst rows of ``build/signoff/<level>/ir/VDD.voltage.csv``
+and ``VSS.voltage.csv`` and the power of each level's ``power`` check. The
+top's worst drop is at ``u_bin_collar1``'s ``vccd1``. The drops of the two
+levels add at a partition register: the top's drop at the partition's straps
+(row ``u_laneN`` of the top's file, worst 2.61 mV at ``u_lane1``) plus the
+partition's own worst drop (0.11 mV), 2.72 mV or 0.15% of the rail against
+its 3%.
 
 Clocks
 ------
 
 Both clock pins are on the west edge, level with the partitions. The top's
-``clk`` tree is built in parts (``flow/hist_top/cts.tcl``), and the final
-database holds:
+``clk`` tree is built in parts at the clock tree stage
+(``flow/hist_top/cts.tcl``), the partition pins are balanced once more on
+global-route parasitics (``flow/hist_top/balance.tcl``), and the repair round
+on extracted parasitics (``flow/hist_top/eco.tcl``) adds buffers behind slow
+leaves. The final database holds:
 
-- a spine along the state read band at y of about 1,045 um, with a
+- a spine along the state read band at y of about 1,047 um, with a
   ``clkbuf_16`` root beside the pin and three ``clkinv_16`` stages every
-  750 um eastwards;
-- 27 region taps, on a grid of eight columns and the four bands of the
-  macro stack, 10 for registers and 17 for the clock gates. Each tap has a
+  750 um eastwards (``clk_spine_*``);
+- 25 region taps, on a grid of eight columns and the four bands of the
+  macro stack, 10 for registers and 15 for the clock gates. Each tap has a
   feeder on the spine (``clkbuf_16``, or ``clkinv_8`` where the spine has
   inverted an odd number of times) and a ``clkbuf_8`` at the region's
-  centre, below which the tree builder made the region's own tree;
+  centre, below which the tree builder made the region's own tree (221
+  buffers on ``clk`` and 7 on ``pclk``);
 - a partition chain from its own ``clkbuf_16`` root at the pin, with a
   ``clkinv_16`` stage and a feeder 12 um below each partition's ``clk`` pin,
-  lanes 0 to 3 from west to east. It drives each partition's pin early by the
-  partition's insertion delay (2.578 ns at ss, the ``max_clock_tree_path`` of
-  its view), so that partition registers, top registers and SRAM clock pins
-  are balanced;
+  lanes 0 to 3 from west to east. The clock tree stage drives each
+  partition's pin early by the partition's insertion delay (2.578 ns at ss,
+  the ``max_clock_tree_path`` of its view) on placement estimates. The
+  balance stage then puts delay cells ahead of the feeders on global-route
+  parasitics until the partition's registers see the clock with the mean of
+  the top's registers, five ``clkbuf_2`` (``clk_lane_delay_*``) in release
+  1.0, which took the partitions from 4.725 to 4.836 ns to 4.968 to
+  5.074 ns against a top mean of 5.073 ns at ss
+  (``build/hist_top/reports/balance.rpt``);
 - one ``clkbuf_8`` for each of the 16 SRAM clock pins, beside the driver of
   the nearest leaf net of ungated flops;
-- 80 ``clkbuf_8`` that split leaf nets for clock pin slew, and 36 clock gates
-  (``sdlclkp_4``), of which the 19 that stood more than 50 um from their
-  registers were moved to the registers' centre;
-- 166 delay cells (51 ``clkdlybuf4s50_2``, 11 ``clkdlybuf4s25_2``,
-  18 ``clkdlybuf4s18_2``, 86 ``clkbuf_2``): 100 that balance the branches,
-  62 on early leaf nets and 4 at the ``pclk`` pin. The last ones delay the
-  ``pclk`` tree to the mean ``clk`` arrival at ss, because the test modes time
-  the bridge crossings as ordinary paths between the two clocks.
+- 132 ``clkbuf_8`` (``clock_split_*``) that split 31 leaf nets with over
+  0.19 ns of slew at ss or with sinks spread over more than 200 um, and 36
+  clock gates (``sdlclkp_4``), of which the 24 that stood more than 50 um
+  from their registers were moved to the registers' centre;
+- 174 delay cells of the clock tree stage (``clk_delay_*``: 44
+  ``clkdlybuf4s50_2``, 13 ``clkdlybuf4s25_2``, 16 ``clkdlybuf4s18_2`` and
+  101 ``clkbuf_2``), of which 91 balance the branches, 79 sit on early leaf
+  nets and 4 at the ``pclk`` pin. The last ones delay the ``pclk`` tree to
+  the mean ``clk`` arrival at ss, because the test modes time the bridge
+  crossings as ordinary paths between the two clocks;
+- from the repair round, five leaf nets whose far loads (more than 150 um
+  from the driver) saw over 0.20 ns of clock slew at ss on extracted
+  parasitics, 34 clock pins in all. Their far loads hang on a ``clkbuf_4``
+  (``clk_far_leaf*``) at their centre, fed by a ``clkbuf_8``
+  (``clk_far_feed*``) beside the leaf driver, from the driver's own input
+  where that is a buffer, so the far registers keep their depth in the tree.
+  Four of the five are leaves of the collars' ``read0`` clock gates.
 
-At the clock tree stage the branches came out at 4.693 to 4.869 ns at ss on
-placement parasitics (``build/hist_top/logs/cts.log``). Clock nets route on
-met3 to met5 without non-default rules.
+At the clock tree stage the branches came out at 4.709 to 4.869 ns at ss on
+placement parasitics, with the ``pclk`` registers at 4.858 ns against
+4.847 ns for ``clk`` (``build/hist_top/logs/cts.log``).
 
-We measured the arrivals on the final database, in one OpenROAD session per
-corner. Each session read the corner's standard-cell Liberty, the SRAMs'
-typical views and the partition's view of that corner, then
-``build/hist_top/10_final.odb``, ``build/hist_top/hist_top_<corner>.spef`` and
-``constraints/hist_top/func.sdc`` with the tree marked built, and took the
-rise arrival at every register clock pin with the derates removed
-(``unset_timing_derate``). The means at the top's registers equal the
-``clock_arrival`` figures of the top's sign-off run. Times are in ns from the
-clock pin.
+Clock nets route on met3 to met5 without non-default rules.
+
+We measured the insertion delay of ``clk`` and ``pclk`` on the final
+database, in one OpenROAD session per corner. Each session read the
+corner's standard-cell Liberty, the SRAMs' typical views and the partition's
+view of that corner, then ``build/hist_top/10_final.odb``,
+``build/hist_top/hist_top_<corner>.spef`` and ``constraints/hist_top/func.sdc``
+with the tree marked built, and took the rise arrival at every register
+clock pin with the derates removed (``unset_timing_derate``). Times are in
+ns from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -313,39 +333,87 @@ clock pin.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, 1,233 top register pins (min, mean, max)
-     - 4.521, 4.829, 5.529
-     - 2.507, 2.688, 3.099
-     - 1.659, 1.782, 2.031
+   * - ``clk``, 1,254 top register pins (min, mean, max)
+     - 4.501, 4.918, 6.850
+     - 2.480, 2.739, 3.803
+     - 1.638, 1.808, 2.462
    * - ``clk``, 16 SRAM clock pins
-     - 4.872 to 5.562
-     - 2.722 to 3.134
-     - 1.815 to 2.087
+     - 5.028 to 5.938
+     - 2.810 to 3.318
+     - 1.864 to 2.175
    * - ``clk``, four partition ``clk`` pins
-     - 1.918 to 2.014
-     - 1.114 to 1.166
-     - 0.735 to 0.778
-   * - ``clk``, partition registers (pin plus the view's min and max tree
-       path)
-     - 3.811 to 4.592
-     - 2.165 to 2.598
-     - 1.440 to 1.728
+     - 2.098 to 2.277
+     - 1.197 to 1.314
+     - 0.795 to 0.877
+   * - ``clk``, partition registers (pin plus the view's min and max tree path)
+     - 3.991 to 4.855
+     - 2.248 to 2.746
+     - 1.499 to 1.828
    * - ``pclk``, 69 register pins (min, mean, max)
-     - 4.444, 4.511, 4.601
-     - 2.468, 2.496, 2.531
-     - 1.643, 1.658, 1.674
+     - 4.546, 4.613, 4.692
+     - 2.519, 2.547, 2.575
+     - 1.668, 1.684, 1.697
 
-The SDC's 5% derate moves these by 5% either way. At ss, for example, the top
-registers see ``clk`` at 4.747 to 5.806 ns late and 4.295 to 5.253 ns early.
-Flat timing of the same build, with the partition's netlist and SPEF and the
-derates, puts the partition registers at 4.09 to 4.91 ns late at ss and 1.39
-to 1.66 ns early at ff (``build/flat_timing/setup.txt`` and ``hold.txt``).
+The SDC's 5% derate moves these by 5% either way. At ss, for example, the
+top registers see ``clk`` at 4.726 to 7.193 ns late and 4.276 to 6.508 ns
+early. The latest top registers are the BIST capture registers
+``dout0_q`` of ``u_bin_collar2`` (6.85 ns at ss), behind its ``read0`` clock
+gate and a far-leaf buffer of the repair round. 37 top register pins are
+over 5.6 ns at ss, and all the others lie within 0.7 ns of the mean.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. To use the budgets as given, the chip
 clocks its own registers on these paths that much after the block's clock
-pin (4.83 ns for ``clk`` and 4.51 ns for ``pclk`` at ss), or it adds the
-difference to the budgets.
+pin (4.92 ns for ``clk`` and 4.61 ns for ``pclk`` at ss, 2.74 and 2.55 ns
+at tt, 1.81 and 1.68 ns at ff), or it adds the difference to the budgets.
+
+Cells added after routing
+-------------------------
+
+The repair round (``flow/hist_top/eco.tcl`` and ``eco_route.tcl``) works on
+the routed top with extracted parasitics at ss and ff, and its cells are
+part of the final netlist. A change to the block at chip level must keep
+them, since each answers a figure that the placement estimate missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - names
+     - count
+     - reason
+   * - ``clkbuf_8`` and ``clkbuf_4`` on far clock loads
+     - ``clk_far_feed*``, ``clk_far_leaf*``
+     - 5 of each
+     - clock pin slew (see Clocks)
+   * - ``dlygate4sd3_1`` on data and scan inputs of the registers behind a
+       new far leaf
+     - ``far_leaf_hold*``
+     - 29
+     - The new clock stage makes those registers later, and its routed wire
+       is undercounted by the estimate that repair uses. Each pin with less
+       than 0.25 ns of estimated hold slack and 1.5 ns of setup to spare gets
+       one (collar ``dout0_q`` and ``u_test`` registers).
+   * - ``buf_8`` beside the driver of a long net into a partition pin, and
+       ``buf_8`` repeaters on it
+     - ``long_net_driver*``, ``long_net_repeater*``
+     - 46 and 18
+     - partition input slew (see Partition budgets); 14 of the nets are
+       command nets of the sequencer and the ``lane_start`` blocks
+   * - ``buf_2`` beside an SRAM or partition input pin
+     - ``eco_diode_buffer_*``, ``eco_route<n>_diode_buffer_*``
+     - 23
+     - antenna rule on a pin whose long met4 wire diodes could not protect
+   * - ``diode_2``
+     - ``ANTENNA_*``, ``eco_diode_*``, ``eco_route<n>_diode_*``
+     - 5,978: 4,821 at global route, 779 in the repair round and 378 in
+       the three antenna rounds after its detailed route
+     - antenna rule
+
+The antenna nets went from 107 after the first detailed route to 18 after
+the repair round's route, then 5, 4 and none after its three antenna rounds
+(``build/hist_top/reports/eco_antennas_round<n>.rpt`` and
+``eco_antennas.rpt``).
 
 Port budgets of hist_top
 ------------------------
@@ -354,10 +422,11 @@ The outside delays are the specification's, from the top's limits and
 ``constraints/hist_top/common.sdc``. What is left inside is the period less
 the setup uncertainty and the outside delay, before the capture register's
 setup and the 5% derate. Every input is driven by a ``buf_4`` and every
-output loaded with 10 fF, and every ``-min`` delay is 0.0 ns. The slack is the
-worst of the top's sign-off run at ss (setup) and ff (hold), in the
-functional mode and for the last row in the shift mode
-(``build/signoff/hist_top/timing/<mode>/<corner>/sta.tsv``).
+output loaded with 10 fF, and every ``-min`` delay is 0.0 ns. The slack is
+the worst of the group at ss (setup) and ff (hold), from our own sessions on
+the final database and SPEF with the SDC of the mode (the functional mode,
+and for the last row the shift mode), because the whole sign-off run reports
+only the worst path of each mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -372,51 +441,52 @@ functional mode and for the last row in the shift mode
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +0.337 ns (``ts3_valid``)
-     - +0.397 ns
+     - +0.241 ns (``ts2_code[2]``)
+     - +0.309 ns
    * - ``tsN_ready`` out
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +2.558 ns
-     - +0.372 ns
+     - +2.363 ns
+     - +0.384 ns
    * - ``m_axis_tready`` in
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +2.799 ns
-     - +0.262 ns
+     - +3.216 ns
+     - +0.267 ns
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +4.988 ns
-     - +0.463 ns
+     - +5.154 ns
+     - +0.398 ns
    * - ``sync_subframe``, ``sync_frame`` in
      - ``clk``
      - 6.7 ns
      - 6.233 ns
-     - +4.030 ns
-     - +0.181 ns
+     - +3.080 ns
+     - +0.295 ns
    * - ``apb_*`` in and out
      - ``pclk``
      - 18.0 ns
      - 20.8 ns
-     - +16.567 ns
-     - +0.092 ns
+     - +16.630 ns
+     - +0.091 ns
    * - ``scan_in``, ``scan_out``, bits 18 to 0 on ``clk`` and bit 19 on
        ``pclk``
      - ``clk``, ``pclk``
      - 6.7 ns, 20.0 ns
      - 6.233 ns, 18.8 ns
-     - +1.372 ns
-     - +0.066 ns
-   * - every port in the shift and capture modes
+     - +0.625 ns
+     - +0.123 ns
+   * - every port in the shift mode (capture was not timed in our
+       sessions)
      - both, 50 ns
      - 25.0 ns
      - 23.5 ns
-     - +9.528 ns (``rst_n``)
-     - +0.066 ns
+     - +12.876 ns (``rst_n``)
+     - +0.091 ns (``apb_penable``)
 
 The scan ports carry nothing in the functional mode, so the project gives
 them half a period each way there. The two resets are bounded, not budgeted
@@ -488,10 +558,29 @@ synchronizer passes its pin straight through in test mode. The other pins
 keep their functional values. The rows that end at an SRAM pin rest on the
 typical SRAM view and are estimates.
 
-Flat timing of release build 2 checks both sides together. The table gives
-the worst of the four lanes in the functional mode, from ``make flat-timing``
-on the extracted SPEF of both levels (``build/flat_timing/setup.txt`` and
-``hold.txt``):
+The ``ctl_*`` row assumes a register up to 2.5 mm from the far lane.
+``ctl_rebase`` and ``ctl_readout`` come from a ``lane_start`` block for each
+lane (``u_start0`` to ``u_start3``, review row R19), which holds copies of
+the sequencer's sync pin, idle, rebase and restart registers and decodes the
+pulses two gates from them. No region holds these blocks, and the placer put
+``u_start0`` beside the command pins of ``u_lane0`` and ``u_start1`` to
+``u_start3`` together at x 1,387 to 1,446 um, beside those of ``u_lane1``.
+The wires after the decode therefore run about 0.8 mm to ``u_lane2`` and
+1.5 mm to ``u_lane3``. On the final database and SPEF at ss the worst of
+these paths, ``u_start3/rebase`` to ``u_lane3/ctl_readout``, meets with
+3.40 ns to spare against the partition's view, from our own session.
+
+Every net into a partition pin that the repair round found
+within 0.2 ns of its setup, and every ``ctl_*`` net with over 0.25 ns of
+slew at its pin, gets a ``buf_8`` beside its driver and ``buf_8`` repeaters
+until every load lies within 600 um of its driver (see Cells added after
+routing), because the partition's setup time grows with the slew at its pin.
+
+Flat timing checks both sides together. The table gives the worst of the
+four lanes in the functional mode, from ``scripts/flat_timing.sh`` (the
+script of ``make flat-timing``), which we ran on release 1.0's final
+netlists and extracted SPEF of both levels before the build's own run of it
+(``setup.txt`` and ``hold.txt`` of its output). It passed.
 
 .. list-table::
    :header-rows: 1
@@ -500,22 +589,28 @@ on the extracted SPEF of both levels (``build/flat_timing/setup.txt`` and
      - setup at ss
      - hold at ff
    * - timestamp pins to the partition's registers
-     - +0.429 ns (``ts3_valid``)
-     - +0.209 ns
+     - +0.316 ns (``ts3_valid``)
+     - +0.162 ns
    * - partition's ready register to ``tsN_ready``
-     - +2.097 ns
-     - +0.505 ns
+     - +1.995 ns
+     - +0.475 ns
    * - state read register to the bin bank's ``csb1`` (one-cycle bin-address
-       path)
-     - +2.678 ns
-     - +1.102 ns
-   * - bin read register to the bin bank's port 0 (read-modify-write)
-     - +3.847 ns
-     - +0.888 ns
+       path, estimate)
+     - +2.502 ns
+     - +1.000 ns
+   * - bin read register to the bin bank's port 0 (read-modify-write,
+       estimate)
+     - +3.372 ns
+     - +0.674 ns
    * - every path through a partition pin
-     - -0.676 ns (``u_clk_reset_sync.stage2`` through the command decode
-       into ``u_lane3``)
-     - +0.047 ns
+     - +0.258 ns (``u_lane3`` chain 2 to ``scan_out[14]``)
+     - +0.050 ns (``u_lane0/bin_rd_addr[3]`` to its bin bank, estimate)
+
+The same run, with the partition's netlist and SPEF and the derates, puts
+the partition registers at 4.28 to 5.19 ns late at ss and 1.44 to 1.76 ns
+early at ff, against means of 5.16 and 1.72 ns for the top's registers. ``signoff/pending`` still holds release build
+4's -0.707 ns on the command path into ``u_lane3``; in release 1.0 the
+command paths are not among the worst.
 
 Constraints
 -----------
@@ -555,7 +650,8 @@ mask slew to 0.04 ns, which no cell can drive over a channel, so the top's
 sign-off configuration holds those pins to the 1.5 ns instead. Clocks are
 propagated once the tree is built.
 
-The exceptions, each with the reason that its SDC gives:
+The exceptions, each with the reason that its SDC gives (``constraints/`` at
+commit 88af2c2):
 
 .. list-table::
    :header-rows: 1
@@ -597,16 +693,17 @@ The exceptions, each with the reason that its SDC gives:
 
 The partition's SDC has no exception besides the case analysis.
 
-Note that the test modes time ``clk`` and ``pclk`` as one clock. In
-release build 2 the worst hold path of the shift and capture modes at ff
-runs from the bridge's ``pclk`` holding register ``reg_wdata[14]`` to
-``u_reg_file/cfg_rebase_min[14]`` on ``clk``, with 0.002 ns of slack, and
-the worst one the other way (``response_data`` to ``apb_prdata``) has
-0.197 ns. In test mode the chip must therefore bring both pins from one
-20 MHz source, with ``pclk`` never earlier than ``clk`` at the pins and at
-most 0.19 ns later. We took these figures from a session on the final database at ff
-with ``shift.sdc`` (``report_checks -path_delay min`` between the two clocks),
-and they match the sign-off run.
+Note that the test modes time ``clk`` and ``pclk`` as one clock. The bridge
+crossings are then ordinary paths between them, and the clock tree stage
+delays the ``pclk`` tree to the mean ``clk`` arrival at ss for that reason.
+In release 1.0 the worst hold path of the shift mode at ff runs from the bridge's ``pclk`` holding register
+``reg_wdata[15]`` to ``u_reg_file/cfg_rebase_min[15]`` on ``clk``, with
+0.033 ns of slack, and the worst one the other way (``response_data[1]`` to
+``apb_prdata[1]``) has 0.165 ns. In test mode the chip must therefore bring
+both pins from one 20 MHz source, with ``pclk`` at most 0.03 ns earlier and
+at most 0.16 ns later than ``clk`` at the pins. We took these figures from
+our own session on the final database at ff with ``shift.sdc``
+(``report_checks -path_delay min`` between the two clocks).
 
 Resets
 ------
@@ -632,6 +729,11 @@ of hist_top", section "Resets". The chip must keep to these rules:
   writes the configuration registers and sets ``CTRL.ENABLE``, and only then
   are timestamps accepted.
 
+The bridge presents a transfer to the register file only from the first
+``clk`` edge after ``clk_rst_n`` is released (the flop ``live``, review row
+R17). Under the minimum lengths no request can reach the ``clk`` side in the
+cycle between, so the chip sees no difference.
+
 With ``test_mode`` at 1 both synchronizers pass their reset pin straight
 through (``rtl/lib/reset_sync.sv``), so the tester drives the flops' resets
 directly.
@@ -642,9 +744,10 @@ Memory BIST
 All eight SRAMs are tested together by March C- over APB. A run takes
 10,264 ``clk`` cycles (137 us at 75 MHz): 16 to drain the lanes, 10,240 for
 two passes of ten operations over 512 addresses, and 8 to flush the
-pipeline. The bench's ``test=bist`` run reads ``BIST_CYCLES`` as 10,264
-(``bench_bist_cycles`` in ``build/signoff/hist_top/report.json``, against the
-specification's 12,000). The lanes then initialize again for 512 cycles.
+pipeline. The first pass reads and writes on port 0, the second writes on
+port 0 and reads on port 1. The state memories ignore the upper 256
+addresses, so all eight macros run in step. The lanes then initialize again for
+512 cycles, which ``BIST_CYCLES`` does not count.
 
 To run it:
 
@@ -653,15 +756,15 @@ To run it:
    initialization or zone load). Otherwise the start is refused with
    ``apb_pslverr`` and has no effect. A start that reaches the ``clk``
    domain in the cycle of a sync pulse is refused too, because the pulse
-   wins, so software should write it between sync pulses and retry on
-   ``apb_pslverr``.
+   wins (review row R18), so software should write it between sync pulses
+   and retry on ``apb_pslverr``.
 #. Write 1 to ``BIST_CTRL.START``. Every lane holds ``tsN_ready`` low, and
    sync pulses are counted as overruns until the lanes have initialized
    again.
 #. Poll ``BIST_STATUS`` until ``DONE`` is 1 and ``BUSY`` is 0, then wait for
    ``STATUS.INIT_BUSY`` to fall.
 #. Read ``BIST_STATUS.FAIL`` and, for each failing macro, its
-   ``BIST_FAIL_ADDR`` word.
+   ``BIST_FAIL_ADDR`` word. ``BIST_CYCLES`` gives the length of the run.
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +791,24 @@ To run it:
 
 Macros 0 to 3 are the bin banks of lanes 0 to 3 (``u_bin_collar<m>``, 512
 words) and macros 4 to 7 their state memories (``u_state_collar<m-4>``, 256
-words). A new run clears the results, and ``rst_n`` clears them too.
+words, so bit 8 of their failing address is 0). The port is that of the
+read that first saw a wrong word. A new run clears the results, and
+``rst_n`` clears them too. Each collar takes its sequencing, compare and
+result registers from one module, ``sram_collar_test`` (instance
+``u_test``), so in the netlist they are ``u_bin_collar<n>/u_test.*`` and
+``u_state_collar<n>/u_test.*``.
+
+The bench's ``test=bist`` run reads ``BIST_CYCLES`` as 10,264 in release
+1.0's whole run (``bench_bist_cycles``, against the specification's 12,000).
+On release 1.0's final netlists the collar check (``make collar-check``)
+passes all 960 SRAM pins, with at most one 2:1 mux on
+each functional input and nothing but wire and antenna diodes between
+``dout1`` and the read register. BIST also ran on
+the same netlists (``make bist-netlist``). ``BIST_CYCLES`` reads 10,264 in all three runs. Without
+faults every macro passes, and with one stuck-at read fault per macro on
+port 0, then on port 1, every macro reports exactly the word and port of its
+fault in ``BIST_FAIL_ADDR`` (for example ``0x800001ff`` for word 511 of bin
+bank 1 on port 0, ``0x80010040`` for word 64 of state memory 2 on port 1).
 
 Scan
 ----
@@ -704,8 +824,9 @@ top.
 The chains are listed flop by flop in ``build/hist_top/scan_chains.txt``
 (generated by ``flow/hist_top/scan.tcl``, with the partition chains by their
 ports) and ``build/hist_lane/scan_chains.txt`` (generated by
-``flow/hist_lane/scan.tcl``). No chain mixes clocks or ends on a
-synchronizer's first stage, and none inverts.
+``flow/hist_lane/scan.tcl``). The top's ``clk`` flops are cut into three
+horizontal slices of equal count, one chain each. No chain mixes clocks or
+ends on a synchronizer's first stage, and none inverts.
 
 .. list-table::
    :header-rows: 1
@@ -728,30 +849,34 @@ synchronizer's first stage, and none inverts.
    * - 16
      - 16
      - ``clk``
-     - 411
-     - top, south third (bin collars)
+     - 418
+     - top, south slice (the four bin collars)
    * - 17
      - 17
      - ``clk``
-     - 412
-     - top, middle third (sequencer, register file, BIST controller, state
-       read registers)
+     - 419
+     - top, middle slice (sequencer, register file, state collars' read
+       registers, BIST controller, the bridge's ``clk`` side, the four
+       ``lane_start`` blocks, part of the bin collars and merger)
    * - 18
      - 18
      - ``clk``
-     - 410
-     - top, north third (state collars, merger)
+     - 417
+     - top, north slice (state collars, merger, rest of the sequencer and
+       BIST controller)
    * - 19
      - 19
      - ``pclk``
      - 69
      - APB bridge, ``pclk`` side
 
-That is 8,690 flops on 20 chains, the longest 462 against the specification's
-1,100. The scan shift simulation of release build 2 (``make scan-shift`` on
-the final netlists of both levels, ``build/scan_shift/hist_top/sim.log``)
-shifts a single one through every chain and sees it at ``scan_out`` after
-exactly the listed length on all 20.
+That is 8,711 flops on 20 chains (7,388 in the partitions and 1,323 at the
+top), the longest 462 against the specification's 1,100. We ran the scan shift
+simulation (``scripts/scan_shift.sh``, the script of ``make scan-shift``) on
+release 1.0's final netlists of both levels. It shifts a single one through
+every chain and sees it at ``scan_out`` after exactly the listed length on
+all 20, and the six strobes of the reset pin rule below come out as
+expected.
 
 The test program must keep to these rules:
 
@@ -770,7 +895,7 @@ The test program must keep to these rules:
 What was not checked
 --------------------
 
-These rest on an estimate or were not checked in release build 2:
+These rest on an estimate or were not checked in release 1.0:
 
 - SRAM timing comes from the typical view alone with a 10% derate, so every
   path that starts or ends at an SRAM pin is an estimate, at every corner.
@@ -780,8 +905,9 @@ These rest on an estimate or were not checked in release build 2:
   project's flat timing times both levels together, in the functional mode
   (setup at ss, hold at ff), not in the test modes.
 - DRC and LVS of the top treat the partitions and the SRAMs as black boxes.
-  Each partition passes its own DRC and LVS, and the SRAM layouts are the
-  kit's and are not checked. DRC density is not checked at either level.
+  Each partition is held to DRC and LVS by its own sign-off run, and the
+  SRAM layouts are the kit's and are not checked. DRC density is not checked at either level,
+  since neither sign-off configuration asks for the kit's density rules.
 - Power and IR drop are estimates. The SRAM power is the typical Liberty's
   plus the specification's 10 and 6 mW per macro, the activity comes from a
   simulation without cell delays, so glitch power is left out, and the drop
@@ -792,35 +918,14 @@ These rest on an estimate or were not checked in release build 2:
   test-mode reset bypass is listed with its reason but not verified. The
   multicycle path of the reset pins rests on the scan shift bench's checker.
 - The hold paths between ``pclk`` and ``clk`` in the test modes have
-  0.002 ns of slack at ff and rest on both clocks reaching their pins in
+  0.033 ns of slack at ff and rest on both clocks reaching their pins in
   phase (see Constraints).
-- The four-state reset simulation and the APB bridge checker read the RTL
-  only, and were not run on this build (they pass in CI).
+- Flat utilization is 45.01% of the core, just over the specification's
+  45%, because of 5,978 antenna diodes at the top. It changes nothing at
+  the block's edge.
 
-The misses that stand in ``signoff/pending`` for release build 2:
+Both levels are SIGNOFF PASS in release 1.0, and every own script of ``make
+signoff`` passed apart from that utilization row of ``make targets``. The
+state of the design is given in the README ("hist_top: sliding-window
+histogram engine", section "State").
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - figure
-   * - setup, ``func`` at ss
-     - -0.096 ns on 2 of 3,688 endpoints, the command path from
-       ``u_clk_reset_sync.stage2`` through the APB decode and the sequencer
-       into ``u_lane3`` and ``u_lane2`` over long wires into partition pins.
-       Flat timing shows the same paths into ``u_lane1`` to ``u_lane3`` at
-       -0.226 to -0.676 ns.
-   * - slew and capacitance at ss
-     - 32 pins over 1.5 ns (worst 1.94 ns at ``output2964/A``), 1 pin at
-       184.4 fF against 181.3 fF
-   * - clock pin slew at tt
-     - 377 ps against 150 ps on 12 of 1,302 pins, behind leaf nets that
-       cross a macro row
-   * - antenna
-     - 32 nets over the rule after three antenna rounds
-
-A repair round on the routed top (``make hist_top-eco``) reached +0.097 ns
-of setup at ss on its estimate for release build 2, but its detailed route
-stopped on two pins without access point (DRT-1231). It is not in the chain
-to fill, so release build 2 does not contain it. The state of the design is given in the
-README ("hist_top: sliding-window histogram engine", section "State").

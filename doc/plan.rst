@@ -734,8 +734,13 @@ the sequencer state, not registered again. Each lane takes them from its own
 ``lane_start`` beside it, which holds copies of the two pin registers, of
 the idle and rebase state flags and of the held readout restart, loaded from
 the sequencer's next state on the same edges, so every lane's pulses equal
-the sequencer's own. The long wire to the far lane then ends at a register
-instead of running into the lane's 4.5 ns input budget. A lane drops ``ts_ready`` on the
+the sequencer's own. The long wire from the sequencer then ends at a
+register instead of running into the lane's 4.5 ns input budget. No region
+holds the ``lane_start`` blocks, so the placer puts them where their inputs
+pull. In release 1.0 ``u_start1`` to ``u_start3`` sit together above the gap
+between lanes 1 and 2, up to 1.5 mm from lane 3's pins, and the pulses still
+reach every lane with more than 3 ns to spare at ss, because they start at
+the copies' registers. A lane drops ``ts_ready`` on the
 edge after it sees ``ctl_readout``, and that is the latest edge that keeps
 ``tsN_ready`` low from the second edge after the frame end is sampled. The
 decode is two gates deep and has to fit the lanes' 4.5 ns input budget for

@@ -1237,6 +1237,9 @@ the same runs as the top. The draws on the current RTL:
    * - top, with ``sram_collar_test``
      - 29
      - 18
+   * - top, release 1.0 whole run (twelve runs)
+     - 29
+     - 17
    * - lane, eight runs
      - 20
      - 16
@@ -1244,6 +1247,9 @@ the same runs as the top. The draws on the current RTL:
      - 26
      - 18
    * - lane, with the survivor checks (below)
+     - 28
+     - 19
+   * - lane, release 1.0 whole run (twelve runs)
      - 28
      - 19
 
@@ -1355,7 +1361,15 @@ These remain, with the reason:
   ``DRAIN`` and ``FLUSH`` load it when they are entered (15 and 7). Nothing
   else reads it, so it is equivalent.
 
-``signoff`` still counts the last two as survivors, because its proofs of
+- ``state_ready`` without its reset in ``lane_readout`` (line 213, top draw
+  of release 1.0, ``u_lane0``). It is new in that draw, and we have not yet
+  analysed it or written a test for it. It loads ``state_valid`` on every
+  edge, as ``op_a`` loads its source, so it may be equivalent for the same
+  reason, but that rests on the reset of the collector registers behind
+  ``state_valid``, which we have not checked. ``signoff``'s proof of it did
+  not finish (its proof log is empty).
+
+``signoff`` still counts ``op_a`` and ``wait_count`` as survivors, because its proofs of
 them did not finish in their time (their proof logs are empty). Its proof of
 the FIFO clock mutant finds the difference on the lane's own ``ro_data``,
 which the bench cannot see.

@@ -413,6 +413,36 @@ was streamed.
      - DRC clean, 0 antenna nets, electrical limits met
      - 159,375 um2 top cells with diodes, 45.0% flat
      - release-1.0.rst
+   * - lane-release-1.0
+     - hist_lane
+     - GDS, views and the whole sign-off run (SIGNOFF PASS, also with --release), commit 88af2c2, 8 threads (6 in the repair rounds)
+     - +0.159 (sign-off, func)
+     - 0
+     - +0.040 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean
+     - 149,725 um2 of cells, 61.9%
+     - release-1.0.rst
+   * - top-release-1.0
+     - hist_top
+     - GDS and the whole sign-off run on lane-release-1.0's views (SIGNOFF PASS, also with --release), commit 88af2c2, 4 threads; flat timing +0.258
+     - +0.241 (sign-off)
+     - 0
+     - +0.045 (ff, func); +0.033 (ff, shift and capture)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean
+     - 159,375 um2 top cells with 5,978 diodes, 45.01% flat
+     - release-1.0.rst
+   * - top-9
+     - hist_top
+     - as top-release-1.0 with the global-route antenna ratio margin at 10% instead of 30%, on lane-release-1.0's views, 4 threads
+     - +0.331 (repair round estimate); sign-off slack check passed
+     - 0
+     - +0.031 (ff, repair round estimate)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean (sign-off)
+     - 157,018 um2 top cells with 5,045 diodes, 44.97% flat
+     - release-1.0.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -1,5 +1,7 @@
 # hist_top: sliding-window histogram engine
 
+Release 1.0 (commit 88af2c2) is signed off by `signoff` at both levels (SIGNOFF PASS for `hist_lane` and `hist_top`, also with `--release`). One target of the project's own is unmet: flat utilization is 45.01%, just over the 45% bound (see Open).
+
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
 cycle, scale it to a bin, and count it into an eight-bin window of its zone or
@@ -10,52 +12,56 @@ three-bin centroid with the ambient estimate scaled by how long each bin
 counted, peak sum, entry subframes and tracker) on one 32-bit AXI4-Stream.
 The lanes are four copies of one hardened partition, `hist_lane`; the eight
 SRAMs, their March C- BIST collars, the APB register file, the subframe
-sequencer and the readout merger sit at the top. Scan is full, with clock
-gating.
+sequencer with a start register block for each lane, and the readout
+merger sit at the top. Scan is full, with clock gating.
 
 ![hist_top after detailed routing](runs/hist_top_route.png)
 
-The picture shows the routed top (3.09 x 1.94 mm): bin banks in the south
-row, the four partitions in the middle row, state memories in the north row,
-and the top's own cells in the bands between them.
+The picture shows the routed top of release 1.0 (3.09 x 1.94 mm): bin banks
+in the south row, the four partitions in the middle row, state memories in
+the north row, and the top's own cells in the bands between them.
+
+## Release 1.0
+
+Release 1.0 is commit 88af2c2. Its record is `runs/release-1.0.rst`: one
+`make signoff` in a build folder that began empty, then `make handoff` and
+`signoff run --release` at each level. A first `make signoff` at commit f8194e9 was stopped after the partition's first repair stage, and `make signoff` at 88af2c2, whose only changes are to the APB bridge checker and the sign-off recipe, went on in the same folder (4 h 01 min: the partition at 8 threads, 6 in its repair rounds, the top at 4, the whole runs at `-j 6`). Both whole runs say SIGNOFF PASS, as do the `--release` runs, and every own script passes except the utilization row of `make targets`.
 
 ## Targets and results
 
-Figures of `hist_top` come from release build 4 (`runs/release-4.rst`): the
-RTL of commit 3c89eb7 and the top scripts of commit 8bedc79, on the
-partition of release build 2 (partition scripts of commit c03e261), whose
-whole run was repeated at this RTL. Rows marked "release 2" are older.
-Timing is sign-off timing from `signoff` on extracted parasitics with 5%
-OCV. SRAM timing rests on typical-only views and is an estimate.
+Every figure below comes from the release 1.0 run unless its row names
+another run. Timing is sign-off timing from `signoff` on extracted
+parasitics with 5% OCV. SRAM timing rests on typical-only views and is an
+estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` **-0.352 ns** on 1 of 3,689 endpoints (the APB command path into `u_lane3/ctl_readout`), everything else met; flat timing of both levels **-0.707 ns** on the same path | whole `signoff` runs, `make flat-timing` |
-| hold | met at every corner | `hist_lane` +0.040 ns at ff; `hist_top` **-0.137 ns** at tt and -0.088 ns at ff on 2 scan paths in `u_bin_collar1` | whole runs |
-| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +12.52 ns, hold misses on the same 2 scan paths as the functional mode | whole runs |
-| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst 0.99 ns at ss) | whole runs |
-| clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 146 ps and 0.277 ns; `hist_top` 126 ps and 0.339 ns | whole runs |
-| antenna, DRC, LVS | clean | `hist_lane` clean; `hist_top` DRC and LVS clean, **1 net** over the antenna rule (ratio 476 against 400) | whole runs |
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` +0.241 ns (`ts2_code[2]` into `u_lane2`); flat timing of both levels +0.258 ns, every path class met | whole `signoff` runs, `make flat-timing` |
+| hold | met at every corner | `hist_lane` +0.040 ns at ff; `hist_top` +0.041 ns at tt, +0.045 ns at ff | whole runs |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +12.88 ns, hold +0.033 ns at ff | whole runs |
+| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst slew 1.035 ns at ss, on an SRAM address pin) | whole runs |
+| clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 146 ps and 0.277 ns; `hist_top` 127 ps and 0.293 ns (`clk`), 0.079 ns (`pclk`) | whole runs |
+| antenna, DRC, LVS | clean | clean at both levels (0 antenna nets, 0 DRC markers in the KLayout deck, LVS clean; the top's LVS takes the partitions and SRAMs as black boxes) | whole runs |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone at one timestamp every two cycles | bench `test=rebase`, `test=directed` |
 | readout | at most 2,800 cycles | 2,587 | bench `test=readout` |
-| BIST, eight macros | at most 12,000 cycles | 10,264; one port 0 and one port 1 fault per macro each found at its word and port, on RTL and on the final netlists of release build 4 | bench `test=bist`, `make bist-netlist` |
-| collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass on release build 4 | `make collar-check` |
+| BIST, eight macros | at most 12,000 cycles | 10,264; one port 0 and one port 1 fault per macro each found at its word and port, on RTL and on the final netlists (10,264 cycles there too) | bench `test=bist`, `make bist-netlist` |
+| collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass on the final netlist | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
-| scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 411, 412 and 410 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists | `make scan-shift`, `make targets` |
-| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,574 synthesized, 12,348 placed; 95,372 placed in all | release 2 whole runs (release build 4: top 5,583 synthesized); cells of each unit from `scripts/unit_sizes.sh` |
-| utilization | 40 to 45% flat | **45.0%**, just over (top cells 159,796 um2 with 5,500 antenna diodes + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); 44.8% in release 2 | `make targets` |
-| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1); partition 720 x 361.76 um | release 2 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.43% (VSS), total 125.8 mW, an estimate (SRAM power from the specification's figures) | whole runs |
-| coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs, CI |
-| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 29 of 30, 18 of 20; `hist_lane` 28 of 30, 19 of 20 | `signoff run --only mutants` at commit 2dc7e31, CI |
+| scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 418, 419 and 417 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists, and the reset pin rule holds | `make scan-shift`, `make targets` |
+| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,618 synthesized, 14,352 placed; 97,376 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
+| utilization | 40 to 45% flat | **45.01%**, just over (top cells 159,375 um2 with about 5,100 antenna diodes + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); 44.97% on top-9 (see Open) | `make targets` |
+| outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1, goal at most 6,000,310 um2); partition 720 x 361.76 um | whole runs |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.43% (VSS), total 125.9 mW, an estimate (SRAM power from the specification's figures) | whole runs |
+| coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs |
+| mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 29 of 30, 17 of 20; `hist_lane` 28 of 30, 19 of 20 | whole runs |
 | pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3,767,137 states); each of 8 broken variants stops on its own error | `make model` at commit 0d791e4 |
 
 ## RTL freeze
 
 The RTL was frozen at commit 7b73f6e. A later RTL change needs a reason
-from a report, a review finding or a failing test. Two top-level changes
+from a report, a review finding or a failing test. Four top-level changes
 have been made since, and the partition's RTL is unchanged:
 
 - The APB bridge presents a request under `live`, a flop cleared by
@@ -66,6 +72,17 @@ have been made since, and the partition's RTL is unchanged:
 - The two collars take their March C- sequencing from one module,
   `sram_collar_test`. `make collar-equiv` proves each collar equal to its
   version before the change.
+- A subframe or frame sync pulse wins over an APB command that reaches the
+  `clk` domain on the same edge, and the command is refused with
+  `apb_pslverr` (review row R18). A command in the idle state had held back
+  the start pulses, so the lanes' `ctl_readout` waited for the command
+  decode (release build 4, -0.352 ns). Bench run `test=collisions` checks
+  every offset from -3 to +3 edges.
+- Each lane takes its start pulses from its own `lane_start` block beside
+  it, with copies of the sync pin registers, the idle and rebase flags and
+  the readout restart, loaded from the sequencer's next state (review row
+  R19). The sequencer's decode had to drive 2.2 mm to the far lane (top-6,
+  -0.085 ns). No cycle is added.
 
 At freeze the design measures:
 
@@ -82,82 +99,70 @@ The figures are from `make targets` on the final databases of release build
 
 ## State
 
-The design is **not signed off**, and release 1.0 has not been made.
-`hist_lane` is signed off: release build 2's partition, SIGNOFF PASS with 27
-checks, run again at the RTL of commit 3c89eb7. `hist_top` was last judged
-by the whole run of release build 4 (`runs/release-4.rst`, top scripts of
-commit 8bedc79): SIGNOFF FAIL on setup and hold, with one antenna net open.
-Electrical limits, clock pin slew, port skew, DRC, LVS, equivalence, the
-gate-level bench, crossings, IR drop, mutants, coverage, levels and goals
-pass. The misses stand in `signoff/pending` with their figures and causes.
-The clean `make signoff` from an empty build folder has not been run to
-its end at any commit.
+Both levels are signed off by `signoff` in release 1.0: SIGNOFF PASS for
+`hist_lane` (27 checks) and `hist_top` (30 checks) in the whole runs of
+`make signoff`, and again with `--release` (28 and 31 checks).
+Every own script of `make signoff` passes (scan shift, flat timing,
+the four-state reset simulation, the bridge checker, the collar proof, BIST
+and the collar check on the final netlists), and each fault target sees its
+check fail, except one row of `make targets`: flat utilization is 45.01%
+against the 45% bound, so `make signoff` exits with an error. That row is
+the only one in `signoff/pending`.
 
 Closed:
 
 - Specification (`doc/plan.rst`, with a size section that gives each unit's
   synthesized cells and the placed totals), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`, release build 2 figures) and the
-  review table (`doc/design_review.rst`, R1 to R17, with two further cases
+  integration notes (`doc/integration.rst`, release 1.0 figures) and the
+  review table (`doc/design_review.rst`, R1 to R19, with two further cases
   found already handled).
-- RTL of both levels; two top changes after freeze (see RTL freeze). The
-  testbench and reference model pass all eleven runs, and the bridge checker
-  passes with its new check (`make apb-checks`, in CI).
-- `hist_lane` to GDS with its views (LEF, Liberty one corner per session,
-  SPEF, netlists), signed off.
-- `hist_top` to GDS through the repair round, which now takes the antennas
-  left after detailed routing as well (diodes, pin buffers on SRAM and
-  partition inputs, two rounds): 108 antenna nets after the first route, 1
-  after the round. The first detailed route took 10 to 14 minutes at 5
-  to 8 threads on top-4a and top-4b, against 34 minutes with the
-  global-route jumpers of release build 3.
-- Electrical limits and clock pin slew of the top, open since release
-  build 1, pass.
+- RTL of both levels; four top changes after freeze (see RTL freeze). The
+  testbench and reference model pass all twelve runs, and the bridge checker
+  passes (`make apb-checks`, in CI).
+- Both levels to GDS from one build folder, with the top's repair round in
+  the chain: long-net buffers beside the driver, delay cells behind new
+  clock leaves, and three antenna rounds (107 antenna nets after the first
+  route, then 18, 5, 4 and 0).
 - `make handoff` writes every view of both levels for chip integration
-  (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff, netlists, SPEF,
-  SDC by mode and corner, the scan chain list and the BIST register map) and
-  fails on a missing or empty view. It was last run on release build 2.
+  (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff written one
+  corner per session, netlists, SPEF, SDC by mode and corner, the scan chain
+  list and the BIST register map) and fails on a missing or empty view. The
+  release record lists the folder of release 1.0.
 - Own checks, each seen failing on a bad input: scan shift through every
-  chain, the test program's reset pin rule, flat timing across both levels
-  (its fault target failed on release build 4, see Open), targets that
-  `signoff` does not measure, floorplan and scan checks, the four-state reset
-  simulation, the APB bridge checker (`make apb-checks-fault`), the collar
-  equivalence (`make collar-equiv-fault`), BIST and collars on the final
-  netlists and the hand-off views. Coverage, mutants, scan shift and targets
-  run in CI. The goals are judged only by whole runs, because the outline
-  goal needs the layout.
+  chain, the test program's reset pin rule, flat timing across both levels,
+  targets that `signoff` does not measure, floorplan and scan checks, the
+  four-state reset simulation, the APB bridge checker, the collar
+  equivalence, BIST and collars on the final netlists and the hand-off
+  views. Coverage, mutants, scan shift, targets, the bridge checker and the
+  four-state reset simulation run in CI. The goals are judged only by whole
+  runs, because the outline goal needs the layout.
 
 Open:
 
-- `hist_top` setup at ss: -0.352 ns on one endpoint in release build 4, the
-  command path from the bridge through the register file's decode and the
-  sequencer into `u_lane3/ctl_readout`, 2.5 mm away. Flat timing reads
-  -0.707 ns on it into `u_lane3/u_rebase/full_zone[6]`. Three fixes have been
-  tried: long-wire buffers and repair (release build 2), length buffering,
-  partition clock balance and a setup margin (release build 3), and the
-  `live` flop that took the reset net out of the path together with slew
-  buffering of the command inputs (release build 4). The fix left is a
-  registered command boundary beside each partition, which adds a cycle to
-  every command and so needs a review of the architecture first.
-- `hist_top` hold: -0.137 ns at tt on two scan paths into
-  `u_bin_collar1/dout0_q`, after the repair round moved part of that leaf
-  behind a new buffer. The round repairs hold on estimated wires and not at
-  tt; a hold round on the routed wires, or leaving register leaves of the
-  collars unsplit, is next.
-- `hist_top` antennas: one net (ratio 476 against 400) after the round.
-- Flat utilization is 45.0%, just over the 45% bound, because of the antenna
-  diodes and repair buffers.
-- Release 1.0: the clean `make signoff`, `make handoff` and `signoff run
-  --release` have not been run on a closed design.
-- The top's clock tree is 4.6 ns deep at ss, set by the far partition's pin
-  3 mm from the `clk` pin plus the partition's 2.58 ns insertion delay.
+- Flat utilization is 45.01% in release 1.0, against the 45% bound,
+  because the top holds 5,978 antenna diodes (14,959 um2). Top-9, with the global-route
+  antenna margin at 10% instead of 30%, gave 44.97% with 5,045 diodes
+  (run record "Release 1.0", Utilization). The flow of release 1.0 keeps 30%.
+- Four mutant survivors at the top and three in the partition
+  (`doc/verification.rst`, Mutants): a `ts_ready` pattern and a readout end
+  up to four cycles early, which the specification leaves free and no test
+  judges; `op_a` and `wait_count`, argued equivalent, whose proofs by
+  `signoff` did not finish; the FIFO clock mutant, which differs only inside
+  the partition; and `state_ready` without its reset, new in release 1.0's
+  draw and not yet analysed.
+- No region holds the `lane_start` blocks. The placer put three of them
+  together above the gap between lanes 1 and 2, so the pulses to lane 3
+  still cross 1.5 mm of top wire, now from a register. Timing meets, but the
+  blocks do not sit beside their lanes as review row R19 intended.
+- The top's clock tree is 4.9 ns deep at ss (mean register arrival), set by
+  the far partition's pin 3 mm from the `clk` pin plus the partition's
+  2.86 ns insertion delay. The BIST capture registers of `u_bin_collar2` are
+  clocked about 1.9 ns after the mean.
+- Antennas are repaired after detailed routing in three rounds, each of
+  which reroutes the top (about 10 minutes each in release 1.0), instead of
+  being prevented before the first detailed route.
 - The cell estimates of the requirements are not met; the specification's
-  size section now gives the measured size and its reasons.
-- Six mutant survivors (`doc/verification.rst`, Mutants): a `ts_ready`
-  pattern and a readout end up to four cycles early, which the specification
-  leaves free and no test judges, and three argued equivalent (two of them
-  because signoff's proofs timed out), one of which differs only inside the
-  partition.
+  size section gives the measured size and its reasons.
 - The bench accepts `apb_pslverr` on transfers near a reset, so a bridge that
   refused requests for 63 cycles after the `clk` reset passed it; only the
   bridge checker caught that copy.
@@ -169,6 +174,9 @@ Open:
 - Repeated code: the two levels' final-database scripts are near copies, and
   the hand-off chain generator repeats 20 lines of chain tracing from the
   top's floorplan check.
+- CI took 47 minutes at commit f8194e9, over the 20 minutes aimed for, of
+  which the bridge checker's bench build was 19 minutes; commit 88af2c2
+  builds that bench at -O0 (85 s).
 
 ## Use
 
@@ -180,14 +188,14 @@ pipeline model.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage (the goals, which include the outline, are judged by the whole runs of `make signoff`), the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets |
+| `make ci` | the test command: bench, mutants and coverage (the goals, which include the outline, are judged by the whole runs of `make signoff`), the bridge checker and its fault case, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets |
 | `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each, and the own scripts (hours, outside CI) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
 | `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which fill reads |
-| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check`, `make collar-equiv` | the own scripts, each with a `-fault` target that must fail (`scan-shift-strobe-fault` for the reset pin rule) |
-| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list and BIST register map of both levels, read from their final results into `build/handoff/` with `listing.txt`; `make handoff-fault` must fail on a copy with one view removed and one emptied |
+| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check`, `make collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails on a bad input (`scan-shift-strobe-fault` for the reset pin rule) |
+| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list and BIST register map of both levels, read from their final results into `build/handoff/` with `listing.txt`; `make handoff-fault` checks that the script fails on a copy with one view removed and one emptied |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when the content
