@@ -274,6 +274,10 @@ that margin at 10% and ran to GDS at 4 threads beside the release run:
      - +0.615 ns, +0.014 ns
      - +0.534 ns, +0.043 ns
 
-Top-9's whole sign-off run (``-j 3``, in a folder without the partition's
-own run) passed every check up to the gate-level bench, slack, electrical
-limits, antennas, DRC and LVS among them, when this record was written.
+Top-9's whole sign-off run (``-j 3``) passed 29 checks, among them slack
+(setup +0.336 ns at ss, hold +0.016 ns at tt and +0.028 ns at ff), electrical
+limits, clocks, antennas, DRC, LVS, levels and goals. It failed only
+``record``, because the run table of its checkout still held release build
+4's figures (setup -0.352 ns, for example). The flow after release 1.0 takes
+the margin of 10%. A clean ``make signoff`` with it has not been run, so the
+utilization row stays in ``signoff/pending`` until one is.

@@ -436,9 +436,9 @@ was streamed.
    * - top-9
      - hist_top
      - as top-release-1.0 with the global-route antenna ratio margin at 10% instead of 30%, on lane-release-1.0's views, 4 threads
-     - +0.331 (repair round estimate); sign-off slack check passed
+     - +0.336 (sign-off)
      - 0
-     - +0.031 (ff, repair round estimate)
+     - +0.016 (tt, sign-off), +0.028 (ff)
      - 0 on every layer
      - 0 (KLayout deck, router), 0 antenna nets, LVS clean (sign-off)
      - 157,018 um2 top cells with 5,045 diodes, 44.97% flat

@@ -69,9 +69,11 @@ repair_and_reroute $reports/grt_usage_timing.rpt
 # ANTENNAS
 # The SRAM inputs carry 0.06 um2 of gate area from the run-time LEF copies, so their long channel nets are
 # repaired here like any other. Jumpers are left out: after them the incremental route of the electrical
-# repair reported 65,534 overflow on met5 where there was none. A margin of 50 doubled the diodes (9,743
-# against 5,074) and still left 105 nets against 129 after detailed routing, which the repair round takes.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+# repair reported 65,534 overflow on met5 where there was none. The margin sets the diode count but hardly
+# what detailed routing leaves: 50 gave 9,743 diodes and 105 nets on an earlier build, 30 gave 4,821 and 107
+# in release 1.0, and 10 gave 2,970 and 103 on top-9. The repair round takes the rest. At 30 the diodes put
+# flat utilization just over its bound.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -diode_only
 global_connect
 check_antennas -report_file $reports/grt_antennas.rpt
 

@@ -142,7 +142,10 @@ Open:
 - Flat utilization is 45.01% in release 1.0, against the 45% bound,
   because the top holds 5,978 antenna diodes (14,959 um2). Top-9, with the global-route
   antenna margin at 10% instead of 30%, gave 44.97% with 5,045 diodes
-  (run record "Release 1.0", Utilization). The flow of release 1.0 keeps 30%.
+  (run record "Release 1.0", Utilization), and its sign-off run passed
+  every check but `record`, which compared it with an old run table. The
+  flow after release 1.0 takes that margin; a clean `make signoff` with it
+  has not been run.
 - Four mutant survivors at the top and three in the partition
   (`doc/verification.rst`, Mutants): a `ts_ready` pattern and a readout end
   up to four cycles early, which the specification leaves free and no test
