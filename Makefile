@@ -111,22 +111,32 @@ handoff-fault:
 # runs even when one before it fails, and the target fails if any of them did.
 # The router's result follows its thread count, so each level is built with the count of the build that
 # was signed off: 8 for the partition (6 in its repair rounds, set in its level.mk) and 4 for the top.
+# The partition's whole check runs beside the top's build, which reads nothing that the check writes, and the
+# top's whole check runs beside the own scripts, which read the flow's databases and extractions, not the
+# check's folder. Each background check's log is printed once it has ended.
 SIGNOFF_JOBS ?= 6
 LANE_THREADS ?= 8
 TOP_THREADS ?= 4
 
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(LANE_THREADS) hist_lane-final hist_lane-views
-	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) hist_top-final
+	@mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/hist_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/hist_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/hist_lane.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_hist_lane.log 2>&1 & \
+	lane=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) hist_top-final || status=1; \
+	wait $$lane || status=1; \
+	cat $(BUILD)/logs/signoff_hist_lane.log; \
+	signoff run signoff/hist_top.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_hist_top.log 2>&1 & \
+	top=$$!; \
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
 	$(MAKE) -k --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
 	$(MAKE) -k --no-print-directory flat-timing-fault || status=1; \
 	$(MAKE) -k --no-print-directory targets targets-fault || status=1; \
 	$(MAKE) -k --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
 	$(MAKE) -k --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/logs/signoff_hist_top.log; \
 	exit $$status
 
 # CI
