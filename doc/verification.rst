@@ -1361,15 +1361,25 @@ These remain, with the reason:
   ``DRAIN`` and ``FLUSH`` load it when they are entered (15 and 7). Nothing
   else reads it, so it is equivalent.
 
-- ``state_ready`` without its reset in ``lane_readout`` (line 213, top draw
-  of release 1.0, ``u_lane0``). It is new in that draw, and we have not yet
-  analysed it or written a test for it. It loads ``state_valid`` on every
-  edge, as ``op_a`` loads its source, so it may be equivalent for the same
-  reason, but that rests on the reset of the collector registers behind
-  ``state_valid``, which we have not checked. ``signoff``'s proof of it did
-  not finish (its proof log is empty).
+- ``state_ready`` never reset in ``lane_readout`` (line 213, top draw of
+  release 1.0, ``u_lane0``). This is read from the RTL, not proved:
+  ``signoff``'s proof of it did not finish (its proof log is empty). The
+  register loads ``state_valid`` on every edge out of reset, and
+  ``state_valid`` is ``op_a.valid & op_a.grab_state0`` from ``lane_op_pipe``,
+  which is reset, so it is low on the first edge after the reset ends.
+  ``state_ready`` drives only the start of the division (``dividing``,
+  ``divide_round``), the enable of ``u_share_gate`` and the load of
+  ``share_quotient`` and ``share_residue``. None of these is read outside the
+  ambient correction, and the correction reads the two share registers only
+  while ``busy`` is high with a record. A record (``rec_valid``) always
+  follows its own zone's state word, whose ``state_valid`` reloads both share
+  registers and restarts the division before the correction steps. A stale
+  ``state_ready`` at the end of a reset therefore only starts one spurious
+  division of four cycles on registers that are loaded again before use, and
+  the first record after a reset comes only after the initialization that
+  rewrites both memories. It is equivalent.
 
-``signoff`` still counts ``op_a`` and ``wait_count`` as survivors, because its proofs of
+``signoff`` still counts ``op_a``, ``state_ready`` and ``wait_count`` as survivors, because its proofs of
 them did not finish in their time (their proof logs are empty). Its proof of
 the FIFO clock mutant finds the difference on the lane's own ``ro_data``,
 which the bench cannot see.
