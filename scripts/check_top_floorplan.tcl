@@ -458,32 +458,7 @@ proc partition_driver {net} {
     return ""
 }
 
-# Traces a clock pin back through buffers, inverters and clock gates to its port.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || [[$driver getMaster] isBlock]} {
-            return ""
-        }
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
 # Reads a chain list into chain number -> {clock flops length}.
 proc read_chains {path} {

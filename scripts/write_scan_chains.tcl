@@ -54,33 +54,7 @@ proc scan_sinks {net inverted} {
     return $found
 }
 
-# The port that clocks a pin, traced back through the tree's buffers, inverters and clock gates.
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
-            return ""
-        }
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
 proc flop_name {inst} {
     string map {\\ {}} [$inst getName]
@@ -126,7 +100,7 @@ foreach index $indices {
         switch $kind {
             flop {
                 lappend flops [flop_name $target]
-                lappend clocks [clock_port [$target findITerm CLK]]
+                lappend clocks [clock_port [[$target findITerm CLK] getNet]]
                 set net [[$target findITerm Q] getNet]
             }
             partition {
@@ -139,7 +113,7 @@ foreach index $indices {
                 foreach name [dict get $lane_chains $lane_index] {
                     lappend flops [$inst getName]/$name
                 }
-                lappend clocks [clock_port [$inst findITerm clk]]
+                lappend clocks [clock_port [[$inst findITerm clk] getNet]]
                 set net [[$inst findITerm "scan_out\[$lane_index\]"] getNet]
             }
             port {
