@@ -443,6 +443,26 @@ was streamed.
      - 0 (KLayout deck, router), 0 antenna nets, LVS clean (sign-off)
      - 157,018 um2 top cells with 5,045 diodes, 44.97% flat
      - release-1.0.rst
+   * - lane-closure
+     - hist_lane
+     - GDS, views and the whole sign-off run in one make signoff from an empty build folder (SIGNOFF PASS), commit 0f317ad, 8 threads (6 in the repair rounds); database byte-identical to lane-release-1.0
+     - +0.159 (sign-off, func)
+     - 0
+     - +0.040 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean
+     - 149,725 um2 of cells, 61.9%
+     - closure.rst
+   * - top-closure
+     - hist_top
+     - GDS and the whole sign-off run in the same make signoff on lane-closure's views (SIGNOFF PASS), commit 0f317ad, 4 threads; flat timing +0.188; every own script passes
+     - +0.336 (sign-off)
+     - 0
+     - +0.016 (tt, func and shift), +0.028 (ff)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean
+     - 157,018 um2 top cells, 44.97% flat
+     - closure.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

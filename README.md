@@ -1,6 +1,6 @@
 # hist_top: sliding-window histogram engine
 
-Release 1.0 (commit 88af2c2) is signed off by `signoff` at both levels (SIGNOFF PASS for `hist_lane` and `hist_top`, also with `--release`). One target of the project's own is unmet: flat utilization is 45.01%, just over the 45% bound (see Open).
+Commit 0f317ad is signed off: one `make signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, and `make signoff` exited 0 (run record "Closure run"). `signoff/pending` is empty. Later commits change only CI, the clock-port trace that the top's floorplan check and the hand-off share (neither is part of `make signoff`), and the records. Release 1.0 (commit 88af2c2) is the last tagged release; its flat utilization was 45.01%, just over the bound.
 
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
@@ -17,9 +17,20 @@ merger sit at the top. Scan is full, with clock gating.
 
 ![hist_top after detailed routing](runs/hist_top_route.png)
 
-The picture shows the routed top of release 1.0 (3.09 x 1.94 mm): bin banks
+The picture shows the routed top of the closure run (3.09 x 1.94 mm): bin banks
 in the south row, the four partitions in the middle row, state memories in
 the north row, and the top's own cells in the bands between them.
+
+## Closure run
+
+The closure run is one `make signoff` at commit 0f317ad on a clean clone with
+an empty build folder, from 08:22 to 13:30 UTC (5 h 08 min): the partition
+at 8 threads (6 in its repair rounds) in 1 h 26 min, the top at 4 threads in
+2 h 59 min, the partition's whole run beside the top's build, and the top's
+whole run beside the own scripts. The partition's final database is
+byte-identical to release 1.0's. The top differs from release 1.0 only by
+the global-route antenna margin (10% instead of 30%), which left 933 fewer
+antenna diodes and took flat utilization from 45.01% to 44.97%.
 
 ## Release 1.0
 
@@ -29,18 +40,18 @@ Release 1.0 is commit 88af2c2. Its record is `runs/release-1.0.rst`: one
 
 ## Targets and results
 
-Every figure below comes from the release 1.0 run unless its row names
-another run. Timing is sign-off timing from `signoff` on extracted
+Every figure below comes from the closure run at commit 0f317ad unless its
+row names another run. Timing is sign-off timing from `signoff` on extracted
 parasitics with 5% OCV. SRAM timing rests on typical-only views and is an
 estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` +0.241 ns (`ts2_code[2]` into `u_lane2`); flat timing of both levels +0.258 ns, every path class met | whole `signoff` runs, `make flat-timing` |
-| hold | met at every corner | `hist_lane` +0.040 ns at ff; `hist_top` +0.041 ns at tt, +0.045 ns at ff | whole runs |
-| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +12.88 ns, hold +0.033 ns at ff | whole runs |
-| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst slew 1.035 ns at ss, on an SRAM address pin) | whole runs |
-| clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 146 ps and 0.277 ns; `hist_top` 127 ps and 0.293 ns (`clk`), 0.079 ns (`pclk`) | whole runs |
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` +0.336 ns (`ts0_code[3]` into `u_lane0`); flat timing of both levels +0.188 ns, every path class met | whole `signoff` runs, `make flat-timing` |
+| hold | met at every corner | `hist_lane` +0.040 ns at ff; `hist_top` +0.016 ns at tt, +0.028 ns at ff | whole runs |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +12.38 ns, hold +0.016 ns at tt | whole runs |
+| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst slew 1.047 ns at ss, on an SRAM address pin) | whole runs |
+| clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 146 ps and 0.277 ns; `hist_top` 127 ps and 0.288 ns (`clk`), 0.079 ns (`pclk`) | whole runs |
 | antenna, DRC, LVS | clean | clean at both levels (0 antenna nets, 0 DRC markers in the KLayout deck, LVS clean; the top's LVS takes the partitions and SRAMs as black boxes) | whole runs |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
@@ -50,8 +61,8 @@ estimate.
 | collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass on the final netlist | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 418, 419 and 417 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists, and the reset pin rule holds | `make scan-shift`, `make targets` |
-| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,618 synthesized, 14,352 placed; 97,376 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
-| utilization | 40 to 45% flat | **45.01%**, just over (top cells 159,375 um2 with about 5,100 antenna diodes + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); 44.97% on top-9 (see Open) | `make targets` |
+| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,618 synthesized, 14,352 placed in release 1.0 (the closure top holds 933 fewer antenna diodes); 97,376 placed in all in release 1.0 | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
+| utilization | 40 to 45% flat | 44.97% (top cells 157,018 um2 with 5,045 antenna diodes + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); release 1.0 was 45.01% with 5,978 diodes | `make targets` |
 | outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1, goal at most 6,000,310 um2); partition 720 x 361.76 um | whole runs |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.43% (VSS), total 125.9 mW, an estimate (SRAM power from the specification's figures) | whole runs |
 | coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs |
@@ -99,15 +110,15 @@ The figures are from `make targets` on the final databases of release build
 
 ## State
 
-Both levels are signed off by `signoff` in release 1.0: SIGNOFF PASS for
-`hist_lane` (27 checks) and `hist_top` (30 checks) in the whole runs of
-`make signoff`, and again with `--release` (28 and 31 checks).
-Every own script of `make signoff` passes (scan shift, flat timing,
-the four-state reset simulation, the bridge checker, the collar proof, BIST
-and the collar check on the final netlists), and each fault target sees its
-check fail, except one row of `make targets`: flat utilization is 45.01%
-against the 45% bound, so `make signoff` exits with an error. That row is
-the only one in `signoff/pending`.
+Both levels are signed off by `signoff` at commit 0f317ad: one `make
+signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` (27
+checks) and `hist_top` (30 checks) in its whole runs (`signoff` 1.6d). Every
+own script of that make passed (scan shift, flat timing, targets, the
+four-state reset simulation, the bridge checker, the collar proof, BIST and
+the collar check on the final netlists), each fault target saw its check
+fail, and the make exited 0. `signoff/pending` is empty. Release 1.0
+(commit 88af2c2) also passed `--release` at both levels (28 and 31 checks)
+but missed flat utilization (45.01%).
 
 Closed:
 
@@ -121,38 +132,40 @@ Closed:
   passes (`make apb-checks`, in CI).
 - Both levels to GDS from one build folder, with the top's repair round in
   the chain: long-net buffers beside the driver, delay cells behind new
-  clock leaves, and three antenna rounds (107 antenna nets after the first
-  route, then 18, 5, 4 and 0).
+  clock leaves, and three antenna rounds (closure run: 103 antenna nets
+  after the first route, then 30, 5, 1 and 0).
+- Flat utilization: 44.97% in the closure run, with the global-route
+  antenna margin at 10%.
 - `make handoff` writes every view of both levels for chip integration
   (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff written one
   corner per session, netlists, SPEF, SDC by mode and corner, the scan chain
   list and the BIST register map) and fails on a missing or empty view. The
-  release record lists the folder of release 1.0.
+  release record lists the folder of release 1.0; on the closure build it
+  wrote the same 41 views in 2 minutes.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule, flat timing across both levels,
   targets that `signoff` does not measure, floorplan and scan checks, the
   four-state reset simulation, the APB bridge checker, the collar
   equivalence, BIST and collars on the final netlists and the hand-off
   views. Coverage, mutants, scan shift, targets, the bridge checker and the
-  four-state reset simulation run in CI. The goals are judged only by whole
+  four-state reset simulation run in CI, in two lines side by side (about
+  15 minutes in an emulation with an empty HOME). The goals are judged only by whole
   runs, because the outline goal needs the layout.
 
 Open:
 
-- Flat utilization is 45.01% in release 1.0, against the 45% bound,
-  because the top holds 5,978 antenna diodes (14,959 um2). Top-9, with the global-route
-  antenna margin at 10% instead of 30%, gave 44.97% with 5,045 diodes
-  (run record "Release 1.0", Utilization), and its sign-off run passed
-  every check but `record`, which compared it with an old run table. The
-  flow after release 1.0 takes that margin; a clean `make signoff` with it
-  has not been run.
+- `doc/integration.rst` gives release 1.0's figures. The closure top has
+  other antenna diodes and routing, and its clock arrivals, budgets' slack
+  and IR figures have not been read again into those notes.
 - Four mutant survivors at the top and three in the partition
   (`doc/verification.rst`, Mutants): a `ts_ready` pattern and a readout end
   up to four cycles early, which the specification leaves free and no test
   judges; `op_a` and `wait_count`, argued equivalent, whose proofs by
   `signoff` did not finish; the FIFO clock mutant, which differs only inside
   the partition; and `state_ready` without its reset, new in release 1.0's
-  draw and not yet analysed.
+  draw, which reads as equivalent from the RTL (its record reloads the
+  share registers before any use), while `signoff`'s proof of it did not
+  finish.
 - No region holds the `lane_start` blocks. The placer put three of them
   together above the gap between lanes 1 and 2, so the pulses to lane 3
   still cross 1.5 mm of top wire, now from a register. Timing meets, but the
@@ -162,7 +175,8 @@ Open:
   2.86 ns insertion delay. The BIST capture registers of `u_bin_collar2` are
   clocked about 1.9 ns after the mean.
 - Antennas are repaired after detailed routing in three rounds, each of
-  which reroutes the top (about 10 minutes each in release 1.0), instead of
+  which reroutes the top (the repair route and the three rounds took 1 h 56 min
+  in the closure run), instead of
   being prevented before the first detailed route.
 - The cell estimates of the requirements are not met; the specification's
   size section gives the measured size and its reasons.
@@ -174,12 +188,11 @@ Open:
 - The pipeline model leaves out readout, initialization, BIST, origin loads,
   a commit that shares a slot with a bin read, and clears across three words
   (plan, "Pipeline model").
-- Repeated code: the two levels' final-database scripts are near copies, and
-  the hand-off chain generator repeats 20 lines of chain tracing from the
-  top's floorplan check.
-- CI took 47 minutes at commit f8194e9, over the 20 minutes aimed for, of
-  which the bridge checker's bench build was 19 minutes; commit 88af2c2
-  builds that bench at -O0 (85 s).
+- Repeated code: the two levels' final-database scripts are near copies.
+  The clock-port trace of the top's floorplan check and the hand-off's chain
+  list is now one file (commit 81b77e2, after the closure run).
+- The `lane_start` RTL header still says that each block sits beside its
+  lane, which the layout does not show (see above).
 
 ## Use
 
