@@ -148,8 +148,9 @@ Closed:
   four-state reset simulation, the APB bridge checker, the collar
   equivalence, BIST and collars on the final netlists and the hand-off
   views. Coverage, mutants, scan shift, targets, the bridge checker and the
-  four-state reset simulation run in CI, in two lines side by side (about
-  15 minutes in an emulation with an empty HOME). The goals are judged only by whole
+  four-state reset simulation run in CI, in two lines side by side (14 to
+  17 minutes in emulations with an empty HOME on clean clones: 861 s at
+  commit 0f317ad with the new CI script, 983 s at 81b77e2 beside a sign-off run). The goals are judged only by whole
   runs, because the outline goal needs the layout.
 
 Open:
