@@ -104,6 +104,16 @@ Own scripts
   ``make bist-netlist`` (12 of 12 faults found) and ``make collar-check``
   (960 of 960 pins) pass, and each fault target saw its check fail.
 
+Release bars
+------------
+
+``signoff run signoff/hist_lane.toml -j 4 --release`` in the same clone, to
+a folder of its own, said SIGNOFF PASS with 28 checks (lock and record
+included) in 27 min 49 s. The top's ``--release`` run (``-j 6``) was started
+once the top's whole run of ``make signoff`` had written the run table, at
+13:30 UTC, and had not finished when this record was written, so it is not
+counted.
+
 Hand-off
 --------
 
