@@ -109,10 +109,10 @@ Release bars
 
 ``signoff run signoff/hist_lane.toml -j 4 --release`` in the same clone, to
 a folder of its own, said SIGNOFF PASS with 28 checks (lock and record
-included) in 27 min 49 s. The top's ``--release`` run (``-j 6``) was started
-once the top's whole run of ``make signoff`` had written the run table, at
-13:30 UTC, and had not finished when this record was written, so it is not
-counted.
+included) in 27 min 49 s. The top's (``-j 6``), started once the top's whole
+run of ``make signoff`` had written the run table at 13:30 UTC, said SIGNOFF
+PASS with 31 checks (lock, levels, goals and record included) in 38 min
+16 s.
 
 Hand-off
 --------

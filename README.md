@@ -1,6 +1,6 @@
 # hist_top: sliding-window histogram engine
 
-Commit 0f317ad is signed off: one `make signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, and `make signoff` exited 0 (run record "Closure run"). `signoff/pending` is empty. Later commits change only CI, the clock-port trace that the top's floorplan check and the hand-off share (neither is part of `make signoff`), and the records. Release 1.0 (commit 88af2c2) is the last tagged release; its flat utilization was 45.01%, just over the bound.
+Commit 0f317ad is signed off: one `make signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, and `make signoff` exited 0 (run record "Closure run"). `signoff/pending` is empty, and `signoff run --release` passes at both levels on that build. Later commits change only CI, the clock-port trace that the top's floorplan check and the hand-off share (neither is part of `make signoff`), and the records. Release 1.0 (commit 88af2c2) is the last tagged release; its flat utilization was 45.01%, just over the bound.
 
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
