@@ -97,7 +97,7 @@ apb-checks-fault:
 # HAND-OFF
 # Views for chip integration in $(BUILD)/handoff, read from the final results of both levels. No file of the
 # flow is a prerequisite, so make never starts a stage for them, and a missing result fails the script.
-.PHONY: handoff handoff-fault
+.PHONY: handoff handoff-fault handoff-figures-fault
 
 handoff:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/handoff.sh
@@ -105,6 +105,10 @@ handoff:
 # The check must fail on a linked copy of the hand-off with one view removed and one emptied, and name both.
 handoff-fault:
 	BUILD=$(BUILD) scripts/handoff.sh --fault --out $(CHECK_OUT)/handoff_fault
+
+# The figure tables must not be written with one figure session missing and a drop report emptied.
+handoff-figures-fault:
+	BUILD=$(BUILD) scripts/handoff.sh --figures-fault --out $(CHECK_OUT)/handoff_figures_fault
 
 # SIGN-OFF
 # Both levels to GDS, the whole check of each level, then the project's own scripts. Every step

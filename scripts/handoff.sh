@@ -2,13 +2,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/handoff.sh [--fault] [--out DIR]"
+usage="usage: scripts/handoff.sh [--fault | --figures-fault] [--out DIR]"
 build=${BUILD:-build}
 fault=0
+figures_fault=0
 out=""
 while [ $# -gt 0 ]; do
   case $1 in
     --fault) fault=1 ;;
+    --figures-fault) figures_fault=1 ;;
     --out) out=${2:-}; shift ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -88,6 +90,8 @@ for level in hist_lane hist_top; do
   view ${level}_scan_chains.txt "$level scan chains: clock, ports, length and flop order, traced in the final database"
 done
 view hist_top_bist_registers.csv "BIST registers, fields, bits, access and reset, one row per macro where a field has one"
+view hist_top_integration_figures.txt \
+  "pins, clock insertion delays, collar registers, port and partition budget slack, clock tree cells, IR drop and power"
 
 # CHECK AND LISTING
 # A view must exist, hold something and read as its kind. The listing is written only for a complete set.
@@ -176,8 +180,38 @@ if [ $fault = 1 ]; then
   exit 1
 fi
 
+# FIGURES FAULT RUN
+# The figure tables must not be written from the finished sessions with one session's output removed and the
+# top's VSS drop report cut to its header, and both must be named.
+if [ $figures_fault = 1 ]; then
+  [ "$out" != "$handoff" ] || out=$build/integration_figures_fault
+  [ -f "$handoff/hist_top_integration_figures.txt" ] || cannot_run "no finished hand-off in $handoff, make handoff first"
+  rm -rf "$out"
+  mkdir -p "$out/sessions" "$out/build/signoff/hist_top/ir"
+  cp "$handoff"/logs/figures_*.txt "$out/sessions/" || cannot_run "no figure sessions in $handoff/logs"
+  rm "$out/sessions/figures_hist_lane_func_tt_025C_1v80.txt"
+  ln -s "$(realpath "$build/signoff/hist_lane")" "$out/build/signoff/hist_lane"
+  for file in "$build"/signoff/hist_top/*; do
+    [ "$(basename "$file")" = ir ] || ln -s "$(realpath "$file")" "$out/build/signoff/hist_top/"
+  done
+  ln -s "$(realpath "$build/signoff/hist_top/ir/VDD.voltage.csv")" "$out/build/signoff/hist_top/ir/"
+  head -n 1 "$build/signoff/hist_top/ir/VSS.voltage.csv" > "$out/build/signoff/hist_top/ir/VSS.voltage.csv"
+  python3 scripts/integration_figures.py --build "$out/build" --sessions "$out/sessions" \
+    --out "$out/hist_top_integration_figures.txt" > "$out/check.log" 2>&1
+  status=$?
+  cat "$out/check.log"
+  if [ $status = 1 ] && grep -q '^FAIL session hist_lane func tt_025C_1v80: no output' "$out/check.log" \
+    && grep -q '^FAIL hist_top: .*VSS.voltage.csv has no rows' "$out/check.log" \
+    && [ ! -e "$out/hist_top_integration_figures.txt" ]; then
+    echo "PASS fault caught: a figure session removed and the top's VSS drop report emptied"
+    exit 0
+  fi
+  echo "FAIL fault missed: a figure session removed and the top's VSS drop report emptied"
+  exit 1
+fi
+
 # TOOLS AND KIT
-for tool in openroad tclsh timeout sha256sum; do
+for tool in openroad tclsh timeout sha256sum python3; do
   command -v $tool > /dev/null || cannot_run "$tool not found"
 done
 for corner in $corners; do
@@ -189,6 +223,13 @@ done
 # The hand-off only reads what the flow left, and starts no stage of it.
 required=("$lane/10_final.odb" "$lane/hist_lane.gds" "$lane/hist_lane.lef" "$lane/scan_chains.txt"
   "$top/10_final.odb" "$top/hist_top.gds" "$top/scan_chains.txt")
+for level in hist_lane hist_top; do
+  required+=("$build/signoff/$level/report.json" "$build/signoff/$level/ir/VDD.voltage.csv"
+    "$build/signoff/$level/ir/VSS.voltage.csv")
+  for corner in $corners; do
+    required+=("$build/$level/${level}_$corner.spef")
+  done
+done
 for corner in $corners; do
   required+=("$lane/hist_lane_$corner.lib")
 done
@@ -280,7 +321,21 @@ for level in hist_lane hist_top; do
     done
   done
 done
+
+# Figures for the integration notes: every mode at ss and ff and the functional mode at tt, on both levels.
+for level in hist_lane hist_top; do
+  for mode in $modes; do
+    for corner in $corners; do
+      [ $mode = func ] || [ $corner != tt_025C_1v80 ] || continue
+      session figures_${level}_${mode}_$corner scripts/integration_figures.tcl LEVEL=$level LEVEL_BUILD=$build/$level \
+        TOP_BUILD=$top LANE_BUILD=$lane MODE=$mode CORNER=$corner FIGURES_OUT=$logs/figures_${level}_${mode}_$corner.txt
+    done
+  done
+done
 wait
+python3 scripts/integration_figures.py --build "$build" --sessions "$logs" --out "$out/hist_top_integration_figures.txt" \
+  > "$logs/integration_figures.log" 2>&1
+echo $? > "$logs/integration_figures.status"
 
 # VERDICT
 status=0
