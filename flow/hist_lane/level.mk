@@ -39,10 +39,11 @@ FORCE:
 
 # OPENROAD STAGE
 # Every stage script fails on an SDC name that matches nothing, which OpenSTA reports only as a warning.
+# A stage is named by its script in the level's folder, or by the path of a script that both levels run.
 define lane_openroad
 	@mkdir -p $(LANE_BUILD)/logs
 	LANE_BUILD=$(LANE_BUILD) PLATFORM_DIR=$(LANE_PLATFORM) LIB_DIR=$(LANE_LIB_DIR) THREADS=$(or $(4),$(THREADS)) QT_QPA_PLATFORM=offscreen $(2) \
-	  openroad -no_init -no_splash -exit -threads $(or $(4),$(THREADS)) $(LANE_FLOW)/$(1).tcl \
+	  openroad -no_init -no_splash -exit -threads $(or $(4),$(THREADS)) $(if $(findstring /,$(1)),$(1),$(LANE_FLOW)/$(1).tcl) \
 	  > $(LANE_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || { tail -5 $(LANE_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
 	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LANE_BUILD)/logs/$(or $(3),$(1)).log
 endef
@@ -148,16 +149,16 @@ $(LANE_BUILD)/8_3_eco_clock.odb: $(LANE_BUILD)/eco_clock_2.inputs
 	$(call lane_openroad,eco_clock,ECO_SOURCE=8_2_eco_clock ECO_RESULT=8_3_eco_clock,eco_clock_2,$(LANE_ECO_THREADS))
 
 # FILL
-$(eval $(call lane_stamp,fill,$(LANE_BUILD)/8_3_eco_clock.odb $(LANE_FLOW)/fill.tcl))
+$(eval $(call lane_stamp,fill,$(LANE_BUILD)/8_3_eco_clock.odb flow/common/fill.tcl))
 
 $(LANE_BUILD)/9_fill.odb: $(LANE_BUILD)/fill.inputs
-	$(call lane_openroad,fill)
+	$(call lane_openroad,flow/common/fill.tcl,LEVEL_BUILD=$(LANE_BUILD) FILL_SOURCE=8_3_eco_clock,fill)
 
 # FINAL DATABASE, DEF AND NETLISTS
-$(eval $(call lane_stamp,final,$(LANE_BUILD)/9_fill.odb $(LANE_FLOW)/final.tcl))
+$(eval $(call lane_stamp,final,$(LANE_BUILD)/9_fill.odb flow/common/final.tcl))
 
 $(LANE_BUILD)/10_final.odb: $(LANE_BUILD)/final.inputs
-	$(call lane_openroad,final)
+	$(call lane_openroad,flow/common/final.tcl,LEVEL_BUILD=$(LANE_BUILD),final)
 
 # GDS
 # KLayout finds the LEF files of its technology file relative to the DEF, so the technology file is written

@@ -63,9 +63,10 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) LIB_DIR=$(TOP_LIB_
   SRAM_LIB_DIR=$(TOP_BUILD)/lib TOP_LEF_DIR=$(TOP_BUILD)/lef LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
   LANE_SYNTH_STAT=$(LANE_SYNTH_STAT) PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen THREADS=$(THREADS)
 
+# A stage is named by its script in the level's folder, or by the path of a script that both levels run.
 define top_openroad
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) $(2) openroad -no_init -no_splash -exit -threads $(THREADS) $(TOP_FLOW)/$(1).tcl \
+	$(TOP_ENV) $(2) openroad -no_init -no_splash -exit -threads $(THREADS) $(if $(findstring /,$(1)),$(1),$(TOP_FLOW)/$(1).tcl) \
 	  > $(TOP_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || { tail -5 $(TOP_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
 	@if grep -E 'STA-(0337|0338|0339|0340|0341|0342|0343|0344|0345|0346|0347|0348|0349|0350|0351|0352|0353|0354|0355|0356|0357|0358|0359|0360|0361|0362|0363|0364|0365|0366|0367|0368|0369)' \
 	  $(TOP_BUILD)/logs/$(or $(3),$(1)).log; then rm -f $@; exit 1; fi
@@ -204,16 +205,16 @@ $(TOP_BUILD)/8_1_eco.odb: $(TOP_BUILD)/eco.inputs
 	fi
 
 # FILL
-$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_1_eco.odb $(TOP_FLOW)/fill.tcl))
+$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_1_eco.odb flow/common/fill.tcl))
 
 $(TOP_BUILD)/9_fill.odb: $(TOP_BUILD)/fill.inputs
-	$(call top_openroad,fill)
+	$(call top_openroad,flow/common/fill.tcl,LEVEL_BUILD=$(TOP_BUILD) FILL_SOURCE=8_1_eco,fill)
 
 # FINAL DATABASE, DEF AND NETLISTS
-$(eval $(call top_stamp,final,$(TOP_BUILD)/9_fill.odb $(TOP_FLOW)/final.tcl))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/9_fill.odb flow/common/final.tcl))
 
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/final.inputs
-	$(call top_openroad,final)
+	$(call top_openroad,flow/common/final.tcl,LEVEL_BUILD=$(TOP_BUILD),final)
 
 # GDS
 # KLayout finds the LEF files of its technology file relative to the DEF, so the technology file is written

@@ -1,6 +1,7 @@
-set build $::env(LANE_BUILD)
+set build $::env(LEVEL_BUILD)
+set source $::env(FILL_SOURCE)
 
-read_db $build/8_3_eco_clock.odb
+read_db $build/$source.odb
 
 # FILL
 # Plain fill cells only, because decap cells placed after routing can break spacing to the routed wires.
