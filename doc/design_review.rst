@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started.
 Each finding below came with a failing case worked through the plan, and the
-plan was changed as stated. The last column names the test or run that covers
-the finding and its state at the commit that this file belongs to.
+plan was changed as stated. Rows whose id starts with P come from the review
+of the plan for release 1.1. The last column names the test or run that
+covers the finding and its state at the commit that this file belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,20 @@ the finding and its state at the commit that this file belongs to.
        of the top in release 1.0. No region holds the copies, and the placer
        put three of them together above the gap between lanes 1 and 2, so
        the wire to the far lane remains, now behind a register
+   * - P5
+     - The bench chose for itself how long after a reset transfers had to
+       pass. It took ``apb_pslverr`` on the first transfers after a release
+       and allowed retries, so a bridge whose ``live`` rose 63 edges late,
+       and which refused every request for 64 ``clk`` cycles after the
+       ``clk`` reset, passed every run. Only the bridge checker reported it.
+     - medium
+     - The interface note gives the first ``pclk`` edge after each release
+       from which a transfer passes: edge 2 after ``presetn`` alone, and
+       after ``rst_n`` edge 2 or 3 by the phase of ``clk``, so edge 3 in the
+       worst case. A transfer that starts one edge earlier completes with
+       ``apb_pslverr`` and no effect. The bench writes at that edge and at
+       the one before, for each release, at two release phases.
+     - bench runs ``test=resets`` and ``test=resets +seed=3`` (twelve
+       release cases each); the sign-off fault ``apb_bridge_late_live``, the
+       bridge checker's late ``live`` copy, which fails ``test=resets`` on
+       the write at the first passing edge of every ``rst_n`` case

@@ -667,17 +667,55 @@ two-stage synchronizers. Each must be held low for at least 4 cycles of
    * - both
      - Both of the above.
 
-While either reset is asserted, or its synchronized copy in the ``pclk``
-domain has not been released, a transfer completes in its first access cycle
-with ``apb_pslverr`` high and ``apb_prdata`` zero, and has no effect. The
-``pclk`` side leaves reset on the second rising edge of ``pclk`` after both
-``presetn`` and the synchronized ``rst_n`` are high. A transfer whose setup
-phase starts after that completes normally, and one that starts before it
-completes with an error. A transfer may wait in its access phase for up to
-five ``pclk`` cycles more than usual, when it follows another at once or
-when a reset has cut a transfer that the bridge had passed on. After
+While either reset is asserted, or the ``pclk`` side of the APB bridge has
+not yet left reset, a transfer completes in its first access cycle with
+``apb_pslverr`` high and ``apb_prdata`` zero, and has no effect. After
 ``rst_n`` rises, the lanes initialize their memories (``STATUS.INIT_BUSY``)
 and then accept timestamps once ``CTRL.ENABLE`` is 1.
+
+First transfer after a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` domain leaves reset on the second rising edge of ``clk`` after
+``rst_n`` rises. The ``pclk`` side of the bridge leaves reset on the second
+rising edge of ``pclk`` after ``presetn`` is high and the ``clk`` domain has
+left reset. We number the rising edges of ``pclk`` from the release: edge 1
+is the first one after the reset pin rises, or after the later of the two
+pins when both have been asserted. A transfer's setup phase starts at edge
+``k`` when ``apb_psel`` rises just after that edge, so the bridge first
+samples it at edge ``k + 1``.
+
+A transfer whose setup phase starts at edge N or later completes with
+``apb_pslverr`` low and takes effect. One whose setup phase starts at edge
+N - 1 reaches the bridge as an access phase without a setup, and completes
+in its second access cycle with ``apb_pslverr`` high and no effect.
+Transfers that start earlier complete with an error as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - N
+   * - ``presetn`` alone
+     - 2
+   * - ``rst_n``, alone or with ``presetn``
+     - 2 if the second rising edge of ``clk`` after ``rst_n`` rises comes
+       before edge 1, otherwise 3
+
+These values assume that each release meets the recovery time of its
+synchronizer. A release that does not may be taken one edge later, and
+``clk`` has no fixed phase to ``pclk``, so N is 3 in the worst case for any
+release. Software and the bus master must therefore start the first transfer
+at the third rising edge of ``pclk`` after the later reset release or later.
+Edge 3 holds because the ``clk`` domain leaves reset at most two ``clk``
+cycles (26.7 ns) after ``rst_n`` rises, also when that release is taken one
+edge late, and edge 2 comes at least 40 ns after the release. The 13.3 ns
+between them at the pins must cover the clock and reset network delays
+inside the block.
+
+A transfer may wait in its access phase for up to five ``pclk`` cycles more
+than usual, when it follows another at once or when a reset has cut a
+transfer that the bridge had passed on.
 
 Scan
 ----

@@ -225,8 +225,9 @@ Runs
    * - ``+test=resets``
      - register map, then ``rst_n``, ``presetn`` and both for 160 ns in every
        cycle of an APB write and read, an access in the first ``pclk`` cycle
-       after release, and a final frame
-     - R4
+       after release, a write at the first passing ``pclk`` edge after each
+       release and at the edge before it (below), and a final frame
+     - R4, P5
      -
    * - ``+test=resets +seed=3``
      - the same with other data and clock phases
@@ -577,6 +578,32 @@ reset value and the held write is not replayed. After ``presetn`` alone
 ``INIT_ORIGIN`` holds the old or the written value and keeps it, and the
 lanes, which run traffic through the reset, are checked by the final frame.
 
+The release cases then check the exact edge N of "Interface of hist_top",
+section "First transfer after a release". For each of ``rst_n`` alone,
+``presetn`` alone and both together, the bench asserts the reset in the
+middle of a ``clk`` cycle, holds it for at least 160 ns and releases it 5 ns
+or 30 ns after a ``pclk`` edge, 2 ns later where that would fall within 1 ns
+of a ``clk`` edge. It counts the ``clk`` edges up to ``pclk`` edge 1 to find
+N: 2 for ``presetn`` alone, and for a release of ``rst_n`` 2 at 5 ns and 3
+at 30 ns, where the second ``clk`` edge comes 3.3 ns or more after edge 1.
+A second ``clk`` edge within 1 ns of edge 1 fails the run. Two resets are made in
+each of the six cases: one with a write of ``REBASE_MIN`` whose setup phase
+starts at edge N, which must complete with ``apb_pslverr`` low and read
+back, and one with the setup phase at edge N - 1, which must complete with
+``apb_pslverr`` high and leave the register at its reset value (``rst_n``)
+or its old value (``presetn`` alone). The run prints each case, for example
+``rst_n alone released 30.0 ns after a pclk edge, write with its setup
+phase at edge 3 (first passing edge 3): apb_pslverr 0``. Both seeds give
+the same N in every case, so the cases do not depend on the ``pclk``
+phase of the seed.
+
+A copy of the bridge whose ``live`` rises 63 edges late (below) fails
+``test=resets`` on the write at edge N of all four ``rst_n`` cases
+(``apb_pslverr 1, expected 0``), and passes the ``presetn`` cases. It is
+the ``[[fault]]`` ``apb_bridge_late_live`` of ``signoff/hist_top.toml``, so
+every whole run of the top plants it and needs the bench to fail. The
+release cases add about 0.4 s to each of the two ``test=resets`` runs.
+
 All runs together take about 13.5 s (``rtl_simulation_s`` of ``signoff run
 signoff/hist_top.toml --only lock,design,bench -j 4`` on a shared machine).
 The bench of commit f4adff0, without the checks that the Mutants section
@@ -606,9 +633,9 @@ seeds and ``test=bist``). It reports:
 ``make apb-checks-fault`` builds a copy of the bridge whose ``live`` rises 64
 edges after the release (``scripts/apb_bridge_late_live.py``) and runs
 ``test=resets`` on it. The checker reported 106 failures there, in 8.6
-minutes. The bench itself passed that copy, because it accepts
-``apb_pslverr`` on transfers near a reset, so the refusal is seen only by
-the checker.
+minutes. The bench passed that copy until the release cases were added,
+because it took ``apb_pslverr`` on any transfer near a reset. It now fails
+it too, and the same script makes the copy for the sign-off fault.
 
 Four-state reset simulation
 ---------------------------
@@ -1442,6 +1469,11 @@ Not checked
   one coupling above.
 - That a write in flight during ``presetn`` takes effect at most once:
   repeating a register write leaves no trace at the ports.
+- A release within the recovery time of a synchronizer, which can move the
+  first passing edge one edge later (edge 3 after ``presetn`` alone). RTL
+  simulation takes every release at once, so the bench keeps its releases
+  away from the clock edges and checks the exact edge of each case instead
+  of the worst case.
 - Configuration changes while timestamps flow, scan, ``test_mode``, and the
   outputs while either reset is asserted beyond ``apb_pslverr``,
   ``apb_prdata`` and ``m_axis_tvalid``.

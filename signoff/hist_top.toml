@@ -120,3 +120,12 @@ reason = "test_mode bypasses every reset synchronizer, so the tester drives both
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned, so the byte address bits are not decoded, and no writable field lies above bit 15, so the bridge holds only apb_pwdata[15:0]"
+
+# FAULTS
+# The bridge of the bridge checker's fault target, whose live flop rises 63 edges late, so it refuses every
+# request for 64 clk cycles after the clk reset. The bench must fail it on the first transfer after a
+# release of rst_n that has to pass.
+[[fault]]
+name = "apb_bridge_late_live"
+build = "python3 scripts/apb_bridge_late_live.py rtl/top/apb_bridge.sv rtl/top/apb_bridge.sv"
+fails = "bench:run/test=resets"

@@ -320,13 +320,16 @@ module hist_top_tb;
 
   // The master's outputs change 1 ns after the pclk edge. Driven on the edge itself, the design
   // saw them early in the coverage build, whose simulator orders the processes differently.
+  // With at_edge set the caller stands on a pclk edge, and the setup phase starts there.
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
-                     output logic [31:0] read_data, output bit error, output bit abandoned);
+                     output logic [31:0] read_data, output bit error, output bit abandoned,
+                     input bit at_edge = 0);
     int waited;
     abandoned = 0;
     error = 0;
     read_data = '0;
-    @(posedge pclk);
+    if (!at_edge)
+      @(posedge pclk);
     if (!presetn) begin
       abandoned = 1;
       return;
@@ -2546,13 +2549,7 @@ module hist_top_tb;
       expect_reg(OVERRUN, 0);
       expect_reg(CTRL, 0);
       expect_reg(INIT_ORIGIN, 0);
-      write_reg(BIN_SCALE, scale);
-      write_reg(AMBIENT_SHIFT, ambient_shift);
-      write_reg(REBASE_MIN, rebase_minimum);
-      init_origin = 0;
-      accept_enabled = 1;
-      set_tracking(1);
-      write_reg(CTRL, 1);
+      resume_after_rst_n();
     end else begin
       if (data != earlier && !(write && data == intended))
         fail($sformatf("INIT_ORIGIN reads 0x%04h after presetn, expected 0x%04h%s", data, earlier,
@@ -2560,6 +2557,17 @@ module hist_top_tb;
       wait_cycles(60);
       expect_reg(INIT_ORIGIN, data);
     end
+  endtask
+
+  // The configuration of the run again, after rst_n and its initialization
+  task automatic resume_after_rst_n();
+    write_reg(BIN_SCALE, scale);
+    write_reg(AMBIENT_SHIFT, ambient_shift);
+    write_reg(REBASE_MIN, rebase_minimum);
+    init_origin = 0;
+    accept_enabled = 1;
+    set_tracking(1);
+    write_reg(CTRL, 1);
   endtask
 
   // A reset of one domain alone while the bridge is at rest. Counts of one to three transfers
@@ -2599,19 +2607,90 @@ module hist_top_tb;
       expect_reg(BIN_SCALE, 32'hfff);
       expect_reg(CTRL, 0);
       expect_reg(BIST_STATUS, 0);
-      write_reg(BIN_SCALE, scale);
-      write_reg(AMBIENT_SHIFT, ambient_shift);
-      write_reg(REBASE_MIN, rebase_minimum);
-      init_origin = 0;
-      accept_enabled = 1;
-      set_tracking(1);
-      write_reg(CTRL, 1);
+      resume_after_rst_n();
     end else begin
       if (data != value)
         fail($sformatf("INIT_ORIGIN reads 0x%04h after presetn alone at rest (%0d transfers), expected 0x%04h", data, count, value));
       expect_reg(BIN_SCALE, scale);
       expect_reg(CTRL, 1);
       expect_reg(BIST_STATUS, 0, 32'h200);
+    end
+  endtask
+
+  // A write of REBASE_MIN whose setup phase starts at the first pclk edge after a release from which
+  // transfers pass, or at the edge before it, where the write must fail and change nothing. Edge 1
+  // is the first pclk edge after the release. Transfers pass from edge 2 after presetn alone, and
+  // after a release of rst_n from edge 2 if the second clk edge after it comes before edge 1, else
+  // from edge 3.
+  task automatic release_case(input int kind, input real delay, input bit early);
+    localparam string NAMES[3] = '{"rst_n alone", "presetn alone", "rst_n and presetn"};
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic [31:0] written;
+    longint released_cycle;
+    realtime edge_before;
+    realtime released_at;
+    realtime second_clk_edge;
+    int first_edge;
+    int setup_edge;
+    bit cut_clk;
+    bit cut_pclk;
+    bit error;
+    bit abandoned;
+    string what;
+
+    cut_clk = (kind != 1);
+    cut_pclk = (kind != 0);
+    kept = cut_clk ? 32'd4 : 32'(rebase_minimum);
+    written = kept ^ 32'(1 + pick(65535));
+    wait_cycles(30);
+    #(clk_period / 2.0);
+
+    // reset, released a set time after a pclk edge and at least 1 ns from any clk edge
+    if (cut_clk) begin
+      block_accepts();
+      set_tracking(0);
+      rst_n = 1'b0;
+    end
+    if (cut_pclk)
+      presetn = 1'b0;
+    #(RESET_NS);
+    @(posedge pclk);
+    edge_before = $realtime;
+    #(delay);
+    if ($realtime - clk_edge_at < 1.0 || clk_edge_at + clk_period - $realtime < 1.0)
+      #2.0;
+    released_at = $realtime;
+    released_cycle = cycle;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // first passing edge, from the clk edges seen by edge 1
+    @(posedge pclk);
+    second_clk_edge = clk_edge_at + real'(2 - (cycle - released_cycle)) * clk_period;
+    if (cut_clk && second_clk_edge > $realtime - 1.0 && second_clk_edge < $realtime + 1.0)
+      fail($sformatf("%s: the second clk edge after the release lies within 1 ns of pclk edge 1", NAMES[kind]));
+    first_edge = (cut_clk && second_clk_edge > $realtime) ? 3 : 2;
+    setup_edge = early ? first_edge - 1 : first_edge;
+    repeat (setup_edge - 1) @(posedge pclk);
+    apb(1, REBASE_MIN, written, data, error, abandoned, 1);
+
+    what = $sformatf("%s released %0.1f ns after a pclk edge, write with its setup phase at edge %0d (first passing edge %0d)",
+                     NAMES[kind], released_at - edge_before, setup_edge, first_edge);
+    if (abandoned || error != early)
+      fail($sformatf("%s: apb_pslverr %0d, expected %0d", what, error, early));
+    read_reg(REBASE_MIN, data);
+    if (data != (early ? kept : written))
+      fail($sformatf("%s: REBASE_MIN reads 0x%04h, expected 0x%04h", what, data, early ? kept : written));
+    $display("%s: apb_pslverr %0d", what, error);
+
+    if (cut_clk) begin
+      clear_sequence();
+      model.initialize(0);
+      wait_init("initialization after a release case");
+      resume_after_rst_n();
+    end else begin
+      write_reg(REBASE_MIN, rebase_minimum);
     end
   endtask
 
@@ -2674,6 +2753,12 @@ module hist_top_tb;
         idle_reset(0, count);
         idle_reset(1, count);
       end
+
+    // first transfer after each release, at the first passing edge and the one before
+    for (int kind = 0; kind < 3; kind++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int early = 1; early >= 0; early--)
+          release_case(kind, phase == 0 ? 5.0 : 30.0, early);
 
     profile = PEAK;
     set_load(1);
