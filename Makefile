@@ -33,7 +33,8 @@ reset-x-fault:
 CHECK_OUT ?= $(BUILD)
 FLAT_PARASITICS ?= auto
 
-.PHONY: scan-shift scan-shift-fault scan-shift-strobe-fault flat-timing flat-timing-fault targets targets-fault
+.PHONY: scan-shift scan-shift-fault scan-shift-strobe-fault flat-timing flat-timing-fault targets targets-fault \
+        targets-spare-fault
 
 scan-shift:
 	BUILD=$(BUILD) scripts/scan_shift.sh --out $(CHECK_OUT)/scan_shift
@@ -60,6 +61,19 @@ targets-fault:
 	  scripts/targets.tcl > $(CHECK_OUT)/targets_fault/result.log 2>&1; status=$$?; \
 	  cat $(CHECK_OUT)/targets_fault/result.log; test $$status -eq 1
 	grep -q '^channel u_lane2 to u_lane3 .*MISS$$' $(CHECK_OUT)/targets_fault/result.log
+
+# The targets must miss with the register file's spare flop on a clock net, and name that flop.
+targets-spare-fault:
+	@mkdir -p $(CHECK_OUT)/targets_spare_fault
+	BUILD=$(BUILD) TARGETS_CASE=tests/cases/hist_top_clocked_spare_flop.tcl openroad -no_init -no_splash -exit \
+	  scripts/targets.tcl > $(CHECK_OUT)/targets_spare_fault/result.log 2>&1; status=$$?; \
+	  cat $(CHECK_OUT)/targets_spare_fault/result.log; test $$status -eq 1
+	grep -q '^spare flops, hist_top .*spare_reg_file_flop: CLK on .*MISS$$' $(CHECK_OUT)/targets_spare_fault/result.log
+
+# The largest distance from a partition register to its nearest spare island, measured on the placed partition.
+.PHONY: spare-reach
+spare-reach:
+	BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/spare_reach.tcl
 
 # BIST and the collars on the final netlists. The fault targets must see the check fail.
 .PHONY: bist-netlist bist-netlist-fault collar-check collar-check-fault
@@ -97,7 +111,7 @@ apb-checks-fault:
 # HAND-OFF
 # Views for chip integration in $(BUILD)/handoff, read from the final results of both levels. No file of the
 # flow is a prerequisite, so make never starts a stage for them, and a missing result fails the script.
-.PHONY: handoff handoff-fault handoff-figures-fault
+.PHONY: handoff handoff-fault handoff-figures-fault handoff-spares-fault
 
 handoff:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/handoff.sh
@@ -105,6 +119,17 @@ handoff:
 # The check must fail on a linked copy of the hand-off with one view removed and one emptied, and name both.
 handoff-fault:
 	BUILD=$(BUILD) scripts/handoff.sh --fault --out $(CHECK_OUT)/handoff_fault
+
+# The spare list must not be written from a missing partition database, and must name it.
+handoff-spares-fault:
+	@mkdir -p $(CHECK_OUT)/handoff_spares_fault
+	rm -f $(CHECK_OUT)/handoff_spares_fault/hist_top_spare_cells.txt
+	LANE_DB=$(CHECK_OUT)/handoff_spares_fault/missing/10_final.odb TOP_DB=$(BUILD)/hist_top/10_final.odb \
+	  SPARES_OUT=$(CHECK_OUT)/handoff_spares_fault/hist_top_spare_cells.txt openroad -no_init -no_splash -exit \
+	  scripts/write_spare_list.tcl > $(CHECK_OUT)/handoff_spares_fault/result.log 2>&1; status=$$?; \
+	  cat $(CHECK_OUT)/handoff_spares_fault/result.log; test $$status -eq 2
+	grep -q '^FAIL cannot read .*/missing/10_final.odb$$' $(CHECK_OUT)/handoff_spares_fault/result.log
+	test ! -e $(CHECK_OUT)/handoff_spares_fault/hist_top_spare_cells.txt
 
 # The figure tables must not be written with one figure session missing and a drop report emptied.
 handoff-figures-fault:
@@ -136,7 +161,7 @@ signoff:
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
 	$(MAKE) -k --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
 	$(MAKE) -k --no-print-directory flat-timing-fault || status=1; \
-	$(MAKE) -k --no-print-directory targets targets-fault || status=1; \
+	$(MAKE) -k --no-print-directory targets targets-fault targets-spare-fault || status=1; \
 	$(MAKE) -k --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
 	$(MAKE) -k --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
 	wait $$top || status=1; \

@@ -7,6 +7,7 @@
     "rtl/lib/sram_bin.sv",
     "rtl/lib/sram_state.sv",
     "rtl/lib/sync_bit.sv",
+    "rtl/lib/tie_bit.sv",
     "rtl/lane/hist_lane.sv",
     "rtl/lane/lane_ambient.sv",
     "rtl/lane/lane_arbiter.sv",

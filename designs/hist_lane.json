@@ -38,6 +38,7 @@
       "rtl/lib/sram_bin.sv",
       "rtl/lib/sram_state.sv",
       "rtl/lib/sync_bit.sv",
+      "rtl/lib/tie_bit.sv",
       "rtl/top/apb_bridge.sv",
       "rtl/top/bist_ctrl.sv",
       "rtl/top/hist_top.sv",

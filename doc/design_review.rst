@@ -1,6 +1,5 @@
 Design review
-=============
-
+======
 The plan was reviewed against the requirements before design work started.
 Each finding below came with a failing case worked through the plan, and the
 plan was changed as stated. Rows whose id starts with P come from the review
@@ -246,9 +245,9 @@ covers the finding and its state at the commit that this file belongs to.
        no cycle is added.
      - every bench run (the lanes start from the copies, and the sequencer
        and merger from its own registers); sign-off timing and flat timing
-       of the top in release 1.0. No region holds the copies, and the placer
-       put three of them together above the gap between lanes 1 and 2, so
-       the wire to the far lane remains, now behind a register
+       of the top in release 1.0. From release 1.1 each copy is fenced
+       beside its lane's command pins (34.4 um from them after legalization
+       in run spares-place), and the place stage fails beyond 150 um
    * - P5
      - The bench chose for itself how long after a reset transfers had to
        pass. It took ``apb_pslverr`` on the first transfers after a release
@@ -266,3 +265,40 @@ covers the finding and its state at the commit that this file belongs to.
        release cases each); the sign-off fault ``apb_bridge_late_live``, the
        bridge checker's late ``live`` copy, which fails ``test=resets`` on
        the write at the first passing edge of every ``rst_n`` case
+   * - R20
+     - Release 1.1 keeps its base layers for metal-only changes, but the
+       register map had no field that such a change could alter, so software
+       could not tell a metal-only revision from 1.1. A constant in the read
+       multiplexer would not serve, because synthesis folds it into gates
+       that only new base layers can change.
+     - medium
+     - ``REVISION`` (0x02C) reads 0x11, major 1 in bits 7:4 and minor 1 in
+       bits 3:0. Each bit comes from its own ``sky130_fd_sc_hd__conb_1``
+       (``tie_bit``), kept by synthesis and marked do-not-touch at the
+       floorplan, so a metal-only change moves a bit's net to the other
+       output of its cell.
+     - bench runs ``test=resets`` and ``test=resets +seed=3`` (0x11 read at
+       0x02C before and after a write of all ones); the top's floorplan
+       stops unless it finds the eight cells; the first metal-only change
+       is judged by the ``[frozen]`` check with ``base_layers`` kept
+   * - P1
+     - Release 1.1 adds spares, SRAM pin buffers and REVISION cells inside
+       the locked outline. 1,770 um2 of room plus 6,314 um2 from halving the
+       repair diodes is 8,084 um2, and the first plan spent about 8,060 um2,
+       leaving nothing for hold and slew repair.
+     - high
+     - The budget is written first, with a quarter of the room kept free:
+       16 islands of 72.57 um2 at the top and 8 in the partition (counted
+       four times). Fewer islands if it does not close, never a larger
+       outline.
+     - the area budget in the specification (Spare cells); run
+       spares-place; ``make targets`` on the release database (45.0%)
+   * - P3
+     - A metal-only change reroutes nets and can break antenna rules again,
+       and a new diode adds diffusion, so the change is no longer
+       metal-only.
+     - medium
+     - Every spare island holds two antenna diodes with open pins, apart
+       from the repair diodes.
+     - the spare list of ``make handoff`` (``hist_top_spare_cells.txt``);
+       ``make handoff-spares-fault``

@@ -518,6 +518,18 @@ Reserved bits read zero.
      - 0
      - ``LANES``: one bit per lane; writing a nonzero value loads ``ZONE`` in
        those lanes; reads 0
+   * - 0x02C
+     - ``REVISION``
+     - 3:0
+     - RO
+     - 1
+     - ``MINOR``: minor revision of the layout
+   * -
+     -
+     - 7:4
+     - RO
+     - 1
+     - ``MAJOR``: major revision of the layout
    * - 0x040
      - ``BIST_CTRL``
      - 0
@@ -574,6 +586,13 @@ initialization, zone load or BIST. Configuration
 registers (``BIN_SCALE``, ``INIT_ORIGIN``, ``AMBIENT_SHIFT``, ``REBASE_MIN``)
 take effect at once; changing one while timestamps flow or a rebase or readout
 runs gives counts that mix the old and new value.
+
+``REVISION`` reads 0x11 in release 1.1 (major 1, minor 1). It holds no
+flop. Each bit is driven by the ``HI`` or ``LO`` output of a
+``sky130_fd_sc_hd__conb_1`` of its own (``u_reg_file/u_revision_bit0.u_cell``
+to ``u_revision_bit7.u_cell``), so no reset changes it. A change of contacts
+and metal alone can move a bit's net to the other output of its cell, which
+gives a metal-only revision its own number without new base layers.
 
 Window origins
 ~~~~~~~~~~~~~~

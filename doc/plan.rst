@@ -682,7 +682,8 @@ Top units
 ---------
 
 Every top unit runs on ``clk`` except the APB side of the bridge. Each is a
-single module in ``rtl/top``, and the SRAM wrappers are in ``rtl/lib``.
+single module in ``rtl/top``, and the SRAM and tie cell wrappers are in
+``rtl/lib``.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +696,7 @@ single module in ``rtl/top``, and the SRAM wrappers are in ``rtl/lib``.
    * - ``reg_file``
      - register map, configuration outputs to the lanes, refusal of
        ``CTRL.INIT``, ``BIST_CTRL.START`` and ``ORIGIN_LOAD`` unless the
-       sequencer is idle
+       sequencer is idle, ``REVISION`` from eight ``tie_bit`` cells
    * - ``sequencer``
      - sync pin registers, ``ctl_*`` pulses and ``ctl_hold``, held frame end,
        overrun counters, ``FRAME_COUNT`` and ``REBASE_CYCLES``
@@ -711,6 +712,9 @@ single module in ``rtl/top``, and the SRAM wrappers are in ``rtl/lib``.
      - test sequencing, compare and result of one collar
    * - ``sram_bin``, ``sram_state``
      - wrappers of the two macros (instance ``u_macro``), both ports on ``clk``
+   * - ``tie_bit``
+     - wrapper of one ``sky130_fd_sc_hd__conb_1`` (instance ``u_cell``),
+       whose ``HI`` or ``LO`` output gives a constant bit
 
 The register file answers in the same cycle as the bridge presents a
 transfer, so a command and the sequencer's idle flag are judged on one edge.
@@ -735,12 +739,12 @@ the sequencer state, not registered again. Each lane takes them from its own
 the idle and rebase state flags and of the held readout restart, loaded from
 the sequencer's next state on the same edges, so every lane's pulses equal
 the sequencer's own. The long wire from the sequencer then ends at a
-register instead of running into the lane's 4.5 ns input budget. No region
-holds the ``lane_start`` blocks, so the placer puts them where their inputs
-pull. In release 1.0 ``u_start1`` to ``u_start3`` sit together above the gap
-between lanes 1 and 2, up to 1.5 mm from lane 3's pins, and the pulses still
-reach every lane with more than 3 ns to spare at ss, because they start at
-the copies' registers. A lane drops ``ts_ready`` on the
+register instead of running into the lane's 4.5 ns input budget. Each
+``lane_start`` is fenced beside its lane's command pins (see Placement
+rules), so the pulses run over less than 70 um of wire. Without the fences,
+as in release 1.0, the placer put ``u_start1`` to ``u_start3`` together above
+the gap between lanes 1 and 2, up to 1.6 mm from lane 3's pins. A lane drops
+``ts_ready`` on the
 edge after it sees ``ctl_readout``, and that is the latest edge that keeps
 ``tsN_ready`` low from the second edge after the frame end is sampled. The
 decode is two gates deep and has to fit the lanes' 4.5 ns input budget for
@@ -1774,6 +1778,11 @@ Placement rules
        repair put buffers there
    * - taps
      - ``tapvpwrvgnd_1`` every 14 um
+   * - ``lane_start`` (``u_start0`` to ``u_start3``)
+     - exclusive fence of 60 um by 11 rows, centred over the lane's ``ctl_*``
+       pins, from the first row above the lane's row cut
+   * - spare islands
+     - placed after global placement, see Spare cells
    * - routing
      - met1 to met5 at the top, clocks on met3 to met5; the partitions keep to
        met1 to met4
@@ -1796,6 +1805,114 @@ top-place-2:
      - 644.64 um
    * - state memories
      - 1,086.80 um (top edge 1,484.30 um)
+
+The global placer of this OpenROAD version diverges on a fence in the top's
+floorplan (GPL-0304, with some 100,000 um2 of dummy cells counted in each
+1,800 um2 fence). The place stage therefore stands the ``lane_start`` cells
+in rows inside their fences as fixed cells during global placement, so that
+timing-driven placement buffers their nets from there, and creates the
+fences afterwards. Legalization and every later one then keep the cells in
+them.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare islands for metal-only changes. An island is a row of
+ten cells, placed together after global placement and named
+``spare_<island>_<kind>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - area (um2)
+   * - ``flop``
+     - ``sdfrtp_1``, the design's scan flop
+     - 31.28
+   * - ``mux``
+     - ``mux2_1``
+     - 11.26
+   * - ``aoi``
+     - ``a21oi_1``
+     - 5.00
+   * - ``nand``, ``nor``
+     - ``nand2_1``, ``nor2_1``
+     - 3.75 each
+   * - ``inv``
+     - ``inv_2``
+     - 3.75
+   * - ``buf``
+     - ``buf_2``
+     - 5.00
+   * - ``tie``
+     - ``conb_1``
+     - 3.75
+   * - ``diode0``, ``diode1``
+     - ``diode_2``, pin open
+     - 2.50 each
+   * - island
+     -
+     - 72.57
+
+Every input of an island is tied to its own ``conb_1`` (``LO``), the flop's
+clock and reset included, and every output is open. With its clock tied the
+flop is no clock sink, and with its reset held it has a known output in every
+netlist simulation. Every spare but the flop is dont_touch. The flop is left
+free, because the tree builder stops on a dont_touch flop (ODB-0370). The two
+diodes let a metal-only change repair the antennas of its own new wires
+without new diffusion. A count of repair diodes must leave them out, which
+their names allow.
+
+The top has 16 islands: one beside each of the eight collars and the four
+``lane_start`` blocks, and one beside the register file, the sequencer, the
+merger and the BIST controller. An island beside a unit starts at the unit's
+cell nearest the median of its cells, and a ``lane_start`` island joins that
+block's fence. The partition has eight islands at the centres of a 4 x 2
+grid over its core, so they are in every instance. No point of the core is
+more than 125 um from an island centre, or 176 um measured along the axes.
+
+Spare flops are on no scan chain. The targets script and both floorplan
+checks count them apart, and accept a flop as a spare only with every input
+on its island's tie cell and its output open. Every other flop must be on
+exactly one chain. ``make handoff`` writes the list of spares and REVISION
+bit cells from the final databases, and fails unless exactly eight instances
+match ``u_revision_bit*``.
+
+Area for release 1.1. The closure design places at 44.970% flat, 1,770 um2
+under the 45% bound. Halving the top's 5,045 repair diodes (keeping at most
+2,522) frees 6,314 um2, and a quarter of the sum is kept for hold and slew
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - room below 45% in the closure design
+     - 1,770
+   * - 2,523 repair diodes fewer
+     - 6,314
+   * - room for release 1.1
+     - 8,084
+   * - kept for repair (a quarter)
+     - 2,021
+   * - spare islands at the top, 16 x 72.57
+     - 1,161
+   * - spare islands in the partitions, 4 x 8 x 72.57
+     - 2,322
+   * - REVISION bits, 8 ``conb_1``
+     - 30
+   * - SRAM input pin buffers, estimate (168 ``buf_4``)
+     - 1,261
+   * - more top repair after placement than in the closure run (mostly on the
+       sequencer's nets to the fenced ``lane_start`` blocks)
+     - 454
+   * - left beside the quarter
+     - 835
+
+If the budget does not close, we place fewer islands. The outline stays as
+it is.
 
 Pins
 ~~~~

@@ -223,15 +223,17 @@ Runs
      - R1, R2, R5, R12
      -
    * - ``+test=resets``
-     - register map, then ``rst_n``, ``presetn`` and both for 160 ns in every
-       cycle of an APB write and read, an access in the first ``pclk`` cycle
-       after release, a write at the first passing ``pclk`` edge after each
-       release and at the edge before it (below), and a final frame
-     - R4, P5
+     - register map (reset values, ``REVISION`` at 0x11, writes to read-only
+       and unlisted addresses), then ``rst_n``, ``presetn`` and both for
+       160 ns in every cycle of an APB write and read, an access in the first
+       ``pclk`` cycle after release, a write at the first passing ``pclk``
+       edge after each release and at the edge before it (below), and a final
+       frame
+     - R4, P5, R20
      -
    * - ``+test=resets +seed=3``
      - the same with other data and clock phases
-     - R4
+     - R4, P5, R20
      -
    * - ``+test=limits``
      - ``INIT_ORIGIN`` at 16383 and 16380 with a rebase, four bins counted to

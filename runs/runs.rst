@@ -463,6 +463,26 @@ was streamed.
      - 0 (KLayout deck, router), 0 antenna nets, LVS clean
      - 157,018 um2 top cells, 44.97% flat
      - closure.rst
+   * - lane-spares-place
+     - hist_lane
+     - placement from the closure scan database with eight spare islands, 2 threads; clock tree trial
+     - -0.080
+     - -0.080
+     - -0.222 (ss, ideal clocks)
+     - not run
+     - not run
+     - 141,598 um2 (57%)
+     - spares-place.rst
+   * - top-spares-place
+     - hist_top
+     - placement and a global route estimate from the closure scan database with 16 spare islands and the lane_start fences, on the closure partition's views, 2 threads; clock tree trial
+     - +0.745
+     - 0
+     - -0.653 (ff)
+     - 0 on every layer
+     - not run
+     - 124,633 um2 top cells, 43.6% flat
+     - spares-place.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -25,15 +25,20 @@ mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("desi
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 [ ${#rtl[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || cannot_run "design.json lists no RTL or bench files"
 
-# CLOCK GATE CELL
-# Behaviour of sky130_fd_sc_hd__sdlclkp_1, whose kit model Verilator cannot read.
-cat > "$build/sdlclkp.sv" << 'EOF'
+# KIT CELLS
+# Behaviour of the clock gate and the tie cell, whose kit models Verilator cannot read.
+cat > "$build/cells.sv" << 'EOF'
 module sky130_fd_sc_hd__sdlclkp_1 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
   logic enable_latch;
   always_latch
     if (!CLK)
       enable_latch = GATE || SCE;
   assign GCLK = CLK && enable_latch;
+endmodule
+
+module sky130_fd_sc_hd__conb_1 (output wire HI, output wire LO);
+  assign HI = 1'b1;
+  assign LO = 1'b0;
 endmodule
 EOF
 
@@ -61,7 +66,7 @@ done
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -j 4 --Mdir "$build/obj" --top-module hist_top_tb -o bench \
   -Itb -Irtl/lane -Irtl/lib -Irtl/top \
-  rtl/lane/lane_pkg.sv "${packages[@]}" tb/models/*.sv "$build/sdlclkp.sv" \
+  rtl/lane/lane_pkg.sv "${packages[@]}" tb/models/*.sv "$build/cells.sv" \
   $(printf '%s\n' "${rtl[@]}" | grep -v '^rtl/lane/lane_pkg.sv$') "${others[@]}" tb/apb_bridge_checks.sv \
   > "$build/build.log" 2>&1
 [ -x "$build/obj/bench" ] || cannot_run "bench build, see $build/build.log"

@@ -170,12 +170,23 @@ proc scan_loads {net} {
     return [list $flops $ports]
 }
 
+# Spare flops are on no chain, and are held to the spare rule instead.
+source [file join [file dirname [info script]] spare_cells.tcl]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
-        incr scan_flops
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[spare_island $inst] ne ""} {
+        incr spare_flops
+        set fault [spare_fault $inst]
+        if {$fault ne ""} {
+            fail "spare flop [$inst getName]: $fault"
+        }
+        continue
     }
+    incr scan_flops
 }
+note "$spare_flops spare flops"
 set chained 0
 for {set chain 0} {$chain < 4} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

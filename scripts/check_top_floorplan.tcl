@@ -524,12 +524,20 @@ for {set index 0} {$index < 16} {incr index} {
     lappend lengths [llength $flops]
 }
 
-# Top chains: traced flop by flop in the placed database and compared with the chain list.
+# Top chains: traced flop by flop in the placed database and compared with the chain list. Spare flops are
+# on no chain, and are held to the spare rule instead.
+source [file join [file dirname [info script]] spare_cells.tcl]
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst findITerm SCD] ne "NULL"} {
-        incr scan_flops
+    if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] eq "NULL"} continue
+    if {[spare_island $inst] ne ""} {
+        set fault [spare_fault $inst]
+        if {$fault ne ""} {
+            lappend count_problems "spare flop [$inst getName]: $fault"
+        }
+        continue
     }
+    incr scan_flops
 }
 foreach {index planned_clock} {16 clk 17 clk 18 clk 19 pclk} {
     set in_bterm [$block findBTerm "scan_in\[$index\]"]

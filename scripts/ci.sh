@@ -64,7 +64,7 @@ physical_line() {
   # SCAN AND TARGETS ON THE PLACED LEVELS
   # The three scan runs write to folders of their own.
   step scan_shift make --no-print-directory -j 3 scan-shift scan-shift-fault scan-shift-strobe-fault
-  step targets make --no-print-directory targets targets-fault
+  step targets make --no-print-directory targets targets-fault targets-spare-fault
 }
 
 function_line > "$CI_OUT/function.log" 2>&1 &

@@ -92,6 +92,7 @@ done
 view hist_top_bist_registers.csv "BIST registers, fields, bits, access and reset, one row per macro where a field has one"
 view hist_top_integration_figures.txt \
   "pins, clock insertion delays, collar registers, port and partition budget slack, clock tree cells, IR drop and power"
+view hist_top_spare_cells.txt "spare islands of both levels and the REVISION bit cells, each with its cell and place"
 
 # CHECK AND LISTING
 # A view must exist, hold something and read as its kind. The listing is written only for a complete set.
@@ -307,6 +308,9 @@ for corner in $corners; do
   session hist_top_abstract_$corner scripts/write_top_abstract.tcl TOP_BUILD=$top LANE_BUILD=$lane HANDOFF=$out \
     CORNER=$corner
 done
+
+session spare_cells scripts/write_spare_list.tcl LANE_DB=$lane/10_final.odb TOP_DB=$top/10_final.odb \
+  SPARES_OUT=$out/hist_top_spare_cells.txt
 
 netlist=scripts/write_level_netlist.tcl
 session hist_lane_netlist $netlist LEVEL_DB=$lane/10_final.odb LEVEL_OUT=$out LEVEL_NAME=hist_lane LEVEL_POWER=1

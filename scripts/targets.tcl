@@ -169,7 +169,9 @@ row "longest chain" "at most $max_chain_length flops" "$longest flops" \
     [expr {$longest > 0 && $longest <= $max_chain_length && [llength $header_problems] == 0}]
 
 # FULL SCAN
-# Every flop of each level is a scan flop, and every scan flop is on exactly one listed chain.
+# Every functional flop of each level is a scan flop on exactly one listed chain. Spare flops, which pass as
+# spares only with every input tied and the output open, are counted apart and must be on no chain.
+source [file join [file dirname [info script]] spare_cells.tcl]
 proc scan_coverage {target_block chains} {
     set listed [dict create]
     dict for {index entry} $chains {
@@ -180,26 +182,41 @@ proc scan_coverage {target_block chains} {
     set scan_flops 0
     set plain_flops 0
     set unlisted 0
+    set spares 0
+    set spare_problems {}
     foreach inst [$target_block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$master isSequential] || [string match *clkp* [$master getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[spare_island $inst] ne ""} {
+            incr spares
+            set fault [spare_fault $inst]
+            if {$fault ne ""} {
+                lappend spare_problems "$name: $fault"
+            } elseif {[dict exists $listed $name]} {
+                lappend spare_problems "$name: on a chain"
+            }
+            continue
+        }
         if {[$inst findITerm SCD] eq "NULL"} {
             incr plain_flops
             continue
         }
         incr scan_flops
-        set name [string map {\\ {}} [$inst getName]]
         if {![dict exists $listed $name] || [dict get $listed $name] != 1} {
             incr unlisted
         }
     }
-    return [list $scan_flops $plain_flops $unlisted [dict size $listed]]
+    return [list $scan_flops $plain_flops $unlisted [dict size $listed] $spares $spare_problems]
 }
 foreach {name target_block chains} [list hist_top $block $top_chains hist_lane $lane_block $lane_chains] {
-    lassign [scan_coverage $target_block $chains] scan_flops plain_flops unlisted listed
-    row "full scan, $name" "every flop on one chain" \
+    lassign [scan_coverage $target_block $chains] scan_flops plain_flops unlisted listed spares spare_problems
+    row "full scan, $name" "functional flops chained" \
         "$scan_flops scan flops, $plain_flops without scan, $unlisted off the lists, $listed listed" \
         [expr {$scan_flops > 0 && $plain_flops == 0 && $unlisted == 0 && $listed == $scan_flops}]
+    row "spare flops, $name" "tied, open, unchained" \
+        [expr {[llength $spare_problems] ? [lindex $spare_problems 0] : "$spares spare flops"}] \
+        [expr {$spares > 0 && [llength $spare_problems] == 0}]
 }
 
 # PARTITION CHAINS

@@ -81,7 +81,7 @@ $(LANE_BUILD)/4_scan.odb: $(LANE_BUILD)/scan.inputs
 	$(call lane_openroad,scan)
 
 # PLACEMENT
-$(eval $(call lane_stamp,place,$(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl $(LANE_SDC)))
+$(eval $(call lane_stamp,place,$(LANE_BUILD)/4_scan.odb $(LANE_FLOW)/place.tcl flow/common/spare_islands.tcl $(LANE_SDC)))
 
 $(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/place.inputs
 	$(call lane_openroad,place)

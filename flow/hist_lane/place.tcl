@@ -47,6 +47,22 @@ foreach port {scan_en test_mode} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -routability_driven -skip_initial_place -density 0.65
 
+# SPARE ISLANDS
+# Eight islands at the centres of a 4 x 2 grid over the core leave no point of it farther than 125 um from one.
+source flow/common/spare_islands.tcl
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set column_width [expr {[ord::dbu_to_microns [$core dx]] / 4}]
+set row_height [expr {[ord::dbu_to_microns [$core dy]] / 2}]
+for {set row 0} {$row < 2} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+        add_spare_island r${row}c$column [expr {$core_x + ($column + 0.5) * $column_width}] \
+            [expr {$core_y + ($row + 0.5) * $row_height}]
+    }
+}
+finish_spare_islands
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

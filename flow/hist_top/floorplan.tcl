@@ -286,6 +286,20 @@ set_io_pin_constraint -region left:$lane_y-[expr {$lane_y + $lane_height}] \
     -pin_names [ports_matching {clk rst_n pclk presetn test_mode scan_en scan_in* scan_out*}]
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
+# REVISION TIE CELLS
+# Repair must never remove, merge or resize these cells, since a metal-only change rewires them to set a new
+# revision. They are still placed and legalized like any other cell.
+set revision_cells {}
+foreach inst [instances_of sky130_fd_sc_hd__conb_1] {
+    if {[string match u_reg_file/u_revision_bit*.u_cell [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend revision_cells [$inst getName]
+    }
+}
+if {[llength $revision_cells] != 8} {
+    error "floorplan: expected eight REVISION tie cells, found [llength $revision_cells]: $revision_cells"
+}
+
 # RECORD
 set utilization [expr {100 * ($placed_area + $sram_area) / ($core_width * $core_height)}]
 set report [open $build/floorplan.rpt w]

@@ -147,7 +147,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan.inputs
 	$(call top_openroad,scan)
 
 # PLACEMENT
-$(eval $(call top_stamp,place,$(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl flow/common/spare_islands.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.inputs
 	$(call top_openroad,place)

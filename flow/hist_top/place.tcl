@@ -1,4 +1,5 @@
 source flow/hist_top/views.tcl
+source flow/common/spare_islands.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -15,8 +16,107 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfx
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+set block [ord::get_db_block]
+
+# The command pins of a lane: west and east x and the top edge, in database units
+proc lane_command_pins {lane} {
+    set xs {}
+    set top 0
+    foreach iterm [$lane getITerms] {
+        if {![string match ctl_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $top]
+}
+
+# Farthest distance (um) from a cell of each u_startN to its lane's command pins
+proc start_distances {stage} {
+    set block [ord::get_db_block]
+    set report {}
+    for {set n 0} {$n < 4} {incr n} {
+        lassign [lane_command_pins [$block findInst u_lane$n]] pins_west pins_east pins_top
+        set farthest 0
+        foreach inst [unit_cells u_start$n/] {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set dx [expr {$x < $pins_west ? $pins_west - $x : ($x > $pins_east ? $x - $pins_east : 0)}]
+            set farthest [expr {max($farthest, hypot($dx, $y - $pins_top))}]
+        }
+        lappend report [format "%-20s u_start%d %7.1f um from the u_lane%d ctl pins" $stage $n \
+            [expr {$farthest / double([$block getDbUnitsPerMicron])}] $n]
+    }
+    return $report
+}
+
+# LANE START FENCES
+# Each lane_start is fenced into 11 rows by 60 um, centred over its lane's command pins and starting at the
+# first row above the lane's 5 um row cut, so its pulses reach the pins over less than 70 um.
+# The global placer diverges (GPL-0304) on a fence in this floorplan, where it counts some 100,000 um2 of dummy
+# cells in each one, so the fences are made after it. Until then the cells stand in rows inside their fence,
+# FIRM, so that timing-driven placement buffers their nets from there.
+set core [$block getCoreArea]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set fences {}
+for {set n 0} {$n < 4} {incr n} {
+    set lane [$block findInst u_lane$n]
+    lassign [lane_command_pins $lane] pins_west pins_east pins_top
+    set west [expr {($pins_west + $pins_east) / 2 - [ord::microns_to_dbu 30.0]}]
+    set west [expr {[$core xMin] + $site * (($west - [$core xMin]) / $site)}]
+    set south [expr {[[$lane getBBox] yMax] + [ord::microns_to_dbu 5.0]}]
+    set south [expr {[$core yMin] + $row * int(ceil(($south - [$core yMin]) / double($row)))}]
+    set east [expr {$west + $site * ([ord::microns_to_dbu 60.0] / $site)}]
+    set north [expr {$south + 11 * $row}]
+    lappend fences [list $west $south $east $north]
+
+    set x $west
+    set y [expr {$north - $row}]
+    foreach inst [unit_cells u_start$n/] {
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $east} {
+            set x $west
+            set y [expr {$y - $row}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width + $site}]
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+set start_report [start_distances "global placement"]
+
+# FENCES FOR LEGALIZATION
+set start_groups {}
+for {set n 0} {$n < 4} {incr n} {
+    set region [odb::dbRegion_create $block lane_start$n]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[lindex $fences $n]
+    set group [odb::dbGroup_create $region lane_start$n]
+    foreach inst [unit_cells u_start$n/] {
+        $group addInst $inst
+        $inst setPlacementStatus PLACED
+    }
+    lappend start_groups $group
+}
+
+# SPARE ISLANDS
+# One beside each collar and each lane_start, and one beside each of the other top units. The islands of the
+# lane_start blocks join their fences.
+foreach unit {bin_collar0 bin_collar1 bin_collar2 bin_collar3 state_collar0 state_collar1 state_collar2
+              state_collar3 reg_file sequencer merger bist_ctrl} {
+    add_spare_island $unit {*}[unit_spot [unit_cells u_$unit/]]
+}
+for {set n 0} {$n < 4} {incr n} {
+    set box [lindex [[[lindex $start_groups $n] getRegion] getBoundaries] 0]
+    add_spare_island start$n [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [lindex $start_groups $n]
+}
+finish_spare_islands
 
 # PORT BUFFERS AND REPAIR
 # The SDC holds scan_en and test_mode constant, which would leave their nets (one load on every flop)
@@ -34,6 +134,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The fences must hold after legalization.
+lappend start_report {*}[start_distances legalization]
+set start_file [open $reports/place_lane_start.rpt w]
+puts $start_file [join $start_report "\n"]
+close $start_file
+puts [join $start_report "\n"]
+foreach line [lrange $start_report 4 end] {
+    if {[lindex $line 2] > 150.0} {
+        error "place: $line, more than 150 um"
+    }
+}
 
 # TIMING AT SS
 estimate_parasitics -placement

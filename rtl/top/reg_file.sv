@@ -55,12 +55,14 @@ module reg_file (
   localparam logic [9:0] ADDR_FRAME_COUNT   = 10'h008;
   localparam logic [9:0] ADDR_REBASE_CYCLES = 10'h009;
   localparam logic [9:0] ADDR_ORIGIN_LOAD   = 10'h00A;
+  localparam logic [9:0] ADDR_REVISION      = 10'h00B;
   localparam logic [9:0] ADDR_BIST_CTRL     = 10'h010;
   localparam logic [9:0] ADDR_BIST_STATUS   = 10'h011;
   localparam logic [9:0] ADDR_BIST_CYCLES   = 10'h012;
   localparam logic [9:0] ADDR_BIST_FAIL     = 10'h020;  // eight words
 
   localparam logic [31:0] BLOCK_ID = 32'h4849_5354;
+  localparam logic [7:0]  REVISION = 8'h11;  // major 7:4, minor 3:0
 
   // WRITE DECODE
   logic write;
@@ -162,6 +164,19 @@ module reg_file (
     end
   end
 
+  // REVISION
+  // Each bit comes from its own tie cell, so a metal-only change can set a new revision.
+  logic [7:0] revision;
+
+  tie_bit #(.VALUE(REVISION[0])) u_revision_bit0 (.value(revision[0]));
+  tie_bit #(.VALUE(REVISION[1])) u_revision_bit1 (.value(revision[1]));
+  tie_bit #(.VALUE(REVISION[2])) u_revision_bit2 (.value(revision[2]));
+  tie_bit #(.VALUE(REVISION[3])) u_revision_bit3 (.value(revision[3]));
+  tie_bit #(.VALUE(REVISION[4])) u_revision_bit4 (.value(revision[4]));
+  tie_bit #(.VALUE(REVISION[5])) u_revision_bit5 (.value(revision[5]));
+  tie_bit #(.VALUE(REVISION[6])) u_revision_bit6 (.value(revision[6]));
+  tie_bit #(.VALUE(REVISION[7])) u_revision_bit7 (.value(revision[7]));
+
   // READ MUX
   logic [2:0] fail_index;
 
@@ -180,6 +195,7 @@ module reg_file (
       ADDR_OVERRUN:       reg_rdata = {seq_overrun_frame, seq_overrun_subframe};
       ADDR_FRAME_COUNT:   reg_rdata[15:0] = seq_frame_count;
       ADDR_REBASE_CYCLES: reg_rdata[15:0] = seq_rebase_cycles;
+      ADDR_REVISION:      reg_rdata[7:0] = revision;
       ADDR_BIST_STATUS:   reg_rdata[9:0] = {bist_busy, bist_done, bist_fail};
       ADDR_BIST_CYCLES:   reg_rdata[15:0] = bist_cycles;
       default: begin

@@ -72,7 +72,7 @@ estimate.
 ## RTL freeze
 
 The RTL was frozen at commit 7b73f6e. A later RTL change needs a reason
-from a report, a review finding or a failing test. Four top-level changes
+from a report, a review finding or a failing test. Five top-level changes
 have been made since, and the partition's RTL is unchanged:
 
 - The APB bridge presents a request under `live`, a flop cleared by
@@ -94,6 +94,11 @@ have been made since, and the partition's RTL is unchanged:
   the readout restart, loaded from the sequencer's next state (review row
   R19). The sequencer's decode had to drive 2.2 mm to the far lane (top-6,
   -0.085 ns). No cycle is added.
+- For release 1.1 the register file has `REVISION` (0x02C, 0x11 for 1.1),
+  each of whose eight bits comes from its own tie cell, so that a
+  metal-only change can give itself a new number (review row R20). The
+  floorplan marks the cells do-not-touch and stops unless it finds all
+  eight.
 
 At freeze the design measures:
 
