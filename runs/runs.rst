@@ -483,6 +483,16 @@ was streamed.
      - not run
      - 124,633 um2 top cells, 43.6% flat
      - spares-place.rst
+   * - top-antenna-1
+     - hist_top
+     - final database and SPEF from top-closure's ``6_1_balance.odb``, with jumpers and SRAM and partition pin buffers at global route and a 10% antenna margin in the repair round, on lane-closure's views, 3 threads at global route and 4 after
+     - +0.487 (OpenSTA on the final SPEF, func)
+     - 0
+     - +0.022 (ff, same)
+     - 0 on every layer
+     - 0 (router), 0 antenna nets; no KLayout deck
+     - 148,375 um2 top cells with 1,533 diodes and 90 pin buffers, 44.83% flat
+     - top-antenna.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -1,6 +1,6 @@
 # VIOLATIONS FROM A CHECK_ANTENNAS REPORT
 # Returns a dict from net name to the worst ratio of partial area to required ratio on any of its pins, with
-# that pin.
+# that pin and its required ratio.
 proc antenna_violations {report} {
     set worst {}
     set file [open $report]
@@ -18,7 +18,7 @@ proc antenna_violations {report} {
             if {$required > 0} {
                 set excess [expr {$ratio / $required}]
                 if {![dict exists $worst $net] || [lindex [dict get $worst $net] 0] < $excess} {
-                    dict set worst $net [list $excess $pin]
+                    dict set worst $net [list $excess $pin $required]
                 }
             }
         }
@@ -58,6 +58,25 @@ proc nets_with_diodes {violations} {
     return $nets
 }
 
+# Violating nets whose worst pin is a data input of an SRAM or a partition with at least min_slack of setup
+# slack, which add_antenna_cells then buffers at that pin
+proc block_pin_nets {violations min_slack} {
+    set nets {}
+    dict for {name worst} $violations {
+        set pin_name [lindex $worst 1]
+        set split [string last / $pin_name]
+        set inst [find_object Inst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {![[$inst getMaster] isBlock] || [[find_object Net $name] getSigType] eq "CLOCK"} continue
+        set pin [get_pins -quiet [string map {\\ {}} $pin_name]]
+        if {[llength $pin] != 1} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slack >= $min_slack} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
 # GLOBAL-ROUTE WIRES
 # repair_antennas judges a net without detailed wires on wires that it makes from the global route, and
 # leaves them in the database. The router then takes such a net for routed and drops its wires at the end
@@ -81,12 +100,40 @@ proc clear_wires {nets} {
     }
 }
 
+# DIODES FOR ONE PIN
+# Where the pin's wire reaches no diffusion (required ratio 400 or less), one diode already lifts the allowed
+# side-area ratio to about 2,770, but the router may join it above the violating layer, so the pin gets two
+# diodes for every time its ratio exceeds the required one, and one more, up to ten. Where the driver's
+# diffusion is joined already, a diode_2 (0.4347 um2) adds only about 174, so the count aims 10% under the
+# limit, up to 30.
+proc diode_count {excess required} {
+    if {$required <= 400} {
+        return [expr {min(10, 2 * int(ceil($excess)) + 1)}]
+    }
+    return [expr {min(30, max(1, int(ceil(($excess * $required * 1.1 - $required) / 174.0))))}]
+}
+
+# Violating nets whose worst pin is on a standard cell and needs more than the ten diodes that repair_antennas
+# places beside a gate in one round
+proc heavy_nets {violations} {
+    set nets {}
+    dict for {name worst} $violations {
+        lassign $worst excess pin_name required
+        set split [string last / $pin_name]
+        set inst [find_object Inst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {![[$inst getMaster] isBlock] && [diode_count $excess $required] > 10} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
 # EXTRA DIODES AND PIN BUFFERS
 # repair_antennas adds no diode to a net that already has one (GRT-0243), which leaves the nets whose
 # detailed route came out longer than their global route. A violating data pin of an SRAM or a partition
 # gets a buf_2 beside it that drives the pin alone. Its 0.06 um2 of gate area then no longer collects the long met4 wire into the macro
-# row, where diodes beside the pin lowered the ratio only by about half a round. Any other such net gets two
-# diodes beside the violating pin for every time its ratio exceeds the required one, and one more, up to ten.
+# row, where diodes beside the pin lowered the ratio only by about half a round. Any other such net gets the
+# diodes of diode_count beside the violating pin.
 # Only the new cells and the conb_1 cells may move in legalization, and the nets on every cell that moved
 # lose their wires, so that the next detailed route connects them. Returns the number of new cells.
 proc add_antenna_cells {violations nets_with_diodes prefix} {
@@ -98,7 +145,7 @@ proc add_antenna_cells {violations nets_with_diodes prefix} {
     global_route -start_incremental
     dict for {name worst} $violations {
         if {$name ni $nets_with_diodes} continue
-        lassign $worst excess pin_name
+        lassign $worst excess pin_name required
         set net [find_object Net $name]
         set split [string last / $pin_name]
         set inst [find_object Inst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -117,7 +164,7 @@ proc add_antenna_cells {violations nets_with_diodes prefix} {
             puts "antenna: $name, buffer beside $pin_name (ratio [format %.2f $excess] of the required)"
             continue
         }
-        set diodes [expr {min(10, 2 * int(ceil($excess)) + 1)}]
+        set diodes [diode_count $excess $required]
         for {set index 0} {$index < $diodes} {incr index} {
             set diode [odb::dbInst_create $block $diode_master ${prefix}_$count]
             $diode setLocation $x $y

@@ -293,17 +293,23 @@ global_route -end_incremental -verbose
 
 # ANTENNAS
 # The diodes of this round are placed on the routed wires of the untouched nets and the new global route of
-# the others, so that one detailed route serves both.
+# the others, so that one detailed route serves both. As at global route, a violating SRAM or partition input
+# with 0.5 ns of setup slack gets a pin buffer first, where diodes took up to ten a round. A net that needs
+# more diodes than repair_antennas places in a round gets them from diode_count.
+# The margin is 10%. At 30% the repair of the closure's routed top put 1,477 diodes on 355 nets where 100
+# violated, and 10 of the 30 nets left after its route had been clean before they lost their wires to them.
 check_antennas -report_file $reports/eco_antennas_before.rpt
 set violations [antenna_violations $reports/eco_antennas_before.rpt]
 set with_diodes [nets_with_diodes $violations]
+set pin_nets [block_pin_nets $violations 0.5]
+set extra [add_antenna_cells $violations [lsort -unique [concat $with_diodes $pin_nets [heavy_nets $violations]]] eco_diode]
 set unwired [unwired_nets]
 set before_diodes [cell_snapshot]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
 global_connect
-set extra [add_antenna_cells $violations $with_diodes eco_diode]
 clear_wires [dict merge $unwired [changed_nets $before_diodes]]
-puts "eco: [dict size $violations] antenna nets, $extra diodes and pin buffers added on [llength $with_diodes] nets with diodes"
+puts "eco: [dict size $violations] antenna nets, $extra diodes and pin buffers added on [llength $with_diodes] nets\
+  with diodes and [llength $pin_nets] SRAM and partition pins"
 check_placement -verbose
 
 # The detailed route runs in sessions of its own (eco_route.tcl), which can start again from this database.

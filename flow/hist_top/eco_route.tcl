@@ -44,16 +44,17 @@ write_db $build/8_1_eco_routed.odb
 
 # ANTENNAS
 # Up to three rounds of repair, each followed by a detailed route. Every detailed_route call reroutes what
-# lost its wires, and only those nets can carry new violations.
+# lost its wires, and only those nets can carry new violations. The margin is the repair round's, so that
+# routed nets that pass keep their wires.
 for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $reports/eco_antennas_round$round.rpt
     set violations [antenna_violations $reports/eco_antennas_round$round.rpt]
     if {[dict size $violations] == 0} break
     set with_diodes [nets_with_diodes $violations]
     set before_diodes [cell_snapshot]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only
+    add_antenna_cells $violations [lsort -unique [concat $with_diodes [heavy_nets $violations]]] eco_route${round}_diode
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
     global_connect
-    add_antenna_cells $violations $with_diodes eco_route${round}_diode
     clear_wires [changed_nets $before_diodes]
     detailed_route {*}$route_options
     if {![design_is_routed -verbose]} {

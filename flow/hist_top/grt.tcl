@@ -1,4 +1,6 @@
 source flow/hist_top/views.tcl
+source flow/common/eco_steps.tcl
+source flow/hist_top/antenna.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -67,12 +69,27 @@ repair_test_hold 0.05
 repair_and_reroute $reports/grt_usage_timing.rpt
 
 # ANTENNAS
-# The SRAM inputs carry 0.06 um2 of gate area from the run-time LEF copies, so their long channel nets are
-# repaired here like any other. Jumpers are left out: after them the incremental route of the electrical
-# repair reported 65,534 overflow on met5 where there was none. The margin sets the diode count but hardly
-# what detailed routing leaves: 50 gave 9,743 diodes and 105 nets on an earlier build, 30 gave 4,821 and 107
-# in release 1.0, and 10 gave 2,970 and 103 on top-9. The repair round takes the rest. At 30 the diodes put
-# flat utilization just over its bound.
+# Most violations are a long run that reaches one small gate (an SRAM input carries 0.06 um2 from the run-time
+# LEF copies, a partition pin 0.126 or 0.2475 um2). Once the driver joins the run, a diode raises the allowed
+# side-area ratio by only about 174 over some 2,700, so such a net took up to 44 diodes. A jumper to the layer
+# above next to the gate keeps the run off the gate at its own layer and costs no area, so jumpers go first
+# and diodes take what they leave. On the closure placement jumpers cleared 361 of the 517 nets, and with the
+# pin buffers below the diodes fell from 2,970 to 905. Release build 3 had met 65,534 overflow on met5 in the
+# incremental route after jumpers. The closure placement showed none.
+check_antennas -report_file $reports/grt_antennas_global.rpt
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10 -jumper_only
+check_antennas -report_file $reports/grt_antennas_jumpers.rpt
+
+# PIN BUFFERS
+# SRAM inputs sit on met3 and met4 at the macro edge, and the jumpers leave the long wire into them hanging on
+# 0.06 um2, which took up to 54 diodes a net. A violating SRAM or partition input with 0.5 ns of setup slack
+# gets a buf_2 beside it that drives the pin alone, and the wire into the buffer gets its jumpers.
+set pin_nets [block_pin_nets [antenna_violations $reports/grt_antennas_jumpers.rpt] 0.5]
+puts "grt: [llength $pin_nets] nets into SRAM and partition pins buffered"
+add_antenna_cells [antenna_violations $reports/grt_antennas_jumpers.rpt] $pin_nets grt_pin
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10 -jumper_only
+check_antennas -report_file $reports/grt_antennas_buffers.rpt
+
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -diode_only
 global_connect
 check_antennas -report_file $reports/grt_antennas.rpt

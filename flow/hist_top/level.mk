@@ -165,7 +165,8 @@ $(eval $(call top_stamp,balance,$(TOP_BUILD)/6_cts.odb $(TOP_FLOW)/balance.tcl $
 $(TOP_BUILD)/6_1_balance.odb: $(TOP_BUILD)/balance.inputs
 	$(call top_openroad,balance)
 
-$(eval $(call top_stamp,grt,$(TOP_BUILD)/6_1_balance.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/6_1_balance.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl \
+  $(TOP_FLOW)/views.tcl $(TOP_SDC)))
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)
