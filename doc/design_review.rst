@@ -1,5 +1,5 @@
 Design review
-======
+=============
 The plan was reviewed against the requirements before design work started.
 Each finding below came with a failing case worked through the plan, and the
 plan was changed as stated. Rows whose id starts with P come from the review
@@ -302,3 +302,23 @@ covers the finding and its state at the commit that this file belongs to.
        from the repair diodes.
      - the spare list of ``make handoff`` (``hist_top_spare_cells.txt``);
        ``make handoff-spares-fault``
+   * - P2
+     - The SRAM input pins must be held to 0.5 ns of slew at ss, but
+       ``set_max_transition`` on a pin stops with an error in this STA, which
+       takes ports, clocks and designs only, and a design-wide 0.5 ns would
+       hold every net of the top to it.
+     - medium
+     - The flow holds the SRAM input pins through its run-time copy of the
+       SRAM view, ``make targets`` measures every SRAM input pin at ss and
+       fails above 0.5 ns, and the SDC keeps 1.5 ns.
+     - open: not yet in the flow; release 1.0.1 has 1.047 ns on
+       ``u_bin_collar3/u_ram/u_macro/addr0[4]`` (top's whole run)
+   * - P4
+     - A project script that compared release 1.1's base layers with those of
+       a metal-only change would repeat ``signoff``'s ``[frozen]`` check with
+       ``base_layers`` kept, which compares the same cells in the same
+       places.
+     - low
+     - No own comparison. The first metal-only change is judged by
+       ``[frozen]`` from release 1.1's final database.
+     - that change's whole run; none yet

@@ -1,5 +1,5 @@
 Release build 3: the top's pre-route fixes, partly run
-=====================================================
+======================================================
 
 Release build 3 takes the top's misses of release build 2 at their causes
 before detailed routing, and puts the repair round into the chain to fill.

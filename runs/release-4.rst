@@ -1,5 +1,5 @@
 Release build 4: command path, antennas in the repair round
-==========================================================
+===========================================================
 
 Release build 3 missed setup on the command path into ``u_lane3`` and left
 63 antenna nets after its first detailed route, and each antenna round
