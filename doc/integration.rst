@@ -12,25 +12,29 @@ come from the tester at 20 MHz.
 
 The behaviour at the ports and the register map are in "Interface of
 hist_top", and the floorplan and budgets are derived in "Histogram engine:
-specification".
+specification". For release 1.0.1 the copies of both at its commit apply:
+later copies describe work for release 1.1, such as the ``REVISION``
+register, that release 1.0.1 does not have.
 
-Every figure here was measured on release 1.0 (run record "Release 1.0"):
-``make signoff`` at commit 88af2c2 in a build folder that began empty,
-which built both levels from synthesis to GDS, ran the whole ``signoff`` run
-of each level (SIGNOFF PASS at both) and then the project's own scripts.
-Each table names the report or session that gave its figures, and paths
-under ``build/`` are those of that folder. Figures that ``signoff`` does not
-report come from the final databases of both levels, read in our own
-OpenROAD sessions or by the project's own scripts, which we ran on the
-build folder with their outputs elsewhere.
+Every figure here comes from release 1.0.1 (run record "Release 1.0.1"):
+``make signoff`` at commit 2e465c8 in a build folder that began empty, which
+built both levels from synthesis to GDS, ran the whole ``signoff`` run of
+each level (SIGNOFF PASS at both) and then the project's own scripts, and
+``make handoff`` on the same folder. Paths under ``build/`` are those of that
+folder. Most tables are copied from the hand-off's generated figure file
+``hist_top_integration_figures.txt``, which ``scripts/integration_figures.py``
+writes from one-corner OpenROAD sessions of ``scripts/integration_figures.tcl``
+on the final databases and extracted SPEF of both levels, and from the
+reports of the two whole runs. Each table names its source.
 
 Hand-off files
 --------------
 
 ``make handoff`` reads the final results of both levels and writes every
 view into ``build/handoff/``, with a ``listing.txt`` of file, size and
-contents. It fails when a view is missing or empty. ``make signoff`` does not
-run it. On release 1.0 it wrote all 41 views listed below in 2 minutes.
+contents. It fails when a view is missing or empty, or when a figure session
+or a report that the figure file needs is missing. ``make signoff`` does not
+run it. On release 1.0.1 it wrote all 42 views listed below in 90 s.
 
 .. list-table::
    :header-rows: 1
@@ -62,15 +66,21 @@ run it. On release 1.0 it wrote all 41 views listed below in 2 minutes.
    * - BIST registers
      - ``hist_top_bist_registers.csv`` (generated from the interface
        document's register tables)
+   * - figures
+     - ``hist_top_integration_figures.txt`` (generated): pins of both levels
+       in order with layer and centre, clock insertion delays, collar
+       registers, port and partition budget slack in every mode, the test
+       modes' clock crossings, clock tree and repair cells, IR drop and power
 
 Pins of hist_top
 ----------------
 
 The 256 signal pins are on met2 (0.14 by 0.485 um, 0.92 um apart) on the
 south and north edges and on met3 (0.8 by 0.3 um, 1.36 um apart) on the west
-edge. The east edge carries supply pins only. Positions are pin centres from
-the die's lower-left corner, read from ``build/hist_top/10_final.odb``. The
-floorplan script gives each interface its edge and span
+edge, with the shapes of ``hist_top.lef``. The east edge carries supply pins
+only. Positions are pin centres from the die's lower-left corner, from the
+figure file's table "Signal pins of hist_top", which lists every pin in
+order. The floorplan script gives each interface its edge and span
 (``flow/hist_top/floorplan.tcl``, section PINS), ``place_pins`` chose the
 order inside each span, and the table gives it as placed.
 
@@ -134,7 +144,8 @@ The partition is only seen inside ``hist_top``, but its abstract
 around it. It obstructs li1 to met4 over its whole area, so only met5 crosses
 it. Signal pins are on met2 (0.14 by 0.485 or 0.49 um) on the south and
 north edges and on met3 (0.8 by 0.3 um) on the west edge. Positions are from
-the partition's lower-left corner, read from release 1.0's abstract.
+the partition's lower-left corner, from the figure file's table "Signal pins
+of hist_lane".
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +206,9 @@ the partition's lower-left corner, read from release 1.0's abstract.
      - ``VDD`` and ``VSS``: 26 met4 straps each, 1.6 um wide every 27.14 um,
        from x 31.86 um (``VDD``) and 18.29 um (``VSS``)
 
-Within a group the LEF gives the order of the bits that the table does not
-list one by one.
+Within a group the figure file gives the order of the bits that the table
+does not list one by one. The supply straps are those of
+``flow/hist_lane/pdn.tcl``, as ``hist_lane.lef`` gives them.
 
 Supplies
 --------
@@ -232,7 +244,10 @@ that feeds fewer ends changes the drop, which must then be computed again.
 
 The specification shares the 3% limit per rail out as 1% inside a partition
 and 2% at the top. Each level's static drop is judged by the ``ir`` check of
-its whole sign-off run, at tt and the power of the bench's workload.
+its whole sign-off run, at tt and the power of the bench's workload. The
+figure file's table "Static IR drop and power of each level" takes the worst
+rows of ``build/signoff/<level>/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``
+and the power figures of ``build/signoff/<level>/report.json``.
 
 .. list-table::
    :header-rows: 1
@@ -242,24 +257,22 @@ its whole sign-off run, at tt and the power of the bench's workload.
      - ``VDD``
      - ``VSS``
      - power
-   * - ``hist_lane``, fed over its 78 met4 pin shapes per net
+   * - ``hist_lane``, fed over its met4 pin shapes
      - 1% (18 mV)
-     - 0.109 mV (0.006%)
-     - 0.093 mV (0.005%)
+     - 0.11 mV (0.006%)
+     - 0.09 mV (0.005%)
      - 5.84 mW
    * - ``hist_top``, each partition and SRAM as a load on its pins
      - 2% (36 mV)
-     - 8.29 mV (0.46%)
-     - 7.67 mV (0.43%)
-     - 125.9 mW (an estimate, 92.2 mW of it in the SRAMs)
+     - 8.29 mV (0.461%)
+     - 7.67 mV (0.426%)
+     - 125.91 mW, 115.61 mW of it in the SRAMs (an estimate)
 
-The figures are the worst rows of ``build/signoff/<level>/ir/VDD.voltage.csv``
-and ``VSS.voltage.csv`` and the power of each level's ``power`` check. The
-top's worst drop is at ``u_bin_collar1``'s ``vccd1``. The drops of the two
-levels add at a partition register: the top's drop at the partition's straps
-(row ``u_laneN`` of the top's file, worst 2.61 mV at ``u_lane1``) plus the
-partition's own worst drop (0.11 mV), 2.72 mV or 0.15% of the rail against
-its 3%.
+The top's worst drop is at ``u_bin_collar1``'s SRAM on both nets. The drops
+of the two levels add at a partition register: the top's drop at the
+partition's straps (table "Top's drop at each partition's supply pins",
+worst 2.61 mV on ``VDD`` at ``u_lane1``) plus the partition's own worst
+drop (0.11 mV), 2.72 mV or 0.15% of the rail against its 3%.
 
 Clocks
 ------
@@ -271,60 +284,64 @@ global-route parasitics (``flow/hist_top/balance.tcl``), and the repair round
 on extracted parasitics (``flow/hist_top/eco.tcl``) adds buffers behind slow
 leaves. The final database holds:
 
-- a spine along the state read band at y of about 1,047 um, with a
-  ``clkbuf_16`` root beside the pin and three ``clkinv_16`` stages every
-  750 um eastwards (``clk_spine_*``);
-- 25 region taps, on a grid of eight columns and the four bands of the
-  macro stack, 10 for registers and 15 for the clock gates. Each tap has a
-  feeder on the spine (``clkbuf_16``, or ``clkinv_8`` where the spine has
-  inverted an odd number of times) and a ``clkbuf_8`` at the region's
-  centre, below which the tree builder made the region's own tree (221
-  buffers on ``clk`` and 7 on ``pclk``);
+- a spine along the state read band, with a ``clkbuf_16`` root beside the
+  pin and three ``clkinv_16`` stages eastwards (``clk_spine_*``);
+- region taps on a grid of columns and the four bands of the macro stack,
+  for registers and for the clock gates. Each tap has a feeder on the spine
+  and a buffer at the region's centre, below which the tree builder made the
+  region's own tree;
 - a partition chain from its own ``clkbuf_16`` root at the pin, with a
-  ``clkinv_16`` stage and a feeder 12 um below each partition's ``clk`` pin,
-  lanes 0 to 3 from west to east. The clock tree stage drives each
-  partition's pin early by the partition's insertion delay (2.578 ns at ss,
-  the ``max_clock_tree_path`` of its view) on placement estimates. The
-  balance stage then puts delay cells ahead of the feeders on global-route
+  feeder below each partition's ``clk`` pin. The clock tree stage drives each
+  partition's pin early by the partition's insertion delay (the
+  ``max_clock_tree_path`` of its view), and the balance stage puts delay
+  cells (``clk_lane_delay_*``) ahead of the feeders on global-route
   parasitics until the partition's registers see the clock with the mean of
-  the top's registers, five ``clkbuf_2`` (``clk_lane_delay_*``) in release
-  1.0, which took the partitions from 4.725 to 4.836 ns to 4.968 to
-  5.074 ns against a top mean of 5.073 ns at ss
-  (``build/hist_top/reports/balance.rpt``);
-- one ``clkbuf_8`` for each of the 16 SRAM clock pins, beside the driver of
-  the nearest leaf net of ungated flops;
-- 132 ``clkbuf_8`` (``clock_split_*``) that split 31 leaf nets with over
-  0.19 ns of slew at ss or with sinks spread over more than 200 um, and 36
-  clock gates (``sdlclkp_4``), of which the 24 that stood more than 50 um
-  from their registers were moved to the registers' centre;
-- 174 delay cells of the clock tree stage (``clk_delay_*``: 44
-  ``clkdlybuf4s50_2``, 13 ``clkdlybuf4s25_2``, 16 ``clkdlybuf4s18_2`` and
-  101 ``clkbuf_2``), of which 91 balance the branches, 79 sit on early leaf
-  nets and 4 at the ``pclk`` pin. The last ones delay the ``pclk`` tree to
-  the mean ``clk`` arrival at ss, because the test modes time the bridge
-  crossings as ordinary paths between the two clocks;
-- from the repair round, five leaf nets whose far loads (more than 150 um
-  from the driver) saw over 0.20 ns of clock slew at ss on extracted
-  parasitics, 34 clock pins in all. Their far loads hang on a ``clkbuf_4``
-  (``clk_far_leaf*``) at their centre, fed by a ``clkbuf_8``
-  (``clk_far_feed*``) beside the leaf driver, from the driver's own input
-  where that is a buffer, so the far registers keep their depth in the tree.
-  Four of the five are leaves of the collars' ``read0`` clock gates.
+  the top's registers (``build/hist_top/reports/balance.rpt``);
+- a ``clkbuf_8`` for each SRAM clock pin, beside the driver of the nearest
+  leaf net of ungated flops;
+- ``clkbuf_8`` cells (``clock_split_*``) that split leaf nets with too much
+  slew or too wide a spread of sinks, and clock gates (``sdlclkp_4``) moved
+  to the centre of their registers;
+- delay cells of the clock tree stage (``clk_delay_*``) that balance the
+  branches, sit on early leaf nets, or delay the ``pclk`` tree to the mean
+  ``clk`` arrival at ss. The last ones are needed because the test modes time
+  the bridge crossings as ordinary paths between the two clocks;
+- from the repair round, a ``clkbuf_4`` (``clk_far_leaf*``) at the centre of
+  the far loads of a leaf net whose far loads saw too much slew on extracted
+  parasitics, fed by a ``clkbuf_8`` (``clk_far_feed*``) beside the leaf
+  driver, so the far registers keep their depth in the tree.
 
-At the clock tree stage the branches came out at 4.709 to 4.869 ns at ss on
-placement parasitics, with the ``pclk`` registers at 4.858 ns against
-4.847 ns for ``clk`` (``build/hist_top/logs/cts.log``).
+The figure file's table "Clock tree, delay, repair and diode cells of
+hist_top" counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - spine (``clk_spine_*``)
+     - 1 ``clkbuf_16``, 3 ``clkinv_16``
+   * - leaf splits (``clock_split_*``)
+     - 132 ``clkbuf_8``
+   * - delay cells of the clock tree stage (``clk_delay_*``)
+     - 174: 44 ``clkdlybuf4s50_2``, 13 ``clkdlybuf4s25_2``, 16
+       ``clkdlybuf4s18_2``, 101 ``clkbuf_2``
+   * - partition delay cells of the balance stage (``clk_lane_delay_*``)
+     - 5 ``clkbuf_2``
+   * - far-leaf feeders and leaves of the repair round
+     - 5 ``clkbuf_8``, 5 ``clkbuf_4``
+   * - other clock buffers and inverters of the tree builder
+     - 225 ``clkbuf_16``, 93 ``clkbuf_8``, 2 ``clkbuf_4``, 100 ``clkbuf_2``,
+       4 ``clkinv_16``, 15 ``clkinv_8``, 2 ``clkinv_4``, 1 ``clkinv_2``, 11
+       ``clkinv_1``
 
 Clock nets route on met3 to met5 without non-default rules.
 
-We measured the insertion delay of ``clk`` and ``pclk`` on the final
-database, in one OpenROAD session per corner. Each session read the
-corner's standard-cell Liberty, the SRAMs' typical views and the partition's
-view of that corner, then ``build/hist_top/10_final.odb``,
-``build/hist_top/hist_top_<corner>.spef`` and ``constraints/hist_top/func.sdc``
-with the tree marked built, and took the rise arrival at every register
-clock pin with the derates removed (``unset_timing_derate``). Times are in
-ns from the clock pin.
+The figure file's table "Clock insertion delay" gives the rise arrival at
+every register clock pin, in the functional mode with the derates removed,
+one corner a session. A partition's registers are its ``clk`` pin's arrival
+at the top plus the arrivals inside the partition from its own ``clk`` port
+(its own session at the same corner). Times are in ns from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -333,39 +350,48 @@ ns from the clock pin.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``, 1,254 top register pins (min, mean, max)
-     - 4.501, 4.918, 6.850
-     - 2.480, 2.739, 3.803
-     - 1.638, 1.808, 2.462
-   * - ``clk``, 16 SRAM clock pins
-     - 5.028 to 5.938
-     - 2.810 to 3.318
-     - 1.864 to 2.175
-   * - ``clk``, four partition ``clk`` pins
-     - 2.098 to 2.277
-     - 1.197 to 1.314
-     - 0.795 to 0.877
-   * - ``clk``, partition registers (pin plus the view's min and max tree path)
-     - 3.991 to 4.855
-     - 2.248 to 2.746
-     - 1.499 to 1.828
-   * - ``pclk``, 69 register pins (min, mean, max)
-     - 4.546, 4.613, 4.692
-     - 2.519, 2.547, 2.575
-     - 1.668, 1.684, 1.697
+   * - ``clk``, 1,254 top register pins (earliest, mean, latest)
+     - 4.443, 4.884, 6.871
+     - 2.453, 2.715, 3.802
+     - 1.624, 1.798, 2.467
+   * - ``clk``, 16 SRAM clock pins (earliest, mean, latest)
+     - 4.998, 5.273, 5.862
+     - 2.803, 2.959, 3.270
+     - 1.863, 1.963, 2.151
+   * - ``clk``, pins of ``u_lane0`` to ``u_lane3``
+     - 2.104, 2.227, 2.099, 2.046
+     - 1.173, 1.285, 1.212, 1.193
+     - 0.783, 0.863, 0.822, 0.811
+   * - ``clk``, partition registers (earliest, latest over the four)
+     - 4.494, 5.360
+     - 2.521, 3.014
+     - 1.669, 1.995
+   * - ``clk``, mean of each partition's registers
+     - 4.960, 5.083, 4.955, 4.902
+     - 2.751, 2.864, 2.790, 2.771
+     - 1.819, 1.898, 1.857, 1.846
+   * - ``pclk``, 69 register pins (earliest, mean, latest)
+     - 4.546, 4.611, 4.689
+     - 2.517, 2.544, 2.572
+     - 1.668, 1.682, 1.696
 
-The SDC's 5% derate moves these by 5% either way. At ss, for example, the
-top registers see ``clk`` at 4.726 to 7.193 ns late and 4.276 to 6.508 ns
-early. The latest top registers are the BIST capture registers
-``dout0_q`` of ``u_bin_collar2`` (6.85 ns at ss), behind its ``read0`` clock
-gate and a far-leaf buffer of the repair round. 37 top register pins are
-over 5.6 ns at ss, and all the others lie within 0.7 ns of the mean.
+The SDC's 5% derate moves these by 5% either way. At ss, 72 top register
+pins lie more than 0.5 ns from the mean (table "Top registers more than
+0.5 ns from the mean arrival of their clock"): 46 in ``u_bin_collar2``, up
+to 1.987 ns late, and 6, 12, 2 and 6 in ``u_bin_collar0``,
+``u_bin_collar1``, ``u_bin_collar3`` and ``u_state_collar0``, up to
+0.599 ns late. The latest are the BIST capture registers ``dout0_q`` of
+``u_bin_collar2``, behind its ``read0`` clock gate and a far-leaf buffer of
+the repair round. The table "Collar registers against the mean arrival of
+the top's clk registers" gives their mean 1.495 ns after the top's mean at
+ss, while the capture registers of the other collars lie between 0.172 ns
+before and 0.107 ns after it.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. To use the budgets as given, the chip
 clocks its own registers on these paths that much after the block's clock
-pin (4.92 ns for ``clk`` and 4.61 ns for ``pclk`` at ss, 2.74 and 2.55 ns
-at tt, 1.81 and 1.68 ns at ff), or it adds the difference to the budgets.
+pin (4.88 ns for ``clk`` and 4.61 ns for ``pclk`` at ss, 2.72 and 2.54 ns
+at tt, 1.80 and 1.68 ns at ff), or it adds the difference to the budgets.
 
 Cells added after routing
 -------------------------
@@ -373,7 +399,8 @@ Cells added after routing
 The repair round (``flow/hist_top/eco.tcl`` and ``eco_route.tcl``) works on
 the routed top with extracted parasitics at ss and ff, and its cells are
 part of the final netlist. A change to the block at chip level must keep
-them, since each answers a figure that the placement estimate missed.
+them, since each answers a figure that the placement estimate missed. The
+counts are from the figure file's table of clock tree and repair cells.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +416,7 @@ them, since each answers a figure that the placement estimate missed.
    * - ``dlygate4sd3_1`` on data and scan inputs of the registers behind a
        new far leaf
      - ``far_leaf_hold*``
-     - 29
+     - 30
      - The new clock stage makes those registers later, and its routed wire
        is undercounted by the estimate that repair uses. Each pin with less
        than 0.25 ns of estimated hold slack and 1.5 ns of setup to spare gets
@@ -397,23 +424,21 @@ them, since each answers a figure that the placement estimate missed.
    * - ``buf_8`` beside the driver of a long net into a partition pin, and
        ``buf_8`` repeaters on it
      - ``long_net_driver*``, ``long_net_repeater*``
-     - 46 and 18
-     - partition input slew (see Partition budgets); 14 of the nets are
-       command nets of the sequencer and the ``lane_start`` blocks
+     - 48 and 18
+     - partition input slew (see Partition budgets)
    * - ``buf_2`` beside an SRAM or partition input pin
      - ``eco_diode_buffer_*``, ``eco_route<n>_diode_buffer_*``
-     - 23
+     - 27
      - antenna rule on a pin whose long met4 wire diodes could not protect
    * - ``diode_2``
      - ``ANTENNA_*``, ``eco_diode_*``, ``eco_route<n>_diode_*``
-     - 5,978: 4,821 at global route, 779 in the repair round and 378 in
-       the three antenna rounds after its detailed route
+     - 5,045 in all, from global route, the repair round and its antenna
+       rounds
      - antenna rule
 
-The antenna nets went from 107 after the first detailed route to 18 after
-the repair round's route, then 5, 4 and none after its three antenna rounds
-(``build/hist_top/reports/eco_antennas_round<n>.rpt`` and
-``eco_antennas.rpt``).
+The antenna nets after each detailed route of the repair round and its
+antenna rounds are in ``build/hist_top/reports/eco_antennas_round<n>.rpt``
+and ``eco_antennas.rpt`` (run record "Release 1.0.1").
 
 Port budgets of hist_top
 ------------------------
@@ -423,74 +448,106 @@ The outside delays are the specification's, from the top's limits and
 the setup uncertainty and the outside delay, before the capture register's
 setup and the 5% derate. Every input is driven by a ``buf_4`` and every
 output loaded with 10 fF, and every ``-min`` delay is 0.0 ns. The slack is
-the worst of the group at ss (setup) and ff (hold), from our own sessions on
-the final database and SPEF with the SDC of the mode (the functional mode,
-and for the last row the shift mode), because the whole sign-off run reports
-only the worst path of each mode and corner.
+the worst of the group at ss (setup) and ff (hold), with the derates, from
+the figure file's table "Port budgets of hist_top". The shift and capture
+modes gave the same worst slack in every group, so one column pair serves
+both.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - outside
-     - inside
-     - setup slack
-     - hold slack
+     - outside (func)
+     - inside (func)
+     - func setup
+     - func hold
+     - test modes setup
+     - test modes hold
    * - ``tsN_valid``, ``tsN_zone``, ``tsN_code`` in
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +0.241 ns (``ts2_code[2]``)
-     - +0.309 ns
+     - +0.336 (``ts0_code[3]``)
+     - +0.314
+     - +19.603
+     - +0.314
    * - ``tsN_ready`` out
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +2.363 ns
-     - +0.384 ns
+     - +2.377
+     - +0.401
+     - +21.645
+     - +0.401
    * - ``m_axis_tready`` in
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +3.216 ns
-     - +0.267 ns
+     - +3.280
+     - +0.256
+     - +19.147
+     - +0.256
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +5.154 ns
-     - +0.398 ns
+     - +5.070
+     - +0.405
+     - +20.937
+     - +0.405
    * - ``sync_subframe``, ``sync_frame`` in
      - ``clk``
      - 6.7 ns
      - 6.233 ns
-     - +3.080 ns
-     - +0.295 ns
-   * - ``apb_*`` in and out
+     - +3.127
+     - +0.282
+     - +20.393
+     - +0.282
+   * - ``apb_*`` in
      - ``pclk``
      - 18.0 ns
      - 20.8 ns
-     - +16.630 ns
-     - +0.091 ns
-   * - ``scan_in``, ``scan_out``, bits 18 to 0 on ``clk`` and bit 19 on
-       ``pclk``
+     - +16.636
+     - +0.091 (``apb_penable``)
+     - +19.335
+     - +0.091
+   * - ``apb_*`` out
+     - ``pclk``
+     - 18.0 ns
+     - 20.8 ns
+     - +18.509
+     - +0.230
+     - +22.062
+     - +0.230
+   * - ``scan_in`` in, bits 18 to 0 on ``clk``, bit 19 on ``pclk``
      - ``clk``, ``pclk``
      - 6.7 ns, 20.0 ns
      - 6.233 ns, 18.8 ns
-     - +0.625 ns
-     - +0.123 ns
-   * - every port in the shift mode (capture was not timed in our
-       sessions)
-     - both, 50 ns
-     - 25.0 ns
-     - 23.5 ns
-     - +12.876 ns (``rst_n``)
-     - +0.091 ns (``apb_penable``)
+     - +1.207
+     - +0.138
+     - +18.474
+     - +0.138
+   * - ``scan_out`` out
+     - ``clk``, ``pclk``
+     - 6.7 ns, 20.0 ns
+     - 6.233 ns, 18.8 ns
+     - +0.568 (``scan_out[14]``)
+     - +0.205
+     - +17.835
+     - +0.205
+   * - ``rst_n``, ``presetn`` in
+     - ``clk``, ``pclk``
+     - bounded, see Constraints
+     - 13.333 ns
+     - +6.107
+     - not checked (false path)
+     - +12.380
+     - +0.141 (``presetn``)
 
+In the test modes every port has 25 ns outside against the 50 ns clocks.
 The scan ports carry nothing in the functional mode, so the project gives
-them half a period each way there. The two resets are bounded, not budgeted
-(see Constraints).
+them half a period each way there.
 
 Partition budgets
 -----------------
@@ -558,29 +615,133 @@ synchronizer passes its pin straight through in test mode. The other pins
 keep their functional values. The rows that end at an SRAM pin rest on the
 typical SRAM view and are estimates.
 
-The ``ctl_*`` row assumes a register up to 2.5 mm from the far lane.
+The figure file measures each side against its budget. The partition side is
+the partition's own timing against its SDC, which sets the top side as the
+outside delay (table "Partition side of the partition budgets"). The top side
+is the top's timing up to or from the partition pin against the point in
+time that the partition's SDC gives the pin: the partition's ``clk`` pin
+arrival at the top plus the latest input arrival, or the output's required
+time, of the partition's own session (table "Top side of the partition
+budgets", worst of the four partitions). A negative top side means that the
+top spends more than its share. The whole path is then still timed at the
+top against the partition's view by the sign-off run, and across both levels
+by flat timing (below), and both are met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - partition side, setup at ss
+     - partition side, hold at ff
+     - top side, setup at ss
+     - top side, hold at ff
+   * - timestamp in
+     - +0.243
+     - +0.040
+     - -0.114 (``u_lane0/ts_code[1]``)
+     - -0.027 (``u_lane1/ts_code[12]``)
+   * - ``ts_ready``
+     - +1.663
+     - +0.317
+     - +0.472
+     - +0.202
+   * - read data in
+     - +2.790
+     - +0.117
+     - -1.794 (``u_lane2/bin_rd_data[7]``)
+     - -0.020
+   * - read enables and ``addr[1:0]``
+     - +1.629
+     - +0.356
+     - -1.756 (``u_lane3/bin_rd_en``)
+     - -0.185 (``u_lane0/bin_rd_en``)
+   * - read address, middle bits
+     - +5.040
+     - +0.356
+     - -0.712
+     - -0.136
+   * - read address, top bits
+     - +5.006
+     - +0.344
+     - -1.100
+     - -0.112
+   * - write port
+     - +3.607
+     - +0.378
+     - -1.370 (``u_lane3/st_wr_data[31]``)
+     - -0.262 (``u_lane0/bin_wr_en``)
+   * - ``cfg_*``, ``ctl_*``
+     - +0.179 (``cfg_rebase_min[6]``)
+     - +0.117
+     - -0.535 (``u_lane3/ctl_load``)
+     - +0.052
+   * - ``sts_*``
+     - +6.747
+     - +0.400
+     - -2.596 (``u_lane3/sts_rebase_busy``)
+     - +0.069
+   * - ``ro_ready``
+     - +4.930
+     - +0.203
+     - +0.023
+     - +0.486
+   * - ``ro_valid``, ``ro_data``, ``ro_last``
+     - +1.202
+     - +0.343
+     - -0.666 (``u_lane3/ro_valid``)
+     - +0.246
+   * - ``rst_n``
+     - +3.227
+     - +0.266
+     - -0.451
+     - +0.297
+   * - ``scan_in``
+     - +5.877
+     - +0.076
+     - -5.099
+     - -0.029
+   * - ``scan_out``
+     - +4.772
+     - +0.324
+     - -4.716
+     - +0.105
+
+In the test modes the partition side's setup slack is larger by the longer
+period and the hold figures are the same. The top side is the same as in the
+functional mode except for ``rst_n`` (-1.232 setup, +0.559 hold),
+``scan_in`` (+1.601 setup) and ``scan_out`` (+1.984 setup), whose budgets
+change with the mode. In the functional mode the top gives its scan ports
+6.7 ns outside while the partition's budget leaves the top 4.5 ns, so the
+scan rows' top side cannot be met there. They carry nothing while
+``scan_en`` is 0.
+
+The top side misses its share where the top holds registers or logic that
+the budget did not allow for: the collar read registers drive the
+partition's read data through hold buffers, and ``sts_rebase_busy`` feeds
+the sequencer's start logic through a long chain of gates. Its hold
+figures are negative where the top reaches an SRAM pin straight from the
+partition pin and relies on the partition's clock-to-output, which the
+``-min 0.0`` budget does not grant. These are properties of the budgets,
+which the specification fixes; a change of either level must be timed flat.
+
 ``ctl_rebase`` and ``ctl_readout`` come from a ``lane_start`` block for each
 lane (``u_start0`` to ``u_start3``, review row R19), which holds copies of
 the sequencer's sync pin, idle, rebase and restart registers and decodes the
-pulses two gates from them. No region holds these blocks, and the placer put
-``u_start0`` beside the command pins of ``u_lane0`` and ``u_start1`` to
-``u_start3`` together at x 1,387 to 1,446 um, beside those of ``u_lane1``.
-The wires after the decode therefore run about 0.8 mm to ``u_lane2`` and
-1.5 mm to ``u_lane3``. On the final database and SPEF at ss the worst of
-these paths, ``u_start3/rebase`` to ``u_lane3/ctl_readout``, meets with
-3.40 ns to spare against the partition's view, from our own session.
+pulses two gates from them. No region holds these blocks, so the placer
+decides where they sit, and the wires after the decode can run across the
+partitions' row.
 
-Every net into a partition pin that the repair round found
-within 0.2 ns of its setup, and every ``ctl_*`` net with over 0.25 ns of
-slew at its pin, gets a ``buf_8`` beside its driver and ``buf_8`` repeaters
-until every load lies within 600 um of its driver (see Cells added after
-routing), because the partition's setup time grows with the slew at its pin.
+Every net into a partition pin that the repair round found within 0.2 ns of
+its setup, and every ``ctl_*`` net with over 0.25 ns of slew at its pin,
+gets a ``buf_8`` beside its driver and ``buf_8`` repeaters until every load
+lies within 600 um of its driver (see Cells added after routing), because
+the partition's setup time grows with the slew at its pin.
 
 Flat timing checks both sides together. The table gives the worst of the
 four lanes in the functional mode, from ``scripts/flat_timing.sh`` (the
-script of ``make flat-timing``), which we ran on release 1.0's final
-netlists and extracted SPEF of both levels before the build's own run of it
-(``setup.txt`` and ``hold.txt`` of its output). It passed.
+script of ``make flat-timing``), which ``make signoff`` ran on the final
+netlists and extracted SPEF of both levels (``build/flat_timing/setup.txt``
+and ``hold.txt``). It passed.
 
 .. list-table::
    :header-rows: 1
@@ -589,28 +750,26 @@ netlists and extracted SPEF of both levels before the build's own run of it
      - setup at ss
      - hold at ff
    * - timestamp pins to the partition's registers
-     - +0.316 ns (``ts3_valid``)
-     - +0.162 ns
+     - +0.354 ns (``ts3_valid``)
+     - +0.164 ns
    * - partition's ready register to ``tsN_ready``
-     - +1.995 ns
-     - +0.475 ns
+     - +1.997 ns
+     - +0.495 ns
    * - state read register to the bin bank's ``csb1`` (one-cycle bin-address
        path, estimate)
-     - +2.502 ns
-     - +1.000 ns
+     - +2.435 ns
+     - +1.015 ns
    * - bin read register to the bin bank's port 0 (read-modify-write,
        estimate)
-     - +3.372 ns
-     - +0.674 ns
+     - +3.509 ns
+     - +0.712 ns
    * - every path through a partition pin
-     - +0.258 ns (``u_lane3`` chain 2 to ``scan_out[14]``)
-     - +0.050 ns (``u_lane0/bin_rd_addr[3]`` to its bin bank, estimate)
+     - +0.188 ns (``u_lane3`` chain 2 to ``scan_out[14]``)
+     - +0.063 ns (``u_lane0/bin_rd_addr[3]`` to its bin bank, estimate)
 
 The same run, with the partition's netlist and SPEF and the derates, puts
-the partition registers at 4.28 to 5.19 ns late at ss and 1.44 to 1.76 ns
-early at ff, against means of 5.16 and 1.72 ns for the top's registers. ``signoff/pending`` still holds release build
-4's -0.707 ns on the command path into ``u_lane3``; in release 1.0 the
-command paths are not among the worst.
+the partition registers at 4.22 to 5.13 ns late at ss and 1.43 to 1.74 ns
+early at ff, against means of 5.13 and 1.71 ns for the top's registers.
 
 Constraints
 -----------
@@ -651,7 +810,7 @@ sign-off configuration holds those pins to the 1.5 ns instead. Clocks are
 propagated once the tree is built.
 
 The exceptions, each with the reason that its SDC gives (``constraints/`` at
-commit 88af2c2):
+commit 2e465c8):
 
 .. list-table::
    :header-rows: 1
@@ -696,14 +855,14 @@ The partition's SDC has no exception besides the case analysis.
 Note that the test modes time ``clk`` and ``pclk`` as one clock. The bridge
 crossings are then ordinary paths between them, and the clock tree stage
 delays the ``pclk`` tree to the mean ``clk`` arrival at ss for that reason.
-In release 1.0 the worst hold path of the shift mode at ff runs from the bridge's ``pclk`` holding register
-``reg_wdata[15]`` to ``u_reg_file/cfg_rebase_min[15]`` on ``clk``, with
-0.033 ns of slack, and the worst one the other way (``response_data[1]`` to
-``apb_prdata[1]``) has 0.165 ns. In test mode the chip must therefore bring
-both pins from one 20 MHz source, with ``pclk`` at most 0.03 ns earlier and
-at most 0.16 ns later than ``clk`` at the pins. We took these figures from
-our own session on the final database at ff with ``shift.sdc``
-(``report_checks -path_delay min`` between the two clocks).
+The worst hold path of the shift and capture modes at ff runs from the
+bridge's ``pclk`` holding register ``reg_wdata[15]`` to
+``u_reg_file/cfg_rebase_min[15]`` on ``clk``, with 0.041 ns of slack, and
+the worst one the other way (``response_data[1]`` to ``apb_prdata[1]``) has
+0.161 ns (figure file, table "Paths between pclk and clk in the test
+modes"). In test mode the chip must therefore bring both pins from one
+20 MHz source, with ``pclk`` at most 0.04 ns earlier and at most 0.16 ns
+later than ``clk`` at the pins.
 
 Resets
 ------
@@ -719,11 +878,13 @@ of hist_top", section "Resets". The chip must keep to these rules:
   before ``rst_n``, so both clocks must run while a reset is held.
 - The two resets may be asserted and released in either order, alone or
   together.
-- The ``clk`` domain leaves reset on the second ``clk`` edge after ``rst_n``
-  rises. The ``pclk`` side leaves reset on the second ``pclk`` edge after
-  both ``presetn`` and the synchronized ``rst_n`` are high. An APB transfer
-  whose setup phase starts before that completes with ``apb_pslverr`` high
-  and has no effect.
+- Start the first APB transfer at the third rising ``pclk`` edge after the
+  later reset release, or later. This is the worst case, over every phase
+  of ``clk``, of the rule in "Interface of hist_top", section "First
+  transfer after a release", which gives the exact edge for each release.
+  That section was written after release 1.0.1, whose bridge and reset
+  synchronizers are the same, so it applies to it. A transfer that starts
+  earlier can complete with ``apb_pslverr`` high and no effect.
 - After ``rst_n`` rises the lanes initialize their memories for 512 ``clk``
   cycles (``STATUS.INIT_BUSY`` reads 1, its reset value). Software then
   writes the configuration registers and sets ``CTRL.ENABLE``, and only then
@@ -799,16 +960,16 @@ result registers from one module, ``sram_collar_test`` (instance
 ``u_state_collar<n>/u_test.*``.
 
 The bench's ``test=bist`` run reads ``BIST_CYCLES`` as 10,264 in release
-1.0's whole run (``bench_bist_cycles``, against the specification's 12,000).
-On release 1.0's final netlists the collar check (``make collar-check``)
-passes all 960 SRAM pins, with at most one 2:1 mux on
-each functional input and nothing but wire and antenna diodes between
-``dout1`` and the read register. BIST also ran on
-the same netlists (``make bist-netlist``). ``BIST_CYCLES`` reads 10,264 in all three runs. Without
-faults every macro passes, and with one stuck-at read fault per macro on
-port 0, then on port 1, every macro reports exactly the word and port of its
-fault in ``BIST_FAIL_ADDR`` (for example ``0x800001ff`` for word 511 of bin
-bank 1 on port 0, ``0x80010040`` for word 64 of state memory 2 on port 1).
+1.0.1's whole run (``bench_bist_cycles`` in ``build/signoff/hist_top/report.json``,
+against the specification's 12,000). On the final netlists ``make
+collar-check`` passes all 960 SRAM pins, with at most one 2:1 mux on each
+functional input and nothing but wire and antenna diodes between ``dout1``
+and the read register. ``make bist-netlist`` runs BIST on the same netlists,
+where ``BIST_CYCLES`` reads 10,264 in all three of its runs. Without faults
+every macro passes, and with one stuck-at read fault per macro on port 0,
+then on port 1, every macro reports exactly the word and port of its fault
+in ``BIST_FAIL_ADDR`` (for example ``0x800001ff`` for word 511 of bin bank 1
+on port 0, ``0x80010040`` for word 64 of state memory 2 on port 1).
 
 Scan
 ----
@@ -871,12 +1032,12 @@ ends on a synchronizer's first stage, and none inverts.
      - APB bridge, ``pclk`` side
 
 That is 8,711 flops on 20 chains (7,388 in the partitions and 1,323 at the
-top), the longest 462 against the specification's 1,100. We ran the scan shift
-simulation (``scripts/scan_shift.sh``, the script of ``make scan-shift``) on
-release 1.0's final netlists of both levels. It shifts a single one through
-every chain and sees it at ``scan_out`` after exactly the listed length on
-all 20, and the six strobes of the reset pin rule below come out as
-expected.
+top), the longest 462 against the specification's 1,100, as the hand-off's
+chain lists give them. ``make signoff`` ran the scan shift simulation
+(``scripts/scan_shift.sh``, the script of ``make scan-shift``) on the final
+netlists of both levels. It shifts a single one through every chain and sees
+it at ``scan_out`` after exactly the listed length on all 20, and the six
+strobes of the reset pin rule below come out as expected.
 
 The test program must keep to these rules:
 
@@ -895,19 +1056,23 @@ The test program must keep to these rules:
 What was not checked
 --------------------
 
-These rest on an estimate or were not checked in release 1.0:
+These rest on an estimate or were not checked in release 1.0.1:
 
 - SRAM timing comes from the typical view alone with a 10% derate, so every
   path that starts or ends at an SRAM pin is an estimate, at every corner.
-  The SRAM address and mask pins are also driven beyond the 0.04 ns input
-  slew of their view.
+  The SRAM input pins are also driven beyond the 0.04 ns input slew of their
+  view (up to 1.047 ns at ss, on ``u_bin_collar3/u_ram/u_macro/addr0[4]``,
+  in the top's whole run), and beyond the view's 0.5 ns default.
 - At the top the partitions are timed by their Liberty views. Only the
   project's flat timing times both levels together, in the functional mode
   (setup at ss, hold at ff), not in the test modes.
+- Several top-side partition budgets are not met (see Partition budgets);
+  the paths are met as a whole.
 - DRC and LVS of the top treat the partitions and the SRAMs as black boxes.
   Each partition is held to DRC and LVS by its own sign-off run, and the
-  SRAM layouts are the kit's and are not checked. DRC density is not checked at either level,
-  since neither sign-off configuration asks for the kit's density rules.
+  SRAM layouts are the kit's and are not checked. DRC density is not checked
+  at either level, since neither sign-off configuration asks for the kit's
+  density rules.
 - Power and IR drop are estimates. The SRAM power is the typical Liberty's
   plus the specification's 10 and 6 mW per macro, the activity comes from a
   simulation without cell delays, so glitch power is left out, and the drop
@@ -918,14 +1083,12 @@ These rest on an estimate or were not checked in release 1.0:
   test-mode reset bypass is listed with its reason but not verified. The
   multicycle path of the reset pins rests on the scan shift bench's checker.
 - The hold paths between ``pclk`` and ``clk`` in the test modes have
-  0.033 ns of slack at ff and rest on both clocks reaching their pins in
+  0.041 ns of slack at ff and rest on both clocks reaching their pins in
   phase (see Constraints).
-- Flat utilization is 45.01% of the core, just over the specification's
-  45%, because of 5,978 antenna diodes at the top. It changes nothing at
-  the block's edge.
+- The block has no spare cells, so any later functional fix changes every
+  mask layer.
 
-Both levels are SIGNOFF PASS in release 1.0, and every own script of ``make
-signoff`` passed apart from that utilization row of ``make targets``. The
-state of the design is given in the README ("hist_top: sliding-window
-histogram engine", section "State").
-
+Both levels are SIGNOFF PASS in release 1.0.1, every own script of ``make
+signoff`` passed, and flat utilization is 44.970% against the
+specification's 45%. The state of the design is given in the README
+("hist_top: sliding-window histogram engine", section "State").

@@ -463,6 +463,26 @@ was streamed.
      - 0 (KLayout deck, router), 0 antenna nets, LVS clean
      - 157,018 um2 top cells, 44.97% flat
      - closure.rst
+   * - lane-release-1.0.1
+     - hist_lane
+     - GDS, views and the whole sign-off run in one make signoff from an empty build folder (SIGNOFF PASS), commit 2e465c8, 8 threads (6 in the repair rounds); database byte-identical to lane-closure; ``--release`` PASS
+     - +0.159 (sign-off, func)
+     - 0
+     - +0.040 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean
+     - 149,725 um2 of cells, 61.9%
+     - release-1.0.1.rst
+   * - top-release-1.0.1
+     - hist_top
+     - GDS and the whole sign-off run in the same make signoff on lane-release-1.0.1's views (SIGNOFF PASS), commit 2e465c8, 4 threads; database byte-identical to top-closure; every own script passes
+     - +0.336 (sign-off)
+     - 0
+     - +0.016 (tt, func and shift), +0.028 (ff)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean
+     - 157,018 um2 top cells, 44.97% flat
+     - release-1.0.1.rst
    * - lane-spares-place
      - hist_lane
      - placement from the closure scan database with eight spare islands, 2 threads; clock tree trial
@@ -483,6 +503,16 @@ was streamed.
      - not run
      - 124,633 um2 top cells, 43.6% flat
      - spares-place.rst
+   * - lane-spares-1
+     - hist_lane
+     - GDS and views of main at commit b5933b7 (eight spare islands) from an empty build folder, 8 threads (6 in the repair rounds), at lower priority beside release 1.0.1; flow reports only, no sign-off run
+     - -0.092 (flow's final report, func; ``u_control/mode[1]`` to ``u_rebase/u_calc/run_sum[1][10]``)
+     - -0.092
+     - +0.044 (ff, same)
+     - not read
+     - not read
+     - spares included, not measured at GDS
+     - none; this table
    * - top-antenna-1
      - hist_top
      - final database and SPEF from top-closure's ``6_1_balance.odb``, with jumpers and SRAM and partition pin buffers at global route and a 10% antenna margin in the repair round, on lane-closure's views, 3 threads at global route and 4 after

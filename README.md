@@ -1,6 +1,6 @@
 # hist_top: sliding-window histogram engine
 
-Commit 0f317ad is signed off: one `make signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, and `make signoff` exited 0 (run record "Closure run"). `signoff/pending` is empty, and `signoff run --release` passes at both levels on that build. Later commits change only CI, the clock-port trace that the top's floorplan check and the hand-off share (neither is part of `make signoff`), and the records. Release 1.0 (commit 88af2c2) is the last tagged release; its flat utilization was 45.01%, just over the bound.
+Release 1.0.1 is commit 2e465c8: one `make signoff` from an empty build folder on a clean clone gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, `make signoff` exited 0, `make handoff` wrote every view with the generated integration figures, and `signoff run --release` passed at both levels (run record "Release 1.0.1"). `signoff/pending` is empty. It is the hand-off to chip integration, and `doc/integration.rst` gives its figures. Later commits on main prepare release 1.1 (REVISION register, spare islands, `lane_start` fences, one final-stage script, the bench's reset-edge cases) and have not been through `make signoff`: see State. Release 1.0 (commit 88af2c2) missed flat utilization (45.01%).
 
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
@@ -17,30 +17,40 @@ merger sit at the top. Scan is full, with clock gating.
 
 ![hist_top after detailed routing](runs/hist_top_route.png)
 
-The picture shows the routed top of the closure run (3.09 x 1.94 mm): bin banks
+The picture shows the routed top of release 1.0.1 (3.09 x 1.94 mm): bin banks
 in the south row, the four partitions in the middle row, state memories in
 the north row, and the top's own cells in the bands between them.
 
-## Closure run
+## Release 1.0.1
 
-The closure run is one `make signoff` at commit 0f317ad on a clean clone with
-an empty build folder, from 08:22 to 13:30 UTC (5 h 08 min): the partition
-at 8 threads (6 in its repair rounds) in 1 h 26 min, the top at 4 threads in
-2 h 59 min, the partition's whole run beside the top's build, and the top's
-whole run beside the own scripts. The partition's final database is
-byte-identical to release 1.0's. The top differs from release 1.0 only by
-the global-route antenna margin (10% instead of 30%), which left 933 fewer
-antenna diodes and took flat utilization from 45.01% to 44.97%.
+Release 1.0.1 is the flow of the closure run (commit 0f317ad) with the
+hand-off's figure generator (`scripts/integration_figures.py` and `.tcl`,
+run by `make handoff`). One `make signoff` at commit 2e465c8 on a clean clone
+with an empty build folder ran from 17:06 to 21:26 UTC (4 h 20 min): the partition at
+8 threads (6 in its repair rounds) in 1 h 25 min, the top at 4 threads in
+2 h 24 min, the partition's whole run beside the top's build, and the top's
+whole run beside the own scripts. Both final databases are byte-identical to
+the closure run's, and every figure of the two whole runs equals the closure
+run's apart from the RTL simulation time.
+`make handoff` then wrote 42 views, and `signoff run --release` passed at
+both levels. The record is `runs/release-1.0.1.rst`.
+
+To build it: check out commit 2e465c8 (or tag `v1.0.1`), point `build/` at an
+empty folder, and run `make signoff` and then `make handoff`.
+
+The closure run (`runs/closure.rst`) was the first `make signoff` that passed
+everything, at commit 0f317ad.
 
 ## Release 1.0
 
-Release 1.0 is commit 88af2c2. Its record is `runs/release-1.0.rst`: one
+Release 1.0 is commit 88af2c2 (tag `v1.0`), built the same way; it missed
+flat utilization (45.01%, over the specification's 45%). Its record is `runs/release-1.0.rst`: one
 `make signoff` in a build folder that began empty, then `make handoff` and
 `signoff run --release` at each level. A first `make signoff` at commit f8194e9 was stopped after the partition's first repair stage, and `make signoff` at 88af2c2, whose only changes are to the APB bridge checker and the sign-off recipe, went on in the same folder (4 h 01 min: the partition at 8 threads, 6 in its repair rounds, the top at 4, the whole runs at `-j 6`). Both whole runs say SIGNOFF PASS, as do the `--release` runs, and every own script passes except the utilization row of `make targets`.
 
 ## Targets and results
 
-Every figure below comes from the closure run at commit 0f317ad unless its
+Every figure below comes from release 1.0.1 (commit 2e465c8) unless its
 row names another run. Timing is sign-off timing from `signoff` on extracted
 parasitics with 5% OCV. SRAM timing rests on typical-only views and is an
 estimate.
@@ -61,7 +71,7 @@ estimate.
 | collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass on the final netlist | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 418, 419 and 417 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists, and the reset pin rule holds | `make scan-shift`, `make targets` |
-| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,618 synthesized, 14,352 placed in release 1.0 (the closure top holds 933 fewer antenna diodes); 97,376 placed in all in release 1.0 | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
+| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,618 synthesized, 13,421 placed; 96,445 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
 | utilization | 40 to 45% flat | 44.97% (top cells 157,018 um2 with 5,045 antenna diodes + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); release 1.0 was 45.01% with 5,978 diodes | `make targets` |
 | outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1, goal at most 6,000,310 um2); partition 720 x 361.76 um | whole runs |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.43% (VSS), total 125.9 mW, an estimate (SRAM power from the specification's figures) | whole runs |
@@ -115,54 +125,82 @@ The figures are from `make targets` on the final databases of release build
 
 ## State
 
-Both levels are signed off by `signoff` at commit 0f317ad: one `make
+Release 1.0.1 (commit 2e465c8) is signed off by `signoff` 1.6d: one `make
 signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` (27
-checks) and `hist_top` (30 checks) in its whole runs (`signoff` 1.6d). Every
-own script of that make passed (scan shift, flat timing, targets, the
-four-state reset simulation, the bridge checker, the collar proof, BIST and
-the collar check on the final netlists), each fault target saw its check
-fail, and the make exited 0. `signoff/pending` is empty. Release 1.0
-(commit 88af2c2) also passed `--release` at both levels (28 and 31 checks)
-but missed flat utilization (45.01%).
+checks) and `hist_top` (30 checks) in its whole runs, every own script of
+that make passed (scan shift, flat timing, targets, the four-state reset
+simulation, the bridge checker, the collar proof, BIST and the collar check
+on the final netlists), each fault target saw its check fail, and the make
+exited 0. `signoff run --release` passed at both levels (28 and 31 checks),
+and `signoff/pending` is empty.
+
+Main holds work for release 1.1 on top of it, which has been through CI
+(13 of 13 steps in 745 s, in an emulation with an empty HOME on a clean
+clone of commit 0ba7997; later commits change only documents) but not
+through `make signoff`:
+
+- the bench's reset-edge cases and the late-`live` bridge as a sign-off
+  fault (review row P5);
+- `REVISION` at 0x02C from eight kept tie cells (review row R20);
+- spare islands, 16 at the top and 8 in the partition, with their list in
+  the hand-off, and a fence for each `lane_start` beside its lane (review
+  rows P1, P3 and R19; run spares-place);
+- one fill and one final-stage script for both levels, whose outputs on the
+  closure build's databases are byte-identical to the two scripts before;
+- antenna prevention at the top's global route (jumpers, pin buffers, diodes
+  sized from the kit's ratio steps) and a 10% margin in the repair round:
+  from the closure's balance database, 1,533 diodes instead of 5,045 and
+  flat utilization 44.83%, but still three antenna rounds (run
+  top-antenna-1, `runs/top-antenna.rst`).
 
 Closed:
 
 - Specification (`doc/plan.rst`, with a size section that gives each unit's
   synthesized cells and the placed totals), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`, release 1.0 figures) and the
-  review table (`doc/design_review.rst`, R1 to R19, with two further cases
+  integration notes (`doc/integration.rst`, release 1.0.1 figures, taken
+  from the hand-off's generated figure file) and the review table
+  (`doc/design_review.rst`, R1 to R20 and P1, P3, P5, with two further cases
   found already handled).
-- RTL of both levels; four top changes after freeze (see RTL freeze). The
-  testbench and reference model pass all twelve runs, and the bridge checker
-  passes (`make apb-checks`, in CI).
+- RTL of both levels; four top changes after freeze in release 1.0.1 and a
+  fifth on main (see RTL freeze). The testbench and reference model pass all
+  twelve runs, and the bridge checker passes (`make apb-checks`, in CI).
 - Both levels to GDS from one build folder, with the top's repair round in
   the chain: long-net buffers beside the driver, delay cells behind new
-  clock leaves, and three antenna rounds (closure run: 103 antenna nets
+  clock leaves, and three antenna rounds (release 1.0.1: 103 antenna nets
   after the first route, then 30, 5, 1 and 0).
-- Flat utilization: 44.97% in the closure run, with the global-route
+- Flat utilization: 44.970% in release 1.0.1, with the global-route
   antenna margin at 10%.
 - `make handoff` writes every view of both levels for chip integration
   (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff written one
   corner per session, netlists, SPEF, SDC by mode and corner, the scan chain
-  list and the BIST register map) and fails on a missing or empty view. The
-  release record lists the folder of release 1.0; on the closure build it
-  wrote the same 41 views in 2 minutes.
+  list, the BIST register map and the integration figure tables) and fails
+  on a missing or empty view, a missing figure session or a missing report
+  section. On release 1.0.1 it wrote 42 views.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule, flat timing across both levels,
   targets that `signoff` does not measure, floorplan and scan checks, the
   four-state reset simulation, the APB bridge checker, the collar
-  equivalence, BIST and collars on the final netlists and the hand-off
-  views. Coverage, mutants, scan shift, targets, the bridge checker and the
-  four-state reset simulation run in CI, in two lines side by side (14 to
-  17 minutes in emulations with an empty HOME on clean clones: 861 s at
-  commit 0f317ad with the new CI script, 983 s at 81b77e2 beside a sign-off run). The goals are judged only by whole
-  runs, because the outline goal needs the layout.
+  equivalence, BIST and collars on the final netlists, the hand-off views
+  and its figure tables. Coverage, mutants, the sign-off faults, scan shift,
+  targets, the bridge checker and the four-state reset simulation run in
+  CI, in two lines side by side. The goals are judged only by whole runs,
+  because the outline goal needs the layout.
 
 Open:
 
-- `doc/integration.rst` gives release 1.0's figures. The closure top has
-  other antenna diodes and routing, and its clock arrivals, budgets' slack
-  and IR figures have not been read again into those notes.
+- Release 1.1 is not built. Its items still open: at most one antenna round
+  after the first detailed route (top-antenna-1 still needed three), SRAM
+  input slew (1.047 ns at ss on
+  `u_bin_collar3/u_ram/u_macro/addr0[4]`, against the view's 0.5 ns
+  default), and the collar capture clocking below. The spares, `REVISION`
+  and the fences have been run only to placement and a clock tree trial at
+  the top. A partition build with its eight islands reached GDS but missed
+  setup by 0.092 ns at ss in the flow's own final report, on
+  `u_control/mode[1]` into the rebase calculator (run lane-spares-1; the
+  signed-off partition has +0.159 ns there).
+- Several top-side partition budgets are not met in release 1.0.1 (the
+  integration notes, Partition budgets); the paths are met as a whole by
+  sign-off at the top and by flat timing.
 - Four mutant survivors at the top and three in the partition
   (`doc/verification.rst`, Mutants): a `ts_ready` pattern and a readout end
   up to four cycles early, which the specification leaves free and no test
@@ -172,33 +210,28 @@ Open:
   draw, which reads as equivalent from the RTL (its record reloads the
   share registers before any use), while `signoff`'s proof of it did not
   finish.
-- No region holds the `lane_start` blocks. The placer put three of them
-  together above the gap between lanes 1 and 2, so the pulses to lane 3
-  still cross 1.5 mm of top wire, now from a register. Timing meets, but the
-  blocks do not sit beside their lanes as review row R19 intended.
-- The top's clock tree is 4.9 ns deep at ss (mean register arrival), set by
-  the far partition's pin 3 mm from the `clk` pin plus the partition's
-  2.86 ns insertion delay. The BIST capture registers of `u_bin_collar2` are
-  clocked about 1.9 ns after the mean.
+- In release 1.0.1 no region holds the `lane_start` blocks, and the pulses
+  to lane 3 cross 1.5 mm of top wire from a register. Timing meets, but the
+  blocks do not sit beside their lanes as review row R19 intended, and the
+  `lane_start` RTL header says they do. Main fences them (see above).
+- The top's clock tree is 4.88 ns deep at ss (mean register arrival without
+  derates), set by the far partition's pin 3 mm from the `clk` pin plus the
+  partition's 2.86 ns insertion delay. The BIST capture registers of
+  `u_bin_collar2` are clocked 1.50 ns (mean) to 1.99 ns after the mean of
+  the top's registers.
 - Antennas are repaired after detailed routing in three rounds, each of
-  which reroutes the top (the repair route and the three rounds took 1 h 56 min
-  in the closure run), instead of
-  being prevented before the first detailed route.
+  which reroutes the top (the repair route and the three rounds took
+  1 h 32 min in release 1.0.1).
 - The cell estimates of the requirements are not met; the specification's
   size section gives the measured size and its reasons.
-- The bench accepts `apb_pslverr` on transfers near a reset, so a bridge that
-  refused requests for 63 cycles after the `clk` reset passed it; only the
-  bridge checker caught that copy.
 - The lane's `test_mode` input is read by nothing inside the partition and
   is listed as allowed, with its reason, in `signoff/hist_lane.toml`.
 - The pipeline model leaves out readout, initialization, BIST, origin loads,
   a commit that shares a slot with a bin read, and clears across three words
   (plan, "Pipeline model").
-- Repeated code: the two levels' final-database scripts are near copies.
-  The clock-port trace of the top's floorplan check and the hand-off's chain
-  list is now one file (commit 81b77e2, after the closure run).
-- The `lane_start` RTL header still says that each block sits beside its
-  lane, which the layout does not show (see above).
+- Repeated code between the two levels' flow scripts remains in extraction,
+  global route, floorplan helpers, the repair round's slack lines and the
+  stage summaries.
 
 ## Use
 
@@ -217,7 +250,7 @@ pipeline model.
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
 | `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which fill reads |
 | `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check`, `make collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails on a bad input (`scan-shift-strobe-fault` for the reset pin rule) |
-| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list and BIST register map of both levels, read from their final results into `build/handoff/` with `listing.txt`; `make handoff-fault` checks that the script fails on a copy with one view removed and one emptied |
+| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list, BIST register map, integration figure tables and (on main) the spare-cell list of both levels, read from their final results and whole runs into `build/handoff/` with `listing.txt`; `make handoff-fault`, `make handoff-figures-fault` and `make handoff-spares-fault` check that the script fails on a copy with one view removed and one emptied, on a missing figure session and an empty drop report, and on a missing database for the spare list |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when the content
