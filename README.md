@@ -249,7 +249,7 @@ pipeline model.
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
 | `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which fill reads |
-| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check`, `make collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails on a bad input (`scan-shift-strobe-fault` for the reset pin rule) |
+| `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check`, `make collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails on a bad input (`scan-shift-strobe-fault` for the reset pin rule, `targets-spare-fault` for a spare flop on a clock net); `make spare-reach` gives the largest distance from a partition register to its nearest spare island |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list, BIST register map, integration figure tables and (on main) the spare-cell list of both levels, read from their final results and whole runs into `build/handoff/` with `listing.txt`; `make handoff-fault`, `make handoff-figures-fault` and `make handoff-spares-fault` check that the script fails on a copy with one view removed and one emptied, on a missing figure session and an empty drop report, and on a missing database for the spare list |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
 
