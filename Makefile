@@ -54,13 +54,19 @@ flat-timing-fault:
 targets:
 	BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/targets.tcl
 
-# The targets must miss with u_lane3 moved 15 um east, and name that channel.
+# The targets must miss with u_lane3 moved 15 um east, and name that channel. They must miss again with
+# 1.2 ns of slew on the driver of one SRAM address pin, and name that pin.
 targets-fault:
 	@mkdir -p $(CHECK_OUT)/targets_fault
 	BUILD=$(BUILD) TARGETS_CASE=tests/cases/hist_top_wide_channel.tcl openroad -no_init -no_splash -exit \
 	  scripts/targets.tcl > $(CHECK_OUT)/targets_fault/result.log 2>&1; status=$$?; \
 	  cat $(CHECK_OUT)/targets_fault/result.log; test $$status -eq 1
 	grep -q '^channel u_lane2 to u_lane3 .*MISS$$' $(CHECK_OUT)/targets_fault/result.log
+	BUILD=$(BUILD) TARGETS_CASE=tests/cases/hist_top_slow_sram_pin.tcl openroad -no_init -no_splash -exit \
+	  scripts/targets.tcl > $(CHECK_OUT)/targets_fault/slow_sram_pin.log 2>&1; status=$$?; \
+	  cat $(CHECK_OUT)/targets_fault/slow_sram_pin.log; test $$status -eq 1
+	grep -q '^SRAM input slew at ss .*MISS$$' $(CHECK_OUT)/targets_fault/slow_sram_pin.log
+	grep -q '^SRAM pin over .* u_bin_collar2/u_ram/u_macro/addr0\[3\] ' $(CHECK_OUT)/targets_fault/slow_sram_pin.log
 
 # The targets must miss with the register file's spare flop on a clock net, and name that flop.
 targets-spare-fault:

@@ -806,8 +806,10 @@ In every mode the hold uncertainty is 0.05 ns, cells and nets carry a 5%
 early and late derate and the SRAMs 10%, because they have a typical view
 only. The top's maximum transition is 1.5 ns. The SRAM views limit address and
 mask slew to 0.04 ns, which no cell can drive over a channel, so the top's
-sign-off configuration holds those pins to the 1.5 ns instead. Clocks are
-propagated once the tree is built.
+sign-off configuration holds those pins to the 1.5 ns instead. The flow holds
+every SRAM input to 0.5 ns at ss through its run-time copies of the views,
+and ``make targets`` measures it. Clocks are propagated once the tree is
+built.
 
 The exceptions, each with the reason that its SDC gives (``constraints/`` at
 commit 2e465c8):

@@ -969,12 +969,21 @@ chain lists in OpenROAD and prints one row per target.
    * - partition chains
      - top chains 0 to 15 are the four chains of each partition, with its
        ``scan_in`` and ``scan_out`` pins on its west edge
+   * - SRAM input slew at ss (every input pin of the eight SRAMs in the
+       functional mode, the clock pins once the tree is built, on the
+       extracted parasitics of the final or the routed database and on a
+       placement estimate otherwise)
+     - at most 0.5 ns
 
 ``signoff`` judges the clocks, uncertainties, port budgets and each level's
 share of the IR drop (1% and 2%), the bench goals cover throughput, latency,
 rebase, readout and BIST cycles, and flat timing shows the skew.
-``make targets-fault`` sources ``tests/cases/hist_top_wide_channel.tcl``,
-which moves ``u_lane3`` 15 um east, and passes when that channel is a miss.
+``make targets-fault`` runs the targets twice on bad input. The first run
+sources ``tests/cases/hist_top_wide_channel.tcl``, which moves ``u_lane3``
+15 um east, and the second ``tests/cases/hist_top_slow_sram_pin.tcl``, which
+gives the driver of ``u_bin_collar2/u_ram/u_macro/addr0[3]`` 1.2 ns of slew.
+It passes when the first run misses on that channel and the second on the
+SRAM slew row, naming that pin.
 
 Results
 ~~~~~~~

@@ -523,6 +523,26 @@ was streamed.
      - 0 (router), 0 antenna nets; no KLayout deck
      - 148,375 um2 top cells with 1,533 diodes and 90 pin buffers, 44.83% flat
      - top-antenna.rst
+   * - top-capture-clock
+     - hist_top
+     - tree, partition balance and global route from top-closure's placed database, with the capture gates copied across the SRAMs, 2 threads
+     - +0.624
+     - 0
+     - +0.014 (ff)
+     - 0 on every layer
+     - not run
+     - design area 3,092,872 um2, 274 um2 below top-closure at the same stage
+     - top-sram-slew-capture-clock.rst
+   * - top-sram-slew
+     - hist_top
+     - GDS from the floorplan with the capture gates copied and the SRAM inputs held to 0.5 ns (pin buffers from the tree stage on; the committed flow adds them after placement), 2 threads to global route and 4 for both detailed routes; only the timing and antenna groups of sign-off run
+     - +0.369 (sign-off)
+     - 0
+     - +0.085 (tt, sign-off), +0.030 (ff)
+     - 0 on every layer
+     - 0 (router), 1 antenna net (sign-off), KLayout deck not run
+     - 157,764 um2 top cells with 5,719 antenna diodes, 44.98% flat
+     - top-sram-slew-capture-clock.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

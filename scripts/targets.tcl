@@ -4,6 +4,7 @@ set max_chain_length 1100
 set max_channel_um 40.0
 set utilization_band {40.0 45.0}
 set aspect_band {1.5 1.7}
+set max_sram_slew 0.5
 
 proc cannot_run {message} {
     puts "FAIL $message"
@@ -32,12 +33,20 @@ proc latest_db {level} {
 }
 
 # DATABASES
+# The top is read with its slow corner's views, for the SRAM input slew below.
 set top_db [latest_db hist_top]
 set lane_db [latest_db hist_lane]
-foreach path [list $top_db $lane_db $build/hist_top/scan_chains.txt $build/hist_lane/scan_chains.txt] {
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+set slow_libs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $sram_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $sram_dir/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+    $build/hist_lane/hist_lane_ss_100C_1v60.lib]
+foreach path [concat [list $top_db $lane_db $build/hist_top/scan_chains.txt $build/hist_lane/scan_chains.txt] $slow_libs] {
     if {![file exists $path]} {
         cannot_run "no $path"
     }
+}
+foreach path $slow_libs {
+    read_liberty $path
 }
 read_db $top_db
 set block [ord::get_db_block]
@@ -249,6 +258,73 @@ foreach bterm [$lane_block getBTerms] {
 }
 row "partition scan pins" "west edge" "[expr {$scan_pins - [llength $off_west]}] of $scan_pins on the west edge" \
     [expr {$scan_pins == 8 && [llength $off_west] == 0}]
+
+# SRAM INPUT SLEW
+# Every input pin of the eight SRAMs at ss in the functional mode, the clock pins once the tree is built. The
+# final and the routed database are timed on their own extracted parasitics, any other on a placement
+# estimate. The kit's views limit these pins to 0.04 ns, beyond their own tables, and this STA takes no limit
+# on a macro pin, so the check is made here against 0.5 ns.
+set spef_of_stage {10_final hist_top_ss_100C_1v60.spef 8_route 8_route_ss_100C_1v60.spef}
+set stage [file rootname [file tail $top_db]]
+if {[dict exists $spef_of_stage $stage]} {
+    set spef $build/hist_top/[dict get $spef_of_stage $stage]
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $top_db]} {
+        cannot_run "no extraction of $top_db at ss ($spef)"
+    }
+    read_spef $spef
+    set parasitics "extracted"
+} else {
+    set rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    if {![file exists $rc_file]} {
+        cannot_run "no $rc_file"
+    }
+    source $rc_file
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+set ::clock_tree_built [expr {[lindex [split $stage _] 0] >= 6}]
+read_sdc constraints/hist_top/func.sdc
+if {!$::clock_tree_built} {
+    append parasitics ", clock pins left out before the tree"
+}
+
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_sram_*"]
+if {[llength $srams] != 8} {
+    cannot_run "[llength $srams] SRAMs in $top_db, planned 8"
+}
+set sram_pins [get_pins -of_objects $srams -filter "direction == input"]
+if {!$::clock_tree_built} {
+    set data_pins {}
+    foreach pin $sram_pins {
+        if {![string match clk* [get_property $pin lib_pin_name]]} {
+            lappend data_pins $pin
+        }
+    }
+    set sram_pins $data_pins
+}
+set slow_pins {}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin $sram_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || ![string is double $slew]} {
+        cannot_run "no slew at [get_full_name $pin]"
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $max_sram_slew} {
+        lappend slow_pins [list [get_full_name $pin] $slew]
+    }
+}
+foreach entry [lsort -real -decreasing -index 1 $slow_pins] {
+    puts [format "SRAM pin over %.1f ns: %s %.3f ns" $max_sram_slew {*}$entry]
+}
+row "SRAM input slew at ss" "at most $max_sram_slew ns" \
+    [format "%d of %d pins over, worst %.3f ns at %s (%s)" [llength $slow_pins] [llength $sram_pins] $worst_slew \
+        $worst_pin $parasitics] \
+    [expr {[llength $slow_pins] == 0}]
 
 # TABLE
 puts [format "%-30s %-26s %-60s %s" target limit measured result]

@@ -41,7 +41,7 @@ lib = { slow = "build/hist_lane/hist_lane_ss_100C_1v60.lib", typical = "build/hi
 
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the SRAM views limit input slew to 0.04 ns, beyond their own tables; held to the SDC's 1.5 ns"
+reason = "the SRAM views limit input slew to 0.04 ns, beyond their own tables; held to the SDC's 1.5 ns here, while the flow holds every SRAM input to 0.5 ns at ss through its run-time views and make targets measures it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -47,8 +47,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
 # ELECTRICAL
-# The SRAM views limit address and mask slew to 0.04 ns, which no cell can drive over a channel.
-# Those pins are held to the standard cells' own 1.5 ns limit instead.
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell can drive over a channel, and a limit
+# on a macro pin is refused here. Those pins are held to the standard cells' own 1.5 ns limit in the SDC, and
+# to 0.5 ns by the flow's run-time copies of the views.
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -10,7 +10,7 @@ export SDC_FILE = $(HIST_ROOT)/constraints/hist_top/func.sdc
 
 # MACROS
 # hist_lane is a black box here, read from its abstract (or the stand-in) that level.mk names.
-# The SRAM views are run-time copies without the 0.04 ns input slew limit.
+# The SRAM views are run-time copies whose input pins carry a 0.5 ns slew limit instead of the kit's 0.04 ns.
 export ADDITIONAL_LEFS = $(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                          $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                          $(HIST_LANE_LEF)

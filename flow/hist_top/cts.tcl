@@ -52,31 +52,111 @@ repair_clock_inverters
 # tree (1.5 ns of slew at u_bin_collar2/u_read0_gate). Every gate is moved to the centre of its registers and
 # legalized with the rest below. Every gate also gets the strongest size, since timing repair would otherwise
 # resize some of them after the branches are balanced.
+#
+# The capture registers of a collar's port 0 (dout0_q) are placed on both sides of their SRAM, beside dout0 on
+# one edge and beside the compare logic on the other. Their centre then lies inside the macro, and with one gate
+# legalized to one side, the tree of u_bin_collar2's gated net crossed the macro three times (gate south, tree
+# root and leaf drivers north, 24 registers south), so those registers saw the clock 1.5 ns after the top's
+# mean at ss in the closure run. Registers are therefore grouped by band, as the regions below are, and a group
+# with an SRAM between it and the gate's largest group gets a copy of the gate at its own centre, with the same
+# inputs and a gated net of its own.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set moved_gates 0
+set band_edges [lmap value {300 830 1280} {ord::microns_to_dbu $value}]
+set sram_boxes {}
 foreach inst [$block getInsts] {
-    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-    $inst swapMaster $gate_master
-    set loads 0
+    if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+        lappend sram_boxes [$inst getBBox]
+    }
+}
+
+proc band_of {y} {
+    set band 0
+    foreach edge $::band_edges {
+        if {$y >= $edge} {
+            incr band
+        }
+    }
+    return $band
+}
+
+proc load_centre {iterms} {
     set x 0
     set y 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
+    foreach iterm $iterms {
         lassign [[$iterm getInst] getLocation] load_x load_y
         incr x $load_x
         incr y $load_y
-        incr loads
     }
-    if {$loads == 0} continue
-    set x [expr {$x / $loads}]
-    set y [expr {$y / $loads}]
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc sram_between {first second} {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    foreach box $::sram_boxes {
+        if {[$box yMin] >= min($y0, $y1) && [$box yMax] <= max($y0, $y1)
+            && [$box xMin] <= max($x0, $x1) && [$box xMax] >= min($x0, $x1)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set moved_gates 0
+set gate_copies 0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach inst $gates {
+    $inst swapMaster $gate_master
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set bands [dict create]
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        dict lappend bands [band_of [lindex [[$iterm getInst] getLocation] 1]] $iterm
+    }
+    if {[dict size $bands] == 0} continue
+    set order [lsort -integer -decreasing -index 1 [lmap band [dict keys $bands] {
+        list $band [llength [dict get $bands $band]]
+    }]]
+    set home [lindex $order 0 0]
+    set kept [dict get $bands $home]
+    foreach entry [lrange $order 1 end] {
+        set band [lindex $entry 0]
+        set members [dict get $bands $band]
+        if {![sram_between [load_centre $kept] [load_centre $members]]} {
+            set kept [concat $kept $members]
+            continue
+        }
+        set copy [odb::dbInst_create $block $gate_master [$inst getName]_band$band 0 [$inst getModule]]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated_net getName]_band$band]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [load_centre $members] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+        puts [format "cts: %s copied for %d registers round %.0f %.0f um, %d stay with it" [$inst getName] \
+            [llength $members] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength [dict get $bands $home]]]
+    }
+    lassign [load_centre $kept] x y
     lassign [$inst getLocation] gate_x gate_y
     if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 50]} {
         $inst setLocation $x $y
         incr moved_gates
     }
 }
-puts "cts: $moved_gates clock gates moved to their registers"
+puts "cts: $moved_gates clock gates moved to their registers, $gate_copies copies for registers across an SRAM"
 
 # CLOCK REGIONS
 # The top's registers sit in every band of the die, from the west units to the collars beside each SRAM.
@@ -85,7 +165,6 @@ puts "cts: $moved_gates clock gates moved to their registers"
 # tap net of its own, and a group of fewer than four flops joins the nearest larger one.
 set core [$block getCoreArea]
 set column_width [expr {([$core xMax] - [$core xMin]) / 8}]
-set band_edges [lmap value {300 830 1280} {ord::microns_to_dbu $value}]
 
 proc pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -97,13 +176,7 @@ foreach iterm [$clock_port_net getITerms] {
     lassign [pin_location $iterm] x y
     set kind [expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "reg"}]
     set column [expr {min(7, max(0, ($x - [$core xMin]) / $column_width))}]
-    set band 0
-    foreach edge $band_edges {
-        if {$y >= $edge} {
-            incr band
-        }
-    }
-    dict lappend groups ${kind}_${column}_$band $iterm
+    dict lappend groups ${kind}_${column}_[band_of $y] $iterm
 }
 
 proc group_centre {iterms} {
@@ -309,6 +382,10 @@ global_connect
 # Each SRAM clock pin is driven by a buffer beside the driver of the leaf net with the nearest flop, among
 # leaf nets whose loads are all flops, so it is never behind a clock gate. The buffer keeps the pin's wire off
 # the leaf net, whose flops would otherwise see its slew.
+# The bin banks' clk0 sits low on their west edge, among the port 0 pins, where every flop nearby is gated,
+# so its nearest leaf is across the macro. A pin more than 300 um from its buffer gets a second one beside it.
+# The bare wire, with the antenna diodes that its length drew, reached 0.94 ns at
+# u_bin_collar0/u_ram/u_macro/clk0 at ss in the closure run, and the SRAM inputs are held to 0.5 ns.
 proc ungated_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -374,6 +451,11 @@ foreach iterm $sram_clock_pins {
     }
     set name [string map {/ _} clk_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
     lassign [add_stage sky130_fd_sc_hd__clkbuf_8 $name $name {*}[[$driver getInst] getLocation] $best] buffer net
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) > [ord::microns_to_dbu 300]} {
+        lassign [add_stage sky130_fd_sc_hd__clkbuf_8 ${name}_pin ${name}_pin $pin_x $pin_y $net] buffer net
+        puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets a second buffer beside the pin"
+    }
     $iterm connect $net
     puts [format "cts: %s/%s behind a buffer on %s, nearest flop %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [ord::dbu_to_microns $best_distance]]
@@ -527,6 +609,15 @@ estimate_parasitics -placement
 
 # ARRIVALS BEFORE REPAIR
 report_arrivals $reports/cts_arrivals_tree.rpt
+
+# SRAM PIN BUFFERS
+# The run-time SRAM views hold every input pin to 0.5 ns. Left to repair_design in trial runs, the channel
+# nets into the pins took buf_12 at their drivers in the placer's repair (377 of 448 pins) and then buf_12,
+# buf_16 and buf_6 repeaters, up to 11,000 um2 more than the closure run, which the 45% utilization bound has
+# no room for. The placement stage therefore puts a buf_2 beside every SRAM input over half the limit, and
+# this stage and the global route stage add one wherever their own estimate is over.
+puts "cts: [buffer_sram_inputs 0.25] SRAM input pins behind a buf_2"
+estimate_parasitics -placement
 
 # SCAN ENABLE FANOUT
 # Under case analysis the scan_en net is never buffered, although it switches every cycle in shift mode.

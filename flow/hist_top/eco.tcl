@@ -229,16 +229,26 @@ read_mode func
 # repair_design judges a net by its placement estimate, so a net whose routed wire is much longer than
 # that (u_state_collar3/din0[9], 136 fF over a 550 um span) stays over the limit. Each net that is still
 # over a slew or capacitance limit gets a buf_8 beside its driver, which then carries the wire.
+# An SRAM input still over the 0.5 ns of the run-time views gets a buf_2 beside the pin instead, because
+# there the routed wire and its antenna diodes are the slow part (u_bin_collar3/u_ram/u_macro/addr0[4] saw
+# 1.047 ns at ss in the closure run behind 400 um and eleven diodes), which a stronger driver does not
+# shorten. The changes so far are legalized first, for the legalizer that those buffers need. The SRAM clock
+# pins are left to the tree stage.
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_left.rpt
 set left_nets {}
+set sram_pins 0
 set file [open $reports/eco_electrical_left.rpt]
 foreach line [split [read $file] "\n"] {
     if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
         set pin [get_pins -quiet $name]
-        if {[llength $pin] == 1} {
-            set net [get_nets -of_objects $pin]
-            dict set left_nets [get_full_name $net] $net
+        if {[llength $pin] != 1} continue
+        if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]
+            && [get_property $pin direction] eq "input"} {
+            incr sram_pins
+            continue
         }
+        set net [get_nets -of_objects $pin]
+        dict set left_nets [get_full_name $net] $net
     }
 }
 close $file
@@ -249,6 +259,10 @@ dict for {name net} $left_nets {
       -load_pins [get_pins -of_objects $net -filter "direction == input"] -location [pin_xy $driver] \
       -buffer_name slew_driver -net_name slew_driver]
     puts "eco: $name driven by [get_full_name $buffer]"
+}
+if {$sram_pins > 0} {
+    legalize_changed $before sky130_fd_sc_hd__conb_1
+    puts "eco: [buffer_sram_inputs 0.5] SRAM input pins behind a buf_2"
 }
 check_net_count "electrical repair"
 

@@ -43,10 +43,11 @@ if {![design_is_routed -verbose]} {
 write_db $build/8_1_eco_routed.odb
 
 # ANTENNAS
-# Up to three rounds of repair, each followed by a detailed route. Every detailed_route call reroutes what
+# Up to five rounds of repair, each followed by a detailed route. Every detailed_route call reroutes what
 # lost its wires, and only those nets can carry new violations. The margin is the repair round's, so that
-# routed nets that pass keep their wires.
-for {set round 1} {$round <= 3} {incr round} {
+# routed nets that pass keep their wires. Three rounds left one net over the rule (scan_en into
+# u_bin_collar2/u_test.u_result_gate on met2) once the SRAM inputs had pin buffers, and a fourth cleared it.
+for {set round 1} {$round <= 5} {incr round} {
     check_antennas -report_file $reports/eco_antennas_round$round.rpt
     set violations [antenna_violations $reports/eco_antennas_round$round.rpt]
     if {[dict size $violations] == 0} break

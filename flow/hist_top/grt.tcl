@@ -52,6 +52,13 @@ proc repair_and_reroute {report} {
     route_overflow $report
 }
 
+# SRAM PIN BUFFERS
+# SRAM inputs still over half of their 0.5 ns on the global route, the margin of the repair below.
+estimate_parasitics -global_routing
+detailed_placement
+puts "grt: [buffer_sram_inputs 0.25] SRAM input pins behind a buf_2"
+repair_and_reroute $reports/grt_usage_sram_pins.rpt
+
 # REPAIR WITH ROUTE PARASITICS
 # scan_en is freed for the electrical repair, because it switches every cycle in shift mode.
 estimate_parasitics -global_routing

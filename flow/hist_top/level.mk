@@ -9,6 +9,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(TOP_BUILD)/lib/$(name)_TT_1p8V_25C.lib)
 SRAM_CORNER_LIBS := $(foreach corner,ss ff,$(foreach name,$(SRAM_NAMES),$(TOP_BUILD)/lib/$(corner)/$(name)_TT_1p8V_25C.lib))
+SRAM_OPEN_LIBS := $(foreach corner,ss ff,$(foreach name,$(SRAM_NAMES),$(TOP_BUILD)/lib/open/$(corner)/$(name)_TT_1p8V_25C.lib))
 
 # LANE VIEWS
 # abstract: the partition's own views from hist_lane-abstract. placeholder: a registered stand-in
@@ -73,11 +74,13 @@ define top_openroad
 endef
 
 # SRAM VIEWS
-# Run-time copies of the typical views without the 0.04 ns input slew limit, which stops repair_design.
-# The layout stages read one copy for each corner, renamed, since OpenSTA refuses a library name twice.
+# Run-time copies of the typical views. The kit's 0.04 ns input slew limit lies beyond the views' own tables
+# and stops repair_design, and the library default of 0.5 ns binds only outputs, so every input pin is given
+# 0.5 ns instead. The SDC cannot set a limit on a macro pin, so this copy is what makes repair_design hold
+# them. The layout stages read one copy for each corner, renamed, since OpenSTA refuses a library name twice.
 $(TOP_BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 
 $(TOP_BUILD)/lib/ss/%.lib: $(TOP_BUILD)/lib/%.lib
 	@mkdir -p $(@D)
@@ -86,6 +89,11 @@ $(TOP_BUILD)/lib/ss/%.lib: $(TOP_BUILD)/lib/%.lib
 $(TOP_BUILD)/lib/ff/%.lib: $(TOP_BUILD)/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e '1s/^library *(\([^)]*\))/library (\1_ff)/' $< > $@
+
+# Placement reads open copies without the input limit (see place.tcl).
+$(TOP_BUILD)/lib/open/%.lib: $(TOP_BUILD)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition : 0.5 ;$$/d' $< > $@
 
 # ANTENNA VIEWS
 # The SRAM LEFs give their input pins no gate area, so antenna repair would pass over the nets into them.
@@ -147,7 +155,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/scan.inputs
 	$(call top_openroad,scan)
 
 # PLACEMENT
-$(eval $(call top_stamp,place,$(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl flow/common/spare_islands.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/4_scan.odb $(TOP_FLOW)/place.tcl flow/common/spare_islands.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) $(SRAM_OPEN_LIBS)))
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.inputs
 	$(call top_openroad,place)

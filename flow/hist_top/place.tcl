@@ -5,7 +5,11 @@ set reports $build/reports
 file mkdir $reports
 
 read_db $build/4_scan.odb
-read_views
+# The placer's timing-driven rounds run repair_design and keep what it adds. Against the SRAM views' 0.5 ns
+# input limit it put a buf_12 at the driver of 377 of the 448 SRAM inputs, 7,500 um2 more than the closure
+# run, which the 45% utilization bound has no room for. Placement therefore reads the views without the limit,
+# and the slow SRAM inputs get a buffer beside the pin once the cells are legal.
+read_views open
 read_sdc constraints/hist_top/func.sdc
 set_parasitics
 
@@ -134,6 +138,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# SRAM PIN BUFFERS
+# The SRAM inputs are held to 0.5 ns from here on. Every one over half of that on this estimate gets a buffer
+# beside the pin, which is then legalized.
+estimate_parasitics -placement
+puts "place: [buffer_sram_inputs 0.25] SRAM input pins behind a buf_2"
+detailed_placement
+check_placement -verbose
 
 # The fences must hold after legalization.
 lappend start_report {*}[start_distances legalization]

@@ -1,13 +1,14 @@
 # LIBRARIES
 # Slow and fast corners in one session. The SRAMs have a typical view only, and each corner reads its own
-# renamed copy of it, because a second read of one library name is refused (STA-1140).
-proc read_views {} {
+# renamed copy of it, because a second read of one library name is refused (STA-1140). The open copies lack
+# the 0.5 ns limit on the SRAM inputs.
+proc read_views {{sram_views ""}} {
     set lib_dir $::env(LIB_DIR)
     define_corners ss ff
     foreach {corner name lane_lib} [list ss ss_100C_1v60 $::env(LANE_LIB_SLOW) ff ff_n40C_1v95 $::env(LANE_LIB_FAST)] {
         read_liberty -corner $corner $lib_dir/sky130_fd_sc_hd__$name.lib
         read_liberty -corner $corner $lane_lib
-        foreach lib [glob $::env(SRAM_LIB_DIR)/$corner/sky130_sram_*.lib] {
+        foreach lib [glob [file join $::env(SRAM_LIB_DIR) $sram_views $corner sky130_sram_*.lib]] {
             read_liberty -corner $corner $lib
         }
     }
@@ -45,4 +46,27 @@ proc repair_test_hold {margin} {
         repair_timing -hold -hold_margin $margin -max_buffer_percent 20
     }
     read_mode func
+}
+
+# SRAM PIN BUFFERS
+# A buf_2 beside each SRAM input (clocks aside) whose slew is over limit, 8 um out towards its driver, so that
+# the pin sees a short wire and the channel wire ends on the buffer, where the cells' own 1.5 ns limit
+# applies. insert_buffer before a single load asks the legalizer for a spot off the macro, and crashed in
+# Opendp::pointOffMacro where the legalizer had not yet been set up in the session, so the caller runs a
+# detailed placement first.
+proc buffer_sram_inputs {limit} {
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
+        if {[string match clk* [get_property $pin lib_pin_name]] || [get_property $pin slew_max] <= $limit} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        lassign [lmap value [sta::pin_location $pin] {expr {$value * 1e6}}] pin_x pin_y
+        lassign [lmap value [sta::pin_location $driver] {expr {$value * 1e6}}] driver_x driver_y
+        set step [expr {min(1.0, 8.0 / max(1.0, abs($driver_x - $pin_x) + abs($driver_y - $pin_y)))}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
+          -location [list [expr {$pin_x + ($driver_x - $pin_x) * $step}] [expr {$pin_y + ($driver_y - $pin_y) * $step}]] \
+          -buffer_name sram_pin -net_name sram_pin
+        incr count
+    }
+    return $count
 }
