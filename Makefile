@@ -145,13 +145,14 @@ handoff-figures-fault:
 # Both levels to GDS, the whole check of each level, then the project's own scripts. Every step
 # runs even when one before it fails, and the target fails if any of them did.
 # The router's result follows its thread count, so each level is built with the count of the build that
-# was signed off: 8 for the partition (6 in its repair rounds, set in its level.mk) and 4 for the top.
+# was signed off: 8 for the partition (6 in its repair rounds, set in its level.mk) and 8 for the top from
+# release 1.1 (release 1.0.1 was built with 4).
 # The partition's whole check runs beside the top's build, which reads nothing that the check writes, and the
 # top's whole check runs beside the own scripts, which read the flow's databases and extractions, not the
 # check's folder. Each background check's log is printed once it has ended.
 SIGNOFF_JOBS ?= 6
 LANE_THREADS ?= 8
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(LANE_THREADS) hist_lane-final hist_lane-views

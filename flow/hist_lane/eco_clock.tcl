@@ -96,8 +96,8 @@ proc slack_line {} {
 }
 
 # REPAIR
-# A round with no pin over its slew or capacitance limit and no late clock path to strengthen writes its
-# database unchanged. Otherwise it repairs, routes again and repairs antennas, and the next round judges that
+# A round with no pin over its slew or capacitance limit, no late clock path to strengthen and setup above its
+# margin writes its database unchanged. Otherwise it repairs, routes again and repairs antennas, and the next round judges that
 # routing on its own extraction. Changes made by the last round are judged by sign-off alone.
 set summary [open $build/reports/${result}_summary.txt w]
 set report $build/reports/${result}_electrical.rpt
@@ -107,9 +107,20 @@ close $channel
 puts $summary "$source, extracted:[slack_line]"
 puts $summary "  $violators slew and capacitance checks over the limit at ss"
 set cells [late_cells $port_registers $stronger $summary]
+
+# SETUP
+# A round also repairs setup when the extraction leaves less than 0.05 ns at ss. The repair round before it
+# judged setup on global-route estimates, and the wires it routes again can come back longer: in run
+# lane-spares-1 it upsized u_rebase/u_calc/_6385_ (xor2_1 to xor2_2) on a net of 36 fF at -0.025 ns, the
+# routed net came back at 63 fF, and the extraction read -0.111 ns at ss.
+set setup [sta::worst_slack -max -scene ss]
+set repair_setup [expr {$setup < 0.05}]
+if {$repair_setup} {
+    puts $summary [format "  setup %.3f ns at ss, under the 0.05 ns margin: setup repair" $setup]
+}
 close $summary
 
-if {$violators > 0 || [dict size $cells] > 0} {
+if {$violators > 0 || [dict size $cells] > 0 || $repair_setup} {
     set before [cell_snapshot]
 
     global_route -start_incremental
@@ -117,6 +128,9 @@ if {$violators > 0 || [dict size $cells] > 0} {
         replace_cell $cell $master
     }
     repair_design -slew_margin 10 -cap_margin 10
+    if {$repair_setup} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    }
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
     legalize_changed $before
