@@ -1055,6 +1055,51 @@ The test program must keep to these rules:
   take the macros' outputs. A pattern generator that does not model the
   macros must treat those registers as unknown after capture.
 
+Metal-only changes
+------------------
+
+From release 1.1 the base layers are kept for changes of contacts and metal
+alone. Release 1.0.1 has neither spares nor ``REVISION``.
+
+Spare islands. Every island is a row of ten cells named
+``spare_<island>_<kind>``: a scan flop (``sdfrtp_1``), ``mux2_1``,
+``a21oi_1``, ``nand2_1``, ``nor2_1``, ``inv_2``, ``buf_2``, a tie cell
+(``conb_1``) and two antenna diodes (``diode_2``). Every input of the island
+is on the tie cell's ``LO`` output, the flop's reset among them, so the flop
+holds 0; its clock is tied too, so it is on no clock tree and on no scan
+chain. Every output and both diodes are open. The top has 16 islands, one
+beside each collar and each ``lane_start``, and beside the register file,
+sequencer, merger and BIST controller. The partition has eight, spread over
+its units, and each of the four instances carries them. All spare cells but
+the flops are do-not-touch in the flow, so no repair step uses them.
+
+``make handoff`` writes ``hist_top_spare_cells.txt`` with
+``scripts/write_spare_list.tcl``: one line for each spare cell of both
+levels (level, instance, cell, island, x and y of its origin in um in that
+level's own frame) and one for each ``REVISION`` bit cell. It fails when an
+island lacks a kind or a spare breaks the spare rule (every input on its
+island's tie cell, no load on any output, the diodes' pins open). ``make
+targets`` also fails on a spare flop whose clock pin is on a clock net.
+
+A metal-only change uses them as follows:
+
+- It takes the gates of the island nearest the logic it changes, cuts the
+  island's tie from the inputs it uses and wires them in metal. The flop
+  needs its clock, scan and reset pins connected as well; once it holds
+  state it belongs on a scan chain, and the scan chain files of the
+  hand-off change with it.
+- If the rerouted nets break an antenna ratio, the island's open diodes are
+  connected to them, so no new diffusion is needed.
+- ``REVISION`` (0x02C) reads 0x11. Each bit is driven by its own
+  ``conb_1``, ``u_reg_file/u_revision_bit<n>.u_cell``, placed and
+  do-not-touch. A bit is flipped by moving its net from the cell's ``HI``
+  output to ``LO`` or back, which needs contacts and metal only. A change
+  sets the minor field to its own number.
+- The change is judged by ``signoff``'s ``[frozen]`` check with
+  ``base_layers`` kept, started from release 1.1's final database. That
+  check compares the cells and places of both databases. No project script
+  repeats it.
+
 What was not checked
 --------------------
 

@@ -1911,8 +1911,8 @@ repair:
    * - left beside the quarter
      - 835
 
-If the budget does not close, we place fewer islands. The outline stays as
-it is.
+If the budget does not close, fewer islands are placed. The outline stays
+as it is.
 
 Pins
 ~~~~

@@ -245,9 +245,11 @@ def cell_tables(records):
     if not rows:
         raise Missing("no clock tree and repair cells of hist_top")
     rows.sort()
-    return table("Clock tree, delay, repair and diode cells of hist_top, by the name that their stage gave them",
-                 "hist_top/10_final.odb; 'other' counts the clock buffers and inverters of the tree builder, delay "
-                 "cells and diodes without a stage prefix", ("class", "master", "count"), rows)
+    return table("Clock tree, delay, repair, diode and spare cells of hist_top, by the name that their stage gave "
+                 "them",
+                 "hist_top/10_final.odb; 'spare' counts the cells of the spare islands, their open diodes included; "
+                 "'other' counts the clock buffers and inverters of the tree builder, delay cells and diodes "
+                 "without a stage prefix", ("class", "master", "count"), rows)
 
 
 # SUPPLY

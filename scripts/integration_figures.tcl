@@ -206,9 +206,11 @@ if {$level eq "hist_top" && $mode ne "func" && $check ne ""} {
 }
 
 # CELLS OF THE CLOCK TREE AND OF REPAIR
-# Instances by the name that the flow's stage gave them, and every clock buffer and diode by master.
+# Instances by the name that the flow's stage gave them, and every clock buffer and diode by master. The
+# cells of the spare islands (spare_<island>_<kind>) are counted apart, before any other class.
 if {$level eq "hist_top" && $mode eq "func" && $corner eq "ss_100C_1v60"} {
     set classes {
+        spare_ spare
         clk_spine_ spine
         clk_lane_delay_ lane_delay
         clk_delay_ tree_delay

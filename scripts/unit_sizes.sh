@@ -112,21 +112,21 @@ awk -F '\t' -v commit="$(git rev-parse --short HEAD 2> /dev/null || echo unknown
       split(flow[level], total, "\t")
       row("flow netlist", "", grouped(total[3]), grouped(total[4]), grouped(total[5]))
     }
-    lanes = placed["hist_top", 10]
+    lanes = placed["hist_top", 11]
     for (index_level = 1; index_level <= 2; index_level++) {
       level = levels[index_level]
       split(flow[level], total, "\t")
-      placed[level, 11] = total[3]
-      placed[level, 12] = total[3] - placed[level, 4]
+      placed[level, 12] = total[3]
+      placed[level, 13] = total[3] - placed[level, 4]
     }
     print ""
     print ".. list-table::"
     print "   :header-rows: 1"
     print ""
     row("cells", "``hist_lane``", "``hist_top``", "in all, with " lanes " ``hist_lane``")
-    split("11 12 4 5 6 7 8 9 3", columns, " ")
-    split("synthesized|removed after synthesis|kept from synthesis|buffers from repair and port buffering|delay cells from hold repair|other cells added after synthesis|clock tree|antenna diodes|placed (taps, fill and decap left out)", labels, "|")
-    for (item = 1; item <= 9; item++) {
+    split("12 13 4 5 6 7 8 10 9 3", columns, " ")
+    split("synthesized|removed after synthesis|kept from synthesis|buffers from repair and port buffering|delay cells from hold repair|other cells added after synthesis|clock tree|antenna diodes from repair|spare cells (two open diodes an island included)|placed (taps, fill and decap left out)", labels, "|")
+    for (item = 1; item <= 10; item++) {
       lane = placed["hist_lane", columns[item]]
       top = placed["hist_top", columns[item]]
       if (labels[item] ~ /^other/ && lane + top == 0) continue

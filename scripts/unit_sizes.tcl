@@ -151,10 +151,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "flow\t$level\t[dict size $synthesized]\t$flow_flops\t$flow_area"
 
 # FINAL DATABASE
-# Placed cells leave out taps, fill and decap. A cell that synthesis did not write is counted by what it does.
+# Placed cells leave out taps, fill and decap. The cells of the spare islands (spare_<island>_<kind>), their
+# open diodes among them, are counted apart from the repair diodes. A cell that synthesis did not write is
+# counted by what it does.
 set final [odb::dbDatabase_create]
 odb::read_db $final $build/$level/10_final.odb
-set placed [dict create placed 0 kept 0 buffers 0 delays 0 other 0 clock 0 diodes 0 lanes 0]
+set placed [dict create placed 0 kept 0 buffers 0 delays 0 other 0 clock 0 spares 0 diodes 0 lanes 0]
 foreach inst [[[$final getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -163,6 +165,10 @@ foreach inst [[[$final getChip] getBlock] getInsts] {
     }
     if {$type ni {CORE CORE_ANTENNACELL}} continue
     dict incr placed placed
+    if {[string match spare_* [$inst getName]]} {
+        dict incr placed spares
+        continue
+    }
     if {$type eq "CORE_ANTENNACELL"} {
         dict incr placed diodes
         continue
