@@ -698,7 +698,7 @@ First transfer after a release
 The ``clk`` domain leaves reset on the second rising edge of ``clk`` after
 ``rst_n`` rises. The ``pclk`` side of the bridge leaves reset on the second
 rising edge of ``pclk`` after ``presetn`` is high and the ``clk`` domain has
-left reset. We number the rising edges of ``pclk`` from the release: edge 1
+left reset. The rising edges of ``pclk`` are numbered from the release: edge 1
 is the first one after the reset pin rises, or after the later of the two
 pins when both have been asserted. A transfer's setup phase starts at edge
 ``k`` when ``apb_psel`` rises just after that edge, so the bridge first

@@ -267,7 +267,7 @@ one rising edge of ``clk``. The model holds:
   clear carriers.
 
 A read captured on the edge that writes the same word returns a separate
-undefined value in the whole word, and any use of it is an error. We reduce
+undefined value in the whole word, and any use of it is an error. The model reduces
 the counts to one tracked timestamp. The environment may mark one accepted
 timestamp, and every bin slot and ambient count holds one bit that says
 whether it holds the tracked count. An untracked timestamp writes back the
@@ -585,7 +585,7 @@ issues the next one, so at most one record is ever unaccounted for.
 Output stall absorbed by the FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-We take the four lanes in step, as the sequencer starts them together, a
+The estimate takes the four lanes in step, as the sequencer starts them together, a
 record 8 cycles after its issue, and a merger that moves to the next lane in
 the cycle after ``ro_last``. A record pushes words 0 and 1 on the two edges
 after its capture and words 2 to 4 at E17 to E19, so 9, 10 and 25 to 27
@@ -639,7 +639,7 @@ stalls of the stated length and one cycle longer. The other rows follow from
 the count of pops above and have not been simulated with the 19-cycle
 schedule.
 
-We keep ``READOUT_FIFO_DEPTH`` at 16 for the output stall that it absorbs.
+``READOUT_FIFO_DEPTH`` stays at 16 for the output stall that it absorbs.
 At 16 the FIFOs absorb 17 cycles of ``m_axis_tready`` low in one readout.
 They absorbed 20 before the ambient correction of late bins lengthened the
 schedule by three cycles. The smallest depth that reads out without pausing
@@ -647,7 +647,7 @@ schedule by three cycles. The smallest depth that reads out without pausing
 
 The depth moves the lane by about 80 to 90 cells per entry, and no depth in
 the accepted range brings it near the requirements' 15,000-cell estimate.
-We synthesized the lane with the flow's settings and only the depth changed
+The lane was synthesized with the flow's settings and only the depth changed
 (``VERILOG_TOP_PARAMS="READOUT_FIFO_DEPTH 14"`` and so on), on the RTL of
 commit 7b73f6e:
 
@@ -1006,7 +1006,7 @@ Lane units
 
 ``lane_pkg`` must be read before the other lane files.
 
-We made the following decisions where the plan leaves the choice open.
+The following decisions were made where the plan leaves the choice open.
 
 - The ready plan assumes a timestamp whenever ``ts_ready`` is high and knows
   the owner of the next slot, so it is exact and the input register holds one
@@ -1120,7 +1120,7 @@ outside delay and the 0.40 ns setup uncertainty, before the capture register's
 setup and the 5% derate. Every ``-min`` delay is 0.0 ns, which is pessimistic
 for hold on both sides.
 
-We measured the parts of each outside path in OpenSTA at ss, 1.60 V, 100 C,
+The parts of each outside path were measured in OpenSTA at ss, 1.60 V, 100 C,
 with the platform's wire capacitance (0.215 fF per um on met3). The delays are
 given before derate, and each outside delay adds the 5% late derate to them:
 
@@ -1349,7 +1349,7 @@ Size
 
 The requirements estimate a partition of about 15,000 cells, about 11,000
 cells of the top's own and about 71,000 placed in all. The design is larger,
-and we replace those estimates with the size measured on release build 2
+and those estimates are replaced with the size measured on release build 2
 (RTL of commit 7b73f6e). Synthesized cells are the cells of each level's
 flow netlist, and placed cells are the instances of its final database
 without taps, fill and decap.
@@ -1641,7 +1641,7 @@ Floorplan
 ---------
 
 ``hist_top`` is a macro floorplan. The eight SRAMs and four partitions cover
-about two thirds of the core, so we size the outline twice, from the expected
+about two thirds of the core, so the outline is sized twice, from the expected
 placed area and from the stack of macro rows, and take the larger.
 ``flow/hist_top/floorplan.tcl`` does both from the synthesized netlist, the
 partition's synthesis report and the macros' LEFs, and writes the figures to
@@ -1656,7 +1656,7 @@ Outline from area
 Utilization is counted flat: the standard cells of both levels, taps
 included and fill and decap left out, plus the SRAMs, over the top's core.
 Scan, taps, the clock tree and repair add 25 to 35% to the synthesized area,
-and we size for the middle of that range.
+and the outline is sized for the middle of that range.
 
 .. list-table::
    :header-rows: 1
@@ -1686,7 +1686,7 @@ Every channel is sized from the nets that must run along it. A pin that faces
 a pin of the macro across the channel (within 2 um) connects straight over and
 is not counted, and neither is a partition pin beyond the side of the facing
 memory, which leaves straight into the gap. Each counted net takes one track
-in the channel's direction, and we count half of the tracks as free after the
+in the channel's direction, and half of the tracks count as free after the
 supply straps, vias and pin access:
 
 - horizontal bands route along met3 (0.68 um pitch), 1.36 um per net;

@@ -362,7 +362,7 @@ zero. From then on the run fails on:
 Writes captured on the commit's own edge belong to older timestamps and are
 not watched. Every run prints how many counts reached an entering slot before
 its clear, how many followed them while the clear of the word still waited,
-and how many clears were masked around such a count. We showed the watch
+and how many clears were masked around such a count. The watch was seen
 failing on a copy of ``lane_rmw`` in which only a clear retires a pending
 slot. The directed run then stops on "a clear wrote ring slot 2 over a count"
 in the pending-drop replay and on ring slot 6 in the code 110 rows below,
@@ -642,7 +642,7 @@ it too, and the same script makes the copy for the sign-off fault.
 Four-state reset simulation
 ---------------------------
 
-We also run a short Icarus simulation of ``hist_top`` in which every
+A short Icarus simulation of ``hist_top`` also runs, in which every
 register and memory word starts at X, to show that no control output is
 unknown once the resets have acted. ``make reset-x`` builds the RTL in the
 order of the file list in ``design.json`` with the bench

@@ -31,8 +31,8 @@ passes over a net under case analysis, so the enable never got a buffer tree
 at placement or after the tree. In shift mode that net must switch every
 cycle.
 
-We now release the case analysis on ``scan_en`` for the electrical repair in
-``cts.tcl`` and set it again before timing repair. The enable now has a buffer tree
+The case analysis on ``scan_en`` is now released for the electrical repair in
+``cts.tcl`` and set again before timing repair. The enable now has a buffer tree
 whose largest net drives 131 loads, and the report after the tree is empty.
 
 Global route overflow
@@ -72,8 +72,8 @@ That repair brought setup back to +0.056 ns, but the antenna repair that
 follows inserted 303 diodes and 21 jumpers on 178 nets, and the rerouted nets
 dropped setup to -0.366 ns again (TNS -0.764 ns) with 71 slew violations.
 The worst path ends in ``u_readout/peak_onehot[5]``. That run also lost its
-database to a script edit made while it was running. We added one more pass
-of ``repair_design`` and ``repair_timing -setup`` after the diodes, followed by
+database to a script edit made while it was running. One more pass
+of ``repair_design`` and ``repair_timing -setup`` now follows the diodes, with
 an incremental route and a second antenna repair, which needed 16 more diodes
 and left no violation. Hold was not repaired again after that pass.
 

@@ -63,7 +63,7 @@ detailed router then stops on the rewritten wires::
 
   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(98.21, 107.27) end=(100.05, 107.61), layer met1 on net u_rebase/u_calc/_1258_
 
-We also tried looping the rounds inside one session, with the extraction run
+Looping the rounds inside one session was also tried, with the extraction run
 as a separate process. The second repair then stopped on guides that lack
 the first round's diode pins (``RSZ-0074``), so each round now runs as a make
 stage of its own.

@@ -14,7 +14,7 @@ Partition
 
 The partition went through the whole chain in about 30 minutes, against the
 105 minutes of lane-final-3, most of which had gone into the two repair
-rounds. We did not measure where the time went this time.
+rounds. Where the time went was not measured this time.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ The closure top carries 5,045 ``diode_2`` cells (12,625 um2, 8% of its
 cell area). 2,970 come from the global-route repair, 1,506 from the repair
 round and 569 from its three antenna rounds, and the antenna nets after
 each detailed route went 103, 30, 5, 1 and 0. Release 1.1 needs that area
-for its spare islands under the specification's 45% bound, so we looked at
-where the diodes sit and why, and moved most of the work ahead of the first
+for its spare islands under the specification's 45% bound, so this record
+finds where the diodes sit and why, and moves most of the work ahead of the first
 detailed route.
 
 Where the diodes are

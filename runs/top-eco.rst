@@ -130,7 +130,7 @@ Causes and fixes:
   net into a partition pin within 0.2 ns of setup, the loads beyond 600 um
   of the driver now move to a ``buf_8`` halfway to them, repeated until no
   load lies beyond 600 um. ``net1663`` got three repeaters and
-  ``net2325`` (``cfg_rebase_min[4]``) one. We chose this over
+  ``net2325`` (``cfg_rebase_min[4]``) one. This was chosen over
   ``repair_design -max_wire_length``, which would buffer every long net on
   the 3 mm die, most of which have nanoseconds of slack. Setup repair then
   runs with a 0.15 ns margin and without buffer removal, so that it keeps

@@ -212,7 +212,7 @@ The sign-off run of top-route-1 failed port register skew at 2.46 ns (limit
 0.5 ns) and clock pin slew at 743 ps at tt (limit 150 ps), with 35 clock pins
 over the 1.5 ns slew limit. The top's registers were clocked 5.1 to 8.5 ns
 after the ``clk`` pin at ss. Reading the tree gave three causes, none of them
-the balancing of gated against free branches that we had first assumed:
+the balancing of gated against free branches that had first been assumed:
 
 - the tree builder put the 35 clock gates on a tree of their own and padded
   the register tree with seven ``clkbuf_16`` delay stages to match it (2.24
