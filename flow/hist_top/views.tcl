@@ -53,7 +53,9 @@ proc repair_test_hold {margin} {
 # the pin sees a short wire and the channel wire ends on the buffer, where the cells' own 1.5 ns limit
 # applies. insert_buffer before a single load asks the legalizer for a spot off the macro, and crashed in
 # Opendp::pointOffMacro where the legalizer had not yet been set up in the session, so the caller runs a
-# detailed placement first.
+# detailed placement first. Buffers and nets take different names, since insert_buffer counts each apart and
+# a net named like an instance cannot be written to Verilog (232 clashes on the placed top of a CI run, where
+# the netlist of the scan shift check did not compile).
 proc buffer_sram_inputs {limit} {
     set count 0
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
@@ -65,7 +67,7 @@ proc buffer_sram_inputs {limit} {
         set step [expr {min(1.0, 8.0 / max(1.0, abs($driver_x - $pin_x) + abs($driver_y - $pin_y)))}]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
           -location [list [expr {$pin_x + ($driver_x - $pin_x) * $step}] [expr {$pin_y + ($driver_y - $pin_y) * $step}]] \
-          -buffer_name sram_pin -net_name sram_pin
+          -buffer_name sram_pin -net_name sram_pin_net
         incr count
     }
     return $count
