@@ -257,7 +257,8 @@ Every stage saves a database under `build/` and reruns only when the content
 of its inputs changes. `THREADS` sets the thread count (default 4). The
 detailed router's result depends on it, so `make signoff` builds the
 partition at 8 threads with its repair rounds at 6 (`LANE_ECO_THREADS`), as
-the signed-off partition was built, and the top at 4 (`TOP_THREADS`).
+the signed-off partition was built, and the top at 8 (`TOP_THREADS`; release
+1.0.1 was built with 4, so its commit keeps 4).
 
 ## Repository
 
