@@ -96,8 +96,8 @@ proc slack_line {} {
 }
 
 # REPAIR
-# A round with no pin over its slew or capacitance limit, no late clock path to strengthen and setup above its
-# margin writes its database unchanged. Otherwise it repairs, routes again and repairs antennas, and the next round judges that
+# A round with no pin over its slew or capacitance limit, no late or slow clock pin to strengthen and setup
+# above its margin writes its database unchanged. Otherwise it repairs, routes again and repairs antennas, and the next round judges that
 # routing on its own extraction. Changes made by the last round are judged by sign-off alone.
 set summary [open $build/reports/${result}_summary.txt w]
 set report $build/reports/${result}_electrical.rpt
@@ -107,6 +107,27 @@ close $channel
 puts $summary "$source, extracted:[slack_line]"
 puts $summary "  $violators slew and capacitance checks over the limit at ss"
 set cells [late_cells $port_registers $stronger $summary]
+
+# SLOW CLOCK PINS
+# Sign-off holds every register clock pin to 150 ps at tt. This session loads ss and ff only, so a register
+# clock pin over 0.2 ns at ss has the cell that drives its net made stronger. On the partition of make signoff
+# at commit 9ce5bac, clock pins over 0.12 ns at ss had 1.57 to 1.66 times their tt slew, so 0.2 ns at ss
+# stands for at most 0.13 ns at tt. There the tree stage had put u_readout/peak_onehot[4] on a leaf 156 um
+# away (clkbuf_leaf_71_clk_regs, clkbuf_8, 80 fF with a 0.30 ns input slew at tt), which reached 154 ps at tt
+# (0.256 ns at ss), while every other clock pin stayed under 110 ps; the clkbuf_16 takes it to 104 ps.
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.2} continue
+    incr slow_pins
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[dict exists $stronger $master]} {
+        dict set cells [get_full_name $cell] [dict get $stronger $master]
+    }
+}
+puts $summary [format "  %d register clock pins over 0.2 ns at ss" $slow_pins]
 
 # SETUP
 # A round also repairs setup when the extraction leaves less than 0.05 ns at ss. The repair round before it
