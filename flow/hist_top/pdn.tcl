@@ -8,7 +8,22 @@ read_views
 # Standard cells, the SRAMs (vccd1, vssd1) and the partitions' own straps all join VDD and VSS.
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|VDD|vccd1)$} -power
 add_global_connection -net VSS -pin_pattern {^(VGND|VNB|VSS|vssd1)$} -ground
+
+# global_connect passes over do-not-touch cells (ODB-0383), so the REVISION tie cells that the floorplan
+# marks are released for it and marked again. Without this their 32 supply pins stayed on no net, and
+# sign-off's grid and IR checks failed on them (the top of make signoff at commit 9ce5bac).
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "pdn: [llength $kept] do-not-touch cells joined to the supplies"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
