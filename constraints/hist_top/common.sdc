@@ -25,6 +25,15 @@ set sram_masters [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sr
 set_timing_derate -early 0.90 -cell_delay $sram_masters
 set_timing_derate -late 1.10 -cell_delay $sram_masters
 
+# The partition's timing view gives the setup check of each input without the partition's own 5% on the paths
+# behind it, so the top read +0.193 ns on u_lane3/cfg_rebase_min[5] where flat timing of both netlists found
+# -0.070 ns (make signoff at commit 9ce5bac). With the late derate on the view's checks the top reads -0.069 ns
+# there, and +0.113 ns on u_lane2/cfg_rebase_min[6] against +0.132 ns in flat timing.
+set lane_masters [get_lib_cells -quiet */hist_lane]
+if {[llength $lane_masters] > 0} {
+    set_timing_derate -late 1.05 -cell_check $lane_masters
+}
+
 # TEST CONTROLS
 # Hold test_mode and scan_en per mode, so the scan muxes and the reset bypass are timed only where they are used.
 switch $mode {
