@@ -127,7 +127,9 @@ dict for {name net} $slow_nets {
         set master [get_property $driver_cell ref_name]
         if {[regexp {^(.*__clkbuf_)(\d+)$} $master -> stem size] && $size < 16} {
             set larger ${stem}[expr {$size * 2}]
-            [sta::sta_to_db_inst $driver_cell] swapMaster [[ord::get_db] findMaster $larger]
+            # replace_cell, not the database's swapMaster, which left the timer's parasitics behind the
+            # netlist so that the electrical repair below stopped with EST-0104 (make signoff at cb3932d).
+            replace_cell [get_full_name $driver_cell] $larger
             puts "eco: $name has no load beyond $reach um, driver resized to $larger"
         } else {
             puts "eco: $name has no load beyond $reach um, left as it is"
