@@ -27,9 +27,8 @@ set_global_routing_layer_adjustment met1-met5 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # EXTRACTED PARASITICS
-# The placement estimate is made first, so that nets which repair changes are estimated again from
-# placement. Without it they fall back to wire load models (EST-0027), which here means no wire at all.
-estimate_parasitics -placement
+# The routed state is judged on the extraction alone. The placement estimate comes once the clock leaf
+# drivers below are resized (see there), and the extraction is read again over it.
 read_spef -corner ss $build/8_route_ss_100C_1v60.spef
 read_spef -corner ff $build/8_route_ff_n40C_1v95.spef
 
@@ -103,6 +102,7 @@ proc pin_xy {pin} {
 
 set slow_nets {}
 set far_cells {}
+set far_nets {}
 foreach pin [slow_clock_pins] {
     set net [get_nets -of_objects $pin]
     dict set slow_nets [get_full_name $net] $net
@@ -127,8 +127,6 @@ dict for {name net} $slow_nets {
         set master [get_property $driver_cell ref_name]
         if {[regexp {^(.*__clkbuf_)(\d+)$} $master -> stem size] && $size < 16} {
             set larger ${stem}[expr {$size * 2}]
-            # replace_cell, not the database's swapMaster, which left the timer's parasitics behind the
-            # netlist so that the electrical repair below stopped with EST-0104 (make signoff at cb3932d).
             replace_cell [get_full_name $driver_cell] $larger
             puts "eco: $name has no load beyond $reach um, driver resized to $larger"
         } else {
@@ -136,6 +134,21 @@ dict for {name net} $slow_nets {
         }
         continue
     }
+    dict set far_nets $name [list $net $driver $far $far_x $far_y $driver_x $driver_y]
+}
+
+# PLACEMENT ESTIMATE
+# Made here, after the resizes and before any net changes, so that the nets which repair changes are
+# estimated again from placement; without it they fall back to wire load models (EST-0027), which here means
+# no wire at all. A driver resized after the estimate left the timer's parasitics behind the netlist, and the
+# electrical repair stopped with EST-0104 (make signoff at cb3932d and 7577d03, one or two resized drivers).
+# The extraction is read again over the estimate.
+estimate_parasitics -placement
+read_spef -corner ss $build/8_route_ss_100C_1v60.spef
+read_spef -corner ff $build/8_route_ff_n40C_1v95.spef
+
+dict for {name entry} $far_nets {
+    lassign $entry net driver far far_x far_y driver_x driver_y
     set centre [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]
     set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $far -location $centre \
       -buffer_name clk_far_leaf -net_name clk_far_leaf]
