@@ -213,11 +213,19 @@ $(TOP_BUILD)/8_1_eco.odb: $(TOP_BUILD)/eco.inputs
 	  done; rm -f $@; exit 1; \
 	fi
 
+# LAST ANTENNA ROUNDS
+# On the repair round's routed database, until no net is over the antenna rule (eco_antenna.tcl).
+$(eval $(call top_stamp,eco_antenna,$(TOP_BUILD)/8_1_eco.odb $(TOP_FLOW)/eco_antenna.tcl $(TOP_FLOW)/antenna.tcl \
+  flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl))
+
+$(TOP_BUILD)/8_2_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs
+	$(call top_openroad,eco_antenna)
+
 # FILL
-$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_1_eco.odb flow/common/fill.tcl))
+$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_2_antenna.odb flow/common/fill.tcl))
 
 $(TOP_BUILD)/9_fill.odb: $(TOP_BUILD)/fill.inputs
-	$(call top_openroad,flow/common/fill.tcl,LEVEL_BUILD=$(TOP_BUILD) FILL_SOURCE=8_1_eco,fill)
+	$(call top_openroad,flow/common/fill.tcl,LEVEL_BUILD=$(TOP_BUILD) FILL_SOURCE=8_2_antenna,fill)
 
 # FINAL DATABASE, DEF AND NETLISTS
 $(eval $(call top_stamp,final,$(TOP_BUILD)/9_fill.odb flow/common/final.tcl))
