@@ -27,6 +27,57 @@ writes from one-corner OpenROAD sessions of ``scripts/integration_figures.tcl``
 on the final databases and extracted SPEF of both levels, and from the
 reports of the two whole runs. Each table names its source.
 
+Release 1.1
+-----------
+
+Release 1.1 is not made. Its candidate build (run record "Release 1.1
+candidate build", ``make signoff`` at commit 37b9afb from an empty build
+folder, with ``make handoff`` on the same folder) gave SIGNOFF PASS for
+``hist_lane`` and SIGNOFF FAIL for ``hist_top``, on one setup path of
+-0.156 ns and two pins with 2.234 ns of slew, all on the ``cfg_rebase_min``
+nets from the register file into the partitions. Until a later build passes,
+release 1.0.1 and the figures below are the hand-off. The candidate build
+changes these figures of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1 candidate build
+   * - spare islands (see Metal-only changes)
+     - none
+     - 16 at the top, 8 in each partition
+   * - ``REVISION`` (0x02C)
+     - absent
+     - reads 0x11
+   * - flat utilization
+     - 44.970%
+     - 44.897%
+   * - antenna diodes of repair at the top
+     - 5,045
+     - 2,078
+   * - worst SRAM input slew at ss
+     - 1.047 ns
+     - 0.274 ns
+   * - collar capture registers against the top's mean ``clk`` arrival at
+       ss
+     - +1.495 ns mean, +1.987 ns latest (``u_bin_collar2``)
+     - -0.003 to +0.210 ns mean, +0.229 ns latest
+   * - partition setup and hold (sign-off)
+     - +0.159 ns, +0.040 ns
+     - +0.170 ns, +0.041 ns
+   * - top setup (sign-off)
+     - +0.336 ns
+     - -0.156 ns (fails)
+
+The partition's timing view is written as before. The top's SDC
+(``constraints/hist_top/common.sdc``) now puts a 5% late derate on the
+partition view's setup checks, because the view gives them without the
+partition's own derates and flat timing found a path 0.26 ns worse than the
+top read through the view. An integrator who times the block with these
+views should keep that derate.
+
 Hand-off files
 --------------
 
@@ -1132,8 +1183,8 @@ These rest on an estimate or were not checked in release 1.0.1:
 - The hold paths between ``pclk`` and ``clk`` in the test modes have
   0.041 ns of slack at ff and rest on both clocks reaching their pins in
   phase (see Constraints).
-- The block has no spare cells, so any later functional fix changes every
-  mask layer.
+- Release 1.0.1 has no spare cells, so any later functional fix of it
+  changes every mask layer.
 
 Both levels are SIGNOFF PASS in release 1.0.1, every own script of ``make
 signoff`` passed, and flat utilization is 44.970% against the

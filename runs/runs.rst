@@ -543,6 +543,46 @@ was streamed.
      - 0 (router), 1 antenna net (sign-off), KLayout deck not run
      - 157,764 um2 top cells with 5,719 antenna diodes, 44.98% flat
      - top-sram-slew-capture-clock.rst
+   * - lane-1.1-try1
+     - hist_lane
+     - GDS and the whole sign-off run in make signoff at commit 9ce5bac (started at a2ea48d, whose partition stages it reused), 8 threads (6 in the repair rounds); SIGNOFF FAIL on clock pin slew only
+     - +0.168 (sign-off)
+     - 0
+     - +0.041 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean; clock pin slew 154.01 ps at tt on three pins of one leaf (limit 150)
+     - 150,178 um2 of cells
+     - release-1.1.rst
+   * - top-1.1-try1
+     - hist_top
+     - GDS and the whole sign-off run on lane-1.1-try1's views in the same make signoff, 8 threads at lower priority; SIGNOFF FAIL on grid and IR (the REVISION tie cells' supply pins on no net) and on levels (the partition)
+     - +0.193 (sign-off); flat timing -0.070
+     - 0
+     - +0.025 (sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean; antenna nets 140 after the first route, 31 after the repair route, then 8, 1, 0
+     - 150,979 um2 top cells with 2,064 repair diodes, 430 SRAM pin buffers and 160 spare cells, 44.90% flat
+     - release-1.1.rst
+   * - lane-1.1-candidate
+     - hist_lane
+     - GDS and views in make signoff from an empty build folder at commit 2ea4951 (the release 1.1 candidate build), 8 threads (6 in the repair rounds); the whole sign-off run at every start of that make, and --release once
+     - +0.170 (sign-off)
+     - 0
+     - +0.041 (ff, sign-off), +0.101 (tt)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean; SIGNOFF PASS, 27 checks; --release PASS, 28 checks
+     - 150,192 um2 of cells with 8 spare islands
+     - release-1.1.rst
+   * - top-1.1-candidate
+     - hist_top
+     - GDS and the whole sign-off run on lane-1.1-candidate's views, in the same build folder, finished by make signoff at commit 37b9afb (see the record), 8 threads; SIGNOFF FAIL on slack and electrical
+     - -0.156 (sign-off, ``cfg_rebase_min[6]`` into ``u_lane3``); flat timing -0.062
+     - -0.156
+     - +0.040 (sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean; antenna nets 119 after the first route, 25 after the repair route, then 5, 4, 3, 2, 1, 1, 0; slew 2.234 ns on two pins of ``net2636``
+     - 150,795 um2 top cells with 2,078 repair diodes, 430 SRAM pin buffers and 160 spare cells, 44.897% flat
+     - release-1.1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -1,6 +1,6 @@
 # hist_top: sliding-window histogram engine
 
-Release 1.0.1 is commit 2e465c8: one `make signoff` from an empty build folder on a clean clone gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, `make signoff` exited 0, `make handoff` wrote every view with the generated integration figures, and `signoff run --release` passed at both levels (run record "Release 1.0.1"). `signoff/pending` is empty. It is the hand-off to chip integration, and `doc/integration.rst` gives its figures. Later commits on main prepare release 1.1 (REVISION register, spare islands, `lane_start` fences, one final-stage script, the bench's reset-edge cases) and have not been through `make signoff`: see State. Release 1.0 (commit 88af2c2) missed flat utilization (45.01%).
+Release 1.0.1 is commit 2e465c8 (tag `v1.0.1`): one `make signoff` from an empty build folder on a clean clone gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, `make handoff` wrote every view with the generated integration figures, and `signoff run --release` passed at both levels (run record "Release 1.0.1"). It is the hand-off to chip integration, and `doc/integration.rst` gives its figures. Release 1.1 (spare cells, `REVISION`, antenna prevention, SRAM input slew, collar capture clocks) is not made: its candidate build at commit 37b9afb passed at the partition and failed at the top on one setup path (-0.156 ns) and two slew pins, all on the configuration nets into the partitions (run record "Release 1.1 candidate build"). `signoff/pending` is empty. Release 1.0 (commit 88af2c2) missed flat utilization (45.01%).
 
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
@@ -20,6 +20,32 @@ merger sit at the top. Scan is full, with clock gating.
 The picture shows the routed top of release 1.0.1 (3.09 x 1.94 mm): bin banks
 in the south row, the four partitions in the middle row, state memories in
 the north row, and the top's own cells in the bands between them.
+
+## Release 1.1
+
+Release 1.1 prepares the base layers for metal-only changes and fixes the
+review items of the signed-off layout. Its candidate build is one `make
+signoff` from an empty build folder on a clean clone, begun at commit
+2ea4951 at 02:19 UTC and started again twice in the same folder after fixes
+to top flow files only, the last time at commit 37b9afb, which reused every
+unchanged stage (`runs/release-1.1.rst`). At 8 threads the partition took
+50 minutes and the top's stages about 69 (2 h 24 min at 4 threads in
+release 1.0.1).
+
+| item | candidate build |
+|---|---|
+| `hist_lane` | SIGNOFF PASS (27 checks), setup +0.170 ns, hold +0.041 ns; `signoff run --release` PASS (28 checks) |
+| `hist_top` | SIGNOFF FAIL: setup -0.156 ns from `u_reg_file/cfg_rebase_min[6]` into `u_lane3`, 2.234 ns of slew on two pins of `net2636` into `u_lane2/cfg_rebase_min[12]`; every other check passed |
+| own scripts | all pass but `make flat-timing` (-0.062 ns on the same kind of path) |
+| flat utilization, with spares | 44.897% (target at most 45.0%) |
+| repair diodes at the top | 2,078 (target at most 2,522; closure 5,045) |
+| antenna rounds after the first detailed route | 7 (target at most 1; not met) |
+| spare islands | 16 at the top, 8 in the partition; every partition register within 124.7 um of one (176.3 um along the axes) |
+| SRAM input slew at ss | worst 0.274 ns, 0 of 464 pins over 0.5 ns (1.047 ns in release 1.0.1) |
+| collar capture registers against the top's mean `clk` arrival at ss | every collar's capture register within 0.3 ns: collar means -0.003 to +0.210 ns, latest +0.229 ns (release 1.0.1: up to +1.495 ns mean, +1.987 ns latest) |
+
+The candidate build's routed top is in `runs/hist_top_route_1.1_candidate.png`.
+Release 1.0.1 stays the hand-off and stays buildable from commit 2e465c8.
 
 ## Release 1.0.1
 
@@ -134,48 +160,64 @@ on the final netlists), each fault target saw its check fail, and the make
 exited 0. `signoff run --release` passed at both levels (28 and 31 checks),
 and `signoff/pending` is empty.
 
-Main holds work for release 1.1 on top of it, which has been through CI
-(13 of 13 steps in 745 s, in an emulation with an empty HOME on a clean
-clone of commit 0ba7997; later commits change only documents) but not
-through `make signoff`:
+Main (figures from the candidate build of release 1.1 at commit 37b9afb,
+`runs/release-1.1.rst`) holds release 1.1's work, which is not signed off at
+the top. CI passed 13 of 13 steps in an emulation with an empty HOME on a
+clean clone of commit 37b9afb (about 15 minutes; later commits change only documents and run
+records). Release 1.1's work on main:
 
 - the bench's reset-edge cases and the late-`live` bridge as a sign-off
   fault (review row P5);
-- `REVISION` at 0x02C from eight kept tie cells (review row R20);
-- spare islands, 16 at the top and 8 in the partition, with their list in
-  the hand-off, and a fence for each `lane_start` beside its lane (review
-  rows P1, P3 and R19; run spares-place);
-- one fill and one final-stage script for both levels, whose outputs on the
-  closure build's databases are byte-identical to the two scripts before;
-- antenna prevention at the top's global route (jumpers, pin buffers, diodes
-  sized from the kit's ratio steps) and a 10% margin in the repair round:
-  from the closure's balance database, 1,533 diodes instead of 5,045 and
-  flat utilization 44.83%, but still three antenna rounds (run
-  top-antenna-1, `runs/top-antenna.rst`).
+- `REVISION` at 0x02C from eight kept tie cells, now joined to the supplies
+  (review row R20);
+- spare islands with their list in the hand-off, and a fence for each
+  `lane_start` beside its lane (review rows P1, P3 and R19);
+- antenna prevention at the top's global route, and a last antenna stage on
+  the routed database (2,078 repair diodes; seven rounds, see Open);
+- SRAM inputs held to 0.5 ns and the collar capture clock gates copied
+  across the SRAMs (review row P2);
+- the partition's clock rounds repair setup under 0.05 ns and strengthen a
+  leaf driver whose clock pins are slow; the top's SDC derates the
+  partition view's setup checks, as flat timing sees those paths.
 
 Closed:
 
 - Specification (`doc/plan.rst`, with a size section that gives each unit's
   synthesized cells and the placed totals), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`, release 1.0.1 figures, taken
-  from the hand-off's generated figure file) and the review table
-  (`doc/design_review.rst`, R1 to R20 and P1, P3, P5, with two further cases
-  found already handled).
+  integration notes (`doc/integration.rst`: its tables give release 1.0.1's
+  figures, taken from that hand-off's generated figure file, and a section
+  for release 1.1 gives that release's main figures; see Open) and the review
+  table (`doc/design_review.rst`, R1 to R20 and P1 to P5, with two further
+  cases found already handled).
 - RTL of both levels; four top changes after freeze in release 1.0.1 and a
-  fifth on main (see RTL freeze). The testbench and reference model pass all
+  fifth, `REVISION`, in release 1.1 (see RTL freeze). The testbench and reference model pass all
   twelve runs, and the bridge checker passes (`make apb-checks`, in CI).
 - Both levels to GDS from one build folder, with the top's repair round in
   the chain: long-net buffers beside the driver, delay cells behind new
-  clock leaves, and three antenna rounds (release 1.0.1: 103 antenna nets
-  after the first route, then 30, 5, 1 and 0).
-- Flat utilization: 44.970% in release 1.0.1, with the global-route
-  antenna margin at 10%.
+  clock leaves, antenna rounds after its route, and a last antenna stage on
+  the routed database (release 1.1: 119 antenna nets after the first route,
+  25 after the repair route, then 5, 4, 3, 2, 1, 1 and 0).
+- Flat utilization: 44.897% in release 1.1 with the spares, SRAM pin
+  buffers and `REVISION` cells in (44.970% in release 1.0.1).
+- Spare cells and a metal-programmable revision (release 1.1): 16 spare
+  islands of ten cells at the top and 8 in the partition, every partition
+  register within 124.7 um of an island (176.3 um along the axes), their list
+  and the `REVISION` bit cells in the hand-off
+  (`hist_top_spare_cells.txt`, by `scripts/write_spare_list.tcl`), and how a
+  metal-only change uses them in the integration notes (Metal-only changes).
+- SRAM input slew (release 1.1): every SRAM input pin at most 0.5 ns at ss,
+  held by the flow and measured by `make targets` (worst 0.274 ns).
+- Collar capture clocking (release 1.1): in the candidate build every
+  collar's BIST capture registers lie within 0.3 ns of the top's mean `clk`
+  arrival at ss (latest +0.229 ns; release 1.0.1 up to +1.987 ns), from the
+  clock gates that the tree stage copies across the SRAMs.
 - `make handoff` writes every view of both levels for chip integration
   (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff written one
   corner per session, netlists, SPEF, SDC by mode and corner, the scan chain
   list, the BIST register map and the integration figure tables) and fails
   on a missing or empty view, a missing figure session or a missing report
-  section. On release 1.0.1 it wrote 42 views.
+  section. On the candidate build of release 1.1 it wrote 44 views, the
+  spare-cell list among them.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule, flat timing across both levels,
   targets that `signoff` does not measure, floorplan and scan checks, the
@@ -188,16 +230,34 @@ Closed:
 
 Open:
 
-- Release 1.1 is not built. Its items still open: at most one antenna round
-  after the first detailed route (top-antenna-1 still needed three), SRAM
-  input slew (1.047 ns at ss on
-  `u_bin_collar3/u_ram/u_macro/addr0[4]`, against the view's 0.5 ns
-  default), and the collar capture clocking below. The spares, `REVISION`
-  and the fences have been run only to placement and a clock tree trial at
-  the top. A partition build with its eight islands reached GDS but missed
-  setup by 0.092 ns at ss in the flow's own final report, on
-  `u_control/mode[1]` into the rebase calculator (run lane-spares-1; the
-  signed-off partition has +0.159 ns there).
+- At most one antenna round after the first detailed route (issue target
+  of release 1.1): not met in three builds with the antenna prevention at
+  global route, and release 1.1 goes out without it. It needed seven: the repair round's five (25, 5, 4, 3
+  and 2 nets over the rule after each route) and two in the last antenna
+  stage (1, 1, then 0). Best figure: three rounds (run top-antenna-1 and the
+  first attempt of release 1.1). What limits it: the global route after
+  jumpers and diodes leaves a few nets over the rule, while the first
+  detailed route finds 119, and every round's diodes move cells aside,
+  whose nets are routed again and can fail anew (run record "Release
+  1.1").
+- The integration notes' tables (pins, clock arrivals, port and partition
+  budgets, crossings, cells, IR and power) still give release 1.0.1's
+  figures; only their section "Release 1.1" gives release 1.1's. The
+  hand-off's figure file of release 1.1 holds the new tables.
+- The top of the release 1.1 candidate build fails sign-off: setup -0.156 ns
+  from `u_reg_file/cfg_rebase_min[6]` into `u_lane3`, and 2.234 ns of slew
+  on two pins of `net2636` (a `buf_6` 775 um from one of its loads) into
+  `u_lane2/cfg_rebase_min[12]`. The repair round had left these nets within
+  its limits; what changed them after it, most likely the antenna rounds'
+  reroutes, has not been traced. Flat timing fails on the same kind of path
+  (-0.062 ns).
+- Nine top registers see `clk` more than 0.5 ns after the mean at ss in the
+  candidate build (5 in `u_bin_collar2`, 4 in `u_bin_collar3`, latest
+  +0.724 ns; the hand-off's figure file), none of them a capture register.
+- Work-arounds of tool behaviour in the top flow: the last global route
+  after the jumpers passes a wrapped usage counter of one gcell (65,534 on
+  met5), and the repair round resizes clock drivers before the placement
+  estimate because a resize after it stopped the repair with EST-0104.
 - Several top-side partition budgets are not met in release 1.0.1 (the
   integration notes, Partition budgets); the paths are met as a whole by
   sign-off at the top and by flat timing.
@@ -210,18 +270,11 @@ Open:
   draw, which reads as equivalent from the RTL (its record reloads the
   share registers before any use), while `signoff`'s proof of it did not
   finish.
-- In release 1.0.1 no region holds the `lane_start` blocks, and the pulses
-  to lane 3 cross 1.5 mm of top wire from a register. Timing meets, but the
-  blocks do not sit beside their lanes as review row R19 intended, and the
-  `lane_start` RTL header says they do. Main fences them (see above).
-- The top's clock tree is 4.88 ns deep at ss (mean register arrival without
-  derates), set by the far partition's pin 3 mm from the `clk` pin plus the
-  partition's 2.86 ns insertion delay. The BIST capture registers of
-  `u_bin_collar2` are clocked 1.50 ns (mean) to 1.99 ns after the mean of
-  the top's registers.
-- Antennas are repaired after detailed routing in three rounds, each of
-  which reroutes the top (the repair route and the three rounds took
-  1 h 32 min in release 1.0.1).
+- In release 1.0.1 no region holds the `lane_start` blocks; release 1.1
+  fences each beside its lane's command pins (review row R19).
+- The top's clock tree is 4.88 ns deep at ss in release 1.0.1 (mean
+  register arrival without derates), set by the far partition's pin 3 mm
+  from the `clk` pin plus the partition's 2.86 ns insertion delay.
 - The cell estimates of the requirements are not met; the specification's
   size section gives the measured size and its reasons.
 - The lane's `test_mode` input is read by nothing inside the partition and
@@ -231,7 +284,10 @@ Open:
   (plan, "Pipeline model").
 - Repeated code between the two levels' flow scripts remains in extraction,
   global route, floorplan helpers, the repair round's slack lines and the
-  stage summaries.
+  stage summaries. The top's last antenna stage repeats the antenna loop of
+  the repair route; moving that loop into `flow/hist_top/antenna.tcl` would
+  restart the top from global route, whose stamp reads that file, so it was
+  left for the next top build.
 
 ## Use
 
@@ -248,7 +304,7 @@ pipeline model.
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make hist_lane-final hist_lane-views` | the partition to GDS, SPEF and its views for the top |
 | `make hist_top-final` | the top to GDS and SPEF on the partition's views |
-| `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which fill reads |
+| `make hist_top-eco` | the top to its repair round on extracted parasitics (`runs/top-eco.rst`), which the last antenna stage reads before fill |
 | `make scan-shift`, `make flat-timing`, `make targets`, `make apb-checks`, `make reset-x`, `make bist-netlist`, `make collar-check`, `make collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails on a bad input (`scan-shift-strobe-fault` for the reset pin rule, `targets-spare-fault` for a spare flop on a clock net); `make spare-reach` gives the largest distance from a partition register to its nearest spare island |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chain list, BIST register map, integration figure tables and (on main) the spare-cell list of both levels, read from their final results and whole runs into `build/handoff/` with `listing.txt`; `make handoff-fault`, `make handoff-figures-fault` and `make handoff-spares-fault` check that the script fails on a copy with one view removed and one emptied, on a missing figure session and an empty drop report, and on a missing database for the spare list |
 | `make model` | the Murphi models of the lane pipeline, good and broken variants (outside CI) |
