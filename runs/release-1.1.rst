@@ -257,10 +257,13 @@ The last antenna rounds are not timing-aware. In the candidate build the
 two slew failures and the setup failure of sign-off are all on
 ``cfg_rebase_min`` nets into the partitions, which the repair round had left
 with margin (its report after repair: setup +0.260 ns at ss with the derate
-on the partition's checks, no pin over the slew limit on its estimate). The cause of their change has not been traced yet: ``net2636``
-(``place2639``, ``buf_6``, to ``place2638`` 775 um east and to
-``u_lane2/cfg_rebase_min[12]``) has no diode, so rerouting in the antenna
-rounds is the likely cause, and this has not been checked.
+on the partition's checks, no pin over the slew limit on its estimate).
+``net2636`` (``place2639``, ``buf_6``, to ``place2638`` 775 um east and to
+``u_lane2/cfg_rebase_min[12]``) has no diode, and its capacitance in the ss
+extraction went from 237 fF after the first detailed route to 426 fF in the
+final one, so a later detailed route gave it a much longer path. Which
+route did so (the repair round's or one of the antenna rounds') has not been
+traced.
 
 SRAM inputs and collar capture clocks
 -------------------------------------

@@ -248,8 +248,9 @@ Open:
   from `u_reg_file/cfg_rebase_min[6]` into `u_lane3`, and 2.234 ns of slew
   on two pins of `net2636` (a `buf_6` 775 um from one of its loads) into
   `u_lane2/cfg_rebase_min[12]`. The repair round had left these nets within
-  its limits; what changed them after it, most likely the antenna rounds'
-  reroutes, has not been traced. Flat timing fails on the same kind of path
+  its limits; `net2636` has no diode, but a detailed route after the repair
+  round gave it a longer path (237 fF after the first route, 426 fF in the
+  final extraction). Which route did so has not been traced. Flat timing fails on the same kind of path
   (-0.062 ns).
 - Nine top registers see `clk` more than 0.5 ns after the mean at ss in the
   candidate build (5 in `u_bin_collar2`, 4 in `u_bin_collar3`, latest
