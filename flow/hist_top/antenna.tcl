@@ -92,6 +92,22 @@ proc unwired_nets {} {
     return $nets
 }
 
+# INCREMENTAL ROUTE ON A ROUTED DATABASE
+# Without -allow_congestion the incremental global route rips up and routes again every net that passes a
+# gcell which the changed nets overflow, and destroys those nets' detailed wires. In make signoff at commit
+# 37b9afb the repair round's incremental route took the 113 released nets to 210 without wires, and its
+# antenna step to 351. One of them, net2636 into u_lane2/cfg_rebase_min[12], had been routed over 963 um,
+# mostly on met3; its new global route and detailed route took 2,477 um, mostly on met1 and met2, and its slew
+# at ss reached 2.23 ns against the 1.5 ns limit, while the path through cfg_rebase_min[6] into u_lane3 missed
+# setup by 0.156 ns. With the flag, the same route left 114 nets without wires and 10 gcells over capacity,
+# which the detailed router resolves. The log gives the count before and after each such route.
+proc end_incremental_keep_wires {args} {
+    set before [dict size [unwired_nets]]
+    global_route -end_incremental -allow_congestion {*}$args
+    puts "antenna: incremental route on a routed database, [dict size [unwired_nets]] nets without wires\
+      after it, $before before"
+}
+
 proc clear_wires {nets} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
@@ -135,8 +151,10 @@ proc heavy_nets {violations} {
 # row, where diodes beside the pin lowered the ratio only by about half a round. Any other such net gets the
 # diodes of diode_count beside the violating pin.
 # Only the new cells and the conb_1 cells may move in legalization, and the nets on every cell that moved
-# lose their wires, so that the next detailed route connects them. Returns the number of new cells.
-proc add_antenna_cells {violations nets_with_diodes prefix} {
+# lose their wires, so that the next detailed route connects them. On a routed database (routed 1) the
+# incremental route keeps the wires of every other net (end_incremental_keep_wires). Returns the number of
+# new cells.
+proc add_antenna_cells {violations nets_with_diodes prefix {routed 0}} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
@@ -177,6 +195,10 @@ proc add_antenna_cells {violations nets_with_diodes prefix} {
     global_connect
     legalize_changed $before sky130_fd_sc_hd__conb_1
     release_wires [changed_nets $before]
-    global_route -end_incremental
+    if {$routed} {
+        end_incremental_keep_wires
+    } else {
+        global_route -end_incremental
+    }
     return $count
 }

@@ -318,7 +318,7 @@ if {[dict size $touched] == 0} {
 }
 release_wires $touched
 global_connect
-global_route -end_incremental -verbose
+end_incremental_keep_wires -verbose
 
 # ANTENNAS
 # The diodes of this round are placed on the routed wires of the untouched nets and the new global route of
@@ -331,7 +331,7 @@ check_antennas -report_file $reports/eco_antennas_before.rpt
 set violations [antenna_violations $reports/eco_antennas_before.rpt]
 set with_diodes [nets_with_diodes $violations]
 set pin_nets [block_pin_nets $violations 0.5]
-set extra [add_antenna_cells $violations [lsort -unique [concat $with_diodes $pin_nets [heavy_nets $violations]]] eco_diode]
+set extra [add_antenna_cells $violations [lsort -unique [concat $with_diodes $pin_nets [heavy_nets $violations]]] eco_diode 1]
 set unwired [unwired_nets]
 set before_diodes [cell_snapshot]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
