@@ -108,6 +108,42 @@ proc end_incremental_keep_wires {args} {
       after it, $before before"
 }
 
+# The incremental route marks the guides of every net that it routes as congested while any gcell is over
+# capacity, even with -allow_congestion, and the detailed router then refuses the whole database (DRT-0352;
+# the repair round's route on the database of make signoff at 37b9afb marked 2,896 guides of 139 nets for
+# 10 gcells over). The guides are written again unmarked before each detailed route, which then resolves
+# those gcells, as -allow_congestion intends. Returns the number of guides written again.
+proc unmark_congested_guides {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set congested 0
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                set congested 1
+                break
+            }
+        }
+        if {!$congested} continue
+        set specs {}
+        foreach guide [$net getGuides] {
+            lappend specs [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+              [$guide isConnectedToTerm]]
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach spec $specs {
+            lassign $spec layer via_layer box jumper connected
+            set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+            incr count
+        }
+    }
+    puts "antenna: $count guides marked congested written again unmarked"
+    return $count
+}
+
 proc clear_wires {nets} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {

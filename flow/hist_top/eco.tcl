@@ -342,4 +342,5 @@ puts "eco: [dict size $violations] antenna nets, $extra diodes and pin buffers a
 check_placement -verbose
 
 # The detailed route runs in sessions of its own (eco_route.tcl), which can start again from this database.
+unmark_congested_guides
 write_db $build/8_1_eco_unrouted.odb

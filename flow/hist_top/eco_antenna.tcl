@@ -29,6 +29,7 @@ for {set round 1} {$round <= 8} {incr round} {
     global_connect
     clear_wires [changed_nets $before_diodes]
     puts "antenna: round $round, [dict size [unwired_nets]] nets without wires before its detailed route"
+    unmark_congested_guides
     detailed_route {*}$route_options
     if {![design_is_routed -verbose]} {
         error "hist_top: nets are left unrouted by last antenna round $round"
