@@ -144,6 +144,146 @@ proc unmark_congested_guides {} {
     return $count
 }
 
+# GUIDES OF THE ROUTED DATABASE
+# The incremental route gives the nets that it routes guides through the channel between the partition row
+# and the north SRAM row only where it counts room, and it counts that channel's detailed wires as more than
+# it holds. Long nets that lose their wires there came back two to five times their span: on the database of
+# make signoff at 37b9afb the repair round's route gave net2611 (a resized buf_6 to place2613, 724 um apart)
+# guides of 3,664 um through the SRAM row, and its detailed route took 2,977 um, mostly on met1 and met2, so
+# that the slew at place2613/A reached 2.83 ns at ss and the path through u_lane3/cfg_rebase_min[6] missed
+# setup by 1.91 ns. A net that had guides before the edits and whose pins all still lie in them gets those
+# guides back before the detailed route: the route that they come from fitted every net at once. A net that
+# an inserted buffer drives takes the old guides of the net that it was cut from (guide_donor). Other new
+# nets, and nets with a pin more than two gcells from those guides, keep the incremental route's.
+proc snapshot_guides {} {
+    set guides {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+              [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $boxes] > 0} {
+            dict set guides [$net getName] $boxes
+        }
+    }
+    return $guides
+}
+
+# Distance from a point to a box, in database units
+proc box_distance {x y x0 y0 x1 y1} {
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {$dx + $dy}]
+}
+
+# The net whose old guides a net to route may take: its own, or for a net that a buffer inserted by the edits
+# drives, the first net with old guides upstream through such buffers (a repeater's net runs along the wire
+# that it was cut from).
+proc guide_donor {net snapshot} {
+    for {set step 0} {$step < 8} {incr step} {
+        if {[dict exists $snapshot [$net getName]]} {
+            return [$net getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inputs {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [lindex $inputs 0]
+    }
+    return ""
+}
+
+# A pin that a resize or the legalizer moved out of its net's old guides by at most patch_reach (15 um, two
+# gcells) gets a patch: boxes from the pin to the nearest old guide on every layer from li1 up to that
+# guide's, so that the guides stay connected.
+proc restore_guides {snapshot {patch_reach 15.0}} {
+    set tech [ord::get_db_tech]
+    set reach [expr {int($patch_reach * [$tech getDbUnitsPerMicron])}]
+    set half [expr {[$tech getDbUnitsPerMicron] * 7 / 2}]
+    set restored 0
+    set patched 0
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+        set donor [guide_donor $net $snapshot]
+        if {$donor eq ""} continue
+        set boxes [dict get $snapshot $donor]
+        set patches {}
+        set usable 1
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set usable 0
+                break
+            }
+            set nearest {}
+            set best -1
+            foreach box $boxes {
+                lassign $box layer via_layer x0 y0 x1 y1
+                set distance [box_distance $x $y $x0 $y0 $x1 $y1]
+                if {$best < 0 || $distance < $best} {
+                    set best $distance
+                    set nearest $box
+                }
+            }
+            if {$best == 0} continue
+            if {$best > $reach} {
+                set usable 0
+                break
+            }
+            lassign $nearest layer via_layer x0 y0 x1 y1
+            set cx [expr {min(max($x, $x0), $x1)}]
+            set cy [expr {min(max($y, $y0), $y1)}]
+            lappend patches [list [$layer getRoutingLevel] [expr {min($x, $cx) - $half}] [expr {min($y, $cy) - $half}] \
+              [expr {max($x, $cx) + $half}] [expr {max($y, $cy) + $half}]]
+        }
+        if {!$usable} {
+            incr kept
+            continue
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach box $boxes {
+            lassign $box layer via_layer x0 y0 x1 y1 jumper connected
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+        }
+        foreach patch $patches {
+            lassign $patch top x0 y0 x1 y1
+            for {set level 1} {$level <= $top} {incr level} {
+                set layer [$tech findRoutingLayer $level]
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            }
+        }
+        incr restored
+        if {[llength $patches] > 0} {
+            incr patched
+        }
+    }
+    puts "antenna: $restored nets to route get guides from before the edits ($patched with patches\
+      for moved pins), $kept keep new ones"
+    return $restored
+}
+
 proc clear_wires {nets} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {

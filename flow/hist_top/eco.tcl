@@ -7,6 +7,7 @@ file mkdir $reports
 
 read_db $build/8_route.odb
 read_views
+set routed_guides [snapshot_guides]
 
 # NAME CLASHES
 # As in the route extraction, so that the SPEF names match.
@@ -342,5 +343,6 @@ puts "eco: [dict size $violations] antenna nets, $extra diodes and pin buffers a
 check_placement -verbose
 
 # The detailed route runs in sessions of its own (eco_route.tcl), which can start again from this database.
+restore_guides $routed_guides
 unmark_congested_guides
 write_db $build/8_1_eco_unrouted.odb

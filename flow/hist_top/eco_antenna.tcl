@@ -24,11 +24,13 @@ for {set round 1} {$round <= 8} {incr round} {
     if {[dict size $violations] == 0} break
     set with_diodes [nets_with_diodes $violations]
     set before_diodes [cell_snapshot]
+    set round_guides [snapshot_guides]
     add_antenna_cells $violations [lsort -unique [concat $with_diodes [heavy_nets $violations]]] eco_antenna${round}_diode 1
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
     global_connect
     clear_wires [changed_nets $before_diodes]
     puts "antenna: round $round, [dict size [unwired_nets]] nets without wires before its detailed route"
+    restore_guides $round_guides
     unmark_congested_guides
     detailed_route {*}$route_options
     if {![design_is_routed -verbose]} {
