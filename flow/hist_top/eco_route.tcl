@@ -55,9 +55,12 @@ for {set round 1} {$round <= 5} {incr round} {
     set before_diodes [cell_snapshot]
     set round_guides [snapshot_guides]
     add_antenna_cells $violations [lsort -unique [concat $with_diodes [heavy_nets $violations]]] eco_route${round}_diode 1
+    # As in the repair round: nets that have no wires ahead of repair_antennas lose the wires that it makes
+    # from the global route (ODB-0232 otherwise).
+    set unwired [unwired_nets]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
     global_connect
-    clear_wires [changed_nets $before_diodes]
+    clear_wires [dict merge $unwired [changed_nets $before_diodes]]
     puts "antenna: round $round, [dict size [unwired_nets]] nets without wires before its detailed route"
     restore_guides $round_guides
     unmark_congested_guides
