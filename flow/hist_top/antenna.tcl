@@ -378,3 +378,43 @@ proc add_antenna_cells {violations nets_with_diodes prefix {routed 0}} {
     }
     return $count
 }
+
+# ANTENNA ROUNDS ON A ROUTED DATABASE
+# Up to max_rounds rounds, each followed by a detailed route, until no net is over the rule. Every
+# detailed_route call routes what lost its wires, and only those nets can carry new violations. The margin is
+# the repair round's, so that routed nets that pass keep their wires. Each round writes its check to
+# reports/<label>_round<n>.rpt and its count to the summary channel. Returns the number of nets over the rule
+# after the last round; the caller decides whether that fails.
+proc antenna_rounds {max_rounds label route_options summary} {
+    set reports $::env(TOP_BUILD)/reports
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        check_antennas -report_file $reports/${label}_round$round.rpt
+        set violations [antenna_violations $reports/${label}_round$round.rpt]
+        puts $summary "$label round $round: [dict size $violations] nets over the rule"
+        flush $summary
+        if {[dict size $violations] == 0} break
+        set with_diodes [nets_with_diodes $violations]
+        set before_diodes [cell_snapshot]
+        set round_guides [snapshot_guides]
+        add_antenna_cells $violations [lsort -unique [concat $with_diodes [heavy_nets $violations]]] \
+          ${label}${round}_diode 1
+        # As in the repair round: nets that have no wires ahead of repair_antennas lose the wires that it
+        # makes from the global route (ODB-0232 otherwise).
+        set unwired [unwired_nets]
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
+        global_connect
+        clear_wires [dict merge $unwired [changed_nets $before_diodes]]
+        puts "antenna: $label round $round, [dict size [unwired_nets]] nets without wires before its detailed route"
+        restore_guides $round_guides
+        unmark_congested_guides
+        detailed_route {*}$route_options
+        if {![design_is_routed -verbose]} {
+            error "hist_top: nets are left unrouted by $label round $round"
+        }
+    }
+    check_antennas -report_file $reports/$label.rpt
+    set left [dict size [antenna_violations $reports/$label.rpt]]
+    puts $summary "$label after the last round: $left nets over the rule"
+    flush $summary
+    return $left
+}

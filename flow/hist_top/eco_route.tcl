@@ -43,33 +43,12 @@ if {![design_is_routed -verbose]} {
 write_db $build/8_1_eco_routed.odb
 
 # ANTENNAS
-# Up to five rounds of repair, each followed by a detailed route. Every detailed_route call reroutes what
-# lost its wires, and only those nets can carry new violations. The margin is the repair round's, so that
-# routed nets that pass keep their wires. Three rounds left one net over the rule (scan_en into
+# Up to five rounds (antenna_rounds). Three rounds once left one net over the rule (scan_en into
 # u_bin_collar2/u_test.u_result_gate on met2) once the SRAM inputs had pin buffers, and a fourth cleared it.
-for {set round 1} {$round <= 5} {incr round} {
-    check_antennas -report_file $reports/eco_antennas_round$round.rpt
-    set violations [antenna_violations $reports/eco_antennas_round$round.rpt]
-    if {[dict size $violations] == 0} break
-    set with_diodes [nets_with_diodes $violations]
-    set before_diodes [cell_snapshot]
-    set round_guides [snapshot_guides]
-    add_antenna_cells $violations [lsort -unique [concat $with_diodes [heavy_nets $violations]]] eco_route${round}_diode 1
-    # As in the repair round: nets that have no wires ahead of repair_antennas lose the wires that it makes
-    # from the global route (ODB-0232 otherwise).
-    set unwired [unwired_nets]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -diode_only
-    global_connect
-    clear_wires [dict merge $unwired [changed_nets $before_diodes]]
-    puts "antenna: round $round, [dict size [unwired_nets]] nets without wires before its detailed route"
-    restore_guides $round_guides
-    unmark_congested_guides
-    detailed_route {*}$route_options
-    if {![design_is_routed -verbose]} {
-        error "hist_top: nets are left unrouted by antenna round $round"
-    }
-}
-check_antennas -report_file $reports/eco_antennas.rpt
+# Nets still over the rule pass to the last antenna stage.
+set summary [open $reports/eco_route_antenna_summary.txt w]
+antenna_rounds 5 eco_route $route_options $summary
+close $summary
 if {![design_is_routed -verbose]} {
     error "hist_top: nets are left unrouted after the repair round"
 }

@@ -2,14 +2,20 @@ set build $::env(TOP_BUILD)
 set corner $::env(CORNER)
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-# The routed database is extracted for the repair round, and the final one for sign-off.
-if {$::env(EXTRACT_SOURCE) eq "route"} {
-    read_db $build/8_route.odb
-    set spef $build/8_route_$corner.spef
+# The routed database is extracted for the repair round, the antenna-clean one for the last setup repair, and
+# the final one for sign-off.
+if {$::env(EXTRACT_SOURCE) in {route antenna}} {
+    if {$::env(EXTRACT_SOURCE) eq "route"} {
+        read_db $build/8_route.odb
+        set spef $build/8_route_$corner.spef
+    } else {
+        read_db $build/8_2_antenna.odb
+        set spef $build/8_2_antenna_$corner.spef
+    }
 
     # A SPEF name such as clock_split_54:14 is read as a pin when an instance shares the net's name, which
     # leaves that clock net half annotated. Such nets get the final stage's suffix before extraction, and
-    # the repair round renames them alike.
+    # the repair rounds rename them alike (the repair round's long-net buffers share their nets' names).
     set block [ord::get_db_block]
     foreach net [$block getNets] {
         if {[$block findInst [$net getName]] ne "NULL"} {

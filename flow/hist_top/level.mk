@@ -221,11 +221,26 @@ $(eval $(call top_stamp,eco_antenna,$(TOP_BUILD)/8_1_eco.odb $(TOP_FLOW)/eco_ant
 $(TOP_BUILD)/8_2_antenna.odb: $(TOP_BUILD)/eco_antenna.inputs
 	$(call top_openroad,eco_antenna)
 
+# LAST SETUP REPAIR
+# The antenna-clean routed top is extracted at ss and ff, and paths within the setup margin get larger cells
+# (eco_timing.tcl), with antenna rounds after its route.
+$(eval $(call top_stamp,antenna_extract,$(TOP_BUILD)/8_2_antenna.odb $(TOP_FLOW)/extract.tcl))
+
+$(TOP_BUILD)/8_2_antenna_ss_100C_1v60.spef: $(TOP_BUILD)/antenna_extract.inputs
+	$(call top_openroad,extract,EXTRACT_SOURCE=antenna CORNER=ss_100C_1v60,extract_antenna_ss)
+	$(call top_openroad,extract,EXTRACT_SOURCE=antenna CORNER=ff_n40C_1v95,extract_antenna_ff)
+
+$(eval $(call top_stamp,eco_timing,$(TOP_BUILD)/8_2_antenna.odb $(TOP_BUILD)/8_2_antenna_ss_100C_1v60.spef \
+  $(TOP_FLOW)/eco_timing.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+
+$(TOP_BUILD)/8_3_timing.odb: $(TOP_BUILD)/eco_timing.inputs
+	$(call top_openroad,eco_timing)
+
 # FILL
-$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_2_antenna.odb flow/common/fill.tcl))
+$(eval $(call top_stamp,fill,$(TOP_BUILD)/8_3_timing.odb flow/common/fill.tcl))
 
 $(TOP_BUILD)/9_fill.odb: $(TOP_BUILD)/fill.inputs
-	$(call top_openroad,flow/common/fill.tcl,LEVEL_BUILD=$(TOP_BUILD) FILL_SOURCE=8_2_antenna,fill)
+	$(call top_openroad,flow/common/fill.tcl,LEVEL_BUILD=$(TOP_BUILD) FILL_SOURCE=8_3_timing,fill)
 
 # FINAL DATABASE, DEF AND NETLISTS
 $(eval $(call top_stamp,final,$(TOP_BUILD)/9_fill.odb flow/common/final.tcl))

@@ -1,0 +1,94 @@
+source flow/hist_top/views.tcl
+source flow/common/eco_steps.tcl
+source flow/hist_top/antenna.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# LAST SETUP REPAIR
+# A scripted ECO on the antenna-clean routed database, judged on its own extraction. The repair round before
+# it works on placement estimates for the nets that it changes, which came out 0.4 to 0.5 ns short on the long
+# configuration nets into the partitions: its report gave +0.260 ns at ss, and sign-off then read -0.156 ns
+# (make signoff at 37b9afb) and -0.224 ns (the top of that build redone at 9fe2ff2) from
+# u_reg_file/cfg_rebase_min[6] into u_lane3. Paths within the margin here get larger cells only: a resize
+# keeps every net and its extracted wiring, so the session's timing stays that of the routed wires, and the
+# detailed route afterwards reconnects the resized cells on their nets' own guides. A database that meets
+# the margin passes through unchanged.
+read_db $build/8_2_antenna.odb
+read_views
+
+# NAME CLASHES
+# As in the extraction, so that the SPEF names match.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+set ::clock_tree_built 1
+read_sdc constraints/hist_top/func.sdc
+set_parasitics
+read_spef -corner ss $build/8_2_antenna_ss_100C_1v60.spef
+read_spef -corner ff $build/8_2_antenna_ff_n40C_1v95.spef
+
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1-met5 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set margin 0.1
+set summary [open $reports/eco_timing_summary.txt w]
+proc timing_line {label} {
+    return [format "%s  ss setup %.3f TNS %.3f  ff hold %.3f" $label [sta::worst_slack -max -scene ss] \
+        [sta::total_negative_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+}
+puts $summary [timing_line extracted]
+report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 \
+  > $reports/eco_timing_setup_ss_extracted.rpt
+if {[sta::worst_slack -max -scene ss] >= $margin} {
+    puts $summary "setup at ss meets the margin of $margin ns, database unchanged"
+    close $summary
+    write_db $build/8_3_timing.odb
+    exit
+}
+
+set before [cell_snapshot]
+set routed_guides [snapshot_guides]
+global_route -start_incremental
+repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_size_down -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+puts $summary [timing_line resized]
+report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 \
+  > $reports/eco_timing_setup_ss_resized.rpt
+set resized 0
+dict for {name entry} $before {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $entry 2]} {
+        puts $summary "resized $name [lindex $entry 2] to [[$inst getMaster] getName]"
+        incr resized
+    }
+}
+puts $summary "$resized cells resized"
+flush $summary
+
+legalize_changed $before sky130_fd_sc_hd__conb_1
+set touched [changed_nets $before]
+puts $summary "[dict size $touched] nets routed again"
+release_wires $touched
+global_connect
+end_incremental_keep_wires
+restore_guides $routed_guides
+unmark_congested_guides
+
+set route_options [list -verbose 1 -output_drc $reports/eco_timing_drc.rpt -output_maze $reports/eco_timing_maze.log]
+detailed_route {*}$route_options
+if {![design_is_routed -verbose]} {
+    error "hist_top: nets are left unrouted by the last setup repair's detailed route"
+}
+set left [antenna_rounds 8 eco_timing $route_options $summary]
+close $summary
+if {$left > 0} {
+    puts "hist_top: WARNING $left nets over the antenna rule after the last setup repair, see $reports/eco_timing.rpt"
+}
+write_db $build/8_3_timing.odb
