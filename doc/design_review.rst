@@ -292,10 +292,10 @@ covers the finding and its state at the commit that this file belongs to.
        four times). Fewer islands if it does not close, never a larger
        outline.
      - the area budget in the specification (Spare cells); run
-       spares-place; ``make targets`` on the candidate build of release 1.1
-       (flat utilization 44.897% with every island in, 6,125 um2 below the
-       bound against the 2,856 planned; run record "Release 1.1 candidate
-       build", Area budget against its outcome)
+       spares-place; ``make targets`` on release 1.1 (flat utilization
+       44.889% with every island in, 6,598 um2 below the bound against the
+       2,856 planned; run record "Release 1.1", Area budget against its
+       outcome)
    * - P3
      - A metal-only change reroutes nets and can break antenna rules again,
        and a new diode adds diffusion, so the change is no longer
@@ -304,7 +304,7 @@ covers the finding and its state at the commit that this file belongs to.
      - Every spare island holds two antenna diodes with open pins, apart
        from the repair diodes.
      - the spare list of ``make handoff`` (``hist_top_spare_cells.txt``) on
-       the candidate build of release 1.1; ``make handoff-spares-fault``
+       release 1.1; ``make handoff-spares-fault``
    * - P2
      - The SRAM input pins must be held to 0.5 ns of slew at ss, but
        ``set_max_transition`` on a pin stops with an error in this STA, which
@@ -316,12 +316,12 @@ covers the finding and its state at the commit that this file belongs to.
        fails above 0.5 ns, and the SDC keeps 1.5 ns.
      - the run-time SRAM views of the top's flow give every input pin
        0.5 ns, a ``buf_2`` goes beside each pin over a quarter of it after
-       placement (430 in the candidate build of release 1.1), and ``make
-       targets`` measures all 464 inputs at ss: worst 0.274 ns on
-       ``u_state_collar1/u_ram/u_macro/csb1`` in that build (1.047 ns in
+       placement (430 in release 1.1), and ``make targets`` measures all
+       464 inputs at ss: worst 0.279 ns on
+       ``u_state_collar1/u_ram/u_macro/csb1`` in release 1.1 (1.047 ns in
        release 1.0.1), and its fault case (1.2 ns on one address driver)
        misses the row (run records "hist_top SRAM input slew and collar
-       capture clocking" and "Release 1.1 candidate build")
+       capture clocking" and "Release 1.1")
    * - P4
      - A project script that compared release 1.1's base layers with those of
        a metal-only change would repeat ``signoff``'s ``[frozen]`` check with

@@ -12,12 +12,12 @@ come from the tester at 20 MHz.
 
 The behaviour at the ports and the register map are in "Interface of
 hist_top", and the floorplan and budgets are derived in "Histogram engine:
-specification". For release 1.0.1 the copies of both at its commit apply:
-later copies describe work for release 1.1, such as the ``REVISION``
-register, that release 1.0.1 does not have.
+specification", in their copies at release 1.1's commit. For release 1.0.1
+the copies at its own commit apply, since it has no ``REVISION`` register
+and no spare cells.
 
-Every figure here comes from release 1.0.1 (run record "Release 1.0.1"):
-``make signoff`` at commit 2e465c8 in a build folder that began empty, which
+Every figure here comes from release 1.1 (run record "Release 1.1"):
+``make signoff`` at commit 7ac053b in a build folder that began empty, which
 built both levels from synthesis to GDS, ran the whole ``signoff`` run of
 each level (SIGNOFF PASS at both) and then the project's own scripts, and
 ``make handoff`` on the same folder. Paths under ``build/`` are those of that
@@ -30,21 +30,17 @@ reports of the two whole runs. Each table names its source.
 Release 1.1
 -----------
 
-Release 1.1 is not made. Its candidate build (run record "Release 1.1
-candidate build", ``make signoff`` at commit 37b9afb from an empty build
-folder, with ``make handoff`` on the same folder) gave SIGNOFF PASS for
-``hist_lane`` and SIGNOFF FAIL for ``hist_top``, on one setup path of
--0.156 ns and two pins with 2.234 ns of slew, all on the ``cfg_rebase_min``
-nets from the register file into the partitions. Until a later build passes,
-release 1.0.1 and the figures below are the hand-off. The candidate build
-changes these figures of the block:
+Release 1.1 (commit 7ac053b, run record "Release 1.1") is the hand-off. One
+``make signoff`` from an empty build folder gave SIGNOFF PASS at both
+levels, and ``make handoff`` on that folder wrote the views below. Release
+1.1 changes these figures of the block:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0.1
-     - release 1.1 candidate build
+     - release 1.1
    * - spare islands (see Metal-only changes)
      - none
      - 16 at the top, 8 in each partition
@@ -53,23 +49,23 @@ changes these figures of the block:
      - reads 0x11
    * - flat utilization
      - 44.970%
-     - 44.897%
+     - 44.889%
    * - antenna diodes of repair at the top
      - 5,045
-     - 2,078
+     - 1,890
    * - worst SRAM input slew at ss
      - 1.047 ns
-     - 0.274 ns
+     - 0.279 ns
    * - collar capture registers against the top's mean ``clk`` arrival at
        ss
      - +1.495 ns mean, +1.987 ns latest (``u_bin_collar2``)
-     - -0.003 to +0.210 ns mean, +0.229 ns latest
+     - -0.004 to +0.228 ns mean, +0.274 ns latest
    * - partition setup and hold (sign-off)
      - +0.159 ns, +0.040 ns
      - +0.170 ns, +0.041 ns
-   * - top setup (sign-off)
-     - +0.336 ns
-     - -0.156 ns (fails)
+   * - top setup and hold (sign-off)
+     - +0.336 ns, +0.016 ns (tt)
+     - +0.171 ns, +0.036 ns (ff)
 
 The partition's timing view is written as before. The top's SDC
 (``constraints/hist_top/common.sdc``) now puts a 5% late derate on the
@@ -85,7 +81,7 @@ Hand-off files
 view into ``build/handoff/``, with a ``listing.txt`` of file, size and
 contents. It fails when a view is missing or empty, or when a figure session
 or a report that the figure file needs is missing. ``make signoff`` does not
-run it. On release 1.0.1 it wrote all 42 views listed below in 90 s.
+run it. On release 1.1 it wrote all 43 views listed below in about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +118,8 @@ run it. On release 1.0.1 it wrote all 42 views listed below in 90 s.
        in order with layer and centre, clock insertion delays, collar
        registers, port and partition budget slack in every mode, the test
        modes' clock crossings, clock tree and repair cells, IR drop and power
+   * - spare cells
+     - ``hist_top_spare_cells.txt`` (generated, see Metal-only changes)
 
 Pins of hist_top
 ----------------
@@ -312,18 +310,18 @@ and the power figures of ``build/signoff/<level>/report.json``.
      - 1% (18 mV)
      - 0.11 mV (0.006%)
      - 0.09 mV (0.005%)
-     - 5.84 mW
+     - 5.85 mW
    * - ``hist_top``, each partition and SRAM as a load on its pins
      - 2% (36 mV)
-     - 8.29 mV (0.461%)
+     - 8.30 mV (0.461%)
      - 7.67 mV (0.426%)
-     - 125.91 mW, 115.61 mW of it in the SRAMs (an estimate)
+     - 126.24 mW, 115.65 mW of it in the SRAMs (an estimate)
 
 The top's worst drop is at ``u_bin_collar1``'s SRAM on both nets. The drops
 of the two levels add at a partition register: the top's drop at the
 partition's straps (table "Top's drop at each partition's supply pins",
-worst 2.61 mV on ``VDD`` at ``u_lane1``) plus the partition's own worst
-drop (0.11 mV), 2.72 mV or 0.15% of the rail against its 3%.
+worst 2.60 mV on ``VDD`` at ``u_lane1``) plus the partition's own worst
+drop (0.11 mV), 2.71 mV or 0.15% of the rail against its 3%.
 
 Clocks
 ------
@@ -362,8 +360,8 @@ leaves. The final database holds:
   parasitics, fed by a ``clkbuf_8`` (``clk_far_feed*``) beside the leaf
   driver, so the far registers keep their depth in the tree.
 
-The figure file's table "Clock tree, delay, repair and diode cells of
-hist_top" counts them:
+The figure file's table "Clock tree, delay, repair, diode and spare cells
+of hist_top" counts them:
 
 .. list-table::
    :header-rows: 1
@@ -373,17 +371,17 @@ hist_top" counts them:
    * - spine (``clk_spine_*``)
      - 1 ``clkbuf_16``, 3 ``clkinv_16``
    * - leaf splits (``clock_split_*``)
-     - 132 ``clkbuf_8``
+     - 73 ``clkbuf_8``
    * - delay cells of the clock tree stage (``clk_delay_*``)
-     - 174: 44 ``clkdlybuf4s50_2``, 13 ``clkdlybuf4s25_2``, 16
-       ``clkdlybuf4s18_2``, 101 ``clkbuf_2``
+     - 164: 59 ``clkdlybuf4s50_2``, 11 ``clkdlybuf4s25_2``, 12
+       ``clkdlybuf4s18_2``, 82 ``clkbuf_2``
    * - partition delay cells of the balance stage (``clk_lane_delay_*``)
-     - 5 ``clkbuf_2``
+     - 4 ``clkbuf_2``
    * - far-leaf feeders and leaves of the repair round
-     - 5 ``clkbuf_8``, 5 ``clkbuf_4``
+     - 1 ``clkbuf_8``, 1 ``clkbuf_4``
    * - other clock buffers and inverters of the tree builder
-     - 225 ``clkbuf_16``, 93 ``clkbuf_8``, 2 ``clkbuf_4``, 100 ``clkbuf_2``,
-       4 ``clkinv_16``, 15 ``clkinv_8``, 2 ``clkinv_4``, 1 ``clkinv_2``, 11
+     - 241 ``clkbuf_16``, 95 ``clkbuf_8``, 105 ``clkbuf_2``, 4
+       ``clkinv_16``, 18 ``clkinv_8``, 4 ``clkinv_4``, 1 ``clkinv_2``, 11
        ``clkinv_1``
 
 Clock nets route on met3 to met5 without non-default rules.
@@ -402,47 +400,46 @@ at the top plus the arrivals inside the partition from its own ``clk`` port
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, 1,254 top register pins (earliest, mean, latest)
-     - 4.443, 4.884, 6.871
-     - 2.453, 2.715, 3.802
-     - 1.624, 1.798, 2.467
+     - 4.556, 4.796, 5.527
+     - 2.507, 2.668, 3.094
+     - 1.663, 1.766, 2.024
    * - ``clk``, 16 SRAM clock pins (earliest, mean, latest)
-     - 4.998, 5.273, 5.862
-     - 2.803, 2.959, 3.270
-     - 1.863, 1.963, 2.151
+     - 4.934, 5.296, 5.778
+     - 2.748, 2.969, 3.259
+     - 1.825, 1.966, 2.161
    * - ``clk``, pins of ``u_lane0`` to ``u_lane3``
-     - 2.104, 2.227, 2.099, 2.046
-     - 1.173, 1.285, 1.212, 1.193
-     - 0.783, 0.863, 0.822, 0.811
+     - 2.140, 2.131, 2.135, 2.082
+     - 1.190, 1.230, 1.227, 1.208
+     - 0.791, 0.821, 0.827, 0.816
    * - ``clk``, partition registers (earliest, latest over the four)
-     - 4.494, 5.360
-     - 2.521, 3.014
-     - 1.669, 1.995
+     - 4.522, 5.229
+     - 2.532, 2.931
+     - 1.675, 1.941
    * - ``clk``, mean of each partition's registers
-     - 4.960, 5.083, 4.955, 4.902
-     - 2.751, 2.864, 2.790, 2.771
-     - 1.819, 1.898, 1.857, 1.846
+     - 4.984, 4.974, 4.979, 4.926
+     - 2.759, 2.799, 2.796, 2.777
+     - 1.821, 1.850, 1.856, 1.845
    * - ``pclk``, 69 register pins (earliest, mean, latest)
-     - 4.546, 4.611, 4.689
-     - 2.517, 2.544, 2.572
-     - 1.668, 1.682, 1.696
+     - 4.468, 4.512, 4.572
+     - 2.479, 2.495, 2.514
+     - 1.657, 1.664, 1.672
 
-The SDC's 5% derate moves these by 5% either way. At ss, 72 top register
+The SDC's 5% derate moves these by 5% either way. At ss, 9 top register
 pins lie more than 0.5 ns from the mean (table "Top registers more than
-0.5 ns from the mean arrival of their clock"): 46 in ``u_bin_collar2``, up
-to 1.987 ns late, and 6, 12, 2 and 6 in ``u_bin_collar0``,
-``u_bin_collar1``, ``u_bin_collar3`` and ``u_state_collar0``, up to
-0.599 ns late. The latest are the BIST capture registers ``dout0_q`` of
-``u_bin_collar2``, behind its ``read0`` clock gate and a far-leaf buffer of
-the repair round. The table "Collar registers against the mean arrival of
-the top's clk registers" gives their mean 1.495 ns after the top's mean at
-ss, while the capture registers of the other collars lie between 0.172 ns
-before and 0.107 ns after it.
+0.5 ns from the mean arrival of their clock"), all of them late: 5 in
+``u_bin_collar2``, 0.636 ns late, and 4 in ``u_bin_collar3``, up to
+0.732 ns late. No other corner has such a pin. The table "Collar registers
+against the mean arrival of the top's clk registers" puts the mean of each
+collar's BIST capture registers ``dout0_q`` between 0.004 ns before and
+0.228 ns after the top's mean at ss, and the latest of them 0.274 ns after
+it (``u_bin_collar3``).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. To use the budgets as given, the chip
 clocks its own registers on these paths that much after the block's clock
-pin (4.88 ns for ``clk`` and 4.61 ns for ``pclk`` at ss, 2.72 and 2.54 ns
-at tt, 1.80 and 1.68 ns at ff), or it adds the difference to the budgets.
+pin (4.796 ns for ``clk`` and 4.512 ns for ``pclk`` at ss, 2.668 and
+2.495 ns at tt, 1.766 and 1.664 ns at ff), or it adds the difference to the
+budgets.
 
 Cells added after routing
 -------------------------
@@ -462,34 +459,34 @@ counts are from the figure file's table of clock tree and repair cells.
      - reason
    * - ``clkbuf_8`` and ``clkbuf_4`` on far clock loads
      - ``clk_far_feed*``, ``clk_far_leaf*``
-     - 5 of each
+     - 1 of each
      - clock pin slew (see Clocks)
    * - ``dlygate4sd3_1`` on data and scan inputs of the registers behind a
        new far leaf
      - ``far_leaf_hold*``
-     - 30
+     - 1
      - The new clock stage makes those registers later, and its routed wire
        is undercounted by the estimate that repair uses. Each pin with less
        than 0.25 ns of estimated hold slack and 1.5 ns of setup to spare gets
-       one (collar ``dout0_q`` and ``u_test`` registers).
+       one.
    * - ``buf_8`` beside the driver of a long net into a partition pin, and
-       ``buf_8`` repeaters on it
+       repeaters on it
      - ``long_net_driver*``, ``long_net_repeater*``
-     - 48 and 18
+     - 40, and 18 repeaters (17 ``buf_8``, 1 ``buf_12``)
      - partition input slew (see Partition budgets)
    * - ``buf_2`` beside an SRAM or partition input pin
      - ``eco_diode_buffer_*``, ``eco_route<n>_diode_buffer_*``
-     - 27
+     - 12
      - antenna rule on a pin whose long met4 wire diodes could not protect
    * - ``diode_2``
      - ``ANTENNA_*``, ``eco_diode_*``, ``eco_route<n>_diode_*``
-     - 5,045 in all, from global route, the repair round and its antenna
-       rounds
+     - 1,890 in all, from global route, the repair round and its antenna
+       rounds (the 32 open diodes of the spare islands are not counted)
      - antenna rule
 
 The antenna nets after each detailed route of the repair round and its
 antenna rounds are in ``build/hist_top/reports/eco_antennas_round<n>.rpt``
-and ``eco_antennas.rpt`` (run record "Release 1.0.1").
+and ``eco_antennas.rpt`` (run record "Release 1.1").
 
 Port budgets of hist_top
 ------------------------
@@ -519,82 +516,82 @@ both.
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +0.336 (``ts0_code[3]``)
-     - +0.314
-     - +19.603
-     - +0.314
+     - +0.525 (``ts2_code[2]``)
+     - +0.325
+     - +19.792
+     - +0.325
    * - ``tsN_ready`` out
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +2.377
-     - +0.401
-     - +21.645
-     - +0.401
+     - +2.437
+     - +0.441
+     - +21.704
+     - +0.441
    * - ``m_axis_tready`` in
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +3.280
-     - +0.256
-     - +19.147
-     - +0.256
+     - +2.694
+     - +0.259
+     - +18.561
+     - +0.259
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +5.070
-     - +0.405
-     - +20.937
-     - +0.405
+     - +5.117
+     - +0.484
+     - +20.984
+     - +0.484
    * - ``sync_subframe``, ``sync_frame`` in
      - ``clk``
      - 6.7 ns
      - 6.233 ns
-     - +3.127
-     - +0.282
-     - +20.393
-     - +0.282
+     - +2.950
+     - +0.268
+     - +20.218
+     - +0.268
    * - ``apb_*`` in
      - ``pclk``
      - 18.0 ns
      - 20.8 ns
-     - +16.636
-     - +0.091 (``apb_penable``)
-     - +19.335
-     - +0.091
+     - +16.712
+     - +0.040 (``apb_penable``)
+     - +19.412
+     - +0.040
    * - ``apb_*`` out
      - ``pclk``
      - 18.0 ns
      - 20.8 ns
-     - +18.509
-     - +0.230
-     - +22.062
-     - +0.230
+     - +18.402
+     - +0.232
+     - +22.052
+     - +0.232
    * - ``scan_in`` in, bits 18 to 0 on ``clk``, bit 19 on ``pclk``
      - ``clk``, ``pclk``
      - 6.7 ns, 20.0 ns
      - 6.233 ns, 18.8 ns
-     - +1.207
-     - +0.138
-     - +18.474
-     - +0.138
+     - +0.745
+     - +0.059
+     - +18.012
+     - +0.059
    * - ``scan_out`` out
      - ``clk``, ``pclk``
      - 6.7 ns, 20.0 ns
      - 6.233 ns, 18.8 ns
-     - +0.568 (``scan_out[14]``)
-     - +0.205
-     - +17.835
-     - +0.205
+     - +0.476 (``scan_out[14]``)
+     - +0.230
+     - +17.743
+     - +0.230
    * - ``rst_n``, ``presetn`` in
      - ``clk``, ``pclk``
      - bounded, see Constraints
      - 13.333 ns
-     - +6.107
+     - +6.142
      - not checked (false path)
-     - +12.380
-     - +0.141 (``presetn``)
+     - +12.440
+     - +0.148 (``presetn``)
 
 In the test modes every port has 25 ns outside against the 50 ns clocks.
 The scan ports carry nothing in the functional mode, so the project gives
@@ -676,7 +673,7 @@ time, of the partition's own session (table "Top side of the partition
 budgets", worst of the four partitions). A negative top side means that the
 top spends more than its share. The whole path is then still timed at the
 top against the partition's view by the sign-off run, and across both levels
-by flat timing (below), and both are met.
+by flat timing (below). The sign-off run passes.
 
 .. list-table::
    :header-rows: 1
@@ -687,80 +684,80 @@ by flat timing (below), and both are met.
      - top side, setup at ss
      - top side, hold at ff
    * - timestamp in
-     - +0.243
-     - +0.040
-     - -0.114 (``u_lane0/ts_code[1]``)
-     - -0.027 (``u_lane1/ts_code[12]``)
+     - +0.245
+     - +0.041
+     - +0.127
+     - -0.014 (``u_lane2/ts_code[8]``)
    * - ``ts_ready``
-     - +1.663
-     - +0.317
-     - +0.472
-     - +0.202
-   * - read data in
-     - +2.790
-     - +0.117
-     - -1.794 (``u_lane2/bin_rd_data[7]``)
-     - -0.020
-   * - read enables and ``addr[1:0]``
-     - +1.629
-     - +0.356
-     - -1.756 (``u_lane3/bin_rd_en``)
-     - -0.185 (``u_lane0/bin_rd_en``)
-   * - read address, middle bits
-     - +5.040
-     - +0.356
-     - -0.712
-     - -0.136
-   * - read address, top bits
-     - +5.006
-     - +0.344
-     - -1.100
-     - -0.112
-   * - write port
-     - +3.607
-     - +0.378
-     - -1.370 (``u_lane3/st_wr_data[31]``)
-     - -0.262 (``u_lane0/bin_wr_en``)
-   * - ``cfg_*``, ``ctl_*``
-     - +0.179 (``cfg_rebase_min[6]``)
-     - +0.117
-     - -0.535 (``u_lane3/ctl_load``)
-     - +0.052
-   * - ``sts_*``
-     - +6.747
-     - +0.400
-     - -2.596 (``u_lane3/sts_rebase_busy``)
-     - +0.069
-   * - ``ro_ready``
-     - +4.930
-     - +0.203
-     - +0.023
+     - +1.685
+     - +0.312
      - +0.486
-   * - ``ro_valid``, ``ro_data``, ``ro_last``
-     - +1.202
-     - +0.343
-     - -0.666 (``u_lane3/ro_valid``)
      - +0.246
+   * - read data in
+     - +2.498
+     - +0.132
+     - -0.542 (``u_lane0/st_rd_data[15]``)
+     - +0.014
+   * - read enables and ``addr[1:0]``
+     - +1.273
+     - +0.363
+     - -1.855 (``u_lane0/st_rd_en``)
+     - -0.172 (``u_lane3/bin_rd_addr[0]``)
+   * - read address, middle bits
+     - +5.076
+     - +0.377
+     - -1.167
+     - -0.018
+   * - read address, top bits
+     - +5.008
+     - +0.353
+     - -1.685
+     - +0.048
+   * - write port
+     - +3.591
+     - +0.378
+     - -1.369 (``u_lane3/st_wr_data[28]``)
+     - -0.111 (``u_lane3/bin_wr_en``)
+   * - ``cfg_*``, ``ctl_*``
+     - +0.170 (``cfg_rebase_min[6]``)
+     - +0.088
+     - -1.151 (``u_lane3/cfg_ambient_shift[2]``)
+     - +0.045
+   * - ``sts_*``
+     - +6.753
+     - +0.399
+     - -5.684 (``u_lane3/sts_rebase_busy``)
+     - +0.085
+   * - ``ro_ready``
+     - +4.945
+     - +0.204
+     - -0.168
+     - +0.459
+   * - ``ro_valid``, ``ro_data``, ``ro_last``
+     - +0.664
+     - +0.378
+     - -0.893 (``u_lane3/ro_valid``)
+     - +0.172
    * - ``rst_n``
-     - +3.227
-     - +0.266
-     - -0.451
-     - +0.297
+     - +3.201
+     - +0.262
+     - -0.372
+     - +0.565
    * - ``scan_in``
-     - +5.877
-     - +0.076
-     - -5.099
-     - -0.029
+     - +5.887
+     - +0.080
+     - -5.415
+     - -0.063
    * - ``scan_out``
      - +4.772
-     - +0.324
-     - -4.716
-     - +0.105
+     - +0.337
+     - -4.804
+     - +0.139
 
 In the test modes the partition side's setup slack is larger by the longer
 period and the hold figures are the same. The top side is the same as in the
-functional mode except for ``rst_n`` (-1.232 setup, +0.559 hold),
-``scan_in`` (+1.601 setup) and ``scan_out`` (+1.984 setup), whose budgets
+functional mode except for ``rst_n`` (-1.032 setup, +0.776 hold),
+``scan_in`` (+1.285 setup) and ``scan_out`` (+1.896 setup), whose budgets
 change with the mode. In the functional mode the top gives its scan ports
 6.7 ns outside while the partition's budget leaves the top 4.5 ns, so the
 scan rows' top side cannot be met there. They carry nothing while
@@ -792,7 +789,7 @@ Flat timing checks both sides together. The table gives the worst of the
 four lanes in the functional mode, from ``scripts/flat_timing.sh`` (the
 script of ``make flat-timing``), which ``make signoff`` ran on the final
 netlists and extracted SPEF of both levels (``build/flat_timing/setup.txt``
-and ``hold.txt``). It passed.
+and ``hold.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -801,26 +798,27 @@ and ``hold.txt``). It passed.
      - setup at ss
      - hold at ff
    * - timestamp pins to the partition's registers
-     - +0.354 ns (``ts3_valid``)
-     - +0.164 ns
+     - +0.596 ns (``ts1_valid``)
+     - +0.194 ns
    * - partition's ready register to ``tsN_ready``
-     - +1.997 ns
-     - +0.495 ns
+     - +2.131 ns
+     - +0.517 ns
    * - state read register to the bin bank's ``csb1`` (one-cycle bin-address
        path, estimate)
-     - +2.435 ns
-     - +1.015 ns
+     - +2.119 ns
+     - +1.131 ns
    * - bin read register to the bin bank's port 0 (read-modify-write,
        estimate)
-     - +3.509 ns
-     - +0.712 ns
+     - +3.476 ns
+     - +0.901 ns
    * - every path through a partition pin
-     - +0.188 ns (``u_lane3`` chain 2 to ``scan_out[14]``)
-     - +0.063 ns (``u_lane0/bin_rd_addr[3]`` to its bin bank, estimate)
+     - +0.171 ns (``u_lane3/u_readout/peak_onehot[3]`` to ``scan_out[14]``,
+       estimate)
+     - +0.072 ns (``u_lane3/bin_rd_addr[0]`` to its bin bank, estimate)
 
 The same run, with the partition's netlist and SPEF and the derates, puts
-the partition registers at 4.22 to 5.13 ns late at ss and 1.43 to 1.74 ns
-early at ff, against means of 5.13 and 1.71 ns for the top's registers.
+the partition registers at 4.26 to 5.00 ns late at ss and 1.44 to 1.69 ns
+early at ff, against means of 5.04 and 1.68 ns for the top's registers.
 
 Constraints
 -----------
@@ -863,7 +861,7 @@ and ``make targets`` measures it. Clocks are propagated once the tree is
 built.
 
 The exceptions, each with the reason that its SDC gives (``constraints/`` at
-commit 2e465c8):
+commit 7ac053b):
 
 .. list-table::
    :header-rows: 1
@@ -909,13 +907,13 @@ Note that the test modes time ``clk`` and ``pclk`` as one clock. The bridge
 crossings are then ordinary paths between them, and the clock tree stage
 delays the ``pclk`` tree to the mean ``clk`` arrival at ss for that reason.
 The worst hold path of the shift and capture modes at ff runs from the
-bridge's ``pclk`` holding register ``reg_wdata[15]`` to
-``u_reg_file/cfg_rebase_min[15]`` on ``clk``, with 0.041 ns of slack, and
-the worst one the other way (``response_data[1]`` to ``apb_prdata[1]``) has
-0.161 ns (figure file, table "Paths between pclk and clk in the test
-modes"). In test mode the chip must therefore bring both pins from one
-20 MHz source, with ``pclk`` at most 0.04 ns earlier and at most 0.16 ns
-later than ``clk`` at the pins.
+bridge's ``pclk`` holding register ``reg_wdata[14]`` to
+``u_reg_file/cfg_rebase_min[14]`` on ``clk``, with 0.116 ns of slack, and
+the worst one the other way (``acknowledge`` to the first stage of
+``u_acknowledge_sync`` in the bridge) has 0.135 ns (figure file, table
+"Paths between pclk and clk in the test modes"). In test mode the chip must
+therefore bring both pins from one 20 MHz source, with ``pclk`` at most
+0.116 ns earlier and at most 0.135 ns later than ``clk`` at the pins.
 
 Resets
 ------
@@ -1013,16 +1011,17 @@ result registers from one module, ``sram_collar_test`` (instance
 ``u_state_collar<n>/u_test.*``.
 
 The bench's ``test=bist`` run reads ``BIST_CYCLES`` as 10,264 in release
-1.0.1's whole run (``bench_bist_cycles`` in ``build/signoff/hist_top/report.json``,
-against the specification's 12,000). On the final netlists ``make
-collar-check`` passes all 960 SRAM pins, with at most one 2:1 mux on each
-functional input and nothing but wire and antenna diodes between ``dout1``
-and the read register. ``make bist-netlist`` runs BIST on the same netlists,
-where ``BIST_CYCLES`` reads 10,264 in all three of its runs. Without faults
-every macro passes, and with one stuck-at read fault per macro on port 0,
-then on port 1, every macro reports exactly the word and port of its fault
-in ``BIST_FAIL_ADDR`` (for example ``0x800001ff`` for word 511 of bin bank 1
-on port 0, ``0x80010040`` for word 64 of state memory 2 on port 1).
+1.1's whole run (``bench_bist_cycles`` in ``build/signoff/hist_top/report.json``,
+against the specification's 12,000). On the final netlists of release 1.1
+``make collar-check`` passes all 960 SRAM pins, with at most one
+2:1 mux on each functional input and nothing but wire and antenna diodes
+between ``dout1`` and the read register. ``make bist-netlist`` runs BIST
+on the same netlists, where ``BIST_CYCLES`` reads 10,264 in all three of its
+runs. Without faults every macro passes, and with one stuck-at read fault
+per macro on port 0, then on port 1, every macro reports exactly the word
+and port of its fault in ``BIST_FAIL_ADDR`` (for example ``0x800001ff`` for
+word 511 of bin bank 1 on port 0, ``0x80010040`` for word 64 of state
+memory 2 on port 1).
 
 Scan
 ----
@@ -1085,8 +1084,9 @@ ends on a synchronizer's first stage, and none inverts.
      - APB bridge, ``pclk`` side
 
 That is 8,711 flops on 20 chains (7,388 in the partitions and 1,323 at the
-top), the longest 462 against the specification's 1,100, as the hand-off's
-chain lists give them. ``make signoff`` ran the scan shift simulation
+top), the longest 462 against the specification's 1,100, as release 1.1's
+hand-off chain list (``hist_top_scan_chains.txt``) gives them. Release 1.1's
+``make signoff`` ran the scan shift simulation
 (``scripts/scan_shift.sh``, the script of ``make scan-shift``) on the final
 netlists of both levels. It shifts a single one through every chain and sees
 it at ``scan_out`` after exactly the listed length on all 20, and the six
@@ -1154,13 +1154,14 @@ A metal-only change uses them as follows:
 What was not checked
 --------------------
 
-These rest on an estimate or were not checked in release 1.0.1:
+These rest on an estimate or were not checked in release 1.1:
 
 - SRAM timing comes from the typical view alone with a 10% derate, so every
   path that starts or ends at an SRAM pin is an estimate, at every corner.
   The SRAM input pins are also driven beyond the 0.04 ns input slew of their
-  view (up to 1.047 ns at ss, on ``u_bin_collar3/u_ram/u_macro/addr0[4]``,
-  in the top's whole run), and beyond the view's 0.5 ns default.
+  view (up to 0.279 ns at ss, on ``u_state_collar1/u_ram/u_macro/csb1``,
+  by ``make targets`` on the extracted final database), though not beyond
+  the 0.5 ns to which the flow holds them.
 - At the top the partitions are timed by their Liberty views. Only the
   project's flat timing times both levels together, in the functional mode
   (setup at ss, hold at ff), not in the test modes.
@@ -1181,12 +1182,13 @@ These rest on an estimate or were not checked in release 1.0.1:
   test-mode reset bypass is listed with its reason but not verified. The
   multicycle path of the reset pins rests on the scan shift bench's checker.
 - The hold paths between ``pclk`` and ``clk`` in the test modes have
-  0.041 ns of slack at ff and rest on both clocks reaching their pins in
+  0.116 ns of slack at ff and rest on both clocks reaching their pins in
   phase (see Constraints).
 - Release 1.0.1 has no spare cells, so any later functional fix of it
   changes every mask layer.
 
-Both levels are SIGNOFF PASS in release 1.0.1, every own script of ``make
-signoff`` passed, and flat utilization is 44.970% against the
-specification's 45%. The state of the design is given in the README
-("hist_top: sliding-window histogram engine", section "State").
+Both levels are SIGNOFF PASS in release 1.1, and every own script of its
+``make signoff`` passed. Flat utilization is 44.889% (``make targets``)
+against the specification's 45%. The state of the design is given
+in the README ("hist_top: sliding-window histogram engine", section
+"State").

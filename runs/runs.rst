@@ -583,6 +583,63 @@ was streamed.
      - 0 (KLayout deck, router), 0 antenna nets, LVS clean; antenna nets 119 after the first route, 25 after the repair route, then 5, 4, 3, 2, 1, 1, 0; slew 2.234 ns on two pins of ``net2636``
      - 150,795 um2 top cells with 2,078 repair diodes, 430 SRAM pin buffers and 160 spare cells, 44.897% flat
      - release-1.1.rst
+   * - top-1.1-keep-wires
+     - hist_top
+     - the candidate build's top taken again from its repair round, in a copy of that build folder, with the
+       incremental global routes of the routed stages run with -allow_congestion (commits 65316cd and
+       0169874), 8 threads; sign-off's timing, electrical, clock, routing and antenna checks only
+     - -1.913 (sign-off, ``cfg_rebase_min[6]`` into ``u_lane3``, 2 endpoints)
+     - -3.037
+     - +0.040 (ff, sign-off)
+     - 10 gcells after the repair round's incremental route (passed to the detailed router)
+     - 0 antenna nets; antenna nets 28 after the repair route; slew 2.825 ns on ``place2613/A`` and 1.831 ns on
+       ``u_lane2/cfg_init_origin[1]``, 523 fF on ``place2614/X``
+     - not counted
+     - release-1.1.rst
+   * - top-1.1-guides
+     - hist_top
+     - as top-1.1-keep-wires, with the nets to route given back their guides from before the edits (commit
+       9fe2ff2); sign-off's timing, electrical, clock, routing and antenna checks only
+     - -0.224 (sign-off, the same path, 1 endpoint)
+     - -0.224
+     - +0.037 (ff, sign-off)
+     - 10 gcells after the repair round's incremental route
+     - 0 antenna nets, routing, slew, capacitance and clock checks pass; antenna nets 18 after the repair route,
+       then 5, 2, 0
+     - not counted
+     - release-1.1.rst
+   * - top-1.1-eco-timing
+     - hist_top
+     - the last setup repair (``flow/hist_top/eco_timing.tcl``, commit 7ac053b) on top-1.1-guides' antenna-clean
+       database and its extraction, 6 threads
+     - -0.224 on its own extraction before, +0.184 after enlarging two buffers (place2615 ``buf_4`` to ``buf_6``,
+       place2614 ``buf_6`` to ``buf_12``)
+     - 0
+     - +0.037 (ff, the stage's own)
+     - not reported
+     - 0 antenna nets after its route (3 nets routed again)
+     - not counted
+     - release-1.1.rst
+   * - lane-1.1
+     - hist_lane
+     - GDS and views in make signoff from an empty build folder at commit 7ac053b (release 1.1), 8 threads (6 in the repair rounds); the whole sign-off run, and --release once
+     - +0.170 (sign-off)
+     - 0
+     - +0.041 (ff, sign-off), +0.101 (tt)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean; SIGNOFF PASS, 27 checks; --release PASS, 28 checks
+     - 150,192 um2 of cells with 8 spare islands
+     - release-1.1.rst
+   * - top-1.1
+     - hist_top
+     - GDS and the whole sign-off run on lane-1.1's views in the same make signoff, 8 threads; SIGNOFF PASS, 31 checks; --release PASS
+     - +0.171 (sign-off, ``cfg_rebase_min[6]`` into ``u_lane3``); flat timing +0.171
+     - 0
+     - +0.036 (ff, sign-off), +0.091 (tt)
+     - 0 on every layer
+     - 0 (KLayout deck, router), 0 antenna nets, LVS clean; antenna nets 119 after the first route, 18 after the repair route, then 3, 1, 0
+     - 150,322 um2 top cells with 1,890 repair diodes, 430 SRAM pin buffers and 160 spare cells, 44.889% flat
+     - release-1.1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

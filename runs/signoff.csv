@@ -4,34 +4,34 @@ hist_lane,bench_count_latency_cycles,6
 hist_lane,bench_readout_cycles,2587
 hist_lane,bench_rebase_cycles,962
 hist_lane,bench_timestamps_per_cycle,4
-hist_lane,cell_area_um2,149725
+hist_lane,cell_area_um2,150192
 hist_lane,core_area_um2,248725
 hist_lane,die_area_um2,260467
 hist_lane,excepted_endpoints,0
 hist_lane,exceptions,6
-hist_lane,hold_slack_ns,0.039643
+hist_lane,hold_slack_ns,0.040931
 hist_lane,period_ns,13.333
-hist_lane,power_mw,5.84303
-hist_lane,setup_slack_ns,0.158751
+hist_lane,power_mw,5.85136
+hist_lane,setup_slack_ns,0.170123
 hist_lane,synth_cells,19415
 hist_lane,timed_endpoints,12966
-hist_lane,wire_length_um,634210
+hist_lane,wire_length_um,636151
 hist_top,bench_bist_cycles,10264
 hist_top,bench_count_latency_cycles,6
 hist_top,bench_readout_cycles,2587
 hist_top,bench_rebase_cycles,962
 hist_top,bench_timestamps_per_cycle,4
-hist_top,cell_area_um2,108882
+hist_top,cell_area_um2,102186
 hist_top,core_area_um2,5.94535e+06
 hist_top,die_area_um2,6.0003e+06
 hist_top,excepted_endpoints,400
 hist_top,exceptions,14
-hist_top,hold_slack_ns,0.015571
+hist_top,hold_slack_ns,0.03641
 hist_top,max_delays_ns,120.033
 hist_top,multicycles,3
 hist_top,period_ns,13.333
-hist_top,power_mw,125.909
-hist_top,setup_slack_ns,0.336122
-hist_top,synth_cells,5618
-hist_top,timed_endpoints,14456
-hist_top,wire_length_um,1.4769e+06
+hist_top,power_mw,126.242
+hist_top,setup_slack_ns,0.171307
+hist_top,synth_cells,5624
+hist_top,timed_endpoints,14468
+hist_top,wire_length_um,1.48975e+06

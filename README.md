@@ -1,6 +1,6 @@
 # hist_top: sliding-window histogram engine
 
-Release 1.0.1 is commit 2e465c8 (tag `v1.0.1`): one `make signoff` from an empty build folder on a clean clone gave SIGNOFF PASS for `hist_lane` and `hist_top`, every own script passed with each fault target seeing its check fail, `make handoff` wrote every view with the generated integration figures, and `signoff run --release` passed at both levels (run record "Release 1.0.1"). It is the hand-off to chip integration, and `doc/integration.rst` gives its figures. Release 1.1 (spare cells, `REVISION`, antenna prevention, SRAM input slew, collar capture clocks) is not made: its candidate build at commit 37b9afb passed at the partition and failed at the top on one setup path (-0.156 ns) and two slew pins, all on the configuration nets into the partitions (run record "Release 1.1 candidate build"). `signoff/pending` is empty. Release 1.0 (commit 88af2c2) missed flat utilization (45.01%).
+Release 1.1 is commit 7ac053b (tag `v1.1`): one `make signoff` from an empty build folder on a clean clone gave SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31 checks), every own script passed with each fault target seeing its check fail, `make handoff` wrote every view with the spare-cell list and the generated integration figures, and `signoff run --release` passed at both levels (run record "Release 1.1"). It is the hand-off to chip integration, and `doc/integration.rst` gives its figures. Release 1.0.1 (commit 2e465c8, tag `v1.0.1`) stays buildable from its commit. `signoff/pending` is empty. Release 1.0 (commit 88af2c2) missed flat utilization (45.01%).
 
 `hist_top` is the histogram engine of a 512-zone SPAD direct time-of-flight
 receiver, in sky130hd at 75 MHz. Four lanes each take one TDC timestamp per
@@ -15,37 +15,46 @@ SRAMs, their March C- BIST collars, the APB register file, the subframe
 sequencer with a start register block for each lane, and the readout
 merger sit at the top. Scan is full, with clock gating.
 
-![hist_top after detailed routing](runs/hist_top_route.png)
+![hist_top after detailed routing](runs/hist_top_route_1.1.png)
 
-The picture shows the routed top of release 1.0.1 (3.09 x 1.94 mm): bin banks
+The picture shows the routed top of release 1.1 (3.09 x 1.94 mm): bin banks
 in the south row, the four partitions in the middle row, state memories in
 the north row, and the top's own cells in the bands between them.
 
 ## Release 1.1
 
 Release 1.1 prepares the base layers for metal-only changes and fixes the
-review items of the signed-off layout. Its candidate build is one `make
-signoff` from an empty build folder on a clean clone, begun at commit
-2ea4951 at 02:19 UTC and started again twice in the same folder after fixes
-to top flow files only, the last time at commit 37b9afb, which reused every
-unchanged stage (`runs/release-1.1.rst`). At 8 threads the partition took
-50 minutes and the top's stages about 69 (2 h 24 min at 4 threads in
-release 1.0.1).
+review items of the signed-off layout. One `make signoff` at commit 7ac053b
+on a clean clone with an empty build folder ran from 07:25 to 09:26 UTC
+(2 h 01 min): the partition at 8 threads (6 in its repair rounds) in 53
+minutes, the top at 8 threads in 48 minutes (2 h 24 min at 4 threads in
+release 1.0.1), the partition's whole run beside the top's build, and the
+top's whole run beside the own scripts. `make handoff` and `signoff run
+--release` at each level followed (`runs/release-1.1.rst`).
 
-| item | candidate build |
+| item | release 1.1 |
 |---|---|
-| `hist_lane` | SIGNOFF PASS (27 checks), setup +0.170 ns, hold +0.041 ns; `signoff run --release` PASS (28 checks) |
-| `hist_top` | SIGNOFF FAIL: setup -0.156 ns from `u_reg_file/cfg_rebase_min[6]` into `u_lane3`, 2.234 ns of slew on two pins of `net2636` into `u_lane2/cfg_rebase_min[12]`; every other check passed |
-| own scripts | all pass but `make flat-timing` (-0.062 ns on the same kind of path) |
-| flat utilization, with spares | 44.897% (target at most 45.0%) |
-| repair diodes at the top | 2,078 (target at most 2,522; closure 5,045) |
-| antenna rounds after the first detailed route | 7 (target at most 1; not met) |
+| `hist_lane` | SIGNOFF PASS (27 checks), setup +0.170 ns, hold +0.041 ns; `--release` PASS (28 checks) |
+| `hist_top` | SIGNOFF PASS (31 checks), setup +0.171 ns (`cfg_rebase_min[6]` into `u_lane3`), hold +0.036 ns at ff, +0.091 ns at tt; `--release` PASS (32 checks) |
+| own scripts | all pass, flat timing +0.171 ns in its worst class |
+| flat utilization, with spares | 44.889% (target at most 45.0%) |
+| repair diodes at the top | 1,890 (target at most 2,522; closure 5,045) |
+| antenna rounds after the first detailed route | 3 after the repair round's route (target at most 1; not met) |
 | spare islands | 16 at the top, 8 in the partition; every partition register within 124.7 um of one (176.3 um along the axes) |
-| SRAM input slew at ss | worst 0.274 ns, 0 of 464 pins over 0.5 ns (1.047 ns in release 1.0.1) |
-| collar capture registers against the top's mean `clk` arrival at ss | every collar's capture register within 0.3 ns: collar means -0.003 to +0.210 ns, latest +0.229 ns (release 1.0.1: up to +1.495 ns mean, +1.987 ns latest) |
+| SRAM input slew at ss | worst 0.279 ns, 0 of 464 pins over 0.5 ns (1.047 ns in release 1.0.1) |
+| collar capture registers against the top's mean `clk` arrival at ss | every collar's capture registers within 0.3 ns: collar means -0.004 to +0.228 ns, latest +0.274 ns (release 1.0.1: up to +1.495 ns mean, +1.987 ns latest) |
 
-The candidate build's routed top is in `runs/hist_top_route_1.1_candidate.png`.
-Release 1.0.1 stays the hand-off and stays buildable from commit 2e465c8.
+To build it: check out commit 7ac053b (or tag `v1.1`), point `build/` at an
+empty folder, and run `make signoff` and then `make handoff`.
+
+The candidate build before it (commit 37b9afb) failed at the top on the
+configuration nets into the partitions. The cause was in the top's routed
+stages: their incremental global routes destroyed the wires of untouched
+nets and gave the rerouted nets detours through the channel under the north
+SRAM row, and the repair round judged its changes on placement estimates.
+Those stages now keep untouched wires, give rerouted nets their old guides,
+and end with a setup repair on the routed database's own extraction (run
+record "Release 1.1", Routes of the routed stages).
 
 ## Release 1.0.1
 
@@ -76,18 +85,18 @@ flat utilization (45.01%, over the specification's 45%). Its record is `runs/rel
 
 ## Targets and results
 
-Every figure below comes from release 1.0.1 (commit 2e465c8) unless its
-row names another run. Timing is sign-off timing from `signoff` on extracted
+Every figure below comes from release 1.1 (commit 7ac053b) unless its row
+names another run. Timing is sign-off timing from `signoff` on extracted
 parasitics with 5% OCV. SRAM timing rests on typical-only views and is an
 estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.159 ns; `hist_top` +0.336 ns (`ts0_code[3]` into `u_lane0`); flat timing of both levels +0.188 ns, every path class met | whole `signoff` runs, `make flat-timing` |
-| hold | met at every corner | `hist_lane` +0.040 ns at ff; `hist_top` +0.016 ns at tt, +0.028 ns at ff | whole runs |
-| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +13.79 ns, hold +0.040 ns; `hist_top` setup +12.38 ns, hold +0.016 ns at tt | whole runs |
-| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst slew 1.047 ns at ss, on an SRAM address pin) | whole runs |
-| clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 146 ps and 0.277 ns; `hist_top` 127 ps and 0.288 ns (`clk`), 0.079 ns (`pclk`) | whole runs |
+| `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.170 ns; `hist_top` +0.171 ns (`cfg_rebase_min[6]` into `u_lane3`, with the 5% derate on the partition view's checks); flat timing of both levels +0.171 ns, every path class met | whole `signoff` runs, `make flat-timing` |
+| hold | met at every corner | `hist_lane` +0.041 ns at ff; `hist_top` +0.091 ns at tt, +0.036 ns at ff | whole runs |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +16.45 ns, hold +0.041 ns; `hist_top` setup +12.44 ns, hold +0.036 ns at ff | whole runs |
+| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst slew 0.139 ns at ss, on an SRAM address pin; every SRAM input at most 0.279 ns, `make targets`) | whole runs |
+| clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 110 ps and 0.245 ns; `hist_top` 113 ps and 0.179 ns (`clk`), 0.061 ns (`pclk`) | whole runs |
 | antenna, DRC, LVS | clean | clean at both levels (0 antenna nets, 0 DRC markers in the KLayout deck, LVS clean; the top's LVS takes the partitions and SRAMs as black boxes) | whole runs |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
@@ -97,10 +106,10 @@ estimate.
 | collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass on the final netlist | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains: 4 x 461 to 462 in each partition, 418, 419 and 417 (`clk`) and 69 (`pclk`) at the top; every flop on a chain; the shift simulation passes through all 20 on the final netlists, and the reset pin rule holds | `make scan-shift`, `make targets` |
-| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,756 placed; top 5,618 synthesized, 13,421 placed; 96,445 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
-| utilization | 40 to 45% flat | 44.97% (top cells 157,018 um2 with 5,045 antenna diodes + 4 x 153,904 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); release 1.0 was 45.01% with 5,978 diodes | `make targets` |
+| size | the requirements' estimates (partition about 15,000 cells, top about 11,000, 71,000 placed), corrected to the measured size in `doc/plan.rst` (Size) | partition 19,415 synthesized, 20,790 placed; top 5,624 synthesized, 10,681 placed; 93,841 placed in all | whole runs; cells of each unit from `scripts/unit_sizes.sh` |
+| utilization | 40 to 45% flat | 44.889% (top cells 150,322 um2 with 1,890 repair diodes, 160 spare cells and 430 SRAM pin buffers + 4 x 154,371 um2 + SRAMs 1,901,004 um2 over 5,945,350 um2); release 1.0.1 was 44.97% with 5,045 diodes, release 1.0 45.01% with 5,978 | `make targets` |
 | outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, core 1.60:1, goal at most 6,000,310 um2); partition 720 x 361.76 um | whole runs |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.43% (VSS), total 125.9 mW, an estimate (SRAM power from the specification's figures) | whole runs |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.006%; top 0.46% (VDD) and 0.43% (VSS), total 126.2 mW, an estimate (SRAM power from the specification's figures) | whole runs |
 | coverage | 90% of lines and branches | `hist_top` 99.8% of lines and 99.0% of branches; `hist_lane` 100% and 99.7% | whole runs |
 | mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 29 of 30, 17 of 20; `hist_lane` 28 of 30, 19 of 20 | whole runs |
 | pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | good model passes (3,767,137 states); each of 8 broken variants stops on its own error | `make model` at commit 0d791e4 |
@@ -151,42 +160,41 @@ The figures are from `make targets` on the final databases of release build
 
 ## State
 
-Release 1.0.1 (commit 2e465c8) is signed off by `signoff` 1.6d: one `make
+Release 1.1 (commit 7ac053b) is signed off by `signoff` 1.6d: one `make
 signoff` from an empty build folder gave SIGNOFF PASS for `hist_lane` (27
-checks) and `hist_top` (30 checks) in its whole runs, every own script of
+checks) and `hist_top` (31 checks) in its whole runs, every own script of
 that make passed (scan shift, flat timing, targets, the four-state reset
 simulation, the bridge checker, the collar proof, BIST and the collar check
 on the final netlists), each fault target saw its check fail, and the make
-exited 0. `signoff run --release` passed at both levels (28 and 31 checks),
-and `signoff/pending` is empty.
+exited 0. `signoff run --release` passed at both levels (28 and 32
+checks), and `signoff/pending` is empty. CI passed 13 of 13 steps in an
+emulation with an empty HOME on a clean clone of commit 7ac053b (about 10
+minutes); later commits change only documents and run records.
 
-Main (figures from the candidate build of release 1.1 at commit 37b9afb,
-`runs/release-1.1.rst`) holds release 1.1's work, which is not signed off at
-the top. CI passed 13 of 13 steps in an emulation with an empty HOME on a
-clean clone of commit 37b9afb (about 15 minutes; later commits change only documents and run
-records). Release 1.1's work on main:
+Release 1.1 over release 1.0.1:
 
 - the bench's reset-edge cases and the late-`live` bridge as a sign-off
   fault (review row P5);
-- `REVISION` at 0x02C from eight kept tie cells, now joined to the supplies
-  (review row R20);
+- `REVISION` at 0x02C from eight kept tie cells (review row R20);
 - spare islands with their list in the hand-off, and a fence for each
   `lane_start` beside its lane (review rows P1, P3 and R19);
-- antenna prevention at the top's global route, and a last antenna stage on
-  the routed database (2,078 repair diodes; seven rounds, see Open);
+- antenna prevention at the top's global route (1,890 repair diodes against
+  5,045);
 - SRAM inputs held to 0.5 ns and the collar capture clock gates copied
   across the SRAMs (review row P2);
 - the partition's clock rounds repair setup under 0.05 ns and strengthen a
   leaf driver whose clock pins are slow; the top's SDC derates the
-  partition view's setup checks, as flat timing sees those paths.
+  partition view's setup checks, as flat timing sees those paths;
+- the top's routed stages keep the wires of nets that they do not change,
+  give the nets that they route again their old guides, and end with a
+  setup repair on the routed database's own extraction.
 
 Closed:
 
 - Specification (`doc/plan.rst`, with a size section that gives each unit's
   synthesized cells and the placed totals), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`: its tables give release 1.0.1's
-  figures, taken from that hand-off's generated figure file, and a section
-  for release 1.1 gives that release's main figures; see Open) and the review
+  integration notes (`doc/integration.rst`, with release 1.1's figures; see
+  Open for the tables not yet moved to them) and the review
   table (`doc/design_review.rst`, R1 to R20 and P1 to P5, with two further
   cases found already handled).
 - RTL of both levels; four top changes after freeze in release 1.0.1 and a
@@ -194,10 +202,12 @@ Closed:
   twelve runs, and the bridge checker passes (`make apb-checks`, in CI).
 - Both levels to GDS from one build folder, with the top's repair round in
   the chain: long-net buffers beside the driver, delay cells behind new
-  clock leaves, antenna rounds after its route, and a last antenna stage on
-  the routed database (release 1.1: 119 antenna nets after the first route,
-  25 after the repair route, then 5, 4, 3, 2, 1, 1 and 0).
-- Flat utilization: 44.897% in release 1.1 with the spares, SRAM pin
+  clock leaves, antenna rounds after its route, a last antenna stage and a
+  last setup repair on the routed database (release 1.1: 119 antenna nets
+  after the first route, 18 after the repair route, then 3, 1 and 0; setup
+  at ss from -0.213 ns to +0.139 ns on the stage's own extraction, three
+  buffers enlarged).
+- Flat utilization: 44.889% in release 1.1 with the spares, SRAM pin
   buffers and `REVISION` cells in (44.970% in release 1.0.1).
 - Spare cells and a metal-programmable revision (release 1.1): 16 spare
   islands of ten cells at the top and 8 in the partition, every partition
@@ -206,18 +216,18 @@ Closed:
   (`hist_top_spare_cells.txt`, by `scripts/write_spare_list.tcl`), and how a
   metal-only change uses them in the integration notes (Metal-only changes).
 - SRAM input slew (release 1.1): every SRAM input pin at most 0.5 ns at ss,
-  held by the flow and measured by `make targets` (worst 0.274 ns).
-- Collar capture clocking (release 1.1): in the candidate build every
-  collar's BIST capture registers lie within 0.3 ns of the top's mean `clk`
-  arrival at ss (latest +0.229 ns; release 1.0.1 up to +1.987 ns), from the
+  held by the flow and measured by `make targets` (worst 0.279 ns).
+- Collar capture clocking (release 1.1): every collar's BIST capture registers
+  lie within 0.3 ns of the top's mean `clk` arrival at ss (latest +0.274 ns;
+  release 1.0.1 up to +1.987 ns), from the
   clock gates that the tree stage copies across the SRAMs.
 - `make handoff` writes every view of both levels for chip integration
   (GDS, LEF with pin antenna areas, Liberty at ss, tt and ff written one
   corner per session, netlists, SPEF, SDC by mode and corner, the scan chain
   list, the BIST register map and the integration figure tables) and fails
   on a missing or empty view, a missing figure session or a missing report
-  section. On the candidate build of release 1.1 it wrote 44 views, the
-  spare-cell list among them.
+  section. On release 1.1 it wrote 43 views, the spare-cell list among
+  them.
 - Own checks, each seen failing on a bad input: scan shift through every
   chain, the test program's reset pin rule, flat timing across both levels,
   targets that `signoff` does not measure, floorplan and scan checks, the
@@ -230,38 +240,37 @@ Closed:
 
 Open:
 
-- At most one antenna round after the first detailed route (issue target
-  of release 1.1): not met in three builds with the antenna prevention at
-  global route, and release 1.1 goes out without it. It needed seven: the repair round's five (25, 5, 4, 3
-  and 2 nets over the rule after each route) and two in the last antenna
-  stage (1, 1, then 0). Best figure: three rounds (run top-antenna-1 and the
-  first attempt of release 1.1). What limits it: the global route after
-  jumpers and diodes leaves a few nets over the rule, while the first
-  detailed route finds 119, and every round's diodes move cells aside,
-  whose nets are routed again and can fail anew (run record "Release
-  1.1").
-- The integration notes' tables (pins, clock arrivals, port and partition
-  budgets, crossings, cells, IR and power) still give release 1.0.1's
-  figures; only their section "Release 1.1" gives release 1.1's. The
-  hand-off's figure file of release 1.1 holds the new tables.
-- The top of the release 1.1 candidate build fails sign-off: setup -0.156 ns
-  from `u_reg_file/cfg_rebase_min[6]` into `u_lane3`, and 2.234 ns of slew
-  on two pins of `net2636` (a `buf_6` 775 um from one of its loads) into
-  `u_lane2/cfg_rebase_min[12]`. The repair round had left these nets within
-  its limits; `net2636` has no diode, but a detailed route after the repair
-  round gave it a longer path (237 fF after the first route, 426 fF in the
-  final extraction). Which route did so has not been traced. Flat timing fails on the same kind of path
-  (-0.062 ns).
-- Nine top registers see `clk` more than 0.5 ns after the mean at ss in the
-  candidate build (5 in `u_bin_collar2`, 4 in `u_bin_collar3`, latest
-  +0.724 ns; the hand-off's figure file), none of them a capture register.
+- At most one antenna round after the first detailed route (a target
+  of release 1.1): not met, and release 1.1 goes out without it. It needed
+  three after the repair round's route (18, then 3, 1 and 0 nets over the
+  rule), against seven in the candidate build. What limits it: the global
+  route after jumpers and diodes leaves a few nets over the rule, while the
+  first detailed route finds 119, and each round's diodes move cells aside,
+  whose nets are routed again and can fail anew (run record "Release 1.1",
+  Antennas).
+- Nine top registers see `clk` more than 0.5 ns after the mean at ss (5
+  in `u_bin_collar2`, 4 in `u_bin_collar3`, latest +0.732 ns; the hand-off's
+  figure file), none of them a capture register.
+- The incremental global route of a routed stage still takes the wires of a
+  few nets that no edit touched (up to 8 in a round of run top-1.1-guides);
+  the cause was not traced. Those nets get their old guides back and are
+  routed again.
+- The setup margin of the configuration nets into `u_lane3` (+0.171 ns)
+  comes from the last setup repair, which enlarged three buffers on
+  `cfg_rebase_min[6]`. The repair round's placement estimates were 0.4 to
+  0.5 ns optimistic on these 2.3 mm nets, so a later change of the top's
+  placement or repair can bring them back under.
 - Work-arounds of tool behaviour in the top flow: the last global route
   after the jumpers passes a wrapped usage counter of one gcell (65,534 on
-  met5), and the repair round resizes clock drivers before the placement
-  estimate because a resize after it stopped the repair with EST-0104.
-- Several top-side partition budgets are not met in release 1.0.1 (the
-  integration notes, Partition budgets); the paths are met as a whole by
-  sign-off at the top and by flat timing.
+  met5); the repair round resizes clock drivers before the placement
+  estimate because a resize after it stopped the repair with EST-0104; and
+  the routed stages write again unmarked the guides that an incremental
+  route with `-allow_congestion` marks as congested, which the detailed
+  router otherwise refuses (DRT-0352).
+- Several top-side partition budgets are not met (the integration notes,
+  Partition budgets; in release 1.1 the worst is -5.684 ns on
+  `u_lane3/sts_rebase_busy`, -2.596 ns in release 1.0.1); the paths are met
+  as a whole by sign-off at the top and by flat timing.
 - Four mutant survivors at the top and three in the partition
   (`doc/verification.rst`, Mutants): a `ts_ready` pattern and a readout end
   up to four cycles early, which the specification leaves free and no test
@@ -285,10 +294,11 @@ Open:
   (plan, "Pipeline model").
 - Repeated code between the two levels' flow scripts remains in extraction,
   global route, floorplan helpers, the repair round's slack lines and the
-  stage summaries. The top's last antenna stage repeats the antenna loop of
-  the repair route; moving that loop into `flow/hist_top/antenna.tcl` would
-  restart the top from global route, whose stamp reads that file, so it was
-  left for the next top build.
+  stage summaries. The top's antenna rounds are one procedure
+  (`antenna_rounds` in `flow/hist_top/antenna.tcl`) from release 1.1, but
+  the renaming of nets that share an instance's name is written out in the
+  top's repair round, its extraction and its last setup repair, and the
+  opening lines of the top's stage scripts repeat (`duplicates`).
 
 ## Use
 
