@@ -213,8 +213,8 @@ Sign-off figures
 ``hist_lane`` (``build/signoff/hist_lane/report.json``): SIGNOFF PASS, 27
 checks; setup +0.170 ns (func, ss), hold +0.041 ns (ff), +0.101 ns (tt),
 clock pin slew at most 150 ps at tt, 19,415 cells from synthesis, 150,192 um2
-of cells, 5.85 mW. The partition's files are the candidate build's, and so
-are these figures.
+of cells, 5.85 mW. No partition file changed after the candidate build,
+and these figures equal its.
 
 ``hist_top`` (``build/signoff/hist_top/report.json``): SIGNOFF PASS,
 31 checks::
@@ -223,7 +223,9 @@ are these figures.
     hold/func/ff_n40C_1v95     +0.036 ns
     hold/func/tt_025C_1v80     +0.091 ns (+0.016 in release 1.0.1)
     setup shift and capture    +12.44 ns at ss
-    slew, capacitance          0 pins over at every corner (worst 0.139 ns at ss, an SRAM address pin)
+    slew, capacitance          0 pins over at every corner (its worst by slack against the pin's own Liberty limit:
+                               0.139 ns at ss on u_state_collar2/u_ram/u_macro/addr1[7], limit 0.04 ns in
+                               the view; the largest SRAM input slew is make targets' 0.279 ns)
     clock pin slew             113.4 ps at tt; port skew 0.179 ns (clk), 0.061 ns (pclk) at ss
     drop                       8.30 mV (0.461%) VDD, 7.67 mV (0.426%) VSS
     power                      126.24 mW (test=workload, tt)

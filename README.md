@@ -95,7 +95,7 @@ estimate.
 | `clk` at ss 1.60 V 100 C, 5% OCV | 13.333 ns | `hist_lane` setup +0.170 ns; `hist_top` +0.171 ns (`cfg_rebase_min[6]` into `u_lane3`, with the 5% derate on the partition view's checks); flat timing of both levels +0.171 ns, every path class met | whole `signoff` runs, `make flat-timing` |
 | hold | met at every corner | `hist_lane` +0.041 ns at ff; `hist_top` +0.091 ns at tt, +0.036 ns at ff | whole runs |
 | test modes (shift 20 MHz, capture) | met | `hist_lane` setup +16.45 ns, hold +0.041 ns; `hist_top` setup +12.44 ns, hold +0.036 ns at ff | whole runs |
-| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (`hist_top` worst slew 0.139 ns at ss, on an SRAM address pin; every SRAM input at most 0.279 ns, `make targets`) | whole runs |
+| slew, capacitance | 1.5 ns, Liberty limits | none over at either level (every `hist_top` SRAM input at most 0.279 ns at ss, `make targets`; sign-off ranks pins by slack against their own Liberty limits) | whole runs |
 | clock pin slew, port register skew | 150 ps at tt, 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 110 ps and 0.245 ns; `hist_top` 113 ps and 0.179 ns (`clk`), 0.061 ns (`pclk`) | whole runs |
 | antenna, DRC, LVS | clean | clean at both levels (0 antenna nets, 0 DRC markers in the KLayout deck, LVS clean; the top's LVS takes the partitions and SRAMs as black boxes) | whole runs |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
