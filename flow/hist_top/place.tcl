@@ -55,8 +55,8 @@ proc start_distances {stage} {
     return $report
 }
 
-# LANE START FENCES
-# Each lane_start is fenced into 11 rows by 60 um, centred over its lane's command pins and starting at the
+# FENCES
+# The config bank is fenced as the views script describes. Each lane_start is fenced into 11 rows by 60 um, centred over its lane's command pins and starting at the
 # first row above the lane's 5 um row cut, so its pulses reach the pins over less than 70 um.
 # The global placer diverges (GPL-0304) on a fence in this floorplan, where it counts some 100,000 um2 of dummy
 # cells in each one, so the fences are made after it. Until then the cells stand in rows inside their fence,
@@ -74,20 +74,18 @@ for {set n 0} {$n < 4} {incr n} {
     set south [expr {[$core yMin] + $row * int(ceil(($south - [$core yMin]) / double($row)))}]
     set east [expr {$west + $site * ([ord::microns_to_dbu 60.0] / $site)}]
     set north [expr {$south + 11 * $row}]
-    lappend fences [list $west $south $east $north]
-
-    set x $west
-    set y [expr {$north - $row}]
-    foreach inst [unit_cells u_start$n/] {
-        set width [[$inst getMaster] getWidth]
-        if {$x + $width > $east} {
-            set x $west
-            set y [expr {$y - $row}]
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + $width + $site}]
+    lappend fences [list lane_start$n [unit_cells u_start$n/] [list $west $south $east $north]]
+}
+set bank_box [config_bank_box]
+foreach fence $fences {
+    lassign [lindex $fence 2] west south east north
+    if {[lindex $bank_box 0] < $east && [lindex $bank_box 2] > $west} {
+        error "place: the config bank's fence overlaps [lindex $fence 0]"
     }
+}
+lappend fences [list config_bank [config_bank_cells] $bank_box]
+foreach fence $fences {
+    seed_cells {*}[lrange $fence 1 2]
 }
 
 # GLOBAL PLACEMENT
@@ -95,17 +93,9 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 set start_report [start_distances "global placement"]
 
 # FENCES FOR LEGALIZATION
-set start_groups {}
-for {set n 0} {$n < 4} {incr n} {
-    set region [odb::dbRegion_create $block lane_start$n]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}[lindex $fences $n]
-    set group [odb::dbGroup_create $region lane_start$n]
-    foreach inst [unit_cells u_start$n/] {
-        $group addInst $inst
-        $inst setPlacementStatus PLACED
-    }
-    lappend start_groups $group
+set groups {}
+foreach fence $fences {
+    dict set groups [lindex $fence 0] [fence_cells {*}$fence]
 }
 
 # SPARE ISLANDS
@@ -116,9 +106,9 @@ foreach unit {bin_collar0 bin_collar1 bin_collar2 bin_collar3 state_collar0 stat
     add_spare_island $unit {*}[unit_spot [unit_cells u_$unit/]]
 }
 for {set n 0} {$n < 4} {incr n} {
-    set box [lindex [[[lindex $start_groups $n] getRegion] getBoundaries] 0]
-    add_spare_island start$n [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-        [lindex $start_groups $n]
+    set group [dict get $groups lane_start$n]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    add_spare_island start$n [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $group
 }
 finish_spare_islands
 

@@ -80,7 +80,9 @@ foreach flop $flops {
 }
 
 # ROUGH PLACEMENT
-# Chains are ordered by location, so the cells get a quick placement first. place.tcl places them again.
+# Chains are ordered by location, so the cells get a quick placement first. place.tcl places them again, with
+# the config bank in its fence, where it stands here too.
+seed_cells [config_bank_cells] [config_bank_box]
 global_placement -density 0.55
 
 # SYNCHRONIZER PAIRS

@@ -72,3 +72,88 @@ proc buffer_sram_inputs {limit} {
     }
     return $count
 }
+
+# CONFIGURATION BANK
+# The configuration registers drive the cfg_* pins of all four lanes, which lie 2.25 mm apart at the west ends of
+# u_lane0 and u_lane3. Held beside the register file's other logic at the west end, they reached u_lane3
+# through six buffers and 5.65 ns of route in release 1.1. They are fenced with their clock gates into the
+# first rows above the lane row, halfway between the cfg pins of u_lane0 and u_lane3, so no pin is more than
+# about 1.15 mm away.
+proc config_bank_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match {u_reg_file/cfg_*} $name] || [regexp {^u_reg_file/u_[a-z_]+_gate[./]} $name]} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] != 51} {
+        error "config bank: [llength $cells] cells, planned 47 registers and 4 clock gates"
+    }
+    return $cells
+}
+
+# The bank's fence in database units: 100 um wide and 11 rows high, from the first row 5 um above the lane row.
+# It reaches 20 um east of the middle, which keeps it clear of u_lane1's lane_start fence.
+proc config_bank_box {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set xs {}
+    set top 0
+    foreach lane {u_lane0 u_lane3} {
+        set inst [$block findInst $lane]
+        foreach iterm [$inst getITerms] {
+            if {![string match cfg_* [[$iterm getMTerm] getName]]} continue
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set west [expr {$middle - [ord::microns_to_dbu 80.0]}]
+    set west [expr {[$core xMin] + $site * (($west - [$core xMin]) / $site)}]
+    set east [expr {$west + $site * ([ord::microns_to_dbu 100.0] / $site)}]
+    set south [expr {$top + [ord::microns_to_dbu 5.0]}]
+    set south [expr {[$core yMin] + $row * int(ceil(($south - [$core yMin]) / double($row)))}]
+    return [list $west $south $east [expr {$south + 11 * $row}]]
+}
+
+# Stands cells in rows inside a box (database units), from its top row down, FIRM, so that a placement
+# without the fence buffers their nets from there.
+proc seed_cells {cells box} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign $box west south east north
+    set x $west
+    set y [expr {$north - $row}]
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $east} {
+            set x $west
+            set y [expr {$y - $row}]
+        }
+        if {$y < $south} {
+            error "seed_cells: [llength $cells] cells do not fit the box $box"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width + $site}]
+    }
+}
+
+# An exclusive region and group for the cells, which become PLACED again.
+proc fence_cells {name cells box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+        $inst setPlacementStatus PLACED
+    }
+    return $group
+}
