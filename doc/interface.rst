@@ -587,7 +587,7 @@ registers (``BIN_SCALE``, ``INIT_ORIGIN``, ``AMBIENT_SHIFT``, ``REBASE_MIN``)
 take effect at once; changing one while timestamps flow or a rebase or readout
 runs gives counts that mix the old and new value.
 
-``REVISION`` reads 0x11 in release 1.1 (major 1, minor 1). It holds no
+``REVISION`` reads 0x20 in release 2.0 (major 2, minor 0). It holds no
 flop. Each bit is driven by the ``HI`` or ``LO`` output of a
 ``sky130_fd_sc_hd__conb_1`` of its own (``u_reg_file/u_revision_bit0.u_cell``
 to ``u_revision_bit7.u_cell``), so no reset changes it. A change of contacts
