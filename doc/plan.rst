@@ -1115,102 +1115,220 @@ Partition budgets
 
 Each lane port is constrained against the mean clock arrival at the lane's
 registers, so the same outside delay holds before and after the top's tree.
-The inside budget is what the lane keeps of the 13.333 ns period after the
-outside delay and the 0.40 ns setup uncertainty, before the capture register's
-setup and the 5% derate. Every ``-min`` delay is 0.0 ns, which is pessimistic
-for hold on both sides.
+The outside delay (``-max``) is what the top may spend between its register
+and the pin, 5% derate included, and the lane keeps the rest of the 13.333 ns
+period after the 0.40 ns setup uncertainty. The ``-min`` delay is the earliest
+that the top's data may reach an input, or, for an output, how long after the
+clock the lane must hold it.
 
-The parts of each outside path were measured in OpenSTA at ss, 1.60 V, 100 C,
-with the platform's wire capacitance (0.215 fF per um on met3). The delays are
-given before derate, and each outside delay adds the 5% late derate to them:
+Release 2.0 derives the budgets from the measured layout of release 1.1.
+Both sides of every budget were measured per pin, per lane and per edge:
 
-- the collar's read register (``dfxtp_4``) gives its output 0.73 ns after the
-  clock into 100 um of wire, 0.76 ns derated;
-- the collar's 2:1 BIST mux (``mux2_4``, data input to output) takes 0.55 ns
-  into 60 um, 0.73 ns into 400 um and 0.77 ns into 520 um;
-- a ``buf_4`` repeater every 500 um costs 0.69 ns a stage, 1.45 ns per mm
-  derated;
-- the SRAM pin setup is 0.103 ns in the typical Liberty, 0.113 ns with the 10%
-  derate. The SRAMs have no other corner, so every row below that ends at an
-  SRAM pin is an estimate.
+- the top side is the top's own timing up to the pin (input) or beyond it
+  (output), against the point in time that the lane's SDC gives the pin;
+- the partition side is the lane's slack against its SDC.
 
-Pin positions come from the macro LEFs. The bin bank (R0) sits below the lane
-and the state memory (MX) above it, both centred on the lane, so each memory's
-read port faces the lane.
+The two sides of one pin add up to the slack of the whole path in flat
+timing, apart from the clock reconvergence pessimism that flat timing
+removes and the lane's delay under its real slew and load. An early
+measurement that took each side at its own worst edge was up to 0.7 ns
+pessimistic on ``bin_rd_en``, whose worst top path starts on the falling
+edge and whose worst lane path ends on the rising one.
+
+Each side must keep a margin m of 0.05 ns of setup at ss and 0.02 ns of hold
+at ff. The setup margin equals the margin of the lane's own setup repair, so
+a lane that closes keeps it. Moving a budget moves both sides by the same
+amount in opposite directions, so a group of pins can share a budget only if
+its worst top side plus its worst partition side is at least 2m. A group that
+fails this is split, or its cause is fixed in the layout.
+
+The table gives the budgets and what release 1.1 spent on each side at ss
+(top spend = budget - top side, from the release 1.1 figures against the
+old budgets). The lane spend is its path from the register clock or to it;
+"total" is the worst sum of top side and partition side on one pin at the new
+budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - outside delay
-     - inside budget
-     - reason
-   * - ``ts_valid``, ``ts_zone``, ``ts_code`` in, ``ts_ready`` out
+   * - pins
+     - ``-max``
+     - ``-min``
+     - top spend in 1.1
+     - lane spend in 1.1
+     - total
+   * - ``ts_valid``, ``ts_zone``, ``ts_code`` in
      - 10.0 ns
-     - 2.93 ns
-     - 8.7 ns outside the top and 1.3 ns at the top (port buffer and repeaters
-       over about 500 um of channel). The 2.93 ns holds the 2.0 ns of logic
-       and the reserve for setup, derate and register skew.
+     - -0.06 ns
+     - 9.873 ns (``u_lane0/ts_zone[1]``)
+     - 2.688 ns (``ts_valid``)
+     - +0.854 ns
+   * - ``ts_ready`` out
+     - 10.0 ns
+     - 0.0 ns
+     - 9.514 ns
+     - 1.248 ns
+     - +2.217 ns
    * - ``st_rd_data``, ``bin_rd_data`` in
-     - 0.80 ns
-     - 12.13 ns
-     - read register in the collar, within 100 um of the lane edge, with
-       nothing between it and the lane
-   * - ``st_rd_en``, ``st_rd_addr[0]``, ``bin_rd_en``, ``bin_rd_addr[1:0]`` out
-     - 0.70 ns
-     - 12.23 ns
-     - BIST mux into 60 um and the SRAM setup. These pins (``csb1`` and the low
-       address bits) lie within 21 um of the edge that faces the lane.
-   * - ``st_rd_addr[3:1]``, ``bin_rd_addr[6:2]`` out
-     - 0.90 ns
-     - 12.03 ns
-     - BIST mux into 400 um. The pins are on the east edge, 314 to 329 um
-       (state memory) and 320 to 348 um (bin bank) from the facing edge.
-   * - ``st_rd_addr[7:4]``, ``bin_rd_addr[8:7]`` out
-     - 0.95 ns
-     - 11.98 ns
-     - BIST mux into 520 um, round the memory's far corner to its far edge
-   * - ``bin_wr_*``, ``st_wr_*`` out
-     - 1.40 ns
-     - 11.53 ns
-     - port 0 collar beyond the memory: a repeater over 480 um down the
-       west channel, then the BIST mux into 300 um and the SRAM setup
-   * - ``rst_n``, ``cfg_*``, ``ctl_*``, ``scan_in`` in, ``sts_*``, ``scan_out`` out
-     - 4.5 ns
-     - 8.43 ns
-     - a top register in the west or north band, up to 2.5 mm of buffered
-       route away (0.76 ns plus 3.6 ns)
-   * - ``ro_ready`` in
-     - 4.7 ns
-     - 8.23 ns
-     - merger register through one gate, then up to 2.5 mm of route
-   * - ``ro_valid``, ``ro_data``, ``ro_last`` out
+     - 1.45 ns
+     - -0.01 ns
+     - 1.342 ns (``u_lane0/st_rd_data[15]``)
+     - 9.635 ns
+     - +2.450 ns
+   * - ``st_rd_en``, ``bin_rd_en`` out
+     - 2.7 ns
+     - -0.17 ns
+     - 2.556 ns (``u_lane0/st_rd_en``)
+     - 10.960 ns (``bin_rd_en``)
+     - +0.098 ns
+   * - ``st_rd_addr``, ``bin_rd_addr`` out
+     - 2.8 ns
+     - -0.20 ns
+     - 2.635 ns (``u_lane0/st_rd_addr[5]``)
+     - 7.289 ns (``st_rd_addr[0]``)
+     - +3.323 ns
+   * - ``st_wr_*``, ``bin_wr_*`` out
+     - 3.0 ns
+     - -0.14 ns
+     - 2.769 ns (``u_lane3/st_wr_data[28]``)
+     - 7.942 ns
+     - +2.798 ns
+   * - ``rst_n`` in
+     - 5.1 ns
+     - 0.0 ns
+     - 4.872 ns
+     - 5.231 ns
+     - +2.829 ns
+   * - ``ctl_*``, ``cfg_enable``, ``cfg_init_origin``, ``cfg_ambient_shift`` in
      - 5.2 ns
-     - 7.73 ns
-     - up to 2.5 mm of route, then the merger's 4:1 lane select (1.2 ns) ahead
-       of its register
+     - 0.0 ns
+     - 5.651 ns (``u_lane3/cfg_ambient_shift[2]``)
+     - 6.158 ns (``ctl_hold``)
+     - +1.883 ns
+   * - ``cfg_scale``, ``cfg_rebase_min`` in
+     - 4.5 ns
+     - 0.0 ns
+     - 4.399 ns
+     - 8.263 ns (``cfg_rebase_min[6]``)
+     - +0.498 ns
+   * - ``sts_*`` out
+     - 10.6 ns
+     - 0.0 ns
+     - 10.184 ns (``u_lane3/sts_rebase_busy``)
+     - 1.680 ns
+     - +1.106 ns
+   * - ``ro_ready`` in
+     - 5.1 ns
+     - 0.0 ns
+     - 4.868 ns
+     - 3.288 ns
+     - +4.841 ns
+   * - ``ro_valid`` out
+     - 6.8 ns
+     - 0.0 ns
+     - 6.595 ns (``u_lane3/ro_valid``)
+     - 3.168 ns
+     - +3.672 ns
+   * - ``ro_data``, ``ro_last`` out
+     - 5.2 ns
+     - 0.0 ns
+     - 4.880 ns (``u_lane3/ro_data[30]``)
+     - 7.069 ns (``ro_data[7]``)
+     - +1.840 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - see below
+     - -0.09 ns (``scan_in``), 0.0 ns (``scan_out``)
+     - 
+     - 
+     - 
 
-The three memory loops then leave the lane these budgets:
+The groups and the causes behind them:
 
-- I1, skid buffer to ``st_rd_addr``: 13.333 − 0.40 − 0.95 = 11.98 ns;
-- A, the one-cycle bin-address path from ``st_rd_data`` to ``bin_rd_addr``:
-  13.333 − 0.40 − 0.80 − 0.95 = 11.18 ns;
-- W, ``bin_rd_data`` to ``bin_wr_*``: 13.333 − 0.40 − 0.80 − 1.40 = 10.73 ns.
+- Release 1.1 gave every group that faces top logic 4.5 ns, derived from one
+  top register 2.5 mm away. The status flags leave the lane from registers,
+  but they feed the sequencer's next-state logic and then the ``lane_start``
+  registers up to 2.3 mm away in the same cycle, which took 10.184 ns. The
+  status budget now gives the top that path and leaves the lane 2.333 ns from
+  its registers to the pins (1.680 ns spent).
+- The configuration registers stood at the west end of the register file and
+  reached ``u_lane3`` through 2.3 mm and six buffers (5.651 ns). They are now
+  fenced halfway between the ``cfg_*`` pins of ``u_lane0`` and ``u_lane3``
+  (Floorplan, Placement rules), about 1.15 mm from the farthest pin. No flop is added,
+  so the bank costs no area and configuration takes effect as before. At
+  placement the worst configuration arrival at a lane pin fell from 4.64 ns
+  to 3.22 ns. The command group and the configuration fields with short
+  lane paths get 5.2 ns, while ``cfg_scale`` and ``cfg_rebase_min``, whose
+  lane paths take up to 8.26 ns, keep 4.5 ns.
+- The read enables failed the 2m test in release 1.1 as one group with the
+  low address bits (-0.582 ns). On one pin they add up to +0.098 ns at worst
+  (``u_lane0/bin_rd_en``). The lane spent 10.96 ns to ``bin_rd_en``, through
+  a chain of small gates from ``u_ambient``, because its old 0.7 ns budget left
+  1.27 ns unused. Its new budget of 2.7 ns makes the lane's repair take about
+  0.8 ns out of that chain. The read address bits, split from the enables,
+  take one budget.
+- ``ro_valid`` is split from ``ro_data`` and ``ro_last``, since the merger
+  spends 6.595 ns after it and the lane only 3.168 ns before it, while
+  ``ro_data`` has the long lane paths.
+- Hold: the top's short paths into the collars and the SRAM pins reached them
+  up to 0.172 ns early at ff (``u_lane3/bin_rd_addr[0]``), and the timestamp
+  and ``scan_in`` pins up to 0.063 ns early. The negative ``-min`` budgets move
+  that margin into the lane, which has delay to spare there, and which repairs
+  hold to its own margin of at least 0.05 ns. On the timestamp inputs that
+  delay must come out of the 0.372 ns of setup that the two sides keep
+  together, so the lane's hold repair may not use the three slowest delay
+  cells (``dlygate4sd2_1``, ``dlygate4sd3_1``, ``dlymetal6s6s_1``). With them,
+  the repair at the tree stage put a ``dlygate4sd3_1`` (1.17 ns at ss) behind
+  eleven timestamp inputs, and the lane missed setup on them by 0.045 ns
+  after routing. Without them the same repair left 0.29 ns.
 
-The budgets hold only while the top keeps to the assumptions above. The read
-registers must stand beside the lane edge, the port 1 muxes must drive at
-least as strongly as a ``mux2_4``, long channel nets need a repeater every
-500 um, and ``ro_ready`` must leave a merger register through at most one
-gate.
+The scan pins carry nothing in the functional mode, and their whole paths are
+timed in the shift and capture modes by flat timing across both levels
+(Flat timing). Their functional delays (4.5 ns) only keep the ports
+constrained and are no budget. In the shift and capture modes the clock is
+50 ns with 1.50 ns of setup uncertainty, and the tester's 25 ns at the top's
+pins sets the pin-fed ports: the timestamp ports get 26.3 ns (25 ns and the
+top's 1.3 ns), and ``scan_in``, ``scan_out`` and ``rst_n`` get 29.5 ns
+(25 ns and the top's 4.5 ns), since the top's reset synchronizer passes its
+pin straight through in test mode. The other pins keep their functional
+budgets in every mode, and ``test_mode`` and ``scan_en`` are held by case
+analysis (0 and 0 in func, 1 and 1 in shift, 1 and 0 in capture).
 
-In the shift and capture modes the clock is 50 ns with 1.50 ns of setup
-uncertainty, and the tester's 25 ns at the top's pins sets the pin-fed ports.
-The timestamp ports get 26.3 ns (25 ns and the top's 1.3 ns). ``scan_in``,
-``scan_out`` and ``rst_n`` get 29.5 ns (25 ns and the top's 4.5 ns), since the
-top's reset synchronizer passes its pin straight through in test mode. The
-ports that face top logic and the memories keep their functional delays.
-``test_mode`` and ``scan_en`` are held by case analysis in each mode (0 and 0
-in func, 1 and 1 in shift, 1 and 0 in capture).
+The loads on the lane's outputs are the largest that the top's final layout
+of release 1.1 hangs on each group, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - SDC load
+     - largest in release 1.1
+   * - read and write ports of the bin bank, read port of the state memory
+     - 25 fF
+     - 24.7 fF (``u_lane3/st_rd_addr[7]``)
+   * - ``st_wr_*``
+     - 100 fF
+     - 95.0 fF (``u_lane2/st_wr_data[19]``)
+   * - ``ts_ready``
+     - 150 fF
+     - 148.2 fF
+   * - ``sts_*``
+     - 160 fF
+     - 156.7 fF (``u_lane1/sts_init_busy``)
+   * - ``scan_out``
+     - 175 fF
+     - 170.9 fF
+   * - ``ro_valid``, ``ro_data``, ``ro_last``
+     - 230 fF
+     - 225.9 fF (``u_lane2/ro_data[27]``)
+
+Every input is driven from a ``buf_4``, which gives about 0.1 ns of slew,
+while the top's final layout of release 1.1 brings up to 1.02 ns
+(``u_lane0/st_rd_data[15]``) and about 1.0 ns on the configuration pins.
+The budget check (``make partition-budgets``) therefore times the lane side
+of each pin with its real slew and load, taken from the top's final
+database, and fails when either side of any pin keeps less than m, at ss for
+setup and at ff for hold, in every mode. The SRAM rows rest on the typical
+SRAM view and are estimates.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -1781,6 +1899,12 @@ Placement rules
    * - ``lane_start`` (``u_start0`` to ``u_start3``)
      - exclusive fence of 60 um by 11 rows, centred over the lane's ``ctl_*``
        pins, from the first row above the lane's row cut
+   * - configuration bank (the 47 ``cfg_*`` registers of ``u_reg_file`` and
+       their four clock gates)
+     - exclusive fence of 100 um by 11 rows in the same rows, from 80 um west
+       to 20 um east of the middle between the ``cfg_*`` pins of ``u_lane0``
+       and ``u_lane3``, clear of ``u_lane1``'s ``lane_start`` fence; the scan
+       stage stands the bank there too, so the chains are ordered with it
    * - spare islands
      - placed after global placement, see Spare cells
    * - routing
@@ -1809,7 +1933,7 @@ top-place-2:
 The global placer of this OpenROAD version diverges on a fence in the top's
 floorplan (GPL-0304, with some 100,000 um2 of dummy cells counted in each
 1,800 um2 fence). The place stage therefore stands the ``lane_start`` cells
-in rows inside their fences as fixed cells during global placement, so that
+and the configuration bank in rows inside their fences as fixed cells during global placement, so that
 timing-driven placement buffers their nets from there, and creates the
 fences afterwards. Legalization and every later one then keep the cells in
 them.

@@ -34,7 +34,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["ts_valid", "ts_zone", "ts_code"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
+input_ns = [-0.06, 10.0]
 
 [[timing.port]]
 name = ["ts_ready"]
@@ -44,42 +44,72 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["st_rd_data", "bin_rd_data"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [-0.01, 1.45]
 
 [[timing.port]]
-name = ["st_rd_en", "st_rd_addr", "bin_rd_en", "bin_rd_addr"]
+name = ["st_rd_en", "bin_rd_en"]
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [-0.17, 2.7]
+
+[[timing.port]]
+name = ["st_rd_addr", "bin_rd_addr"]
+modes = ["func"]
+output_ns = [-0.20, 2.8]
 
 [[timing.port]]
 name = ["st_wr_*", "bin_wr_*"]
 modes = ["func"]
-output_ns = [0.0, 1.4]
+output_ns = [-0.14, 3.0]
 
 [[timing.port]]
-name = ["rst_n", "cfg_*", "ctl_*", "scan_in"]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["ctl_*", "cfg_enable", "cfg_init_origin", "cfg_ambient_shift"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["cfg_scale", "cfg_rebase_min"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["sts_*", "scan_out"]
+name = ["sts_*"]
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 10.6]
 
 [[timing.port]]
 name = ["ro_ready"]
 modes = ["func"]
-input_ns = [0.0, 4.7]
+input_ns = [0.0, 5.1]
 
 [[timing.port]]
-name = ["ro_valid", "ro_data", "ro_last"]
+name = ["ro_valid"]
+modes = ["func"]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["ro_data", "ro_last"]
 modes = ["func"]
 output_ns = [0.0, 5.2]
 
 [[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [-0.09, 4.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
 name = ["ts_valid", "ts_zone", "ts_code"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 26.3]
+input_ns = [-0.06, 26.3]
 
 [[timing.port]]
 name = ["ts_ready"]
@@ -87,9 +117,14 @@ modes = ["shift", "capture"]
 output_ns = [0.0, 26.3]
 
 [[timing.port]]
-name = ["rst_n", "scan_in"]
+name = ["rst_n"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 29.5]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift", "capture"]
+input_ns = [-0.09, 29.5]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -99,27 +134,52 @@ output_ns = [0.0, 29.5]
 [[timing.port]]
 name = ["st_rd_data", "bin_rd_data"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 0.8]
+input_ns = [-0.01, 1.45]
 
 [[timing.port]]
-name = ["st_rd_en", "st_rd_addr", "bin_rd_en", "bin_rd_addr"]
+name = ["st_rd_en", "bin_rd_en"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 0.7]
+output_ns = [-0.17, 2.7]
+
+[[timing.port]]
+name = ["st_rd_addr", "bin_rd_addr"]
+modes = ["shift", "capture"]
+output_ns = [-0.20, 2.8]
 
 [[timing.port]]
 name = ["st_wr_*", "bin_wr_*"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 1.4]
+output_ns = [-0.14, 3.0]
 
 [[timing.port]]
-name = ["cfg_*", "ctl_*", "ro_ready"]
+name = ["ctl_*", "cfg_enable", "cfg_init_origin", "cfg_ambient_shift"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["ro_ready"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["cfg_scale", "cfg_rebase_min"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["sts_*", "ro_valid", "ro_data", "ro_last"]
+name = ["sts_*"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 10.6]
+
+[[timing.port]]
+name = ["ro_valid"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["ro_data", "ro_last"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 5.2]
 
 [[inserted]]
 hold = { scan_en = 0 }

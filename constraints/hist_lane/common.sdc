@@ -41,12 +41,21 @@ if {[info exists ::hist_lane_view] && $::hist_lane_view} {
 } else {
     set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [concat $data_inputs [get_ports clk]]
 }
+# Output loads are the largest that the top's final layout hangs on each group of pins, rounded up.
 set_load 0.010 [all_outputs]
+set_load 0.025 [get_ports {st_rd_en st_rd_addr[*] bin_rd_en bin_rd_addr[*] bin_wr_*}]
+set_load 0.100 [get_ports st_wr_*]
+set_load 0.150 [get_ports ts_ready]
+set_load 0.160 [get_ports sts_*]
+set_load 0.175 [get_ports {scan_out[*]}]
+set_load 0.230 [get_ports {ro_valid ro_data[*] ro_last}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # TIMESTAMP LINK
+# The -min budget lets the top's data reach the pin 0.06 ns before the mean clock, since its port buffers are
+# that fast at ff, and the partition holds its own side with delay on these inputs.
 set timestamp_in [get_ports {ts_valid ts_zone[*] ts_code[*]}]
 set timestamp_out [get_ports ts_ready]
 if {$mode eq "func"} {
@@ -55,38 +64,28 @@ if {$mode eq "func"} {
     set timestamp_ns 26.3
 }
 set_input_delay {*}$outside -max $timestamp_ns $timestamp_in
-set_input_delay {*}$outside -min 0.0 $timestamp_in
+set_input_delay {*}$outside -min -0.06 $timestamp_in
 set_output_delay {*}$outside -max $timestamp_ns $timestamp_out
 set_output_delay {*}$outside -min 0.0 $timestamp_out
 
-# STATE MEMORY READ PORT
-set_input_delay {*}$outside -max 0.80 [get_ports {st_rd_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {st_rd_data[*]}]
-set_output_delay {*}$outside -max 0.70 [get_ports {st_rd_en st_rd_addr[0]}]
-set_output_delay {*}$outside -max 0.90 [get_ports {st_rd_addr[1] st_rd_addr[2] st_rd_addr[3]}]
-set_output_delay {*}$outside -max 0.95 [get_ports {st_rd_addr[4] st_rd_addr[5] st_rd_addr[6] st_rd_addr[7]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {st_rd_en st_rd_addr[*]}]
+# MEMORY READ PORTS
+# The negative -min budgets on the memory ports give the top's short paths into the collars and the SRAM pins
+# their hold margin at ff, where the partition has delay to spare.
+set_input_delay {*}$outside -max 1.45 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+set_input_delay {*}$outside -min -0.01 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+set_output_delay {*}$outside -max 2.7 [get_ports {st_rd_en bin_rd_en}]
+set_output_delay {*}$outside -min -0.17 [get_ports {st_rd_en bin_rd_en}]
+set_output_delay {*}$outside -max 2.8 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
+set_output_delay {*}$outside -min -0.20 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
 
-# STATE MEMORY WRITE PORT
-set_output_delay {*}$outside -max 1.40 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*]}]
-
-# BIN BANK READ PORT
-set_input_delay {*}$outside -max 0.80 [get_ports {bin_rd_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {bin_rd_data[*]}]
-set_output_delay {*}$outside -max 0.70 [get_ports {bin_rd_en bin_rd_addr[0] bin_rd_addr[1]}]
-set_output_delay {*}$outside -max 0.90 [get_ports {bin_rd_addr[2] bin_rd_addr[3] bin_rd_addr[4] bin_rd_addr[5] bin_rd_addr[6]}]
-set_output_delay {*}$outside -max 0.95 [get_ports {bin_rd_addr[7] bin_rd_addr[8]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {bin_rd_en bin_rd_addr[*]}]
-
-# BIN BANK WRITE PORT
-set_output_delay {*}$outside -max 1.40 [get_ports {bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
+# MEMORY WRITE PORTS
+set_output_delay {*}$outside -max 3.0 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
+set_output_delay {*}$outside -min -0.14 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
 
 # RESET
 # In the test modes the top's reset synchronizer passes its pin straight through, so the tester's timing applies.
 if {$mode eq "func"} {
-    set reset_ns 4.5
+    set reset_ns 5.1
 } else {
     set reset_ns 29.5
 }
@@ -94,25 +93,35 @@ set_input_delay {*}$outside -max $reset_ns [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # REGISTER FILE AND SEQUENCER
-set top_in [get_ports {cfg_* ctl_*}]
-set_input_delay {*}$outside -max 4.5 $top_in
-set_input_delay {*}$outside -min 0.0 $top_in
-set_output_delay {*}$outside -max 4.5 [get_ports sts_*]
+# The scale and the rebase minimum feed long paths in the partition and keep the shorter budget.
+set command_in [get_ports {ctl_* cfg_enable cfg_init_origin[*] cfg_ambient_shift[*]}]
+set_input_delay {*}$outside -max 5.2 $command_in
+set_input_delay {*}$outside -min 0.0 $command_in
+set_input_delay {*}$outside -max 4.5 [get_ports {cfg_scale[*] cfg_rebase_min[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_scale[*] cfg_rebase_min[*]}]
+
+# The status flags leave from registers, and the top takes most of the period for the sequencer's decision and
+# the lane_start registers up to 2.3 mm away.
+set_output_delay {*}$outside -max 10.6 [get_ports sts_*]
 set_output_delay {*}$outside -min 0.0 [get_ports sts_*]
 
 # READOUT
-set_input_delay {*}$outside -max 4.7 [get_ports ro_ready]
+set_input_delay {*}$outside -max 5.1 [get_ports ro_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports ro_ready]
-set_output_delay {*}$outside -max 5.2 [get_ports {ro_valid ro_data[*] ro_last}]
-set_output_delay {*}$outside -min 0.0 [get_ports {ro_valid ro_data[*] ro_last}]
+set_output_delay {*}$outside -max 6.8 [get_ports ro_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports ro_valid]
+set_output_delay {*}$outside -max 5.2 [get_ports {ro_data[*] ro_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ro_data[*] ro_last}]
 
 # SCAN
+# The scan pins carry nothing in the functional mode, and their paths across both levels are timed in the shift
+# and capture modes by flat timing, so the functional delays below only keep the ports constrained.
 if {$mode eq "func"} {
     set scan_ns 4.5
 } else {
     set scan_ns 29.5
 }
 set_input_delay {*}$outside -max $scan_ns [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.09 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_ns [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

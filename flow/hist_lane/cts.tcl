@@ -10,6 +10,10 @@ read_db $build/5_place.odb
 read_sdc constraints/hist_lane/func.sdc
 source flow/hist_lane/rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}]
+# The slowest delay cells cost far more setup at ss than the hold that they buy at ff. Behind the timestamp
+# inputs, hold repair at the tree stage put in dlygate4sd3_1 (1.17 ns at ss) and left 0.01 ns of setup, and the
+# inputs missed it by 0.045 ns after routing. Without these three cells the same repair left 0.29 ns.
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s6s_1}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # CLOCK TREE

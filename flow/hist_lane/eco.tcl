@@ -12,6 +12,8 @@ set ::clock_tree_built 1
 read_sdc constraints/hist_lane/func.sdc
 source flow/hist_lane/rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}]
+# Slow delay cells, as at the tree stage
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s6s_1}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 unset_case_analysis [get_ports {scan_en test_mode}]
 

@@ -11,6 +11,8 @@ set ::clock_tree_built 1
 read_sdc constraints/hist_lane/func.sdc
 source flow/hist_lane/rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}]
+# Slow delay cells, as at the tree stage
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s6s_1}]
 
 # TEST CONTROLS
 # As after the tree, the shift and reset bypass paths are repaired with the test controls free.
