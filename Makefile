@@ -48,6 +48,8 @@ scan-shift-strobe-fault:
 flat-timing:
 	BUILD=$(BUILD) scripts/flat_timing.sh --parasitics $(FLAT_PARASITICS) --out $(CHECK_OUT)/flat_timing
 
+# Flat timing must miss with lane 2 clocked 2.5 ns late, and again in the shift mode with 25 ns on the net into
+# u_lane1/scan_in[2], and name that chain.
 flat-timing-fault:
 	BUILD=$(BUILD) scripts/flat_timing.sh --parasitics $(FLAT_PARASITICS) --fault --out $(CHECK_OUT)/flat_timing_fault
 

@@ -887,11 +887,12 @@ Flat timing
 ``make flat-timing`` (``scripts/flat_timing.sh`` and ``scripts/flat_timing.tcl``)
 reads the top's netlist in OpenSTA with the four ``hist_lane`` instances
 linked to the lane's netlist, the top's SPEF, and the lane's SPEF once per
-instance (``read_spef -path u_laneN``). Setup is timed at ss_100C_1v60 and
-hold at ff_n40C_1v95, one corner per session. The constraints are
-``constraints/hist_top/func.sdc``. The ``clk`` period must equal the one in
-``signoff/hist_top.limits.toml``, and the ``clk`` uncertainties and timestamp
-budgets are set again from that file. Rows that start or end at an SRAM pin
+instance (``read_spef -path u_laneN``). Each of the three modes (func, shift
+and capture) is timed for setup at ss_100C_1v60 and for hold at ff_n40C_1v95,
+one mode and corner per session, six sessions side by side. The constraints
+are ``constraints/hist_top/<mode>.sdc``. The clock periods must equal those in
+``signoff/hist_top.limits.toml``, and the uncertainties and the timestamp and
+tester budgets are set again from that file. Rows that start or end at an SRAM pin
 are estimates, because the SRAMs have only a typical view.
 
 With ``FLAT_PARASITICS=extracted`` the run needs each level's final netlist
@@ -920,6 +921,25 @@ fails.
    * - ``partition_edge``
      - every path through any lane pin
 
+In the shift and capture modes the run times every partition chain across
+the boundary: the top's ``scan_in`` port through ``u_laneN/scan_in[k]`` to the
+chain's first flop, and the chain's last flop through ``u_laneN/scan_out[k]``
+to the top's ``scan_out`` port, 32 paths in all, and fails if one is missing
+or misses. It also checks that ``scan_en`` and ``test_mode`` reach every
+chain flop and clock gate of the lanes at their case value, since the lanes
+are linked flat. The sky130 scan flops have no condition on ``SCE`` in their
+checks, so capture times the same paths as shift. Every session also writes
+the worst flat slack through each partition pin (``pins.txt``), which the
+budget check reads.
+
+The top's SDC refers its port budgets to the register nearest the mean clock
+arrival. In the flat netlist that mean includes the lanes' registers and
+lies about 0.07 ns earlier at ff than the top's own, so a path between a top
+port and a top register is judged at the top by sign-off and is only listed
+here. On release 1.1 one such path (``scan_in[16]`` to
+``u_bin_collar0/rd_data[1]``) read -0.007 ns of hold in shift, where the
+top's sign-off gave +0.059 ns.
+
 The lane registers the bin bank read address a cycle early, because the ring
 slot does not depend on the origin, so the one-cycle bin-address path ends at
 ``csb1``. The report also gives the late clock arrival at ss for each lane's
@@ -931,6 +951,9 @@ limit of its own, since the crossing paths carry its effect.
 registers 2.5 ns late. It passes when the run with the case fails,
 ``ts2_ready`` loses at least 1.5 ns of setup slack and ends negative, and the
 ready paths of the other three lanes keep their slack to within 0.05 ns.
+It then times the shift mode with ``tests/cases/flat_timing_slow_scan_in.tcl``,
+which puts 25 ns on the net into ``u_lane1/scan_in[2]``, and passes when that
+chain, and no other, fails by more than 20 ns.
 
 The port budgets are referred to the register nearest the mean clock arrival,
 and that register can be in lane 2 (``u_lane2/u_readout/count[0][22]`` at ss
@@ -1022,8 +1045,9 @@ which causes the hold misses into port 0. The top's tree had aimed the lanes'
 registers at 7.90 ns from the abstract's 2.49 ns insertion delay, while the
 flat netlist gives 1.95 ns inside the lane.
 
-Not covered: scan capture, timing of the shift, flat timing of the shift and
-capture modes and of ``pclk``, and any run on extracted parasitics.
+That run did not cover scan capture, the shift, flat timing of the test
+modes or of ``pclk``, or extracted parasitics. Flat timing now covers the
+test modes and extracted parasitics.
 
 BIST, collars and scan on the final netlists
 --------------------------------------------

@@ -2,14 +2,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/flat_timing.sh [--parasitics auto|extracted|estimated] [--case FILE | --fault] [--out DIR]"
+usage="usage: scripts/flat_timing.sh [--parasitics auto|extracted|estimated] [--modes func,shift,capture]
+       [--case FILE | --fault] [--out DIR]"
 parasitics=auto
+modes="func shift capture"
 case_file=""
 fault=0
 out=${BUILD:-build}/flat_timing
 while [ $# -gt 0 ]; do
   case $1 in
     --parasitics) parasitics=${2:-}; shift ;;
+    --modes) modes=${2:-}; modes=${modes//,/ }; shift ;;
     --case) case_file=${2:-}; shift ;;
     --fault) fault=1 ;;
     --out) out=${2:-}; shift ;;
@@ -21,6 +24,16 @@ case $parasitics in
   auto|extracted|estimated) ;;
   *) echo "$usage"; exit 2 ;;
 esac
+chosen=""
+for mode in $modes; do
+  case $mode in
+    func|shift|capture) ;;
+    *) echo "$usage"; exit 2 ;;
+  esac
+  [[ " $chosen " == *" $mode "* ]] || chosen="$chosen $mode"
+done
+modes=${chosen# }
+[ -n "$modes" ] || { echo "$usage"; exit 2; }
 build=${BUILD:-build}
 limits=signoff/hist_top.limits.toml
 slow=ss_100C_1v60
@@ -32,19 +45,29 @@ cannot_run() {
   exit 2
 }
 
-# FAULT RUN
+# FAULT RUNS
 # Lane 2 clocked 2.5 ns late must fail the check and cost its ready output most of that in setup slack,
 # against a run of the same databases without the case, while the other lanes' ready outputs keep theirs.
+# A 25 ns wire into u_lane1/scan_in[2] must fail the shift check at ss on that chain, while every other
+# chain keeps its slack.
 if [ $fault = 1 ]; then
   rm -rf "$out"
   mkdir -p "$out"
-  scripts/flat_timing.sh --parasitics $parasitics --out "$out/clean" > "$out/clean.log" 2>&1
+  scripts/flat_timing.sh --parasitics $parasitics --modes func,shift --out "$out/clean" > "$out/clean.log" 2>&1
   clean_status=$?
-  scripts/flat_timing.sh --parasitics $parasitics --case tests/cases/flat_timing_late_lane_clock.tcl \
-    --out "$out/late_lane" > "$out/late_lane.log" 2>&1
+  scripts/flat_timing.sh --parasitics $parasitics --modes func --case tests/cases/flat_timing_late_lane_clock.tcl \
+    --out "$out/late_lane" > "$out/late_lane.log" 2>&1 &
+  late_lane_job=$!
+  scripts/flat_timing.sh --parasitics $parasitics --modes shift --case tests/cases/flat_timing_slow_scan_in.tcl \
+    --out "$out/slow_scan_in" > "$out/slow_scan_in.log" 2>&1 &
+  slow_scan_job=$!
+  wait $late_lane_job
   case_status=$?
+  wait $slow_scan_job
+  scan_status=$?
   [ $clean_status != 2 ] || cannot_run "run without the case, see $out/clean.log"
   [ $case_status != 2 ] || cannot_run "run with the case, see $out/late_lane.log"
+  [ $scan_status != 2 ] || cannot_run "run with the slow scan input, see $out/slow_scan_in.log"
   grep '^FAIL' "$out/late_lane.log"
   slack() {
     awk -v lane=$2 '$1 == "path" && $2 == "timestamp_out" && $3 == lane { print $4 }' "$1"
@@ -70,13 +93,52 @@ if [ $fault = 1 ]; then
   done
   [ -z "$moved" ] || echo "FAIL ready path slack moved in$moved, so the case moved the port budgets' clock"
 
+  late_lane_caught=0
   if [ $case_status = 1 ] && [ -z "$moved" ] \
     && awk -v before="$before" -v after="$after" 'BEGIN { exit !(before - after >= 1.5 && after < 0) }'; then
-    echo "PASS fault caught: lane 2 clocked 2.5 ns late"
-    exit 0
+    late_lane_caught=1
   fi
-  echo "FAIL fault missed: lane 2 clocked 2.5 ns late"
-  exit 1
+
+  # Slow scan input
+  slow_chain="u_lane1/scan_in[2]"
+  grep '^FAIL' "$out/slow_scan_in.log"
+  chain_slack() {
+    awk -v chain="$2" '$1 == "scan" && $3 == chain { print $4 }' "$1"
+  }
+  before=$(chain_slack "$out/clean/shift_setup.txt" "$slow_chain")
+  after=$(chain_slack "$out/slow_scan_in/shift_setup.txt" "$slow_chain")
+  [ -n "$before" ] && [ -n "$after" ] && [ "$before" != none ] && [ "$after" != none ] \
+    || cannot_run "no shift path through $slow_chain in one of the runs"
+  echo "NOTE $slow_chain shift setup slack $before ns without the case, $after ns with it"
+  moved=$(awk -v chain="$slow_chain" '
+    FNR == NR && $1 == "scan" { clean[$3] = $4; next }
+    $1 == "scan" && $3 != chain && (!($3 in clean) || clean[$3] - $4 > 0.05 || $4 - clean[$3] > 0.05) {
+      printf " %s", $3
+    }
+  ' "$out/clean/shift_setup.txt" "$out/slow_scan_in/shift_setup.txt")
+  [ -z "$moved" ] || echo "FAIL chain slack moved in$moved, so the case reached beyond $slow_chain"
+  named=0
+  grep -qF "FAIL shift setup: $slow_chain at " "$out/slow_scan_in.log" && named=1
+  slow_scan_caught=0
+  if [ $scan_status = 1 ] && [ $named = 1 ] && [ -z "$moved" ] \
+    && awk -v before="$before" -v after="$after" 'BEGIN { exit !(before - after >= 20 && after < 0) }'; then
+    slow_scan_caught=1
+  fi
+
+  status=0
+  if [ $late_lane_caught = 1 ]; then
+    echo "PASS fault caught: lane 2 clocked 2.5 ns late"
+  else
+    echo "FAIL fault missed: lane 2 clocked 2.5 ns late"
+    status=1
+  fi
+  if [ $slow_scan_caught = 1 ]; then
+    echo "PASS fault caught: 25 ns into $slow_chain in the shift mode"
+  else
+    echo "FAIL fault missed: 25 ns into $slow_chain in the shift mode"
+    status=1
+  fi
+  exit $status
 fi
 
 # TOOLS
@@ -86,30 +148,43 @@ done
 [ -z "$case_file" ] || [ -f "$case_file" ] || cannot_run "no case file $case_file"
 
 # LIMITS
-# The clk period and uncertainties of the func mode, and the timestamp budgets.
+# The clk period and uncertainties of the func mode, and the timestamp budgets. In the test modes, the period
+# and uncertainties of both clocks and the tester's port budgets.
 [ -f "$limits" ] || cannot_run "no $limits"
-limit_values=$(python3 - "$limits" <<'EOF'
+limit_values=$(python3 - "$limits" $modes <<'EOF'
 import sys
 import tomllib
 
 limits = tomllib.load(open(sys.argv[1], "rb"))
 timing = limits.get("timing", {})
 
-def entry(kind, name, key):
+def entry(kind, name, key, mode):
     for item in timing.get(kind, []):
         names = item["name"] if isinstance(item["name"], list) else [item["name"]]
-        if name in names and "func" in item.get("modes", ["func"]) and key in item:
+        if name in names and mode in item.get("modes", ["func"]) and key in item:
             return item[key]
-    sys.exit(f"no {kind} entry for {name} with {key}")
+    sys.exit(f"no {kind} entry for {name} in {mode} with {key}")
 
-clock = entry("clock", "clk", "period_ns")
-hold, setup = entry("clock", "clk", "uncertainty_ns")
-timestamp_in = entry("port", "ts*_valid", "input_ns")[1]
-timestamp_out = entry("port", "ts*_ready", "output_ns")[1]
-print(clock, setup, hold, timestamp_in, timestamp_out)
+for mode in sys.argv[2:]:
+    clock = entry("clock", "clk", "period_ns", mode)
+    hold, setup = entry("clock", "clk", "uncertainty_ns", mode)
+    if mode == "func":
+        timestamp_in = entry("port", "ts*_valid", "input_ns", mode)[1]
+        timestamp_out = entry("port", "ts*_ready", "output_ns", mode)[1]
+        print(mode, clock, setup, hold, timestamp_in, timestamp_out)
+        continue
+    if [entry("clock", "pclk", key, mode) for key in ("period_ns", "uncertainty_ns")] != [clock, [hold, setup]]:
+        sys.exit(f"pclk has other limits than clk in {mode}, and the test modes take one set for both")
+    tester_in = entry("port", "*", "input_ns", mode)
+    tester_out = entry("port", "*", "output_ns", mode)
+    print(mode, clock, setup, hold, ",".join(map(str, tester_in)), ",".join(map(str, tester_out)))
 EOF
 ) || cannot_run "cannot read the limits from $limits"
-read -r period setup_uncertainty hold_uncertainty timestamp_in timestamp_out <<< "$limit_values"
+declare -A mode_limits
+while read -r mode values; do
+  mode_limits[$mode]=$values
+done <<< "$limit_values"
+read -r period setup_uncertainty hold_uncertainty timestamp_in timestamp_out <<< "${mode_limits[func]:-}"
 
 # SOURCES
 # Extracted: the final netlist and the SPEF of each corner that each level's flow writes after routing.
@@ -170,46 +245,93 @@ else
 fi
 
 # TIMING
-# One session for each corner, setup at the slow corner and hold at the fast one, run side by side.
-run_corner() {
-  local corner=$1
-  local check=$2
+# One session for each mode and corner, setup at the slow corner and hold at the fast one, all side by side.
+# The func sessions keep their old file names.
+run_session() {
+  local mode=$1
+  local corner=$2
+  local check=$3
+  local name=$4
   local spef_top=$out/hist_top/estimated.spef
   local spef_lane=$out/hist_lane/estimated.spef
   if [ $extracted = 1 ]; then
     spef_top=$build/hist_top/hist_top_$corner.spef
     spef_lane=$build/hist_lane/hist_lane_$corner.spef
   fi
-  FLAT_CORNER=$corner FLAT_CHECK=$check FLAT_CLOCKS=$clocks FLAT_CASE=$case_file \
+  local mode_period mode_setup mode_hold mode_input mode_output
+  read -r mode_period mode_setup mode_hold mode_input mode_output <<< "${mode_limits[$mode]}"
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CHECK=$check FLAT_CLOCKS=$clocks FLAT_CASE=$case_file \
     FLAT_TOP_NETLIST=$top_netlist FLAT_LANE_NETLIST=$lane_netlist FLAT_TOP_SPEF=$spef_top FLAT_LANE_SPEF=$spef_lane \
-    FLAT_PERIOD=$period FLAT_UNCERTAINTY_SETUP=$setup_uncertainty FLAT_UNCERTAINTY_HOLD=$hold_uncertainty \
-    FLAT_TS_INPUT=$timestamp_in FLAT_TS_OUTPUT=$timestamp_out \
-    FLAT_RESULTS=$out/$check.txt FLAT_PATHS=$out/${check}_paths.rpt \
-    timeout 600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$out/$check.log" 2>&1
+    FLAT_PERIOD=$mode_period FLAT_UNCERTAINTY_SETUP=$mode_setup FLAT_UNCERTAINTY_HOLD=$mode_hold \
+    FLAT_TS_INPUT=$mode_input FLAT_TS_OUTPUT=$mode_output FLAT_TEST_INPUT=$mode_input FLAT_TEST_OUTPUT=$mode_output \
+    FLAT_RESULTS=$out/$name.txt FLAT_PATHS=$out/${name}_paths.rpt \
+    timeout 900 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$out/$name.log" 2>&1
 }
-run_corner $slow setup &
-setup_job=$!
-run_corner $fast hold &
-hold_job=$!
-wait $setup_job
-setup_status=$?
-wait $hold_job
-hold_status=$?
-for check in setup hold; do
-  [ -f "$out/$check.txt" ] || cannot_run "the $check session wrote no results, see $out/$check.log"
-  if grep -q '^error ' "$out/$check.txt"; then
-    cannot_run "$check session: $(grep '^error ' "$out/$check.txt" | head -1 | cut -d' ' -f2-)"
+sessions=()
+declare -A session_job
+for mode in $modes; do
+  for check in setup hold; do
+    corner=$slow
+    [ $check = setup ] || corner=$fast
+    name=$check
+    [ $mode = func ] || name=${mode}_$check
+    run_session $mode $corner $check $name &
+    session_job[$name]=$!
+    sessions+=("$name")
+  done
+done
+declare -A session_status
+for name in "${sessions[@]}"; do
+  wait ${session_job[$name]}
+  session_status[$name]=$?
+done
+for name in "${sessions[@]}"; do
+  label=${name/_/ }
+  [ -f "$out/$name.txt" ] || cannot_run "the $label session wrote no results, see $out/$name.log"
+  if grep -q '^error ' "$out/$name.txt"; then
+    grep '^error ' "$out/$name.txt" | head -n -1 | cut -d' ' -f2- | sed "s|^|FAIL $label session: |"
+    cannot_run "$label session: $(grep '^error ' "$out/$name.txt" | tail -1 | cut -d' ' -f2-)"
   fi
 done
-[ $setup_status = 0 ] || cannot_run "the setup session ended with status $setup_status, see $out/setup.log"
-[ $hold_status = 0 ] || cannot_run "the hold session ended with status $hold_status, see $out/hold.log"
+for name in "${sessions[@]}"; do
+  [ ${session_status[$name]} = 0 ] \
+    || cannot_run "the ${name/_/ } session ended with status ${session_status[$name]}, see $out/$name.log"
+done
 
-# Five path groups for each of the four lanes, and six clock groups once the clock is propagated.
-for check in setup hold; do
-  paths=$(grep -c '^path ' "$out/$check.txt")
-  [ "$paths" = 20 ] || cannot_run "the $check session reported $paths of 20 path groups"
-  groups=$(grep -c '^skew ' "$out/$check.txt")
-  [ $clocks = ideal ] || [ "$groups" = 6 ] || cannot_run "the $check session reported $groups of 6 clock groups"
+# Five path groups for each of the four lanes, and six clock groups once the clock is propagated. In the
+# test modes, the scan input and output of the four chains of each lane.
+has_mode() {
+  [[ " $modes " == *" $1 "* ]]
+}
+if has_mode func; then
+  for check in setup hold; do
+    paths=$(grep -c '^path ' "$out/$check.txt")
+    [ "$paths" = 20 ] || cannot_run "the $check session reported $paths of 20 path groups"
+    groups=$(grep -c '^skew ' "$out/$check.txt")
+    [ $clocks = ideal ] || [ "$groups" = 6 ] || cannot_run "the $check session reported $groups of 6 clock groups"
+  done
+fi
+for name in "${sessions[@]}"; do
+  [[ $name == *_* ]] || continue
+  for side in in out; do
+    chains=$(awk -v side=$side '$1 == "scan" && $2 == side && $4 != "none"' "$out/$name.txt" | wc -l)
+    [ "$chains" = 16 ] || cannot_run "the ${name/_/ } session timed $chains of 16 chain scan_$side pins"
+  done
+  grep -q '^worst ' "$out/$name.txt" || cannot_run "the ${name/_/ } session gave no worst path"
+done
+
+# PARTITION PINS
+# The worst flat slack through every lane signal pin, in every session.
+pins=$out/pins.txt
+: > "$pins"
+pin_count=""
+for name in "${sessions[@]}"; do
+  count=$(grep -c '^pin ' "$out/$name.txt")
+  [ "$count" -gt 0 ] || cannot_run "the ${name/_/ } session wrote no pin lines"
+  [ -z "$pin_count" ] || [ "$count" = "$pin_count" ] \
+    || cannot_run "the ${name/_/ } session wrote $count pin lines, the ${sessions[0]/_/ } session $pin_count"
+  pin_count=$count
+  grep '^pin ' "$out/$name.txt" >> "$pins"
 done
 
 # REPORT
@@ -219,42 +341,123 @@ report=$out/flat_timing.rpt
   echo "source: $source_note"
   echo "clocks: $clocks; setup at $slow, hold at $fast"
   echo "SRAMs: typical view only, so a row that starts or ends at an SRAM pin is an estimate"
-  echo "limits: clk $period ns, uncertainty $setup_uncertainty ns setup and $hold_uncertainty ns hold, ts inputs $timestamp_in ns, ts ready $timestamp_out ns"
+  has_mode func \
+    && echo "limits: clk $period ns, uncertainty $setup_uncertainty ns setup and $hold_uncertainty ns hold, ts inputs $timestamp_in ns, ts ready $timestamp_out ns"
   [ -n "$case_file" ] && echo "case: $case_file"
-  echo
-  printf "%-18s %-8s %9s %9s  %s\n" path lane "setup ns" "hold ns" "worst setup path"
-  awk '
-    FNR == NR && $1 == "path" { hold[$2 " " $3] = $4; hold_estimate[$2 " " $3] = $5; next }
-    $1 == "path" {
-      key = $2 " " $3
-      estimate = ($5 == 1 || hold_estimate[key] == 1) ? " (estimate)" : ""
-      setup = ($4 == "none") ? "none" : sprintf("%.3f", $4)
-      held = (!(key in hold) || hold[key] == "none") ? "none" : sprintf("%.3f", hold[key])
-      printf "%-18s %-8s %9s %9s  %s -> %s%s\n", $2, $3, setup, held, $6, $7, estimate
-    }
-  ' "$out/hold.txt" "$out/setup.txt"
-  echo
-  if [ $clocks = propagated ]; then
-    printf "%-8s %6s %9s %9s %9s %9s   %s\n" group pins "min ns" "mean ns" "max ns" spread "(clock arrival at $slow, late)"
-    awk '$1 == "skew" && $3 != "none" { printf "%-8s %6d %9.3f %9.3f %9.3f %9.3f\n", $2, $3, $4, $5, $6, $6 - $4 }' "$out/setup.txt"
-    awk '$1 == "skew" && $3 != "none" { if (low == "" || $5 < low) low = $5; if (high == "" || $5 > high) high = $5 }
-      END { printf "spread of the group means: %.3f ns\n", high - low }' "$out/setup.txt"
-  else
-    echo "clock arrival: not measured, the top has no clock tree yet"
+  if has_mode func; then
+    echo
+    printf "%-18s %-8s %9s %9s  %s\n" path lane "setup ns" "hold ns" "worst setup path"
+    awk '
+      FNR == NR && $1 == "path" { hold[$2 " " $3] = $4; hold_estimate[$2 " " $3] = $5; next }
+      $1 == "path" {
+        key = $2 " " $3
+        estimate = ($5 == 1 || hold_estimate[key] == 1) ? " (estimate)" : ""
+        setup = ($4 == "none") ? "none" : sprintf("%.3f", $4)
+        held = (!(key in hold) || hold[key] == "none") ? "none" : sprintf("%.3f", hold[key])
+        printf "%-18s %-8s %9s %9s  %s -> %s%s\n", $2, $3, setup, held, $6, $7, estimate
+      }
+    ' "$out/hold.txt" "$out/setup.txt"
+    echo
+    if [ $clocks = propagated ]; then
+      printf "%-8s %6s %9s %9s %9s %9s   %s\n" group pins "min ns" "mean ns" "max ns" spread "(clock arrival at $slow, late)"
+      awk '$1 == "skew" && $3 != "none" { printf "%-8s %6d %9.3f %9.3f %9.3f %9.3f\n", $2, $3, $4, $5, $6, $6 - $4 }' "$out/setup.txt"
+      awk '$1 == "skew" && $3 != "none" { if (low == "" || $5 < low) low = $5; if (high == "" || $5 > high) high = $5 }
+        END { printf "spread of the group means: %.3f ns\n", high - low }' "$out/setup.txt"
+    else
+      echo "clock arrival: not measured, the top has no clock tree yet"
+    fi
   fi
+
+  for mode in $modes; do
+    [ $mode != func ] || continue
+    read -r mode_period mode_setup mode_hold mode_input mode_output <<< "${mode_limits[$mode]}"
+    echo
+    echo "$mode mode"
+    echo "limits: clk and pclk $mode_period ns, uncertainty $mode_setup ns setup and $mode_hold ns hold," \
+      "tester ports ${mode_input#*,} ns in and ${mode_output#*,} ns out"
+    for check in setup hold; do
+      corner=$slow
+      [ $check = setup ] || corner=$fast
+      awk -v corner=$corner '$1 == "reference" { line = line sprintf(", %s %s", $2, $3) }
+        END { print "tester ports at " corner " referred to" substr(line, 2) }' "$out/${mode}_$check.txt"
+    done
+    echo
+    printf "%-8s %-9s %8s %6s %5s %5s  %-9s %6s %5s\n" lane scan_en enables held tied "" test_mode loads held
+    awk '
+      $1 == "case" && $3 == "scan_en" { scan[$2] = sprintf("%-9s %8d %6d %5d", $4, $6, $8, $10); order[++lanes] = $2 }
+      $1 == "case" && $3 == "test_mode" { test[$2] = sprintf("%-9s %6d %5d", $4, $6, $8) }
+      END { for (n = 1; n <= lanes; n++) printf "%-8s %s %5s  %s\n", order[n], scan[order[n]], "", test[order[n]] }
+    ' "$out/${mode}_setup.txt"
+    echo
+    printf "%-8s %-22s %9s %9s  %s\n" chain pin "setup ns" "hold ns" "setup path, and the hold path where it differs"
+    awk '
+      FNR == NR && $1 == "scan" { hold[$3] = $4; hold_path[$3] = $5 " -> " $6; next }
+      $1 == "scan" {
+        path = $5 " -> " $6
+        other = ($3 in hold_path && hold_path[$3] != path) ? "; hold " hold_path[$3] : ""
+        held = ($3 in hold) ? sprintf("%.3f", hold[$3]) : "none"
+        printf "%-8s %-22s %9.3f %9s  %s%s\n", "scan_" $2, $3, $4, held, path, other
+      }
+    ' "$out/${mode}_hold.txt" "$out/${mode}_setup.txt"
+    echo
+    for check in setup hold; do
+      awk -v check=$check '$1 == "worst" {
+        printf "worst %-5s %9.3f  %s -> %s%s\n", check, $2, $4, $5, ($3 == 1) ? " (estimate)" : ""
+      }' "$out/${mode}_$check.txt"
+    done
+  done
+
+  echo
+  echo "partition pins: $pin_count lines per session in $pins"
+  for name in "${sessions[@]}"; do
+    awk -v label="${name/_/ }" '$1 == "pin" && $6 != "none" && (pin == "" || $6 < worst) { worst = $6; pin = $5 }
+      END {
+        if (pin == "") printf "worst pin, %-14s %9s\n", label ":", "none"
+        else printf "worst pin, %-14s %9.3f  %s\n", label ":", worst, pin
+      }' "$out/$name.txt"
+  done
 } > "$report"
 cat "$report"
 
 # VERDICT
 # Every group must have a path at both corners with no negative slack, and the clock arrival must have
-# been measured in every group.
-failures=$(awk '
-  $1 == "path" && $4 == "none" { print "FAIL " FILENAME ": no " $2 " path in " $3 }
-  $1 == "path" && $4 != "none" && $4 < 0 { printf "FAIL %s: %s in %s at %.3f ns, %s -> %s\n", FILENAME, $2, $3, $4, $6, $7 }
-  $1 == "skew" && $3 == "none" { print "FAIL " FILENAME ": no clock pins in group " $2 }
-' "$out/setup.txt" "$out/hold.txt" | sed -e "s|$out/setup.txt|setup|" -e "s|$out/hold.txt|hold|")
-[ $clocks = propagated ] || failures="${failures:+$failures
+# been measured in every group. In the test modes, every chain and every path through a lane pin must be met.
+failures=""
+if has_mode func; then
+  failures=$(awk '
+    $1 == "path" && $4 == "none" { print "FAIL " FILENAME ": no " $2 " path in " $3 }
+    $1 == "path" && $4 != "none" && $4 < 0 { printf "FAIL %s: %s in %s at %.3f ns, %s -> %s\n", FILENAME, $2, $3, $4, $6, $7 }
+    $1 == "skew" && $3 == "none" { print "FAIL " FILENAME ": no clock pins in group " $2 }
+  ' "$out/setup.txt" "$out/hold.txt" | sed -e "s|$out/setup.txt|setup|" -e "s|$out/hold.txt|hold|")
+  [ $clocks = propagated ] || failures="${failures:+$failures
 }FAIL clock arrival not measured with ideal clocks"
+fi
+for name in "${sessions[@]}"; do
+  [[ $name == *_* ]] || continue
+  missed=$(awk -v label="${name/_/ }" '
+    $1 == "scan" && $4 < 0 { printf "FAIL %s: %s at %.3f ns, %s -> %s\n", label, $3, $4, $5, $6 }
+    $1 == "pin" && $6 != "none" && $6 < 0 && $5 !~ /\/scan_(in|out)\[/ {
+      count++
+      if (worst == "" || $6 < worst) { worst = $6; pin = $5 }
+    }
+    END {
+      if (count) printf "FAIL %s: %d lane pins with negative slack, worst %s at %.3f ns\n", label, count, pin, worst
+    }
+  ' "$out/$name.txt")
+  [ -z "$missed" ] || failures="${failures:+$failures
+}$missed"
+
+  # A worst path below every lane pin's slack crosses no lane pin, so it is the top's or the lane's own
+  # path, which that level's sign-off judges against its own reference register.
+  awk -v label="${name/_/ }" '
+    $1 == "pin" && $6 != "none" && (lowest == "" || $6 < lowest) { lowest = $6 }
+    $1 == "worst" { design = $2; path = $4 " -> " $5 }
+    END {
+      if (design < 0 && (lowest == "" || design < lowest - 0.0005))
+        printf "NOTE %s: worst path of the design at %.3f ns crosses no lane pin, %s\n", label, design, path
+    }
+  ' "$out/$name.txt"
+done
 if [ -n "$failures" ]; then
   echo "$failures"
   echo "flat_timing: $(echo "$failures" | wc -l) failures"
