@@ -53,6 +53,23 @@ flat-timing:
 flat-timing-fault:
 	BUILD=$(BUILD) scripts/flat_timing.sh --parasitics $(FLAT_PARASITICS) --fault --out $(CHECK_OUT)/flat_timing_fault
 
+# Both sides of every partition pin's budget, per lane and edge, at ss for setup and at ff for hold in every mode,
+# against the margins of the specification (Partition budgets). The flat figures come from make flat-timing.
+PARTITION_SETUP_MARGIN ?= 0.05
+PARTITION_HOLD_MARGIN ?= 0.02
+PARTITION_MARGINS = --setup-margin $(PARTITION_SETUP_MARGIN) --hold-margin $(PARTITION_HOLD_MARGIN)
+
+.PHONY: partition-budgets partition-budgets-fault
+
+partition-budgets:
+	BUILD=$(BUILD) scripts/partition_budgets.sh $(PARTITION_MARGINS) --flat $(CHECK_OUT)/flat_timing \
+	  --out $(CHECK_OUT)/partition_budgets
+
+# The check must fail on u_lane3/ro_valid with its budget raised 0.2 ns past the pin's slack.
+partition-budgets-fault:
+	BUILD=$(BUILD) scripts/partition_budgets.sh $(PARTITION_MARGINS) --flat $(CHECK_OUT)/flat_timing --fault \
+	  --out $(CHECK_OUT)/partition_budgets_fault
+
 targets:
 	BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/targets.tcl
 
@@ -170,6 +187,7 @@ signoff:
 	$(MAKE) -k --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
 	$(MAKE) -k --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
 	$(MAKE) -k --no-print-directory flat-timing-fault || status=1; \
+	$(MAKE) -k --no-print-directory partition-budgets partition-budgets-fault || status=1; \
 	$(MAKE) -k --no-print-directory targets targets-fault targets-spare-fault || status=1; \
 	$(MAKE) -k --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
 	$(MAKE) -k --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
