@@ -34,37 +34,37 @@ load_ff = 10.0
 [[timing.port]]
 name = ["ts_valid", "ts_zone", "ts_code"]
 modes = ["func"]
-input_ns = [-0.06, 10.0]
+input_ns = [0.0, 10.1]
 
 [[timing.port]]
 name = ["ts_ready"]
 modes = ["func"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 10.1]
 
 [[timing.port]]
 name = ["st_rd_data", "bin_rd_data"]
 modes = ["func"]
-input_ns = [-0.01, 1.45]
+input_ns = [0.0, 1.65]
 
 [[timing.port]]
 name = ["st_rd_en", "bin_rd_en"]
 modes = ["func"]
-output_ns = [-0.17, 2.7]
+output_ns = [-0.30, 2.7]
 
 [[timing.port]]
 name = ["st_rd_addr", "bin_rd_addr"]
 modes = ["func"]
-output_ns = [-0.20, 2.8]
+output_ns = [-0.26, 2.8]
 
 [[timing.port]]
 name = ["st_wr_*", "bin_wr_*"]
 modes = ["func"]
-output_ns = [-0.14, 3.0]
+output_ns = [-0.20, 3.0]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 5.1]
+input_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["ctl_*", "cfg_enable", "cfg_init_origin", "cfg_ambient_shift"]
@@ -79,12 +79,12 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["sts_*"]
 modes = ["func"]
-output_ns = [0.0, 10.6]
+output_ns = [-0.03, 10.6]
 
 [[timing.port]]
 name = ["ro_ready"]
 modes = ["func"]
-input_ns = [0.0, 5.1]
+input_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["ro_valid"]
@@ -94,12 +94,12 @@ output_ns = [0.0, 6.8]
 [[timing.port]]
 name = ["ro_data", "ro_last"]
 modes = ["func"]
-output_ns = [0.0, 5.2]
+output_ns = [-0.03, 5.2]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [-0.09, 4.5]
+input_ns = [-0.05, 4.5]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -109,7 +109,7 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["ts_valid", "ts_zone", "ts_code"]
 modes = ["shift", "capture"]
-input_ns = [-0.06, 26.3]
+input_ns = [0.0, 26.3]
 
 [[timing.port]]
 name = ["ts_ready"]
@@ -124,7 +124,7 @@ input_ns = [0.0, 29.5]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift", "capture"]
-input_ns = [-0.09, 29.5]
+input_ns = [-0.05, 29.5]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -134,22 +134,22 @@ output_ns = [0.0, 29.5]
 [[timing.port]]
 name = ["st_rd_data", "bin_rd_data"]
 modes = ["shift", "capture"]
-input_ns = [-0.01, 1.45]
+input_ns = [0.0, 1.65]
 
 [[timing.port]]
 name = ["st_rd_en", "bin_rd_en"]
 modes = ["shift", "capture"]
-output_ns = [-0.17, 2.7]
+output_ns = [-0.30, 2.7]
 
 [[timing.port]]
 name = ["st_rd_addr", "bin_rd_addr"]
 modes = ["shift", "capture"]
-output_ns = [-0.20, 2.8]
+output_ns = [-0.26, 2.8]
 
 [[timing.port]]
 name = ["st_wr_*", "bin_wr_*"]
 modes = ["shift", "capture"]
-output_ns = [-0.14, 3.0]
+output_ns = [-0.20, 3.0]
 
 [[timing.port]]
 name = ["ctl_*", "cfg_enable", "cfg_init_origin", "cfg_ambient_shift"]
@@ -159,7 +159,7 @@ input_ns = [0.0, 5.2]
 [[timing.port]]
 name = ["ro_ready"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 5.1]
+input_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["cfg_scale", "cfg_rebase_min"]
@@ -169,7 +169,7 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["sts_*"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 10.6]
+output_ns = [-0.03, 10.6]
 
 [[timing.port]]
 name = ["ro_valid"]
@@ -179,7 +179,7 @@ output_ns = [0.0, 6.8]
 [[timing.port]]
 name = ["ro_data", "ro_last"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 5.2]
+output_ns = [-0.03, 5.2]
 
 [[inserted]]
 hold = { scan_en = 0 }

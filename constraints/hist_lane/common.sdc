@@ -54,38 +54,36 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # TIMESTAMP LINK
-# The -min budget lets the top's data reach the pin 0.06 ns before the mean clock, since its port buffers are
-# that fast at ff, and the partition holds its own side with delay on these inputs.
 set timestamp_in [get_ports {ts_valid ts_zone[*] ts_code[*]}]
 set timestamp_out [get_ports ts_ready]
 if {$mode eq "func"} {
-    set timestamp_ns 10.0
+    set timestamp_ns 10.1
 } else {
     set timestamp_ns 26.3
 }
 set_input_delay {*}$outside -max $timestamp_ns $timestamp_in
-set_input_delay {*}$outside -min -0.06 $timestamp_in
+set_input_delay {*}$outside -min 0.0 $timestamp_in
 set_output_delay {*}$outside -max $timestamp_ns $timestamp_out
 set_output_delay {*}$outside -min 0.0 $timestamp_out
 
 # MEMORY READ PORTS
 # The negative -min budgets on the memory ports give the top's short paths into the collars and the SRAM pins
 # their hold margin at ff, where the partition has delay to spare.
-set_input_delay {*}$outside -max 1.45 [get_ports {st_rd_data[*] bin_rd_data[*]}]
-set_input_delay {*}$outside -min -0.01 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+set_input_delay {*}$outside -max 1.65 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {st_rd_data[*] bin_rd_data[*]}]
 set_output_delay {*}$outside -max 2.7 [get_ports {st_rd_en bin_rd_en}]
-set_output_delay {*}$outside -min -0.17 [get_ports {st_rd_en bin_rd_en}]
+set_output_delay {*}$outside -min -0.30 [get_ports {st_rd_en bin_rd_en}]
 set_output_delay {*}$outside -max 2.8 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
-set_output_delay {*}$outside -min -0.20 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
+set_output_delay {*}$outside -min -0.26 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
 
 # MEMORY WRITE PORTS
 set_output_delay {*}$outside -max 3.0 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
-set_output_delay {*}$outside -min -0.14 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
+set_output_delay {*}$outside -min -0.20 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
 
 # RESET
 # In the test modes the top's reset synchronizer passes its pin straight through, so the tester's timing applies.
 if {$mode eq "func"} {
-    set reset_ns 5.1
+    set reset_ns 5.2
 } else {
     set reset_ns 29.5
 }
@@ -103,15 +101,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports {cfg_scale[*] cfg_rebase_min[*]}
 # The status flags leave from registers, and the top takes most of the period for the sequencer's decision and
 # the lane_start registers up to 2.3 mm away.
 set_output_delay {*}$outside -max 10.6 [get_ports sts_*]
-set_output_delay {*}$outside -min 0.0 [get_ports sts_*]
+set_output_delay {*}$outside -min -0.03 [get_ports sts_*]
 
 # READOUT
-set_input_delay {*}$outside -max 5.1 [get_ports ro_ready]
+set_input_delay {*}$outside -max 5.2 [get_ports ro_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports ro_ready]
 set_output_delay {*}$outside -max 6.8 [get_ports ro_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports ro_valid]
 set_output_delay {*}$outside -max 5.2 [get_ports {ro_data[*] ro_last}]
-set_output_delay {*}$outside -min 0.0 [get_ports {ro_data[*] ro_last}]
+set_output_delay {*}$outside -min -0.03 [get_ports {ro_data[*] ro_last}]
 
 # SCAN
 # The scan pins carry nothing in the functional mode, and their paths across both levels are timed in the shift
@@ -122,6 +120,6 @@ if {$mode eq "func"} {
     set scan_ns 29.5
 }
 set_input_delay {*}$outside -max $scan_ns [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -0.09 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.05 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_ns [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

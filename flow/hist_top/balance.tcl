@@ -22,6 +22,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # plus the view's insertion delay) see the clock with the mean of the top's registers. This runs as a stage of
 # its own, because repair after these edits in one session stopped on an inconsistent parasitics state
 # (EST-0104), even after a new global route.
+# On the final extraction of release 1.1 the partitions' registers still saw the clock 0.28 ns (without
+# derates) ahead of the mean of the top's registers, after this stage had put them within 0.1 ns of it on
+# global-route parasitics. The inputs of the partitions paid for that in their budgets, so each partition is
+# aimed that much after the top's mean.
+set partition_lag 0.28
 pin_access
 set balance [open $reports/balance.rpt w]
 for {set round 1} {$round <= 4} {incr round} {
@@ -34,8 +39,9 @@ for {set round 1} {$round <= 4} {incr round} {
         set lane [get_full_name [get_cells -of_objects $pin]]
         set arrival [expr {[get_property $pin arrival_max_rise] + [dict get $lane_insertion ss]}]
         puts $balance [format "round %d  %-8s registers at %.3f ns" $round $lane $arrival]
-        if {[delay_cell_for [expr {$top_mean - $arrival}]] ne ""} {
-            dict set lags $lane [expr {$top_mean - $arrival}]
+        set lag [expr {$top_mean + $partition_lag - $arrival}]
+        if {[delay_cell_for $lag] ne ""} {
+            dict set lags $lane $lag
         }
     }
     if {[dict size $lags] == 0} break
