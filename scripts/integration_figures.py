@@ -189,40 +189,15 @@ def port_tables(records):
     return lines
 
 
-def edge_tables(records):
-    rows = []
-    groups = [fields[5] for fields in pick(records, "port", level="hist_lane", mode="func", corner="ss_100C_1v60")]
-    for group in groups:
-        row = [group]
-        for mode in MODES:
-            for corner, check in CHECKS.items():
-                boundary = float(one(records, "boundary", lambda fields: fields[4] == group,
-                                     f"budget time of {group} in {mode} at {corner}",
-                                     level="hist_lane", mode=mode, corner=corner)[5])
-                worst = None
-                for lane in LANES:
-                    clock = one(records, "lane_clock", lambda fields: fields[4] == lane,
-                                f"{lane} clock pin in {mode} at {corner}", level="hist_top", mode=mode, corner=corner)
-                    early, late = float(clock[5]), float(clock[6])
-                    fields = one(records, "edge", lambda fields: fields[4] == lane and fields[5] == group,
-                                 f"{lane} {group} in {mode} at {corner}", level="hist_top", mode=mode, corner=corner)
-                    if fields[7] == "none":
-                        continue
-                    value = float(fields[7])
-                    direction = fields[6]
-                    if check == "setup":
-                        slack = early + boundary + value if direction == "in" else value - (late + boundary)
-                    else:
-                        slack = value - (late + boundary) if direction == "in" else value + early + boundary
-                    if worst is None or slack < worst[0]:
-                        worst = (slack, fields[8].strip("{}"))
-                row.append("none" if worst is None else f"{ns(worst[0])} {worst[1]}")
-        rows.append(tuple(row))
-    header = ["group"] + [f"{mode} {check}" for mode in MODES for check in CHECKS.values()]
-    return table("Top side of the partition budgets: hist_top paths to and from the partition pins",
-                 "worst of the four partitions, with the derates; the budget puts the pin's data at the "
-                 "partition's clk pin arrival plus the time that the partition's own SDC gives it (latest input "
-                 "arrival or output required time, from its clock port)", header, rows)
+def budget_tables(build, problems):
+    # Both sides of every partition pin come from the budget check (make partition-budgets), which times them
+    # per lane and edge with each pin's real slew and load; its class summaries are carried over as they are.
+    path = build / "partition_budgets" / "budgets.txt"
+    if not path.is_file() or path.stat().st_size == 0:
+        problems.append(f"no partition budget figures {path}, run make partition-budgets first")
+        return []
+    return ["", "Partition budgets, both sides per lane (from make partition-budgets, " + str(path.resolve()) + ")", ""] + \
+        path.read_text().rstrip("\n").splitlines()
 
 
 def crossing_tables(records):
@@ -320,11 +295,11 @@ def main():
             clock_lines, _ = clock_tables(records)
             lines += clock_lines
             lines += port_tables(records)
-            lines += edge_tables(records)
             lines += crossing_tables(records)
             lines += cell_tables(records)
     except Missing as error:
         problems.append(str(error))
+    lines += budget_tables(args.build, problems)
     lines += supply_tables(args.build, problems)
 
     if problems:

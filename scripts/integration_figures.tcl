@@ -115,15 +115,15 @@ set lane_groups {
     timestamp_in in {ts_valid ts_zone[*] ts_code[*]}
     timestamp_out out {ts_ready}
     read_data in {st_rd_data[*] bin_rd_data[*]}
-    read_near out {st_rd_en st_rd_addr[0] bin_rd_en bin_rd_addr[0] bin_rd_addr[1]}
-    read_mid out {st_rd_addr[1] st_rd_addr[2] st_rd_addr[3] bin_rd_addr[2] bin_rd_addr[3] bin_rd_addr[4]
-        bin_rd_addr[5] bin_rd_addr[6]}
-    read_far out {st_rd_addr[4] st_rd_addr[5] st_rd_addr[6] st_rd_addr[7] bin_rd_addr[7] bin_rd_addr[8]}
+    read_enable out {st_rd_en bin_rd_en}
+    read_address out {st_rd_addr[*] bin_rd_addr[*]}
     write out {st_wr_* bin_wr_*}
-    control_in in {cfg_* ctl_*}
+    configuration_in in {cfg_scale[*] cfg_rebase_min[*]}
+    command_in in {ctl_* cfg_enable cfg_init_origin[*] cfg_ambient_shift[*]}
     status_out out {sts_*}
     readout_in in {ro_ready}
-    readout_out out {ro_valid ro_data[*] ro_last}
+    readout_valid out {ro_valid}
+    readout_data out {ro_data[*] ro_last}
     reset_in in {rst_n}
     scan_in in {scan_in[*]}
     scan_out out {scan_out[*]}
@@ -144,41 +144,12 @@ if {$level eq "hist_top"} {
 } else {
     set port_groups $lane_groups
 }
-# Where the budget puts the pin's data in the partition's own time, from its clock port: the latest (setup) or
-# earliest (hold) arrival that the SDC gives an input, and the required time of an output. The top side of the
-# budget is then measured against it at the top.
-proc boundary {name direction ports} {
-    set times {}
-    foreach port $ports {
-        set pin [sta::get_port_pin $port]
-        foreach edge {rise fall} {
-            set arrival [get_property $pin arrival_${::delay}_$edge]
-            if {$arrival eq "" || abs($arrival) > 1e6} continue
-            if {$direction eq "in"} {
-                lappend times $arrival
-                continue
-            }
-            set slack [get_property $pin slack_${::delay}_$edge]
-            if {$slack eq "" || abs($slack) > 1e6} continue
-            lappend times [expr {$::delay eq "max" ? $arrival + $slack : $arrival - $slack}]
-        }
-    }
-    if {[llength $times] == 0} {
-        cannot_run "no budget times for group $name"
-    }
-    set pick [expr {$::delay eq "max" ? "min" : "max"}]
-    puts $::results [format "boundary %s %s %s %s %.4f" $::mode $::corner $::check $name [tcl::mathfunc::$pick {*}$times]]
-}
-
 set claimed {}
 if {$check ne ""} {
     foreach {name direction patterns} $port_groups {
         set ports [get_ports -quiet $patterns]
         lappend claimed {*}[lmap port $ports {get_full_name $port}]
         group_slack port $name $direction $ports
-        if {$level eq "hist_lane"} {
-            boundary $name $direction $ports
-        }
     }
 }
 
@@ -244,60 +215,6 @@ if {$level eq "hist_top" && $mode eq "func" && $corner eq "ss_100C_1v60"} {
     }
     dict for {key count} $counts {
         puts $results "cells $key $count"
-    }
-}
-
-# PARTITION PINS, TOP SIDE
-# For each group of partition pins the session gives the worst arrival at the pin, and for outputs the worst
-# path slack beyond the pin plus that arrival, so that the budget can be applied against the partition's mean
-# register clock, which only the partition's own session knows.
-if {$level eq "hist_top" && $check ne ""} {
-    foreach lane $lanes {
-        puts $results [format "lane_clock %s %s %s %s %.4f %.4f" $mode $corner $check $lane \
-            [get_property [get_pins $lane/clk] arrival_min_rise] [get_property [get_pins $lane/clk] arrival_max_rise]]
-        foreach {name direction patterns} $lane_groups {
-            set pins [get_pins -quiet [lmap pattern $patterns {string cat $lane/ $pattern}]]
-            if {[llength $pins] == 0} {
-                cannot_run "$lane has no pins $patterns"
-            }
-            set worst ""
-            foreach pin $pins {
-                if {$direction eq "in"} {
-                    # The top drives the pin, so only its arrival counts.
-                    foreach edge {rise fall} {
-                        set time [get_property $pin arrival_${delay}_$edge]
-                        if {$time eq "" || $time eq "INF" || $time eq "-INF" || abs($time) > 1e6} continue
-                        set value [expr {$delay eq "max" ? -$time : $time}]
-                        if {$worst eq "" || $value < [lindex $worst 0]} {
-                            set worst [list $value [get_full_name $pin]]
-                        }
-                    }
-                } else {
-                    set end [worst_end -through $pin]
-                    if {$end eq ""} continue
-                    set at ""
-                    foreach point [get_property $end points] {
-                        if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
-                            set at [get_property $point arrival]
-                        }
-                    }
-                    if {$at eq ""} {
-                        cannot_run "the worst path through [get_full_name $pin] does not list the pin"
-                    }
-                    set slack [get_property $end slack]
-                    set value [expr {$delay eq "max" ? $slack + $at : $slack - $at}]
-                    if {$worst eq "" || $value < [lindex $worst 0]} {
-                        set worst [list $value [get_full_name $pin] [get_full_name [get_property $end endpoint]]]
-                    }
-                }
-            }
-            if {$worst eq ""} {
-                puts $results "edge $mode $corner $check $lane $name $direction none"
-                continue
-            }
-            puts $results [format "edge %s %s %s %s %s %s %.4f %s" $mode $corner $check $lane $name $direction \
-                [lindex $worst 0] [lrange $worst 1 end]]
-        }
     }
 }
 
