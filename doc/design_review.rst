@@ -3,7 +3,8 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below came with a failing case worked through the plan, and the
 plan was changed as stated. Rows whose id starts with P come from the review
-of the plan for release 1.1. The last column names the test or run that
+of the plan for release 1.1, and rows whose id starts with Q from the review of
+the plan for release 2.0. The last column names the test or run that
 covers the finding and its state at the commit that this file belongs to.
 
 .. list-table::
@@ -331,3 +332,72 @@ covers the finding and its state at the commit that this file belongs to.
      - No own comparison. The first metal-only change is judged by
        ``[frozen]`` from release 1.1's final database.
      - that change's whole run; none yet
+   * - Q1
+     - Moving a group's budget moves its top side and its partition side by
+       the same amount in opposite directions, so both keep a margin m only if
+       the worst top side plus the worst partition side is at least 2m.
+       Release 1.1 gives -0.582 ns for the read enables and -0.229 ns for
+       readout out at ss, and +0.027 ns (timestamp inputs) and +0.017 ns
+       (``scan_in``) of hold at ff.
+     - high
+     - The specification states m (0.05 ns of setup at ss, 0.02 ns of hold at
+       ff, on each side) and checks top + partition against 2m per group
+       before the budgets are written (Partition budgets). The read enables
+       are split from the address bits and ``ro_valid`` from ``ro_data``; the
+       enables' partition path is tightened, and the hold shortfalls move into
+       the partition by negative ``-min`` budgets.
+     - ``make partition-budgets`` on the release 2.0 build, every pin on
+       both sides at ss and ff in every mode
+   * - Q2
+     - A copy of all 47 configuration bits in each ``lane_start`` is 188 scan
+       flops, 4,900 to 5,900 um2 against the 6,600 um2 of room below 45%,
+       of which a quarter is kept for repair, and would fill each
+       ``lane_start`` fence to 99%.
+     - high
+     - No copies. The configuration registers and their four clock gates are
+       fenced as one bank in the first rows above the partition row, halfway
+       between the ``cfg_*`` pins of ``u_lane0`` and ``u_lane3``. It adds no
+       cell, so it costs no area, and configuration takes effect as before.
+     - the top's place stage on release 1.1's partition (worst ``cfg_*``
+       arrival at a lane pin 3.22 ns against 4.64 ns); the configuration
+       groups in ``make partition-budgets`` and ``make targets`` (flat
+       utilization) on the release 2.0 build
+   * - Q3
+     - The partition's view is written from its functional SDC, which holds
+       scan enable low, and flat timing ran in the functional mode only, so
+       no run timed the top's ``scan_in`` through ``u_laneN/scan_in`` to the
+       first chain flop in shift at ff. Its two sides summed to +0.017 ns.
+     - high
+     - Flat timing runs in the shift and capture modes at ss and ff and times
+       the scan-in and scan-out path of every partition chain. The scan pins'
+       functional delays are kept only to constrain the ports, and the budget
+       check leaves them out in that mode with this reason.
+     - ``make flat-timing`` and ``make flat-timing-fault`` (25 ns into
+       ``u_lane1/scan_in[2]`` fails that chain alone); on release 1.1 every
+       chain met, scan-in hold at least +0.117 ns at ff
+   * - Q4
+     - The figure script's top side of an output was R_pin - (late + B) and
+       its partition side B - A_own, so their sum is the flat slack less the
+       partition's extra delay under its real load and slew. The worst pins of
+       a group also differ: +0.170 ns on ``cfg_rebase_min[6]`` and -1.151 ns
+       on ``cfg_ambient_shift[2]`` sum to -0.981 ns, while every flat path
+       through a partition pin had at least +0.171 ns.
+     - medium
+     - Both sides are measured per pin, per lane and per edge, the partition
+       side with each pin's real slew and load from the top's final database,
+       and the sum is compared with the flat slack through the pin, with no
+       clock offset term.
+     - the per-pin table of ``make partition-budgets`` on the release 2.0
+       build
+   * - Q5
+     - Busy flags registered at the top would make ``REBASE_CYCLES`` count one
+       cycle past the last lane's end and keep the sequencer out of idle for
+       up to 10 cycles after a zone load instead of 9.
+     - medium
+     - The flags are not registered at the top. They already leave the
+       partition from registers, so the status budget gives the top the
+       10.18 ns that its sequencer and ``lane_start`` path took, and the
+       published cycle counts stay as they are.
+     - bench runs ``test=rebase`` and ``test=directed`` (962 and 1,040
+       rebase cycles, unchanged) and ``test=origins``, whose zone loads
+       follow each other in back-to-back APB transfers

@@ -344,8 +344,10 @@ leaves. The final database holds:
   partition's pin early by the partition's insertion delay (the
   ``max_clock_tree_path`` of its view), and the balance stage puts delay
   cells (``clk_lane_delay_*``) ahead of the feeders on global-route
-  parasitics until the partition's registers see the clock with the mean of
-  the top's registers (``build/hist_top/reports/balance.rpt``);
+  parasitics until the partition's registers see the clock 0.28 ns after the
+  mean of the top's registers (``build/hist_top/reports/balance.rpt``). On the
+  final extraction of release 1.1, balanced to the mean itself, they saw it
+  0.28 ns early, which every partition input paid for;
 - a ``clkbuf_8`` for each SRAM clock pin, beside the driver of the nearest
   leaf net of ungated flops;
 - ``clkbuf_8`` cells (``clock_split_*``) that split leaf nets with too much

@@ -1122,18 +1122,24 @@ that the top's data may reach an input, or, for an output, how long after the
 clock the lane must hold it.
 
 Release 2.0 derives the budgets from the measured layout of release 1.1.
-Both sides of every budget were measured per pin, per lane and per edge:
+Both sides of every budget were measured per pin, per lane and per edge
+(``make partition-budgets``):
 
 - the top side is the top's own timing up to the pin (input) or beyond it
-  (output), against the point in time that the lane's SDC gives the pin;
-- the partition side is the lane's slack against its SDC.
+  (output), against the point in time that the lane's SDC gives the pin,
+  placed at the lane's clock pin arrival at the top;
+- the partition side is the lane's slack against its SDC, timed for each lane
+  instance with the real slew and load of each pin and the real slew at its
+  clock pin, all taken from the top's final database.
 
 The two sides of one pin add up to the slack of the whole path in flat
-timing, apart from the clock reconvergence pessimism that flat timing
-removes and the lane's delay under its real slew and load. An early
-measurement that took each side at its own worst edge was up to 0.7 ns
-pessimistic on ``bin_rd_en``, whose worst top path starts on the falling
-edge and whose worst lane path ends on the rising one.
+timing, apart from the clock reconvergence pessimism that flat timing removes.
+The figure script of release 1.1 drove the lane's clock pin from a ``buf_4``,
+which put 0.485 ns at ss (0.149 ns at ff) into the lane's insertion delay and
+made the top side of every input look that much better and of every output
+that much worse. Taking each side at its own worst edge was also up to 0.6 ns
+pessimistic on ``bin_rd_en``, whose worst top path starts on the falling edge
+and whose worst lane path ends on the rising one.
 
 Each side must keep a margin m of 0.05 ns of setup at ss and 0.02 ns of hold
 at ff. The setup margin equals the margin of the lane's own setup repair, so
@@ -1142,11 +1148,9 @@ amount in opposite directions, so a group of pins can share a budget only if
 its worst top side plus its worst partition side is at least 2m. A group that
 fails this is split, or its cause is fixed in the layout.
 
-The table gives the budgets and what release 1.1 spent on each side at ss
-(top spend = budget - top side, from the release 1.1 figures against the
-old budgets). The lane spend is its path from the register clock or to it;
-"total" is the worst sum of top side and partition side on one pin at the new
-budget.
+The table gives what release 1.1 spent on each side at ss (top spend = budget
+- top side, lane spend = 12.933 ns - budget - partition side, each the worst
+pin of the group) and the new budgets.
 
 .. list-table::
    :header-rows: 1
@@ -1156,130 +1160,130 @@ budget.
      - ``-min``
      - top spend in 1.1
      - lane spend in 1.1
-     - total
    * - ``ts_valid``, ``ts_zone``, ``ts_code`` in
-     - 10.0 ns
-     - -0.06 ns
-     - 9.873 ns (``u_lane0/ts_zone[1]``)
-     - 2.688 ns (``ts_valid``)
-     - +0.854 ns
-   * - ``ts_ready`` out
-     - 10.0 ns
+     - 10.1 ns
      - 0.0 ns
-     - 9.514 ns
-     - 1.248 ns
-     - +2.217 ns
+     - 10.358 ns (``u_lane0/ts_zone[1]``)
+     - 2.784 ns (``ts_valid``)
+   * - ``ts_ready`` out
+     - 10.1 ns
+     - 0.0 ns
+     - 9.029 ns
+     - 1.617 ns
    * - ``st_rd_data``, ``bin_rd_data`` in
-     - 1.45 ns
-     - -0.01 ns
-     - 1.342 ns (``u_lane0/st_rd_data[15]``)
-     - 9.635 ns
-     - +2.450 ns
+     - 1.65 ns
+     - 0.0 ns
+     - 1.827 ns (``u_lane0/st_rd_data[15]``)
+     - 11.739 ns (``st_rd_data[1]``)
    * - ``st_rd_en``, ``bin_rd_en`` out
      - 2.7 ns
-     - -0.17 ns
-     - 2.556 ns (``u_lane0/st_rd_en``)
-     - 10.960 ns (``bin_rd_en``)
-     - +0.098 ns
+     - -0.30 ns
+     - 2.070 ns (``u_lane0/st_rd_en``)
+     - 10.978 ns (``bin_rd_en``)
    * - ``st_rd_addr``, ``bin_rd_addr`` out
      - 2.8 ns
-     - -0.20 ns
-     - 2.635 ns (``u_lane0/st_rd_addr[5]``)
-     - 7.289 ns (``st_rd_addr[0]``)
-     - +3.323 ns
+     - -0.26 ns
+     - 2.149 ns (``u_lane0/st_rd_addr[5]``)
+     - 7.275 ns
    * - ``st_wr_*``, ``bin_wr_*`` out
      - 3.0 ns
-     - -0.14 ns
-     - 2.769 ns (``u_lane3/st_wr_data[28]``)
-     - 7.942 ns
-     - +2.798 ns
+     - -0.20 ns
+     - 2.283 ns (``u_lane3/st_wr_data[28]``)
+     - 7.956 ns
    * - ``rst_n`` in
-     - 5.1 ns
+     - 5.2 ns
      - 0.0 ns
-     - 4.872 ns
-     - 5.231 ns
-     - +2.829 ns
+     - 5.358 ns
+     - 5.387 ns
    * - ``ctl_*``, ``cfg_enable``, ``cfg_init_origin``, ``cfg_ambient_shift`` in
      - 5.2 ns
      - 0.0 ns
-     - 5.651 ns (``u_lane3/cfg_ambient_shift[2]``)
-     - 6.158 ns (``ctl_hold``)
-     - +1.883 ns
+     - 6.137 ns (``u_lane3/cfg_ambient_shift[2]``)
+     - 6.192 ns (``ctl_hold``)
    * - ``cfg_scale``, ``cfg_rebase_min`` in
      - 4.5 ns
      - 0.0 ns
-     - 4.399 ns
-     - 8.263 ns (``cfg_rebase_min[6]``)
-     - +0.498 ns
+     - 4.885 ns (``u_lane3/cfg_rebase_min[15]``)
+     - 8.237 ns (``cfg_rebase_min[8]``)
    * - ``sts_*`` out
      - 10.6 ns
-     - 0.0 ns
-     - 10.184 ns (``u_lane3/sts_rebase_busy``)
-     - 1.680 ns
-     - +1.106 ns
+     - -0.03 ns
+     - 9.698 ns (``u_lane3/sts_rebase_busy``)
+     - 2.058 ns
    * - ``ro_ready`` in
-     - 5.1 ns
+     - 5.2 ns
      - 0.0 ns
-     - 4.868 ns
-     - 3.288 ns
-     - +4.841 ns
+     - 5.354 ns
+     - 3.485 ns
    * - ``ro_valid`` out
      - 6.8 ns
      - 0.0 ns
-     - 6.595 ns (``u_lane3/ro_valid``)
-     - 3.168 ns
-     - +3.672 ns
+     - 6.110 ns
+     - 3.523 ns
    * - ``ro_data``, ``ro_last`` out
      - 5.2 ns
-     - 0.0 ns
-     - 4.880 ns (``u_lane3/ro_data[30]``)
-     - 7.069 ns (``ro_data[7]``)
-     - +1.840 ns
+     - -0.03 ns
+     - 4.394 ns
+     - 7.685 ns (``ro_data[7]``)
    * - ``scan_in`` in, ``scan_out`` out
      - see below
-     - -0.09 ns (``scan_in``), 0.0 ns (``scan_out``)
-     - 
-     - 
-     - 
+     - -0.05 ns (``scan_in``), 0.0 ns (``scan_out``)
+     -
+     -
 
 The groups and the causes behind them:
 
+- The lanes' registers saw the clock 0.28 ns (without derates) before the
+  mean of the top's registers on the final extraction of release 1.1, although
+  the top's balance stage had put them within 0.1 ns of it on global-route
+  parasitics. Every path into a lane paid for it, the timestamps most: their
+  two sides added up to less than 2m. The balance stage now aims the lanes
+  0.28 ns after the top's mean (integration notes, Clocks), which is worth
+  that much to every input group and costs every output group the same. The
+  budgets above count on it, and the release 2.0 build measures it.
 - Release 1.1 gave every group that faces top logic 4.5 ns, derived from one
   top register 2.5 mm away. The status flags leave the lane from registers,
   but they feed the sequencer's next-state logic and then the ``lane_start``
-  registers up to 2.3 mm away in the same cycle, which took 10.184 ns. The
+  registers up to 2.3 mm away in the same cycle, which took 9.698 ns. The
   status budget now gives the top that path and leaves the lane 2.333 ns from
-  its registers to the pins (1.680 ns spent).
+  its registers to the pins (2.058 ns spent).
 - The configuration registers stood at the west end of the register file and
-  reached ``u_lane3`` through 2.3 mm and six buffers (5.651 ns). They are now
+  reached ``u_lane3`` through 2.3 mm and six buffers (6.137 ns). They are now
   fenced halfway between the ``cfg_*`` pins of ``u_lane0`` and ``u_lane3``
-  (Floorplan, Placement rules), about 1.15 mm from the farthest pin. No flop is added,
-  so the bank costs no area and configuration takes effect as before. At
-  placement the worst configuration arrival at a lane pin fell from 4.64 ns
-  to 3.22 ns. The command group and the configuration fields with short
-  lane paths get 5.2 ns, while ``cfg_scale`` and ``cfg_rebase_min``, whose
-  lane paths take up to 8.26 ns, keep 4.5 ns.
+  (Floorplan, Placement rules), about 1.15 mm from the farthest pin. No flop
+  is added, so the bank costs no area and configuration takes effect as
+  before. At placement the worst configuration arrival at a lane pin fell from
+  4.64 ns to 3.22 ns. The command group and the configuration fields with
+  short lane paths get 5.2 ns, while ``cfg_scale`` and ``cfg_rebase_min``,
+  whose lane paths take up to 8.24 ns, keep 4.5 ns.
 - The read enables failed the 2m test in release 1.1 as one group with the
-  low address bits (-0.582 ns). On one pin they add up to +0.098 ns at worst
-  (``u_lane0/bin_rd_en``). The lane spent 10.96 ns to ``bin_rd_en``, through
-  a chain of small gates from ``u_ambient``, because its old 0.7 ns budget left
-  1.27 ns unused. Its new budget of 2.7 ns makes the lane's repair take about
-  0.8 ns out of that chain. The read address bits, split from the enables,
-  take one budget.
+  low address bits. The lane spent 10.98 ns to ``bin_rd_en``, through a chain
+  of small gates from ``u_ambient``, because its old 0.7 ns budget left it
+  1.27 ns unused. Its budget of 2.7 ns makes the lane's repair take about
+  0.8 ns out of that chain, which the trial build of the lane did (+0.53 ns
+  against its SDC). The read address bits, split from the enables, take one
+  budget.
 - ``ro_valid`` is split from ``ro_data`` and ``ro_last``, since the merger
-  spends 6.595 ns after it and the lane only 3.168 ns before it, while
+  spends 6.110 ns after it and the lane only 3.523 ns before it, while
   ``ro_data`` has the long lane paths.
-- Hold: the top's short paths into the collars and the SRAM pins reached them
-  up to 0.172 ns early at ff (``u_lane3/bin_rd_addr[0]``), and the timestamp
-  and ``scan_in`` pins up to 0.063 ns early. The negative ``-min`` budgets move
-  that margin into the lane, which has delay to spare there, and which repairs
-  hold to its own margin of at least 0.05 ns. On the timestamp inputs that
-  delay must come out of the 0.372 ns of setup that the two sides keep
-  together, so the lane's hold repair may not use the three slowest delay
-  cells (``dlygate4sd2_1``, ``dlygate4sd3_1``, ``dlymetal6s6s_1``). With them,
-  the repair at the tree stage put a ``dlygate4sd3_1`` (1.17 ns at ss) behind
-  eleven timestamp inputs, and the lane missed setup on them by 0.045 ns
-  after routing. Without them the same repair left 0.29 ns.
+- Read data: the lane's A and W loops take up to 11.74 ns from ``st_rd_data``
+  with the pin's real slew of 1.02 ns, and the top up to 1.83 ns before it,
+  so the group rests on the later lane clock and on the lane's repair against
+  1.65 ns.
+- Hold: the top's short paths from the lane outputs into the collars and the
+  SRAM pins reached them up to 0.24 ns early at ff (``u_lane3/bin_rd_en``),
+  ``bin_rd_addr[0]`` and ``bin_wr_en`` close behind. The negative ``-min``
+  budgets move that margin into the lane, which holds these outputs 0.25 to
+  0.4 ns past the clock already. The timestamp and ``scan_in`` pins had
+  0.134 ns and 0.086 ns of top side, which the later lane clock reduces by
+  about 0.1 ns at ff, so ``scan_in`` keeps a -0.05 ns budget and the
+  timestamp inputs none.
+- A trial build of the lane with a -0.04 ns timestamp budget let hold repair at
+  the tree stage put a ``dlygate4sd3_1`` (1.17 ns at ss) behind eleven
+  timestamp inputs, and they missed setup by 0.045 ns after routing. The
+  lane's hold repair no longer uses the three slowest delay cells
+  (``dlygate4sd2_1``, ``dlygate4sd3_1``, ``dlymetal6s6s_1``), which left the
+  same inputs 0.29 ns at the tree stage instead of 0.01 ns.
 
 The scan pins carry nothing in the functional mode, and their whole paths are
 timed in the shift and capture modes by flat timing across both levels
