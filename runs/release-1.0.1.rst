@@ -1,12 +1,15 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is one ``make signoff`` at commit 2e465c8 on a clean clone with
-an empty build folder, then ``make handoff`` and ``signoff run --release`` at
-each level, each run to a folder of its own. Commit 2e465c8 is the flow of
-the closure run (commit 0f317ad) with the generator of the integration
-figure tables, which only ``make handoff`` runs. ``signoff`` was version
-1.6d.
+Release 1.0.1 is one ``make signoff`` at commit 2e465c8 (tag ``v1.0.1``) on a
+clean clone with an empty build folder, then ``make handoff`` and ``signoff
+run --release`` at each level, each run to a folder of its own. Commit
+2e465c8 is the flow of the closure run (commit 0f317ad) with the generator of
+the integration figure tables (``scripts/integration_figures.py`` and
+``scripts/integration_figures.tcl``), which only ``make handoff`` runs.
+``signoff`` was version 1.6d. The commit builds the top at 4 threads, as the
+closure run did, because the detailed router's result depends on the thread
+count.
 
 Times
 -----

@@ -1,10 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is one ``make signoff`` at commit 88af2c2 in a build folder that
-began empty: both levels from synthesis to GDS, the whole ``signoff`` run of
-each, and the project's own scripts, followed by ``make handoff`` and
-``signoff run --release`` at each level. Three preview builds of the top on
+Release 1.0 is one ``make signoff`` at commit 88af2c2 (tag ``v1.0``) in a
+build folder that began empty: both levels from synthesis to GDS, the whole
+``signoff`` run of each, and the project's own scripts, followed by ``make
+handoff`` and ``signoff run --release`` at each level. Both whole runs and
+both ``--release`` runs say SIGNOFF PASS, but flat utilization came out at
+45.010%, over the specification's 45%. Three preview builds of the top on
 release build 4's partition, top-6 to top-8, decided the changes that went
 into it.
 
@@ -118,8 +120,8 @@ are the APB bridge checker's compile options and fault verdict and ``-k`` on
 the own script lines of ``make signoff``, and ``make signoff`` was run again
 in the same folder. No flow input differs between the two commits, so the
 second make kept the stages that the first had built and ran everything
-else. Times are wall clock on this machine, with a preview build of the top
-(top-9) sharing it from the top's placement on.
+else in 4 h 01 min. Times are wall clock on this machine, with a preview
+build of the top (top-9) sharing it from the top's placement on.
 
 .. list-table::
    :header-rows: 1

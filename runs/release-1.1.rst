@@ -1,17 +1,41 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 7ac053b. One ``make signoff`` from an empty build
-folder on a clean clone of that commit gave SIGNOFF PASS for ``hist_lane``
-(27 checks) and ``hist_top`` (31 checks), and every own script
-passed, each fault target seeing its check fail. ``make handoff`` then wrote
-43 views, the spare-cell list among them, and ``signoff run
+Release 1.1 is commit 7ac053b (tag ``v1.1``). It prepares the base layers
+for metal-only changes and fixes the review findings on the signed-off
+layout of release 1.0.1. One ``make signoff`` from an empty build folder on a
+clean clone of that commit gave SIGNOFF PASS for ``hist_lane`` (27 checks)
+and ``hist_top`` (31 checks), and every own script passed, each fault target
+seeing its check fail. The make ran from 07:25 to 09:26 UTC (2 h 01 min) and
+exited with status 0, and ``signoff/pending`` is empty. ``make handoff`` then
+wrote 43 views, the spare-cell list among them, and ``signoff run
 --release`` passed at both levels (28 and 32 checks). ``signoff`` was
 version 1.6d. The partition was built at 8 threads (6 in its repair rounds)
-and the top at 8.
+and the top at 8. CI passed 13 of 13 steps in about 10 minutes, in an
+emulation with an empty ``HOME`` on a clean clone of commit 7ac053b.
 
 The routed top is ``runs/hist_top_route_1.1.png`` (written by the final
 stage, with supplies, met5 and physical cells hidden).
+
+Changes from release 1.0.1
+--------------------------
+
+- The bench's reset-edge cases, and the late-``live`` bridge as a sign-off
+  fault (review row P5).
+- ``REVISION`` at 0x02C from eight kept tie cells (review row R20).
+- Spare islands with their list in the hand-off, and a fence for each
+  ``lane_start`` beside its lane's command pins, where release 1.0.1 had no
+  region for them (review rows P1, P3 and R19).
+- Antenna prevention at the top's global route (1,890 repair diodes against
+  5,045).
+- SRAM inputs held to 0.5 ns, and the collar capture clock gates copied
+  across the SRAMs (review row P2).
+- The partition's clock rounds repair setup under 0.05 ns and strengthen a
+  leaf driver whose clock pins are slow. The top's SDC derates the partition
+  view's setup checks, as flat timing sees those paths.
+- The top's routed stages keep the wires of the nets that they do not
+  change, give the nets that they route again their old guides, and end with
+  a setup repair on the routed database's own extraction.
 
 Release build
 -------------

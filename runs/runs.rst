@@ -1,6 +1,146 @@
 Runs
 ====
 
+Releases
+--------
+
+Each release is one ``make signoff`` from an empty build folder, then ``make
+handoff`` and ``signoff run --release`` at each level. Times are wall clock
+on this machine, and the slack is the top's sign-off setup slack at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit and tag
+     - build date
+     - result
+     - top setup slack
+     - flat utilization
+     - build time
+     - run record
+   * - 1.0
+     - 88af2c2, ``v1.0``
+     - 2026-12-25
+     - ``hist_lane`` SIGNOFF PASS (27 checks), ``--release`` PASS (28);
+       ``hist_top`` SIGNOFF PASS (30), ``--release`` PASS (31); every own
+       script passes except the utilization row of ``make targets``
+     - +0.241 ns
+     - 45.010% (over the bound)
+     - 4 h 01 min, after 1 h 19 min at f8194e9 in the same folder
+     - "Release 1.0"
+   * - 1.0.1
+     - 2e465c8, ``v1.0.1``
+     - 2026-12-25
+     - ``hist_lane`` SIGNOFF PASS (27), ``--release`` PASS (28);
+       ``hist_top`` SIGNOFF PASS (30), ``--release`` PASS (31); every own
+       script passes
+     - +0.336 ns
+     - 44.970%
+     - 4 h 20 min
+     - "Release 1.0.1"
+   * - 1.1
+     - 7ac053b, ``v1.1``
+     - 2026-12-26
+     - ``hist_lane`` SIGNOFF PASS (27), ``--release`` PASS (28);
+       ``hist_top`` SIGNOFF PASS (31), ``--release`` PASS (32); every own
+       script passes
+     - +0.171 ns
+     - 44.889%
+     - 2 h 01 min
+     - "Release 1.1"
+   * - 2.0
+     -
+     -
+     - in progress
+     -
+     -
+     -
+     -
+
+A release is rebuilt by checking out its tag, pointing ``build/`` at an empty
+folder, and running ``make signoff`` and then ``make handoff``. The detailed
+router's result depends on the thread count, so each commit keeps the counts
+that its release was built with. The partition is built at 8 threads (6 in
+its repair rounds) in every release. The top is built at 4 threads in
+releases 1.0 and 1.0.1 and at 8 from release 1.1.
+
+Release 1.0 is the only one that misses a target of the specification, flat
+utilization. The closure run at commit 0f317ad (run record "Closure run")
+was the first ``make signoff`` to pass everything, and release 1.0.1 is its
+flow with the generator of the integration figure tables.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 7b73f6e, the RTL of release builds 1 and 2.
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test. The partition's RTL has not changed since. The
+top has five changes, each of them in the specification and, apart from the
+collar split, in a row of the design review:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - review row
+     - first release
+   * - The APB bridge presents a request under ``live``, a flop cleared by
+       ``clk_rst_n``, instead of under ``clk_rst_n`` itself.
+     - The reset net put 2.1 ns at the head of the top's longest path
+       (release build 3).
+     - R17
+     - 1.0 (commit 3c89eb7)
+   * - Both collars take their March C- sequencing from one module,
+       ``sram_collar_test``. ``make collar-equiv`` proves each collar equal
+       to its version before the change.
+     - The two collars held the same sequencing logic.
+     - none
+     - 1.0 (commit 3c89eb7)
+   * - A subframe or frame sync pulse wins over an APB command that reaches
+       the ``clk`` domain on the same edge, and the command is refused with
+       ``apb_pslverr``.
+     - A command in the idle state held back the start pulses, so the lanes'
+       ``ctl_readout`` waited for the command decode (release build 4,
+       -0.352 ns).
+     - R18
+     - 1.0 (commit bbb08a4)
+   * - Each lane takes its start pulses from its own ``lane_start`` beside
+       it, loaded from the sequencer's next state.
+     - The sequencer's decode drove 2.2 mm to the far lane (top-6,
+       -0.085 ns).
+     - R19
+     - 1.0 (commit 1a88acf)
+   * - ``REVISION`` (0x02C, 0x11 for 1.1) reads eight tie cells, which the
+       floorplan marks do-not-touch, and the floorplan stops unless it finds
+       all eight.
+     - A metal-only change must be able to give itself a new number.
+     - R20
+     - 1.1 (commit b5933b7)
+
+At freeze the design measured as follows (``make targets`` on the final
+databases of release build 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell area, flat
+     - 761,077 um2 (top 145,461 um2 and 4 x 153,904 um2 in the partitions)
+   * - SRAM area
+     - 1,901,004 um2 (four 512x32 and four 256x32 macros)
+   * - placed utilization, flat
+     - 44.8% of the 5,945,350 um2 core
+   * - outline at that utilization
+     - die 3,093.96 x 1,939.36 um, 6,000,278 um2 (core aspect ratio 1.60)
+   * - partition outline
+     - 720 x 361.76 um, 260,467 um2, 61.9% placed
+
+Run table
+---------
+
 Every run below is at ss 1.60 V 100 C with 5% derates and 0.40 ns setup
 uncertainty. Placement runs use ideal clocks and estimated wiring, and their
 hold is read before any hold repair. Clock tree and global route runs use the
