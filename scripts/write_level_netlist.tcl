@@ -18,6 +18,20 @@ if {[info exists ::env(LANE_LIB)]} {
     read_liberty $::env(LANE_LIB)
 }
 
+# NAME CLASHES
+# A net inside the block that bears a port's name, while a port buffer drives the port from another net, reads
+# as that port in the netlist and gives the port two drivers. The final stage renames such nets, but a placed
+# database can still hold one (scan_out[16] of the top after a length buffer), so it is renamed here too, in
+# this session only.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+        $net rename [$net getName]_net
+        puts "netlist: net [$port getName] renamed [$net getName]"
+    }
+}
+
 # NETLIST
 # Taps, fill and decap have no signal pins. Antenna diodes stay, because they load their nets.
 set name [expr {[info exists ::env(LEVEL_NAME)] ? $::env(LEVEL_NAME) : "netlist"}]
