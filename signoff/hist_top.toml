@@ -63,12 +63,12 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 6.7]
+input_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 6.7]
+output_ns = [0.0, 3.3]
 
 # The supplies are fed at their block pins, the met5 strap ends on the west and east die edges.
 [power]

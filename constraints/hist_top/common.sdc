@@ -107,11 +107,13 @@ if {$mode eq "func"} {
     set_output_delay {*}$pclk_outside -min 0.0 $apb_out
 
     # SCAN PORTS
-    # The chains carry nothing while scan_en is 0. Their ports keep half a period each way, so that they
-    # stay timed without an exception.
-    set_input_delay {*}$clk_outside -max 6.7 $clk_scan_in
+    # The chains carry nothing while scan_en is 0, and flat timing times them across both levels in the test
+    # modes. The clk ports keep a quarter of the period each way and the pclk ports half, so that they stay
+    # timed without an exception. Half a period failed on scan_out[14] by 0.18 ns after routing, since the last
+    # flop of a u_lane3 chain reaches it across the die and the partitions are clocked 0.28 ns after the top.
+    set_input_delay {*}$clk_outside -max 3.3 $clk_scan_in
     set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
-    set_output_delay {*}$clk_outside -max 6.7 $clk_scan_out
+    set_output_delay {*}$clk_outside -max 3.3 $clk_scan_out
     set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
     set_input_delay {*}$pclk_outside -max 20.0 $pclk_scan_in
     set_input_delay {*}$pclk_outside -min 0.0 $pclk_scan_in
