@@ -212,7 +212,10 @@ proc guide_donor {net snapshot} {
 
 # A pin that a resize or the legalizer moved out of its net's old guides by at most patch_reach (15 um, two
 # gcells) gets a patch: boxes from the pin to the nearest old guide on every layer from li1 up to that
-# guide's, so that the guides stay connected.
+# guide's, so that the guides stay connected. Every pin gets such boxes over its whole shape, also where
+# its centre lies under an old guide: the repair round of the 2.0 candidate build stopped with DRT-0222 on
+# the output of a clkbuf_16 (clkbuf_1_1__f_u_bin_collar2/u_test.result_clk), whose pin reaches 2.8 um west
+# of the one gcell that the old guides held at its centre.
 proc restore_guides {snapshot {patch_reach 15.0}} {
     set tech [ord::get_db_tech]
     set reach [expr {int($patch_reach * [$tech getDbUnitsPerMicron])}]
@@ -243,7 +246,6 @@ proc restore_guides {snapshot {patch_reach 15.0}} {
                     set nearest $box
                 }
             }
-            if {$best == 0} continue
             if {$best > $reach} {
                 set usable 0
                 break
@@ -251,8 +253,10 @@ proc restore_guides {snapshot {patch_reach 15.0}} {
             lassign $nearest layer via_layer x0 y0 x1 y1
             set cx [expr {min(max($x, $x0), $x1)}]
             set cy [expr {min(max($y, $y0), $y1)}]
-            lappend patches [list [$layer getRoutingLevel] [expr {min($x, $cx) - $half}] [expr {min($y, $cy) - $half}] \
-              [expr {max($x, $cx) + $half}] [expr {max($y, $cy) + $half}]]
+            set pin [$iterm getBBox]
+            lappend patches [list [$layer getRoutingLevel] \
+              [expr {min([$pin xMin], $cx) - $half}] [expr {min([$pin yMin], $cy) - $half}] \
+              [expr {max([$pin xMax], $cx) + $half}] [expr {max([$pin yMax], $cy) + $half}]]
         }
         if {!$usable} {
             incr kept
