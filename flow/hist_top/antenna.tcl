@@ -210,12 +210,14 @@ proc guide_donor {net snapshot} {
     return ""
 }
 
-# A pin that a resize or the legalizer moved out of its net's old guides by at most patch_reach (15 um, two
-# gcells) gets a patch: boxes from the pin to the nearest old guide on every layer from li1 up to that
-# guide's, so that the guides stay connected. Every pin gets such boxes over its whole shape, also where
-# its centre lies under an old guide: the repair round of the 2.0 candidate build stopped with DRT-0222 on
-# the output of a clkbuf_16 (clkbuf_1_1__f_u_bin_collar2/u_test.result_clk), whose pin reaches 2.8 um west
-# of the one gcell that the old guides held at its centre.
+# Signal nets to route get the guides of the routed database back. A pin that a resize or the legalizer moved
+# out of its net's old guides by at most patch_reach (15 um, two gcells) gets a patch: boxes over its whole
+# shape to the nearest old guide on every layer from li1 up to that guide's, so that the guides stay
+# connected. Every other pin gets such boxes over its shape as well, since a pin can reach past the one gcell
+# that the old guides hold at its centre.
+# Clock nets keep the guides of the incremental route, which keep to the clock layers. On both 2.0 candidate
+# builds the repair round's detailed route stopped with DRT-0222 on the output of
+# clkbuf_1_1__f_u_bin_collar2/u_test.result_clk, a clock net that had got its old guides back, patched or not.
 proc restore_guides {snapshot {patch_reach 15.0}} {
     set tech [ord::get_db_tech]
     set reach [expr {int($patch_reach * [$tech getDbUnitsPerMicron])}]
@@ -224,7 +226,7 @@ proc restore_guides {snapshot {patch_reach 15.0}} {
     set patched 0
     set kept 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
         set donor [guide_donor $net $snapshot]
         if {$donor eq ""} continue
         set boxes [dict get $snapshot $donor]
