@@ -273,12 +273,12 @@ covers the finding and its state at the commit that this file belongs to.
        multiplexer would not serve, because synthesis folds it into gates
        that only new base layers can change.
      - medium
-     - ``REVISION`` (0x02C) reads 0x11, major 1 in bits 7:4 and minor 1 in
-       bits 3:0. Each bit comes from its own ``sky130_fd_sc_hd__conb_1``
+     - ``REVISION`` (0x02C) reads 0x11 in release 1.1 and 0x20 from release
+       2.0, the major revision in bits 7:4 and the minor in bits 3:0. Each bit comes from its own ``sky130_fd_sc_hd__conb_1``
        (``tie_bit``), kept by synthesis and marked do-not-touch at the
        floorplan, so a metal-only change moves a bit's net to the other
        output of its cell.
-     - bench runs ``test=resets`` and ``test=resets +seed=3`` (0x11 read at
+     - bench runs ``test=resets`` and ``test=resets +seed=3`` (0x20 read at
        0x02C before and after a write of all ones); the top's floorplan
        stops unless it finds the eight cells; the first metal-only change
        is judged by the ``[frozen]`` check with ``base_layers`` kept
@@ -346,8 +346,9 @@ covers the finding and its state at the commit that this file belongs to.
        are split from the address bits and ``ro_valid`` from ``ro_data``; the
        enables' partition path is tightened, and the hold shortfalls move into
        the partition by negative ``-min`` budgets.
-     - ``make partition-budgets`` on the release 2.0 build, every pin on
-       both sides at ss and ff in every mode
+     - ``make partition-budgets``, which failed on release 1.1 (868 pin
+       sides in the functional mode) and has not yet run on a 2.0 layout;
+       release 2.0 is not signed off (run record "Release 2.0")
    * - Q2
      - A copy of all 47 configuration bits in each ``lane_start`` is 188 scan
        flops, 4,900 to 5,900 um2 against the 6,600 um2 of room below 45%,
@@ -361,7 +362,7 @@ covers the finding and its state at the commit that this file belongs to.
      - the top's place stage on release 1.1's partition (worst ``cfg_*``
        arrival at a lane pin 3.22 ns against 4.64 ns); the configuration
        groups in ``make partition-budgets`` and ``make targets`` (flat
-       utilization) on the release 2.0 build
+       utilization) on a 2.0 build, not yet run
    * - Q3
      - The partition's view is written from its functional SDC, which holds
        scan enable low, and flat timing ran in the functional mode only, so
@@ -387,8 +388,11 @@ covers the finding and its state at the commit that this file belongs to.
        side with each pin's real slew and load from the top's final database,
        and the sum is compared with the flat slack through the pin, with no
        clock offset term.
-     - the per-pin table of ``make partition-budgets`` on the release 2.0
-       build
+     - the per-pin table of ``make partition-budgets`` on release 1.1: the
+       sum equalled the flat slack within 20 ps on 1,762 of 2,424 functional
+       pin figures, and the rest were traced to the flat run's clock
+       reference, port-to-port paths and lumped loads (run record
+       "Release 2.0"); not yet run on a 2.0 layout
    * - Q5
      - Busy flags registered at the top would make ``REBASE_CYCLES`` count one
        cycle past the last lane's end and keep the sequencer out of idle for

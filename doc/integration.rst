@@ -603,189 +603,100 @@ Partition budgets
 -----------------
 
 Each partition pin has a budget on both sides, derived in "Histogram engine:
-specification", section "Partition budgets". The outside delay is what the
-top may spend between its register and the partition pin (or from the pin to
-its register), 5% derate included, and the partition keeps the rest of the
-period after the 0.40 ns setup uncertainty. Both count from the mean clock
-arrival at the partition's registers, so they hold before and after the
-top's tree.
+specification", section "Partition budgets", from the measured layout of
+release 1.1. The outside delay (``-max``) is what the top may spend between its
+register and the partition pin (or from the pin to its register), 5% derate
+included, and the partition keeps the rest of the period after the 0.40 ns
+setup uncertainty. The ``-min`` delay is the earliest that the top's data may
+reach an input, or how long after the clock the partition holds an output.
+Both count from the mean clock arrival at the partition's registers. Each
+side must keep 0.05 ns of setup at ss and 0.02 ns of hold at ff. The table
+gives the budgets of the partition's SDC from release 2.0 on. The hand-off of
+release 1.1 carries that release's own budgets in its SDC views.
 
 .. list-table::
    :header-rows: 1
 
    * - partition pins
-     - top side
-     - partition side
-     - derivation of the top side
+     - ``-max`` (top side)
+     - ``-min``
+     - partition side at ss
    * - ``ts_valid``, ``ts_zone``, ``ts_code`` in, ``ts_ready`` out
-     - 10.0 ns
-     - 2.93 ns
-     - 8.7 ns outside the block and 1.3 ns at the top for the port buffer
-       and repeaters over about 500 um of channel
+     - 10.1 ns
+     - 0.0 ns
+     - 2.833 ns
    * - ``st_rd_data``, ``bin_rd_data`` in
-     - 0.80 ns
-     - 12.13 ns
-     - collar read register within 100 um of the partition edge, 0.76 ns
-       derated
-   * - ``st_rd_en``, ``st_rd_addr[0]``, ``bin_rd_en``, ``bin_rd_addr[1:0]`` out
-     - 0.70 ns
-     - 12.23 ns
-     - BIST mux into 60 um and the SRAM pin setup
-   * - ``st_rd_addr[3:1]``, ``bin_rd_addr[6:2]`` out
-     - 0.90 ns
-     - 12.03 ns
-     - BIST mux into 400 um to the SRAM's east edge
-   * - ``st_rd_addr[7:4]``, ``bin_rd_addr[8:7]`` out
-     - 0.95 ns
-     - 11.98 ns
-     - BIST mux into 520 um to the SRAM's far edge
-   * - ``bin_wr_*``, ``st_wr_*`` out
-     - 1.40 ns
-     - 11.53 ns
-     - a repeater over 480 um to the port 0 collar, the BIST mux into 300 um
-       and the SRAM pin setup
-   * - ``rst_n``, ``cfg_*``, ``ctl_*``, ``scan_in`` in, ``sts_*``,
-       ``scan_out`` out
-     - 4.5 ns
-     - 8.43 ns
-     - a top register up to 2.5 mm of buffered route away
-   * - ``ro_ready`` in
-     - 4.7 ns
-     - 8.23 ns
-     - a merger register through one gate, then up to 2.5 mm of route
-   * - ``ro_valid``, ``ro_data``, ``ro_last`` out
+     - 1.65 ns
+     - 0.0 ns
+     - 11.283 ns
+   * - ``st_rd_en``, ``bin_rd_en`` out
+     - 2.7 ns
+     - -0.30 ns
+     - 10.233 ns
+   * - ``st_rd_addr``, ``bin_rd_addr`` out
+     - 2.8 ns
+     - -0.26 ns
+     - 10.133 ns
+   * - ``st_wr_*``, ``bin_wr_*`` out
+     - 3.0 ns
+     - -0.20 ns
+     - 9.933 ns
+   * - ``rst_n`` in
      - 5.2 ns
-     - 7.73 ns
-     - up to 2.5 mm of route and the merger's 4:1 lane select
+     - 0.0 ns
+     - 7.733 ns
+   * - ``ctl_*``, ``cfg_enable``, ``cfg_init_origin``, ``cfg_ambient_shift`` in
+     - 5.2 ns
+     - 0.0 ns
+     - 7.733 ns
+   * - ``cfg_scale``, ``cfg_rebase_min`` in
+     - 4.5 ns
+     - 0.0 ns
+     - 8.433 ns
+   * - ``sts_*`` out
+     - 10.6 ns
+     - -0.03 ns
+     - 2.333 ns
+   * - ``ro_ready`` in
+     - 5.2 ns
+     - 0.0 ns
+     - 7.733 ns
+   * - ``ro_valid`` out
+     - 6.8 ns
+     - 0.0 ns
+     - 6.133 ns
+   * - ``ro_data``, ``ro_last`` out
+     - 5.2 ns
+     - -0.03 ns
+     - 7.733 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - 4.5 ns, kept only to constrain the ports (no budget)
+     - -0.05 ns (``scan_in``)
+     -
 
 In the shift and capture modes the timestamp pins get 26.3 ns outside (the
 tester's 25 ns and the top's 1.3 ns), and ``rst_n``, ``scan_in`` and
 ``scan_out`` get 29.5 ns (25 ns and the top's 4.5 ns), because the top's reset
 synchronizer passes its pin straight through in test mode. The other pins
-keep their functional values. The rows that end at an SRAM pin rest on the
-typical SRAM view and are estimates.
+keep their functional budgets. The scan pins' whole paths are timed across
+both levels in those modes by flat timing. The SDC loads each output with the
+largest load that the top hangs on its group (25 to 230 fF) and drives each
+input from a ``buf_4``; the budget check times each pin with its real slew
+and load instead.
 
-The figure file measures each side against its budget. The partition side is
-the partition's own timing against its SDC, which sets the top side as the
-outside delay (table "Partition side of the partition budgets"). The top side
-is the top's timing up to or from the partition pin against the point in
-time that the partition's SDC gives the pin: the partition's ``clk`` pin
-arrival at the top plus the latest input arrival, or the output's required
-time, of the partition's own session (table "Top side of the partition
-budgets", worst of the four partitions). A negative top side means that the
-top spends more than its share. The whole path is then still timed at the
-top against the partition's view by the sign-off run, and across both levels
-by flat timing (below). The sign-off run passes.
+``make partition-budgets`` measures both sides of every pin per lane and per
+edge on the final databases and fails when either side of any pin keeps less
+than its margin. Its per-pin table is the hand-off view
+``hist_lane_partition_budgets.txt`` (top side, partition side, their sum, the
+flat slack through the pin, the real slew and load), and its class summary is
+part of the figure file. The rows that end at an SRAM pin rest on the typical
+SRAM view and are estimates.
 
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - partition side, setup at ss
-     - partition side, hold at ff
-     - top side, setup at ss
-     - top side, hold at ff
-   * - timestamp in
-     - +0.245
-     - +0.041
-     - +0.127
-     - -0.014 (``u_lane2/ts_code[8]``)
-   * - ``ts_ready``
-     - +1.685
-     - +0.312
-     - +0.486
-     - +0.246
-   * - read data in
-     - +2.498
-     - +0.132
-     - -0.542 (``u_lane0/st_rd_data[15]``)
-     - +0.014
-   * - read enables and ``addr[1:0]``
-     - +1.273
-     - +0.363
-     - -1.855 (``u_lane0/st_rd_en``)
-     - -0.172 (``u_lane3/bin_rd_addr[0]``)
-   * - read address, middle bits
-     - +5.076
-     - +0.377
-     - -1.167
-     - -0.018
-   * - read address, top bits
-     - +5.008
-     - +0.353
-     - -1.685
-     - +0.048
-   * - write port
-     - +3.591
-     - +0.378
-     - -1.369 (``u_lane3/st_wr_data[28]``)
-     - -0.111 (``u_lane3/bin_wr_en``)
-   * - ``cfg_*``, ``ctl_*``
-     - +0.170 (``cfg_rebase_min[6]``)
-     - +0.088
-     - -1.151 (``u_lane3/cfg_ambient_shift[2]``)
-     - +0.045
-   * - ``sts_*``
-     - +6.753
-     - +0.399
-     - -5.684 (``u_lane3/sts_rebase_busy``)
-     - +0.085
-   * - ``ro_ready``
-     - +4.945
-     - +0.204
-     - -0.168
-     - +0.459
-   * - ``ro_valid``, ``ro_data``, ``ro_last``
-     - +0.664
-     - +0.378
-     - -0.893 (``u_lane3/ro_valid``)
-     - +0.172
-   * - ``rst_n``
-     - +3.201
-     - +0.262
-     - -0.372
-     - +0.565
-   * - ``scan_in``
-     - +5.887
-     - +0.080
-     - -5.415
-     - -0.063
-   * - ``scan_out``
-     - +4.772
-     - +0.337
-     - -4.804
-     - +0.139
-
-In the test modes the partition side's setup slack is larger by the longer
-period and the hold figures are the same. The top side is the same as in the
-functional mode except for ``rst_n`` (-1.032 setup, +0.776 hold),
-``scan_in`` (+1.285 setup) and ``scan_out`` (+1.896 setup), whose budgets
-change with the mode. In the functional mode the top gives its scan ports
-6.7 ns outside while the partition's budget leaves the top 4.5 ns, so the
-scan rows' top side cannot be met there. They carry nothing while
-``scan_en`` is 0.
-
-The top side misses its share where the top holds registers or logic that
-the budget did not allow for: the collar read registers drive the
-partition's read data through hold buffers, and ``sts_rebase_busy`` feeds
-the sequencer's start logic through a long chain of gates. Its hold
-figures are negative where the top reaches an SRAM pin straight from the
-partition pin and relies on the partition's clock-to-output, which the
-``-min 0.0`` budget does not grant. These are properties of the budgets,
-which the specification fixes; a change of either level must be timed flat.
-
-``ctl_rebase`` and ``ctl_readout`` come from a ``lane_start`` block for each
-lane (``u_start0`` to ``u_start3``, review row R19), which holds copies of
-the sequencer's sync pin, idle, rebase and restart registers and decodes the
-pulses two gates from them. No region holds these blocks, so the placer
-decides where they sit, and the wires after the decode can run across the
-partitions' row.
-
-Every net into a partition pin that the repair round found within 0.2 ns of
-its setup, and every ``ctl_*`` net with over 0.25 ns of slew at its pin,
-gets a ``buf_8`` beside its driver and ``buf_8`` repeaters until every load
-lies within 600 um of its driver (see Cells added after routing), because
-the partition's setup time grows with the slew at its pin.
+No 2.0 layout has been measured by the check yet (run record "Release
+2.0"). On release 1.1's layout, with release 1.1's budgets, it failed on 868
+pin sides in the functional mode, all but one on the top side, and the
+specification's table gives what each side spent there. The whole paths were
+met, by sign-off at the top and by flat timing across both levels (below).
 
 Flat timing checks both sides together. The table gives the worst of the
 four lanes in the functional mode, from ``scripts/flat_timing.sh`` (the

@@ -1240,7 +1240,7 @@ The groups and the causes behind them:
   two sides added up to less than 2m. The balance stage now aims the lanes
   0.28 ns after the top's mean (integration notes, Clocks), which is worth
   that much to every input group and costs every output group the same. The
-  budgets above count on it, and the release 2.0 build measures it.
+  budgets above count on it, and the budget check on a 2.0 build measures it.
 - Release 1.1 gave every group that faces top logic 4.5 ns, derived from one
   top register 2.5 mm away. The status flags leave the lane from registers,
   but they feed the sequencer's next-state logic and then the ``lane_start``

@@ -223,7 +223,7 @@ Runs
      - R1, R2, R5, R12
      -
    * - ``+test=resets``
-     - register map (reset values, ``REVISION`` at 0x11, writes to read-only
+     - register map (reset values, ``REVISION`` at 0x20, writes to read-only
        and unlisted addresses), then ``rst_n``, ``presetn`` and both for
        160 ns in every cycle of an APB write and read, an access in the first
        ``pclk`` cycle after release, a write at the first passing ``pclk``

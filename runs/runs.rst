@@ -50,13 +50,14 @@ on this machine, and the slack is the top's sign-off setup slack at ss.
      - 2 h 01 min
      - "Release 1.1"
    * - 2.0
-     -
-     -
-     - in progress
-     -
-     -
-     -
-     -
+     - not released
+     - 2026-12-26, candidates
+     - first candidate (62f2ad1): ``hist_lane`` SIGNOFF PASS (27), the top
+       stopped in its repair round; second candidate unfinished
+     - not measured
+     - not measured
+     - partition 47 min in the first candidate
+     - "Release 2.0"
 
 A release is rebuilt by checking out its tag, pointing ``build/`` at an empty
 folder, and running ``make signoff`` and then ``make handoff``. The detailed
@@ -112,7 +113,7 @@ collar split, in a row of the design review:
        -0.085 ns).
      - R19
      - 1.0 (commit 1a88acf)
-   * - ``REVISION`` (0x02C, 0x11 for 1.1) reads eight tie cells, which the
+   * - ``REVISION`` (0x02C, 0x11 for 1.1 and 0x20 for 2.0) reads eight tie cells, which the
        floorplan marks do-not-touch, and the floorplan stops unless it finds
        all eight.
      - A metal-only change must be able to give itself a new number.
@@ -780,6 +781,46 @@ was streamed.
      - 0 (KLayout deck, router), 0 antenna nets, LVS clean; antenna nets 119 after the first route, 18 after the repair route, then 3, 1, 0
      - 150,322 um2 top cells with 1,890 repair diodes, 430 SRAM pin buffers and 160 spare cells, 44.889% flat
      - release-1.1.rst
+   * - lane-2.0-try1
+     - hist_lane
+     - GDS and views with the first 2.0 budgets (timestamp -min -0.04 ns) from synthesis, 8 threads, beside other work
+     - -0.045 (final report, ``ts_code[5]`` behind a ``dlygate4sd3_1``)
+     - -0.213
+     - +0.080 (ff)
+     - 0 on every layer
+     - sign-off: slack failed, DRC, LVS, antenna and every other check run passed (stopped before mutants)
+     - 153,154 um2 at routing, 62%
+     - release-2.0.rst
+   * - lane-2.0-candidate1
+     - hist_lane
+     - GDS and views in make signoff from an empty build folder at commit 62f2ad1, 8 threads (6 in the repair rounds); the whole sign-off run
+     - +0.153 (sign-off)
+     - 0
+     - +0.095 (ff, sign-off), +0.143 (ss)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean; SIGNOFF PASS, 27 checks
+     - 148,900 um2 of cells, 20,735 placed, 61.5%
+     - release-2.0.rst
+   * - top-2.0-candidate1
+     - hist_top
+     - the repair round of make signoff at commit 62f2ad1 on lane-2.0-candidate1's views, 8 threads; stopped in its detailed route with DRT-0222
+     - -0.176 after routing (``scan_out[14]`` in the functional mode)
+     - -0.176
+     - -0.013 (ff, after routing)
+     - 0 after the first detailed route
+     - not reached
+     - not reached
+     - release-2.0.rst
+   * - top-2.0-candidate2
+     - hist_top
+     - synthesis to the repair round at commit e5e8dc1 on lane-2.0-candidate1's views in a build folder of its own, 8 threads; the repair round again from the routed database with commit a549ab5's guide restore; in its antenna rounds at 15:06 UTC
+     - +0.659 after routing (+0.531 at global route)
+     - 0
+     - +0.033 (ff, after routing)
+     - 0 at global route
+     - 0 after the first detailed route
+     - not counted
+     - release-2.0.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

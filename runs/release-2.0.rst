@@ -1,0 +1,256 @@
+Release 2.0
+===========
+
+Release 2.0 is a new base (``REVISION`` 0x20) whose partition budgets
+describe the layout. It is not released yet: release 1.1 (commit 7ac053b)
+stays the hand-off. This record gives the measurement of release 1.1 that the
+budgets come from, the changes, the first candidate build (commit 62f2ad1),
+whose top stopped in its repair round, and the second candidate, which had
+not ended when this record was written.
+
+Measurement of release 1.1
+--------------------------
+
+``make partition-budgets`` times both sides of every partition pin per lane
+and per edge (specification, Partition budgets). On release 1.1's final
+databases with release 1.1's budgets it failed: 868 pin sides in the
+functional mode missed their margin, all but one on the top side. The sum of
+the two sides of a pin equalled the flat slack through it within 20 ps on
+1,762 of 2,424 functional pin figures. The rest were traced to three causes:
+
+- Flat timing refers the top's port budgets to the register nearest the mean
+  clock of all registers, lanes included (``u_lane1/u_readout/ambient_q[11]``,
+  4.769 ns at ss), and the top's own timing to that of the top's registers
+  (``u_bin_collar0/dout0_q[20]``, 5.035 ns). The timestamp and scan rows
+  differ by that 0.266 ns.
+- A path from one lane port to another (``st_rd_data`` through the lane to
+  ``bin_rd_en``) takes the lane's clock pin early on one side and late on the
+  other (0.214 ns apart), and flat timing credits 0.058 ns of common clock.
+- The check hangs each output's load on the pin as one capacitor, which is
+  0.14 ns pessimistic at ss and up to 0.061 ns optimistic at ff on the 2.5 mm
+  readout nets.
+
+Release 1.1's own figure script had timed the partition's clock pin from a
+``buf_4``, which put 0.485 ns (ss) and 0.149 ns (ff) into the partition's
+insertion delay. Its top sides of inputs were that much too good and those
+of outputs that much too bad (timestamp inputs +0.127 ns there, -0.358 ns
+measured per pin).
+
+One path of each failing group was traced in flat timing of release 1.1
+(setup at ss, hold at ff; rows that end at an SRAM are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, side
+     - pin
+     - launch clock
+     - in the partition
+     - at the top
+     - capture clock
+     - flat slack
+     - cause
+   * - timestamp in, top
+     - ``u_lane0/ts_zone[1]``
+     - 4.769 + 8.7 (port)
+     - 0.522
+     - 1.155
+     - 4.205 (lane)
+     - +1.706
+     - the 8.7 ns count from the top's mean clock, 0.50 ns after the lane's,
+       and the input ``buf_4`` drives 726 um and 22 diodes (0.61 ns of slew)
+   * - read data, top
+     - ``u_lane0/st_rd_data[15]``
+     - 4.857 (collar, clock gate)
+     - 5.049
+     - 1.498
+     - 4.411 (lane)
+     - +5.552
+     - the collar's read register is clocked 0.32 ns after the lane's mean and
+       drives 1,010 um (1.02 ns of slew at the pin)
+   * - read enables, top
+     - ``u_lane0/st_rd_en``
+     - 4.613 (lane)
+     - 6.804
+     - 1.030
+     - 4.411 (collar)
+     - +4.194
+     - the enable ends at the collar's ``read1_taken`` (``sdfrtp_1``, 0.70 ns
+       of setup) behind an ``a21oi_1``, clocked 0.34 ns early
+   * - read enables, partition
+     - ``u_lane3/bin_rd_en``
+     - 4.590 (lane)
+     - 11.061
+     - 0.888
+     - 4.697 (collar)
+     - +0.615
+     - the lane's chain of small gates from ``u_ambient``, which its 0.7 ns
+       budget never pressed
+   * - configuration, top
+     - ``u_lane3/cfg_ambient_shift[2]``
+     - 4.965 (register file)
+     - 3.593
+     - 5.363
+     - 4.283 (lane)
+     - +2.514
+     - the register file 2.1 mm away, its ``sdfrtp_4`` driving 0.20 pF, then
+       four buffers over 2.8 mm
+   * - status out, top
+     - ``u_lane3/sts_rebase_busy``
+     - 4.669 (lane)
+     - 1.743
+     - 8.724
+     - 4.498 (``u_start3``)
+     - +1.505
+     - 2.4 mm west into the sequencer and 2.4 mm back to ``u_start3``, 20
+       cells
+   * - readout out, top
+     - ``u_lane3/ro_valid``
+     - 4.591 (lane)
+     - 2.893
+     - 5.529
+     - 4.508 (merger)
+     - +4.022
+     - the merger's arbitration, 1.3 mm west, 5.62 ns
+   * - readout out, partition
+     - ``u_lane2/ro_data[7]``
+     - 4.676 (lane)
+     - 7.699
+     - 1.433
+     - 4.658 (merger)
+     - +3.412
+     - the FIFO read pointer fans out through ``buf_2`` cells with 1.0 ns of
+       slew, and the output ``buf_4`` drives 0.20 pF
+   * - reset, top
+     - ``u_lane3/rst_n``
+     - 5.016 (synchronizer)
+     - 5.098
+     - 4.715
+     - 4.140 (lane, recovery)
+     - +2.285
+     - the synchronizer at the west edge, 2.5 mm away
+   * - ``ro_ready``, top
+     - ``u_lane3/ro_ready``
+     - 5.012 (merger)
+     - 2.443
+     - 4.733
+     - 4.153 (lane)
+     - +4.171
+     - the merger's lane select 1.4 mm away, six cells
+   * - read enables, top, hold at ff
+     - ``u_lane3/bin_rd_en``
+     - 1.572 (lane)
+     - 0.633
+     - 0.142
+     - 2.167 (SRAM ``clk1``)
+     - +0.188
+     - the bank's ``clk1`` 0.56 ns after the lane's mean, 0.14 ns of top path
+   * - write, top, hold at ff
+     - ``u_lane3/bin_wr_en``
+     - 1.573 (lane)
+     - 0.724
+     - 0.304
+     - 2.228 (SRAM ``clk0``)
+     - +0.381
+     - the bank's ``clk0`` 0.62 ns after the lane's mean
+
+Every group's launch and capture clocks leave the ``clk`` port on separate
+trees, so flat timing credits no common clock on these paths. The lanes'
+registers saw the clock at 4.680 to 4.741 ns (late, ss) and the top's at
+5.035 ns: the partitions were clocked 0.29 to 0.36 ns early, although the
+top's balance stage had put them within 0.1 ns of the top's mean on
+global-route parasitics.
+
+Changes
+-------
+
+- The top's balance stage aims the partitions 0.28 ns after the mean of the
+  top's registers.
+- The 47 configuration registers and their clock gates are fenced halfway
+  between the ``cfg_*`` pins of ``u_lane0`` and ``u_lane3`` (no cell added).
+- New budgets in the partition's SDC and its sign-off configuration
+  (specification, Partition budgets), with the loads that the top hangs on
+  each group. The status flags already leave the partition from registers,
+  so they are not registered again at the top, and no cycle count moves.
+- The partition's hold repair leaves out the three slowest delay cells.
+- Flat timing in the shift and capture modes, and the budget check with its
+  fault case, both run by ``make signoff``; the hand-off carries the per-pin
+  budget table.
+- The top's functional-mode budget on the ``clk`` scan ports falls from half
+  a period to a quarter (second candidate).
+- The top's repair round patches every pin of a net that gets its old guides
+  back (second candidate).
+- ``REVISION`` reads 0x20. No other RTL changes, so the bench's cycle counts
+  stay: throughput 4 timestamps a cycle, latency 6, rebase 962 and 1,040,
+  readout 2,587 and BIST 10,264 cycles.
+
+First candidate, commit 62f2ad1
+-------------------------------
+
+One ``make signoff`` on a clean clone with an empty build folder, 8 threads
+at both levels, from 11:44:49 to 13:31:45 UTC, exit status 2.
+
+- ``hist_lane``: SIGNOFF PASS (27 checks), setup +0.153 ns and hold
+  +0.143 ns at ss, hold +0.095 ns at ff, 20,735 cells placed, 61.5%. The
+  lane finished at 12:32 (47 min). The trial lane before it, with a -0.04 ns
+  timestamp hold budget and every delay cell allowed, missed setup by
+  0.045 ns on ``ts_code[5]`` behind a ``dlygate4sd3_1`` (1.17 ns at ss).
+- ``hist_top``: the repair round's detailed route stopped:
+
+  ::
+
+    [ERROR DRT-0222] Pin clkbuf_1_1__f_u_bin_collar2\/u_test.result_clk/X is not visited by any guide
+
+  The net got its old guides back, which held one gcell (1,145.4 to
+  1,152.3 um) at the pin's centre, while the ``clkbuf_16`` pin reaches from
+  1,142.6 um. Patches were made only for pins whose centre lay outside the
+  old guides. Before the repair, the routed top read -0.176 ns at ss on
+  ``scan_out[14]`` in the functional mode, the path from the last flop of a
+  ``u_lane3`` chain across the die to the port's half-period budget, which the
+  later partition clock made 0.28 ns longer.
+- The own scripts that need the top's final database could not run and
+  failed (scan shift, flat timing, partition budgets, targets, hand-off
+  figures), as they must.
+
+Second candidate
+----------------
+
+The second candidate takes the first candidate's partition, whose files are
+the same at the later commits, and builds the top in a build folder of its
+own at commit e5e8dc1 (the functional-mode scan port budget). Its repair
+round stopped on the same DRT-0222 with the whole-shape pin patches of commit
+14927f1, and ran again from the routed database with commit a549ab5's
+``antenna.tcl``, which leaves clock nets their new guides. The global-route
+stamp was brought to that file's content by hand, since the global route uses
+none of the changed procedures.
+
+- Balance stage: top registers at 4.876 ns at ss on global-route parasitics,
+  the partitions at 5.044 to 5.170 ns, against the target of 5.156 ns.
+- Global route: setup +0.531 ns at ss, hold +0.049 ns at ff.
+- First detailed route: 0 violations. On its extraction, setup +0.659 ns at
+  ss and hold +0.033 ns at ff (the repair round's own figures), against
+  -0.176 ns in the first candidate, whose functional scan port budget was
+  twice as large.
+- The repair round's detailed route passed the clock net of the DRT-0222 and
+  was in its antenna rounds at 15:06 UTC (20 nets over the rule after its
+  first round). The top's later stages, its sign-off run and the own scripts
+  had not run when this record was written.
+
+Left open
+---------
+
+- Release 2.0 is not signed off. It needs one ``make signoff`` from an empty
+  build folder at the head of ``main``, then ``make handoff`` and
+  ``signoff run --release`` at each level.
+- The budget check has run on release 1.1 only. From that layout and the
+  partition clock 0.28 ns later, two groups are expected to be tight: the
+  timestamp inputs' top side at ss (+0.02 ns against 0.05 ns, before the top
+  is rebuilt) and the read data's partition side with 1.02 ns of real slew at
+  ``st_rd_data[15]``. Where they miss, the group is split or its cause fixed
+  at the top (the timestamp port buffer drives 726 um and 22 diodes, the
+  collar's read register 1,010 um).
+- The repair rounds' guide restore leaves clock nets out, a work-around for a
+  router stop (DRT-0222) whose cause was not traced.
+- Flat timing refers the top's port budgets to the mean of all registers,
+  lanes included, 0.266 ns earlier at ss than the top's own reference, and
+  lists paths between a top port and a top register without judging them.

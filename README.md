@@ -54,8 +54,21 @@ Release 1.1 (commit 7ac053b) is signed off. One `make signoff` from an empty
 build folder gave SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31
 checks), every own script passed, and `signoff run --release` passed at both
 levels. `signoff/pending` is empty. Every release, with its build and figures,
-is listed in the run records ([Runs, Releases](runs/runs.rst)). Release 2.0
-is in progress.
+is listed in the run records ([Runs, Releases](runs/runs.rst)).
+
+Release 2.0, partition budgets that the layout meets, is not released. Its
+base is at the head of `main`: the budgets come from a per-pin measurement of
+release 1.1 (specification, Partition budgets), the partitions are clocked
+0.28 ns after the top's registers, the configuration registers are fenced in
+the middle of the partition row, and `make signoff` also runs the per-pin
+budget check and flat timing in the shift and capture modes. The first
+candidate build (commit 62f2ad1) signed off the partition (SIGNOFF PASS, 27
+checks, setup +0.153 ns, hold +0.095 ns at ff) and stopped in the top's repair
+round on a router error (DRT-0222). A second candidate with that and the top's
+functional-mode scan port budget fixed had routed its top (setup +0.659 ns at
+ss after the first detailed route) and was in its repair round at this commit
+([run record "Release 2.0"](runs/release-2.0.rst)). The budget check has not
+yet run on a 2.0 layout.
 
 Closed:
 
@@ -90,9 +103,14 @@ Open:
 - The top flow works around three tool faults. It passes a wrapped usage
   counter (65,534 on met5) after the jumpers, resizes clock drivers before the
   placement estimate (EST-0104), and unmarks congested guides (DRT-0352).
-- Several top-side partition budgets are not met (worst -5.684 ns on
-  `u_lane3/sts_rebase_busy`). The paths are met as a whole by sign-off and
-  flat timing (integration notes, Partition budgets).
+- Release 1.1's partition budgets do not describe its layout: measured per
+  pin, 868 sides miss their margin in the functional mode, all but one on the
+  top side. The paths are met as a whole by sign-off and flat timing. Release
+  2.0 replaces the budgets, which are not yet measured on a 2.0 layout.
+- The top's repair rounds give rerouted signal nets their old guides, but
+  not clock nets: with their old guides, patched or not, the detailed router
+  stopped with DRT-0222 on a clock buffer's output. The router's cause was
+  not traced.
 - Four mutant survivors at the top and three in the partition, argued in
   the [verification notes](doc/verification.rst) (Mutants).
 - The top's clock tree was 4.88 ns deep at ss in release 1.0.1, set by the
@@ -119,9 +137,9 @@ with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each, and the own scripts (hours, outside CI) |
-| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures and spare-cell list, into `build/handoff/` with `listing.txt` |
+| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures, per-pin partition budgets and spare-cell list, into `build/handoff/` with `listing.txt` |
 | `make hist_lane-final hist_lane-views`, `make hist_top-final` | one level to GDS and SPEF (`make hist_top-eco` stops after the top's repair round) |
-| `make scan-shift`, `flat-timing`, `targets`, `apb-checks`, `reset-x`, `bist-netlist`, `collar-check`, `collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails; `make spare-reach` gives the largest distance from a partition register to a spare island |
+| `make scan-shift`, `flat-timing`, `partition-budgets`, `targets`, `apb-checks`, `reset-x`, `bist-netlist`, `collar-check`, `collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails; `make spare-reach` gives the largest distance from a partition register to a spare island |
 | `make model` | the Murphi models of the lane pipeline (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when its inputs
