@@ -232,9 +232,9 @@ none of the changed procedures.
   -0.176 ns in the first candidate, whose functional scan port budget was
   twice as large.
 - The repair round's detailed route passed the clock net of the DRT-0222 and
-  was in its antenna rounds at 15:06 UTC (20 nets over the rule after its
-  first round). The top's later stages, its sign-off run and the own scripts
-  had not run when this record was written.
+  went on to its antenna rounds: 20 nets over the rule after the first, 5
+  after the second (15:17 UTC). The top's later stages, its sign-off run and
+  the own scripts had not run when this record was written.
 
 Left open
 ---------
