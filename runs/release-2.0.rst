@@ -233,7 +233,7 @@ none of the changed procedures.
   twice as large.
 - The repair round's detailed route passed the clock net of the DRT-0222 and
   went on to its antenna rounds: 20 nets over the rule after the first, 5
-  after the second (15:17 UTC). The top's later stages, its sign-off run and
+  after the second and 2 after the third (15:27 UTC). The top's later stages, its sign-off run and
   the own scripts had not run when this record was written.
 
 Left open

@@ -813,7 +813,7 @@ was streamed.
      - release-2.0.rst
    * - top-2.0-candidate2
      - hist_top
-     - synthesis to the repair round at commit e5e8dc1 on lane-2.0-candidate1's views in a build folder of its own, 8 threads; the repair round again from the routed database with commit a549ab5's guide restore; its detailed route passed, 5 nets over the antenna rule after its second antenna round at 15:17 UTC
+     - synthesis to the repair round at commit e5e8dc1 on lane-2.0-candidate1's views in a build folder of its own, 8 threads; the repair round again from the routed database with commit a549ab5's guide restore; its detailed route passed, 2 nets over the antenna rule after its third antenna round at 15:27 UTC
      - +0.659 after routing (+0.531 at global route)
      - 0
      - +0.033 (ff, after routing)
