@@ -34,22 +34,22 @@ load_ff = 10.0
 [[timing.port]]
 name = ["ts_valid", "ts_zone", "ts_code"]
 modes = ["func"]
-input_ns = [0.0, 10.1]
+input_ns = [-0.11, 10.05]
 
 [[timing.port]]
 name = ["ts_ready"]
 modes = ["func"]
-output_ns = [0.0, 10.1]
+output_ns = [0.0, 10.05]
 
 [[timing.port]]
 name = ["st_rd_data", "bin_rd_data"]
 modes = ["func"]
-input_ns = [0.0, 1.65]
+input_ns = [-0.08, 1.80]
 
 [[timing.port]]
 name = ["st_rd_en", "bin_rd_en"]
 modes = ["func"]
-output_ns = [-0.30, 2.7]
+output_ns = [-0.30, 2.84]
 
 [[timing.port]]
 name = ["st_rd_addr", "bin_rd_addr"]
@@ -59,7 +59,7 @@ output_ns = [-0.26, 2.8]
 [[timing.port]]
 name = ["st_wr_*", "bin_wr_*"]
 modes = ["func"]
-output_ns = [-0.20, 3.0]
+output_ns = [-0.22, 3.5]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -69,12 +69,12 @@ input_ns = [0.0, 5.2]
 [[timing.port]]
 name = ["ctl_*", "cfg_enable", "cfg_init_origin", "cfg_ambient_shift"]
 modes = ["func"]
-input_ns = [0.0, 5.2]
+input_ns = [-0.05, 5.2]
 
 [[timing.port]]
 name = ["cfg_scale", "cfg_rebase_min"]
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [-0.05, 4.5]
 
 [[timing.port]]
 name = ["sts_*"]
@@ -94,12 +94,12 @@ output_ns = [0.0, 6.8]
 [[timing.port]]
 name = ["ro_data", "ro_last"]
 modes = ["func"]
-output_ns = [-0.03, 5.2]
+output_ns = [-0.03, 5.27]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [-0.05, 4.5]
+input_ns = [-0.14, 4.5]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -109,22 +109,22 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["ts_valid", "ts_zone", "ts_code"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 26.3]
+input_ns = [-0.11, 26.5]
 
 [[timing.port]]
 name = ["ts_ready"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 26.3]
+output_ns = [0.0, 26.5]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 29.5]
+input_ns = [0.0, 30.5]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift", "capture"]
-input_ns = [-0.05, 29.5]
+input_ns = [-0.14, 29.5]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -134,12 +134,12 @@ output_ns = [0.0, 29.5]
 [[timing.port]]
 name = ["st_rd_data", "bin_rd_data"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 1.65]
+input_ns = [-0.08, 1.80]
 
 [[timing.port]]
 name = ["st_rd_en", "bin_rd_en"]
 modes = ["shift", "capture"]
-output_ns = [-0.30, 2.7]
+output_ns = [-0.30, 2.84]
 
 [[timing.port]]
 name = ["st_rd_addr", "bin_rd_addr"]
@@ -149,12 +149,12 @@ output_ns = [-0.26, 2.8]
 [[timing.port]]
 name = ["st_wr_*", "bin_wr_*"]
 modes = ["shift", "capture"]
-output_ns = [-0.20, 3.0]
+output_ns = [-0.22, 3.5]
 
 [[timing.port]]
 name = ["ctl_*", "cfg_enable", "cfg_init_origin", "cfg_ambient_shift"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 5.2]
+input_ns = [-0.05, 5.2]
 
 [[timing.port]]
 name = ["ro_ready"]
@@ -164,7 +164,7 @@ input_ns = [0.0, 5.2]
 [[timing.port]]
 name = ["cfg_scale", "cfg_rebase_min"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 4.5]
+input_ns = [-0.05, 4.5]
 
 [[timing.port]]
 name = ["sts_*"]
@@ -179,7 +179,7 @@ output_ns = [0.0, 6.8]
 [[timing.port]]
 name = ["ro_data", "ro_last"]
 modes = ["shift", "capture"]
-output_ns = [-0.03, 5.2]
+output_ns = [-0.03, 5.27]
 
 [[inserted]]
 hold = { scan_en = 0 }

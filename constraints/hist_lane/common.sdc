@@ -53,39 +53,45 @@ set_load 0.230 [get_ports {ro_valid ro_data[*] ro_last}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# BUDGETS
+# Each group's budget splits the measured path between the top and the partition so that both sides keep the
+# margins of the specification (Partition budgets): 0.05 ns for setup at ss and 0.02 ns for hold at ff. The
+# figures come from the budget check on a routed 2.0 top (specification, Partition budgets, Derivation). A
+# negative -min gives the top that much hold room, which the partition pays from its own shortest path.
+
 # TIMESTAMP LINK
 set timestamp_in [get_ports {ts_valid ts_zone[*] ts_code[*]}]
 set timestamp_out [get_ports ts_ready]
 if {$mode eq "func"} {
-    set timestamp_ns 10.1
+    set timestamp_ns 10.05
 } else {
-    set timestamp_ns 26.3
+    set timestamp_ns 26.5
 }
 set_input_delay {*}$outside -max $timestamp_ns $timestamp_in
-set_input_delay {*}$outside -min 0.0 $timestamp_in
+set_input_delay {*}$outside -min -0.11 $timestamp_in
 set_output_delay {*}$outside -max $timestamp_ns $timestamp_out
 set_output_delay {*}$outside -min 0.0 $timestamp_out
 
 # MEMORY READ PORTS
 # The negative -min budgets on the memory ports give the top's short paths into the collars and the SRAM pins
 # their hold margin at ff, where the partition has delay to spare.
-set_input_delay {*}$outside -max 1.65 [get_ports {st_rd_data[*] bin_rd_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {st_rd_data[*] bin_rd_data[*]}]
-set_output_delay {*}$outside -max 2.7 [get_ports {st_rd_en bin_rd_en}]
+set_input_delay {*}$outside -max 1.80 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+set_input_delay {*}$outside -min -0.08 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+set_output_delay {*}$outside -max 2.84 [get_ports {st_rd_en bin_rd_en}]
 set_output_delay {*}$outside -min -0.30 [get_ports {st_rd_en bin_rd_en}]
 set_output_delay {*}$outside -max 2.8 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
 set_output_delay {*}$outside -min -0.26 [get_ports {st_rd_addr[*] bin_rd_addr[*]}]
 
 # MEMORY WRITE PORTS
-set_output_delay {*}$outside -max 3.0 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
-set_output_delay {*}$outside -min -0.20 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
+set_output_delay {*}$outside -max 3.5 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
+set_output_delay {*}$outside -min -0.22 [get_ports {st_wr_en st_wr_addr[*] st_wr_data[*] bin_wr_en bin_wr_addr[*] bin_wr_mask[*] bin_wr_data[*]}]
 
 # RESET
 # In the test modes the top's reset synchronizer passes its pin straight through, so the tester's timing applies.
 if {$mode eq "func"} {
     set reset_ns 5.2
 } else {
-    set reset_ns 29.5
+    set reset_ns 30.5
 }
 set_input_delay {*}$outside -max $reset_ns [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
@@ -94,9 +100,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # The scale and the rebase minimum feed long paths in the partition and keep the shorter budget.
 set command_in [get_ports {ctl_* cfg_enable cfg_init_origin[*] cfg_ambient_shift[*]}]
 set_input_delay {*}$outside -max 5.2 $command_in
-set_input_delay {*}$outside -min 0.0 $command_in
+set_input_delay {*}$outside -min -0.05 $command_in
 set_input_delay {*}$outside -max 4.5 [get_ports {cfg_scale[*] cfg_rebase_min[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {cfg_scale[*] cfg_rebase_min[*]}]
+set_input_delay {*}$outside -min -0.05 [get_ports {cfg_scale[*] cfg_rebase_min[*]}]
 
 # The status flags leave from registers, and the top takes most of the period for the sequencer's decision and
 # the lane_start registers up to 2.3 mm away.
@@ -108,7 +114,7 @@ set_input_delay {*}$outside -max 5.2 [get_ports ro_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports ro_ready]
 set_output_delay {*}$outside -max 6.8 [get_ports ro_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports ro_valid]
-set_output_delay {*}$outside -max 5.2 [get_ports {ro_data[*] ro_last}]
+set_output_delay {*}$outside -max 5.27 [get_ports {ro_data[*] ro_last}]
 set_output_delay {*}$outside -min -0.03 [get_ports {ro_data[*] ro_last}]
 
 # SCAN
@@ -120,6 +126,6 @@ if {$mode eq "func"} {
     set scan_ns 29.5
 }
 set_input_delay {*}$outside -max $scan_ns [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -0.05 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.14 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_ns [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
