@@ -41,14 +41,16 @@ if {[info exists ::hist_lane_view] && $::hist_lane_view} {
 } else {
     set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [concat $data_inputs [get_ports clk]]
 }
-# Output loads are the largest that the top's final layout hangs on each group of pins, rounded up.
+# Output loads are the largest that the top's layout hangs on each group of pins, rounded up: release 1.1's final
+# layout, and the routed 2.0 top for the status flags (0.329 pF at u_lane1/sts_rebase_busy) and the readout
+# outputs (0.244 pF at u_lane2/ro_data[21]).
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports {st_rd_en st_rd_addr[*] bin_rd_en bin_rd_addr[*] bin_wr_*}]
 set_load 0.100 [get_ports st_wr_*]
 set_load 0.150 [get_ports ts_ready]
-set_load 0.160 [get_ports sts_*]
+set_load 0.340 [get_ports sts_*]
 set_load 0.175 [get_ports {scan_out[*]}]
-set_load 0.230 [get_ports {ro_valid ro_data[*] ro_last}]
+set_load 0.250 [get_ports {ro_valid ro_data[*] ro_last}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
