@@ -42,10 +42,11 @@ if {[info exists ::hist_lane_view] && $::hist_lane_view} {
     set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [concat $data_inputs [get_ports clk]]
 }
 # Output loads are the largest that the top's layout hangs on each group of pins, rounded up: release 1.1's final
-# layout, and the routed 2.0 top for the status flags (0.329 pF at u_lane1/sts_rebase_busy) and the readout
-# outputs (0.244 pF at u_lane2/ro_data[21]).
+# layout, and the routed 2.0 top for the bin bank's write port (28.8 fF at u_lane1/bin_wr_data[31]), the status
+# flags (0.329 pF at u_lane1/sts_rebase_busy) and the readout outputs (0.244 pF at u_lane2/ro_data[21]).
 set_load 0.010 [all_outputs]
-set_load 0.025 [get_ports {st_rd_en st_rd_addr[*] bin_rd_en bin_rd_addr[*] bin_wr_*}]
+set_load 0.025 [get_ports {st_rd_en st_rd_addr[*] bin_rd_en bin_rd_addr[*]}]
+set_load 0.030 [get_ports bin_wr_*]
 set_load 0.100 [get_ports st_wr_*]
 set_load 0.150 [get_ports ts_ready]
 set_load 0.340 [get_ports sts_*]
