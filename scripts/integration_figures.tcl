@@ -114,7 +114,8 @@ proc group_slack {kind name direction ports} {
 set lane_groups {
     timestamp_in in {ts_valid ts_zone[*] ts_code[*]}
     timestamp_out out {ts_ready}
-    read_data in {st_rd_data[*] bin_rd_data[*]}
+    state_read_data in {st_rd_data[*]}
+    bin_read_data in {bin_rd_data[*]}
     read_enable out {st_rd_en bin_rd_en}
     read_address out {st_rd_addr[*] bin_rd_addr[*]}
     write out {st_wr_* bin_wr_*}

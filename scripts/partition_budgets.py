@@ -15,7 +15,8 @@ FLAT_DIFFERENCE = 0.020
 CLASSES = (
     ("timestamp_in", ("ts_valid", "ts_zone[*]", "ts_code[*]")),
     ("timestamp_out", ("ts_ready",)),
-    ("read_data", ("st_rd_data[*]", "bin_rd_data[*]")),
+    ("state_read_data", ("st_rd_data[*]",)),
+    ("bin_read_data", ("bin_rd_data[*]",)),
     ("read_enable", ("st_rd_en", "bin_rd_en")),
     ("read_address", ("st_rd_addr[*]", "bin_rd_addr[*]")),
     ("write", ("st_wr_*", "bin_wr_*")),

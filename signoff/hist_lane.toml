@@ -42,9 +42,14 @@ modes = ["func"]
 output_ns = [0.0, 10.05]
 
 [[timing.port]]
-name = ["st_rd_data", "bin_rd_data"]
+name = ["st_rd_data"]
 modes = ["func"]
 input_ns = [-0.08, 1.80]
+
+[[timing.port]]
+name = ["bin_rd_data"]
+modes = ["func"]
+input_ns = [-0.08, 2.6]
 
 [[timing.port]]
 name = ["st_rd_en", "bin_rd_en"]
@@ -119,7 +124,7 @@ output_ns = [0.0, 26.5]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 30.5]
+input_ns = [0.0, 31.5]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -132,9 +137,14 @@ modes = ["shift", "capture"]
 output_ns = [0.0, 29.5]
 
 [[timing.port]]
-name = ["st_rd_data", "bin_rd_data"]
+name = ["st_rd_data"]
 modes = ["shift", "capture"]
 input_ns = [-0.08, 1.80]
+
+[[timing.port]]
+name = ["bin_rd_data"]
+modes = ["shift", "capture"]
+input_ns = [-0.08, 2.6]
 
 [[timing.port]]
 name = ["st_rd_en", "bin_rd_en"]

@@ -78,7 +78,10 @@ set_output_delay {*}$outside -min 0.0 $timestamp_out
 # MEMORY READ PORTS
 # The negative -min budgets on the memory ports give the top's short paths into the collars and the SRAM pins
 # their hold margin at ff, where the partition has delay to spare.
-set_input_delay {*}$outside -max 1.80 [get_ports {st_rd_data[*] bin_rd_data[*]}]
+# The bin banks' read registers sit on a gated read clock 0.7 ns after the partitions' registers, which their
+# data budget carries.
+set_input_delay {*}$outside -max 1.80 [get_ports {st_rd_data[*]}]
+set_input_delay {*}$outside -max 2.6 [get_ports {bin_rd_data[*]}]
 set_input_delay {*}$outside -min -0.08 [get_ports {st_rd_data[*] bin_rd_data[*]}]
 set_output_delay {*}$outside -max 2.84 [get_ports {st_rd_en bin_rd_en}]
 set_output_delay {*}$outside -min -0.30 [get_ports {st_rd_en bin_rd_en}]
@@ -94,7 +97,7 @@ set_output_delay {*}$outside -min -0.22 [get_ports {st_wr_en st_wr_addr[*] st_wr
 if {$mode eq "func"} {
     set reset_ns 5.2
 } else {
-    set reset_ns 30.5
+    set reset_ns 31.5
 }
 set_input_delay {*}$outside -max $reset_ns [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
