@@ -22,6 +22,33 @@ read_sdc constraints/hist_lane/func.sdc
 # TIMING VIEW
 write_timing_model -library_name hist_lane_$corner -cell_name hist_lane $build/hist_lane_$corner.lib
 
+# BUDGET POINTS
+# The top's repair stages time each pin against its budget (flow/hist_top/views.tcl). A pin's point is the time,
+# from the clk port's edge, at which the budget puts the data there: an input's arrival, an output's required
+# time. Both the latest (setup) and the earliest (hold) are written, for each edge of the data.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set points [open $build/hist_lane_budget_points_$corner.txt w]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in {clk test_mode scan_en} || $direction ni {input output}} continue
+    set pin [sta::get_port_pin $port]
+    set line [list [expr {$direction eq "input" ? "in" : "out"}] $name]
+    foreach delay {max min} {
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_${delay}_$edge]
+            if {$direction eq "output"} {
+                set slack [get_property $pin slack_${delay}_$edge]
+                set arrival [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
+            }
+            lappend line [format %.4f $arrival]
+        }
+    }
+    puts $points [join $line]
+}
+close $points
+
 if {$corner ne "ss_100C_1v60"} {
     exit
 }

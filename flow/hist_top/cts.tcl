@@ -609,6 +609,7 @@ estimate_parasitics -placement
 
 # ARRIVALS BEFORE REPAIR
 report_arrivals $reports/cts_arrivals_tree.rpt
+puts "budgets: [apply_partition_budgets] partition pin arcs set from their budgets"
 
 # SRAM PIN BUFFERS
 # The run-time SRAM views hold every input pin to 0.5 ns. Left to repair_design in trial runs, the channel
@@ -617,6 +618,7 @@ report_arrivals $reports/cts_arrivals_tree.rpt
 # no room for. The placement stage therefore puts a buf_2 beside every SRAM input over half the limit, and
 # this stage and the global route stage add one wherever their own estimate is over.
 puts "cts: [buffer_sram_inputs 0.25] SRAM input pins behind a buf_2"
+puts "cts: [buffer_lane_inputs 0.6] partition input pins behind a buf_2"
 estimate_parasitics -placement
 
 # SCAN ENABLE FANOUT

@@ -20,6 +20,7 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 read_sdc constraints/hist_top/func.sdc
 set_parasitics
+puts "budgets: [apply_partition_budgets] partition pin arcs set from their budgets"
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
@@ -76,7 +77,7 @@ set before [cell_snapshot]
 
 # The repair must stay an ECO. Past this many changed nets the incremental routes take longer than a new
 # global route, and the antenna rounds lose the long nets again.
-set net_limit 300
+set net_limit 500
 proc check_net_count {label} {
     upvar net_limit net_limit summary summary
     set count [dict size [changed_nets [uplevel {set before}]]]

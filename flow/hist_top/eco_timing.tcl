@@ -28,6 +28,7 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 read_sdc constraints/hist_top/func.sdc
 set_parasitics
+puts "budgets: [apply_partition_budgets] partition pin arcs set from their budgets"
 read_spef -corner ss $build/8_2_antenna_ss_100C_1v60.spef
 read_spef -corner ff $build/8_2_antenna_ff_n40C_1v95.spef
 

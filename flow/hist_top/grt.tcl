@@ -10,6 +10,7 @@ read_views
 set ::clock_tree_built 1
 read_sdc constraints/hist_top/func.sdc
 set_parasitics
+puts "budgets: [apply_partition_budgets] partition pin arcs set from their budgets"
 set block [ord::get_db_block]
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
@@ -76,6 +77,7 @@ proc repair_and_reroute {report {pass_wrap 0}} {
 estimate_parasitics -global_routing
 detailed_placement
 puts "grt: [buffer_sram_inputs 0.25] SRAM input pins behind a buf_2"
+puts "grt: [buffer_lane_inputs 0.6] partition input pins behind a buf_2"
 repair_and_reroute $reports/grt_usage_sram_pins.rpt
 
 # REPAIR WITH ROUTE PARASITICS

@@ -25,6 +25,8 @@ LANE_LIB_SLOW := $(LANE_VIEW_DIR)/hist_lane_ss_100C_1v60.lib
 LANE_LIB_TYPICAL := $(LANE_VIEW_DIR)/hist_lane_tt_025C_1v80.lib
 LANE_LIB_FAST := $(LANE_VIEW_DIR)/hist_lane_ff_n40C_1v95.lib
 LANE_VIEW_FILES := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_FAST)
+# The budget points of the partition's pins, which the repair stages time the pins against
+LANE_POINTS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(LANE_VIEW_DIR)/hist_lane_budget_points_$(corner).txt)
 
 # The outline is sized from the partition's synthesized area, whichever views stand in for it.
 # With the placeholder this file is only read, so the top never starts the partition's own flow.
@@ -117,7 +119,7 @@ $(TOP_BUILD)/placeholder/hist_lane.lef: $(TOP_BUILD)/placeholder/hist_lane_ss_10
 # partition's own level.mk rebuilds them only when its inputs change, and the synthesis report comes with
 # the partition's netlist.
 ifneq ($(LANE_VIEWS),placeholder)
-$(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_FAST): $(LANE_LEF) ;
+$(LANE_LIB_SLOW) $(LANE_LIB_TYPICAL) $(LANE_LIB_FAST) $(LANE_POINTS): $(LANE_LEF) ;
 $(LANE_SYNTH_STAT): $(BUILD)/hist_lane/1_synth.v ;
 endif
 
@@ -161,7 +163,8 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/place.inputs
 	$(call top_openroad,place)
 
 # CLOCK TREE
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) \
+  $(LANE_POINTS)))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_openroad,cts)
@@ -174,7 +177,7 @@ $(TOP_BUILD)/6_1_balance.odb: $(TOP_BUILD)/balance.inputs
 	$(call top_openroad,balance)
 
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/6_1_balance.odb $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl \
-  $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+  $(TOP_FLOW)/views.tcl $(TOP_SDC) $(LANE_POINTS)))
 
 $(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)
@@ -197,7 +200,7 @@ $(TOP_BUILD)/8_route_ss_100C_1v60.spef: $(TOP_BUILD)/route_extract.inputs
 	$(call top_openroad,extract,EXTRACT_SOURCE=route CORNER=ff_n40C_1v95,extract_route_ff)
 
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss_100C_1v60.spef $(TOP_FLOW)/eco.tcl \
-  $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+  $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) $(LANE_POINTS)))
 
 $(TOP_BUILD)/8_1_eco.odb: $(TOP_BUILD)/eco.inputs
 	rm -f $(TOP_BUILD)/8_1_eco_unrouted.odb $(TOP_BUILD)/eco_release_pins.txt
@@ -231,7 +234,8 @@ $(TOP_BUILD)/8_2_antenna_ss_100C_1v60.spef: $(TOP_BUILD)/antenna_extract.inputs
 	$(call top_openroad,extract,EXTRACT_SOURCE=antenna CORNER=ff_n40C_1v95,extract_antenna_ff)
 
 $(eval $(call top_stamp,eco_timing,$(TOP_BUILD)/8_2_antenna.odb $(TOP_BUILD)/8_2_antenna_ss_100C_1v60.spef \
-  $(TOP_FLOW)/eco_timing.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC)))
+  $(TOP_FLOW)/eco_timing.tcl $(TOP_FLOW)/antenna.tcl flow/common/eco_steps.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) \
+  $(LANE_POINTS)))
 
 $(TOP_BUILD)/8_3_timing.odb: $(TOP_BUILD)/eco_timing.inputs
 	$(call top_openroad,eco_timing)

@@ -48,6 +48,80 @@ proc repair_test_hold {margin} {
     read_mode func
 }
 
+# PARTITION BUDGETS
+# The partition's view gives its own timing, which leaves the top free to spend what the partition does not, so
+# the top's side of a budget moved by up to 0.7 ns from one layout to the next. The repair stages time each
+# partition pin against its budget instead, with the margin of the specification (Partition budgets): an input's
+# setup and hold checks and an output's clock-to-output delays are set from the point that the partition's
+# abstract stage writes for the pin, and the SDC's derates on the view are divided out. The scan pins carry no
+# functional budget and keep the view's own timing. Sign-off and the hand-off read the view unchanged.
+proc apply_partition_budgets {} {
+    set period [get_property [get_clocks clk] period]
+    set setup_uncertainty 0.40
+    set hold_uncertainty 0.05
+    set setup_margin 0.05
+    set hold_margin 0.02
+    set lanes [get_cells -filter "ref_name == hist_lane" *]
+    if {[llength $lanes] != 4} {
+        error "apply_partition_budgets: [llength $lanes] partitions found, 4 expected"
+    }
+    set count 0
+    suppress_msg 2516
+    foreach {scene corner} {ss ss_100C_1v60 ff ff_n40C_1v95} {
+        set path [file join [file dirname $::env(LANE_LIB_SLOW)] hist_lane_budget_points_$corner.txt]
+        if {![file exists $path]} {
+            error "apply_partition_budgets: no $path"
+        }
+        set source [open $path]
+        set lines [split [string trim [read $source]] \n]
+        close $source
+        foreach line $lines {
+            if {[llength $line] != 6} {
+                error "apply_partition_budgets: unparsed line in $path: $line"
+            }
+            lassign $line direction name late_rise late_fall early_rise early_fall
+            if {[string match scan_* $name]} continue
+            foreach lane $lanes {
+                set clock_pin [get_pins [get_full_name $lane]/clk]
+                set pin [get_pins [get_full_name $lane]/$name]
+                set edges 0
+                foreach edge {rise fall} {
+                    set late [set late_$edge]
+                    set early [set early_$edge]
+                    if {$direction eq "in" && $scene eq "ss"} {
+                        set value [expr {($period - $setup_uncertainty - $late + $setup_margin) / 1.05}]
+                        set commands [list [list set_assigned_check -setup] [list set_assigned_check -recovery]]
+                    } elseif {$direction eq "in"} {
+                        set value [expr {$early - $hold_uncertainty + $hold_margin}]
+                        set commands [list [list set_assigned_check -hold] [list set_assigned_check -removal]]
+                    } elseif {$scene eq "ss"} {
+                        set value [expr {($late + $setup_margin) / 1.05}]
+                        set commands [list [list set_assigned_delay -cell]]
+                    } else {
+                        set value [expr {($early - $hold_margin) / 0.95}]
+                        set commands [list [list set_assigned_delay -cell]]
+                    }
+                    set min_max [expr {$scene eq "ss" ? "-max" : "-min"}]
+                    # The view has some checks for one edge of the data only (rst_n, STA-2516 otherwise), or as
+                    # recovery and removal.
+                    foreach command $commands {
+                        if {![catch {{*}$command -$edge -scene $scene $min_max -from $clock_pin -to $pin $value}]} {
+                            incr edges
+                            incr count
+                            break
+                        }
+                    }
+                }
+                if {$edges == 0} {
+                    error "apply_partition_budgets: the view has no arc from clk to [get_full_name $pin] at $scene"
+                }
+            }
+        }
+    }
+    unsuppress_msg 2516
+    return $count
+}
+
 # SRAM PIN BUFFERS
 # A buf_2 beside each SRAM input (clocks aside) whose slew is over limit, 8 um out towards its driver, so that
 # the pin sees a short wire and the channel wire ends on the buffer, where the cells' own 1.5 ns limit
@@ -56,10 +130,10 @@ proc repair_test_hold {margin} {
 # detailed placement first. Buffers and nets take different names, since insert_buffer counts each apart and
 # a net named like an instance cannot be written to Verilog (232 clashes on the placed top of a CI run, where
 # the netlist of the scan shift check did not compile).
-proc buffer_sram_inputs {limit} {
+proc buffer_input_pins {pins limit name} {
     set count 0
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
-        if {[string match clk* [get_property $pin lib_pin_name]] || [get_property $pin slew_max] <= $limit} continue
+    foreach pin $pins {
+        if {[get_property $pin slew_max] <= $limit} continue
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] != 1} continue
         lassign [lmap value [sta::pin_location $pin] {expr {$value * 1e6}}] pin_x pin_y
@@ -67,10 +141,34 @@ proc buffer_sram_inputs {limit} {
         set step [expr {min(1.0, 8.0 / max(1.0, abs($driver_x - $pin_x) + abs($driver_y - $pin_y)))}]
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
           -location [list [expr {$pin_x + ($driver_x - $pin_x) * $step}] [expr {$pin_y + ($driver_y - $pin_y) * $step}]] \
-          -buffer_name sram_pin -net_name sram_pin_net
+          -buffer_name $name -net_name ${name}_net
         incr count
     }
     return $count
+}
+
+proc buffer_sram_inputs {limit} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
+        if {![string match clk* [get_property $pin lib_pin_name]]} {
+            lappend pins $pin
+        }
+    }
+    return [buffer_input_pins $pins $limit sram_pin]
+}
+
+# PARTITION INPUT SLEW
+# The partition's side of a budget is timed with the real slew at its pins, which reached 1.24 ns on the
+# configuration pins of a 2.0 candidate top (u_lane0/cfg_rebase_min[3] missed by 0.010 ns at 0.94 ns). Inputs
+# over the limit get the same buf_2 beside the pin as the SRAM inputs.
+proc buffer_lane_inputs {limit} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hist_lane" *] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {clk test_mode scan_en} && ![string match scan_in* [get_property $pin lib_pin_name]]} {
+            lappend pins $pin
+        }
+    }
+    return [buffer_input_pins $pins $limit lane_pin]
 }
 
 # CONFIGURATION BANK
