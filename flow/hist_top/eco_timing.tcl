@@ -47,7 +47,16 @@ proc timing_line {label} {
 puts $summary [timing_line extracted]
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 \
   > $reports/eco_timing_setup_ss_extracted.rpt
-if {[sta::worst_slack -max -scene ss] >= $margin} {
+
+# SLEW AFTER THE ANTENNA ROUNDS
+# The antenna rounds hang diodes on long nets. On a 2.0 candidate eleven of them took the buf_8-driven write
+# data net into the configuration bank to 1.80 ns at ss against the 1.5 ns limit, so nets over a limit are
+# repaired here as well.
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_timing_electrical.rpt
+set electrical [regexp -all -line {\(VIOLATED\)$} [read [set file [open $reports/eco_timing_electrical.rpt]]]]
+close $file
+puts $summary "$electrical pins over a slew or capacitance limit"
+if {[sta::worst_slack -max -scene ss] >= $margin && $electrical == 0} {
     puts $summary "setup at ss meets the margin of $margin ns, database unchanged"
     close $summary
     write_db $build/8_3_timing.odb
@@ -57,6 +66,9 @@ if {[sta::worst_slack -max -scene ss] >= $margin} {
 set before [cell_snapshot]
 set routed_guides [snapshot_guides]
 global_route -start_incremental
+if {$electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 puts $summary [timing_line resized]
