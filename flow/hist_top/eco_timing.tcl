@@ -50,13 +50,23 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fi
 
 # SLEW AFTER THE ANTENNA ROUNDS
 # The antenna rounds hang diodes on long nets. On a 2.0 candidate eleven of them took the buf_8-driven write
-# data net into the configuration bank to 1.80 ns at ss against the 1.5 ns limit, so nets over a limit are
-# repaired here as well.
+# data net into the configuration bank to 1.80 ns at ss against the 1.5 ns limit. repair_design left that
+# net as it was, so each net over a limit gets a buf_4 at the centre of its loads, which then carry the
+# diodes on a short wire.
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_timing_electrical.rpt
-set electrical [regexp -all -line {\(VIOLATED\)$} [read [set file [open $reports/eco_timing_electrical.rpt]]]]
+set over_nets {}
+set file [open $reports/eco_timing_electrical.rpt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set net [get_nets -of_objects $pin]
+        dict set over_nets [get_full_name $net] $net
+    }
+}
 close $file
-puts $summary "$electrical pins over a slew or capacitance limit"
-if {[sta::worst_slack -max -scene ss] >= $margin && $electrical == 0} {
+puts $summary "[dict size $over_nets] nets over a slew or capacitance limit"
+if {[sta::worst_slack -max -scene ss] >= $margin && [dict size $over_nets] == 0} {
     puts $summary "setup at ss meets the margin of $margin ns, database unchanged"
     close $summary
     write_db $build/8_3_timing.odb
@@ -66,8 +76,20 @@ if {[sta::worst_slack -max -scene ss] >= $margin && $electrical == 0} {
 set before [cell_snapshot]
 set routed_guides [snapshot_guides]
 global_route -start_incremental
-if {$electrical > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
+dict for {name net} $over_nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        lassign [sta::pin_location $load] load_x load_y
+        set x [expr {$x + $load_x * 1e6 / [llength $loads]}]
+        set y [expr {$y + $load_y * 1e6 / [llength $loads]}]
+    }
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name slew_repeater -net_name slew_repeater_net]
+    puts $summary "$name: loads behind [get_full_name $buffer] at ([format %.1f $x], [format %.1f $y])"
 }
 repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
