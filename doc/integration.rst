@@ -603,8 +603,8 @@ Partition budgets
 -----------------
 
 Each partition pin has a budget on both sides, derived in "Histogram engine:
-specification", section "Partition budgets", from the measured layout of
-release 1.1. The outside delay (``-max``) is what the top may spend between its
+specification", section "Partition budgets", from the measured layouts of
+release 1.1 and of a routed 2.0 top. The outside delay (``-max``) is what the top may spend between its
 register and the partition pin (or from the pin to its register), 5% derate
 included, and the partition keeps the rest of the period after the 0.40 ns
 setup uncertainty. The ``-min`` delay is the earliest that the top's data may
@@ -621,37 +621,45 @@ release 1.1 carries that release's own budgets in its SDC views.
      - ``-max`` (top side)
      - ``-min``
      - partition side at ss
-   * - ``ts_valid``, ``ts_zone``, ``ts_code`` in, ``ts_ready`` out
-     - 10.1 ns
+   * - ``ts_valid``, ``ts_zone``, ``ts_code`` in
+     - 10.05 ns
+     - -0.11 ns
+     - 2.883 ns
+   * - ``ts_ready`` out
+     - 10.05 ns
      - 0.0 ns
-     - 2.833 ns
-   * - ``st_rd_data``, ``bin_rd_data`` in
-     - 1.65 ns
-     - 0.0 ns
-     - 11.283 ns
+     - 2.883 ns
+   * - ``st_rd_data`` in
+     - 1.80 ns
+     - -0.08 ns
+     - 11.133 ns
+   * - ``bin_rd_data`` in
+     - 2.6 ns
+     - -0.08 ns
+     - 10.333 ns
    * - ``st_rd_en``, ``bin_rd_en`` out
-     - 2.7 ns
+     - 2.84 ns
      - -0.30 ns
-     - 10.233 ns
+     - 10.093 ns
    * - ``st_rd_addr``, ``bin_rd_addr`` out
      - 2.8 ns
      - -0.26 ns
      - 10.133 ns
    * - ``st_wr_*``, ``bin_wr_*`` out
-     - 3.0 ns
-     - -0.20 ns
-     - 9.933 ns
+     - 3.5 ns
+     - -0.22 ns
+     - 9.433 ns
    * - ``rst_n`` in
      - 5.2 ns
      - 0.0 ns
      - 7.733 ns
    * - ``ctl_*``, ``cfg_enable``, ``cfg_init_origin``, ``cfg_ambient_shift`` in
      - 5.2 ns
-     - 0.0 ns
+     - -0.05 ns
      - 7.733 ns
    * - ``cfg_scale``, ``cfg_rebase_min`` in
      - 4.5 ns
-     - 0.0 ns
+     - -0.05 ns
      - 8.433 ns
    * - ``sts_*`` out
      - 10.6 ns
@@ -666,21 +674,22 @@ release 1.1 carries that release's own budgets in its SDC views.
      - 0.0 ns
      - 6.133 ns
    * - ``ro_data``, ``ro_last`` out
-     - 5.2 ns
+     - 5.27 ns
      - -0.03 ns
-     - 7.733 ns
+     - 7.663 ns
    * - ``scan_in`` in, ``scan_out`` out
      - 4.5 ns, kept only to constrain the ports (no budget)
-     - -0.05 ns (``scan_in``)
+     - -0.14 ns (``scan_in``)
      -
 
-In the shift and capture modes the timestamp pins get 26.3 ns outside (the
-tester's 25 ns and the top's 1.3 ns), and ``rst_n``, ``scan_in`` and
-``scan_out`` get 29.5 ns (25 ns and the top's 4.5 ns), because the top's reset
-synchronizer passes its pin straight through in test mode. The other pins
+In the shift and capture modes the timestamp pins get 26.5 ns outside (the
+tester's 25 ns and the top's 1.5 ns), ``scan_in`` and ``scan_out`` 29.5 ns
+(25 ns and the top's 4.5 ns), and ``rst_n`` 31.5 ns (25 ns and the top's
+6.5 ns), because the top's reset synchronizer passes its pin straight through
+in test mode. The other pins
 keep their functional budgets. The scan pins' whole paths are timed across
 both levels in those modes by flat timing. The SDC loads each output with the
-largest load that the top hangs on its group (25 to 230 fF) and drives each
+largest load that the top hangs on its group (25 to 340 fF) and drives each
 input from a ``buf_4``; the budget check times each pin with its real slew
 and load instead.
 

@@ -1150,7 +1150,9 @@ fails this is split, or its cause is fixed in the layout.
 
 The table gives what release 1.1 spent on each side at ss (top spend = budget
 - top side, lane spend = 12.933 ns - budget - partition side, each the worst
-pin of the group) and the new budgets.
+pin of the group) and the budgets of release 2.0, which were set in two steps:
+first from release 1.1 (the causes below), then split again from a routed 2.0
+top (Derivation on a routed 2.0 top).
 
 .. list-table::
    :header-rows: 1
@@ -1161,22 +1163,22 @@ pin of the group) and the new budgets.
      - top spend in 1.1
      - lane spend in 1.1
    * - ``ts_valid``, ``ts_zone``, ``ts_code`` in
-     - 10.1 ns
-     - 0.0 ns
+     - 10.05 ns
+     - -0.11 ns
      - 10.358 ns (``u_lane0/ts_zone[1]``)
      - 2.784 ns (``ts_valid``)
    * - ``ts_ready`` out
-     - 10.1 ns
+     - 10.05 ns
      - 0.0 ns
      - 9.029 ns
      - 1.617 ns
-   * - ``st_rd_data``, ``bin_rd_data`` in
-     - 1.65 ns
-     - 0.0 ns
+   * - ``st_rd_data`` in (``bin_rd_data`` 2.6 ns)
+     - 1.80 ns
+     - -0.08 ns
      - 1.827 ns (``u_lane0/st_rd_data[15]``)
      - 11.739 ns (``st_rd_data[1]``)
    * - ``st_rd_en``, ``bin_rd_en`` out
-     - 2.7 ns
+     - 2.84 ns
      - -0.30 ns
      - 2.070 ns (``u_lane0/st_rd_en``)
      - 10.978 ns (``bin_rd_en``)
@@ -1186,8 +1188,8 @@ pin of the group) and the new budgets.
      - 2.149 ns (``u_lane0/st_rd_addr[5]``)
      - 7.275 ns
    * - ``st_wr_*``, ``bin_wr_*`` out
-     - 3.0 ns
-     - -0.20 ns
+     - 3.5 ns
+     - -0.22 ns
      - 2.283 ns (``u_lane3/st_wr_data[28]``)
      - 7.956 ns
    * - ``rst_n`` in
@@ -1197,12 +1199,12 @@ pin of the group) and the new budgets.
      - 5.387 ns
    * - ``ctl_*``, ``cfg_enable``, ``cfg_init_origin``, ``cfg_ambient_shift`` in
      - 5.2 ns
-     - 0.0 ns
+     - -0.05 ns
      - 6.137 ns (``u_lane3/cfg_ambient_shift[2]``)
      - 6.192 ns (``ctl_hold``)
    * - ``cfg_scale``, ``cfg_rebase_min`` in
      - 4.5 ns
-     - 0.0 ns
+     - -0.05 ns
      - 4.885 ns (``u_lane3/cfg_rebase_min[15]``)
      - 8.237 ns (``cfg_rebase_min[8]``)
    * - ``sts_*`` out
@@ -1221,13 +1223,13 @@ pin of the group) and the new budgets.
      - 6.110 ns
      - 3.523 ns
    * - ``ro_data``, ``ro_last`` out
-     - 5.2 ns
+     - 5.27 ns
      - -0.03 ns
      - 4.394 ns
      - 7.685 ns (``ro_data[7]``)
    * - ``scan_in`` in, ``scan_out`` out
      - see below
-     - -0.05 ns (``scan_in``), 0.0 ns (``scan_out``)
+     - -0.14 ns (``scan_in``), 0.0 ns (``scan_out``)
      -
      -
 
@@ -1285,20 +1287,189 @@ The groups and the causes behind them:
   (``dlygate4sd2_1``, ``dlygate4sd3_1``, ``dlymetal6s6s_1``), which left the
   same inputs 0.29 ns at the tree stage instead of 0.01 ns.
 
+Derivation on a routed 2.0 top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets above were first measured against a routed 2.0 top: the top of
+the second candidate build after its first detailed route and before its
+repair round, on the first candidate's partition (run record "Release 2.0",
+Budget derivation). The top's own flow times the partition through its timing
+views and does not see the budgets, so the check's top side is what the top
+happens to leave. With the budgets from release 1.1 every class's worst top
+side plus its worst partition side was at least 2m, but the top side missed on
+several classes, so each such budget now splits that sum between the sides.
+Where a class had room on both sides its budget stayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, check
+     - budget from 1.1
+     - worst top side
+     - worst partition side
+     - budget of 2.0
+     - top side then
+     - partition side then
+   * - timestamp in, setup
+     - 10.1 ns
+     - +0.196 (``u_lane1/ts_code[13]``)
+     - +0.091 (``u_lane1/ts_zone[3]``)
+     - 10.05 ns
+     - +0.146
+     - +0.141
+   * - timestamp in, hold
+     - 0.0 ns
+     - -0.064 (``u_lane2/ts_code[7]``)
+     - +0.210 (``u_lane2/ts_valid``)
+     - -0.11 ns
+     - +0.046
+     - +0.100
+   * - read data, setup
+     - 1.65 ns
+     - -0.014 (``u_lane1/st_rd_data[31]``)
+     - +0.286 (``u_lane3/st_rd_data[1]``)
+     - 1.80 ns
+     - +0.136
+     - +0.136
+   * - read data, hold
+     - 0.0 ns
+     - -0.034 (``u_lane0/st_rd_data[12]``)
+     - +0.190 (``u_lane3/st_rd_data[11]``)
+     - -0.08 ns
+     - +0.046
+     - +0.110
+   * - read enables, setup
+     - 2.7 ns
+     - -0.076 (``u_lane3/bin_rd_en``)
+     - +0.196 (``u_lane3/bin_rd_en``)
+     - 2.84 ns
+     - +0.064
+     - +0.056
+   * - write, setup
+     - 3.0 ns
+     - -0.218 (``u_lane1/st_wr_data[16]``)
+     - +1.974 (``u_lane1/bin_wr_data[28]``)
+     - 3.5 ns
+     - +0.282
+     - +1.474
+   * - write, hold
+     - -0.20 ns
+     - +0.071 (``u_lane2/bin_wr_en``)
+     - +0.174 (``u_lane3/st_wr_data[8]``)
+     - -0.22 ns
+     - +0.091
+     - +0.154
+   * - command in, hold
+     - 0.0 ns
+     - +0.013 (``u_lane0/ctl_rebase``)
+     - +0.117 (``u_lane0/cfg_init_origin[13]``)
+     - -0.05 ns
+     - +0.063
+     - +0.067
+   * - ``cfg_scale``, ``cfg_rebase_min``, hold
+     - 0.0 ns
+     - +0.036 (``u_lane2/cfg_scale[0]``)
+     - +0.235 (``u_lane1/cfg_scale[1]``)
+     - -0.05 ns
+     - +0.086
+     - +0.185
+   * - readout data, setup
+     - 5.2 ns
+     - +0.035 (``u_lane3/ro_last``)
+     - +0.177 (``u_lane2/ro_data[21]``)
+     - 5.27 ns
+     - +0.105
+     - +0.107
+   * - ``scan_in``, hold (every mode)
+     - -0.05 ns
+     - -0.049 (``u_lane0/scan_in[3]``)
+     - +0.170 (``u_lane2/scan_in[3]``)
+     - -0.14 ns
+     - +0.041
+     - +0.080
+   * - timestamp in, setup, shift and capture
+     - 26.3 ns
+     - +0.096 (``u_lane1/ts_code[13]``)
+     - +19.458
+     - 26.5 ns
+     - +0.296
+     - +19.258
+   * - ``rst_n``, setup, shift and capture
+     - 29.5 ns
+     - -0.592 (``u_lane3/rst_n``)
+     - +14.572 (``u_lane2/rst_n``)
+     - 30.5 ns
+     - +0.408
+     - +13.572
+
+Setup is at ss and hold at ff, in ns against each side's margin of 0.05 ns
+(setup) and 0.02 ns (hold). The "then" columns are the same layout against
+the new budgets; the partition is built again against them, so its side
+moves, and the release build's figures are in the run record. The read
+enables have the least room: one pin, ``u_lane3/bin_rd_en``, carries both
+worst sides, 0.120 ns in all, which leaves 0.01 ns over each margin. Its flat
+slack is under the top repair round's setup margin of 0.15 ns, so that round
+works on its top part.
+
+The top's side in its flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition built against these budgets came out with new timing views,
+and the top built on them (the third candidate, run record "Release 2.0")
+left a different top side on the same pins: the timestamp inputs moved from
++0.196 to -0.026 ns, the bin read data from +0.056 to -0.259 ns
+(``u_lane1/bin_rd_data[1]``) and ``rst_n`` in the test modes from +0.408 to
+-0.377 ns, while every class's sum kept at least 2m again. A budget that the
+top's flow never sees holds only by chance, so the top's flow now works to
+the budgets:
+
+- The partition's abstract stage writes each pin's budget point, the time
+  after the clk port's edge at which the budget puts the data there (an
+  input's arrival, an output's required time), latest and earliest.
+- The top's tree, global-route and repair stages replace the view's setup and
+  hold checks on each input, and the clock-to-output delays of each output,
+  by the values that put the stage's slack at that pin equal to the budget
+  check's top side less m. The view's derates are divided out. The scan pins
+  carry no functional budget and keep the view. Sign-off, flat timing and the
+  hand-off read the view unchanged.
+- Inputs over 0.6 ns of slew get a ``buf_2`` beside the pin at the tree and
+  global-route stages, because the partition side is timed with the real
+  slew and the configuration pins reached 1.24 ns
+  (``u_lane0/cfg_rebase_min[3]`` missed its partition side by 0.010 ns at
+  0.94 ns).
+
+Two budgets moved again. The bin banks' read registers sit on the gated read
+clock, 0.7 ns after the partitions' registers, which no top repair can take
+back, so ``bin_rd_data`` gets 2.6 ns of its own while its partition side kept
+at least 1.548 ns. ``rst_n`` gets 31.5 ns in the test modes, where its
+partition side kept 13.693 ns.
+
+On the third candidate's routed top the repair round with the budget values
+fixed every timestamp path and left only the bin read data under its old
+budget (-0.406 ns in the flow's own figure). The flow's figure at a pin is
+not exactly the check's top side less m. On that top they differed by up to
+0.09 ns either way on register paths, where the flow credits clock
+reconvergence and loads both corners, and by 0.27 ns on the timestamp
+inputs, whose port budget the two-corner session counts from another
+reference register (5.188 ns against 5.010 ns at ss), in the pessimistic
+direction. The repair margins (0.05 ns at the tree stage, 0.2 ns at global
+route and 0.15 ns in the repair round) are meant to cover the rest.
+
 The scan pins carry nothing in the functional mode, and their whole paths are
 timed in the shift and capture modes by flat timing across both levels
 (Flat timing). Their functional delays (4.5 ns) only keep the ports
 constrained and are no budget. In the shift and capture modes the clock is
 50 ns with 1.50 ns of setup uncertainty, and the tester's 25 ns at the top's
-pins sets the pin-fed ports: the timestamp ports get 26.3 ns (25 ns and the
-top's 1.3 ns), and ``scan_in``, ``scan_out`` and ``rst_n`` get 29.5 ns
-(25 ns and the top's 4.5 ns), since the top's reset synchronizer passes its
-pin straight through in test mode. The other pins keep their functional
+pins sets the pin-fed ports: the timestamp ports get 26.5 ns (25 ns and the
+top's 1.5 ns), ``scan_in`` and ``scan_out`` 29.5 ns (25 ns and the top's
+4.5 ns), and ``rst_n`` 31.5 ns (25 ns and the top's 6.5 ns), since the top's
+reset synchronizer passes its pin straight through in test mode. The other pins keep their functional
 budgets in every mode, and ``test_mode`` and ``scan_en`` are held by case
 analysis (0 and 0 in func, 1 and 1 in shift, 1 and 0 in capture).
 
-The loads on the lane's outputs are the largest that the top's final layout
-of release 1.1 hangs on each group, rounded up:
+The loads on the lane's outputs are the largest that the top's layout hangs
+on each group, rounded up: release 1.1's final layout, and the routed 2.0 top
+(Derivation on a routed 2.0 top) where it hangs more:
 
 .. list-table::
    :header-rows: 1
@@ -1306,24 +1477,35 @@ of release 1.1 hangs on each group, rounded up:
    * - pins
      - SDC load
      - largest in release 1.1
-   * - read and write ports of the bin bank, read port of the state memory
+     - largest at the routed 2.0 top
+   * - read ports of the bin bank and the state memory
      - 25 fF
      - 24.7 fF (``u_lane3/st_rd_addr[7]``)
+     - 23.0 fF (``u_lane1/st_rd_addr[7]``)
+   * - ``bin_wr_*``
+     - 30 fF
+     - at most 24.7 fF
+     - 28.8 fF (``u_lane1/bin_wr_data[31]``)
    * - ``st_wr_*``
      - 100 fF
      - 95.0 fF (``u_lane2/st_wr_data[19]``)
+     - 36.1 fF
    * - ``ts_ready``
      - 150 fF
      - 148.2 fF
+     - 142.6 fF
    * - ``sts_*``
-     - 160 fF
+     - 340 fF
      - 156.7 fF (``u_lane1/sts_init_busy``)
+     - 329.4 fF (``u_lane1/sts_rebase_busy``)
    * - ``scan_out``
      - 175 fF
      - 170.9 fF
+     - 165.0 fF
    * - ``ro_valid``, ``ro_data``, ``ro_last``
-     - 230 fF
+     - 250 fF
      - 225.9 fF (``u_lane2/ro_data[27]``)
+     - 243.9 fF (``u_lane2/ro_data[21]``)
 
 Every input is driven from a ``buf_4``, which gives about 0.1 ns of slew,
 while the top's final layout of release 1.1 brings up to 1.02 ns

@@ -180,6 +180,13 @@ Changes
   a period to a quarter (second candidate).
 - The top's repair round patches every pin of a net that gets its old guides
   back (second candidate).
+- The budgets are split again from the second candidate's routed top, with
+  output loads from it (third candidate, Budget derivation).
+- The top's tree, global-route and repair stages time the partition pins
+  against their budgets, partition inputs over 0.6 ns of slew get a buffer
+  beside the pin, ``bin_rd_data`` and ``st_rd_data`` get budgets of their
+  own, and the last setup repair stage repairs nets over a slew limit
+  (fourth candidate).
 - ``REVISION`` reads 0x20. No other RTL changes, so the bench's cycle counts
   stay: throughput 4 timestamps a cycle, latency 6, rebase 962 and 1,040,
   readout 2,587 and BIST 10,264 cycles.
@@ -235,6 +242,101 @@ none of the changed procedures.
   went on to its antenna rounds: 20 nets over the rule after the first, 5
   after the second and 2 after the third (15:27 UTC). The top's later stages, its sign-off run and
   the own scripts had not run when this record was written.
+
+Budget derivation
+-----------------
+
+The budget check ran first on a 2.0 layout outside ``make signoff``: the
+second candidate's top after its first detailed route (before the repair
+round, final stage and fill run on that database in a scratch folder) with
+the first candidate's partition, at commit 7829650. It failed on 513 pin
+sides, every one on the top side:
+
+::
+
+    MISS func ss_100C_1v60 setup u_lane1/st_wr_data[16] top -0.218 ns, margin 0.050 ns
+    MISS func ss_100C_1v60 setup u_lane3/bin_rd_en top -0.076 ns, margin 0.050 ns
+    MISS func ff_n40C_1v95 hold u_lane2/ts_code[7] top -0.064 ns, margin 0.020 ns
+    MISS shift ss_100C_1v60 setup u_lane3/rst_n top -0.592 ns, margin 0.050 ns
+    FAIL 513 pin sides under the margin
+
+On the worst pins of each class the path through the two sides differed
+from the flat slack by at most 12 ps, apart from three kinds of row. The
+rows that count from a top port (timestamp, scan and, in the test modes,
+``rst_n``) carry the flat run's clock reference, 0.07 to 0.31 ns. The path
+of ``u_lane3/st_rd_data[1]`` runs through the partition to ``bin_rd_en``
+(0.441 ns). The most heavily loaded outputs (``u_lane1/sts_rebase_busy``,
+``u_lane2/ro_data[21]``, ``u_lane3/ro_valid``) read 26 to 65 ps worse than
+flat, because the check hangs each load on the pin as one capacitor.
+Every class's worst top side plus its worst partition side was at least 2m,
+the least being the read enables (+0.120 ns, both sides on
+``u_lane3/bin_rd_en``), scan-in hold (+0.120 ns) and timestamp hold
+(+0.146 ns). The top's flow times the partitions through their views and
+never sees a budget, so the misses are where the top left less than the
+budgets from release 1.1 had counted on, above all where the later partition
+clock shortened the top's hold paths into the partitions.
+
+Commits 3f1371b, b5d5ae6 and 7f137fa split each such class again between
+the sides (specification, Partition budgets, Derivation on a routed 2.0 top)
+and raise the output loads of the status flags to 0.34 pF, of the readout
+pins to 0.25 pF and of the bin bank's write port to 30 fF, the largest that
+this top hangs on them. The partition is built again against them, so its
+side of each pin moves.
+
+Third candidate, commit 7f137fa
+-------------------------------
+
+One ``make signoff`` on a clean clone with an empty build folder, 8 threads
+at both levels, from 15:49 to 17:59 UTC, exit
+status 2.
+
+- ``hist_lane``: SIGNOFF PASS (27 checks), setup +0.183 ns and hold
+  +0.081 ns at ff, the partition built against the split budgets.
+- ``hist_top``: 30 of 31 checks passed, setup +0.530 ns and hold +0.043 ns.
+  The electrical check failed on one net:
+
+  ::
+
+    fail slew/func/ss_100C_1v60: 15 pins over; worst ANTENNA_1414/DIODE 1.796 ns (at most 1.5)
+
+  It is the write data net from the register file into the configuration
+  bank's fence, driven by the ``buf_8`` that the repair round put at its
+  driver, after the antenna rounds hung eleven diodes on it.
+- Flat timing passed in every mode, the scan chains shifted, and ``make
+  targets`` met every target, with 44.8% flat utilization.
+- The budget check failed on 24 pin sides:
+
+  ::
+
+    MISS func ss_100C_1v60 setup u_lane0/cfg_rebase_min[3] partition -0.010 ns, margin 0.050 ns
+    MISS func ss_100C_1v60 setup u_lane1/ts_valid top -0.025 ns, margin 0.050 ns
+    MISS func ss_100C_1v60 setup u_lane1/bin_rd_data[1] top -0.236 ns, margin 0.050 ns
+    MISS func ss_100C_1v60 setup u_lane3/rst_n top -0.383 ns, margin 0.050 ns
+    MISS shift ss_100C_1v60 setup u_lane3/rst_n top -0.880 ns, margin 0.050 ns
+    FAIL 24 pin sides under the margin
+
+  Every hold side met. The top side had moved by up to 0.7 ns from the
+  second candidate's on the same pins, with a partition of new timing views
+  under it. The bin read data of ``u_lane1`` start at collar registers on
+  the gated read clock, 0.7 ns after the partition's registers. The reset
+  pins lost 0.5 ns in the repair round, where an antenna buffer beside
+  ``u_lane3/rst_n`` (``eco_diode_buffer_119``, 0.474 ns) and a
+  fanout-35 ``buf_6`` sit on the path. ``u_lane0/cfg_rebase_min[3]`` came
+  with 0.94 ns of slew.
+
+The fourth candidate follows from it (specification, Partition budgets, The
+top's side in its flow): the top's tree, global-route and repair stages time
+each partition pin against its budget, inputs over 0.6 ns of slew get a
+buffer beside the pin, ``bin_rd_data`` gets 2.6 ns of its own and ``rst_n``
+31.5 ns in the test modes, and the last setup repair stage also repairs nets
+over a slew limit. The repair round with the budget values, tried on this
+candidate's routed top in a scratch folder, fixed every timestamp path and
+left only the bin read data (-0.406 ns in the flow's figure before the split
+budget), with 439 nets changed. The last setup repair stage, tried on this
+candidate's antenna-clean top, put the loads of the write data net behind a
+``buf_4`` at their centre (``slew_repeater4175``). After its route and
+antenna round the net read 0.634 ns at ``u_sequencer/_889_/A1``, and no pin
+was over a slew limit.
 
 Left open
 ---------

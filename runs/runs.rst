@@ -821,6 +821,26 @@ was streamed.
      - 0 after the first detailed route
      - not counted
      - release-2.0.rst
+   * - lane-2.0-candidate3
+     - hist_lane
+     - GDS and views in make signoff from an empty build folder at commit 7f137fa (budgets split from top-2.0-candidate2), 8 threads; the whole sign-off run
+     - +0.183 (sign-off)
+     - 0
+     - +0.081 (ff, sign-off)
+     - 0 on every layer
+     - 0 (KLayout deck, router, antenna), LVS clean; SIGNOFF PASS, 27 checks
+     - 153,570 um2 of cells
+     - release-2.0.rst
+   * - top-2.0-candidate3
+     - hist_top
+     - make signoff at commit 7f137fa on lane-2.0-candidate3's views, 8 threads, and the whole sign-off run and own scripts
+     - +0.530 (sign-off)
+     - 0
+     - +0.043 (ff, sign-off)
+     - 0 at global route, apart from one wrapped met5 usage counter
+     - 0 (KLayout deck, router, antenna), LVS clean; electrical failed (one net at 1.796 ns against 1.5 after antenna diodes); budget check failed on 24 pin sides
+     - 150,913 um2 top cells, 44.8% flat
+     - release-2.0.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
