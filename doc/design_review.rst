@@ -346,9 +346,12 @@ covers the finding and its state at the commit that this file belongs to.
        are split from the address bits and ``ro_valid`` from ``ro_data``; the
        enables' partition path is tightened, and the hold shortfalls move into
        the partition by negative ``-min`` budgets.
-     - ``make partition-budgets``, which failed on release 1.1 (868 pin
-       sides in the functional mode) and has not yet run on a 2.0 layout;
-       release 2.0 is not signed off (run record "Release 2.0")
+     - ``make partition-budgets``: on release 1.1, 868 pin sides missed
+       in the functional mode; on the second 2.0 candidate's routed top every
+       class's sum was at least 2m (least +0.120 ns, read enables and
+       ``scan_in`` hold) while 513 top sides missed, and on the third
+       candidate 24 sides missed. Release 2.0 is not signed off (run record
+       "Release 2.0")
    * - Q2
      - A copy of all 47 configuration bits in each ``lane_start`` is 188 scan
        flops, 4,900 to 5,900 um2 against the 6,600 um2 of room below 45%,
@@ -360,9 +363,10 @@ covers the finding and its state at the commit that this file belongs to.
        between the ``cfg_*`` pins of ``u_lane0`` and ``u_lane3``. It adds no
        cell, so it costs no area, and configuration takes effect as before.
      - the top's place stage on release 1.1's partition (worst ``cfg_*``
-       arrival at a lane pin 3.22 ns against 4.64 ns); the configuration
-       groups in ``make partition-budgets`` and ``make targets`` (flat
-       utilization) on a 2.0 build, not yet run
+       arrival at a lane pin 3.22 ns against 4.64 ns); on the third 2.0
+       candidate the configuration group's top side kept +0.675 ns at ss,
+       one partition side missed by 0.010 ns at 0.94 ns of input slew, and
+       ``make targets`` gave 44.8% flat utilization
    * - Q3
      - The partition's view is written from its functional SDC, which holds
        scan enable low, and flat timing ran in the functional mode only, so
@@ -392,7 +396,9 @@ covers the finding and its state at the commit that this file belongs to.
        sum equalled the flat slack within 20 ps on 1,762 of 2,424 functional
        pin figures, and the rest were traced to the flat run's clock
        reference, port-to-port paths and lumped loads (run record
-       "Release 2.0"); not yet run on a 2.0 layout
+       "Release 2.0"). On the second 2.0 candidate's routed top the worst
+       pins of the classes matched flat timing within 12 ps, apart from the
+       same three causes
    * - Q5
      - Busy flags registered at the top would make ``REBASE_CYCLES`` count one
        cycle past the last lane's end and keep the sequencer out of idle for

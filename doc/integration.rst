@@ -701,11 +701,16 @@ flat slack through the pin, the real slew and load), and its class summary is
 part of the figure file. The rows that end at an SRAM pin rest on the typical
 SRAM view and are estimates.
 
-No 2.0 layout has been measured by the check yet (run record "Release
-2.0"). On release 1.1's layout, with release 1.1's budgets, it failed on 868
-pin sides in the functional mode, all but one on the top side, and the
-specification's table gives what each side spent there. The whole paths were
-met, by sign-off at the top and by flat timing across both levels (below).
+No release meets these budgets yet (run record "Release 2.0"). On release
+1.1's layout, with release 1.1's budgets, the check failed on 868 pin sides
+in the functional mode, all but one on the top side. On the third 2.0
+candidate, against that candidate's budgets (``bin_rd_data`` then shared
+1.80 ns with ``st_rd_data``, and ``rst_n`` had 30.5 ns in the test modes), it
+failed on 24 pin sides, the top sides of the bin read data of
+``u_lane1``, of ``rst_n`` and of two timestamp pins and the partition side of
+``u_lane0/cfg_rebase_min[3]``, and every hold side met. The whole paths were
+met in both, by sign-off at the top and by flat timing across both levels
+(below, release 1.1's figures).
 
 Flat timing checks both sides together. The table gives the worst of the
 four lanes in the functional mode, from ``scripts/flat_timing.sh`` (the

@@ -4,9 +4,8 @@ Release 2.0
 Release 2.0 is a new base (``REVISION`` 0x20) whose partition budgets
 describe the layout. It is not released yet: release 1.1 (commit 7ac053b)
 stays the hand-off. This record gives the measurement of release 1.1 that the
-budgets come from, the changes, the first candidate build (commit 62f2ad1),
-whose top stopped in its repair round, and the second candidate, which had
-not ended when this record was written.
+first budgets came from, the changes, and four candidate builds. None of them
+met every budget with a signed-off top.
 
 Measurement of release 1.1
 --------------------------
@@ -338,21 +337,55 @@ candidate's antenna-clean top, put the loads of the write data net behind a
 antenna round the net read 0.634 ns at ``u_sequencer/_889_/A1``, and no pin
 was over a slew limit.
 
+Fourth candidate, commit 64a208e
+--------------------------------
+
+One ``make signoff`` on a clean clone with an empty build folder, 8 threads
+at both levels, from 18:10 to 19:35 UTC, exit status 2.
+
+- ``hist_lane``: SIGNOFF PASS (27 checks), setup +0.101 ns and hold
+  +0.072 ns at ff, 149,510 um2 of cells. ``signoff run --release`` on the
+  same folder, started beside the top's build, passed (28 checks, 19:15 to
+  19:34 UTC).
+- ``hist_top``: the tree stage set 4,712 arcs of the partition pins from
+  their budgets and read +0.038 ns of setup at ss on them after its repair
+  (+0.906 ns on the partition's own views in the third candidate). 137
+  partition inputs got a buffer there and 69 more at global route. The
+  global route stage then stopped in its antenna pin buffers:
+
+  ::
+
+    [ERROR DPL-0017] cannot place instance u_reg_file/cfg_scale\[7\]$_DFF_PN1_.
+    Error: grt.tcl, 121 DPL-0017
+
+  The configuration bank's fence held its 51 cells at 59.5% before the
+  stage, as in the third candidate, and the stage's electrical repair and
+  jumpers changed about as much as there (610 cells resized against 635, 554
+  jumpers against 565). The cause was not traced further.
+- The own scripts that need the top's final database failed, as they must.
+
 Left open
 ---------
 
-- Release 2.0 is not signed off. It needs one ``make signoff`` from an empty
-  build folder at the head of ``main``, then ``make handoff`` and
-  ``signoff run --release`` at each level.
-- The budget check has run on release 1.1 only. From that layout and the
-  partition clock 0.28 ns later, two groups are expected to be tight: the
-  timestamp inputs' top side at ss (+0.02 ns against 0.05 ns, before the top
-  is rebuilt) and the read data's partition side with 1.02 ns of real slew at
-  ``st_rd_data[15]``. Where they miss, the group is split or its cause fixed
-  at the top (the timestamp port buffer drives 726 um and 22 diodes, the
-  collar's read register 1,010 um).
+- Release 2.0 is not signed off, and release 1.1 stays the hand-off.
+- The budgets are not yet met by a whole build. Against the budgets from
+  release 1.1, the second candidate's routed top missed on 513 pin sides;
+  against the budgets split from it, the third candidate missed on 24 (top
+  sides of the timestamp, bin read data and reset pins, one partition side
+  at 0.94 ns of slew). The fourth candidate, whose top works to the budgets,
+  stopped at global route, so that approach has been measured only by the
+  trial repair on the third candidate's routed top.
+- The fourth candidate's global route stops with DPL-0017 on a register of
+  the configuration bank's fence after the antenna pin buffers. The trial of
+  the repair round on the third candidate changed 439 nets, near the round's
+  limit of 500.
+- The antenna rounds can put a buffer beside a partition pin
+  (``eco_diode_buffer_119`` took 0.474 ns beside ``u_lane3/rst_n``), which
+  costs the top side of that budget after the repair round has set it.
 - The repair rounds' guide restore leaves clock nets out, a work-around for a
   router stop (DRT-0222) whose cause was not traced.
 - Flat timing refers the top's port budgets to the mean of all registers,
   lanes included, 0.266 ns earlier at ss than the top's own reference, and
   lists paths between a top port and a top register without judging them.
+  The top's two-corner flow sessions refer them to another register again
+  (5.188 ns against 5.010 ns at ss on the third candidate).

@@ -51,12 +51,14 @@ on this machine, and the slack is the top's sign-off setup slack at ss.
      - "Release 1.1"
    * - 2.0
      - not released
-     - 2026-12-26, candidates
-     - first candidate (62f2ad1): ``hist_lane`` SIGNOFF PASS (27), the top
-       stopped in its repair round; second candidate unfinished
-     - not measured
-     - not measured
-     - partition 47 min in the first candidate
+     - 2026-12-26, four candidates
+     - ``hist_lane`` SIGNOFF PASS (27) in every candidate. Best top: the
+       third (7f137fa), 30 of 31 checks (electrical failed on one net) and
+       24 pin sides under their budget margin; the fourth (64a208e) stopped
+       at global route
+     - +0.530 ns (third candidate)
+     - 44.8% (third candidate)
+     - 2 h 10 min (third candidate)
      - "Release 2.0"
 
 A release is rebuilt by checking out its tag, pointing ``build/`` at an empty
@@ -840,6 +842,26 @@ was streamed.
      - 0 at global route, apart from one wrapped met5 usage counter
      - 0 (KLayout deck, router, antenna), LVS clean; electrical failed (one net at 1.796 ns against 1.5 after antenna diodes); budget check failed on 24 pin sides
      - 150,913 um2 top cells, 44.8% flat
+     - release-2.0.rst
+   * - lane-2.0-candidate4
+     - hist_lane
+     - GDS and views in make signoff from an empty build folder at commit 64a208e (bin read data split, budget points written), 8 threads; the whole sign-off run and the --release run
+     - +0.101 (sign-off)
+     - 0
+     - +0.072 (ff, sign-off)
+     - 0 on every layer
+     - SIGNOFF PASS, 27 checks; --release PASS, 28
+     - 149,510 um2 of cells
+     - release-2.0.rst
+   * - top-2.0-candidate4
+     - hist_top
+     - make signoff at commit 64a208e on lane-2.0-candidate4's views, repair stages timed against the partition budgets, 8 threads; stopped at global route with DPL-0017 in the configuration bank fence
+     - +0.038 after the tree stage (budget arcs)
+     - 0
+     - +0.034 (ff, after the tree stage)
+     - not reached
+     - not reached
+     - not reached
      - release-2.0.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and

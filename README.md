@@ -57,18 +57,19 @@ levels. `signoff/pending` is empty. Every release, with its build and figures,
 is listed in the run records ([Runs, Releases](runs/runs.rst)).
 
 Release 2.0, partition budgets that the layout meets, is not released. Its
-base is at the head of `main`: the budgets come from a per-pin measurement of
-release 1.1 (specification, Partition budgets), the partitions are clocked
-0.28 ns after the top's registers, the configuration registers are fenced in
-the middle of the partition row, and `make signoff` also runs the per-pin
-budget check and flat timing in the shift and capture modes. The first
-candidate build (commit 62f2ad1) signed off the partition (SIGNOFF PASS, 27
-checks, setup +0.153 ns, hold +0.095 ns at ff) and stopped in the top's repair
-round on a router error (DRT-0222). A second candidate with that and the top's
-functional-mode scan port budget fixed had routed its top (setup +0.659 ns at
-ss after the first detailed route) and was in its repair round at this commit
-([run record "Release 2.0"](runs/release-2.0.rst)). The budget check has not
-yet run on a 2.0 layout.
+base is at the head of `main`. The budgets were first derived from a per-pin
+measurement of release 1.1 and then split again from a routed 2.0 top
+(specification, Partition budgets). The partitions are clocked 0.28 ns after
+the top's registers, the configuration registers are fenced in the middle of
+the partition row, and the top's repair stages now time every partition pin
+against its budget. `make signoff` also runs the per-pin budget check and
+flat timing in the shift and capture modes. Four candidate builds ran
+([run record "Release 2.0"](runs/release-2.0.rst)). Each partition build was
+signed off. The best top (third candidate, commit 7f137fa) passed 30 of 31
+checks with setup +0.530 ns, failing electrical on one diode-loaded net, and
+missed the budget margin on 24 pin sides. The fourth (commit 64a208e), with
+the budget-driven top repair and a fix for that net, stopped at the top's
+global route with DPL-0017 in the configuration bank fence.
 
 Closed:
 
@@ -106,7 +107,9 @@ Open:
 - Release 1.1's partition budgets do not describe its layout: measured per
   pin, 868 sides miss their margin in the functional mode, all but one on the
   top side. The paths are met as a whole by sign-off and flat timing. Release
-  2.0 replaces the budgets, which are not yet measured on a 2.0 layout.
+  2.0's budgets are not yet met by a whole build (24 pin sides missed on the
+  third candidate), and the fourth candidate's top stops at global route
+  with DPL-0017 on a fenced configuration register.
 - The top's repair rounds give rerouted signal nets their old guides, but
   not clock nets: with their old guides, patched or not, the detailed router
   stopped with DRT-0222 on a clock buffer's output. The router's cause was
