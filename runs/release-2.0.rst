@@ -303,6 +303,12 @@ status 2.
   driver, after the antenna rounds hung eleven diodes on it.
 - Flat timing passed in every mode, the scan chains shifted, and ``make
   targets`` met every target, with 44.8% flat utilization.
+
+.. figure:: hist_top_route_2.0_candidate3.png
+
+   The third candidate's routed top, from its final stage (the picture
+   leaves out supplies, met5 and physical cells).
+
 - The budget check failed on 24 pin sides:
 
   ::
