@@ -2087,7 +2087,8 @@ Placement rules
        pins, from the first row above the lane's row cut
    * - configuration bank (the 47 ``cfg_*`` registers of ``u_reg_file`` and
        their four clock gates)
-     - exclusive fence of 100 um by 11 rows in the same rows, from 80 um west
+     - exclusive fence of 100 um by 15 rows from the same first row (11
+       rows left no room for the antenna diodes), from 80 um west
        to 20 um east of the middle between the ``cfg_*`` pins of ``u_lane0``
        and ``u_lane3``, clear of ``u_lane1``'s ``lane_start`` fence; the scan
        stage stands the bank there too, so the chains are ordered with it

@@ -191,8 +191,10 @@ proc config_bank_cells {} {
     return $cells
 }
 
-# The bank's fence in database units: 100 um wide and 11 rows high, from the first row 5 um above the lane row.
-# It reaches 20 um east of the middle, which keeps it clear of u_lane1's lane_start fence.
+# The bank's fence in database units: 100 um wide and 15 rows high, from the first row 5 um above the lane row.
+# It reaches 20 um east of the middle, which keeps it clear of u_lane1's lane_start fence. At 11 rows (59.5%
+# full) the global route stage's antenna diodes beside the registers' scan inputs left no room for
+# u_reg_file/cfg_scale[7] (DPL-0017); with four more rows that stage ended.
 proc config_bank_box {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -215,7 +217,7 @@ proc config_bank_box {} {
     set east [expr {$west + $site * ([ord::microns_to_dbu 100.0] / $site)}]
     set south [expr {$top + [ord::microns_to_dbu 5.0]}]
     set south [expr {[$core yMin] + $row * int(ceil(($south - [$core yMin]) / double($row)))}]
-    return [list $west $south $east [expr {$south + 11 * $row}]]
+    return [list $west $south $east [expr {$south + 15 * $row}]]
 }
 
 # Stands cells in rows inside a box (database units), from its top row down, FIRM, so that a placement
