@@ -367,7 +367,14 @@ at both levels, from 18:10 to 19:35 UTC, exit status 2.
   The configuration bank's fence held its 51 cells at 59.5% before the
   stage, as in the third candidate, and the stage's electrical repair and
   jumpers changed about as much as there (610 cells resized against 635, 554
-  jumpers against 565). The cause was not traced further.
+  jumpers against 565). The same stage, run again on the candidate's
+  balanced database in a scratch folder, stopped in the same place, inside
+  the diode repair (199 nets over the rule), whose violations include the
+  scan inputs of the fenced registers (``cfg_scale[11]`` SCD on the
+  ``cfg_scale[7]`` net). With the fence grown by four rows just before the
+  diodes it ended, with setup +0.171 ns at ss on the budget arcs, hold
+  +0.010 ns at ff and 7 antenna nets left for the route. Commit 09efea8
+  makes the fence 15 rows high from placement on.
 - The own scripts that need the top's final database failed, as they must.
 
 Left open
@@ -381,8 +388,8 @@ Left open
   at 0.94 ns of slew). The fourth candidate, whose top works to the budgets,
   stopped at global route, so that approach has been measured only by the
   trial repair on the third candidate's routed top.
-- The fourth candidate's global route stops with DPL-0017 on a register of
-  the configuration bank's fence after the antenna pin buffers. The trial of
+- The taller configuration bank fence (15 rows) has been tried only on the
+  fourth candidate's global route stage, not in a whole build. The trial of
   the repair round on the third candidate changed 439 nets, near the round's
   limit of 500.
 - The antenna rounds can put a buffer beside a partition pin

@@ -69,7 +69,8 @@ signed off. The best top (third candidate, commit 7f137fa) passed 30 of 31
 checks with setup +0.530 ns, failing electrical on one diode-loaded net, and
 missed the budget margin on 24 pin sides. The fourth (commit 64a208e), with
 the budget-driven top repair and a fix for that net, stopped at the top's
-global route with DPL-0017 in the configuration bank fence.
+global route with DPL-0017 in the configuration bank fence, which is now 15
+rows high (tried on that stage only).
 
 Closed:
 
@@ -108,8 +109,9 @@ Open:
   pin, 868 sides miss their margin in the functional mode, all but one on the
   top side. The paths are met as a whole by sign-off and flat timing. Release
   2.0's budgets are not yet met by a whole build (24 pin sides missed on the
-  third candidate), and the fourth candidate's top stops at global route
-  with DPL-0017 on a fenced configuration register.
+  third candidate). The fourth candidate's top stopped at global route with
+  DPL-0017 on a fenced configuration register, and the taller fence that
+  cured it there has not run in a whole build.
 - The top's repair rounds give rerouted signal nets their old guides, but
   not clock nets: with their old guides, patched or not, the detailed router
   stopped with DRT-0222 on a clock buffer's output. The router's cause was
