@@ -388,10 +388,23 @@ Left open
   at 0.94 ns of slew). The fourth candidate, whose top works to the budgets,
   stopped at global route, so that approach has been measured only by the
   trial repair on the third candidate's routed top.
-- The taller configuration bank fence (15 rows) has been tried only on the
-  fourth candidate's global route stage, not in a whole build. The trial of
-  the repair round on the third candidate changed 439 nets, near the round's
-  limit of 500.
+- The taller configuration bank fence (15 rows) has not run in a whole
+  build. A top build at commit 09efea8, continued in the fourth candidate's
+  folder (partition stages reused by content), passed global route with it.
+  After the first detailed route its budget arcs read -0.936 ns at ss on
+  timestamp port paths, and the repair round brought them to -0.122 ns
+  (446 nets changed, limit 500). The flow's view counts those ports about
+  0.18 ns pessimistic, so this is an estimate and not a check result. The
+  round's detailed route then stopped:
+
+  ::
+
+    Error: checkConnectivity break, net ts0_zone[1]
+    [ERROR DRT-0206] checkConnectivity error.
+
+  ``ts0_zone[1]`` is an input port net whose buffer the repair resized to a
+  ``buf_16``. The retry loop of the repair round handles only DRT-1231, so
+  the head of ``main`` does not yet reach GDS.
 - The antenna rounds can put a buffer beside a partition pin
   (``eco_diode_buffer_119`` took 0.474 ns beside ``u_lane3/rst_n``), which
   costs the top side of that budget after the repair round has set it.

@@ -110,8 +110,10 @@ Open:
   top side. The paths are met as a whole by sign-off and flat timing. Release
   2.0's budgets are not yet met by a whole build (24 pin sides missed on the
   third candidate). The fourth candidate's top stopped at global route with
-  DPL-0017 on a fenced configuration register, and the taller fence that
-  cured it there has not run in a whole build.
+  DPL-0017 on a fenced configuration register. With the taller fence a
+  continued top build passed global route and then stopped in the repair
+  round's detailed route (DRT-0206 on the port net `ts0_zone[1]`), so the
+  head of `main` does not yet reach GDS.
 - The top's repair rounds give rerouted signal nets their old guides, but
   not clock nets: with their old guides, patched or not, the detailed router
   stopped with DRT-0222 on a clock buffer's output. The router's cause was
