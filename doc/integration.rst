@@ -84,9 +84,13 @@ with these views should keep that derate.
 Hand-off files
 --------------
 
-``make handoff`` reads the final results of both levels and writes every
-view into ``build/handoff/``, with a ``listing.txt`` of file, size and
-contents. It fails when a view is missing or empty, or when a figure session
+``make handoff`` reads the final results of both levels in the build folder
+``HANDOFF_BUILD`` and writes every view into its ``handoff/`` folder, with a
+``listing.txt`` of file, size and contents. The default is the changed top
+of release 2.1 with release 2.0's partition in ``build/metal_eco/``, so the
+views land in ``build/metal_eco/handoff/``. ``make handoff
+HANDOFF_BUILD=build`` writes release 2.0's views into ``build/handoff/``.
+The hand-off fails when a view is missing or empty, or when a figure session
 or a report that the figure file needs is missing. ``make signoff`` does not
 run it. On release 2.0 it wrote all 44 views listed below in about two
 minutes.
@@ -95,7 +99,7 @@ minutes.
    :header-rows: 1
 
    * - view
-     - files in ``build/handoff/``
+     - files in ``handoff/``
    * - layout
      - ``hist_top.gds`` (partition and SRAM layouts merged), ``hist_lane.gds``
    * - abstracts
@@ -1078,10 +1082,36 @@ the flops are do-not-touch in the flow, so no repair step uses them.
 ``make handoff`` writes ``hist_top_spare_cells.txt`` with
 ``scripts/write_spare_list.tcl``: one line for each spare cell of both
 levels (level, instance, cell, island, x and y of its origin in um in that
-level's own frame) and one for each ``REVISION`` bit cell. It fails when an
-island lacks a kind or a spare breaks the spare rule (every input on its
-island's tie cell, no load on any output, the diodes' pins open). ``make
-targets`` also fails on a spare flop whose clock pin is on a clock net.
+level's own frame) and one for each ``REVISION`` bit cell. The last column
+of a ``REVISION`` line names the output that drives the bit (``HI`` reads 1,
+``LO`` reads 0), and the header gives the value that the register reads from
+these cells. The list fails when an island lacks a kind or a spare breaks
+the spare rule (every input on its island's tie cell, no load on any output,
+the diodes' pins open). ``make targets`` also fails on a spare flop whose
+clock pin is on a clock net.
+
+The change script of a metal-only change writes ``spares_used.txt`` beside
+the changed top's final database. Lines that begin with ``#`` are comments,
+and every other line names one edited cell by level, instance and kind. The
+kind is the spare kind that ends the instance's name (``mux``, ``flop`` and
+so on), or ``revision`` for a ``REVISION`` bit cell. Release 2.1 lists a
+spare mux and one ``REVISION`` cell (figure from the release 2.1 build):
+
+.. code-block:: text
+
+   # Written by eco/metal_eco.tcl: cells of the spare islands and REVISION bits that release 2.1 uses.
+   hist_top spare_reg_file_mux mux
+   hist_top u_reg_file/u_revision_bit0.u_cell revision
+
+The hand-off passes the file to the spare list, which leaves the listed
+spares out and marks a listed ``REVISION`` cell with ``*`` after its output.
+A used spare that is not listed still fails the spare rule. The list also
+fails when a listed cell is not in its level's database, or when a listed
+spare still passes the spare rule. ``make targets`` reads the same file and
+judges a listed flop as a functional flop, which must be a scan flop on
+exactly one chain, while every unused spare flop keeps the spare rule. ``make
+handoff-spares-used-fault`` gives the spare list the changed top with the
+used mux left out of its list, and the list must fail on that mux alone.
 
 A metal-only change uses them as follows:
 
@@ -1103,6 +1133,71 @@ A metal-only change uses them as follows:
   that it changes (for release 2.0, that of commit 2f17c45). That
   check compares the cells and places of both databases. No project script
   repeats it.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 clears ``BIST_STATUS.DONE`` in the cycle in which
+``BIST_CTRL.START`` is accepted, and ``REVISION`` reads 0x21 ("Interface of
+hist_top", sections "Registers" and "Memory BIST"). The change is made with
+contacts and metal alone by ``eco/metal_eco.tcl`` on the final top database
+of release 2.0 (commit 2f17c45), and the partition is release 2.0's. Its
+build folder is ``build/metal_eco/``.
+
+The next state of ``u_bist_ctrl/done`` passes through a spare ``mux2_1``
+(island: figure from the release 2.1 build). It selects on the next state of
+``u_bist_ctrl/bist_clear``, which is 1 exactly when a start is accepted in
+the idle state. In that cycle the mux passes its island's tie (0), and
+otherwise the old next state. The spare flop stays unused, so the scan
+chains of release 2.0 stand.
+
+.. list-table:: Cells used
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - origin (um)
+     - connections
+   * - (figure from the release 2.1 build)
+     - ``mux2_1``
+     - (figure from the release 2.1 build)
+     - (figure from the release 2.1 build)
+   * - ``u_reg_file/u_revision_bit0.u_cell``
+     - ``conb_1``
+     - (figure from the release 2.1 build)
+     - load of ``LO`` moved to ``HI``
+
+.. list-table:: Nets rerouted
+   :header-rows: 1
+
+   * - net
+     - connection change
+     - layers
+   * - (figure from the release 2.1 build)
+     - (figure from the release 2.1 build)
+     - (figure from the release 2.1 build)
+
+Layers changed: (figure from the release 2.1 build). The ``[frozen]`` check
+of ``signoff/hist_top_metal_eco.toml`` holds the base layers, placement and
+clock tree of release 2.0, and via3, met4, via4 and met5 with them.
+
+.. list-table:: Spares left after release 2.1
+   :header-rows: 1
+
+   * - island
+     - cells left
+   * - island of the mux (figure from the release 2.1 build)
+     - (figure from the release 2.1 build)
+   * - the other 15 islands of the top
+     - all ten cells each
+   * - the 8 islands of the partition
+     - all ten cells each, in every instance
+
+``make eco-checks`` runs flat timing with extracted parasitics, the per-pin
+budget check, the scan shift simulation, the targets script and the BIST
+netlist bench (with release 2.1's bench) on the changed top, with their
+results in ``build/metal_eco/``. Results: (figure from the release 2.1
+build).
 
 What was not checked
 --------------------

@@ -520,16 +520,10 @@ Reserved bits read zero.
        those lanes; reads 0
    * - 0x02C
      - ``REVISION``
-     - 3:0
+     - 7:0
      - RO
-     - 1
-     - ``MINOR``: minor revision of the layout
-   * -
-     -
-     - 7:4
-     - RO
-     - 1
-     - ``MAJOR``: major revision of the layout
+     - 0x21
+     - revision of the layout, major in bits 7:4 and minor in bits 3:0
    * - 0x040
      - ``BIST_CTRL``
      - 0
@@ -547,7 +541,10 @@ Reserved bits read zero.
      - 8
      - RO
      - 0
-     - ``DONE``: a BIST run has ended since reset
+     - ``DONE``: the BIST run started last has ended. An accepted
+       ``BIST_CTRL.START`` clears it in the cycle in which it is taken, and
+       the end of that run sets it. Release 2.0 cleared it only with
+       ``rst_n``, so it read 1 during every run after the first since reset.
    * -
      -
      - 9
@@ -587,9 +584,9 @@ registers (``BIN_SCALE``, ``INIT_ORIGIN``, ``AMBIENT_SHIFT``, ``REBASE_MIN``)
 take effect at once; changing one while timestamps flow or a rebase or readout
 runs gives counts that mix the old and new value.
 
-``REVISION`` reads 0x20 in release 2.0 (major 2, minor 0). It holds no
-flop. Each bit is driven by the ``HI`` or ``LO`` output of a
-``sky130_fd_sc_hd__conb_1`` of its own (``u_reg_file/u_revision_bit0.u_cell``
+``REVISION`` reads 0x21 in release 2.1 (major 2, minor 1) and 0x20 in
+release 2.0. It holds no flop. Each bit is driven by the ``HI`` or ``LO``
+output of a ``sky130_fd_sc_hd__conb_1`` of its own (``u_reg_file/u_revision_bit0.u_cell``
 to ``u_revision_bit7.u_cell``), so no reset changes it. A change of contacts
 and metal alone can move a bit's net to the other output of its cell, which
 gives a metal-only revision its own number without new base layers.
@@ -649,8 +646,12 @@ up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 It runs once with every operation on port 0 and then once with writes on
 port 0 and reads on port 1, one operation per cycle, so a 512-word macro takes
 10,240 cycles and the run ends within 12,000. For each macro the first
-mismatch sets its ``FAIL`` bit and records its address and port. A new run
-clears the results. A BIST run destroys every count, including that of a
+mismatch sets its ``FAIL`` bit and records its address and port. An accepted
+start clears ``DONE`` in the cycle in which it is taken and the results two
+cycles later, well before any APB read that follows the start. A poll of
+``BIST_STATUS`` after a start therefore reads ``DONE`` at 0 until that run
+has ended, and then reads its own ``FAIL`` bits with it. A refused start
+leaves both as they were. A BIST run destroys every count, including that of a
 timestamp accepted in the cycle in which the start takes effect, so software
 reads out or discards the frame before it starts BIST. After BIST every lane initializes its memories again
 (512 cycles) before timestamps are accepted, and the sequencer stays in BIST
@@ -775,7 +776,7 @@ Where requests meet
    * - sync pulses during rebase, readout, BIST or initialization
      - as in the sequencing table
    * - ``BIST_CTRL.START`` during a rebase, readout or initialization
-     - refused with ``apb_pslverr``
+     - refused with ``apb_pslverr``, and ``DONE`` and the results are kept
    * - ``CTRL.INIT``, ``BIST_CTRL.START`` or ``ORIGIN_LOAD`` reaching the
        ``clk`` domain in the cycle that a sync pulse is sampled in the idle
        state

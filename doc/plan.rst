@@ -926,6 +926,20 @@ on the edge after the run ends. ``ctl_init`` leaves the sequencer on that same
 edge, so the first lane operation reaches a macro after the select has
 fallen.
 
+``DONE`` belongs to the run started last. The edge that takes a start in
+``IDLE`` clears it and loads ``bist_clear``, whose pulse clears the collars'
+results two edges later, and the edge that ends the flush sets it as ``BUSY``
+falls.
+``rst_n`` clears it as well. Release 2.0 cleared it with ``rst_n`` alone. The
+clear is written after the controller's case statement, because synthesis
+recodes the state machine one-hot (``state[0]`` is ``IDLE``, ``state[3]`` is
+``FLUSH``). Inside the ``IDLE`` branch it would lose to the ``FLUSH`` set in
+codes with both bits high, which no run reaches but an equivalence check of
+next-state functions compares. Written last, it makes the next state of
+``done`` exactly 0 where the next state of ``bist_clear`` is 1 and release
+2.0's next state elsewhere, in every code, which is what one ``mux2_1`` on
+release 2.0's gates gives.
+
 Each collar is placed next to its macro and holds the whole path from the
 controller's broadcast to the result:
 

@@ -1263,6 +1263,100 @@ Not covered: coupling and other faults that are not stuck-at read faults on
 the netlists, BIST with traffic or sync pulses on the netlists, and any
 start state of the unreset flops other than all zeros.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 changes ``BIST_STATUS.DONE`` and ``REVISION`` (interface note,
+Memory BIST). The bench of release 2.0 stays in ``tb/`` and ``tests/``.
+``eco/bench.patch`` holds the bench of release 2.1, which ``make eco-src``
+applies with ``eco/rtl.patch`` to a copy under ``build/metal_eco/src``.
+``eco/design.json`` names the copies, and ``signoff/hist_top_metal_eco.toml``
+runs them (``make eco-bench``, also a step of ``make ci``). The reference
+model holds the state of ``BIST_STATUS``: ``rst_n`` and every accepted start
+clear ``DONE`` and the results, and the end of a run sets ``DONE`` with the
+``FAIL`` bits that the model's March C- gives for it.
+
+The twelve runs stay as they are, and the new checks sit in ``+test=bist`` and
+``+test=resets``. Every BIST run is now polled through ``BIST_STATUS`` from
+the first APB read after its start, at intervals of one APB read, until
+``BUSY`` falls. ``FAIL`` is not judged while the run is busy, because a bit
+rises at its macro's first failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - release 2.0's RTL
+   * - ``DONE`` reads 0 in every read while ``BUSY`` is 1, and 1 with the
+       run's own ``FAIL`` bits in the read that sees ``BUSY`` fall (six runs,
+       one of them cut by ``rst_n``)
+     - ``+test=bist``
+     - fails from the second run on (``BIST_STATUS.DONE reads 1 while BUSY is
+       1``)
+   * - ``BIST_CTRL.START`` refused during a rebase and during a readout after
+       the run with the ``port1`` set: ``BIST_STATUS`` and all eight
+       ``BIST_FAIL_ADDR`` words keep their values
+     - ``+test=bist``
+     - passes, because release 2.0 holds ``DONE`` across every start
+   * - ``rst_n`` 3,000 cycles into a run that follows a finished one:
+       ``BIST_STATUS`` and ``BIST_CYCLES`` read 0 after the initialization,
+       and the next run is polled as above
+     - ``+test=bist``
+     - fails in the poll before the reset, and the reads after it pass
+   * - ``REVISION`` reads 0x21, also after a write
+     - ``+test=resets``, both seeds
+     - fails (0x20)
+
+The refused start is checked against a clear taken from the register write
+instead of the accepted start. The reset in mid-run is checked because a run
+that ends by reset must not leave ``DONE`` set.
+
+The change configuration's fault ``bist_done_kept``
+(``eco/fault_done_kept.patch``) takes the clear out of the patched copy, and
+``+test=bist`` must fail on it. Its other fault, ``apb_bridge_late_live``,
+edits the bridge of the patched copy.
+
+The patched netlist bench adds a second start after the first run's results.
+``DONE`` must read 0 in the first read after that start and in every read
+while ``BUSY`` is 1, and the second run must end with the first run's
+``BIST_STATUS``, ``BIST_CYCLES`` and ``BIST_FAIL_ADDR`` words. On the changed
+top it runs as ``make BUILD=build/metal_eco
+BIST_NETLIST_BENCH=build/metal_eco/src/tests/bist_netlist/bist_netlist_tb.sv
+bist-netlist``. ``make bist-netlist-eco-fault`` runs it without faults on
+release 2.0's netlists in ``$(BUILD)``, and passes only when the run fails on
+the two ``DONE`` checks and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``signoff run signoff/hist_top_metal_eco.toml --only
+       lock,design,bench,faults -j 4``
+     - passes: 16 of 16 bench items, both faults caught
+       (``bist_done_kept`` by ``+test=bist``, ``apb_bridge_late_live`` by
+       ``+test=resets``)
+     - 3 min 51 s, 21.4 s of simulation for the twelve runs
+   * - the patched bench on release 2.0's RTL
+     - ``+test=bist`` fails with 11 errors, both ``+test=resets`` runs with 2,
+       the other nine runs pass
+     - 1 min 49 s
+   * - ``make bist-netlist-eco-fault`` on release 2.0's netlists
+     - passes (22 checks pass, the two ``DONE`` checks fail, 380 of 380 reads
+       while busy give 1)
+     - 2 min 25 s
+   * - the patched netlist bench on a copy of release 2.0's ``hist_top.v`` in
+       which ``spare_bist_ctrl_mux`` takes S from ``u_bist_ctrl/_004_`` (the D
+       net of ``bist_clear``) and A0 from ``u_bist_ctrl/_025_`` (the old D net
+       of ``done``) and drives the D pin of ``done``
+     - passes (24 checks, 0 of 380 reads while busy give 1)
+     - 5 min 2 s, on a loaded machine
+   * - the patched netlist bench on the changed top
+     - not run, since the changed top is built by the change script
+     -
+
 Mutants
 -------
 

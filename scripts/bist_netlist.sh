@@ -2,14 +2,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/bist_netlist.sh [--sets 'none port0 port1'] [--fault] [--out DIR]"
+usage="usage: scripts/bist_netlist.sh [--sets 'none port0 port1'] [--bench FILE] [--fault] [--out DIR]"
 sets="none port0 port1"
+bench=tests/bist_netlist/bist_netlist_tb.sv
 fault=0
 build=${BUILD:-build}
 out=$build/bist_netlist
 while [ $# -gt 0 ]; do
   case $1 in
     --sets) sets=${2:-}; shift ;;
+    --bench) bench=${2:-}; shift ;;
     --fault) fault=1 ;;
     --out) out=${2:-}; shift ;;
     *) echo "$usage"; exit 2 ;;
@@ -32,6 +34,7 @@ cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 openram=${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros/verilog
 [ -f "$cells/primitives.v" ] && [ -f "$cells/sky130_fd_sc_hd.v" ] || cannot_run "no sky130_fd_sc_hd models under $cells"
 [ -f "$fault_table" ] || cannot_run "no fault table $fault_table"
+[ -f "$bench" ] || cannot_run "no bench $bench"
 netlists=()
 for level in hist_top hist_lane; do
   netlist=$build/$level/$level.v
@@ -73,7 +76,7 @@ awk '/^primitive sky130_fd_sc_hd__udp_dff\$P \(/ { inside = 1 }
 
 # COMPILE
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s bist_netlist_tb -o "$out/bist_netlist.vvp" \
-  tests/bist_netlist/bist_netlist_tb.sv tests/bist_netlist/sram_read_faults.sv "${memories[@]}" "${netlists[@]}" \
+  "$bench" tests/bist_netlist/sram_read_faults.sv "${memories[@]}" "${netlists[@]}" \
   "$out/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$out/compile.log" 2>&1
 [ $? = 0 ] && [ -f "$out/bist_netlist.vvp" ] || cannot_run "netlists do not compile, see $out/compile.log"
 

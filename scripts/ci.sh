@@ -1,8 +1,8 @@
 #!/bin/bash
 # Runs the landing checks and counts them; any failure fails the run.
 # Two lines run side by side: the function checks (benches, bridge checker, four-state reset), and the
-# physical line (partition and top through placement, then scan and targets on the placed levels), which
-# reads nothing that the function checks write. Each step's output goes to its own log, printed when the
+# physical line (partition and top through placement, then scan and targets on the placed levels, and
+# release 2.1's bench last), which reads nothing that the function checks write. Each step's output goes to its own log, printed when the
 # line ends, so that the two lines' output does not interleave.
 set -u
 cd "$(dirname "$0")/.."
@@ -65,6 +65,10 @@ physical_line() {
   # The three scan runs write to folders of their own.
   step scan_shift make --no-print-directory -j 3 scan-shift scan-shift-fault scan-shift-strobe-fault
   step targets make --no-print-directory targets targets-fault targets-spare-fault
+
+  # RELEASE 2.1 BENCH
+  # It runs on this line because this line ends first. It reads only the patched copy under build/metal_eco.
+  step eco_bench make --no-print-directory eco-bench
 }
 
 function_line > "$CI_OUT/function.log" 2>&1 &
@@ -84,5 +88,5 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(awk '$2 == "FAILED" {print $1}' "$results" | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-# Thirteen steps: one missing from the results (a line that died) fails the run as well.
-[ "$failed" -eq 0 ] && [ "$total" -eq 13 ] || { [ "$total" -eq 13 ] || echo "ci: $total of 13 steps reported"; exit 1; }
+# Fourteen steps: one missing from the results (a line that died) fails the run as well.
+[ "$failed" -eq 0 ] && [ "$total" -eq 14 ] || { [ "$total" -eq 14 ] || echo "ci: $total of 14 steps reported"; exit 1; }

@@ -92,7 +92,8 @@ done
 view hist_top_bist_registers.csv "BIST registers, fields, bits, access and reset, one row per macro where a field has one"
 view hist_top_integration_figures.txt \
   "pins, clock insertion delays, collar registers, port and partition budget slack, clock tree cells, IR drop and power"
-view hist_top_spare_cells.txt "spare islands of both levels and the REVISION bit cells, each with its cell and place"
+view hist_top_spare_cells.txt \
+  "spare islands of both levels, less the spares that a metal-only change used, and the REVISION bit cells"
 view hist_lane_partition_budgets.txt \
   "both sides of every partition pin's budget per lane, mode and corner, with its real slew and load and the flat slack"
 
@@ -194,6 +195,7 @@ if [ $figures_fault = 1 ]; then
   cp "$handoff"/logs/figures_*.txt "$out/sessions/" || cannot_run "no figure sessions in $handoff/logs"
   rm "$out/sessions/figures_hist_lane_func_tt_025C_1v80.txt"
   ln -s "$(realpath "$build/signoff/hist_lane")" "$out/build/signoff/hist_lane"
+  ln -s "$(realpath "$build/partition_budgets")" "$out/build/partition_budgets"
   for file in "$build"/signoff/hist_top/*; do
     [ "$(basename "$file")" = ir ] || ln -s "$(realpath "$file")" "$out/build/signoff/hist_top/"
   done
@@ -283,7 +285,11 @@ for corner in $corners; do
 done
 
 # REGISTER MAP
-tclsh scripts/write_register_map.tcl doc/interface.rst rtl/top/reg_file.sv "$out/hist_top_bist_registers.csv" \
+# A metal-only change builds from a patched copy of the RTL in its own folder, and the addresses are checked
+# against that copy.
+sources=.
+[ -d "$build/src/rtl" ] && sources=$build/src
+tclsh scripts/write_register_map.tcl doc/interface.rst "$sources/rtl/top/reg_file.sv" "$out/hist_top_bist_registers.csv" \
   > "$logs/register_map.log" 2>&1
 echo $? > "$logs/register_map.status"
 
@@ -316,8 +322,11 @@ for corner in $corners; do
     CORNER=$corner
 done
 
+# The change script of a metal-only change lists the cells that it edited beside its final database.
+spares_used=()
+[ -f "$top/spares_used.txt" ] && spares_used=(SPARES_USED=$top/spares_used.txt)
 session spare_cells scripts/write_spare_list.tcl LANE_DB=$lane/10_final.odb TOP_DB=$top/10_final.odb \
-  SPARES_OUT=$out/hist_top_spare_cells.txt
+  "${spares_used[@]}" SPARES_OUT=$out/hist_top_spare_cells.txt
 
 netlist=scripts/write_level_netlist.tcl
 session hist_lane_netlist $netlist LEVEL_DB=$lane/10_final.odb LEVEL_OUT=$out LEVEL_NAME=hist_lane LEVEL_POWER=1

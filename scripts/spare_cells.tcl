@@ -2,11 +2,52 @@
 # only if every input is tied by its island's own tie cell and no output has a load, so that a functional
 # flop renamed spare_* is still counted as functional. Read by the targets, both floorplan checks and the
 # hand-off's spare list.
-proc spare_island {inst} {
-    if {[regexp {^spare_(.+)_(flop|mux|aoi|nand|tie|nor|inv|buf|diode0|diode1)$} [$inst getName] -> island kind]} {
+proc spare_name {name} {
+    if {[regexp {^spare_(.+)_(flop|mux|aoi|nand|tie|nor|inv|buf|diode0|diode1)$} $name -> island kind]} {
         return [list $island $kind]
     }
     return ""
+}
+
+proc spare_island {inst} {
+    return [spare_name [$inst getName]]
+}
+
+# Cells that a metal-only change has edited, as its change script lists them in spares_used.txt: one line
+# for each cell with level, instance and kind (the spare kind of its name, or revision for a REVISION bit
+# cell), and lines that start with # left out. Gives {level instance kind} for each cell, or an error naming
+# the line.
+proc read_spares_used {path} {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set entries {}
+    set seen [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> level name kind]} {
+            error "$path line $number: \"$line\" is not level, instance and kind"
+        }
+        if {$level ni {hist_lane hist_top}} {
+            error "$path line $number: no level $level"
+        }
+        if {$kind eq "revision"} {
+            if {![string match *u_revision_bit* $name]} {
+                error "$path line $number: $name is no REVISION bit cell"
+            }
+        } elseif {[lindex [spare_name $name] 1] ne $kind} {
+            error "$path line $number: $name is not named as a spare of kind $kind"
+        }
+        if {[dict exists $seen "$level $name"]} {
+            error "$path line $number: $level $name listed twice"
+        }
+        dict set seen "$level $name" 1
+        lappend entries [list $level $name $kind]
+    }
+    return $entries
 }
 
 # Empty for a proper spare, otherwise what makes it none

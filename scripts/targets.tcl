@@ -181,7 +181,27 @@ row "longest chain" "at most $max_chain_length flops" "$longest flops" \
 # Every functional flop of each level is a scan flop on exactly one listed chain. Spare flops, which pass as
 # spares only with every input tied and the output open, are counted apart and must be on no chain.
 source [file join [file dirname [info script]] spare_cells.tcl]
-proc scan_coverage {target_block chains} {
+
+# A spare that a metal-only change used is a functional cell from then on, and a used flop must be chained
+# like any other. The change script lists them beside the top's final database.
+set used_path $build/hist_top/spares_used.txt
+set used [dict create hist_lane {} hist_top {}]
+if {[file exists $used_path]} {
+    if {[catch {read_spares_used $used_path} entries]} {
+        cannot_run $entries
+    }
+    foreach entry $entries {
+        lassign $entry level name kind
+        set target_block [expr {$level eq "hist_top" ? $block : $lane_block}]
+        if {[$target_block findInst $name] eq "NULL"} {
+            cannot_run "$level $name, listed in $used_path, is not in its database"
+        }
+        dict lappend used $level $name
+    }
+    puts "used by a metal-only change ($used_path): [join [lmap entry $entries {lrange $entry 0 1}] {, }]"
+}
+
+proc scan_coverage {target_block chains used} {
     set listed [dict create]
     dict for {index entry} $chains {
         foreach flop [dict get $entry flops] {
@@ -197,7 +217,7 @@ proc scan_coverage {target_block chains} {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$master isSequential] || [string match *clkp* [$master getName]]} continue
         set name [string map {\\ {}} [$inst getName]]
-        if {[spare_island $inst] ne ""} {
+        if {[spare_island $inst] ne "" && [$inst getName] ni $used} {
             incr spares
             set fault [spare_fault $inst]
             if {$fault ne ""} {
@@ -219,7 +239,8 @@ proc scan_coverage {target_block chains} {
     return [list $scan_flops $plain_flops $unlisted [dict size $listed] $spares $spare_problems]
 }
 foreach {name target_block chains} [list hist_top $block $top_chains hist_lane $lane_block $lane_chains] {
-    lassign [scan_coverage $target_block $chains] scan_flops plain_flops unlisted listed spares spare_problems
+    lassign [scan_coverage $target_block $chains [dict get $used $name]] scan_flops plain_flops unlisted listed spares \
+        spare_problems
     row "full scan, $name" "functional flops chained" \
         "$scan_flops scan flops, $plain_flops without scan, $unlisted off the lists, $listed listed" \
         [expr {$scan_flops > 0 && $plain_flops == 0 && $unlisted == 0 && $listed == $scan_flops}]

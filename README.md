@@ -132,7 +132,8 @@ with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each, and the own scripts (hours, outside CI) |
-| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures, per-pin partition budgets and spare-cell list, into `build/handoff/` with `listing.txt` |
+| `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures, per-pin partition budgets and spare-cell list of release 2.1's changed top, into `build/metal_eco/handoff/` with `listing.txt` (`HANDOFF_BUILD=build` gives release 2.0's in `build/handoff/`) |
+| `make eco-checks` | flat timing, per-pin budgets, scan shift, targets and the BIST netlist bench on release 2.1's changed top, with results in `build/metal_eco/` |
 | `make hist_lane-final hist_lane-views`, `make hist_top-final` | one level to GDS and SPEF (`make hist_top-eco` stops after the top's repair round) |
 | `make scan-shift`, `flat-timing`, `partition-budgets`, `targets`, `apb-checks`, `reset-x`, `bist-netlist`, `collar-check`, `collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails; `make spare-reach` gives the largest distance from a partition register to a spare island |
 | `make model` | the Murphi models of the lane pipeline (outside CI) |
