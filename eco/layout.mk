@@ -95,3 +95,10 @@ $(ECO_TOP)/hist_top.gds: $(ECO_TOP)/gds.inputs
 	@! grep -i 'warning' $(ECO_TOP)/logs/gds.log
 
 hist_top_metal_eco-final: $(ECO_TOP)/hist_top.gds $(ECO_SPEF) $(ECO_TOP)/1_synth.v
+
+# CHANGED NETS
+# Connections, layers and wire length of each changed net, and the cells used, for the integration notes.
+.PHONY: eco-report
+
+eco-report: $(ECO_TOP)/10_final.odb
+	ECO_TOP=$(ECO_TOP) openroad -no_init -no_splash -exit eco/report.tcl
