@@ -63,10 +63,12 @@ $(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_scratch.def eco/splice.py
 	  --nets $(ECO_TOP)/changed_nets.txt --out $@
 
 # FINAL DATABASE, DEF AND NETLISTS
-$(eval $(call eco_stamp,final,$(ECO_TOP)/eco_spliced.def eco/final.tcl $(TOP_FLOW)/views.tcl))
+$(eval $(call eco_stamp,final,$(ECO_TOP)/eco_patched.odb $(ECO_TOP)/eco_spliced.def eco/final.tcl $(TOP_FLOW)/views.tcl))
 
+# The DEF written from the final database must equal the splice, byte for byte.
 $(ECO_TOP)/10_final.odb: $(ECO_TOP)/final.inputs $(ECO_TOP)/views.linked
 	$(call eco_openroad,eco/final.tcl,QT_QPA_PLATFORM=offscreen,final)
+	@cmp $(ECO_TOP)/10_final.def $(ECO_TOP)/eco_spliced.def || { rm -f $@; exit 1; }
 
 # PARASITICS
 ECO_SPEF := $(ECO_TOP)/hist_top_ss_100C_1v60.spef

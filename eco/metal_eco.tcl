@@ -163,13 +163,6 @@ puts $handle "hist_top [$mux getName] mux"
 puts $handle "hist_top [$revision getName] revision"
 close $handle
 
-set handle [open $out/dont_touch.txt w]
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        puts $handle [$inst getName]
-    }
-}
-close $handle
 
 puts "metal_eco: [$mux getName] on [$old_next getName] ($hold_input), [$select getName] (S), [$tied getName] ($clear_input), [$next getName] (X)"
 puts "metal_eco: [llength $revision_loads] load of [$revision_low getName] moved to [$revision_high getName]"
