@@ -104,3 +104,14 @@ hist_top_metal_eco-final: $(ECO_TOP)/hist_top.gds $(ECO_SPEF) $(ECO_TOP)/1_synth
 
 eco-report: $(ECO_TOP)/10_final.odb
 	ECO_TOP=$(ECO_TOP) openroad -no_init -no_splash -exit eco/report.tcl
+
+# Slack at the D pins of done and bist_clear in the functional mode, release 2.0 against release 2.1.
+.PHONY: eco-paths
+
+eco-paths: $(ECO_SPEF) $(TOP_SPEF)
+	@set -o pipefail; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  LABEL=release_2.0 TOP_DIR=$(TOP_BUILD) CORNER=$$corner LIB_DIR=$(TOP_LIB_DIR) LANE_DIR=$(BUILD)/hist_lane \
+	    openroad -no_init -no_splash -exit eco/paths.tcl | grep -E '^release' || exit 1; \
+	  LABEL=release_2.1 TOP_DIR=$(ECO_TOP) CORNER=$$corner LIB_DIR=$(TOP_LIB_DIR) LANE_DIR=$(BUILD)/hist_lane \
+	    openroad -no_init -no_splash -exit eco/paths.tcl | grep -E '^release' || exit 1; \
+	done
