@@ -1,4 +1,3 @@
-# The DONE change of release 2.1, made on release 2.0's final top with one spare mux and a REVISION tie output.
 set source $::env(SOURCE_DB)
 set out $::env(ECO_TOP)
 

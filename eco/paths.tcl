@@ -1,5 +1,3 @@
-# Slack at the D pins of u_bist_ctrl/done and u_bist_ctrl/bist_clear in the functional mode, at one corner,
-# on a final top database and its extraction: release 2.0's against the changed top.
 set top $::env(TOP_DIR)
 set corner $::env(CORNER)
 set sram_corner [string range $corner 0 1]

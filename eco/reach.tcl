@@ -1,6 +1,3 @@
-# Reach of the spare islands for the DONE change, measured on release 2.0's final top. Each leg that the change
-# adds is priced at the worst signal layer's capacitance over 1.5 times its Manhattan length, on top of the
-# driver's present load, and set against the driver's Liberty limit at ss. No buffer is added or resized.
 set top $::env(TOP_BUILD)
 set lane $::env(LANE_BUILD)
 set out $::env(REACH_OUT)
@@ -103,7 +100,8 @@ if {[string match *__inv_* [[[$select_driver getInst] getMaster] getName]]} {
     set inverse_driver [driver_of $inverse_net]
 }
 
-# Worst of met1 to met3 in the platform's estimate, in fF per um
+# Each new leg is priced at the worst of met1 to met3 in the platform's estimate (fF per um) over 1.5 times
+# its Manhattan length, on top of the driver's present load. No buffer may be added or resized.
 set wire_ff 0.215
 set detour 1.5
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Splice the changed nets' wiring from the scratch route into the patched DEF."""
 import argparse
 import re
 import sys

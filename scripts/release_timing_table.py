@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Sign-off slack of two whole runs side by side, per mode and corner, as an RST table."""
 import argparse
 import json
 import sys
