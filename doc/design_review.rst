@@ -3,8 +3,9 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below came with a failing case worked through the plan, and the
 plan was changed as stated. Rows whose id starts with P come from the review
-of the plan for release 1.1, and rows whose id starts with Q from the review of
-the plan for release 2.0. The last column names the test or run that
+of the plan for release 1.1, rows whose id starts with Q from the review of
+the plan for release 2.0, and rows whose id starts with E from the review of
+the plan for release 2.1, the metal-only change. The last column names the test or run that
 covers the finding and its state at the commit that this file belongs to.
 
 .. list-table::
@@ -420,3 +421,70 @@ covers the finding and its state at the commit that this file belongs to.
        rebase cycles, unchanged, also in release 2.0's sign-off run) and
        ``test=origins``, whose zone loads follow each other in back-to-back
        APB transfers
+   * - E1
+     - The release flow's repair round destroys each changed net's wires and
+       runs an incremental global route and ``detailed_route`` on the routed
+       database. That router also moves neighbours and clock trunks, FIXED
+       wires and do-not-touch do not stop it, and a lower top layer on a
+       routed database stops at old guides (DRT-0155). Other nets' met4 and
+       met5 shapes would move. ``cmd_bist_start`` as the select would also
+       reroute a net that runs from the register file into the sequencer.
+     - high
+     - The select is taken inside the controller. The changed nets are
+       routed in a scratch database read from the patched top, in which
+       every other net is special, with its wires copied shape for shape, on
+       met1 to met3 only. Their wiring is spliced into the patched DEF, which
+       is read back. The change script first stops on any changed net with
+       shapes on via3 or above in release 2.0. It found one:
+       ``u_bist_ctrl/_004_``, the D net of ``bist_clear``, reaches met4, so
+       the select is the inverter input before it (``u_bist_ctrl/_233_``),
+       with the mux inputs swapped.
+     - ``[frozen]`` of ``signoff/hist_top_metal_eco.toml`` on the candidate
+       build (run eco-2.1-candidate): base layers, placement, ports, pins, pin order, outline,
+       clock tree, via3, met4, via4 and met5 without a change, and 6 nets
+       rerouted, the 6 whose connections change
+   * - E2
+     - The old D driver of ``done`` and the select's driver each gain a leg
+       to the island, and no buffer may be added or resized. A small driver
+       with the island far away fails the electrical check, and no figure
+       gave the distance.
+     - high
+     - ``make eco-reach`` measures every leg from both candidate islands on
+       release 2.0's final top and prices it against the driver's Liberty
+       limit at ss. Both islands close. The change script takes the island
+       that the measurement chose.
+     - ``make eco-reach`` on the candidate build: the controller's island
+       closes every leg, the largest 70.2 um from ``u_bist_ctrl/_511_`` with
+       27.0 fF against 190.4 fF, and the register file's island closes with
+       at most 129.0 um and 53.5 fF against 93.4 fF. Sign-off's electrical
+       check on the candidate's changed top passes
+   * - E3
+     - Every spare but the flops and every ``REVISION`` cell is
+       do-not-touch, so the first reconnection is refused. The hand-off's
+       spare-list generator then rejects a used spare and, if the used cells
+       are left out, an island that lacks a kind.
+     - medium
+     - The change script lifts do-not-touch on exactly the mux and the
+       ``REVISION`` cell, sets it again, and writes the list of cells used.
+       The spare-list generator reads that list, leaves those cells out and
+       accepts the missing kinds of their island only.
+     - ``make handoff`` and ``make handoff-spares-used-fault`` (the list
+       without the mux must fail on that mux alone) on a stand-in of the
+       changed top, release 2.0's final top with the mux and the
+       ``REVISION`` cell rewired by hand; on release 2.1 itself they belong
+       to its release build, which is open
+   * - E4
+     - The ``rtl`` check would compare the changed top with release 2.0's
+       RTL, and the BIST netlist bench makes one run from power-on, where
+       ``DONE`` is 0 before the start in both releases.
+     - high
+     - ``eco/design.json`` names the patched RTL and bench copies, so
+       equivalence, the RTL comparison, the bench and gate simulation see
+       the change. The BIST netlist script takes a bench path, and the
+       patched netlist bench starts a second run and polls ``DONE``.
+     - ``signoff`` of ``signoff/hist_top_metal_eco.toml`` on the candidate
+       build (equivalence and RTL comparison with the patched copy pass, and
+       the bench and gate simulation of the patched bench on the first
+       candidate), the patched BIST netlist bench on the candidate's changed
+       top (passes) and ``make bist-netlist-eco-fault`` (the same bench fails
+       on release 2.0's netlist on the two ``DONE`` checks)

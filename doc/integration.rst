@@ -12,16 +12,20 @@ come from the tester at 20 MHz.
 
 The behaviour at the ports and the register map are in "Interface of
 hist_top", and the floorplan and budgets are derived in "Histogram engine:
-specification", in their copies at release 2.0's commit 2f17c45. Releases 1.1
-and 1.0.1 have their own copies at their own commits (release 1.0.1 has no
+specification", in their copies at release 2.0's commit 2f17c45, which is
+the hand-off. Release 2.1, a metal-only change of release 2.0 in which
+``BIST_STATUS.DONE`` is cleared by an accepted start and ``REVISION`` reads
+0x21, is not yet signed off (Metal-only changes). Releases 1.1 and 1.0.1
+have their own copies at their own commits (release 1.0.1 has no
 ``REVISION`` register and no spare cells).
 
 Every figure here comes from release 2.0 (run record "Release 2.0") unless
-the text names release 1.1: ``make signoff`` at commit 2f17c45 in a build
+the text names another release: ``make signoff`` at commit 2f17c45 in a build
 folder that began empty, which built both levels from synthesis to GDS, ran
 the whole ``signoff`` run of each level (SIGNOFF PASS at both) and then the
-project's own scripts, and ``make handoff`` on the same folder. Paths under
-``build/`` are those of that folder. Most tables are copied from the
+project's own scripts, and ``make handoff`` on the same folder. The
+figures of release 2.1's change come from its candidate build (run record
+"Release 2.1"). Paths under ``build/`` are those of that folder. Most tables are copied from the
 hand-off's generated figure file ``hist_top_integration_figures.txt``, which
 ``scripts/integration_figures.py`` writes from one-corner OpenROAD sessions
 of ``scripts/integration_figures.tcl`` on the final databases and extracted
@@ -1095,12 +1099,12 @@ the changed top's final database. Lines that begin with ``#`` are comments,
 and every other line names one edited cell by level, instance and kind. The
 kind is the spare kind that ends the instance's name (``mux``, ``flop`` and
 so on), or ``revision`` for a ``REVISION`` bit cell. Release 2.1 lists a
-spare mux and one ``REVISION`` cell (figure from the release 2.1 build):
+spare mux and one ``REVISION`` cell:
 
 .. code-block:: text
 
    # Written by eco/metal_eco.tcl: cells of the spare islands and REVISION bits that release 2.1 uses.
-   hist_top spare_reg_file_mux mux
+   hist_top spare_bist_ctrl_mux mux
    hist_top u_reg_file/u_revision_bit0.u_cell revision
 
 The hand-off passes the file to the spare list, which leaves the listed
@@ -1122,7 +1126,8 @@ A metal-only change uses them as follows:
   hand-off change with it.
 - If the rerouted nets break an antenna ratio, the island's open diodes are
   connected to them, so no new diffusion is needed.
-- ``REVISION`` (0x02C) reads 0x20 in release 2.0 (0x11 in release 1.1).
+- ``REVISION`` (0x02C) reads 0x21 in release 2.1 (0x20 in release 2.0, 0x11
+  in release 1.1).
   Each bit is driven by its own ``conb_1``,
   ``u_reg_file/u_revision_bit<n>.u_cell``, placed and do-not-touch. A bit is
   flipped by moving its net from the cell's ``HI`` output to ``LO`` or back,
@@ -1142,14 +1147,19 @@ Release 2.1 clears ``BIST_STATUS.DONE`` in the cycle in which
 hist_top", sections "Registers" and "Memory BIST"). The change is made with
 contacts and metal alone by ``eco/metal_eco.tcl`` on the final top database
 of release 2.0 (commit 2f17c45), and the partition is release 2.0's. Its
-build folder is ``build/metal_eco/``.
+build folder is ``build/metal_eco/``. Release 2.1 is not yet signed off, so
+the hand-off remains release 2.0's until its release build has passed.
 
-The next state of ``u_bist_ctrl/done`` passes through a spare ``mux2_1``
-(island: figure from the release 2.1 build). It selects on the next state of
-``u_bist_ctrl/bist_clear``, which is 1 exactly when a start is accepted in
-the idle state. In that cycle the mux passes its island's tie (0), and
-otherwise the old next state. The spare flop stays unused, so the scan
-chains of release 2.0 stand.
+The next state of ``u_bist_ctrl/done`` passes through the spare ``mux2_1``
+of the BIST controller's island. Its select is ``u_bist_ctrl/_233_``, the
+``nand2_1`` of the idle state and ``start``, which is 0 exactly when a start
+is accepted. The mux then passes its island's tie (0), and otherwise the old
+next state. The planned select, the next state of ``bist_clear`` one inverter
+later, reaches met4 in release 2.0, so the inverter's input is taken instead
+with the mux inputs swapped. The spare flop stays unused, so the scan chains
+of release 2.0 stand. The cells and nets below are from ``make eco-report``
+on the candidate build (run record "Release 2.1"), whose change scripts are
+those of commit 774b6fe.
 
 .. list-table:: Cells used
    :header-rows: 1
@@ -1158,36 +1168,56 @@ chains of release 2.0 stand.
      - cell
      - origin (um)
      - connections
-   * - (figure from the release 2.1 build)
+   * - ``spare_bist_ctrl_mux``
      - ``mux2_1``
-     - (figure from the release 2.1 build)
-     - (figure from the release 2.1 build)
+     - 806.38, 1,068.96
+     - S on ``u_bist_ctrl/_233_``, A1 on ``u_bist_ctrl/_025_`` (old next
+       state of ``done``), A0 on ``spare_bist_ctrl_tied``, X on
+       ``eco_done_next`` to the D pin of ``u_bist_ctrl/done``
    * - ``u_reg_file/u_revision_bit0.u_cell``
      - ``conb_1``
-     - (figure from the release 2.1 build)
-     - load of ``LO`` moved to ``HI``
+     - 597.08, 1,017.28
+     - load of ``LO`` (``u_reg_file/_860_/B``) moved to ``HI``
 
 .. list-table:: Nets rerouted
    :header-rows: 1
 
    * - net
      - connection change
-     - layers
-   * - (figure from the release 2.1 build)
-     - (figure from the release 2.1 build)
-     - (figure from the release 2.1 build)
+     - wire (um) and layers
+   * - ``u_bist_ctrl/_025_``
+     - D pin of ``done`` replaced by the mux's A1
+     - 113.2, met1 to met3
+   * - ``u_bist_ctrl/_233_``
+     - the mux's S added
+     - 109.1, met1 to met3
+   * - ``eco_done_next``
+     - new, from the mux's X to the D pin of ``done``
+     - 155.9, met1 to met3
+   * - ``spare_bist_ctrl_tied``
+     - the mux's A1 and S removed
+     - 83.2, met1 to met3
+   * - ``u_reg_file/u_revision_bit0.high``
+     - ``u_reg_file/_860_/B`` added
+     - 9.5, met1 and met2
+   * - ``u_reg_file/u_revision_bit0.value``
+     - ``u_reg_file/_860_/B`` removed, the driver alone is left
+     - no wire
 
-Layers changed: (figure from the release 2.1 build). The ``[frozen]`` check
-of ``signoff/hist_top_metal_eco.toml`` holds the base layers, placement and
-clock tree of release 2.0, and via3, met4, via4 and met5 with them.
+Layers changed: mcon, met1, via, met2, via2 and met3. The ``[frozen]`` check
+of ``signoff/hist_top_metal_eco.toml`` found the base layers, placement,
+ports, pins, pin order, outline and clock tree of release 2.0 unchanged, and
+via3, met4, via4 and met5 with them, with 0 cells added, removed, resized or
+moved and 6 nets rerouted.
 
 .. list-table:: Spares left after release 2.1
    :header-rows: 1
 
    * - island
      - cells left
-   * - island of the mux (figure from the release 2.1 build)
-     - (figure from the release 2.1 build)
+   * - ``bist_ctrl``
+     - every kind but the mux (flop, ``a21oi_1``, ``nand2_1``, ``nor2_1``,
+       ``inv_2``, ``buf_2``, tie, two diodes)
    * - the other 15 islands of the top
      - all ten cells each
    * - the 8 islands of the partition
@@ -1196,8 +1226,9 @@ clock tree of release 2.0, and via3, met4, via4 and met5 with them.
 ``make eco-checks`` runs flat timing with extracted parasitics, the per-pin
 budget check, the scan shift simulation, the targets script and the BIST
 netlist bench (with release 2.1's bench) on the changed top, with their
-results in ``build/metal_eco/``. Results: (figure from the release 2.1
-build).
+results in ``build/metal_eco/``. On the candidate every one passed, with
+the least top side of a partition pin at +0.056 ns (``u_lane3/ts_zone[0]``)
+and the SRAM input slew at most 0.270 ns at ss, as in release 2.0.
 
 What was not checked
 --------------------

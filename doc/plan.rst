@@ -2250,6 +2250,34 @@ repair:
 If the budget does not close, fewer islands are placed. The outline stays
 as it is.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change works on the final top database of the release that it
+changes, as ``make`` rebuilds it, and keeps every cell, its place and the
+fill. Release 2.1's change (``eco/``) runs in these steps:
+
+- ``eco/reach.tcl`` prices each new leg from the candidate islands at the
+  worst signal layer's capacitance over 1.5 times its Manhattan length, on
+  top of the driver's load, against the driver's Liberty limit at ss, and
+  chooses an island that closes every leg.
+- ``eco/metal_eco.tcl`` finds the cells by query, stops on any net that it
+  would change if that net reaches met4 or met5, lifts do-not-touch on the
+  cells that it edits and sets it again, reconnects them, removes the
+  changed nets' wires and writes the list of cells used.
+- ``eco/route.tcl`` routes the changed nets on met1 to met3 in a scratch
+  copy in which every other net is special, with its wires copied shape for
+  shape, so that the router cannot move them. Pin access is taken before
+  the nets are held, since ``pin_access`` crashes with most nets special.
+- ``eco/splice.py`` puts the changed nets' wiring into the patched DEF, and
+  ``eco/final.tcl`` writes it into the patched database, which keeps the
+  module hierarchy that the own scripts need. The DEF written from the final
+  database must equal the splice. An antenna violation on a changed net
+  stops the stage.
+- Extraction, GDS, sign-off (``signoff/hist_top_metal_eco.toml``, whose
+  ``[frozen]`` table holds the base layers, placement, pins, clock tree and
+  via3 to met5) and the own scripts follow as for the top.
+
 Pins
 ~~~~
 

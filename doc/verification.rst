@@ -1353,9 +1353,12 @@ the two ``DONE`` checks and nothing else.
        of ``done``) and drives the D pin of ``done``
      - passes (24 checks, 0 of 380 reads while busy give 1)
      - 5 min 2 s, on a loaded machine
-   * - the patched netlist bench on the changed top
-     - not run, since the changed top is built by the change script
-     -
+   * - the patched netlist bench on the changed top of the candidate build
+       (run eco-2.1-candidate), ``make BUILD=build/metal_eco
+       BIST_NETLIST_BENCH=... bist-netlist``
+     - passes without faults and with the port 0 and port 1 fault sets (24,
+       25 and 25 checks, 0 of 380 reads while busy give 1)
+     - about 7 min for the three sets
 
 Mutants
 -------

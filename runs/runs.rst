@@ -65,7 +65,9 @@ folder, and running ``make signoff`` and then ``make handoff``. The detailed
 router's result depends on the thread count, so each commit keeps the counts
 that its release was built with. The partition is built at 8 threads (6 in
 its repair rounds) in every release. The top is built at 4 threads in
-releases 1.0 and 1.0.1 and at 8 from release 1.1.
+releases 1.0 and 1.0.1 and at 8 from release 1.1. Release 2.1, still open,
+is a metal-only change: its ``make signoff`` rebuilds release 2.0 and then
+makes the change on that top, whose stages run at 4 threads.
 
 Release 1.0 is the only one that misses a target of the specification, flat
 utilization. The closure run at commit 0f317ad (run record "Closure run")
@@ -892,6 +894,46 @@ was streamed.
      - SIGNOFF PASS, 31 checks; --release PASS, 32; budget check and flat timing pass
      - 107,604 um2 top cells, 44.934% flat
      - release-2.0.rst
+   * - eco-2.1-first
+     - hist_top_metal_eco
+     - the change at commit 810464e on a copy of release 2.0's final top in a scratch folder, with the register file's island, read back as a new design from the spliced DEF; the whole sign-off run
+     - +0.491 (sign-off)
+     - 0
+     - +0.031 (ff, sign-off)
+     - not run
+     - 0 router markers, KLayout deck clean; SIGNOFF FAIL: lvs and levels without the partition's sign-off in the folder, record without a row; the other 30 checks pass, [frozen] with 6 nets rerouted
+     - 0 cells added, moved or resized
+     - release-2.1.rst
+   * - eco-2.1-candidate
+     - hist_top_metal_eco
+     - the change with the controller's island in a scratch folder, read back as a new design and then, at commit 774b6fe, into the patched database; sign-off checks frozen, equiv, rtl, routing, antenna, lvs, slack, electrical, parasitics and levels, and the own scripts
+     - +0.491 (sign-off)
+     - 0
+     - +0.031 (ff, sign-off)
+     - not run
+     - 0 router markers; the checks run pass; the per-pin budget check failed on 426 pin sides with the new design and passed with the patched database
+     - 0 cells added, moved or resized
+     - release-2.1.rst
+   * - lane-2.1-release
+     - hist_lane
+     - GDS and views in make signoff from an empty build folder at commit 774b6fe, 8 threads; the whole sign-off run and the --release run
+     - +0.101 (sign-off)
+     - 0
+     - +0.072 (ff, sign-off)
+     - 0 on every layer
+     - SIGNOFF PASS, 27 checks; --release PASS, 28
+     - views byte-identical to lane-2.0-release
+     - release-2.1.rst
+   * - top-2.1-release
+     - hist_top, hist_top_metal_eco
+     - release 2.0's top rebuilt in the same make signoff at 8 threads, then the change at 4 threads; stopped by the end of the session during the whole sign-off runs of both tops and the own scripts
+     - not reached
+     - not reached
+     - not reached
+     - 0 at global route
+     - release 2.0's top byte-identical to top-2.0-release; the changed top byte-identical to eco-2.1-candidate, 0 route violations; no verdict
+     - 107,604 um2 top cells, 44.934% flat
+     - release-2.1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

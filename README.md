@@ -17,6 +17,9 @@ are placed at the top. Scan is full, with clock gating.
 
 The routed top of release 2.0 (3.09 x 1.94 mm) has the bin banks in the south
 row, the partitions in the middle row and the state memories in the north row.
+Release 2.1, not yet signed off, is a metal-only change of release 2.0:
+`BIST_STATUS.DONE` is cleared by an accepted start, and `REVISION` reads 0x21,
+with one spare `mux2_1` and a `REVISION` tie output, on met1 to met3 only.
 
 ## Targets and results
 
@@ -48,27 +51,46 @@ typical-only views and is an estimate.
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.005%; top 0.46% (VDD), 0.43% (VSS) at 127.2 mW, an estimate | `signoff` |
 | coverage | 90% of lines and branches | `hist_top` 99.8% and 99.0%; `hist_lane` 100% and 99.7% | `signoff` |
 | mutants | 26 of 30, 14 of 20 in control (85% at the partition) | `hist_top` 29 of 30, 17 of 20; `hist_lane` 28 of 30, 19 of 20 | `signoff` |
+| metal-only change (release 2.1) | no cell added, removed, moved or resized; via3, met4, via4 and met5 unchanged; rerouted nets counted against the nets whose connections change | 0, 0, 0, 0; unchanged; 6 rerouted, the 6 changed (candidate build, run eco-2.1-candidate; the release build is open) | `signoff` `[frozen]` |
 | pipeline model | exactly once, no undefined data, wait at most one cycle, walk completes | passes (3,767,137 states); each of 8 broken variants fails | `make model` at commit 0d791e4 |
 
 ## State
 
-Release 2.0 (commit 2f17c45) is signed off, and its partition budgets
-describe its layout. One `make signoff` from an empty build folder gave
-SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31 checks), every
-own script passed, including the per-pin budget check and flat timing in the
-functional, shift and capture modes, and `signoff run --release` passed at
-both levels. `signoff/pending` is empty. Release 1.1 (commit 7ac053b) stays
-buildable from its tag. Every release, with its build and figures, is listed
-in the run records ([Runs, Releases](runs/runs.rst)), and release 2.0's
-budget work in its own record ([run record "Release 2.0"](runs/release-2.0.rst)).
+Release 2.0 (commit 2f17c45) is signed off and stays the hand-off. Its
+partition budgets describe its layout. One `make signoff` from an empty build
+folder gave SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31
+checks), every own script passed, and `signoff run --release` passed at both
+levels. `signoff/pending` is empty.
+
+Release 2.1 is open. Its change is on `main` from commit 774b6fe: the RTL
+and bench patches in `eco/`, the change script with its met1-to-met3 route,
+the sign-off configuration `signoff/hist_top_metal_eco.toml` with its
+`[frozen]` table, and the own scripts and hand-off on the changed top. On
+the candidate build (run eco-2.1-candidate) the change passed `[frozen]` (no
+cell added, removed, moved or resized, via3 to met5 unchanged, 6 nets
+rerouted), equivalence and the RTL comparison with the patched copy, LVS,
+routing, antenna, timing and the electrical checks, and every own script. The
+release build from an empty folder at commit 774b6fe signed off the
+partition (SIGNOFF PASS, 27 checks; `--release` PASS, 28) and had not ended
+when this state was written, so `v2.1` is not tagged. The run records
+([Runs, Releases](runs/runs.rst)) list every release, and release 2.1's
+record ([run record "Release 2.1"](runs/release-2.1.rst)) the change and its
+builds.
 
 Closed:
 
 - [Specification](doc/plan.rst), [interface](doc/interface.rst),
   [integration notes](doc/integration.rst) and the
-  [review table](doc/design_review.rst) (R1 to R20, P1 to P5, Q1 to Q5).
+  [review table](doc/design_review.rst) (R1 to R20, P1 to P5, Q1 to Q5, E1
+  to E4).
+- Release 2.1's change as a patch of the RTL and bench (`eco/`), proved on
+  the candidate's changed top by sign-off's equivalence and RTL comparison
+  with the patched copy, and tested by the patched bench on the RTL and on
+  the changed top's netlist, whose new checks fail on release 2.0.
 - RTL of both levels, frozen at commit 7b73f6e with five later top changes
-  (Runs, RTL freeze) and `REVISION` 0x20. The bench passes all twelve runs.
+  (Runs, RTL freeze) and `REVISION` 0x20, and locked at release 2.0. The
+  bench passes all twelve runs, on release 2.0's RTL and, patched, on
+  release 2.1's.
 - Both levels to GDS from one build folder, with the top's repair round,
   antenna rounds and a last setup repair on the routed database.
 - Partition budgets derived from a routed 2.0 top, with the top's flow
@@ -87,6 +109,25 @@ Closed:
 
 Open:
 
+- Release 2.1 needs its release build: one `make signoff` from an empty
+  build folder at the release commit, then `make handoff` and `signoff run
+  --release` for the partition and the changed top (about four hours), and
+  the tag `v2.1`.
+- Two of release 2.1's new bench checks, a refused start and a reset in
+  mid-run, pass on release 2.0's RTL too, since release 2.0 never clears
+  `DONE` on a start. They were seen to fail on a variant that clears it on
+  any start write.
+- The change's scratch route needs eight access points a pin, because held
+  wires cross the spare mux's pins, and it is pinned at 4 threads: at 8 the
+  router stayed at 38 violations. It also works around a tool fault:
+  `pin_access` crashed (signal 11 in `dbITerm::setAccessPoint`) with most
+  nets special, so it runs before they are held.
+- The change script does not connect the island's diodes itself: an
+  antenna violation on a changed net stops the final stage. Release 2.1's
+  six nets had none.
+- `eco/design.json` names the patched copy under `build/metal_eco/src`, so
+  the change's sign-off configuration works only with `build/` as the build
+  folder.
 - The least top side of the timestamp inputs is +0.056 ns against a margin
   of 0.05 ns, so a change of the top's layout can break it.
 - The antenna rounds can put a buffer beside a partition pin after the
@@ -129,9 +170,10 @@ with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
+| `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets, and release 2.1's bench on the patched copy (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
-| `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each, and the own scripts (hours, outside CI) |
+| `make signoff` | both levels of release 2.0 from synthesis to GDS, release 2.1's metal-only change on that top, the whole `signoff` run of the partition, the release 2.0 top and the changed top, and the own scripts on the changed top (hours, outside CI) |
+| `make eco-src`, `eco-synth`, `eco-bench`, `eco-reach`, `hist_top_metal_eco-final`, `eco-report` | release 2.1: the patched RTL and bench copy under `build/metal_eco/src`, its synthesis, its bench, the reach of the spare islands, the changed top to GDS and SPEF, and its changed nets and used cells |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures, per-pin partition budgets and spare-cell list of release 2.1's changed top, into `build/metal_eco/handoff/` with `listing.txt` (`HANDOFF_BUILD=build` gives release 2.0's in `build/handoff/`) |
 | `make eco-checks` | flat timing, per-pin budgets, scan shift, targets and the BIST netlist bench on release 2.1's changed top, with results in `build/metal_eco/` |
 | `make hist_lane-final hist_lane-views`, `make hist_top-final` | one level to GDS and SPEF (`make hist_top-eco` stops after the top's repair round) |
@@ -149,6 +191,7 @@ the top at 8. A release is rebuilt from its tag in an empty build folder with
 RTL is in `rtl/` (partition, top and wrappers), the testbench and reference
 model in `tb/`, test inputs and the netlist benches in `tests/`, the pipeline
 model in `model/`, SDC by mode in `constraints/`, and the flow in `flow/` and
-`scripts/`. `signoff/` holds the sign-off configurations, whose
+`scripts/`. Release 2.1's change is in `eco/`: the RTL and bench patches, the
+change's design file and its layout scripts. `signoff/` holds the sign-off configurations, whose
 `*.limits.toml` files are the specification's limits. Documents are in `doc/`,
 and run records with `signoff.csv` in `runs/`.
