@@ -306,8 +306,18 @@ record was written it had:
   with patched, scratch, spliced and final DEF, netlist and extraction
   byte-identical to the candidate's (the synthesis of the patched copy
   differs only in the source paths of its attributes);
-- started the whole sign-off runs of release 2.0's top and of the changed
-  top, and the own scripts on the changed top.
+- signed off release 2.0's top (SIGNOFF PASS, 31 checks);
+- passed 28 checks of the changed top's whole sign-off run (lock, size,
+  design, structure, equiv, crossings, antenna, frozen, grid, routing,
+  placement, bench, power, rtl, coverage, parasitics, corners, electrical,
+  slack, macros, clocks, constrained, exceptions, sdc, gatesim, ir, lvs and
+  mutants), with drc, levels, goals, faults and record still running at
+  09:25 UTC;
+- passed every own script of ``make eco-checks`` on the changed top: flat
+  timing, the per-pin budget check, scan shift (4 and 20 chains), the
+  targets and the patched BIST netlist bench (24, 25 and 25 checks), and
+  was running the fault targets;
+- started the ``--release`` run of the changed top at 09:07 UTC.
 
 It had not ended, and the end of the session stops it. Release 2.1 therefore
 still needs one whole build from an empty folder, ``make handoff`` and the

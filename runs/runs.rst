@@ -926,12 +926,12 @@ was streamed.
      - release-2.1.rst
    * - top-2.1-release
      - hist_top, hist_top_metal_eco
-     - release 2.0's top rebuilt in the same make signoff at 8 threads, then the change at 4 threads; stopped by the end of the session during the whole sign-off runs of both tops and the own scripts
+     - release 2.0's top rebuilt in the same make signoff at 8 threads, then the change at 4 threads; stopped by the end of the session during the changed top's whole sign-off run and the own scripts' fault targets
      - not reached
      - not reached
      - not reached
      - 0 at global route
-     - release 2.0's top byte-identical to top-2.0-release; the changed top byte-identical to eco-2.1-candidate, 0 route violations; no verdict
+     - hist_top SIGNOFF PASS, 31 checks, byte-identical to top-2.0-release; the changed top byte-identical to eco-2.1-candidate, 0 route violations, 28 sign-off checks passed with drc and four more running at the stop, every own script of make eco-checks passed; no verdict
      - 107,604 um2 top cells, 44.934% flat
      - release-2.1.rst
 

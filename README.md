@@ -71,8 +71,12 @@ cell added, removed, moved or resized, via3 to met5 unchanged, 6 nets
 rerouted), equivalence and the RTL comparison with the patched copy, LVS,
 routing, antenna, timing and the electrical checks, and every own script. The
 release build from an empty folder at commit 774b6fe signed off the
-partition (SIGNOFF PASS, 27 checks; `--release` PASS, 28) and had not ended
-when this state was written, so `v2.1` is not tagged. The run records
+partition (SIGNOFF PASS, 27 checks; `--release` PASS, 28) and release 2.0's
+top (SIGNOFF PASS, 31), rebuilt byte-identical to release 2.0, made a
+changed top byte-identical to the candidate's, and passed every own script
+of `make eco-checks` on it, but its sign-off of the changed top (28 checks
+passed, drc and four more running) had not ended when this state was
+written, so `v2.1` is not tagged. The run records
 ([Runs, Releases](runs/runs.rst)) list every release, and release 2.1's
 record ([run record "Release 2.1"](runs/release-2.1.rst)) the change and its
 builds.
