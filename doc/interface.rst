@@ -153,8 +153,10 @@ timestamp per cycle, and the four lanes together take four per cycle.
 - for a few cycles of an ``ORIGIN_LOAD`` command, in the lanes that it names;
 - from the frame end until the lane's readout has read and moved its last
   zone;
-- in the cycles that a rebase takes for itself (at most every second cycle
-  while the rebase has work).
+- in the cycles that a rebase takes for itself, every second cycle while it
+  runs, and in the cycle after such a slot when the lane accepted a timestamp
+  just before it. Ready is never low more than two cycles running, and a lane
+  offered a timestamp in every cycle takes one in every second cycle.
 
 Bin arithmetic
 ~~~~~~~~~~~~~~
@@ -185,11 +187,14 @@ Rebase
 Every window moves at every subframe boundary. At a boundary that does not
 end a frame, every lane rebases its 128 zones in order, and at a frame end the
 readout moves each zone by the same rule after reading it out (see Readout).
-For each zone the rebase reads the raw counts ``b[0]`` to
-``b[7]`` in window order and forms the six run sums
-``r[k] = b[k] + b[k+1] + b[k+2]`` for ``k`` = 0 to 5. The densest run ``k*`` is
-the one with the largest sum; among equal sums the first in the order
-2, 3, 1, 4, 0, 5 wins. The window then moves by
+For each zone the rebase takes the raw counts ``b[0]`` to ``b[7]`` in window
+order and forms the six run sums ``r[k] = b[k] + b[k+1] + b[k+2]`` for ``k`` =
+0 to 5. The rebase reads the zone's four bin words one at a time in ring order
+(slots 0 and 1 first), each as it stands when it is read. A count that lands
+between two of these reads is therefore in the sums only if its word is read
+after it. A timestamp accepted before the boundary counts against the old
+origin. The densest run ``k*`` is the one with the largest sum; among equal
+sums the first in the order 2, 3, 1, 4, 0, 5 wins. The window then moves by
 
 .. list-table::
    :header-rows: 1
@@ -380,16 +385,25 @@ The sequencer reacts to ``sync_subframe`` pulses, sampled at the pin register.
      - ignored, ``OVERRUN.SUBFRAME`` counts
      - ignored, ``OVERRUN.FRAME`` counts
 
-A pulse while ``rst_n`` is asserted has no effect.
+A rebase runs until ``REBASE_CYCLES`` edges after the edge that sampled its
+boundary, so a pulse sampled up to then is ignored and a later one finds the
+sequencer idle. A readout runs until the fourth edge after the first edge at
+which the last lane accepts a timestamp again, so a frame end sampled up to
+then is held.
+
+A pulse while ``rst_n`` is asserted, or at the first or second rising edge of
+``clk`` after it rises, has no effect.
 
 Registers
 ---------
 
 The registers are reached over APB3 in the ``pclk`` domain and live in the
 ``clk`` domain. Every transfer takes at least four ``pclk`` cycles, because
-it crosses to ``clk`` and back. Addresses not listed read zero and ignore
-writes, with ``apb_pslverr`` low. Writes to read-only registers are ignored.
-Reserved bits read zero.
+it crosses to ``clk`` and back. With ``clk`` at 75 MHz and ``pclk`` at 25 MHz
+a transfer completes 7 to 9 ``pclk`` cycles after its setup edge, and fewer
+with a slower ``pclk``. ``pclk`` may stop between transfers while ``clk``
+runs. Addresses not listed read zero and ignore writes, with ``apb_pslverr``
+low. Writes to read-only registers are ignored. Reserved bits read zero.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +518,9 @@ Reserved bits read zero.
      - 15:0
      - RO
      - 0
-     - cycles of the last rebase, from the boundary to the last lane's end
+     - cycles of the last rebase, from the boundary to the last lane's end;
+       for a rebase that a frame end stops, to the edge that samples the
+       frame end
    * - 0x028
      - ``ORIGIN_LOAD``
      - 6:0
@@ -597,7 +613,8 @@ Window origins
 Every origin is 0 after ``rst_n``, because ``INIT_ORIGIN`` resets to 0 and the
 initialization that follows the release writes it to every zone. ``CTRL.INIT``
 and the initialization after BIST write the current ``INIT_ORIGIN`` to every
-zone.
+zone and clear every count, also that of a timestamp accepted before
+``tsN_ready`` falls.
 
 A write to ``ORIGIN_LOAD`` gives one zone its own starting origin. In each lane
 named in ``LANES``, zone ``ZONE`` takes ``INIT_ORIGIN`` as its origin, and its
@@ -653,9 +670,11 @@ cycles later, well before any APB read that follows the start. A poll of
 has ended, and then reads its own ``FAIL`` bits with it. A refused start
 leaves both as they were. A BIST run destroys every count, including that of a
 timestamp accepted in the cycle in which the start takes effect, so software
-reads out or discards the frame before it starts BIST. After BIST every lane initializes its memories again
-(512 cycles) before timestamps are accepted, and the sequencer stays in BIST
-until then.
+reads out or discards the frame before it starts BIST. After BIST every lane
+initializes its memories again (512 cycles) before timestamps are accepted,
+and the sequencer stays in BIST until then. ``STATUS.BIST_BUSY`` falls when
+the run ends, and ``INIT_BUSY`` rises three cycles later, so a read in between
+shows neither. Poll ``BIST_STATUS`` first, as the integration notes do.
 
 Resets
 ------
@@ -733,8 +752,12 @@ edge late, and edge 2 comes at least 40 ns after the release. The 13.3 ns
 between them at the pins must cover the clock and reset network delays
 inside the block.
 
+A ``clk`` slower than 75 MHz is allowed for function. The first transfer then
+starts no earlier than the third rising edge of ``pclk`` after the ``clk``
+domain has left reset.
+
 A transfer may wait in its access phase for up to five ``pclk`` cycles more
-than usual, when it follows another at once or when a reset has cut a
+than that, when it follows another at once or when a reset has cut a
 transfer that the bridge had passed on.
 
 Scan

@@ -231,10 +231,11 @@ Arbitration
 
 Timestamps have priority. While a rebase has work it gets at least every
 second slot, and the arbiter plans its slots a cycle ahead, so ``ts_ready``
-falls for the cycle of a rebase slot and a timestamp waits at most one cycle
-in the skid buffer. A rebase needs 512 bin reads and 128 commits. A commit
-shares a slot with a later bin read wherever one follows, so only the last
-one or two commits take slots of their own: at most 514 slots, of the 640
+falls for the cycle of a rebase slot, and for the next cycle too when the
+input register holds a timestamp through that slot. A timestamp waits at most
+one cycle in the skid buffer. A rebase needs 512 bin reads and 128 commits. A
+commit shares a slot with a later bin read wherever one follows, so only the
+last one or two commits take slots of their own: at most 514 slots, of the 640
 free slots in 1,280 cycles at half load.
 
 Readout issues one zone every 20 cycles (four bin reads that also clear the
@@ -634,13 +635,18 @@ of all stalls in one readout, not a figure per stall.
 Depths below 14 pause without any stall, and 8 misses the 2,800-cycle frame
 gap. Every cycle of record latency beyond 8 would take one cycle off the
 absorbed stall. The first issue comes three cycles after the edge that
-samples the frame-end pulse. The bench checks the row for depth 16 with
-stalls of the stated length and one cycle longer. The other rows follow from
-the count of pops above and have not been simulated with the 19-cycle
-schedule.
+samples the frame-end pulse, or four in a lane that accepted a timestamp at
+the next edge. The bench checks the row for depth 16 with stalls of the
+stated length and one cycle longer. The other rows follow from the count of
+pops above and have not been simulated with the 19-cycle schedule.
 
 ``READOUT_FIFO_DEPTH`` stays at 16 for the output stall that it absorbs.
-At 16 the FIFOs absorb 17 cycles of ``m_axis_tready`` low in one readout.
+At 16 the FIFOs absorb 17 cycles of ``m_axis_tready`` low in one readout,
+and 18 pause it, when the lanes start in step. A late lane 0 takes one cycle
+off (16 absorbed, 17 pause). A late lane 3 alone adds one (18 absorbed, 19
+pause). A late lane 1 or 2 changes nothing. These are totals over the
+readout. A total of 16 cycles never pauses it, wherever the stall falls, and
+a stall after a lane's last zone has issued never pauses that lane.
 They absorbed 20 before the ambient correction of late bins lengthened the
 schedule by three cycles. The smallest depth that reads out without pausing
 (14) absorbs no stall at all.
@@ -731,7 +737,8 @@ initialized again, which shows as ``INIT_BUSY``. The sequencer ignores the
 lanes' busy flags for three cycles after each start pulse, so a lane must raise
 its flag within two cycles of ``ctl_init``, ``ctl_rebase`` or ``ctl_readout``.
 ``REBASE_CYCLES`` counts from the edge that samples the boundary at the pin
-register to the edge at which the last lane drops ``sts_rebase_busy``.
+register to the edge at which the last lane drops ``sts_rebase_busy``, or to
+the edge that samples the frame end that stops the rebase.
 
 ``ctl_rebase`` and ``ctl_readout`` are decoded from the sync pin registers and
 the sequencer state, not registered again. Each lane takes them from its own

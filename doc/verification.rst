@@ -1489,11 +1489,11 @@ These remain, with the reason:
   free, so the held timestamp issues while a new one is taken on the same
   edge. During a rebase ready goes one cycle high and one low instead of two
   and two. The lane takes as many timestamps, loses none, and every count
-  still lands within 6 cycles. This mutant is the plan's ready rule (full
-  head or no free next slot) taken literally, and the RTL adds one more low
-  cycle that neither note asks for. A test would have to require that cycle.
-  The mutant changes an output, so it is not equivalent, and it stays a
-  survivor.
+  still lands within 6 cycles. The mutant keeps only the rule of a full head
+  or no free next slot, and drops the low cycle after a held slot that the
+  interface (Timestamp lanes) and the specification (Arbitration) give. No
+  test checks that cycle. The mutant changes an output, so it is not
+  equivalent, and it stays a survivor.
 - The clock of readout FIFO entry 4 inverted at its clock gate (lane draw).
   The entry is written at the falling edge of its push cycle with the same
   data. It is read early only when the read pointer equals the write
@@ -1560,14 +1560,12 @@ choice, and each one can fail against a design that reads it differently:
   "from the second edge", which a registered ready meets while still
   accepting at that edge. The bench reports it and counts the timestamp in
   the ending frame.
-- A rebase may decide on counts that miss timestamps landing between its
-  read of a word and its commit (the second case above). The note only states
-  that such timestamps count under the old or the new origin.
 - The tracker word is written for every rebased zone, also when the run sum
   is below ``REBASE_MIN``.
-- The absorbed stall is the plan's 17 cycles as a total per readout
-  (``ABSORBED_STALL`` in the bench). The plan derives it from a record
-  latency of 8 cycles.
+- The absorbed stall is the plan's 17 cycles as a total per readout with the
+  lanes in step (``ABSORBED_STALL`` in the bench). The bench offers every lane
+  a timestamp in every cycle of these readouts, so all four start together.
+  The plan derives the figure from a record latency of 8 cycles.
 - A zone whose run sum is below ``REBASE_MIN`` keeps an origin above 16376.
   The interface note only says that it does not move, and the plan says that
   the clamp applies once the run sum reaches ``REBASE_MIN``.

@@ -43,7 +43,7 @@ typical-only views and is an estimate.
 | readout | at most 2,800 cycles | 2,587 | bench `test=readout` |
 | BIST, eight macros | at most 12,000 cycles | 10,264 on RTL and on the final netlists; one port 0 and one port 1 fault per macro found at its word and port | bench `test=bist`, `make bist-netlist` |
 | collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass | `make collar-check` |
-| readout FIFO | 8 to 32 words | 16, absorbs 17 cycles of output stall | bench `test=readout` |
+| readout FIFO | 8 to 32 words | 16, absorbs 16 cycles of output stall in every case, 17 with the lanes in step | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains of at most 462 flops, every flop on a chain; shift and the reset pin rule pass on the final netlists | `make scan-shift`, `make targets` |
 | size | estimates of 15,000, 11,000 and 71,000 cells, replaced by the measured size (specification, Size) | partition 19,415 synthesized, 20,763 placed; top 5,624 and 11,544; 94,596 placed in all | `signoff` |
 | utilization | 40 to 45% flat | 44.934%, 3,918 um2 under the bound | `make targets` |
