@@ -107,10 +107,11 @@ fi
 
 # FAULT VERDICT
 # The port 1 faults are injected and the results checked against the port 0 set, so every macro must fail on
-# its port and address while the run length still passes.
+# its port and address while the run length still passes. A bench that starts a second run reports each
+# macro once for each run, so macros are counted, not lines.
 simulate port1_against_port0 +bist_faults=port1 +expect_faults=port0
 log=$out/port1_against_port0.log
-macros=$(grep -c '^FAIL macro [0-7] ' "$log")
+macros=$(grep -o '^FAIL macro [0-7] ' "$log" | sort -u | wc -l)
 if grep -q '^PASS BIST_CYCLES ' "$log" && [ "$macros" = 8 ]; then
   echo "PASS fault caught: all 8 macros report a failure other than the expected one"
   exit 0
