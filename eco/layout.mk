@@ -41,7 +41,7 @@ eco-reach: $(ECO_TOP)/reach.txt
 $(eval $(call eco_stamp,reach,$(TOP_BUILD)/10_final.odb $(TOP_SPEF) eco/reach.tcl))
 
 $(ECO_TOP)/reach.txt: $(ECO_TOP)/reach.inputs
-	$(call eco_openroad,eco/reach.tcl,LANE_BUILD=$(BUILD)/hist_lane REACH_OUT=$@,reach)
+	$(call eco_openroad,eco/reach.tcl,LANE_BUILD=$(BUILD)/hist_lane REACH_OUT=$@ HOLD_REACH_OUT=$(ECO_TOP)/hold_reach.txt,reach)
 	cat $@
 
 # CONNECTIONS
@@ -115,3 +115,11 @@ eco-paths: $(ECO_SPEF) $(TOP_SPEF)
 	  LABEL=release_2.1 TOP_DIR=$(ECO_TOP) CORNER=$$corner LIB_DIR=$(TOP_LIB_DIR) LANE_DIR=$(BUILD)/hist_lane \
 	    openroad -no_init -no_splash -exit eco/paths.tcl | grep -E '^release' || exit 1; \
 	done
+
+# Arrival at the lanes' cfg_enable pins of a held frame end's input hold built from spares of several
+# islands, against release 2.0's ENABLE, on placement estimates.
+.PHONY: eco-hold-chain
+
+eco-hold-chain: $(TOP_BUILD)/10_final.odb
+	@set -o pipefail; TOP_DIR=$(TOP_BUILD) LIB_DIR=$(TOP_LIB_DIR) LANE_DIR=$(BUILD)/hist_lane PLATFORM_DIR=$(TOP_PLATFORM) \
+	  openroad -no_init -no_splash -exit eco/hold_chain.tcl | grep -E '^(release_2.0|hold_chain|FAIL)'

@@ -61,30 +61,6 @@ if {[llength $revision_loads] == 0} {
     exit 1
 }
 
-# UPPER LAYERS
-# The change may only need new masks from met1 to met3, so no net that it reroutes may reach via3 today.
-proc upper_layers {net} {
-    set found {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $found
-    }
-    foreach item [wire_shapes $wire] {
-        lassign $item kind object
-        if {$kind eq "via"} {
-            set layers [list [[$object getBottomLayer] getName] [[$object getTopLayer] getName]]
-        } else {
-            set layers [list [$object getName]]
-        }
-        foreach layer $layers {
-            if {$layer in {met4 met5}} {
-                lappend found $layer
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # SELECT
 # The mux selects on bist_clear's next state, (state == IDLE) && start. Where that net reaches met4 and is
 # driven by an inverter, the inverter's input serves as an active-low select with the mux inputs swapped.
@@ -108,6 +84,7 @@ if {[llength [upper_layers $clear_next]] > 0} {
     puts "metal_eco: [$clear_next getName] reaches [upper_layers $clear_next], select taken from [$select getName] at [$inverter getName]/A"
 }
 
+# The change may only need new masks from met1 to met3, so no net that it reroutes may reach via3 today.
 set changed [list $old_next $select $tied $revision_low $revision_high]
 foreach net $changed {
     if {[llength [upper_layers $net]] > 0} {
