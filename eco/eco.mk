@@ -12,22 +12,26 @@ eco-src: $(ECO_BUILD)/src.patched
 eco-synth: $(ECO_TOP)/1_synth.v
 
 # PATCHED SOURCES
-# The copy is made again when the hash of a patch or of any source file changes, not its date.
-$(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES) $(ECO_SOURCES)
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(ECO_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A copy is made again when the hash of a patch or of any source file changes, not its date. Fuzz is 0, so
+# a patch applies only where its context is exactly release 2.0's.
+define patched_copy
+$(1)/src.inputs: FORCE $(2) $(ECO_SOURCES)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(ECO_SOURCES) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-# Fuzz is 0, so a patch applies only where its context is exactly release 2.0's.
-$(ECO_BUILD)/src.patched: $(ECO_BUILD)/src.inputs
-	rm -rf $(ECO_SRC) $@
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests model $(ECO_SRC)/
-	for patch_file in $(ECO_PATCHES); do \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SRC) \
-	    -i $(CURDIR)/$$patch_file || exit 1; \
+$(1)/src.patched: $(1)/src.inputs
+	rm -rf $(1)/src $$@
+	mkdir -p $(1)/src
+	cp -r rtl tb tests model $(1)/src/
+	for patch_file in $(2); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1)/src \
+	    -i $(CURDIR)/$$$$patch_file || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(eval $(call patched_copy,$(ECO_BUILD),$(ECO_PATCHES)))
 
 $(ECO_TOP_RTL): $(ECO_BUILD)/src.patched ;
 
@@ -57,3 +61,16 @@ $(ECO_TOP)/1_synth.v: $(ECO_TOP)/synth.inputs
 
 eco-bench: $(ECO_BUILD)/src.patched
 	signoff run signoff/hist_top_metal_eco.toml --only lock,design,bench
+
+# HELD FRAME END
+# The repair of a held frame end and its test, on release 2.1's patched copy. It has no layout, so its own
+# configuration runs the bench and the fault that undoes the repair.
+HELD_BUILD ?= $(BUILD)/held_frame
+HELD_PATCHES := eco/rtl.patch eco/held_frame.patch eco/bench.patch eco/held_frame_bench.patch
+
+.PHONY: held-frame-bench
+
+$(eval $(call patched_copy,$(HELD_BUILD),$(HELD_PATCHES)))
+
+held-frame-bench: $(HELD_BUILD)/src.patched
+	signoff run signoff/hist_top_held_frame.toml --only lock,design,bench,faults --out $(HELD_BUILD)/signoff

@@ -38,6 +38,7 @@ function_line() {
   # The goals include the outline (die_area_um2), which only a whole run on the layout measures, so they
   # are judged in the whole runs of make signoff.
   step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,mutants,coverage,faults
+  step held_frame_bench make --no-print-directory held-frame-bench
   step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench,coverage
   step apb_checks make --no-print-directory apb-checks apb-checks-fault
 
