@@ -457,7 +457,10 @@ covers the finding and its state at the commit that this file belongs to.
        closes every leg, the largest 70.2 um from ``u_bist_ctrl/_511_`` with
        27.0 fF against 190.4 fF, and the register file's island closes with
        at most 129.0 um and 53.5 fF against 93.4 fF. Sign-off's electrical
-       check on the candidate's changed top passes
+       check on the candidate's changed top passes. The same measurement of
+       the held frame end's input hold (run hold-reach) closes on no island:
+       its gate would have to drive the four lane pins, 753 to 892 fF on a
+       ``buf_2`` against 199 fF, so that repair is not made
    * - E3
      - Every spare but the flops and every ``REVISION`` cell is
        do-not-touch, so the first reconnection is refused. The hand-off's
@@ -471,8 +474,10 @@ covers the finding and its state at the commit that this file belongs to.
      - ``make handoff`` and ``make handoff-spares-used-fault`` (the list
        without the mux must fail on that mux alone) on a stand-in of the
        changed top, release 2.0's final top with the mux and the
-       ``REVISION`` cell rewired by hand; on release 2.1 itself they belong
-       to its release build, which is open
+       ``REVISION`` cell rewired by hand, and on the changed top of run
+       eco-2.1-rebuild: the hand-off views were written, and the list
+       without the mux failed on ``spare_bist_ctrl_mux`` alone. Release 2.1
+       itself is not made
    * - E4
      - The ``rtl`` check would compare the changed top with release 2.0's
        RTL, and the BIST netlist bench makes one run from power-on, where

@@ -15,7 +15,8 @@ hist_top", and the floorplan and budgets are derived in "Histogram engine:
 specification", in their copies at release 2.0's commit 2f17c45, which is
 the hand-off. Release 2.1, a metal-only change of release 2.0 in which
 ``BIST_STATUS.DONE`` is cleared by an accepted start and ``REVISION`` reads
-0x21, is not yet signed off (Metal-only changes). Releases 1.1 and 1.0.1
+0x21, is not made, because its second repair, of a held frame end, does not
+fit on metal alone (Metal-only changes, Known faults). Releases 1.1 and 1.0.1
 have their own copies at their own commits (release 1.0.1 has no
 ``REVISION`` register and no spare cells).
 
@@ -1123,7 +1124,9 @@ A metal-only change uses them as follows:
   island's tie from the inputs it uses and wires them in metal. The flop
   needs its clock, scan and reset pins connected as well; once it holds
   state it belongs on a scan chain, and the scan chain files of the
-  hand-off change with it.
+  hand-off change with it. Its clock pin adds a sink to the clock tree, so
+  a change whose ``[frozen]`` table keeps ``clock_tree``, as release 2.1's
+  does, cannot use it.
 - If the rerouted nets break an antenna ratio, the island's open diodes are
   connected to them, so no new diffusion is needed.
 - ``REVISION`` (0x02C) reads 0x21 in release 2.1 (0x20 in release 2.0, 0x11
@@ -1137,7 +1140,10 @@ A metal-only change uses them as follows:
   ``base_layers`` kept, started from the final database of the release
   that it changes (for release 2.0, that of commit 2f17c45). That
   check compares the cells and places of both databases. No project script
-  repeats it.
+  repeats it. ``make`` gives it the top that it rebuilds, which is the
+  handed-off database only where the rebuild repeats it byte for byte. On
+  the machine that replaced release 2.0's the top came out different (run
+  record "Release 2.1", Rebuilt start).
 
 Release 2.1
 ~~~~~~~~~~~
@@ -1147,8 +1153,11 @@ Release 2.1 clears ``BIST_STATUS.DONE`` in the cycle in which
 hist_top", sections "Registers" and "Memory BIST"). The change is made with
 contacts and metal alone by ``eco/metal_eco.tcl`` on the final top database
 of release 2.0 (commit 2f17c45), and the partition is release 2.0's. Its
-build folder is ``build/metal_eco/``. Release 2.1 is not yet signed off, so
-the hand-off remains release 2.0's until its release build has passed.
+build folder is ``build/metal_eco/``. Release 2.1 is not made, so the
+hand-off remains release 2.0's. The change passed its whole sign-off, but on
+a rebuild of release 2.0's top that differs from the handed-off layout (run
+record "Release 2.1", Rebuilt start), so a metal-only change of release 2.0
+has to start from release 2.0's own final database.
 
 The next state of ``u_bist_ctrl/done`` passes through the spare ``mux2_1``
 of the BIST controller's island. Its select is ``u_bist_ctrl/_233_``, the
@@ -1229,6 +1238,21 @@ netlist bench (with release 2.1's bench) on the changed top, with their
 results in ``build/metal_eco/``. On the candidate every one passed, with
 the least top side of a partition pin at +0.056 ns (``u_lane3/ts_zone[0]``)
 and the SRAM input slew at most 0.270 ns at ss, as in release 2.0.
+
+Known faults
+------------
+
+A frame end held during a readout does not close the lanes' inputs ("Interface
+of hist_top", Subframe sequencing). Each lane accepts timestamps from the end
+of its part of the running readout until the held readout starts, and they
+count in the held frame, which then holds counts from after its end and lacks
+them in the frame after it. A frame end is held only when it comes during a
+readout, which a system whose frame period exceeds the readout time (at most
+2,800 cycles) never does. Software that finds ``OVERRUN.FRAME`` increased
+after a frame discards the packets of the held readout that follows. The
+repair closes the inputs from the held frame end with the sequencer's own
+flag, and it does not fit in a metal-only change of release 2.0 (run record
+"Release 2.1", Held frame end), so it waits for a new run of the top.
 
 What was not checked
 --------------------

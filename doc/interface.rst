@@ -152,7 +152,7 @@ timestamp per cycle, and the four lanes together take four per cycle.
 - while BIST runs;
 - for a few cycles of an ``ORIGIN_LOAD`` command, in the lanes that it names;
 - from the frame end until the lane's readout has read and moved its last
-  zone;
+  zone, except after a held frame end (see Subframe sequencing);
 - in the cycles that a rebase takes for itself, every second cycle while it
   runs, and in the cycle after such a slot when the lane accepted a timestamp
   just before it. Ready is never low more than two cycles running, and a lane
@@ -390,6 +390,16 @@ boundary, so a pulse sampled up to then is ignored and a later one finds the
 sequencer idle. A readout runs until the fourth edge after the first edge at
 which the last lane accepts a timestamp again, so a frame end sampled up to
 then is held.
+
+A held frame end does not close the lanes' inputs, which is a known fault of
+every release so far. Each lane's ``tsN_ready`` rises when the lane has read
+and moved its last zone of the running readout, as after any readout, and
+stays high until the held readout starts, a few cycles after the last lane.
+After a frame end sampled once the last lane has opened again, ready stays
+high until the held readout starts as well. The timestamps accepted in that
+time count in the held frame, whose packets then hold counts from after its
+end. Every held frame end counts in ``OVERRUN.FRAME`` (integration notes,
+Known faults).
 
 A pulse while ``rst_n`` is asserted, or at the first or second rising edge of
 ``clk`` after it rises, has no effect.

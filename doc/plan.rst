@@ -1078,7 +1078,10 @@ The following decisions were made where the plan leaves the choice open.
   there, from the counts that their windows hold at the frame end.
 - The input opens again when the tracker write of zone 127 has issued, seven
   cycles later than after its last read, so a timestamp of the next frame
-  always meets the moved origin.
+  always meets the moved origin. It opens then also while the sequencer
+  holds a second frame end, which the lane does not see until the held
+  readout's ``ctl_readout``. That is a known fault ("Interface of hist_top",
+  Subframe sequencing).
 - Initialization starts after reset, on ``ctl_init`` and when ``ctl_hold``
   falls, so the input stays closed from the end of BIST. It drops a timestamp
   held in the input register and any pending clear, and it stops a rebase or
@@ -2262,12 +2265,16 @@ Metal-only changes
 
 A metal-only change works on the final top database of the release that it
 changes, as ``make`` rebuilds it, and keeps every cell, its place and the
-fill. Release 2.1's change (``eco/``) runs in these steps:
+fill. That database is the released one only where the rebuild repeats it
+byte for byte, which on a replaced machine it did not (run record "Release
+2.1", Rebuilt start). Release 2.1's change (``eco/``) runs in these steps:
 
 - ``eco/reach.tcl`` prices each new leg from the candidate islands at the
   worst signal layer's capacitance over 1.5 times its Manhattan length, on
   top of the driver's load, against the driver's Liberty limit at ss, and
-  chooses an island that closes every leg.
+  chooses an island that closes every leg. It prices the input hold of a
+  held frame end on every island in the same way, over the half perimeter
+  of a leg's pins, and no island closes it.
 - ``eco/metal_eco.tcl`` finds the cells by query, stops on any net that it
   would change if that net reaches met4 or met5, lifts do-not-touch on the
   cells that it edits and sets it again, reconnects them, removes the

@@ -1360,6 +1360,70 @@ the two ``DONE`` checks and nothing else.
        25 and 25 checks, 0 of 380 reads while busy give 1)
      - about 7 min for the three sets
 
+Held frame end
+--------------
+
+The repair of a held frame end (``eco/held_frame.patch``, run record
+"Release 2.1", Held frame end) has no layout, so its test runs at RTL in a
+configuration of its own. ``make held-frame-bench`` applies ``eco/rtl.patch``,
+the repair, ``eco/bench.patch`` and ``eco/held_frame_bench.patch`` to a copy
+under ``build/held_frame/src`` and runs ``signoff run
+signoff/hist_top_held_frame.toml --only lock,design,bench,faults``.
+
+``+test=held`` offers every lane a timestamp in every cycle, to zones 0 to 2
+on window offsets 2 to 4, so no window moves and word 3 of each packet is the
+zone's count, with ``m_axis_tready`` high. A frame end F1 starts readout R1
+from idle, and a second one F2 is held behind it, sampled 600, 1,100 and
+1,600 cycles after F1, or one, two and three edges after the edge at which
+all four ``tsN_ready`` are first high again after F1. A third frame end F3
+reads out the frame after F2. For each lane and case:
+
+- no timestamp is accepted from the second edge after F1 until R1 has read
+  word 3 of the lane's zone 127, nor from the second edge after F2 until R2
+  has (the reads come from the SRAM read log);
+- the lane opens as many edges after R2's read as after R3's, which starts
+  from idle (6 in every case);
+- R2's packets count exactly the timestamps accepted up to the edge after
+  F2, and R3's those from the second edge after F2 to the edge after F3, and
+  the model checks every packet;
+- ``OVERRUN.FRAME`` and ``FRAME_COUNT`` show that F2 was held, and in the
+  first three cases ``STATUS.FRAME_HELD`` is read while R1 runs.
+
+In every run of this bench, a timestamp accepted from the second edge after
+a held frame end to the last word of the running readout fails once and is
+counted in the frame after the held one. Sign-off allows twelve runs, so
+``+test=collisions`` starts with the zone loads of ``+test=origins``, and
+``+test=held`` takes that run's place. The fault ``held_frame_open``
+(``eco/fault_held_frame_open.patch``) drives the lanes' ``cfg_enable`` from
+``CTRL.ENABLE`` alone, as release 2.0 does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make held-frame-bench`` (run held-bench)
+     - passes: 16 of 16 bench items, the twelve runs pass, and
+       ``held_frame_open`` is caught by ``+test=held``; 14.0 s of simulation
+       for the twelve runs, 0.5 s of it in ``+test=held``
+   * - the same bench with release 2.0's RTL and release 2.1's ``DONE``
+       change (the repair left out)
+     - ``+test=held`` fails in all six cases with 196 errors, and the other
+       eleven runs pass. Every lane accepts 7 timestamps between the end of
+       its walk in R1 and the start of R2, and R2 counts them all. With F2
+       after the lanes have opened, 4, 3 and 2 of them come from the second
+       edge after F2 on. The first error: ``lane 0 accepted a timestamp 1954
+       cycles after the held frame end was sampled (cycle 2363), before its
+       readout`` at cycle 4317
+
+Not run: gate simulation, coverage and mutants of this configuration, since
+no netlist has the repair. The exact rule is checked only in ``+test=held``:
+in the other runs, timestamps after the held readout has started are still
+judged by the loose rule below (Not checked). F2 is held up to five edges
+after the last lane has opened, and the test covers one to three. No output
+stall, frame end after a stopped rebase or traffic outside zones 0 to 2 is
+combined with a held frame end.
+
 Mutants
 -------
 
@@ -1581,8 +1645,10 @@ Not checked
 - Internal timing of the rebase: a zone's new origin is only seen through
   the candidate sets, and the traffic is shaped so that few timestamps meet a
   pending rebase. Most rebase-time timestamps land far above the windows.
-- Ready between a readout and a held frame end: the bench offers no traffic
-  there, so the held frame is read out empty.
+- Ready between a readout and a held frame end: release 2.0's bench offers
+  no traffic there, so the held frame is read out empty. ``+test=held`` of
+  the held-frame configuration does, and release 2.0 fails it (Held frame
+  end).
 - ``tsN_ready`` falling exactly on time: the bench only fails acceptances
   during reset, BIST and initialization, acceptances at or after the second
   edge after a frame end, and acceptances before a lane's zone 64 packet

@@ -1,18 +1,110 @@
 Release 2.1
 ===========
 
-Release 2.1 is a metal-only change of release 2.0. ``BIST_STATUS.DONE`` now
-belongs to the run started last: an accepted ``BIST_CTRL.START`` clears it in
-the cycle in which it is taken, so software that polls it after a second start
-no longer reads the first run's ``DONE`` with cleared results. ``REVISION``
-reads 0x21. The partition, the base layers of the top and via3 to met5 are
-release 2.0's. The change is on ``main`` from commit 774b6fe. Release 2.1 is
-not yet signed off: its release build from an empty folder at that commit
-had not ended when this record was written, so release 2.0 (commit 2f17c45)
-stays the hand-off and ``v2.1`` is not tagged. The figures below come from
-the candidate build (run eco-2.1-candidate), a scratch folder with copies of
-release 2.0's rebuilt partition and top, in which the change ran with the
-scripts of commit 774b6fe.
+Release 2.1 was to be one metal-only change of release 2.0 with two
+repairs. ``BIST_STATUS.DONE`` belongs to the run started last, and
+``REVISION`` reads 0x21. A frame end held during a readout keeps every
+lane's input closed until its own readout has moved the lane's last zone.
+The second repair does not close with release 2.0's spare cells on metal
+alone (Held frame end), so release 2.1 is not made, ``v2.1`` is not tagged,
+and release 2.0 (commit 2f17c45) stays the hand-off. The ``DONE`` change is
+on ``main`` and passed its whole sign-off in a build from an empty folder
+(Builds), but on a rebuild of release 2.0's top that is not the layout of
+release 2.0 itself (Rebuilt start).
+
+Held frame end
+--------------
+
+A frame end that arrives during a readout is held (``frame_held`` in the
+sequencer), and its readout is started by ``readout_restart`` once every
+lane's ``sts_readout_busy`` has fallen and the guard count has run out. The
+lanes hear of it only then. Each lane's ``lane_control`` opens its input
+when its own walk is done (``readout_lock`` falls on ``readout_reads_done &
+~readout_request``), so the timestamps that a lane accepts between the end
+of its walk and the restarted ``ctl_readout`` count in the held frame. The
+same happens after a frame end that is sampled once the lanes have opened
+again but before the sequencer has left its readout state.
+
+The repair drives every lane's ``cfg_enable`` pin with ``CTRL.ENABLE &&
+!(held_next && readout)``, where ``held_next`` is ``frame_held ||
+frame_end``, so the inputs close from the edge after the sample, as
+``ctl_readout`` closes them for a frame end that starts a readout. It is the
+patch ``eco/held_frame.patch``, applied after ``eco/rtl.patch``. Release
+2.0's netlist has both terms in the sequencer: not ``held_next`` is
+``u_sequencer/_136_`` (the ``nor2_1`` ``_512_`` of ``frame_held`` and
+``frame_end``), and not readout is ``u_sequencer/_420_`` (the ``inv_1``
+``_866_`` of the readout state flop). A spare ``nor2_1`` of the two and a
+spare ``mux2_1`` passing ``ENABLE`` or the island's tie would make it.
+
+The reach was measured before any change script, as for ``DONE``, with
+``make eco-reach`` on the rebuilt release 2.0 top (run hold-reach, commit
+287b815). Every net of the ``ENABLE`` tree above the last buffer before each
+lane reaches met4 or met5, so the change may not reroute them, and a gate
+can only sit between that buffer and the lane pin:
+
+.. code-block:: text
+
+   cfg_enable         u_reg_file/cfg_enable$_DFFE_PN0P_/Q met4      max_cap4361/A lane_pin3951/A ... place2663/A
+   net4337            max_cap4361/X                  met4      lane_pin3998/A place2664/A
+   lane_pin_net3974   lane_pin3998/X                 met1-3    u_lane2/cfg_enable
+   net2662            place2664/X                    met4,met5 lane_pin4207/A
+   lane_pin_net4183   lane_pin4207/X                 met1-3    u_lane3/cfg_enable
+   lane_pin_net3927   lane_pin3951/X                 met1-3    u_lane1/cfg_enable
+   net2661            place2663/X                    met4      lane_pin4154/A u_reg_file/_755_/A
+   lane_pin_net4130   lane_pin4154/X                 met1-3    u_lane0/cfg_enable
+
+One island's gates would then drive the four lane pins, which lie 2.25 mm
+apart. Every leg is priced as the ``DONE`` legs are (0.215 fF/um over 1.5
+times the length, here the half perimeter of the leg's pins), with the
+island's ``buf_2`` repeating the mux. The sequencer's island, the nearest to
+both inputs:
+
+.. code-block:: text
+
+   island         leg                      driver                         um present_fF  leg_fF total_fF limit_fF result
+   sequencer      not held_next to nor A   u_sequencer/_512_/Y          89.3    10.54    31.18    41.72    50.36 closes
+   sequencer      not readout to nor B     u_sequencer/_866_/Y          84.1    22.85    29.49    52.34   115.37 closes
+   sequencer      nor Y to mux S           spare_sequencer_nor/Y        11.9     0.00     7.10     7.10    50.36 closes
+   sequencer      ENABLE to mux A0         lane_pin4154/X              334.4     8.77   109.33   118.10   198.68 closes
+   sequencer      mux X to buf A           spare_sequencer_mux/X        15.8     0.00     6.80     6.80   108.04 closes
+   sequencer      buf X to lane pins       spare_sequencer_buf/X      2291.8     0.00   763.12   763.12   198.68 MISS
+   no island closes the input hold
+
+The ``buf_2`` leg misses on all 16 islands, at 753 to 892 fF against 199 fF,
+and even without the detour factor it would carry 485 fF. The leg from not
+``held_next``, a ``nor2_1`` with a 50 fF limit, closes only from the
+sequencer's, the register file's and ``start0``'s islands.
+
+With several islands, a mux in each state collar's island between the
+lane's last buffer and its pin, and the hold repeated along the row by the
+``buf_2`` cells of six other islands (eleven spares), every leg stays within
+its Liberty limit. ``make eco-hold-chain`` makes those connections in a
+scratch session of the same top, routes nothing, and times both versions on
+placement estimates at ss (run hold-chain, commit 287b815):
+
+.. code-block:: text
+
+   release_2.0  u_lane0/cfg_enable  from u_reg_file/cfg_enable$_DFFE_PN0P_  clock  4.780  arrival  7.161  after the clock  2.381
+   release_2.0  u_lane1/cfg_enable  from u_reg_file/cfg_enable$_DFFE_PN0P_  clock  4.780  arrival  6.347  after the clock  1.567
+   release_2.0  u_lane2/cfg_enable  from u_reg_file/cfg_enable$_DFFE_PN0P_  clock  4.780  arrival  6.689  after the clock  1.909
+   release_2.0  u_lane3/cfg_enable  from u_reg_file/cfg_enable$_DFFE_PN0P_  clock  4.780  arrival  7.683  after the clock  2.903
+   hold_chain   u_lane0/cfg_enable  from u_sequencer/subframe_q$_DFF_PN0_   clock  4.685  arrival  8.889  after the clock  4.204
+   hold_chain   u_lane1/cfg_enable  from u_sequencer/subframe_q$_DFF_PN0_   clock  4.685  arrival  9.907  after the clock  5.222
+   hold_chain   u_lane2/cfg_enable  from u_sequencer/subframe_q$_DFF_PN0_   clock  4.685  arrival 11.944  after the clock  7.259
+   hold_chain   u_lane3/cfg_enable  from u_sequencer/subframe_q$_DFF_PN0_   clock  4.685  arrival 12.728  after the clock  8.043
+   hold_chain   slew and capacitance violators: none
+
+The partition takes ``cfg_enable`` with the command group's 5.2 ns input
+budget (specification, Partition budgets). The hold has to start from the
+frame end at the sequencer's pin registers and cross 2 mm in the same
+cycle, which is the path that ``lane_start`` was made to avoid
+(specification, Top units), and it would reach ``u_lane2`` and ``u_lane3``
+2.1 and 2.8 ns beyond that budget. A spare flop beside each lane could hold
+a copy, but its clock pin would join the clock tree, which a metal-only
+change keeps. The repair therefore needs a new run of the top. In the
+partition's timing view the chain still kept +3.0 ns of setup slack at
+``u_lane3`` on these estimates, so it is the budget that it misses, not the
+partition's path.
 
 The change
 ----------
@@ -47,12 +139,18 @@ only (``make eco-report`` on the candidate):
      - the load of ``LO`` (``u_reg_file/_860_/B``) moved to ``HI``
 
 The plan put the select on ``u_bist_ctrl/_004_`` with A1 on the tie. That net
-reaches met4 in release 2.0, and a changed net is rerouted on met1 to met3
-only, so the script takes the inverter's input, which is 0 exactly when a
+reaches met4 in the candidate's top, and a changed net is rerouted on met1 to
+met3 only, so the script takes the inverter's input, which is 0 exactly when a
 start is accepted in the idle state, and swaps the mux inputs. The function
 is the same: ``done`` takes 0 in that cycle and its old next state
 otherwise. The spare flop stays unused, and the flop ``done``, its clock,
-scan connections and chain position do not change.
+scan connections and chain position do not change. On the rebuild of this
+record's last build (run eco-2.1-rebuild) ``_004_`` stays on met1 and met2,
+so the same script takes the planned select (``make eco-report``):
+
+.. code-block:: text
+
+   # spare_bist_ctrl_mux sky130_fd_sc_hd__mux2_1 at 806.38 1068.96: A0=u_bist_ctrl/_025_ A1=spare_bist_ctrl_tied S=u_bist_ctrl/_004_ X=eco_done_next
 
 .. figure:: hist_top_route_2.1_candidate.png
 
@@ -287,46 +385,99 @@ On the candidate's final top, with the patched database as read-back:
      - fails on the two ``DONE`` checks and nothing else, as it must
        (verification notes, Release 2.1 bench)
 
-Release build
--------------
+Builds
+------
 
 A first ``make signoff`` from an empty folder at commit 810464e was stopped
-during the partition's flow when the candidate showed the read-back fault. The
-release build then started again from an empty folder at commit 774b6fe at
-05:53 UTC, at 8 threads for both levels of release 2.0. By the time this
-record was written it had:
+during the partition's flow when the candidate showed the read-back fault. A
+second one, at commit 774b6fe, built the partition and release 2.0's top
+byte-identical to release 2.0's and the changed top byte-identical to the
+candidate's, signed off the partition (27 checks, ``--release`` 28) and
+release 2.0's top (31), and had passed 28 checks of the changed top and every
+own script of ``make eco-checks`` when the end of its session stopped it.
 
-- built the partition, whose timing views, abstract, final DEF and netlist
-  are byte-identical to release 2.0's, with SIGNOFF PASS (27 checks), and
-  passed ``signoff run --release`` for it (28 checks, 07:26 to 07:48 UTC);
-- rebuilt release 2.0's top, whose final database, DEF and netlist are
-  byte-identical to release 2.0's and whose extractions differ only in
-  their date line;
-- made the change on it at 4 threads (scratch route with 0 violations left),
-  with patched, scratch, spliced and final DEF, netlist and extraction
-  byte-identical to the candidate's (the synthesis of the patched copy
-  differs only in the source paths of its attributes);
-- signed off release 2.0's top (SIGNOFF PASS, 31 checks);
-- passed 28 checks of the changed top's whole sign-off run (lock, size,
-  design, structure, equiv, crossings, antenna, frozen, grid, routing,
-  placement, bench, power, rtl, coverage, parasitics, corners, electrical,
-  slack, macros, clocks, constrained, exceptions, sdc, gatesim, ir, lvs and
-  mutants), with drc, levels, goals, faults and record still running at
-  09:25 UTC;
-- passed every own script of ``make eco-checks`` on the changed top: flat
-  timing, the per-pin budget check, scan shift (4 and 20 chains), the
-  targets and the patched BIST netlist bench (24, 25 and 25 checks), and
-  was running the fault targets;
-- started the ``--release`` run of the changed top at 09:07 UTC.
+The machine was then replaced, and one ``make signoff`` ran from an empty
+folder at commit a7b5dce, 8 threads for both levels of release 2.0 and 4 for
+the change, from 17:05 to 19:05 UTC (the partition and release 2.0's top to
+18:26, then the sign-off runs, the change and the own scripts):
 
-It had not ended, and the end of the session stops it. Release 2.1 therefore
-still needs one whole build from an empty folder, ``make handoff`` and the
-``--release`` run of the changed top, which take about four and a half
-hours on this machine.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - result
+   * - ``hist_lane``
+     - lane-2.1-rebuild
+     - SIGNOFF PASS (27 checks), setup +0.101 ns at ss, hold +0.072 ns at
+       ff, every figure in ``runs/signoff.csv`` equal to release 2.0's
+   * - ``hist_top``
+     - top-2.0-rebuild
+     - SIGNOFF PASS (31 checks), setup +0.484 ns at ss, hold +0.046 ns at ff,
+       107,362 um2 of cells (Rebuilt start)
+   * - ``hist_top_metal_eco``
+     - eco-2.1-rebuild
+     - SIGNOFF PASS (32 checks), ``[frozen]`` 11 of 11, setup +0.484 ns,
+       hold +0.046 ns; flat timing, the per-pin budget check, scan shift
+       (4 and 20 chains), the targets, the BIST netlist bench (24, 25 and 25
+       checks), the collar and bridge checks and every fault target passed
+       but one
+   * - ``hist_top_metal_eco``
+     - eco-2.1-rebuild
+     - ``make bist-netlist-fault`` failed: the patched netlist bench checks
+       the failing addresses after both runs, so each macro reported twice
+       and the verdict counted 16 of 8. Commit b5a7062 counts macros, and the
+       target then passed on the same netlist.
+
+The change scripts at commit 287b815, in a copy of that folder's partition
+and top, gave patched, scratch, spliced and final DEF and netlist
+byte-identical to the build's.
+
+Rebuilt start
+-------------
+
+The partition came out with release 2.0's figures, but the top did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (top-2.0-release)
+     - rebuild (top-2.0-rebuild)
+   * - cell area
+     - 107,604 um2
+     - 107,362 um2
+   * - setup at ss
+     - +0.491 ns
+     - +0.484 ns
+   * - hold at ff
+     - +0.031 ns
+     - +0.046 ns
+   * - wire length
+     - 1,518,420 um
+     - 1,518,800 um
+   * - nets changed by the repair round
+     - 347
+     - 355
+
+The previous machine rebuilt release 2.0's top byte for byte, at the same
+commit and thread count, so the flow's result follows the machine. The
+``[frozen]`` check compares the change with the top that ``make`` rebuilt
+(``build/hist_top/10_final.odb``), not with the layout of release 2.0 that
+was handed off, and this repository holds no copy of that layout. A
+metal-only change of release 2.0 therefore has to start from release 2.0's
+handed-off final database, and the figures of this build are those of a
+layout that was never released. A second rebuild of the top on this machine
+(run top-2.0-rebuild-2) tells whether the flow repeats on one machine.
 
 Left open
 ---------
 
+- The held frame end's repair is not made (Held frame end). The fault stays
+  in release 2.0 and in the ``DONE`` change ("Interface of hist_top",
+  Subframe sequencing).
+- The ``DONE`` change was signed off on a rebuilt top that differs from
+  release 2.0's layout (Rebuilt start). It is not released.
 - The refused-start check and the reads after a reset in mid-run pass on
   release 2.0's RTL as well, since release 2.0 never clears ``DONE`` on a
   start. They were seen to fail on a variant that clears ``DONE`` on any

@@ -65,9 +65,13 @@ folder, and running ``make signoff`` and then ``make handoff``. The detailed
 router's result depends on the thread count, so each commit keeps the counts
 that its release was built with. The partition is built at 8 threads (6 in
 its repair rounds) in every release. The top is built at 4 threads in
-releases 1.0 and 1.0.1 and at 8 from release 1.1. Release 2.1, still open,
-is a metal-only change: its ``make signoff`` rebuilds release 2.0 and then
-makes the change on that top, whose stages run at 4 threads.
+releases 1.0 and 1.0.1 and at 8 from release 1.1. Release 2.1, a
+metal-only change whose ``make signoff`` rebuilds release 2.0 and then makes
+the change on that top at 4 threads, is not made: its repair of a held frame
+end does not fit on the spares (run record "Release 2.1"). On the machine that
+replaced release 2.0's, the rebuild of release 2.0's top came out different
+from release 2.0's while the partition's did not (runs top-2.0-rebuild and
+lane-2.1-rebuild).
 
 Release 1.0 is the only one that misses a target of the specification, flat
 utilization. The closure run at commit 0f317ad (run record "Closure run")
@@ -852,7 +856,7 @@ was streamed.
      - +0.072 (ff, sign-off)
      - 0 on every layer
      - SIGNOFF PASS, 27 checks; --release PASS, 28
-     - 149,510 um2 of cells
+     - 149,507 um2 of cells
      - release-2.0.rst
    * - top-2.0-candidate4
      - hist_top
@@ -934,6 +938,67 @@ was streamed.
      - hist_top SIGNOFF PASS, 31 checks, byte-identical to top-2.0-release; the changed top byte-identical to eco-2.1-candidate, 0 route violations, 28 sign-off checks passed with drc and four more running at the stop, every own script of make eco-checks passed; no verdict
      - 107,604 um2 top cells, 44.934% flat
      - release-2.1.rst
+   * - lane-2.1-rebuild
+     - hist_lane
+     - make signoff from an empty build folder at commit a7b5dce on a replaced machine, 8 threads; the whole sign-off run
+     - +0.101 (sign-off)
+     - 0
+     - +0.072 (ff, sign-off)
+     - 0 on every layer
+     - SIGNOFF PASS, 27 checks; every figure of runs/signoff.csv equal to lane-2.0-release's
+     - 149,510 um2 of cells
+     - release-2.1.rst
+   * - top-2.0-rebuild
+     - hist_top
+     - release 2.0's top in the same make signoff, 8 threads; the whole sign-off run
+     - +0.484 (sign-off)
+     - 0
+     - +0.046 (ff, sign-off)
+     - 0 at global route
+     - SIGNOFF PASS, 31 checks; differs from top-2.0-release (repair round 355 nets changed against 347)
+     - 107,362 um2 top cells
+     - release-2.1.rst
+   * - eco-2.1-rebuild
+     - hist_top_metal_eco
+     - the DONE change on top-2.0-rebuild in the same make signoff, 4 threads; the whole sign-off run, the own scripts, then make handoff on the same folder
+     - +0.484 (sign-off)
+     - 0
+     - +0.046 (ff, sign-off)
+     - not run
+     - SIGNOFF PASS, 32 checks, [frozen] 11 of 11 with the planned select u_bist_ctrl/_004_; every own script passed but make bist-netlist-fault, which passed after commit b5a7062; make handoff and make handoff-spares-used-fault pass
+     - 0 cells added, moved or resized
+     - release-2.1.rst
+   * - hold-reach
+     - hist_top
+     - make eco-reach at commit 287b815 on top-2.0-rebuild: the held frame end's input hold priced on all 16 top islands
+     - not run
+     - not run
+     - not run
+     - not run
+     - no island closes: the buf_2 leg to the four lane pins 753 to 892 fF against 199 fF
+     - none
+     - release-2.1.rst
+   * - hold-chain
+     - hist_top
+     - make eco-hold-chain at commit 287b815 on top-2.0-rebuild: the input hold over eleven spares of several islands, connected in a scratch session and timed on placement estimates at ss
+     - not run
+     - not run
+     - not run
+     - not run
+     - no slew or capacitance over; the hold reaches u_lane3/cfg_enable 8.043 ns after its clock against the partition's 5.2 ns budget (ENABLE 2.903 ns)
+     - none
+     - release-2.1.rst
+   * - held-bench
+     - hist_top_held_frame
+     - make held-frame-bench: the bench and faults checks on release 2.1's patched RTL with the repair of a held frame end
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 of 16 bench items, held_frame_open caught by test=held; without the repair test=held fails with 196 errors
+     - none
+     - verification.rst
+TOP_REBUILD_2_ROW
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

@@ -17,9 +17,9 @@ are placed at the top. Scan is full, with clock gating.
 
 The routed top of release 2.0 (3.09 x 1.94 mm) has the bin banks in the south
 row, the partitions in the middle row and the state memories in the north row.
-Release 2.1, not yet signed off, is a metal-only change of release 2.0:
-`BIST_STATUS.DONE` is cleared by an accepted start, and `REVISION` reads 0x21,
-with one spare `mux2_1` and a `REVISION` tie output, on met1 to met3 only.
+Release 2.1, a metal-only change of release 2.0, is not made: its repair of a
+held frame end does not fit on the spare cells, and release 2.0 stays the
+hand-off.
 
 ## Targets and results
 
@@ -62,24 +62,31 @@ folder gave SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31
 checks), every own script passed, and `signoff run --release` passed at both
 levels. `signoff/pending` is empty.
 
-Release 2.1 is open. Its change is on `main` from commit 774b6fe: the RTL
-and bench patches in `eco/`, the change script with its met1-to-met3 route,
-the sign-off configuration `signoff/hist_top_metal_eco.toml` with its
-`[frozen]` table, and the own scripts and hand-off on the changed top. On
-the candidate build (run eco-2.1-candidate) the change passed `[frozen]` (no
-cell added, removed, moved or resized, via3 to met5 unchanged, 6 nets
-rerouted), equivalence and the RTL comparison with the patched copy, LVS,
-routing, antenna, timing and the electrical checks, and every own script. The
-release build from an empty folder at commit 774b6fe signed off the
-partition (SIGNOFF PASS, 27 checks; `--release` PASS, 28) and release 2.0's
-top (SIGNOFF PASS, 31), rebuilt byte-identical to release 2.0, made a
-changed top byte-identical to the candidate's, and passed every own script
-of `make eco-checks` on it, but its sign-off of the changed top (28 checks
-passed, drc and four more running) had not ended when this state was
-written, so `v2.1` is not tagged. The run records
+Release 2.1 is not made. It was to be one metal-only change of release 2.0
+with two repairs: `BIST_STATUS.DONE` cleared by an accepted start with
+`REVISION` 0x21, and the lanes' inputs kept closed after a frame end that is
+held during a readout (a known fault of every release so far, listed below).
+The reach of the spares, measured first on the rebuilt release 2.0 top (runs
+hold-reach and hold-chain, commit 287b815), does not close the second repair:
+every net of the `ENABLE` tree above the last buffer before each lane reaches
+met4 or met5, so the gate would have to drive the four lane pins 2.25 mm
+apart, 753 to 892 fF on a `buf_2` against 199 fF from every island. Spread
+over eleven spares of several islands the hold would reach `u_lane3` 8.0 ns
+after its clock against the partition's 5.2 ns input budget. The repair is
+written as a patch (`eco/held_frame.patch`) and needs a new run of the top.
+
+The `DONE` change is on `main`. One `make signoff` from an empty build folder
+at commit a7b5dce on this machine (run record "Release 2.1", Builds) gave
+SIGNOFF PASS for `hist_lane` (27 checks), the rebuilt release 2.0 top (31)
+and the changed top (32), and every own script passed on it, the BIST
+netlist bench's fault target after the fix of commit b5a7062. That rebuilt top
+is not release 2.0's layout (cell area 107,362 against 107,604 um2, setup
++0.484 against +0.491 ns), although the partition is, so a metal-only change
+of release 2.0 has to start from release 2.0's handed-off database, which
+this repository does not hold. The run records
 ([Runs, Releases](runs/runs.rst)) list every release, and release 2.1's
-record ([run record "Release 2.1"](runs/release-2.1.rst)) the change and its
-builds.
+record ([run record "Release 2.1"](runs/release-2.1.rst)) the change, the
+reach of the repair and the builds.
 
 Closed:
 
@@ -87,10 +94,13 @@ Closed:
   [integration notes](doc/integration.rst) and the
   [review table](doc/design_review.rst) (R1 to R20, P1 to P5, Q1 to Q5, E1
   to E4).
-- Release 2.1's change as a patch of the RTL and bench (`eco/`), proved on
-  the candidate's changed top by sign-off's equivalence and RTL comparison
-  with the patched copy, and tested by the patched bench on the RTL and on
-  the changed top's netlist, whose new checks fail on release 2.0.
+- Release 2.1's `DONE` change as a patch of the RTL and bench (`eco/`),
+  proved on the changed tops of the candidate and of run eco-2.1-rebuild by
+  sign-off's equivalence and RTL comparison with the patched copy, and
+  tested by the patched bench on the RTL and on the changed top's netlist,
+  whose new checks fail on release 2.0.
+- The reach of the spares for the held frame end's repair (runs hold-reach
+  and hold-chain), which shows that it needs a new run of the top.
 - RTL of both levels, frozen at commit 7b73f6e with five later top changes
   (Runs, RTL freeze) and `REVISION` 0x20, and locked at release 2.0. The
   bench passes all twelve runs, on release 2.0's RTL and, patched, on
@@ -113,10 +123,19 @@ Closed:
 
 Open:
 
-- Release 2.1 needs its release build: one `make signoff` from an empty
-  build folder at the release commit, then `make handoff` and `signoff run
-  --release` for the partition and the changed top (about four hours), and
-  the tag `v2.1`.
+- A frame end held during a readout does not close the lanes' inputs: each
+  lane accepts timestamps from the end of its walk until the held readout
+  starts, and they count in the held frame ("Interface of hist_top",
+  Subframe sequencing; integration notes, Known faults). The repair does not
+  fit in a metal-only change (above). Its test (`test=held`) passes on the
+  repaired RTL and fails on release 2.0's (verification notes, Held frame
+  end), and it has run on no netlist.
+- Release 2.1 is not made, and the `DONE` change is not released. Its
+  sign-off passed on a rebuilt top that differs from release 2.0's layout.
+- The top's flow does not repeat across machines: the rebuild of release
+  2.0's top at its commit and thread count came out different on this
+  machine, while the partition's did not (run record "Release 2.1",
+  Rebuilt start).
 - Two of release 2.1's new bench checks, a refused start and a reset in
   mid-run, pass on release 2.0's RTL too, since release 2.0 never clears
   `DONE` on a start. They were seen to fail on a variant that clears it on
@@ -174,10 +193,11 @@ with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets, and release 2.1's bench on the patched copy (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
+| `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets, and release 2.1's bench on the patched copy, and the bench of the held frame end's repair (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make signoff` | both levels of release 2.0 from synthesis to GDS, release 2.1's metal-only change on that top, the whole `signoff` run of the partition, the release 2.0 top and the changed top, and the own scripts on the changed top (hours, outside CI) |
 | `make eco-src`, `eco-synth`, `eco-bench`, `eco-reach`, `hist_top_metal_eco-final`, `eco-report` | release 2.1: the patched RTL and bench copy under `build/metal_eco/src`, its synthesis, its bench, the reach of the spare islands, the changed top to GDS and SPEF, and its changed nets and used cells |
+| `make held-frame-bench`, `eco-hold-chain` | the repair of a held frame end: its bench and fault on release 2.1's patched copy with `eco/held_frame.patch` (`build/held_frame/`), and its input hold over several islands' spares timed on the rebuilt release 2.0 top (`make eco-reach` prices it on each island) |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures, per-pin partition budgets and spare-cell list of release 2.1's changed top, into `build/metal_eco/handoff/` with `listing.txt` (`HANDOFF_BUILD=build` gives release 2.0's in `build/handoff/`) |
 | `make eco-checks` | flat timing, per-pin budgets, scan shift, targets and the BIST netlist bench on release 2.1's changed top, with results in `build/metal_eco/` |
 | `make hist_lane-final hist_lane-views`, `make hist_top-final` | one level to GDS and SPEF (`make hist_top-eco` stops after the top's repair round) |
@@ -188,7 +208,9 @@ Every stage saves a database under `build/` and reruns only when its inputs
 change. The detailed router's result depends on the thread count, so
 `make signoff` builds the partition at 8 threads (6 in its repair rounds) and
 the top at 8. A release is rebuilt from its tag in an empty build folder with
-`make signoff` and then `make handoff`.
+`make signoff` and then `make handoff`. The top's rebuild repeats the
+release only on the machine that built it (run record "Release 2.1", Rebuilt
+start).
 
 ## Repository
 
@@ -196,6 +218,7 @@ RTL is in `rtl/` (partition, top and wrappers), the testbench and reference
 model in `tb/`, test inputs and the netlist benches in `tests/`, the pipeline
 model in `model/`, SDC by mode in `constraints/`, and the flow in `flow/` and
 `scripts/`. Release 2.1's change is in `eco/`: the RTL and bench patches, the
-change's design file and its layout scripts. `signoff/` holds the sign-off configurations, whose
+change's design file and its layout scripts, and the held frame end's repair
+and test as patches of their own (`held_frame.patch`, `held_frame_bench.patch`). `signoff/` holds the sign-off configurations, whose
 `*.limits.toml` files are the specification's limits. Documents are in `doc/`,
 and run records with `signoff.csv` in `runs/`.
