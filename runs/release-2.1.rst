@@ -461,14 +461,17 @@ The partition came out with release 2.0's figures, but the top did not:
      - 355
 
 The previous machine rebuilt release 2.0's top byte for byte, at the same
-commit and thread count, so the flow's result follows the machine. The
+commit and thread count, so the top's result follows the machine. The
 ``[frozen]`` check compares the change with the top that ``make`` rebuilt
 (``build/hist_top/10_final.odb``), not with the layout of release 2.0 that
 was handed off, and this repository holds no copy of that layout. A
 metal-only change of release 2.0 therefore has to start from release 2.0's
 handed-off final database, and the figures of this build are those of a
-layout that was never released. A second rebuild of the top on this machine
-(run top-2.0-rebuild-2) tells whether the flow repeats on one machine.
+layout that was never released. A second rebuild of the top on this machine,
+in another folder from 19:28 to 20:14 UTC (run top-2.0-rebuild-2), gave the
+same floorplan, placement, clock tree, global route, route, final DEF and
+netlist as the first, byte for byte (the synthesis netlist differs only in
+its source paths), so the flow repeats on one machine.
 
 Left open
 ---------

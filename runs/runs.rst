@@ -998,7 +998,16 @@ was streamed.
      - 16 of 16 bench items, held_frame_open caught by test=held; without the repair test=held fails with 196 errors
      - none
      - verification.rst
-TOP_REBUILD_2_ROW
+   * - top-2.0-rebuild-2
+     - hist_top
+     - make hist_top-final at commit 287b815 in another folder on lane-2.1-rebuild's partition, 8 threads
+     - not run
+     - not run
+     - not run
+     - 0 at global route
+     - floorplan, placement, tree, global route, route, final DEF and netlist byte-identical to top-2.0-rebuild
+     - 107,362 um2 top cells
+     - release-2.1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

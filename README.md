@@ -134,8 +134,10 @@ Open:
   sign-off passed on a rebuilt top that differs from release 2.0's layout.
 - The top's flow does not repeat across machines: the rebuild of release
   2.0's top at its commit and thread count came out different on this
-  machine, while the partition's did not (run record "Release 2.1",
-  Rebuilt start).
+  machine, while the partition's did not, and a second rebuild here repeated
+  the first byte for byte (run record "Release 2.1", Rebuilt start). A
+  metal-only change of release 2.0 has to start from its handed-off
+  database, which this repository does not hold.
 - Two of release 2.1's new bench checks, a refused start and a reset in
   mid-run, pass on release 2.0's RTL too, since release 2.0 never clears
   `DONE` on a start. They were seen to fail on a variant that clears it on
