@@ -1247,8 +1247,9 @@ of hist_top", Subframe sequencing). Each lane accepts timestamps from the end
 of its part of the running readout until the held readout starts, and they
 count in the held frame, which then holds counts from after its end and lacks
 them in the frame after it. A frame end is held only when it comes during a
-readout, which a system whose frame period exceeds the readout time (at most
-2,800 cycles) never does. Software that finds ``OVERRUN.FRAME`` increased
+readout, which never happens while frame ends come further apart than a
+readout takes (2,587 cycles with ``m_axis_tready`` high, more while the
+output stalls). Software that finds ``OVERRUN.FRAME`` increased
 after a frame discards the packets of the held readout that follows. The
 repair closes the inputs from the held frame end with the sequencer's own
 flag, and it does not fit in a metal-only change of release 2.0 (run record
