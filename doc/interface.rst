@@ -394,7 +394,8 @@ then is held.
 A held frame end does not close the lanes' inputs, which is a known fault of
 every release so far. Each lane's ``tsN_ready`` rises when the lane has read
 and moved its last zone of the running readout, as after any readout, and
-stays high until the held readout starts, a few cycles after the last lane.
+stays high until the held readout starts, a few cycles after the last lane
+has opened.
 After a frame end sampled once the last lane has opened again, ready stays
 high until the held readout starts as well. The timestamps accepted in that
 time count in the held frame, whose packets then hold counts from after its
