@@ -89,5 +89,6 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(awk '$2 == "FAILED" {print $1}' "$results" | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-# Fourteen steps: one missing from the results (a line that died) fails the run as well.
-[ "$failed" -eq 0 ] && [ "$total" -eq 14 ] || { [ "$total" -eq 14 ] || echo "ci: $total of 14 steps reported"; exit 1; }
+# Fifteen steps: one missing from the results (a line that died) fails the run as well.
+steps=15
+[ "$failed" -eq 0 ] && [ "$total" -eq $steps ] || { [ "$total" -eq $steps ] || echo "ci: $total of $steps steps reported"; exit 1; }
