@@ -81,7 +81,7 @@
       "+test=resets +seed=3",
       "+test=limits",
       "+test=frames",
-      "+test=origins",
+      "+test=held",
       "+test=collisions"
     ]
   },

@@ -129,3 +129,16 @@ reason = "registers are word-aligned, so the byte address bits are not decoded, 
 name = "apb_bridge_late_live"
 build = "python3 scripts/apb_bridge_late_live.py rtl/top/apb_bridge.sv rtl/top/apb_bridge.sv"
 fails = "bench:run/test=resets"
+
+# DONE held across an accepted start. The BIST run must fail it on the first read after its second start.
+[[fault]]
+name = "bist_done_kept"
+patch = "tests/faults/done_kept.patch"
+fails = "bench:run/test=bist"
+
+# The lanes' cfg_enable driven by CTRL.ENABLE alone, so each lane opens at the end of its own readout while a
+# held frame end waits. The held-frame run must fail it.
+[[fault]]
+name = "held_frame_open"
+patch = "tests/faults/held_frame_open.patch"
+fails = "bench:run/test=held"

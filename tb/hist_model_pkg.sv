@@ -385,6 +385,33 @@ package hist_model_pkg;
       check_size(lane, z, next.size());
       return kinds;
     endfunction
+
+    // BIST STATUS
+    // DONE belongs to the last run started. An accepted start and rst_n clear it with the results,
+    // and the end of the run sets it with the FAIL bits that the run found.
+    bit         bist_done;
+    logic [7:0] bist_fail;
+    logic [7:0] bist_fail_next;
+
+    function void bist_clear();
+      bist_done = 0;
+      bist_fail = '0;
+      bist_fail_next = '0;
+    endfunction
+
+    function void bist_start(logic [7:0] fail_mask);
+      bist_clear();
+      bist_fail_next = fail_mask;
+    endfunction
+
+    function void bist_end();
+      bist_done = 1;
+      bist_fail = bist_fail_next;
+    endfunction
+
+    function logic [31:0] bist_status(bit busy);
+      return {22'b0, busy, bist_done, bist_fail};
+    endfunction
   endclass
 
 endpackage

@@ -53,7 +53,7 @@ module hist_top_tb;
   // within the 1,280 cycles that the specification gives at half load.
   localparam int REBASE_LIMIT = 1280;
 
-  typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE, WALK, SCRIPT} profile_t;
+  typedef enum int {QUIET, PEAK, SPRINKLE, LEAVE, FAR, ONE_ZONE, WALK, SCRIPT, FIRST_ZONES} profile_t;
 
   // CLOCKS
   real  clk_period;
@@ -165,9 +165,15 @@ module hist_top_tb;
   bit          stream_pending[4];
   longint      sync_at;
   bit          sync_at_frame;         // the scheduled pulse is a frame end
+  int          ready_sync_delay;      // frame end this many edges after every ts_ready is high, 0 for none
+  longint      ready_sync_after;
+  longint      ready_risen_edge;
 
   bit          accept_enabled;
   longint      blocked_since;
+  bit          held_watch;
+  longint      held_accepts[4][$];    // accepting edges while watched
+  longint      last_zone_reads[4][$]; // edges of the bin reads of word 3 of zone 127 while watched
   bit          tracking;
   realtime     accepted_at[4][$];
   longint      accepted_cycle[4][$];
@@ -184,6 +190,11 @@ module hist_top_tb;
   bit          late_accept_reported;
   bit          readout_running;
   bit          frame_held;
+  longint      held_edge;             // edge that sampled the held frame end
+  bit          held_readout;          // the running readout is that of a held frame end
+  bit          held_accept_reported;
+  int          after_held_zone[4][$]; // accepted after a held frame end, for the frame after it
+  int          after_held_bin[4][$];
   bit          bist_running;
   bit          init_running;
   longint      frame_edge;
@@ -434,6 +445,7 @@ module hist_top_tb;
     finish_pending = rebase_open;
     rebase_stopped = stopping;
     readout_timed = !stopping && !frame_held;
+    held_readout = frame_held;
     late_accept_reported = 0;
     packet_index = 0;
     word_count = 0;
@@ -462,6 +474,10 @@ module hist_top_tb;
     end else if (readout_running) begin
       if (sync_frame) begin
         expected_overrun_frame++;
+        if (!frame_held) begin
+          held_edge = cycle;
+          held_accept_reported = 0;
+        end
         frame_held = 1;
       end else begin
         expected_overrun_subframe++;
@@ -553,6 +569,10 @@ module hist_top_tb;
       ONE_ZONE: begin
         zone = focus_zone[lane];
         bin = (focus_bin[lane] >= 0) ? focus_bin[lane] : far_bin();
+      end
+      FIRST_ZONES: begin
+        zone = pick(3);
+        bin = init_origin + 2 + pick(3);
       end
       WALK: begin
         zone = focus_zone[lane];
@@ -659,15 +679,28 @@ module hist_top_tb;
         accepted_at[lane].push_back($realtime);
         accepted_cycle[lane].push_back(cycle);
       end
+      if (held_watch)
+        held_accepts[lane].push_back(cycle);
+      // A held frame end closes every lane from the second edge after its sample. An accept from
+      // there to the last word of the running readout is reported once and counted in the frame
+      // after the held one, so that it does not spoil every packet behind it.
+      if (frame_held && cycle >= held_edge + 2) begin
+        if (!held_accept_reported)
+          fail($sformatf("lane %0d accepted a timestamp %0d cycles after the held frame end was sampled (cycle %0d), before its readout",
+                         lane, cycle - held_edge, held_edge));
+        held_accept_reported = 1;
+        after_held_zone[lane].push_back(zone);
+        after_held_bin[lane].push_back(bin);
+
       // An accept at the second edge after the frame end is reported once and then counted in
       // the frame that ends, so that it does not spoil every packet behind it.
-      if (readout_running && cycle == frame_edge + 2 && !lane_done[lane]) begin
+      end else if (readout_running && cycle == frame_edge + 2 && !lane_done[lane] && !held_readout) begin
         if (!late_accept_reported)
           fail($sformatf("lane %0d accepted a timestamp at the second edge after the frame-end pulse was sampled (cycle %0d)",
                          lane, frame_edge));
         late_accept_reported = 1;
         model.apply(lane, zone, bin);
-      end else if (readout_running && cycle > frame_edge + 2 && !lane_done[lane]) begin
+      end else if (readout_running && !lane_done[lane] && (cycle > frame_edge + 2 || (held_readout && cycle > frame_edge))) begin
         if (packet_index < 4 * 64 + lane)
           fail($sformatf("lane %0d accepted a timestamp %0d cycles after the frame end, before its readout reached zone 64",
                          lane, cycle - frame_edge));
@@ -850,6 +883,8 @@ module hist_top_tb;
       lane = entry.macro_index;
       zone = entry.address / 4;
       word = entry.address % 4;
+      if (held_watch && entry.address == 511)
+        last_zone_reads[lane].push_back(cycle - longint'(($realtime - entry.captured) / clk_period));
       if (!rebase_open || readout_running || word == 1)
         continue;
       state_address = -1;
@@ -969,6 +1004,12 @@ module hist_top_tb;
     if (frame_held) begin
       begin_readout(0, subframe_index + 1);
       frame_held = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        deferred_zone[lane] = after_held_zone[lane];
+        deferred_bin[lane] = after_held_bin[lane];
+        after_held_zone[lane].delete();
+        after_held_bin[lane].delete();
+      end
     end
   endfunction
 
@@ -1013,6 +1054,12 @@ module hist_top_tb;
       reset_clocked = 1;
     drive_lanes();
     drive_ready();
+    if (ready_sync_delay > 0 && cycle > ready_sync_after && ts_ready === 4'hf) begin
+      ready_risen_edge = cycle;
+      sync_at = cycle + ready_sync_delay;
+      sync_at_frame = 1;
+      ready_sync_delay = 0;
+    end
     if (sync_at > 0) begin
       sync_subframe <= (cycle + 1 == sync_at);
       sync_frame <= sync_at_frame && (cycle + 1 == sync_at);
@@ -1028,6 +1075,7 @@ module hist_top_tb;
   endfunction
 
   task automatic clear_sequence();
+    model.bist_clear();
     rebase_open = 0;
     subframe_index = 0;
     readout_running = 0;
@@ -1041,9 +1089,12 @@ module hist_top_tb;
     frames_done = 0;
     word_count = 0;
     packet_index = 0;
+    held_readout = 0;
     for (int lane = 0; lane < 4; lane++) begin
       deferred_zone[lane].delete();
       deferred_bin[lane].delete();
+      after_held_zone[lane].delete();
+      after_held_bin[lane].delete();
     end
   endtask
 
@@ -1363,33 +1414,145 @@ module hist_top_tb;
                        fault_ports[m]));
   endtask
 
-  task automatic run_bist();
+  // BIST_STATUS against the model, with BUSY 0, and the eight result words
+  task automatic check_bist_results(input bist_result_t results[8], input string what);
     logic [31:0] data;
-    bist_result_t expected[8];
-    configure(4095, 500, 11, 4);
-    set_peaks(24, -8);
-    set_load(2);
-    profile = PEAK;
-    wait_cycles(800);
+    read_reg(BIST_STATUS, data);
+    if (data !== model.bist_status(0))
+      fail($sformatf("%s: BIST_STATUS reads 0x%08h, expected 0x%08h", what, data, model.bist_status(0)));
+    for (int m = 0; m < 8; m++) begin
+      read_reg(BIST_FAIL + 12'(4 * m), data);
+      if (data !== {results[m].failed, 14'b0, 1'(results[m].port), 7'b0, 9'(results[m].address)})
+        fail($sformatf("%s: BIST_FAIL_ADDR[%0d] reads 0x%08h, expected failed %0d port %0d word %0d", what, m, data,
+                       results[m].failed, results[m].port, results[m].address));
+    end
+  endtask
 
-    // refused during a rebase and a readout
+  // Reads BIST_STATUS while a run is busy, until the given cycle or, with to_end, until BUSY falls.
+  // DONE must read 0 while BUSY is 1, and 1 with the run's own FAIL bits in the read that sees BUSY
+  // fall. FAIL is not checked while the run is busy, because it rises at each macro's first failure.
+  task automatic poll_bist(input string what, input longint until_cycle, input bit to_end);
+    logic [31:0] data;
+    bit reported;
+    reported = 0;
+    forever begin
+      read_reg(BIST_STATUS, data);
+      if (!data[9])
+        break;
+      if (data[8] && !reported) begin
+        fail($sformatf("%s: BIST_STATUS.DONE reads 1 while BUSY is 1 (0x%08h)", what, data));
+        reported = 1;
+      end
+      if (cycle >= until_cycle) begin
+        if (to_end)
+          fail($sformatf("%s: BIST_STATUS.BUSY still 1 at cycle %0d", what, until_cycle));
+        return;
+      end
+    end
+    if (!to_end) begin
+      fail($sformatf("%s: BIST_STATUS.BUSY fell before cycle %0d", what, until_cycle));
+      return;
+    end
+    model.bist_end();
+    if (data !== model.bist_status(0))
+      fail($sformatf("%s: BIST_STATUS reads 0x%08h once BUSY has fallen, expected 0x%08h", what, data,
+                     model.bist_status(0)));
+  endtask
+
+  // An accepted start with lanes offered traffic throughout, polled from the first read after the start.
+  // With cut set, rst_n is asserted 3,000 cycles into the run.
+  task automatic bist_run(input string what, input bist_result_t results[8], input bit cut, output int cycles);
+    logic [31:0] data;
+    logic [7:0]  fail_mask;
+    longint      started;
+    fail_mask = '0;
+    cycles = 0;
+    for (int m = 0; m < 8; m++)
+      fail_mask[m] = results[m].failed;
+    set_load(0);
+    wait_cycles(20);
+    write_reg(BIST_CTRL, 1);
+    model.bist_start(fail_mask);
+    started = cycle;
+    poll_bist({what, ", first read after the start"}, started, 0);
+    wait_status(BIST_BUSY, 1, 200, "BIST start");
+    block_accepts();
+    set_tracking(0);
+    bist_running = 1;
+    model.initialize(init_origin);
+
+    // offered throughout, and never accepted
+    set_load(2);
+    if (cut) begin
+      poll_bist(what, started + 3000, 0);
+      set_load(0);
+      power_on();
+      read_reg(BIST_STATUS, data);
+      if (data !== 0)
+        fail($sformatf("%s: BIST_STATUS reads 0x%08h after rst_n and the initialization, expected 0", what, data));
+      expect_reg(BIST_CYCLES, 0);
+      return;
+    end
+    poll_bist(what, started + 2000, 0);
+    pulse(0);
+    wait_cycles(50);
+    pulse(1);
+    poll_bist(what, started + 14000, 1);
+    bist_running = 0;
+    init_running = 1;
+    sram_probe_pkg::clear_faults();
+    read_reg(STATUS, data);
+    if (data[INIT_BUSY])
+      pulse(0);
+    else
+      fail("STATUS.INIT_BUSY is 0 right after BIST_BUSY fell");
+    set_load(0);
+    wait_status(INIT_BUSY, 0, 1500, "initialization after BIST");
+    init_running = 0;
+
+    read_reg(BIST_CYCLES, data);
+    cycles = data[15:0];
+    check_bist_results(results, what);
+    accept_enabled = 1;
+    set_tracking(1);
+    set_load(2);
+  endtask
+
+  // BIST_CTRL.START and CTRL.INIT refused during a rebase and a readout leave BIST_STATUS and the
+  // results as they were.
+  task automatic refused_starts(input bist_result_t results[8], input string what);
     profile = SPRINKLE;
     pulse(0);
     wait_cycles(100);
     write_reg(BIST_CTRL, 1, 1);
     write_reg(CTRL, 3, 1);
+    check_bist_results(results, {"start refused during a rebase ", what});
     wait_rebase("rebase before BIST");
     profile = PEAK;
     wait_cycles(200);
     pulse(1);
     wait_cycles(300);
     write_reg(BIST_CTRL, 1, 1);
+    check_bist_results(results, {"start refused during a readout ", what});
     wait_readout(4000);
-    expect_reg(BIST_STATUS, 0);
+  endtask
+
+  task automatic run_bist();
+    bist_result_t expected[8];
+    bist_result_t clean[8];
+    int           cycles;
+    configure(4095, 500, 11, 4);
+    set_peaks(24, -8);
+    set_load(2);
+    profile = PEAK;
+    wait_cycles(800);
+
+    for (int m = 0; m < 8; m++)
+      clean[m] = '{0, 0, 0};
+    refused_starts(clean, "before any run");
 
     // Run 0 has cell faults and a coupling, runs 1 and 2 one port fault in every macro, run 3 none.
     for (int run = 0; run < 4; run++) begin
-      int fail_mask;
       case (run)
         0: begin
           sram_probe_pkg::inject(1, 341, 7, 1, sram_probe_pkg::CELL);
@@ -1406,58 +1569,28 @@ module hist_top_tb;
         expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
       if (run == 1 || run == 2)
         check_fault_set(expected);
-      set_load(0);
-      wait_cycles(20);
-      write_reg(BIST_CTRL, 1);
-      wait_status(BIST_BUSY, 1, 200, "BIST start");
-      block_accepts();
-      set_tracking(0);
-      bist_running = 1;
-      model.initialize(init_origin);
-
-      // offered throughout, and never accepted
-      set_load(2);
-      wait_cycles(2000);
-      pulse(0);
-      wait_cycles(50);
-      pulse(1);
-      wait_status(BIST_BUSY, 0, 14000, "BIST run");
-      bist_running = 0;
-      init_running = 1;
-      sram_probe_pkg::clear_faults();
-      read_reg(STATUS, data);
-      if (data[INIT_BUSY])
-        pulse(0);
-      else
-        fail("STATUS.INIT_BUSY is 0 right after BIST_BUSY fell");
-      set_load(0);
-      wait_status(INIT_BUSY, 0, 1500, "initialization after BIST");
-      init_running = 0;
-
-      read_reg(BIST_CYCLES, data);
+      bist_run($sformatf("BIST run %0d", run), expected, 0, cycles);
       if (run == 3)
-        $display("FIGURE bist_cycles %0d", data[15:0]);
+        $display("FIGURE bist_cycles %0d", cycles);
       else
-        $display("BIST with faults: %0d cycles", data[15:0]);
-      fail_mask = 0;
-      for (int m = 0; m < 8; m++) begin
-        if (expected[m].failed)
-          fail_mask |= 1 << m;
-        expect_reg(BIST_FAIL + 12'(4 * m), {expected[m].failed, 14'b0, 1'(expected[m].port), 7'b0, 9'(expected[m].address)});
-      end
-      expect_reg(BIST_STATUS, {22'b0, 1'b0, 1'b1, 8'(fail_mask)});
-      accept_enabled = 1;
-      set_tracking(1);
-      set_load(2);
+        $display("BIST with faults: %0d cycles", cycles);
+
+      // DONE and the results of the port 1 set outlast refused starts
+      if (run == 2)
+        refused_starts(expected, "after BIST run 2");
     end
     check_overruns();
 
     // lanes count again after the initialization
     wait_cycles(1000);
     frame_end(4000);
-    expect_reg(FRAME_COUNT, 2);
+    expect_reg(FRAME_COUNT, 3);
 
-    // rst_n clears the BIST results
+    // rst_n in mid-run clears DONE, which stays 0 until the next run ends
+    bist_run("BIST run cut by rst_n", clean, 1, cycles);
+    bist_run("BIST run after rst_n", clean, 0, cycles);
+
+    // rst_n clears DONE after a run
     set_load(0);
     wait_cycles(10);
     power_on();
@@ -2480,6 +2613,165 @@ module hist_top_tb;
     $display("%0d commands against sync pulses, %0d waits of 50 pclk cycles for a pclk edge clear of clk", collision_index, phase_waits);
   endtask
 
+  // HELD FRAME ENDS
+  // Every lane is offered a timestamp in every cycle, to zones 0 to 2 on window offsets 2 to 4,
+  // so no window moves and word 3 of each packet is the zone's count. A frame end F1 starts
+  // readout R1 from idle, and a second one F2 is held behind it, either while R1 runs or one to
+  // three edges after the last lane's ts_ready has risen at the end of R1. A third frame end F3
+  // then reads out the frame after F2.
+  localparam int HELD_ORIGIN = 1000;
+  localparam int HELD_OFFSETS[3] = '{600, 1100, 1600};
+
+  function automatic int zone_counts(int lane);
+    int total;
+    total = 0;
+    for (int zone = 0; zone < 3; zone++)
+      total += int'(packet_last[lane][zone][3][17:0]);
+    return total;
+  endfunction
+
+  // A lane must not accept from the second edge after F1 until R1 has read word 3 of its zone 127,
+  // nor from the second edge after F2 until R2 has, and must then open as many edges after that
+  // read as it does in R3, which starts from idle. R2 holds what was accepted up to the edge
+  // after F2, and R3 what came after.
+  task automatic check_held_case(input string what, input longint first_edge, input longint held_sample,
+                                 input longint last_edge, input int held_totals[4]);
+    int opened[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      longint read[3];
+      longint first_late;
+      longint reopened[2];
+      int     late;
+      int     in_held;
+      int     in_next;
+      opened[lane] = -1;
+      if (last_zone_reads[lane].size() != 3) begin
+        fail($sformatf("%s: lane %0d read word 3 of zone 127 %0d times in three readouts", what, lane,
+                       last_zone_reads[lane].size()));
+        continue;
+      end
+      foreach (read[i])
+        read[i] = last_zone_reads[lane][i];
+      first_late = 0;
+      reopened = '{0, 0};
+      late = 0;
+      in_held = 0;
+      in_next = 0;
+      foreach (held_accepts[lane][i]) begin
+        longint accepted;
+        accepted = held_accepts[lane][i];
+        if (accepted < first_edge + 2)
+          continue;
+        if (accepted <= read[0] || (accepted >= held_sample + 2 && accepted <= read[1])) begin
+          if (late == 0)
+            first_late = accepted;
+          late++;
+        end
+        if (accepted <= held_sample + 1)
+          in_held++;
+        else if (accepted <= last_edge + 1)
+          in_next++;
+        if (accepted > read[1] && reopened[0] == 0)
+          reopened[0] = accepted;
+        if (accepted > read[2] && reopened[1] == 0)
+          reopened[1] = accepted;
+      end
+
+      if (late > 0)
+        fail($sformatf("%s: lane %0d accepted %0d timestamps while closed, the first at cycle %0d (F1 at %0d, F2 at %0d, R2 read zone 127 at %0d)",
+                       what, lane, late, first_late, first_edge, held_sample, read[1]));
+      if (reopened[0] == 0 || reopened[1] == 0 || reopened[0] - read[1] != reopened[1] - read[2])
+        fail($sformatf("%s: lane %0d accepted again at cycle %0d after R2's read of zone 127 at %0d, and at %0d after R3's at %0d",
+                       what, lane, reopened[0], read[1], reopened[1], read[2]));
+      else
+        opened[lane] = int'(reopened[0] - read[1]);
+      if (held_totals[lane] != in_held)
+        fail($sformatf("%s: lane %0d: R2 counts %0d timestamps in zones 0 to 2, %0d were accepted from F1 to the edge after F2",
+                       what, lane, held_totals[lane], in_held));
+      if (zone_counts(lane) != in_next)
+        fail($sformatf("%s: lane %0d: R3 counts %0d timestamps in zones 0 to 2, %0d were accepted after F2 up to the edge after F3",
+                       what, lane, zone_counts(lane), in_next));
+    end
+    $display("%s: R2 counts %0d, %0d, %0d and %0d timestamps, the lanes open %0d, %0d, %0d and %0d edges after R2's last bin read",
+             what, held_totals[0], held_totals[1], held_totals[2], held_totals[3], opened[0], opened[1], opened[2], opened[3]);
+  endtask
+
+  task automatic held_case(input bit after_ready, input int delay);
+    longint first_edge;
+    longint held_sample;
+    longint last_edge;
+    int     held_totals[4];
+    string  what;
+    if (after_ready)
+      what = $sformatf("F2 %0d edges after every ts_ready rose at the end of R1", delay);
+    else
+      what = $sformatf("F2 %0d cycles after F1", delay);
+    for (int lane = 0; lane < 4; lane++) begin
+      held_accepts[lane].delete();
+      last_zone_reads[lane].delete();
+    end
+    held_watch = 1;
+
+    // F1 from idle
+    first_edge = cycle + 4;
+    sync_at_frame = 1;
+    sync_at = first_edge;
+    while (cycle < first_edge + 4)
+      @(posedge clk);
+    if (!readout_running || frame_edge != first_edge)
+      fail($sformatf("%s: F1 at cycle %0d did not start a readout", what, first_edge));
+
+    // F2, held behind R1
+    if (after_ready) begin
+      ready_sync_after = first_edge + 2;
+      ready_sync_delay = delay;
+      while (ready_sync_delay > 0 && readout_running)
+        @(posedge clk);
+      if (ready_sync_delay > 0) begin
+        fail($sformatf("%s: not every ts_ready rose before the last word of R1", what));
+        ready_sync_delay = 0;
+      end
+      held_sample = ready_risen_edge + delay;
+    end else begin
+      held_sample = first_edge + delay;
+      sync_at_frame = 1;
+      sync_at = held_sample;
+    end
+    while (cycle < held_sample + 2)
+      @(posedge clk);
+    if (!frame_held || held_edge != held_sample)
+      fail($sformatf("%s: the frame end sampled at cycle %0d was not held", what, held_sample));
+    if (!after_ready)
+      expect_reg(STATUS, 32'h0c, 32'h0c);
+    wait_readout(8000);
+    for (int lane = 0; lane < 4; lane++)
+      held_totals[lane] = zone_counts(lane);
+
+    // F3 and the frame after F2
+    wait_cycles(200);
+    last_edge = cycle + 4;
+    sync_at_frame = 1;
+    sync_at = last_edge;
+    while (cycle < last_edge + 4)
+      @(posedge clk);
+    wait_readout(4000);
+    held_watch = 0;
+    check_held_case(what, first_edge, held_sample, last_edge, held_totals);
+    check_overruns();
+  endtask
+
+  task automatic run_held();
+    configure(4095, HELD_ORIGIN, 11, 4);
+    profile = FIRST_ZONES;
+    set_load(1);
+    wait_cycles(300);
+    foreach (HELD_OFFSETS[i])
+      held_case(0, HELD_OFFSETS[i]);
+    for (int delay = 1; delay <= 3; delay++)
+      held_case(1, delay);
+    expect_reg(FRAME_COUNT, frames_done);
+  endtask
+
   // RESETS
   task automatic reset_case(input int kind, input bit write, input int offset, input int length);
     logic [31:0] data;
@@ -2714,14 +3006,14 @@ module hist_top_tb;
     expect_reg(REBASE_CYCLES, 0);
     expect_reg(BIST_STATUS, 0);
     expect_reg(BIST_CYCLES, 0);
-    expect_reg(REVISION, 32'h20);
+    expect_reg(REVISION, 32'h21);
     expect_reg(12'h030, 0);
     write_reg(12'h030, 32'hffff_ffff);
     expect_reg(12'h030, 0);
     write_reg(ID, 0);
     expect_reg(ID, 32'h4849_5354);
     write_reg(REVISION, 32'hffff_ffff);
-    expect_reg(REVISION, 32'h20);
+    expect_reg(REVISION, 32'h21);
     write_reg(BIN_SCALE, 32'hffff_f123);
     expect_reg(BIN_SCALE, 32'h123);
     write_reg(INIT_ORIGIN, 32'hffff_ffff);
@@ -2796,6 +3088,8 @@ module hist_top_tb;
     focus_bin = '{-1, -1, -1, -1};
     sync_at = 0;
     sync_at_frame = 0;
+    ready_sync_delay = 0;
+    held_watch = 0;
     stall_from = 0;
     stall_until = 0;
     ready_percent = 100;
@@ -2834,7 +3128,12 @@ module hist_top_tb;
       "limits":   run_limits();
       "origins":  run_origins();
       "frames":   run_frames();
-      "collisions": run_collisions();
+      "held":     run_held();
+      // The zone loads run ahead of the collisions, since the sign-off takes twelve runs at most.
+      "collisions": begin
+        run_origins();
+        run_collisions();
+      end
       default:    fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(40);

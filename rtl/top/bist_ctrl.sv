@@ -6,7 +6,7 @@ module bist_ctrl (
 
   input  logic        start,
   output logic        busy,
-  output logic        done,     // a run has ended since reset
+  output logic        done,     // the last run started has ended
   output logic        finish,   // one cycle at the end of a run
   output logic [15:0] cycles,
 
@@ -126,6 +126,11 @@ module bist_ctrl (
           state <= IDLE;
         end
       endcase
+
+      // An accepted start clears DONE after the case, so that it overrides every state's assignment.
+      if ((state == IDLE) && start) begin
+        done <= 1'b0;
+      end
     end
   end
 

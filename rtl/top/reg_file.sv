@@ -62,7 +62,7 @@ module reg_file (
   localparam logic [9:0] ADDR_BIST_FAIL     = 10'h020;  // eight words
 
   localparam logic [31:0] BLOCK_ID = 32'h4849_5354;
-  localparam logic [7:0]  REVISION = 8'h20;  // major 7:4, minor 3:0
+  localparam logic [7:0]  REVISION = 8'h21;  // major 7:4, minor 3:0
 
   // WRITE DECODE
   logic write;

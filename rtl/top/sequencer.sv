@@ -34,6 +34,7 @@ module sequencer (
   output logic        rebase_busy,
   output logic        readout_busy,
   output logic        frame_held,
+  output logic        input_hold,       // closes the lanes' inputs from a held frame end to its readout
   output logic [15:0] overrun_subframe,
   output logic [15:0] overrun_frame,
   output logic [15:0] frame_count,
@@ -243,6 +244,10 @@ module sequencer (
   assign idle         = (state == IDLE) && !subframe_q;
   assign rebase_busy  = (state == REBASE);
   assign readout_busy = (state == READOUT);
+
+  // A frame end sampled during a readout is held, and the lanes hear of it only when its readout starts.
+  // Their inputs are closed from the edge after the sample, as for a frame end that starts a readout.
+  assign input_hold = held_next && readout_busy;
 
   // OVERRUN COUNTERS
   assign count_subframe = boundary && (state != IDLE);

@@ -235,6 +235,9 @@ module bist_netlist_tb;
     int          cycles;
     int          started;
     int          fail_mask;
+    int          polls;
+    int          done_polls;
+    logic        first_done;
 
     passed = 0;
     failed = 0;
@@ -300,6 +303,45 @@ module bist_netlist_tb;
       else
         check(data === expected, $sformatf("macro %0d %s, expected to pass (BIST_FAIL_ADDR %08h)", m, result,
                                            data));
+    end
+
+    // SECOND RUN
+    // DONE belongs to the last run started, so it must read 0 from the first read after this start until
+    // BUSY falls, and then 1 with the same results.
+    apb_transfer(1'b1, BIST_CTRL, 32'd1, data, error);
+    started = clk_cycle;
+    check(!error, "second BIST_CTRL.START accepted");
+    if (error)
+      finish_run();
+    polls = 0;
+    done_polls = 0;
+    first_done = 1'bx;
+    do begin
+      read_reg(BIST_STATUS, status);
+      if (polls == 0)
+        first_done = status[BIST_DONE];
+      if (status[BIST_BUSY] !== 1'b0) begin
+        polls++;
+        if (status[BIST_DONE] !== 1'b0)
+          done_polls++;
+      end
+    end while (status[BIST_BUSY] !== 1'b0 && clk_cycle - started < WATCHDOG);
+    check(polls > 0 && first_done === 1'b0,
+          $sformatf("BIST_STATUS.DONE reads %b in the first read after the second start", first_done));
+    check(done_polls == 0,
+          $sformatf("BIST_STATUS.DONE reads 0 while the second run is busy (%0d of %0d reads give 1)", done_polls,
+                    polls));
+    check(status === {22'd0, 1'b0, 1'b1, 8'(fail_mask)},
+          $sformatf("BIST_STATUS %08h when the second run ends, expected DONE with FAIL %02h", status, fail_mask));
+    wait_bit(STATUS, INIT_BUSY, 1'b0, "initialization after the second run ends");
+    read_reg(BIST_CYCLES, data);
+    check(data[15:0] == cycles, $sformatf("second run's BIST_CYCLES %0d equals the first's", data[15:0]));
+    for (int m = 0; m < 8; m++) begin
+      logic [31:0] expected;
+      read_reg(BIST_FAIL + 12'(4 * m), data);
+      expected = expect_fail[m] ? {1'b1, 14'd0, 1'(expect_port[m]), 7'd0, 9'(expect_word[m])} : 32'd0;
+      check(data === expected, $sformatf("macro %0d after the second run: BIST_FAIL_ADDR %08h, expected %08h", m, data,
+                                         expected));
     end
     finish_run();
   end
