@@ -13,8 +13,6 @@ all: hist_top-final
 include flow/hist_lane/level.mk
 include flow/hist_top/level.mk
 -include model/model.mk
-include eco/eco.mk
-include eco/layout.mk
 
 # FUNCTION
 bench:
@@ -103,26 +101,15 @@ spare-reach:
 	BUILD=$(BUILD) openroad -no_init -no_splash -exit scripts/spare_reach.tcl
 
 # BIST and the collars on the final netlists. The fault targets must see the check fail.
-# Release 2.1's bench is the patched copy, given with BIST_NETLIST_BENCH and BUILD=$(ECO_BUILD).
 BIST_NETLIST_BENCH ?= tests/bist_netlist/bist_netlist_tb.sv
 
-.PHONY: bist-netlist bist-netlist-fault bist-netlist-eco-fault collar-check collar-check-fault
+.PHONY: bist-netlist bist-netlist-fault collar-check collar-check-fault
 
 bist-netlist:
 	BUILD=$(BUILD) scripts/bist_netlist.sh --bench $(BIST_NETLIST_BENCH) --out $(CHECK_OUT)/bist_netlist
 
 bist-netlist-fault:
 	BUILD=$(BUILD) scripts/bist_netlist.sh --bench $(BIST_NETLIST_BENCH) --fault --out $(CHECK_OUT)/bist_netlist_fault
-
-# Release 2.1's bench on release 2.0's netlists, which keep DONE set across the second start. The run without
-# faults must fail on DONE alone, in its first read after that start and in the reads while it is busy.
-bist-netlist-eco-fault: $(ECO_BUILD)/src.patched
-	@mkdir -p $(CHECK_OUT)/bist_netlist_eco_fault
-	BUILD=$(BUILD) scripts/bist_netlist.sh --sets none --bench $(ECO_SRC)/tests/bist_netlist/bist_netlist_tb.sv \
-	  --out $(CHECK_OUT)/bist_netlist_eco_fault/run > $(CHECK_OUT)/bist_netlist_eco_fault/result.log 2>&1; \
-	  status=$$?; cat $(CHECK_OUT)/bist_netlist_eco_fault/result.log; test $$status -eq 1
-	test $$(grep -c '^FAIL BIST_STATUS.DONE ' $(CHECK_OUT)/bist_netlist_eco_fault/result.log) -eq 2
-	test $$(grep -c '^FAIL ' $(CHECK_OUT)/bist_netlist_eco_fault/result.log) -eq 2
 
 collar-check:
 	BUILD=$(BUILD) python3 scripts/collar_check.py --out $(CHECK_OUT)/collar_check
@@ -148,30 +135,12 @@ apb-checks:
 apb-checks-fault:
 	APB_CHECKS_BUILD=$(BUILD)/apb_bridge_checks_fault scripts/apb_bridge_checks.sh --fault
 
-# METAL-ONLY CHANGE
-# The own scripts on the changed top of release 2.1 in $(ECO_BUILD), whose build folder links release 2.0's
-# partition. Their results land in that folder, where the hand-off reads the per-pin budgets.
-ECO_CHECKS = --no-print-directory BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)
-
-.PHONY: eco-checks
-
-eco-checks: $(ECO_BUILD)/src.patched
-	status=0; \
-	$(MAKE) $(ECO_CHECKS) FLAT_PARASITICS=extracted flat-timing || status=1; \
-	$(MAKE) $(ECO_CHECKS) partition-budgets || status=1; \
-	$(MAKE) $(ECO_CHECKS) scan-shift || status=1; \
-	$(MAKE) $(ECO_CHECKS) targets || status=1; \
-	$(MAKE) $(ECO_CHECKS) BIST_NETLIST_BENCH=$(ECO_SRC)/tests/bist_netlist/bist_netlist_tb.sv bist-netlist \
-	  || status=1; \
-	exit $$status
-
 # HAND-OFF
 # Views for chip integration in $(HANDOFF_BUILD)/handoff, read from the final results of both levels. No file
 # of the flow is a prerequisite, so make never starts a stage for them, and a missing result fails the script.
-# Release 2.1 is the changed top with release 2.0's partition. HANDOFF_BUILD=$(BUILD) gives release 2.0's.
-HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_BUILD ?= $(BUILD)
 
-.PHONY: handoff handoff-fault handoff-figures-fault handoff-spares-fault handoff-spares-used-fault
+.PHONY: handoff handoff-fault handoff-figures-fault handoff-spares-fault
 
 handoff:
 	BUILD=$(HANDOFF_BUILD) THREADS=$(THREADS) scripts/handoff.sh
@@ -191,38 +160,18 @@ handoff-spares-fault:
 	grep -q '^FAIL cannot read .*/missing/10_final.odb$$' $(HANDOFF_BUILD)/handoff_spares_fault/result.log
 	test ! -e $(HANDOFF_BUILD)/handoff_spares_fault/hist_top_spare_cells.txt
 
-# The spare list must not be written from the changed top with the used mux left out of the change's list of
-# used cells, and must name that mux alone.
-USED_FAULT = $(HANDOFF_BUILD)/handoff_spares_used_fault
-
-handoff-spares-used-fault:
-	@mkdir -p $(USED_FAULT)
-	rm -f $(USED_FAULT)/hist_top_spare_cells.txt
-	awk '$$3 == "mux" { found = 1 } END { exit !found }' $(HANDOFF_BUILD)/hist_top/spares_used.txt \
-	  || { echo "FAIL no used mux listed in $(HANDOFF_BUILD)/hist_top/spares_used.txt"; exit 2; }
-	awk '$$3 != "mux"' $(HANDOFF_BUILD)/hist_top/spares_used.txt > $(USED_FAULT)/spares_used.txt
-	LANE_DB=$(HANDOFF_BUILD)/hist_lane/10_final.odb TOP_DB=$(HANDOFF_BUILD)/hist_top/10_final.odb \
-	  SPARES_USED=$(USED_FAULT)/spares_used.txt SPARES_OUT=$(USED_FAULT)/hist_top_spare_cells.txt \
-	  openroad -no_init -no_splash -exit scripts/write_spare_list.tcl > $(USED_FAULT)/result.log 2>&1; status=$$?; \
-	  cat $(USED_FAULT)/result.log; test $$status -eq 1
-	mux=$$(awk '$$3 == "mux" { print $$2 }' $(HANDOFF_BUILD)/hist_top/spares_used.txt); \
-	  grep -q "^FAIL hist_top $$mux: .* not on the tie cell of island " $(USED_FAULT)/result.log
-	test $$(grep -c '^FAIL' $(USED_FAULT)/result.log) -eq 1
-	test ! -e $(USED_FAULT)/hist_top_spare_cells.txt
-
 # The figure tables must not be written with one figure session missing and a drop report emptied.
 handoff-figures-fault:
 	BUILD=$(HANDOFF_BUILD) scripts/handoff.sh --figures-fault --out $(HANDOFF_BUILD)/handoff_figures_fault
 
 # SIGN-OFF
-# Both levels of release 2.0 to GDS, then release 2.1's change on that top, the whole check of each of the
-# three, and the project's own scripts on the changed top. Every step runs even when one before it fails, and
-# the target fails if any of them did.
+# Both levels to GDS, the whole check of each level, then the project's own scripts. Every step
+# runs even when one before it fails, and the target fails if any of them did.
 # The router's result follows its thread count, so each level is built with the count of the build that
-# was signed off: 8 for the partition (6 in its repair rounds, set in its level.mk) and 8 for the top from
-# release 1.1 (release 1.0.1 was built with 4). The change pins its own count (eco/layout.mk).
-# A whole check runs beside the next build or the own scripts, which read the flow's databases and
-# extractions, not the check's folder. Each background check's log is printed once it has ended.
+# was signed off: 8 for the partition (6 in its repair rounds, set in its level.mk) and 8 for the top.
+# The partition's whole check runs beside the top's build, which reads nothing that the check writes, and the
+# top's whole check runs beside the own scripts, which read the flow's databases and extractions, not the
+# check's folder. Each background check's log is printed once it has ended.
 SIGNOFF_JOBS ?= 6
 LANE_THREADS ?= 8
 TOP_THREADS ?= 8
@@ -238,22 +187,15 @@ signoff:
 	cat $(BUILD)/logs/signoff_hist_lane.log; \
 	signoff run signoff/hist_top.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/logs/signoff_hist_top.log 2>&1 & \
 	top=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) hist_top_metal_eco-final || status=1; \
-	signoff run signoff/hist_top_metal_eco.toml -j $(SIGNOFF_JOBS) --record \
-	  > $(BUILD)/logs/signoff_hist_top_metal_eco.log 2>&1 & \
-	change=$$!; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) scan-shift-fault scan-shift-strobe-fault flat-timing-fault || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) partition-budgets-fault targets-fault targets-spare-fault || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) BIST_NETLIST_BENCH=$(ECO_SRC)/tests/bist_netlist/bist_netlist_tb.sv bist-netlist-fault \
-	  || status=1; \
-	$(MAKE) -k --no-print-directory bist-netlist-eco-fault || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) collar-check collar-check-fault || status=1; \
+	$(MAKE) -k --no-print-directory scan-shift scan-shift-fault scan-shift-strobe-fault || status=1; \
+	$(MAKE) -k --no-print-directory FLAT_PARASITICS=extracted flat-timing || status=1; \
+	$(MAKE) -k --no-print-directory flat-timing-fault || status=1; \
+	$(MAKE) -k --no-print-directory partition-budgets partition-budgets-fault || status=1; \
+	$(MAKE) -k --no-print-directory targets targets-fault targets-spare-fault || status=1; \
 	$(MAKE) -k --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
+	$(MAKE) -k --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/logs/signoff_hist_top.log; \
-	wait $$change || status=1; \
-	cat $(BUILD)/logs/signoff_hist_top_metal_eco.log; \
 	exit $$status
 
 # CI

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Runs the landing checks and counts them; any failure fails the run.
 # Two lines run side by side: the function checks (benches, bridge checker, four-state reset), and the
-# physical line (partition and top through placement, then scan and targets on the placed levels, and
-# release 2.1's bench last), which reads nothing that the function checks write. Each step's output goes to its own log, printed when the
+# physical line (partition and top through placement, then scan and targets on the placed levels), which
+# reads nothing that the function checks write. Each step's output goes to its own log, printed when the
 # line ends, so that the two lines' output does not interleave.
 set -u
 cd "$(dirname "$0")/.."
@@ -38,7 +38,6 @@ function_line() {
   # The goals include the outline (die_area_um2), which only a whole run on the layout measures, so they
   # are judged in the whole runs of make signoff.
   step top_bench signoff run signoff/hist_top.toml --only lock,design,bench,mutants,coverage,faults
-  step held_frame_bench make --no-print-directory held-frame-bench
   step lane_bench signoff run signoff/hist_lane.toml --only lock,design,bench,coverage
   step apb_checks make --no-print-directory apb-checks apb-checks-fault
 
@@ -66,10 +65,6 @@ physical_line() {
   # The three scan runs write to folders of their own.
   step scan_shift make --no-print-directory -j 3 scan-shift scan-shift-fault scan-shift-strobe-fault
   step targets make --no-print-directory targets targets-fault targets-spare-fault
-
-  # RELEASE 2.1 BENCH
-  # It runs on this line because this line ends first. It reads only the patched copy under build/metal_eco.
-  step eco_bench make --no-print-directory eco-bench
 }
 
 function_line > "$CI_OUT/function.log" 2>&1 &
@@ -89,6 +84,6 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(awk '$2 == "FAILED" {print $1}' "$results" | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-# Fifteen steps: one missing from the results (a line that died) fails the run as well.
-steps=15
+# Thirteen steps: one missing from the results (a line that died) fails the run as well.
+steps=13
 [ "$failed" -eq 0 ] && [ "$total" -eq $steps ] || { [ "$total" -eq $steps ] || echo "ci: $total of $steps steps reported"; exit 1; }
