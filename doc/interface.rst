@@ -386,10 +386,10 @@ The sequencer reacts to ``sync_subframe`` pulses, sampled at the pin register.
      - ignored, ``OVERRUN.FRAME`` counts
 
 A rebase runs until ``REBASE_CYCLES`` edges after the edge that sampled its
-boundary, so a pulse sampled up to then is ignored and a later one finds the
-sequencer idle. A readout runs until the fourth edge after the first edge at
-which the last lane accepts a timestamp again, so a frame end sampled up to
-then is held.
+boundary, so a boundary sampled up to then is ignored, and a later one finds
+the sequencer idle. A readout runs until the fourth edge after the first edge
+at which the last lane's ``tsN_ready`` is high again, so a frame end sampled
+up to then is held.
 
 A held frame end does not close the lanes' inputs, which is a known fault of
 every release so far. Each lane's ``tsN_ready`` rises when the lane has read
@@ -768,8 +768,8 @@ starts no earlier than the third rising edge of ``pclk`` after the ``clk``
 domain has left reset.
 
 A transfer may wait in its access phase for up to five ``pclk`` cycles more
-than that, when it follows another at once or when a reset has cut a
-transfer that the bridge had passed on.
+than the length given under Registers, when it follows another at once or
+when a reset has cut a transfer that the bridge had passed on.
 
 Scan
 ----
