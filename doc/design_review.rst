@@ -5,8 +5,11 @@ Each finding below came with a failing case worked through the plan, and the
 plan was changed as stated. Rows whose id starts with P come from the review
 of the plan for release 1.1, rows whose id starts with Q from the review of
 the plan for release 2.0, and rows whose id starts with E from the review of
-the plan for release 2.1, the metal-only change. The last column names the test or run that
-covers the finding and its state at the commit that this file belongs to.
+the plan for release 2.1 as a metal-only change of release 2.0. Release 2.1
+became a new run of the top instead, and the change's scripts in ``eco/``
+are outside the build and run at commit bfd37b3. The last column names the
+test or run that covers the finding and its state at the commit that this
+file belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +65,9 @@ covers the finding and its state at the commit that this file belongs to.
      - A frame end stops a rebase after the committing zone and starts
        readout. A frame end during readout is held one deep and counted.
      - bench run ``test=directed`` (frame end during a full-load rebase and
-       during a stalled readout, checked frame by frame)
+       during a stalled readout, checked frame by frame) and ``test=held``
+       (a held frame end with a timestamp offered in every cycle, whose
+       frame must count none of those offered after it)
    * - R6
      - Commits were only allowed to share a later bin read slot, so the commits
        of zones 126 and 127 never issued and the rebase never ended.
@@ -183,8 +188,8 @@ covers the finding and its state at the commit that this file belongs to.
        through the lanes' initialization walk. It is refused unless the
        sequencer is idle. Every origin is 0 after reset, and software loads
        the origins again, or runs ``CTRL.INIT``, after changing ``SCALE``.
-     - bench run ``test=origins`` (a target at code 8,000 at 64 codes per
-       bin, in the ambient count at origin 0 and in the window after loads
+     - bench run ``test=collisions``, which begins with the zone loads (a
+       target at code 8,000 at 64 codes per bin, in the ambient count at origin 0 and in the window after loads
        made under full-load traffic, and a load refused during a rebase)
    * - R16
      - Eight subframes of 20 background counts per bin, and a window that
@@ -419,7 +424,7 @@ covers the finding and its state at the commit that this file belongs to.
        published cycle counts stay as they are.
      - bench runs ``test=rebase`` and ``test=directed`` (962 and 1,040
        rebase cycles, unchanged, also in release 2.0's sign-off run) and
-       ``test=origins``, whose zone loads follow each other in back-to-back
+       ``test=collisions``, whose zone loads follow each other in back-to-back
        APB transfers
    * - E1
      - The release flow's repair round destroys each changed net's wires and
@@ -460,7 +465,7 @@ covers the finding and its state at the commit that this file belongs to.
        check on the candidate's changed top passes. The same measurement of
        the held frame end's input hold (run hold-reach) closes on no island:
        its gate would have to drive the four lane pins, 753 to 892 fF on a
-       ``buf_2`` against 199 fF, so that repair is not made
+       ``buf_2`` against 199 fF, so release 2.1 is a new run of the top
    * - E3
      - Every spare but the flops and every ``REVISION`` cell is
        do-not-touch, so the first reconnection is refused. The hand-off's
@@ -476,8 +481,9 @@ covers the finding and its state at the commit that this file belongs to.
        changed top, release 2.0's final top with the mux and the
        ``REVISION`` cell rewired by hand, and on the changed top of run
        eco-2.1-rebuild: the hand-off views were written, and the list
-       without the mux failed on ``spare_bist_ctrl_mux`` alone. Release 2.1
-       itself is not made
+       without the mux failed on ``spare_bist_ctrl_mux`` alone, at commit
+       bfd37b3. Release 2.1 is a new layout that uses no spare, and its
+       hand-off writes the spare list without a list of used cells
    * - E4
      - The ``rtl`` check would compare the changed top with release 2.0's
        RTL, and the BIST netlist bench makes one run from power-on, where
@@ -492,4 +498,7 @@ covers the finding and its state at the commit that this file belongs to.
        the bench and gate simulation of the patched bench on the first
        candidate), the patched BIST netlist bench on the candidate's changed
        top (passes) and ``make bist-netlist-eco-fault`` (the same bench fails
-       on release 2.0's netlist on the two ``DONE`` checks)
+       on release 2.0's netlist on the two ``DONE`` checks), at commit
+       bfd37b3. In release 2.1 the RTL and bench hold the change, so the
+       top's own configuration reads them, and ``make bist-netlist`` runs the
+       second start on release 2.1's netlists

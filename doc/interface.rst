@@ -152,7 +152,7 @@ timestamp per cycle, and the four lanes together take four per cycle.
 - while BIST runs;
 - for a few cycles of an ``ORIGIN_LOAD`` command, in the lanes that it names;
 - from the frame end until the lane's readout has read and moved its last
-  zone, except after a held frame end (see Subframe sequencing);
+  zone, also when the frame end is held (see Subframe sequencing);
 - in the cycles that a rebase takes for itself, every second cycle while it
   runs, and in the cycle after such a slot when the lane accepted a timestamp
   just before it. Ready is never low more than two cycles running, and a lane
@@ -391,16 +391,15 @@ the sequencer idle. A readout runs until the fourth edge after the first edge
 at which the last lane's ``tsN_ready`` is high again, so a frame end sampled
 up to then is held.
 
-A held frame end does not close the lanes' inputs, which is a known fault of
-every release so far. Each lane's ``tsN_ready`` rises when the lane has read
-and moved its last zone of the running readout, as after any readout, and
-stays high until the held readout starts, a few cycles after the last lane
-has opened.
-After a frame end sampled once the last lane has opened again, ready stays
-high until the held readout starts as well. The timestamps accepted in that
-time count in the held frame, whose packets then hold counts from after its
-end. Every held frame end counts in ``OVERRUN.FRAME`` (integration notes,
-Known faults).
+A held frame end closes the lanes' inputs as a frame end from idle does.
+``tsN_ready`` is low from the second edge after its sample until the held
+readout has read and moved the lane's last zone. A frame end held while the
+running readout is still reading keeps every lane closed from the running
+readout to the end of the held readout, so the held frame counts nothing. One
+sampled after the last lane has opened again closes the lanes from the second
+edge after its sample, and the held frame holds the timestamps accepted up to
+the edge after that sample. Timestamps offered meanwhile wait and count in
+the frame after it.
 
 A pulse while ``rst_n`` is asserted, or at the first or second rising edge of
 ``clk`` after it rises, has no effect.

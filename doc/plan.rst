@@ -758,6 +758,16 @@ decode is two gates deep and has to fit the lanes' 4.5 ns input budget for
 ``ctl_*``. ``ctl_init``,
 ``ctl_load``, ``ctl_load_zone`` and ``ctl_hold`` are registers.
 
+A frame end sampled during a readout sends no ``ctl_readout`` until the
+running readout has ended in every lane, and each lane opens its input when
+its own part ends. The sequencer therefore raises ``input_hold`` while it is
+in the readout state with a frame end at the pin register or held, and the
+top drives every lane's ``cfg_enable`` with ``CTRL.ENABLE`` and not
+``input_hold``. The lanes close from the second edge after the sample, as
+for a frame end from idle, and stay closed until the restarted
+``ctl_readout`` takes over. ``input_hold`` is decoded from registers and
+runs to all four lanes inside the 5.2 ns input budget of ``cfg_enable``.
+
 The merger keeps ``ro_ready`` off the ``m_axis_tready`` input path with a
 one-word skid register behind the output register, so ``ro_ready`` is a
 decode of merger registers and meets the lanes' 4.7 ns input budget. With
@@ -941,11 +951,8 @@ falls.
 clear is written after the controller's case statement, because synthesis
 recodes the state machine one-hot (``state[0]`` is ``IDLE``, ``state[3]`` is
 ``FLUSH``). Inside the ``IDLE`` branch it would lose to the ``FLUSH`` set in
-codes with both bits high, which no run reaches but an equivalence check of
-next-state functions compares. Written last, it makes the next state of
-``done`` exactly 0 where the next state of ``bist_clear`` is 1 and release
-2.0's next state elsewhere, in every code, which is what one ``mux2_1`` on
-release 2.0's gates gives.
+codes with both bits high. No run reaches such a code, but written last the
+clear wins in every code.
 
 Each collar is placed next to its macro and holds the whole path from the
 controller's broadcast to the result:
@@ -1078,10 +1085,9 @@ The following decisions were made where the plan leaves the choice open.
   there, from the counts that their windows hold at the frame end.
 - The input opens again when the tracker write of zone 127 has issued, seven
   cycles later than after its last read, so a timestamp of the next frame
-  always meets the moved origin. It opens then also while the sequencer
-  holds a second frame end, which the lane does not see until the held
-  readout's ``ctl_readout``. That is a known fault ("Interface of hist_top",
-  Subframe sequencing).
+  always meets the moved origin. While the sequencer holds a second frame
+  end, the top keeps the lane's ``cfg_enable`` low until the held readout's
+  ``ctl_readout`` closes the input again (see Top units).
 - Initialization starts after reset, on ``ctl_init`` and when ``ctl_hold``
   falls, so the input stays closed from the end of BIST. It drops a timestamp
   held in the input register and any pending clear, and it stops a rebase or
@@ -2263,18 +2269,18 @@ as it is.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change works on the final top database of the release that it
-changes, as ``make`` rebuilds it, and keeps every cell, its place and the
-fill. That database is the released one only where the rebuild repeats it
-byte for byte, which on a replaced machine it did not (run record "Release
-2.1", Rebuilt start). Release 2.1's change (``eco/``) runs in these steps:
+A metal-only change works on the handed-off final top database of the
+release that it changes, and keeps every cell, its place and the fill. A
+rebuild from the release's commit repeats that database only on the machine
+that built it. The change scripts in ``eco/``, which are outside the build,
+take these steps:
 
 - ``eco/reach.tcl`` prices each new leg from the candidate islands at the
   worst signal layer's capacitance over 1.5 times its Manhattan length, on
   top of the driver's load, against the driver's Liberty limit at ss, and
-  chooses an island that closes every leg. It prices the input hold of a
-  held frame end on every island in the same way, over the half perimeter
-  of a leg's pins, and no island closes it.
+  chooses an island that closes every leg. It can price a gate on the
+  lanes' ``cfg_enable`` on every island in the same way, over the half
+  perimeter of a leg's pins.
 - ``eco/metal_eco.tcl`` finds the cells by query, stops on any net that it
   would change if that net reaches met4 or met5, lifts do-not-touch on the
   cells that it edits and sets it again, reconnects them, removes the
@@ -2288,9 +2294,10 @@ byte for byte, which on a replaced machine it did not (run record "Release
   module hierarchy that the own scripts need. The DEF written from the final
   database must equal the splice. An antenna violation on a changed net
   stops the stage.
-- Extraction, GDS, sign-off (``signoff/hist_top_metal_eco.toml``, whose
-  ``[frozen]`` table holds the base layers, placement, pins, clock tree and
-  via3 to met5) and the own scripts follow as for the top.
+- Extraction, GDS, sign-off (a configuration such as
+  ``signoff/hist_top_metal_eco.toml``, whose ``[frozen]`` table holds the
+  base layers, placement, pins, clock tree and via3 to met5) and the own
+  scripts follow as for the top.
 
 Pins
 ~~~~

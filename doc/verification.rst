@@ -209,7 +209,9 @@ Runs
        with one port 0 fault in every macro, one with one port 1 fault in
        every macro, a clean run, sync pulses during
        BIST and the following initialization, traffic offered throughout,
-       then a counted frame and ``rst_n`` clearing the results
+       then a counted frame, ``rst_n`` clearing the results and a run cut by
+       ``rst_n``, with ``BIST_STATUS`` polled during every run (BIST status
+       after a start)
      - R7
      - ``bist_cycles`` (clean run, from ``BIST_CYCLES``)
    * - ``+test=directed``
@@ -223,7 +225,7 @@ Runs
      - R1, R2, R5, R12
      -
    * - ``+test=resets``
-     - register map (reset values, ``REVISION`` at 0x20, writes to read-only
+     - register map (reset values, ``REVISION`` at 0x21, writes to read-only
        and unlisted addresses), then ``rst_n``, ``presetn`` and both for
        160 ns in every cycle of an APB write and read, an access in the first
        ``pclk`` cycle after release, a write at the first passing ``pclk``
@@ -256,19 +258,19 @@ Runs
        position are checked against figures worked out by hand.
      - R13, R16
      -
-   * - ``+test=origins``
-     - a target at code 8,000 at 64 codes per bin, first at origin 0, then
-       after ``ORIGIN_LOAD`` of 127 zones in every lane under full-load
-       traffic, then a load refused during a rebase
-     - R15
+   * - ``+test=held``
+     - a timestamp offered to every lane in every cycle while a frame end is
+       held behind a readout, in six placements (Held frame end)
+     - R5
      -
    * - ``+test=collisions``
-     - a boundary and then a frame end at every offset from -3 to +3 edges
+     - the zone loads of Zone origins, then a boundary and then a frame end
+       at every offset from -3 to +3 edges
        around the edge that presents ``CTRL.INIT`` and ``ORIGIN_LOAD`` (zone
        77, every lane), and from -1 to +1 around ``BIST_CTRL.START``, each
        checked on ``apb_pslverr``, ``STATUS``, ``OVERRUN``, ``FRAME_COUNT``
        and a readout against the model (below)
-     - R18
+     - R15, R18
      -
 
 The faults of the BIST run are: macro 1 word 341 bit 7 stuck at 1 on both
@@ -481,7 +483,8 @@ rebase never ended and zones 7 to 127 kept their origins.
 Zone origins
 ~~~~~~~~~~~~
 
-``+test=origins`` runs at ``SCALE`` = 63, where code 8,000 is bin 125. The
+``+test=collisions`` begins with the zone loads, at ``SCALE`` = 63, where
+code 8,000 is bin 125. The
 ``PEAK`` profile sends every zone timestamps at bins 124 to 126, one in eight
 spread over 32 bins, at full load. After the first frame at origin 0 the
 bench loads zones 0 to 126 with origin 122 in lanes 0 and 1 and 121 in lanes
@@ -1263,24 +1266,18 @@ Not covered: coupling and other faults that are not stuck-at read faults on
 the netlists, BIST with traffic or sync pulses on the netlists, and any
 start state of the unreset flops other than all zeros.
 
-Release 2.1 bench
------------------
+BIST status after a start
+-------------------------
 
-Release 2.1 changes ``BIST_STATUS.DONE`` and ``REVISION`` (interface note,
-Memory BIST). The bench of release 2.0 stays in ``tb/`` and ``tests/``.
-``eco/bench.patch`` holds the bench of release 2.1, which ``make eco-src``
-applies with ``eco/rtl.patch`` to a copy under ``build/metal_eco/src``.
-``eco/design.json`` names the copies, and ``signoff/hist_top_metal_eco.toml``
-runs them (``make eco-bench``, also a step of ``make ci``). The reference
-model holds the state of ``BIST_STATUS``: ``rst_n`` and every accepted start
-clear ``DONE`` and the results, and the end of a run sets ``DONE`` with the
-``FAIL`` bits that the model's March C- gives for it.
-
-The twelve runs stay as they are, and the new checks sit in ``+test=bist`` and
-``+test=resets``. Every BIST run is now polled through ``BIST_STATUS`` from
-the first APB read after its start, at intervals of one APB read, until
-``BUSY`` falls. ``FAIL`` is not judged while the run is busy, because a bit
-rises at its macro's first failure.
+``BIST_STATUS.DONE`` belongs to the run started last, and ``REVISION`` reads
+0x21 (interface note, Memory BIST). The reference model holds the state of
+``BIST_STATUS``: ``rst_n`` and every accepted start clear ``DONE`` and the
+results, and the end of a run sets ``DONE`` with the ``FAIL`` bits that the
+model's March C- gives for it. The checks sit in ``+test=bist`` and
+``+test=resets``. Every BIST run is polled through ``BIST_STATUS`` from the
+first APB read after its start, at intervals of one APB read, until ``BUSY``
+falls. ``FAIL`` is not judged while the run is busy, because a bit rises at
+its macro's first failure.
 
 .. list-table::
    :header-rows: 1
@@ -1309,66 +1306,20 @@ rises at its macro's first failure.
      - fails (0x20)
 
 The refused start is checked against a clear taken from the register write
-instead of the accepted start. The reset in mid-run is checked because a run
-that ends by reset must not leave ``DONE`` set.
+instead of the accepted start. It passes on release 2.0 as well, and was
+seen to fail only on a variant that clears ``DONE`` on any start write. The
+reset in mid-run is checked because a run that ends by reset must not leave
+``DONE`` set. The fault ``bist_done_kept`` of the top's sign-off
+configuration takes the clear out of ``bist_ctrl``, and ``+test=bist`` must
+fail on it.
 
-The change configuration's fault ``bist_done_kept``
-(``eco/fault_done_kept.patch``) takes the clear out of the patched copy, and
-``+test=bist`` must fail on it. Its other fault, ``apb_bridge_late_live``,
-edits the bridge of the patched copy.
-
-The patched netlist bench adds a second start after the first run's results.
-``DONE`` must read 0 in the first read after that start and in every read
-while ``BUSY`` is 1, and the second run must end with the first run's
-``BIST_STATUS``, ``BIST_CYCLES`` and ``BIST_FAIL_ADDR`` words. On the changed
-top it runs as ``make BUILD=build/metal_eco
-BIST_NETLIST_BENCH=build/metal_eco/src/tests/bist_netlist/bist_netlist_tb.sv
-bist-netlist``. ``make bist-netlist-eco-fault`` runs it without faults on
-release 2.0's netlists in ``$(BUILD)``, and passes only when the run fails on
-the two ``DONE`` checks and nothing else.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - result
-     - time
-   * - ``signoff run signoff/hist_top_metal_eco.toml --only
-       lock,design,bench,faults -j 4``
-     - passes: 16 of 16 bench items, both faults caught
-       (``bist_done_kept`` by ``+test=bist``, ``apb_bridge_late_live`` by
-       ``+test=resets``)
-     - 3 min 51 s, 21.4 s of simulation for the twelve runs
-   * - the patched bench on release 2.0's RTL
-     - ``+test=bist`` fails with 11 errors, both ``+test=resets`` runs with 2,
-       the other nine runs pass
-     - 1 min 49 s
-   * - ``make bist-netlist-eco-fault`` on release 2.0's netlists
-     - passes (22 checks pass, the two ``DONE`` checks fail, 380 of 380 reads
-       while busy give 1)
-     - 2 min 25 s
-   * - the patched netlist bench on a copy of release 2.0's ``hist_top.v`` in
-       which ``spare_bist_ctrl_mux`` takes S from ``u_bist_ctrl/_004_`` (the D
-       net of ``bist_clear``) and A0 from ``u_bist_ctrl/_025_`` (the old D net
-       of ``done``) and drives the D pin of ``done``
-     - passes (24 checks, 0 of 380 reads while busy give 1)
-     - 5 min 2 s, on a loaded machine
-   * - the patched netlist bench on the changed top of the candidate build
-       (run eco-2.1-candidate), ``make BUILD=build/metal_eco
-       BIST_NETLIST_BENCH=... bist-netlist``
-     - passes without faults and with the port 0 and port 1 fault sets (24,
-       25 and 25 checks, 0 of 380 reads while busy give 1)
-     - about 7 min for the three sets
+The netlist bench (BIST on the netlists, above) adds a second start after the
+first run's results. ``DONE`` must read 0 in the first read after that start
+and in every read while ``BUSY`` is 1, and the second run must end with the
+first run's ``BIST_STATUS``, ``BIST_CYCLES`` and ``BIST_FAIL_ADDR`` words.
 
 Held frame end
 --------------
-
-The repair of a held frame end (``eco/held_frame.patch``, run record
-"Release 2.1", Held frame end) has no layout, so its test runs at RTL in a
-configuration of its own. ``make held-frame-bench`` applies ``eco/rtl.patch``,
-the repair, ``eco/bench.patch`` and ``eco/held_frame_bench.patch`` to a copy
-under ``build/held_frame/src`` and runs ``signoff run
-signoff/hist_top_held_frame.toml --only lock,design,bench,faults``.
 
 ``+test=held`` offers every lane a timestamp in every cycle, to zones 0 to 2
 on window offsets 2 to 4, so no window moves and word 3 of each packet is the
@@ -1389,40 +1340,40 @@ reads out the frame after F2. For each lane and case:
 - ``OVERRUN.FRAME`` and ``FRAME_COUNT`` show that F2 was held, and in the
   first three cases ``STATUS.FRAME_HELD`` is read while R1 runs.
 
-In every run of this bench, a timestamp accepted from the second edge after
-a held frame end to the last word of the running readout fails once and is
-counted in the frame after the held one. Sign-off allows twelve runs, so
-``+test=collisions`` starts with the zone loads of ``+test=origins``, and
-``+test=held`` takes that run's place. The fault ``held_frame_open``
-(``eco/fault_held_frame_open.patch``) drives the lanes' ``cfg_enable`` from
-``CTRL.ENABLE`` alone, as release 2.0 does.
+In every run, a timestamp accepted from the second edge after a held frame
+end to the last word of the running readout fails once and is counted in
+the frame after the held one. Sign-off allows twelve runs, so
+``+test=collisions`` starts with the zone loads that had a run of their own,
+and ``+test=held`` takes that run's place. The fault ``held_frame_open`` of
+the top's sign-off configuration drives the lanes' ``cfg_enable`` from
+``CTRL.ENABLE`` alone, and ``+test=held`` must fail on it.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-   * - ``make held-frame-bench`` (run held-bench)
-     - passes: 16 of 16 bench items, the twelve runs pass, and
-       ``held_frame_open`` is caught by ``+test=held``; 14.0 s of simulation
-       for the twelve runs, 0.5 s of it in ``+test=held``
-   * - the same bench with release 2.0's RTL and release 2.1's ``DONE``
-       change (the repair left out)
-     - ``+test=held`` fails in all six cases with 196 errors, and the other
-       eleven runs pass. Every lane accepts 7 timestamps between the end of
-       its walk in R1 and the start of R2, and R2 counts them all. With F2
-       after the lanes have opened, 4, 3 and 2 of them come from the second
-       edge after F2 on. The first error: ``lane 0 accepted a timestamp 1954
-       cycles after the held frame end was sampled (cycle 2363), before its
-       readout`` at cycle 4317
+   * - bench of commit 1b46567 with release 2.0's top RTL (run
+       bench-2.1-on-2.0)
+     - ``+test=held`` fails in all six cases with 196 errors. Every lane
+       accepts 7 timestamps between the end of its walk in R1 and the start
+       of R2, and R2 counts them all. With F2 after the lanes have opened, 4,
+       3 and 2 of them come from the second edge after F2 on. The first
+       error: ``lane 0 accepted a timestamp 1954 cycles after the held frame
+       end was sampled (cycle 2363), before its readout`` at cycle 4317.
+       ``+test=bist`` fails with 11 errors and both ``+test=resets`` runs
+       with 2 (``DONE`` and ``REVISION``), and the other eight runs pass
+   * - ``signoff run signoff/hist_top.toml --only
+       lock,design,bench,faults`` at commit 1b46567
+     - 16 of 16 bench items, and the faults ``apb_bridge_late_live``,
+       ``bist_done_kept`` and ``held_frame_open`` caught
 
-Not run: gate simulation, coverage and mutants of this configuration, since
-no netlist has the repair. The exact rule is checked only in ``+test=held``:
-in the other runs, timestamps after the held readout has started are still
-judged by the loose rule below (Not checked). F2 is held up to five edges
-after the last lane has opened, and the test covers one to three. No output
-stall, frame end after a stopped rebase or traffic outside zones 0 to 2 is
-combined with a held frame end.
+The exact rule is checked only in ``+test=held``: in the other runs,
+timestamps after the held readout has started are still judged by the loose
+rule below (Not checked). F2 is held up to five edges after the last lane
+has opened, and the test covers one to three. No output stall, frame end
+after a stopped rebase or traffic outside zones 0 to 2 is combined with a
+held frame end.
 
 Mutants
 -------
@@ -1645,10 +1596,6 @@ Not checked
 - Internal timing of the rebase: a zone's new origin is only seen through
   the candidate sets, and the traffic is shaped so that few timestamps meet a
   pending rebase. Most rebase-time timestamps land far above the windows.
-- Ready between a readout and a held frame end: release 2.0's bench offers
-  no traffic there, so the held frame is read out empty. ``+test=held`` of
-  the held-frame configuration does, and release 2.0 fails it (Held frame
-  end).
 - ``tsN_ready`` falling exactly on time: the bench only fails acceptances
   during reset, BIST and initialization, acceptances at or after the second
   edge after a frame end, and acceptances before a lane's zone 64 packet
