@@ -66,7 +66,46 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts $summary "[dict size $over_nets] nets over a slew or capacitance limit"
-if {[sta::worst_slack -max -scene ss] >= $margin && [dict size $over_nets] == 0} {
+
+# REDUNDANT PIN BUFFERS
+# Global route puts a buffer beside some partition input pins (lane_pin*), and the repair round can then put
+# a long net driver beside that buffer, which is left driving the long net driver alone. It only adds its own
+# delay, 0.2 to 0.45 ns at ss, which took eleven timestamp and enable pin sides under the budget margin in a
+# release 2.1 build. On a pin short of the setup margin that keeps 0.2 ns of hold at ff it is taken out, and
+# its input net drives the long net driver.
+set pin_buffers {}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    foreach iterm [[$block findInst $lane] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match long_net_driver* [$driver getName]]} continue
+        set feed [[$driver findITerm A] getNet]
+        set buffer ""
+        set loads 0
+        foreach candidate [$feed getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set buffer [$candidate getInst]
+            } elseif {[$candidate isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$buffer eq "" || ![string match lane_pin* [$buffer getName]] || $loads != 1} continue
+        set pin [get_pins "$lane/[[$iterm getMTerm] getName]"]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup eq "INF" || $setup >= $margin || $hold eq "INF" || $hold < 0.2} continue
+        lappend pin_buffers [$buffer getName] [get_full_name $pin] $setup $hold
+    }
+}
+puts $summary "[expr {[llength $pin_buffers] / 4}] pin buffers to take out"
+
+if {[sta::worst_slack -max -scene ss] >= $margin && [dict size $over_nets] == 0 && [llength $pin_buffers] == 0} {
     puts $summary "setup at ss meets the margin of $margin ns, database unchanged"
     close $summary
     write_db $build/8_3_timing.odb
@@ -76,6 +115,30 @@ if {[sta::worst_slack -max -scene ss] >= $margin && [dict size $over_nets] == 0}
 set before [cell_snapshot]
 set routed_guides [snapshot_guides]
 global_route -start_incremental
+set rewired {}
+foreach {name pin setup hold} $pin_buffers {
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    set feed [$input getNet]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    $input disconnect
+    $output disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict set rewired [$feed getName] $feed
+    puts $summary "took out $name before $pin, setup [format %.3f $setup] hold [format %.3f $hold]"
+}
 dict for {name net} $over_nets {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -108,7 +171,7 @@ puts $summary "$resized cells resized"
 flush $summary
 
 legalize_changed $before sky130_fd_sc_hd__conb_1
-set touched [changed_nets $before]
+set touched [dict merge [changed_nets $before] $rewired]
 puts $summary "[dict size $touched] nets routed again"
 release_wires $touched
 global_connect
