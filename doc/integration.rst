@@ -12,72 +12,67 @@ come from the tester at 20 MHz.
 
 The behaviour at the ports and the register map are in "Interface of
 hist_top", and the floorplan and budgets are derived in "Histogram engine:
-specification", in their copies at release 2.0's commit 2f17c45, which is
-the hand-off. Release 2.1, a metal-only change of release 2.0 in which
-``BIST_STATUS.DONE`` is cleared by an accepted start and ``REVISION`` reads
-0x21, is not made, because its second repair, of a held frame end, does not
-fit on metal alone (Metal-only changes, Known faults). Releases 1.1 and 1.0.1
-have their own copies at their own commits (release 1.0.1 has no
-``REVISION`` register and no spare cells).
+specification", in their copies at release 2.1's tag ``v2.1``, which is the
+hand-off. Releases 2.0, 1.1 and 1.0.1 have their own copies at their own
+commits (release 1.0.1 has no ``REVISION`` register and no spare cells).
 
-Every figure here comes from release 2.0 (run record "Release 2.0") unless
-the text names another release: ``make signoff`` at commit 2f17c45 in a build
-folder that began empty, which built both levels from synthesis to GDS, ran
-the whole ``signoff`` run of each level (SIGNOFF PASS at both) and then the
-project's own scripts, and ``make handoff`` on the same folder. The
-figures of release 2.1's change come from its candidate build (run record
-"Release 2.1"). Paths under ``build/`` are those of that folder. Most tables are copied from the
+Every figure here comes from release 2.1 (run record "Release 2.1") unless
+the text names another release: ``make signoff`` in a build folder that began
+empty, which built both levels from synthesis to GDS, ran the whole
+``signoff`` run of each level (SIGNOFF PASS at both) and then the project's
+own scripts, and ``make handoff`` on the same folder. Paths under ``build/``
+are those of that folder. Most tables are copied from the
 hand-off's generated figure file ``hist_top_integration_figures.txt``, which
 ``scripts/integration_figures.py`` writes from one-corner OpenROAD sessions
 of ``scripts/integration_figures.tcl`` on the final databases and extracted
 SPEF of both levels, and from the reports of the two whole runs. Each table
 names its source.
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 (commit 2f17c45, run record "Release 2.0") is the hand-off. One
-``make signoff`` from an empty build folder gave SIGNOFF PASS at both
-levels, and ``make handoff`` on that folder wrote the views below. Its
-partition budgets are the ones that its layout meets (see Partition
-budgets), and its only change of function is the ``REVISION`` value. It
-compares with release 1.1 as follows:
+Release 2.1 (run record "Release 2.1") is the hand-off. It is a new layout
+of the top on release 2.0's partition, which is unchanged. Its changes of
+function are two. ``BIST_STATUS.DONE`` is cleared by an accepted start and
+belongs to the run started last, and a frame end held during a readout keeps
+every lane's input closed until the held readout has moved the lane's last
+zone ("Interface of hist_top", Memory BIST and Subframe sequencing).
+``REVISION`` reads 0x21. The top's pins, outline, supply pins and partition
+budgets are those of release 2.0, and the partition's views and layout are
+release 2.0's, so only the top's own views change. It compares with release
+2.0 as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1
      - release 2.0
-   * - spare islands (see Metal-only changes)
-     - 16 at the top, 8 in each partition
-     - unchanged
+     - release 2.1
    * - ``REVISION`` (0x02C)
-     - reads 0x11
      - reads 0x20
+     - reads 0x21
+   * - top cell area, placed cells of the top
+     - 107,604 um2, 11,544
+     - 106,667 um2, 11,594
    * - flat utilization
-     - 44.889%
      - 44.934%
+     - 44.918%
    * - antenna diodes of repair at the top
-     - 1,890
      - 2,453
+     - 2,629
    * - worst SRAM input slew at ss
-     - 0.279 ns
      - 0.270 ns
+     - 0.322 ns
    * - collar capture registers against the top's mean ``clk`` arrival at
        ss
-     - -0.004 to +0.228 ns mean, +0.274 ns latest (``u_bin_collar3``)
      - -0.066 to +0.265 ns mean, +0.324 ns latest (``u_bin_collar2``)
+     - -0.060 to +0.236 ns mean, +0.468 ns latest (``u_bin_collar2``)
    * - partition budgets (``make partition-budgets``)
-     - 868 pin sides under their margin in the functional mode, against
-       release 1.1's own budgets
-     - every pin met on both sides in every mode
-   * - partition setup and hold (sign-off)
-     - +0.170 ns, +0.041 ns
-     - +0.101 ns, +0.072 ns
+     - every pin met on both sides in every mode, least top side +0.056 ns
+     - every pin met on both sides in every mode, least top side +0.057 ns
    * - top setup and hold (sign-off)
-     - +0.171 ns, +0.036 ns (ff)
      - +0.491 ns, +0.031 ns (ff)
+     - +0.449 ns, +0.045 ns (ff)
 
 The partition's timing view is written as before. The top's SDC
 (``constraints/hist_top/common.sdc``) puts a 5% late derate on the partition
@@ -90,15 +85,11 @@ Hand-off files
 --------------
 
 ``make handoff`` reads the final results of both levels in the build folder
-``HANDOFF_BUILD`` and writes every view into its ``handoff/`` folder, with a
-``listing.txt`` of file, size and contents. The default is the changed top
-of release 2.1 with release 2.0's partition in ``build/metal_eco/``, so the
-views land in ``build/metal_eco/handoff/``. ``make handoff
-HANDOFF_BUILD=build`` writes release 2.0's views into ``build/handoff/``.
-The hand-off fails when a view is missing or empty, or when a figure session
-or a report that the figure file needs is missing. ``make signoff`` does not
-run it. On release 2.0 it wrote all 44 views listed below in about two
-minutes.
+and writes every view into ``build/handoff/``, with a ``listing.txt`` of
+file, size and contents. It fails when a view is missing or empty, or when a
+figure session or a report that the figure file needs is missing. ``make
+signoff`` does not run it. On release 2.1 it wrote all 44 views listed below
+in 50 seconds at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +324,9 @@ and the power figures of ``build/signoff/<level>/report.json``.
      - 6.02 mW
    * - ``hist_top``, each partition and SRAM as a load on its pins
      - 2% (36 mV)
-     - 8.32 mV (0.462%)
-     - 7.69 mV (0.427%)
-     - 127.17 mW, 116.31 mW of it in the SRAMs (an estimate)
+     - 8.31 mV (0.462%)
+     - 7.68 mV (0.427%)
+     - 127.41 mW, 116.32 mW of it in the SRAMs (an estimate)
 
 The top's worst drop is at ``u_bin_collar1``'s SRAM on both nets. The drops
 of the two levels add at a partition register: the top's drop at the
@@ -380,8 +371,8 @@ slow leaves. The final database holds:
 - from the repair round, for a leaf net whose far loads see too much slew on
   extracted parasitics, a ``clkbuf_4`` (``clk_far_leaf*``) at the centre of
   those loads, fed by a ``clkbuf_8`` (``clk_far_feed*``) beside the leaf
-  driver, so the far registers keep their depth in the tree. Release 2.0's
-  final database has none, since no leaf net needed one.
+  driver, so the far registers keep their depth in the tree. Release 2.1's
+  final database has one of each.
 
 The figure file's table "Clock tree, delay, repair, diode and spare cells
 of hist_top" counts them:
@@ -394,19 +385,18 @@ of hist_top" counts them:
    * - spine (``clk_spine_*``)
      - 1 ``clkbuf_16``, 3 ``clkinv_16``
    * - leaf splits (``clock_split_*``)
-     - 76 ``clkbuf_8``
+     - 68 ``clkbuf_8``
    * - delay cells of the clock tree stage (``clk_delay_*``)
-     - 175: 56 ``clkdlybuf4s50_2``, 19 ``clkdlybuf4s25_2``, 7
-       ``clkdlybuf4s18_2``, 93 ``clkbuf_2``
+     - 171: 61 ``clkdlybuf4s50_2``, 19 ``clkdlybuf4s25_2``, 11
+       ``clkdlybuf4s18_2``, 80 ``clkbuf_2``
    * - partition delay cells of the balance stage (``clk_lane_delay_*``)
-     - 6: 2 ``clkdlybuf4s25_2``, 2 ``clkdlybuf4s18_2``, 2 ``clkbuf_2``
+     - 5: 2 ``clkdlybuf4s25_2``, 2 ``clkdlybuf4s18_2``, 1 ``clkbuf_2``
    * - far-leaf feeders and leaves of the repair round
-     - none
+     - 1 ``clkbuf_8`` feeder, 1 ``clkbuf_4`` leaf
    * - other cells of clock buffer and inverter masters (the tree
        builder's, and logic and repair cells that use these masters)
-     - 249 ``clkbuf_16``, 94 ``clkbuf_8``, 2 ``clkbuf_4``, 82 ``clkbuf_2``,
-       4 ``clkinv_16``, 18 ``clkinv_8``, 4 ``clkinv_4``, 1 ``clkinv_2``, 13
-       ``clkinv_1``
+     - 241 ``clkbuf_16``, 116 ``clkbuf_8``, 1 ``clkbuf_4``, 66 ``clkbuf_2``,
+       4 ``clkinv_16``, 19 ``clkinv_8``, 4 ``clkinv_4``, 8 ``clkinv_1``
 
 Clock nets route on met3 to met5 without non-default rules.
 
@@ -424,46 +414,46 @@ at the top plus the arrivals inside the partition from its own ``clk`` port
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``, 1,254 top register pins (earliest, mean, latest)
-     - 4.445, 4.766, 5.736
-     - 2.463, 2.651, 3.192
-     - 1.640, 1.754, 2.090
+     - 4.494, 4.836, 5.613
+     - 2.498, 2.691, 3.131
+     - 1.659, 1.776, 2.048
    * - ``clk``, 16 SRAM clock pins (earliest, mean, latest)
-     - 4.856, 5.229, 5.686
-     - 2.692, 2.935, 3.214
-     - 1.786, 1.948, 2.140
+     - 4.769, 5.213, 5.680
+     - 2.647, 2.925, 3.197
+     - 1.755, 1.938, 2.128
    * - ``clk``, pins of ``u_lane0`` to ``u_lane3``
-     - 2.412, 2.361, 2.403, 2.330
-     - 1.351, 1.344, 1.385, 1.332
-     - 0.900, 0.896, 0.933, 0.897
+     - 2.465, 2.420, 2.293, 2.384
+     - 1.384, 1.383, 1.336, 1.368
+     - 0.917, 0.918, 0.898, 0.917
    * - ``clk``, partition registers (earliest, latest over the four)
-     - 4.929, 5.427
-     - 2.765, 3.046
-     - 1.839, 2.024
+     - 4.892, 5.480
+     - 2.770, 3.044
+     - 1.841, 2.010
    * - ``clk``, mean of each partition's registers
-     - 5.221, 5.170, 5.212, 5.139
-     - 2.905, 2.897, 2.938, 2.885
-     - 1.922, 1.917, 1.955, 1.919
+     - 5.275, 5.229, 5.102, 5.194
+     - 2.937, 2.936, 2.889, 2.921
+     - 1.939, 1.940, 1.919, 1.939
    * - ``pclk``, 69 register pins (earliest, mean, latest)
-     - 4.398, 4.468, 4.559
-     - 2.437, 2.467, 2.505
-     - 1.623, 1.640, 1.659
+     - 4.373, 4.413, 4.482
+     - 2.443, 2.456, 2.479
+     - 1.632, 1.639, 1.649
 
-The SDC's 5% derate moves these by 5% either way. At ss, 15 top register
+The SDC's 5% derate moves these by 5% either way. At ss, 13 top register
 pins lie more than 0.5 ns from the mean (table "Top registers more than
-0.5 ns from the mean arrival of their clock"), all of them late: 11 in
-``u_bin_collar2``, up to 0.969 ns late, and 4 in ``u_bin_collar3``, up to
-0.862 ns late. At tt 7 pins in ``u_bin_collar2`` lie up to 0.541 ns late,
-and at ff no pin is that far from the mean. The table "Collar registers
-against the mean arrival of the top's clk registers" puts the mean of each
-collar's BIST capture registers ``dout0_q`` between 0.066 ns before and
-0.265 ns after the top's mean at ss, and the latest of them 0.324 ns after
-it (``u_bin_collar2``).
+0.5 ns from the mean arrival of their clock"), all of them late: 3 in
+``u_bin_collar0``, up to 0.505 ns late, 4 in ``u_bin_collar1``, up to
+0.633 ns late, and 6 in ``u_bin_collar2``, up to 0.777 ns late. At tt and
+ff no pin is that far from the mean. The table "Collar registers against
+the mean arrival of the top's clk registers" puts the mean of each collar's
+BIST capture registers ``dout0_q`` between 0.060 ns before and 0.236 ns
+after the top's mean at ss, and the latest of them 0.468 ns after it
+(``u_bin_collar2``).
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. To use the budgets as given, the chip
 clocks its own registers on these paths that much after the block's clock
-pin (4.766 ns for ``clk`` and 4.468 ns for ``pclk`` at ss, 2.651 and
-2.467 ns at tt, 1.754 and 1.640 ns at ff), or it adds the difference to the
+pin (4.836 ns for ``clk`` and 4.413 ns for ``pclk`` at ss, 2.691 and
+2.456 ns at tt, 1.776 and 1.639 ns at ff), or it adds the difference to the
 budgets.
 
 Cells added after routing
@@ -484,12 +474,12 @@ counts are from the figure file's table of clock tree and repair cells.
      - reason
    * - ``clkbuf_8`` and ``clkbuf_4`` on far clock loads
      - ``clk_far_feed*``, ``clk_far_leaf*``
-     - none
+     - 1 and 1
      - clock pin slew (see Clocks)
    * - ``dlygate4sd3_1`` on data and scan inputs of the registers behind a
        new far leaf
      - ``far_leaf_hold*``
-     - none
+     - 3
      - The new clock stage makes those registers later, and its routed wire
        is undercounted by the estimate that repair uses. Each pin with less
        than 0.25 ns of estimated hold slack and 1.5 ns of setup to spare gets
@@ -497,16 +487,23 @@ counts are from the figure file's table of clock tree and repair cells.
    * - ``buf_8`` beside the driver of a long net into a partition pin, and
        repeaters on it, some of them resized by the later setup repair
      - ``long_net_driver*``, ``long_net_repeater*``
-     - 113 (67 ``buf_8``, 33 ``buf_12``, 13 ``buf_16``), and 39 repeaters
-       (6 ``buf_8``, 33 ``buf_12``)
+     - 81 (39 ``buf_8``, 30 ``buf_12``, 12 ``buf_16``), and 34 repeaters
+       (4 ``buf_8``, 30 ``buf_12``)
      - partition input slew (see Partition budgets)
+   * - none: a global-route buffer beside a partition input pin
+       (``lane_pin*``) that drove only a long net driver is taken out by the
+       last setup repair (``flow/hist_top/eco_timing.tcl``)
+     - ``lane_pin*``
+     - 23 taken out
+     - the pin's top side short of the setup margin, with 0.2 ns of hold to
+       spare at ff
    * - ``buf_2`` beside an SRAM or partition input pin
      - ``eco_diode_buffer_*``, ``eco_route<n>_diode_buffer_*``
-     - 3
+     - 2
      - antenna rule on a pin whose long met4 wire diodes could not protect
    * - ``diode_2``
      - ``ANTENNA_*``, ``eco_diode_*``, ``eco_route<n>_diode_*``
-     - 2,453 in all, from global route, the repair round and its antenna
+     - 2,629 in all, from global route, the repair round and its antenna
        rounds (the 32 open diodes of the spare islands are not counted)
      - antenna rule
 
@@ -514,7 +511,7 @@ The antenna nets after each detailed route of the repair round and its
 antenna rounds are in ``build/hist_top/reports/eco_route_round<n>.rpt`` and
 ``eco_antenna_round<n>.rpt``, with the count of each round in
 ``eco_route_antenna_summary.txt`` and ``eco_antenna_summary.txt`` (run record
-"Release 2.0").
+"Release 2.1").
 
 Port budgets of hist_top
 ------------------------
@@ -544,82 +541,82 @@ both.
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +0.491 (``ts3_zone[1]``)
-     - +0.363
-     - +19.758
-     - +0.363
+     - +0.449 (``ts2_code[8]``)
+     - +0.360
+     - +19.716
+     - +0.360
    * - ``tsN_ready`` out
      - ``clk``
      - 8.7 ns
      - 4.233 ns
-     - +1.817
-     - +0.561
-     - +21.084
-     - +0.561
+     - +1.823
+     - +0.576
+     - +21.090
+     - +0.576
    * - ``m_axis_tready`` in
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +3.345
-     - +0.348
-     - +19.212
-     - +0.348
+     - +3.085
+     - +0.262
+     - +18.952
+     - +0.262
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
      - ``clk``
      - 5.3 ns
      - 7.633 ns
-     - +4.992
-     - +0.496
-     - +20.859
-     - +0.496
+     - +5.002
+     - +0.463
+     - +20.869
+     - +0.463
    * - ``sync_subframe``, ``sync_frame`` in
      - ``clk``
      - 6.7 ns
      - 6.233 ns
-     - +2.771
-     - +0.230
-     - +20.038
-     - +0.230
+     - +2.778
+     - +0.245
+     - +20.045
+     - +0.245
    * - ``apb_*`` in
      - ``pclk``
      - 18.0 ns
      - 20.8 ns
-     - +16.638
-     - +0.063 (``apb_psel``)
-     - +19.338
-     - +0.063
+     - +16.706
+     - +0.053 (``apb_psel``)
+     - +19.406
+     - +0.053
    * - ``apb_*`` out
      - ``pclk``
      - 18.0 ns
      - 20.8 ns
-     - +18.385
-     - +0.225
-     - +22.135
-     - +0.225
+     - +18.411
+     - +0.245
+     - +21.963
+     - +0.245
    * - ``scan_in`` in, bits 18 to 0 on ``clk``, bit 19 on ``pclk``
      - ``clk``, ``pclk``
      - 3.3 ns, 20.0 ns
      - 9.633 ns, 18.8 ns
-     - +4.542
-     - +0.186
-     - +18.409
-     - +0.186
+     - +5.041
+     - +0.152
+     - +18.908
+     - +0.152
    * - ``scan_out`` out
      - ``clk``, ``pclk``
      - 3.3 ns, 20.0 ns
      - 9.633 ns, 18.8 ns
-     - +3.862 (``scan_out[10]``)
-     - +0.223
-     - +17.729
-     - +0.223
+     - +3.851 (``scan_out[14]``)
+     - +0.243
+     - +17.718
+     - +0.243
    * - ``rst_n``, ``presetn`` in
      - ``clk``, ``pclk``
      - bounded, see Constraints
      - 13.333 ns
-     - +6.871
+     - +6.143
      - not checked (false path)
-     - +14.121
-     - +0.100 (``rst_n``)
+     - +13.920
+     - +0.140 (``presetn``)
 
 In the test modes every port has 25 ns outside against the 50 ns clocks.
 The scan ports carry nothing in the functional mode. The project gives the
@@ -731,19 +728,19 @@ flat slack through the pin, the real slew and load), and its class summary is
 part of the figure file. The rows that end at an SRAM pin rest on the typical
 SRAM view and are estimates.
 
-The check passed on release 2.0 (run record "Release 2.0"). Both sides of
+The check passed on release 2.1 (run record "Release 2.1"). Both sides of
 every pin of every lane keep their margin in all three modes. That is
 14,416 pin sides of the per-pin table, which the check takes without the
 scan pins' functional rows, since those carry no budget. The least top side
-at ss setup is +0.056 ns (``u_lane3/ts_zone[0]``) and the least partition
-side +0.137 ns (``u_lane1/ts_code[1]``). At ff hold they are +0.079 ns
-(``u_lane2/bin_wr_mask[2]``) and +0.076 ns (``u_lane3/ctl_readout``).
+at ss setup is +0.057 ns (``u_lane2/ts_zone[5]``) and the least partition
+side +0.143 ns (``u_lane1/ts_code[8]``). At ff hold they are +0.073 ns
+(``u_lane2/bin_wr_mask[1]``) and +0.076 ns (``u_lane0/ctl_readout``).
 Release 1.1's layout, with its own budgets, missed on 868 pin sides in the
 functional mode.
 
 Flat timing checks both sides together. The table gives the worst of the
 four lanes in the functional mode, from ``scripts/flat_timing.sh`` (the
-script of ``make flat-timing``), which release 2.0's ``make signoff`` ran on
+script of ``make flat-timing``), which release 2.1's ``make signoff`` ran on
 the final netlists and extracted SPEF of both levels
 (``build/flat_timing/setup.txt`` and ``hold.txt``).
 
@@ -754,31 +751,31 @@ the final netlists and extracted SPEF of both levels
      - setup at ss
      - hold at ff
    * - timestamp pins to the partition's registers
-     - +0.457 ns (``ts3_zone[1]``)
-     - +0.342 ns
+     - +0.421 ns (``ts2_code[8]``)
+     - +0.312 ns
    * - partition's ready register to ``tsN_ready``
-     - +2.213 ns
-     - +0.464 ns
+     - +2.161 ns
+     - +0.492 ns
    * - state read register to the bin bank's ``csb1`` (one-cycle bin-address
        path, estimate)
-     - +2.563 ns
-     - +1.320 ns
+     - +2.620 ns
+     - +1.277 ns
    * - bin read register to the bin bank's port 0 (read-modify-write,
        estimate)
-     - +3.583 ns
-     - +0.894 ns
+     - +3.349 ns
+     - +0.938 ns
    * - every path through a partition pin
-     - +0.457 ns (``ts3_zone[1]`` to ``u_lane3/u_ingress.head_zone[1]``)
-     - +0.210 ns (``scan_in[3]`` to the scan input of
+     - +0.421 ns (``ts2_code[8]`` to ``u_lane2/u_ingress.head_code[8]``)
+     - +0.200 ns (``scan_in[3]`` to the scan input of
        ``u_lane0/u_readout/peak_onehot[4]``)
 
 The same run, with the partition's netlist and SPEF and the derates, puts
-the partition registers at 4.702 to 5.225 ns late at ss and 1.601 to
-1.777 ns early at ff, against means of 5.004 and 1.666 ns for the top's
-registers. In the shift and capture modes it times every partition scan pin
-across both levels (``build/flat_timing/flat_timing.rpt``). The least slack
-among them is +18.123 ns of setup at ss (``u_lane3/scan_in[1]``) and
-+0.210 ns of hold at ff (``u_lane0/scan_in[3]``).
+the partition registers at 4.664 to 5.281 ns late at ss, against a mean of
+5.078 ns for the top's registers. In the shift and capture modes it times
+every partition scan pin across both levels
+(``build/flat_timing/flat_timing.rpt``). The least slack among them is
++18.131 ns of setup at ss (``u_lane3/scan_out[2]``) and +0.200 ns of hold
+at ff (``u_lane0/scan_in[3]``).
 
 Constraints
 -----------
@@ -821,7 +818,7 @@ and ``make targets`` measures it. Clocks are propagated once the tree is
 built.
 
 The exceptions, each with the reason that its SDC gives (``constraints/`` at
-commit 2f17c45):
+the tag ``v2.1``, unchanged since release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -868,12 +865,12 @@ crossings are then ordinary paths between them, and the clock tree stage
 delays the ``pclk`` tree to the mean ``clk`` arrival at ss for that reason.
 The worst hold path of the shift and capture modes at ff runs from the
 bridge's ``pclk`` holding register ``reg_wdata[4]`` to
-``u_sequencer/ctl_load_zone[4]`` on ``clk``, with 0.353 ns of slack, and
+``u_sequencer/ctl_load_zone[4]`` on ``clk``, with 0.311 ns of slack, and
 the worst one the other way (``acknowledge`` to the first stage of
-``u_acknowledge_sync`` in the bridge) has 0.174 ns (figure file, table
+``u_acknowledge_sync`` in the bridge) has 0.214 ns (figure file, table
 "Paths between pclk and clk in the test modes"). In test mode the chip must
 therefore bring both pins from one 20 MHz source, with ``pclk`` at most
-0.353 ns earlier and at most 0.174 ns later than ``clk`` at the pins.
+0.311 ns earlier and at most 0.214 ns later than ``clk`` at the pins.
 
 Resets
 ------
@@ -971,8 +968,8 @@ result registers from one module, ``sram_collar_test`` (instance
 ``u_state_collar<n>/u_test.*``.
 
 The bench's ``test=bist`` run reads ``BIST_CYCLES`` as 10,264 in release
-1.1's whole run (``bench_bist_cycles`` in ``build/signoff/hist_top/report.json``,
-against the specification's 12,000). On the final netlists of release 1.1
+2.1's whole run (``bench_bist_cycles`` in ``build/signoff/hist_top/report.json``,
+against the specification's 12,000). On the final netlists of release 2.1
 ``make collar-check`` passes all 960 SRAM pins, with at most one
 2:1 mux on each functional input and nothing but wire and antenna diodes
 between ``dout1`` and the read register. ``make bist-netlist`` runs BIST
@@ -1044,8 +1041,8 @@ ends on a synchronizer's first stage, and none inverts.
      - APB bridge, ``pclk`` side
 
 That is 8,711 flops on 20 chains (7,388 in the partitions and 1,323 at the
-top), the longest 462 against the specification's 1,100, as release 1.1's
-hand-off chain list (``hist_top_scan_chains.txt``) gives them. Release 1.1's
+top), the longest 462 against the specification's 1,100, as release 2.1's
+hand-off chain list (``hist_top_scan_chains.txt``) gives them. Release 2.1's
 ``make signoff`` ran the scan shift simulation
 (``scripts/scan_shift.sh``, the script of ``make scan-shift``) on the final
 netlists of both levels. It shifts a single one through every chain and sees
@@ -1095,38 +1092,33 @@ the spare rule (every input on its island's tie cell, no load on any output,
 the diodes' pins open). ``make targets`` also fails on a spare flop whose
 clock pin is on a clock net.
 
-The change script of a metal-only change writes ``spares_used.txt`` beside
-the changed top's final database. Lines that begin with ``#`` are comments,
-and every other line names one edited cell by level, instance and kind. The
-kind is the spare kind that ends the instance's name (``mux``, ``flop`` and
-so on), or ``revision`` for a ``REVISION`` bit cell. Release 2.1 lists a
-spare mux and one ``REVISION`` cell:
+A metal-only change lists the cells that it edits in ``spares_used.txt``
+beside the changed top's final database. Lines that begin with ``#`` are
+comments, and every other line names one edited cell by level, instance and
+kind. The kind is the spare kind that ends the instance's name (``mux``,
+``flop`` and so on), or ``revision`` for a ``REVISION`` bit cell. The
+hand-off passes the file to the spare list, which leaves the listed spares
+out and marks a listed ``REVISION`` cell with ``*`` after its output. A used
+spare that is not listed still fails the spare rule. The list also fails
+when a listed cell is not in its level's database, or when a listed spare
+still passes the spare rule. ``make targets`` reads the same file and judges
+a listed flop as a functional flop, which must be a scan flop on exactly one
+chain, while every unused spare flop keeps the spare rule. Release 2.1 is a
+new layout and has no such file.
 
-.. code-block:: text
-
-   # Written by eco/metal_eco.tcl: cells of the spare islands and REVISION bits that release 2.1 uses.
-   hist_top spare_bist_ctrl_mux mux
-   hist_top u_reg_file/u_revision_bit0.u_cell revision
-
-The hand-off passes the file to the spare list, which leaves the listed
-spares out and marks a listed ``REVISION`` cell with ``*`` after its output.
-A used spare that is not listed still fails the spare rule. The list also
-fails when a listed cell is not in its level's database, or when a listed
-spare still passes the spare rule. ``make targets`` reads the same file and
-judges a listed flop as a functional flop, which must be a scan flop on
-exactly one chain, while every unused spare flop keeps the spare rule. ``make
-handoff-spares-used-fault`` gives the spare list the changed top with the
-used mux left out of its list, and the list must fail on that mux alone.
-
-A metal-only change uses them as follows:
+A metal-only change uses the spares as follows:
 
 - It takes the gates of the island nearest the logic it changes, cuts the
   island's tie from the inputs it uses and wires them in metal. The flop
   needs its clock, scan and reset pins connected as well; once it holds
   state it belongs on a scan chain, and the scan chain files of the
   hand-off change with it. Its clock pin adds a sink to the clock tree, so
-  a change whose ``[frozen]`` table keeps ``clock_tree``, as release 2.1's
-  does, cannot use it.
+  a change that must keep the clock tree as it is cannot use it.
+- A change that keeps via3, met4, via4 and met5 as they are reaches only
+  nets that run on met1 to met3 near the island. A control signal that fans
+  out across the block, such as ``CTRL.ENABLE`` to the four partitions,
+  reaches met4 or met5 on its way, so a repair of such a net needs those
+  layers or a new layout.
 - If the rerouted nets break an antenna ratio, the island's open diodes are
   connected to them, so no new diffusion is needed.
 - ``REVISION`` (0x02C) reads 0x21 in release 2.1 (0x20 in release 2.0, 0x11
@@ -1137,141 +1129,29 @@ A metal-only change uses them as follows:
   which needs contacts and metal only. A change sets the minor field to its
   own number.
 - The change is judged by ``signoff``'s ``[frozen]`` check with
-  ``base_layers`` kept, started from the final database of the release
-  that it changes (for release 2.0, that of commit 2f17c45). That
-  check compares the cells and places of both databases. No project script
-  repeats it. ``make`` gives it the top that it rebuilds, which is the
-  handed-off database only where the rebuild repeats it byte for byte. On
-  the machine that replaced release 2.0's the top came out different (run
-  record "Release 2.1", Rebuilt start).
-
-Release 2.1
-~~~~~~~~~~~
-
-Release 2.1 clears ``BIST_STATUS.DONE`` in the cycle in which
-``BIST_CTRL.START`` is accepted, and ``REVISION`` reads 0x21 ("Interface of
-hist_top", sections "Registers" and "Memory BIST"). The change is made with
-contacts and metal alone by ``eco/metal_eco.tcl`` on the final top database
-of release 2.0 (commit 2f17c45), and the partition is release 2.0's. Its
-build folder is ``build/metal_eco/``. Release 2.1 is not made, so the
-hand-off remains release 2.0's. The change passed its whole sign-off, but on
-a rebuild of release 2.0's top that differs from the handed-off layout (run
-record "Release 2.1", Rebuilt start), so a metal-only change of release 2.0
-has to start from release 2.0's own final database.
-
-The next state of ``u_bist_ctrl/done`` passes through the spare ``mux2_1``
-of the BIST controller's island. Its select is ``u_bist_ctrl/_233_``, the
-``nand2_1`` of the idle state and ``start``, which is 0 exactly when a start
-is accepted. The mux then passes its island's tie (0), and otherwise the old
-next state. The planned select, the next state of ``bist_clear`` one inverter
-later, reaches met4 in release 2.0, so the inverter's input is taken instead
-with the mux inputs swapped. The spare flop stays unused, so the scan chains
-of release 2.0 stand. The cells and nets below are from ``make eco-report``
-on the candidate build (run record "Release 2.1"), whose change scripts are
-those of commit 774b6fe.
-
-.. list-table:: Cells used
-   :header-rows: 1
-
-   * - instance
-     - cell
-     - origin (um)
-     - connections
-   * - ``spare_bist_ctrl_mux``
-     - ``mux2_1``
-     - 806.38, 1,068.96
-     - S on ``u_bist_ctrl/_233_``, A1 on ``u_bist_ctrl/_025_`` (old next
-       state of ``done``), A0 on ``spare_bist_ctrl_tied``, X on
-       ``eco_done_next`` to the D pin of ``u_bist_ctrl/done``
-   * - ``u_reg_file/u_revision_bit0.u_cell``
-     - ``conb_1``
-     - 597.08, 1,017.28
-     - load of ``LO`` (``u_reg_file/_860_/B``) moved to ``HI``
-
-.. list-table:: Nets rerouted
-   :header-rows: 1
-
-   * - net
-     - connection change
-     - wire (um) and layers
-   * - ``u_bist_ctrl/_025_``
-     - D pin of ``done`` replaced by the mux's A1
-     - 113.2, met1 to met3
-   * - ``u_bist_ctrl/_233_``
-     - the mux's S added
-     - 109.1, met1 to met3
-   * - ``eco_done_next``
-     - new, from the mux's X to the D pin of ``done``
-     - 155.9, met1 to met3
-   * - ``spare_bist_ctrl_tied``
-     - the mux's A1 and S removed
-     - 83.2, met1 to met3
-   * - ``u_reg_file/u_revision_bit0.high``
-     - ``u_reg_file/_860_/B`` added
-     - 9.5, met1 and met2
-   * - ``u_reg_file/u_revision_bit0.value``
-     - ``u_reg_file/_860_/B`` removed, the driver alone is left
-     - no wire
-
-Layers changed: mcon, met1, via, met2, via2 and met3. The ``[frozen]`` check
-of ``signoff/hist_top_metal_eco.toml`` found the base layers, placement,
-ports, pins, pin order, outline and clock tree of release 2.0 unchanged, and
-via3, met4, via4 and met5 with them, with 0 cells added, removed, resized or
-moved and 6 nets rerouted.
-
-.. list-table:: Spares left after release 2.1
-   :header-rows: 1
-
-   * - island
-     - cells left
-   * - ``bist_ctrl``
-     - every kind but the mux (flop, ``a21oi_1``, ``nand2_1``, ``nor2_1``,
-       ``inv_2``, ``buf_2``, tie, two diodes)
-   * - the other 15 islands of the top
-     - all ten cells each
-   * - the 8 islands of the partition
-     - all ten cells each, in every instance
-
-``make eco-checks`` runs flat timing with extracted parasitics, the per-pin
-budget check, the scan shift simulation, the targets script and the BIST
-netlist bench (with release 2.1's bench) on the changed top, with their
-results in ``build/metal_eco/``. On the candidate every one passed, with
-the least top side of a partition pin at +0.056 ns (``u_lane3/ts_zone[0]``)
-and the SRAM input slew at most 0.270 ns at ss, as in release 2.0.
-
-Known faults
-------------
-
-A frame end held during a readout does not close the lanes' inputs ("Interface
-of hist_top", Subframe sequencing). Each lane accepts timestamps from the end
-of its part of the running readout until the held readout starts, and they
-count in the held frame, which then holds counts from after its end and lacks
-them in the frame after it. A frame end is held only when it comes during a
-readout, which never happens while frame ends come further apart than a
-readout takes (2,587 cycles with ``m_axis_tready`` high, more while the
-output stalls). Software that finds ``OVERRUN.FRAME`` increased
-after a frame discards the packets of the held readout that follows. The
-repair closes the inputs from the held frame end with the sequencer's own
-flag, and it does not fit in a metal-only change of release 2.0 (run record
-"Release 2.1", Held frame end), so it waits for a new run of the top.
+  ``base_layers`` kept, started from the handed-off final database of the
+  release that it changes. That check compares the cells and places of both
+  databases. A rebuild of a top from its commit repeats the handed-off layout
+  only on the machine that built it, so the change must start from the
+  database of the hand-off, not from a rebuild.
 
 What was not checked
 --------------------
 
-These rest on an estimate or were not checked in release 2.0:
+These rest on an estimate or were not checked in release 2.1:
 
 - SRAM timing comes from the typical view alone with a 10% derate, so every
   path that starts or ends at an SRAM pin is an estimate, at every corner.
   The SRAM input pins are also driven beyond the 0.04 ns input slew of their
-  view (up to 0.270 ns at ss, on ``u_state_collar3/u_ram/u_macro/din0[17]``,
+  view (up to 0.322 ns at ss, on ``u_state_collar3/u_ram/u_macro/din0[16]``,
   by ``make targets`` on the extracted final database), though not beyond
   the 0.5 ns to which the flow holds them.
 - At the top the partitions are timed by their Liberty views. Only the
   project's flat timing times both levels together, in the functional, shift
   and capture modes (setup at ss, hold at ff).
-- Every partition pin meets its budget on both sides in release 2.0, but
-  with little to spare. The least top side is +0.056 ns
-  (``u_lane3/ts_zone[0]``) against the 0.05 ns margin.
+- Every partition pin meets its budget on both sides in release 2.1, but
+  with little to spare. The least top side is +0.057 ns
+  (``u_lane2/ts_zone[5]``) against the 0.05 ns margin.
 - DRC and LVS of the top treat the partitions and the SRAMs as black boxes.
   Each partition is held to DRC and LVS by its own sign-off run, and the
   SRAM layouts are the kit's and are not checked. DRC density is not checked
@@ -1287,13 +1167,13 @@ These rest on an estimate or were not checked in release 2.0:
   test-mode reset bypass is listed with its reason but not verified. The
   multicycle path of the reset pins rests on the scan shift bench's checker.
 - The hold paths between ``pclk`` and ``clk`` in the test modes have
-  0.174 ns of slack at ff and rest on both clocks reaching their pins in
+  0.214 ns of slack at ff and rest on both clocks reaching their pins in
   phase (see Constraints).
 - Release 1.0.1 has no spare cells, so any later functional fix of it
   changes every mask layer.
 
-Both levels are SIGNOFF PASS in release 2.0, and every own script of its
-``make signoff`` passed. Flat utilization is 44.934% (``make targets``)
+Both levels are SIGNOFF PASS in release 2.1, and every own script of its
+``make signoff`` passed. Flat utilization is 44.918% (``make targets``)
 against the specification's 45%. The state of the design is given
 in the README ("hist_top: sliding-window histogram engine", section
 "State").

@@ -1496,6 +1496,14 @@ ahead of its setup repair, every hold cell on a path with less than 0.3 ns of
 setup at ss whose paths keep 0.1 ns of hold at ff beyond the cell's own
 delay; its hold repair puts back any that a path needs after all.
 
+The repair round's long net drivers can also land beside a ``buf_2`` that
+global route put beside a partition input, which is then left driving the
+long net driver alone for 0.2 to 0.45 ns at ss. Eleven top sides of release
+2.1's first build missed their margin behind such pairs, ``u_lane3/cfg_enable``
+among them. The last setup repair therefore takes out the first buffer of a
+pair where the pin is short of its 0.1 ns setup margin and keeps 0.2 ns of
+hold at ff (run record "Release 2.1", Budget margin).
+
 The scan pins carry nothing in the functional mode, and their whole paths are
 timed in the shift and capture modes by flat timing across both levels
 (Flat timing). Their functional delays (4.5 ns) only keep the ports

@@ -1364,9 +1364,15 @@ the top's sign-off configuration drives the lanes' ``cfg_enable`` from
        ``+test=bist`` fails with 11 errors and both ``+test=resets`` runs
        with 2 (``DONE`` and ``REVISION``), and the other eight runs pass
    * - ``signoff run signoff/hist_top.toml --only
-       lock,design,bench,faults`` at commit 1b46567
+       lock,design,bench,mutants,coverage,faults`` at commit 1b46567 (run
+       bench-2.1)
      - 16 of 16 bench items, and the faults ``apb_bridge_late_live``,
        ``bist_done_kept`` and ``held_frame_open`` caught
+   * - the whole sign-off run of release 2.1's top (run top-2.1-run)
+     - gate simulation 24 of 24: every run, ``+test=held`` and
+       ``+test=bist`` among them, passes on the synthesis and the final
+       netlists; ``make bist-netlist`` passes its second start on the final
+       netlists (25 checks)
 
 The exact rule is checked only in ``+test=held``: in the other runs,
 timestamps after the held readout has started are still judged by the loose
@@ -1412,6 +1418,10 @@ the same runs as the top. The draws on the current RTL:
      - 29
      - 18
    * - top, release 1.0 whole run (twelve runs)
+     - 29
+     - 17
+   * - top, release 2.1 whole run (``+test=held`` in place of the origins
+       run)
      - 29
      - 17
    * - lane, eight runs

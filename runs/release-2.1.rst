@@ -1,19 +1,262 @@
 Release 2.1
 ===========
 
-Release 2.1 was to be one metal-only change of release 2.0 with two
-repairs. ``BIST_STATUS.DONE`` belongs to the run started last, and
-``REVISION`` reads 0x21. A frame end held during a readout keeps every
-lane's input closed until its own readout has moved the lane's last zone.
-The second repair does not close with release 2.0's spare cells on metal
-alone (Held frame end), so release 2.1 is not made, ``v2.1`` is not tagged,
-and release 2.0 (commit 2f17c45) stays the hand-off. The ``DONE`` change is
-on ``main`` and passed its whole sign-off in a build from an empty folder
-(Builds), but on a rebuild of release 2.0's top that is not the layout of
-release 2.0 itself (Rebuilt start).
+Release 2.1 is a new run of the top, from synthesis to GDS, on release 2.0's
+partition. It makes two repairs in the top's RTL. ``BIST_STATUS.DONE``
+belongs to the run started last, and ``REVISION`` reads 0x21. A frame end
+held during a readout keeps every lane's input closed until the held
+readout has moved the lane's last zone. A metal-only change of release 2.0
+was tried first and could not carry the second repair (Metal-only attempt).
 
-Held frame end
---------------
+One ``make signoff`` in a build folder that began empty gave SIGNOFF PASS
+for ``hist_lane`` (27 checks, the partition of release 2.0 byte for byte)
+and for the new top (31 checks), and every own script passed, after the last
+setup repair had been given a step that takes out redundant pin buffers
+(Budget margin). ``make handoff`` wrote the 44 views, and ``signoff run
+--release`` passed at both levels (28 and 32 checks, at commit ce0ed35, which adds
+the recorded figures). Release 2.1 is tagged ``v2.1`` and
+is the hand-off.
+
+Repairs
+-------
+
+The sequencer keeps a held frame end to itself: it sets ``frame_held`` and
+starts the held readout with ``readout_restart`` once every lane's
+``sts_readout_busy`` has fallen and the guard count has run out. Each lane
+opens its input when its own walk is done, so before the repair the
+timestamps that a lane accepted between the end of its walk and the
+restarted ``ctl_readout`` counted in the held frame. The same happened after
+a frame end sampled once the lanes had opened again but before the sequencer
+had left its readout state.
+
+The sequencer now gives ``input_hold``, which is ``held_next`` (``frame_held
+|| frame_end``) in the readout state, and the top drives every lane's
+``cfg_enable`` with ``CTRL.ENABLE && !input_hold``. The lanes close from the
+second edge after the sample, as for a frame end from idle, and the
+restarted ``ctl_readout`` then keeps them closed. The BIST controller clears
+``done`` on an accepted start, written after its case statement, and
+``REVISION`` reads 0x21. These are the patches ``eco/held_frame.patch`` and
+``eco/rtl.patch`` of the metal-only attempt, made in the RTL itself (commit
+1b46567); nothing else in the RTL changed.
+
+The bench takes ``+test=held`` in place of the origins run, whose zone
+loads now open ``+test=collisions``, and the ``DONE`` checks of the
+attempt, in the RTL bench and in the BIST netlist bench (verification notes,
+BIST status after a start and Held frame end). The top's sign-off
+configuration gains the faults ``bist_done_kept`` and ``held_frame_open``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - bench-2.1: ``signoff run signoff/hist_top.toml --only
+       lock,design,bench,mutants,coverage,faults -j 4`` at commit 1b46567
+     - 16 of 16 bench items, coverage 3 of 3, mutants 29 of 30 and 17 of
+       20 (the survivors of release 2.0), faults 3 of 3
+   * - bench-2.1-on-2.0: the same bench with release 2.0's top RTL
+     - ``+test=held`` fails with 196 errors (each lane accepts 7 timestamps
+       between its R1 walk and R2), ``+test=bist`` with 11 (``DONE`` read 1
+       while busy) and both ``+test=resets`` runs with 2 (``REVISION`` 0x20);
+       the other eight runs pass
+
+New run of the top
+------------------
+
+The top was laid out with the team's flow from synthesis to GDS, at 8
+threads, on release 2.0's partition and budgets. Its floorplan and pins are
+release 2.0's. The sequencer's new gates and the AND into the lanes'
+``cfg_enable`` are placed by the placer, and the enable crosses the
+partition row from the sequencer to all four lanes, as ``CTRL.ENABLE`` does
+from the register file. Compared with release 2.0 (run top-2.0-release) the
+release build's top came out as follows (run top-2.1-run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - cells after synthesis
+     - 5,624
+     - 5,624
+   * - placed cells, cell area
+     - 11,544, 107,604 um2
+     - 11,594, 106,667 um2
+   * - wire length
+     - 1,518,420 um
+     - 1,544,055 um
+   * - nets changed by the repair round
+     - 347
+     - 325
+   * - antenna rounds after the repair round's route
+     - 4
+     - 4 (15, 1, 1 and 1 nets over the rule), none left for the antenna
+       stage
+   * - setup at ss, hold at ff and tt (sign-off)
+     - +0.491, +0.031, +0.084 ns
+     - +0.449, +0.045, +0.110 ns
+   * - worst setup path
+     - ``ts3_zone[1]`` into ``u_lane3``
+     - ``ts2_code[8]`` into ``u_lane2``
+   * - power (workload, tt), IR drop
+     - 127.17 mW, 0.462% and 0.427%
+     - 127.41 mW, 0.462% and 0.427%
+
+Budget margin
+-------------
+
+The first pass of the build (commit 693fd3a) gave SIGNOFF PASS for the top
+(31 checks, setup +0.392 ns, hold +0.045 ns), but ``make partition-budgets``
+failed with 11 pin sides under the 0.05 ns margin:
+
+.. code-block:: text
+
+   MISS func ss_100C_1v60 setup u_lane2/ts_code[13] top -0.014 ns, margin 0.050 ns
+   MISS func ss_100C_1v60 setup u_lane2/ts_zone[1] top -0.012 ns, margin 0.050 ns
+   MISS func ss_100C_1v60 setup u_lane3/cfg_enable top +0.015 ns, margin 0.050 ns
+   FAIL 11 pin sides under the margin
+
+The enable is the held frame end's repair: ``input_hold`` starts at the
+sequencer's pin registers and reaches ``u_lane3`` 5.19 ns after the mean
+partition clock, against the 5.2 ns of the command group. The timestamp
+pins are not touched by the repair, and their top side was already the
+least in release 2.0 (+0.056 ns). Every one of the eleven pins sat behind a
+pair of buffers: a ``lane_pin`` buffer of global route beside the pin, and
+a ``long_net_driver`` of the repair round beside that buffer, so the first
+drove the second alone and added 0.2 to 0.45 ns at ss:
+
+.. code-block:: text
+
+   0.048  0.001  14.736 v  u_lane2/ts_zone[1] (hist_lane)
+   0.048  0.213  14.736 v  long_net_driver4426/X (sky130_fd_sc_hd__buf_8)
+   0.040  0.299  14.522 v  lane_pin3953/X (sky130_fd_sc_hd__buf_6)
+   0.239  0.264  14.114 v  input2881/X (sky130_fd_sc_hd__buf_16)
+
+The last setup repair (``flow/hist_top/eco_timing.tcl``, commit 50b6d63)
+now takes out such a first buffer where the pin is short of the stage's
+0.1 ns setup margin and keeps 0.2 ns of hold at ff, and routes its input net
+to the long net driver. A re-split of the budgets was not needed: the
+partition stays as it is. The stage was tried on a copy of the build folder
+(run top-2.1-pin-buffers), then run in the build folder itself, and both
+gave the same final database byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (693fd3a)
+     - with the removal (50b6d63)
+   * - pin buffers taken out
+     - 0
+     - 23: before 17 ``ts_*`` pins, ``cfg_enable`` of lanes 0, 1 and 3,
+       ``u_lane2/st_rd_data[31]`` and ``u_lane3/ctl_load_zone[2]`` and
+       ``[3]``
+   * - the stage's own worst setup after resizing
+     - -0.158 ns
+     - -0.093 ns
+   * - pin sides under the margin (``make partition-budgets``)
+     - 11
+     - 0
+   * - least top side at ss
+     - -0.014 ns (``u_lane2/ts_code[13]``)
+     - +0.057 ns (``u_lane2/ts_zone[5]``)
+   * - top side of ``u_lane3/cfg_enable``
+     - +0.015 ns
+     - +0.184 ns
+   * - sign-off setup, hold
+     - +0.392 ns, +0.045 ns
+     - +0.449 ns, +0.045 ns
+
+Build
+-----
+
+``make signoff LANE_THREADS=8 TOP_THREADS=8`` ran in a clone of commit
+693fd3a with an empty build folder from 21:45 to 00:29 UTC (the partition to
+22:31, the top to 00:10, then both sign-off runs and the own scripts), and
+again in the same folder at commit 50b6d63 from 00:39 to 01:13 UTC, where
+only the last setup repair and the stages after it ran again at the top.
+The partition's results were byte-identical to lane-2.1-rebuild's, apart
+from the date in the GDS header and the source paths in the synthesis
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - result
+   * - ``hist_lane``
+     - lane-2.1-run
+     - SIGNOFF PASS (27 checks), setup +0.101 ns at ss, hold +0.072 ns at
+       ff, every figure equal to release 2.0's
+   * - ``hist_top``
+     - top-2.1-run
+     - SIGNOFF PASS (31 checks), setup +0.449 ns at ss, hold +0.045 ns at
+       ff; gate simulation of all twelve runs, ``+test=held`` among them, on
+       the synthesis and final netlists (24 of 24)
+   * - own scripts
+     - top-2.1-run
+     - scan shift (20 chains) and its two faults, flat timing (+0.421 ns,
+       hold +0.200 ns through the partition pins) and its fault, the
+       per-pin budgets and their fault, the targets (flat utilization
+       44.918%, SRAM inputs at most 0.322 ns) and their three faults, the
+       four-state reset, the bridge checker, collar equivalence, the BIST
+       netlist bench (25 checks with its second start, and both fault sets)
+       and the collar check (960 of 960 pins), each with its fault: all
+       passed
+   * - ``make handoff``
+     - top-2.1-run
+     - 44 views in 50 s at 8 threads
+   * - ``signoff run --release``
+     - lane-2.1-run, top-2.1-run
+     - SIGNOFF PASS at both levels, 28 and 32 checks, at commit ce0ed35, 01:16
+       to 01:36 UTC in the same folder
+
+
+Repeatability
+-------------
+
+Before the release build, the top was laid out once from the same sources
+in a folder of its own on a copy of lane-2.1-rebuild's partition, at 8
+threads (run top-2.1-preview, 21:43 to 23:03 UTC). Its whole sign-off run
+passed 29 checks with setup +0.440 ns at ss and hold +0.034 ns at ff. Three
+checks failed because that folder held no sign-off run of the partition:
+``lvs`` and ``levels`` found nothing that judged the partition's GDS, and
+``record`` compared a power of 103.35 mW, without the partitions' own
+24 mW, with release 2.0's 127.17 mW (and 402 excepted endpoints with 400).
+
+The release build's top (run top-2.1-run) had the same synthesis
+netlist (apart from its source paths), floorplan and power grid, but its
+scan database differed from the preview's, and so did every later stage.
+The DEF written from the two scan databases is the same, and the databases
+differ in the order of the ids of four nets. ``flow/hist_top/scan.tcl``
+removes the tie nets of ``scan_out[16]`` to ``scan_out[19]`` in the order of
+``lsort -unique`` over their object handles, whose text is made from the
+object's address, so the order follows the memory layout of the session,
+and the ids that later stages give new objects follow it. This is a likely
+cause of the rebuild of release 2.0's top that came out different on this
+machine (Rebuilt start) as well. The partition's ``scan.tcl`` sorts its tie
+nets and dead drivers the same way, and its rebuilds have repeated byte for
+byte so far. Release 2.1 keeps release 2.0's flow, so the order is not fixed
+here, and a rebuild of release 2.1's top may give another layout.
+
+Metal-only attempt
+------------------
+
+Release 2.1 was first planned as one metal-only change of release 2.0 with
+both repairs, on the spare islands and ``REVISION`` cells. The ``DONE``
+change was made and signed off, but on a rebuilt release 2.0 top that is
+not release 2.0's layout (Rebuilt start), and no spare island reaches the
+four lane pins for the held frame end's repair (Reach of the held frame
+end's repair). Release 2.1 therefore became a new run of the top. The
+change's scripts, patches and sign-off configurations (``eco/``,
+``signoff/hist_top_metal_eco.toml`` and ``signoff/hist_top_held_frame.toml``)
+stay in the tree outside the build and CI, and run at commit bfd37b3. The
+sections below describe that attempt at that commit.
+
+Reach of the held frame end's repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame end that arrives during a readout is held (``frame_held`` in the
 sequencer), and its readout is started by ``readout_restart`` once every
@@ -107,7 +350,7 @@ partition's timing view the chain still kept +3.0 ns of setup slack at
 partition's path.
 
 The change
-----------
+~~~~~~~~~~
 
 The RTL change is a patch (``eco/rtl.patch``) applied with the bench patch
 to a copy under ``build/metal_eco/src``. The copy is synthesised with release
@@ -158,7 +401,7 @@ so the same script takes the planned select (``make eco-report``):
    candidate's, after the change.
 
 Reach of the spares
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make eco-reach`` priced every new leg on release 2.0's final top before the
 change, at the worst signal layer's 0.215 fF/um over 1.5 times the Manhattan
@@ -180,7 +423,7 @@ length, on top of the driver's present load, against its Liberty limit at ss:
 Both islands close. The script takes the island that the measurement chose.
 
 Route of the changed nets
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Six nets change their connections: ``u_bist_ctrl/_025_``,
 ``u_bist_ctrl/_233_``, ``eco_done_next``, ``spare_bist_ctrl_tied`` (two mux
@@ -234,7 +477,7 @@ change. The change therefore needs new masks for mcon, met1, via, met2, via2
 and met3 only.
 
 What failed on the way
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - With the select on ``u_bist_ctrl/_004_`` the script stopped on its met4
   shape, which gave the inverse select above.
@@ -265,7 +508,7 @@ What failed on the way
   other check passed.
 
 Timing
-------
+~~~~~~
 
 The change adds a ``mux2_1`` between ``u_bist_ctrl/_025_`` and ``done`` and
 a leg to ``u_bist_ctrl/_233_``, away from the worst paths, so sign-off's
@@ -354,7 +597,7 @@ candidate gives (functional mode, with the SDC's derates; the lines of release_2
    release_2.1  ff_n40C_1v95  hold  u_bist_ctrl/bist_clear$_DFF_PN0_/D   +0.535
 
 Candidate checks
-----------------
+~~~~~~~~~~~~~~~~
 
 On the candidate's final top, with the patched database as read-back:
 
@@ -385,8 +628,8 @@ On the candidate's final top, with the patched database as read-back:
      - fails on the two ``DONE`` checks and nothing else, as it must
        (verification notes, Release 2.1 bench)
 
-Builds
-------
+Builds of the change
+~~~~~~~~~~~~~~~~~~~~
 
 A first ``make signoff`` from an empty folder at commit 810464e was stopped
 during the partition's flow when the candidate showed the read-back fault. A
@@ -434,7 +677,7 @@ and top, gave patched, scratch, spliced and final DEF and netlist
 byte-identical to the build's.
 
 Rebuilt start
--------------
+~~~~~~~~~~~~~
 
 The partition came out with release 2.0's figures, but the top did not:
 
@@ -476,23 +719,24 @@ its source paths), so the flow repeats on one machine.
 Left open
 ---------
 
-- The held frame end's repair is not made (Held frame end). The fault stays
-  in release 2.0 and in the ``DONE`` change ("Interface of hist_top",
-  Subframe sequencing).
-- The ``DONE`` change was signed off on a rebuilt top that differs from
-  release 2.0's layout (Rebuilt start). It is not released.
+- The flow does not repeat itself (Repeatability), so a rebuild of release
+  2.1 may give another layout, and with the least top side at +0.057 ns it
+  may miss the budget margin.
+- The release build ran at two commits in one folder (Build). A build of
+  commit 50b6d63 from an empty folder has not been run.
 - The refused-start check and the reads after a reset in mid-run pass on
   release 2.0's RTL as well, since release 2.0 never clears ``DONE`` on a
   start. They were seen to fail on a variant that clears ``DONE`` on any
-  start write (verification notes, Release 2.1 bench).
-- The RTL clear is written after the controller's case statement, so that
-  it also holds in state codes that no run reaches, as the gate change does
-  (specification, BIST).
-- The change script does not connect the island's diodes: an antenna
-  violation on a changed net stops the final stage, and a change that needs
-  a diode would add the connection to ``eco/metal_eco.tcl``. Release 2.1's
-  six nets had none.
-- ``eco/design.json`` names the patched copy under ``build/metal_eco/src``,
-  so the change's sign-off configuration works only with ``build/`` as the
-  build folder.
-- The items of release 2.0's Left open stand.
+  start write (verification notes, BIST status after a start).
+- ``+test=held`` covers a frame end held one to three edges after the last
+  lane has opened, of the five edges in which it is held (verification
+  notes, Held frame end).
+- The pin buffer removal repeats the shape of ``remove_hold_cell`` in the
+  repair round's script, which was left in place so that the repair round
+  did not change.
+- The metal-only attempt's scripts are outside the build and run at commit
+  bfd37b3. Their change script does not connect an island's diodes, and
+  ``eco/design.json`` names the patched copy under ``build/metal_eco/src``,
+  so that configuration works only with ``build/`` as the build folder.
+- The items of release 2.0's Left open stand, except the held frame end,
+  which release 2.1 repairs.

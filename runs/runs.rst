@@ -59,19 +59,28 @@ on this machine, and the slack is the top's sign-off setup slack at ss.
      - 44.934%
      - 3 h 34 min, beside other runs, after four candidate builds
      - "Release 2.0"
+   * - 2.1
+     - ``v2.1`` (design files of 50b6d63)
+     - 2026-12-28
+     - ``hist_lane`` SIGNOFF PASS (27), ``--release`` PASS (28);
+       ``hist_top`` SIGNOFF PASS (31), ``--release`` PASS (32); every own
+       script passes, the per-pin budget check included
+     - +0.449 ns
+     - 44.918%
+     - 2 h 44 min at 693fd3a, then 34 min at 50b6d63 in the same folder
+     - "Release 2.1"
 
 A release is rebuilt by checking out its tag, pointing ``build/`` at an empty
 folder, and running ``make signoff`` and then ``make handoff``. The detailed
 router's result depends on the thread count, so each commit keeps the counts
 that its release was built with. The partition is built at 8 threads (6 in
 its repair rounds) in every release. The top is built at 4 threads in
-releases 1.0 and 1.0.1 and at 8 from release 1.1. Release 2.1, a
-metal-only change whose ``make signoff`` rebuilds release 2.0 and then makes
-the change on that top at 4 threads, is not made: its repair of a held frame
-end does not fit on the spares (run record "Release 2.1"). On the machine that
-replaced release 2.0's, the rebuild of release 2.0's top came out different
-from release 2.0's while the partition's did not (runs top-2.0-rebuild and
-lane-2.1-rebuild).
+releases 1.0 and 1.0.1 and at 8 from release 1.1. Release 2.1 is a new run
+of the top on release 2.0's partition, which its build repeated byte for
+byte. A rebuild of the top repeats a release only where the flow repeats
+itself: two runs of release 2.1's top at the same inputs and thread count on
+one machine (top-2.1-preview and top-2.1-run) differed from the scan
+stage on (run record "Release 2.1", Repeatability).
 
 Release 1.0 is the only one that misses a target of the specification, flat
 utilization. The closure run at commit 0f317ad (run record "Closure run")
@@ -84,8 +93,8 @@ RTL freeze
 The RTL was frozen at commit 7b73f6e, the RTL of release builds 1 and 2.
 After the freeze an RTL change needs a reason from a report, a review
 finding or a failing test. The partition's RTL has not changed since. The
-top has five changes, each of them in the specification and, apart from the
-collar split, in a row of the design review:
+top has seven changes, each of them in the specification and, apart from the
+collar split and the two of release 2.1, in a row of the design review:
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +129,22 @@ collar split, in a row of the design review:
        -0.085 ns).
      - R19
      - 1.0 (commit 1a88acf)
-   * - ``REVISION`` (0x02C, 0x11 for 1.1 and 0x20 for 2.0) reads eight tie cells, which the
+   * - ``REVISION`` (0x02C, 0x11 for 1.1, 0x20 for 2.0 and 0x21 for 2.1) reads eight tie cells, which the
        floorplan marks do-not-touch, and the floorplan stops unless it finds
        all eight.
      - A metal-only change must be able to give itself a new number.
      - R20
      - 1.1 (commit b5933b7)
+   * - An accepted ``BIST_CTRL.START`` clears ``BIST_STATUS.DONE``.
+     - ``DONE`` read 1 during every run after the first since reset.
+     - none (E1 to E4 review the metal-only attempt)
+     - 2.1 (commit 1b46567)
+   * - The top drives the lanes' ``cfg_enable`` low while the sequencer
+       holds a frame end during a readout (``input_hold``).
+     - Each lane accepted timestamps between the end of its walk and a held
+       readout, and they counted in the held frame (run bench-2.1-on-2.0).
+     - R5
+     - 2.1 (commit 1b46567)
 
 At freeze the design measured as follows (``make targets`` on the final
 databases of release build 2):
@@ -1007,6 +1026,66 @@ was streamed.
      - 0 at global route
      - floorplan, placement, tree, global route, route, final DEF and netlist byte-identical to top-2.0-rebuild
      - 107,362 um2 top cells
+     - release-2.1.rst
+   * - bench-2.1
+     - hist_top
+     - signoff run --only lock,design,bench,mutants,coverage,faults -j 4 on commit 1b46567's sources
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16 of 16 bench items, coverage 99.8% and 99.0%, mutants 29 of 30 and 17 of 20, faults 3 of 3
+     - none
+     - release-2.1.rst
+   * - bench-2.1-on-2.0
+     - hist_top
+     - the bench of commit 1b46567 with release 2.0's top RTL, signoff run --only design,bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - test=held 196 errors, test=bist 11, both test=resets runs 2, the other eight runs pass
+     - none
+     - verification.rst
+   * - top-2.1-preview
+     - hist_top
+     - make hist_top-final on commit 1b46567's sources in a folder of its own on a copy of lane-2.1-rebuild's partition, 8 threads, 21:43 to 23:03 UTC; the whole sign-off run, then flat timing and the per-pin budgets
+     - +0.440 (sign-off)
+     - 0
+     - +0.034 (ff, sign-off)
+     - 0 on every layer
+     - 29 checks passed; lvs, levels and record failed for want of the partition's own sign-off in that folder; the per-pin check missed 5 pin sides (u_lane3/cfg_enable -0.021 ns in three modes)
+     - 106,806 um2 top cells
+     - release-2.1.rst
+   * - lane-2.1-run
+     - hist_lane
+     - make signoff from an empty build folder at commit 693fd3a, 8 threads; the whole sign-off run and the --release run at commit ce0ed35
+     - +0.101 (sign-off)
+     - 0
+     - +0.072 (ff, sign-off)
+     - 0 on every layer
+     - SIGNOFF PASS, 27 checks; --release PASS, 28; byte-identical to lane-2.1-rebuild but for the GDS date and source paths
+     - 149,507 um2 of cells
+     - release-2.1.rst
+   * - top-2.1-run
+     - hist_top
+     - the top in the same make signoff at 693fd3a, 8 threads, then the last setup repair and later stages again at commit 50b6d63 in the same folder; the whole sign-off run, the own scripts, make handoff and the --release run at commit ce0ed35
+     - +0.449 (sign-off)
+     - 0
+     - +0.045 (ff, sign-off)
+     - 0 on every layer
+     - SIGNOFF PASS, 31 checks (+0.392 ns at 693fd3a, when the per-pin check missed 11 pin sides); every own script passed at 50b6d63; --release PASS, 32
+     - 106,667 um2 top cells, 44.918% flat
+     - release-2.1.rst
+   * - top-2.1-pin-buffers
+     - hist_top
+     - make hist_top-final with the pin buffer removal on a copy of top-2.1-run's folder at 693fd3a, 8 threads; flat timing and the per-pin budgets
+     - not run
+     - not run
+     - not run
+     - 0 at the last setup repair's route
+     - 23 pin buffers taken out, the per-pin check passed (+0.057 ns least top side); final database byte-identical to top-2.1-run's
+     - none
      - release-2.1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
