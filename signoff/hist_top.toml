@@ -142,3 +142,10 @@ fails = "bench:run/test=bist"
 name = "held_frame_open"
 patch = "tests/faults/held_frame_open.patch"
 fails = "bench:run/test=held"
+
+# The descending March elements stop at word 1. The BIST run must fail it on the decoder couplings from word 1
+# to word 0, which only a descending element that reads word 0 finds.
+[[fault]]
+name = "bist_down_end"
+patch = "tests/faults/bist_down_end.patch"
+fails = "bench:run/test=bist"

@@ -1551,7 +1551,11 @@ module hist_top_tb;
       clean[m] = '{0, 0, 0};
     refused_starts(clean, "before any run");
 
-    // Run 0 has cell faults and a coupling, runs 1 and 2 one port fault in every macro, run 3 none.
+    // Run 0 has cell faults and decoder couplings, runs 1 and 2 one port fault in every macro, run 3 none.
+    // A write to word 1 that also writes word 0 is found only by a descending element that reaches word 0
+    // (the read of word 0 in the fourth element, after word 1 is written with 1): every ascending element
+    // reads word 0 before it writes word 1, and the last element reads word 0 after word 1 was written
+    // with 0. It is placed in a 512-word and a 256-word macro.
     for (int run = 0; run < 4; run++) begin
       case (run)
         0: begin
@@ -1560,6 +1564,8 @@ module hist_top_tb;
           sram_probe_pkg::inject(5, 127, 0, 0, sram_probe_pkg::CELL);
           sram_probe_pkg::inject(7, 254, 16, 1, 0);
           sram_probe_pkg::couple(3, 507, 505);
+          sram_probe_pkg::couple(0, 1, 0);
+          sram_probe_pkg::couple(6, 1, 0);
         end
         1: inject_fault_set("port0");
         2: inject_fault_set("port1");
@@ -1569,6 +1575,10 @@ module hist_top_tb;
         expected[m] = march_c_minus(m, m < 4 ? 512 : 256);
       if (run == 1 || run == 2)
         check_fault_set(expected);
+      if (run == 0)
+        for (int m = 0; m < 8; m += 6)
+          if (!expected[m].failed || expected[m].address != 0 || expected[m].port != 0)
+            fail($sformatf("macro %0d: the coupling from word 1 to word 0 is not the first failure", m));
       bist_run($sformatf("BIST run %0d", run), expected, 0, cycles);
       if (run == 3)
         $display("FIGURE bist_cycles %0d", cycles);
