@@ -127,6 +127,18 @@ collar-equiv:
 collar-equiv-fault:
 	scripts/collar_equiv.sh --fault --out $(CHECK_OUT)/collar_equiv_fault
 
+# The top's GDS, flat with the partitions and SRAMs, against the antenna rule (scripts/gds_antenna.sh), which
+# check_antennas applies to a macro only through its LEF. The fault target must see the check fail on a drawn
+# layout: a bare 250 um met2 wire into an input, and one whose driver joins it only on met3, but not one with a
+# diode.
+.PHONY: gds-antenna gds-antenna-fault
+
+gds-antenna:
+	BUILD=$(BUILD) scripts/gds_antenna.sh --threads $(THREADS) --out $(CHECK_OUT)/gds_antenna
+
+gds-antenna-fault:
+	BUILD=$(BUILD) scripts/gds_antenna.sh --fault --out $(CHECK_OUT)/gds_antenna_fault
+
 # The bridge checker is bound inside the design, so it runs on a bench build of its own.
 .PHONY: apb-checks apb-checks-fault
 apb-checks:
@@ -194,6 +206,7 @@ signoff:
 	$(MAKE) -k --no-print-directory targets targets-fault targets-spare-fault || status=1; \
 	$(MAKE) -k --no-print-directory reset-x reset-x-fault apb-checks apb-checks-fault collar-equiv collar-equiv-fault || status=1; \
 	$(MAKE) -k --no-print-directory bist-netlist bist-netlist-fault collar-check collar-check-fault || status=1; \
+	$(MAKE) -k --no-print-directory gds-antenna gds-antenna-fault || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/logs/signoff_hist_top.log; \
 	exit $$status

@@ -43,6 +43,9 @@ function_line() {
 
   # FOUR-STATE RESET
   step reset_x make --no-print-directory reset-x reset-x-fault
+
+  # GDS ANTENNA CHECK ON ITS DRAWN BAD INPUT
+  step gds_antenna_fault make --no-print-directory gds-antenna-fault
 }
 
 physical_line() {
@@ -84,6 +87,6 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(awk '$2 == "FAILED" {print $1}' "$results" | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-# Thirteen steps: one missing from the results (a line that died) fails the run as well.
-steps=13
+# Fourteen steps: one missing from the results (a line that died) fails the run as well.
+steps=14
 [ "$failed" -eq 0 ] && [ "$total" -eq $steps ] || { [ "$total" -eq $steps ] || echo "ci: $total of $steps steps reported"; exit 1; }
