@@ -330,6 +330,38 @@ proc heavy_nets {violations} {
     return $nets
 }
 
+# DIODES BESIDE PARTITION OUTPUTS
+# One diode_2 at each output pin of a partition whose net reaches a cell or port of the top, placed at the pin
+# and left to the caller's legalization and incremental route. Returns the number of diodes.
+proc partition_output_diodes {prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set count 0
+    foreach inst [lsort -command compare_names [$block getInsts]] {
+        if {[[$inst getMaster] getName] ne "hist_lane"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "antenna: no location for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set diode [odb::dbInst_create $block $master ${prefix}_$count]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            incr count
+        }
+    }
+    global_connect
+    return $count
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
 # EXTRA DIODES AND PIN BUFFERS
 # repair_antennas adds no diode to a net that already has one (GRT-0243), which leaves the nets whose
 # detailed route came out longer than their global route. A violating data pin of an SRAM or a partition

@@ -80,6 +80,18 @@ puts "grt: [buffer_sram_inputs 0.25] SRAM input pins behind a buf_2"
 puts "grt: [buffer_lane_inputs 0.6] partition input pins behind a buf_2"
 repair_and_reroute $reports/grt_usage_sram_pins.rpt
 
+# PARTITION OUTPUT DIODES
+# Inside the partition the driver of an output pin may join it only on a layer above the pin's, and the pin's
+# layer there may carry wire that the abstract does not show, so the abstract gives its pins no diffusion
+# (scripts/pin_antenna.tcl) and check_antennas takes the top's wire on such a net as unprotected. A diode_2
+# beside each output pin that drives the top is joined to the pin on the pin's layer at the latest, and lifts
+# the allowed side-area ratio from that layer up, the partition's own wire included, to about 2,770.
+global_route -start_incremental
+puts "grt: [partition_output_diodes lane_out_diode] diodes beside partition output pins"
+detailed_placement
+tee -file $reports/grt_usage_output_diodes.rpt "global_route -end_incremental -verbose"
+route_overflow $reports/grt_usage_output_diodes.rpt
+
 # REPAIR WITH ROUTE PARASITICS
 # scan_en is freed for the electrical repair, because it switches every cycle in shift mode.
 estimate_parasitics -global_routing
