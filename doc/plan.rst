@@ -1693,9 +1693,14 @@ database with its extracted SPEF, one corner per session, from the
 functional SDC without a driving cell on ``clk``. With
 ``LANE_ABSTRACT_SOURCE=placed`` they come from the placed lane with ideal
 clocks instead, for a top that must start before the lane is routed. The
-abstract gives each signal pin the gate and diffusion area of the cells on
-its net inside the lane, so the top's antenna check sees the gate behind an
-input pin.
+abstract gives each signal pin the gate area of the cells on its net inside
+the lane, and an input pin with none (``test_mode``) 0.06 um2, so the top's
+antenna check sees a gate behind every input pin. It gives no pin a
+diffusion area: ``check_antennas`` would count it from the pin's own layer,
+while the lane's driver may join an output pin only on a higher layer, and
+the lane's wire on the pin's layer is not in the abstract. The top places a
+diode beside each output pin instead, and its GDS is checked flat with the
+lane's own layout (run record "GDS antenna check").
 
 Size
 ----

@@ -205,7 +205,7 @@ Runs
      - ``readout_cycles`` (frame-end edge to last word)
    * - ``+test=bist``
      - ``BIST_CTRL.START`` and ``CTRL.INIT`` refused during a rebase and a
-       readout, a BIST run with four stuck-at faults and one coupling, a run
+       readout, a BIST run with four stuck-at faults and three couplings, a run
        with one port 0 fault in every macro, one with one port 1 fault in
        every macro, a clean run, sync pulses during
        BIST and the following initialization, traffic offered throughout,
@@ -279,8 +279,18 @@ stuck at 0 on both ports, and macro 7 word 254 bit 16 stuck at 1 on port 0.
 They give failures at those words, on port 1 for macro 2 and on port 0 for
 the others. In macro 3 a write to word 507 also writes word 505. March C-
 finds that only in its first descending element, where word 507 is written
-before word 505 is read, so macro 3 fails at word 505 on port 0. The faults
-are removed when BIST ends.
+before word 505 is read, so macro 3 fails at word 505 on port 0. In macro 0
+(512 words) and macro 6 (256 words) a write to word 1 also writes word 0.
+Every ascending element reads word 0 before it writes word 1, and the last
+one reads it after word 1 was written with 0, so only the read of word 0 at
+the end of the first descending element finds it: both macros fail at word 0
+on port 0, and the bench checks that its March C- model says so before the
+run. A sequencer whose descending elements stop at word 1 passes the other
+faults; it is the fault ``bist_down_end`` of the top's sign-off
+configuration (``tests/faults/bist_down_end.patch``), and ``+test=bist``
+fails it with 4 errors (release 2.1's bench passes it), among them ``BIST_FAIL_ADDR[0]`` and
+``BIST_FAIL_ADDR[6]`` reading no failure (sign-off faults run at commit
+da9338f, 4 of 4 caught). The faults are removed when BIST ends.
 
 The second and third runs take the sets ``port0`` and ``port1`` of
 ``tests/cases/bist_faults.txt``. Each set holds one stuck-at read fault in
@@ -1380,6 +1390,21 @@ rule below (Not checked). F2 is held up to five edges after the last lane
 has opened, and the test covers one to three. No output stall, frame end
 after a stopped rebase or traffic outside zones 0 to 2 is combined with a
 held frame end.
+
+GDS antenna check
+-----------------
+
+``make gds-antenna`` (``scripts/gds_antenna.sh``) checks the top's GDS flat,
+with the partitions' and SRAMs' own layout, against the technology LEF's
+side-area antenna rule on li1 and met1 to met5, counting a driver or diode
+only from the layer that joins it to the gate. It stands in for what
+``signoff``'s antenna check cannot see inside a macro (``signoff/pending``).
+Vias are not checked. ``make gds-antenna-fault`` runs it on a drawn layout of
+three ``buf_1`` inputs on 250 um met2 wires and passes only when the bare
+wire and the wire whose driver joins on met3 are reported and the wire with
+a diode is not; it runs in CI (4 s). On a rebuild of release 2.1's top it
+found 37 gate pins over the rule (run antenna-check-2.1, 715 s, run record
+"GDS antenna check"). It has not run on a layout built with the repair.
 
 Mutants
 -------

@@ -1088,6 +1088,27 @@ was streamed.
      - none
      - release-2.1.rst
 
+   * - top-2.1-antenna
+     - hist_top
+     - make hist_top-final at commit 901df62 (release 2.1's flow) from synthesis, 6 threads, on a partition built from release 2.1's files
+     - not read
+     - not read
+     - not read
+     - not read
+     - flow's antenna rounds: 0 nets; antenna-check-2.1 on its GDS: 37 gate pins over the rule
+     - not read
+     - top-gds-antenna.rst
+   * - antenna-check-2.1
+     - hist_top
+     - scripts/gds_antenna.sh at commit 4b7bfa1 on top-2.1-antenna's GDS, 4 threads, 715 s
+     - none
+     - none
+     - none
+     - none
+     - 230 gate regions over the side-area rule (8 met2, 86 met3, 104 met4, 32 met5), 37 pins, worst 3,024 on met4 against 400
+     - none
+     - top-gds-antenna.rst
+
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
 

@@ -35,13 +35,13 @@ estimate.
 | partition budgets | each side of every pin keeps 0.05 ns of setup at ss and 0.02 ns of hold at ff, in every mode | met; least top side +0.057 ns (`u_lane2/ts_zone[5]`), least partition side +0.143 ns (`u_lane1/ts_code[8]`) at ss | `make partition-budgets` |
 | slew, capacitance | 1.5 ns, Liberty limits | none over at either level; every SRAM input at most 0.322 ns at ss | `signoff`, `make targets` |
 | clock pin slew, port register skew | 150 ps at tt; 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 112 ps, 0.210 ns; `hist_top` 118 ps, 0.335 ns (`clk`), 0.069 ns (`pclk`), at ss | `signoff` |
-| antenna, DRC, LVS | clean | clean at both levels (the top's LVS takes partitions and SRAMs as black boxes) | `signoff` |
+| antenna, DRC, LVS | clean | clean at both levels by `signoff` (the top's LVS takes partitions and SRAMs as black boxes); not met in the layout: a rebuild of release 2.1's top has 37 gate pins over the antenna rule in its GDS checked flat, up to 3,024 on met4 against 400 (run antenna-check-2.1, run record "GDS antenna check") | `signoff`, `make gds-antenna` |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone | bench `test=rebase`, `test=directed` |
 | readout | at most 2,800 cycles | 2,587 | bench `test=readout` |
 | held frame end | inputs closed from the second edge after the sample until the held readout has moved the lane's last zone | met in six placements, on RTL and on the synthesis and final netlists; fails on release 2.0's RTL with 196 errors | bench `test=held`, `signoff` gatesim |
-| BIST, eight macros | at most 12,000 cycles | 10,264 on RTL and on the final netlists; one port 0 and one port 1 fault per macro found at its word and port; `DONE` 0 from an accepted start to the end of its run | bench `test=bist`, `make bist-netlist` |
+| BIST, eight macros | at most 12,000 cycles | 10,264 on RTL and on the final netlists; one port 0 and one port 1 fault per macro found at its word and port, and a decoder coupling from word 1 to word 0 that only a descending element finds; `DONE` 0 from an accepted start to the end of its run | bench `test=bist`, `make bist-netlist` |
 | collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 16 cycles of output stall in every case, 17 with the lanes in step | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains of at most 462 flops, every flop on a chain; shift and the reset pin rule pass on the final netlists | `make scan-shift`, `make targets` |
@@ -66,11 +66,23 @@ redundant pin buffers (only that stage and the ones after it ran again),
 gave SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31 checks), and
 every own script passed. `make handoff` wrote the 44 views, and `signoff
 run --release` passed at both levels (28 and 32 checks, at commit ce0ed35,
-which adds the recorded figures). `signoff/pending` is empty. Every release, with
+which adds the recorded figures). Every release, with
 its build and figures, is listed in the run records
 ([Runs, Releases](runs/runs.rst)), and release 2.1's in its own
 ([run record "Release 2.1"](runs/release-2.1.rst)). Release 2.0 (commit
 2f17c45, tag `v2.0`) stays buildable from its tag.
+
+Since release 2.1, at commits da9338f to the present: the BIST run of the
+bench has decoder couplings from word 1 to word 0, which catch a sequencer
+whose descending elements stop at word 1 (fault `bist_down_end`, caught in
+the sign-off faults run at da9338f, 4 of 4; release 2.1's bench passes it).
+`make gds-antenna` checks the top's GDS flat with the partitions' and SRAMs'
+own layout, and found release 2.1's flow, rebuilt, over the antenna rule on
+37 gate pins that `signoff` passes (`signoff/pending` has a `tool:` row for
+that blind spot). The flow now gives the partition's abstract no diffusion
+area and puts a diode beside each partition output pin, but no build with
+that repair has finished: release 2.1 is still the hand-off, and its
+layout breaks the antenna rule.
 
 Closed:
 
@@ -105,6 +117,16 @@ Closed:
 
 Open:
 
+- Antennas in the layout. Release 2.1's flow, rebuilt (run
+  top-2.1-antenna), has 37 gate pins over the side-area rule in its GDS
+  checked flat, 36 of them on nets driven by partition outputs (run record
+  "GDS antenna check"); `signoff`'s antenna check, which sees the
+  partitions and SRAMs only through their LEFs, passed such layouts. The
+  repair (no diffusion area in the partition's abstract, a diode beside
+  each of the 596 partition output pins) is in the flow at commit 6377695,
+  but its first top run had not finished when this was written, so it is
+  neither checked in the GDS nor signed off, and `make signoff` has not run
+  with it. The partition's abstract changed with it (pin areas only).
 - The top's flow does not repeat itself. `flow/hist_top/scan.tcl` removes
   the tie nets of `scan_out[16]` to `scan_out[19]` in the order of their
   object handles, whose text is a memory address, so two runs at the same
@@ -147,6 +169,8 @@ Open:
   stall, stopped rebase or traffic outside zones 0 to 2 with it. The other
   runs judge timestamps after a held readout has started by a looser rule
   (verification notes, Held frame end).
+- Release 2.1 and its hand-off are unchanged: their layout keeps the antenna
+  faults above.
 - Two of the `DONE` checks, a refused start and a reset in mid-run, pass on
   release 2.0's RTL too, since release 2.0 never clears `DONE` on a start.
   They were seen to fail on a variant that clears it on any start write.
@@ -171,17 +195,17 @@ Open:
 
 The tools are those installed on this machine: the `signoff` command, Yosys
 with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`
-(synthesis only), Verilator 5, Icarus, KLayout, the sky130A PDK in
+(synthesis only), Verilator 5, Icarus, KLayout (also for `make gds-antenna`), the sky130A PDK in
 `$PDK_ROOT`, and `rumur` (Debian package) for the pipeline model.
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, both levels through placement with their floorplan and early sign-off checks, scan shift and targets (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
+| `make ci` | bench, mutants and coverage, the bridge checker, the four-state reset simulation, the GDS antenna check's fault case, both levels through placement with their floorplan and early sign-off checks, scan shift and targets (the goals are judged only by `make signoff`, because the outline goal needs the layout) |
 | `make bench` | `signoff run signoff/hist_top.toml --only lock,design,bench` |
 | `make signoff` | both levels from synthesis to GDS, the whole `signoff` run of each level, and the own scripts on the final databases (hours, outside CI) |
 | `make handoff` | GDS, LEF, Liberty (ss, tt, ff), netlists, SPEF, SDC by mode and corner, scan chains, BIST register map, integration figures, per-pin partition budgets and spare-cell list, into `build/handoff/` with `listing.txt` |
 | `make hist_lane-final hist_lane-views`, `make hist_top-final` | one level to GDS and SPEF (`make hist_top-eco` stops after the top's repair round) |
-| `make scan-shift`, `flat-timing`, `partition-budgets`, `targets`, `apb-checks`, `reset-x`, `bist-netlist`, `collar-check`, `collar-equiv` | the own scripts, each with a `-fault` target that passes only when its check fails; `make spare-reach` gives the largest distance from a partition register to a spare island |
+| `make scan-shift`, `flat-timing`, `partition-budgets`, `targets`, `apb-checks`, `reset-x`, `bist-netlist`, `collar-check`, `collar-equiv`, `gds-antenna` | the own scripts, each with a `-fault` target that passes only when its check fails; `make spare-reach` gives the largest distance from a partition register to a spare island |
 | `make model` | the Murphi models of the lane pipeline (outside CI) |
 
 Every stage saves a database under `build/` and reruns only when its inputs
