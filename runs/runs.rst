@@ -1109,6 +1109,17 @@ was streamed.
      - none
      - top-gds-antenna.rst
 
+   * - top-antenna-repair-1
+     - hist_top
+     - make hist_top-final at commit 6377695 from synthesis, 8 threads; stopped in the last setup repair (repair_timing crashed, Signal 11)
+     - -0.790 (start of the last setup repair)
+     - -455.4
+     - not read
+     - not read
+     - antenna rounds: 0 nets; no GDS
+     - not read
+     - top-gds-antenna.rst
+
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).
 

@@ -1,7 +1,7 @@
 GDS antenna check
 =================
 
-Runs top-2.1-antenna and antenna-check-2.1 of the run table.
+Runs top-2.1-antenna, antenna-check-2.1 and top-antenna-repair-1 of the run table.
 
 Why
 ---
@@ -66,10 +66,17 @@ than 20 um from their pin, the farthest 49.9 um.
 Left open
 ---------
 
-The first top run with the repair (``make hist_top-final`` at commit 6377695,
-8 threads) had passed global route (596 diodes placed, 10 antenna nets left
-for the repair round) and the antenna rounds (0 nets), and was in its last
-setup repair when the records were written. Its GDS has not been checked, and
-neither level has been signed off with the repair. The net behind a top
+Run top-antenna-repair-1: the first top run with the repair (``make
+hist_top-final`` at commit 6377695, 8 threads, from synthesis on the same
+partition build) passed global route (596 diodes placed, 10 antenna nets
+left for the repair round), the repair round and the antenna rounds (0 nets
+over the rule), and stopped in the last setup repair: ``repair_timing``
+crashed (``Signal 11``, in ``grt::GlobalRouter::updateDirtyRoutes`` under
+``rsz::Resizer::journalRestore``) after warnings GRT-0304 on nets whose
+guides did not cover moved pins. It started that repair at -0.790 ns
+(``u_lane2/ts_zone[4]``, 90 endpoints), where run top-2.1-antenna started it
+at -0.115 ns; the repair round had started at -0.922 ns and -0.722 ns. The
+cause of the worse start was not traced. No GDS was written, so the repair
+is neither checked in the GDS nor signed off. The net behind a top
 ``buf_12`` is not covered by the output diodes and rests on the flow's own
 repair.

@@ -81,7 +81,8 @@ own layout, and found release 2.1's flow, rebuilt, over the antenna rule on
 37 gate pins that `signoff` passes (`signoff/pending` has a `tool:` row for
 that blind spot). The flow now gives the partition's abstract no diffusion
 area and puts a diode beside each partition output pin, but no build with
-that repair has finished: release 2.1 is still the hand-off, and its
+that repair has finished (its first top run stopped in the last setup
+repair): release 2.1 is still the hand-off, and its
 layout breaks the antenna rule.
 
 Closed:
@@ -124,9 +125,11 @@ Open:
   partitions and SRAMs only through their LEFs, passed such layouts. The
   repair (no diffusion area in the partition's abstract, a diode beside
   each of the 596 partition output pins) is in the flow at commit 6377695,
-  but its first top run had not finished when this was written, so it is
-  neither checked in the GDS nor signed off, and `make signoff` has not run
-  with it. The partition's abstract changed with it (pin areas only).
+  but its first top run (top-antenna-repair-1) stopped in the last setup
+  repair, where `repair_timing` crashed (Signal 11) after starting at
+  -0.790 ns against -0.115 ns in the rebuild of release 2.1's flow. So the
+  repair is neither checked in the GDS nor signed off, and `make signoff`
+  does not pass with it. The partition's abstract changed with it (pin areas only).
 - The top's flow does not repeat itself. `flow/hist_top/scan.tcl` removes
   the tie nets of `scan_out[16]` to `scan_out[19]` in the order of their
   object handles, whose text is a memory address, so two runs at the same
