@@ -25,12 +25,19 @@ foreach net [$block getNets] {
         $net rename [$net getName]_net
     }
 }
+
+# PARASITICS BEFORE CONSTRAINTS
+# The SDC times the ports from the clock's register nearest the mean arrival (at_mean_arrival), which it picks
+# from the arrivals in force when it is read. Read before the extracted wiring, it picked
+# u_state_collar1/u_test.check_value, whose extracted late arrival at ss is 5.795 ns against 5.089 ns at the
+# register nearest the mean, and every timestamp input read 0.7 ns short (u_lane2/ts_zone[3] at -0.899 ns,
+# run top-antenna-repair-1). Sign-off reads the wiring first, and so does this stage.
+read_spef -corner ss $build/8_2_antenna_ss_100C_1v60.spef
+read_spef -corner ff $build/8_2_antenna_ff_n40C_1v95.spef
 set ::clock_tree_built 1
 read_sdc constraints/hist_top/func.sdc
 set_parasitics
 puts "budgets: [apply_partition_budgets] partition pin arcs set from their budgets"
-read_spef -corner ss $build/8_2_antenna_ss_100C_1v60.spef
-read_spef -corner ff $build/8_2_antenna_ff_n40C_1v95.spef
 
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__edfxtp_1 */sky130_fd_sc_hd__edfxbp_1}]
