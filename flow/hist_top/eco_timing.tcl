@@ -46,6 +46,7 @@ set_global_routing_layer_adjustment met1-met5 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set margin 0.1
+set hold_margin 0.03
 set summary [open $reports/eco_timing_summary.txt w]
 proc timing_line {label} {
     return [format "%s  ss setup %.3f TNS %.3f  ff hold %.3f" $label [sta::worst_slack -max -scene ss] \
@@ -112,8 +113,60 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 puts $summary "[expr {[llength $pin_buffers] / 4}] pin buffers to take out"
 
-if {[sta::worst_slack -max -scene ss] >= $margin && [dict size $over_nets] == 0 && [llength $pin_buffers] == 0} {
-    puts $summary "setup at ss meets the margin of $margin ns, database unchanged"
+# BUFFER PAIRS
+# Likewise a buffer that drives only the input of another buffer beside it adds its own delay and nothing else:
+# on run top-antenna-repair-2 the path into u_lane3/cfg_enable passed wire3004 (buf_16), whose only load was
+# long_net_driver4416 34 um away, and resizing left that pin 0.043 ns under its budget, and the partition budget
+# check read its top side at +0.022 ns against the margin of 0.05 ns. Each timestamp input passed the port's
+# buffer (input*, buf_6), whose only load is a long net driver 10 to 30 um away, and u_lane2/ts_code[8] read
+# +0.048 ns. A buffer whose output pin is short of the setup margin and keeps 0.2 ns of hold at ff is taken out
+# when its one load is the input of a buffer within 50 um, and its input net then drives that buffer and any
+# antenna diode on the net; the port so still sees one buffer input. Neither buffer of a pair may be already
+# taken out, so that no path loses more than one buffer of a pair.
+set taken {}
+foreach {name pin setup hold} $pin_buffers {
+    dict set taken $name 1
+}
+set pair_count 0
+set reach [expr {50 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    if {[dict exists $taken $name]} continue
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    set net [$output getNet]
+    set feed [$input getNet]
+    if {$net eq "NULL" || $feed eq "NULL" || [$net getSigType] ne "SIGNAL" || [$feed getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {![string match sky130_fd_sc_hd__buf_* [[$next getMaster] getName]] || [[$load getMTerm] getName] ne "A"} continue
+    if {[dict exists $taken [$next getName]]} continue
+    lassign [$output getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found_load x1 y1
+    if {!$found || !$found_load || abs($x0 - $x1) + abs($y0 - $y1) > $reach} continue
+    set pin [get_pins $name/X]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "INF" || $setup >= $margin || $hold eq "INF" || $hold < 0.2} continue
+    lappend pin_buffers $name "[$next getName]/A" $setup $hold
+    dict set taken $name 1
+    dict set taken [$next getName] 1
+    incr pair_count
+}
+puts $summary "$pair_count buffers beside another buffer to take out"
+
+if {[sta::worst_slack -max -scene ss] >= $margin && [sta::worst_slack -min -scene ff] >= 0 && [dict size $over_nets] == 0 \
+        && [llength $pin_buffers] == 0} {
+    puts $summary "setup at ss meets the margin of $margin ns and hold at ff is met, database unchanged"
     close $summary
     write_db $build/8_3_timing.odb
     exit
@@ -166,6 +219,20 @@ repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -sk
 puts $summary [timing_line resized]
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap input_pins} -digits 3 \
   > $reports/eco_timing_setup_ss_resized.rpt
+
+# HOLD AFTER THE ANTENNA ROUNDS
+# The antenna rounds can lengthen or load a clock net. On run top-antenna-repair-2 the eco route's rounds put
+# five diodes on clknet_4_12_0_clk_tap_reg_2_2, which also runs 420 um north to clock_split_33; its driver,
+# a clkbuf_8 with 293 fF, then clocked u_state_collar1/u_test.check_value 0.40 ns after test_value on the
+# neighbouring branch at ff, and sign-off read -0.019 ns of hold there in every mode. Hold at ff is
+# repaired here with the repair round's margin, on the extracted wiring.
+set hold_before [sta::worst_slack -min -scene ff]
+if {$hold_before < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    puts $summary [format "hold repair  ff hold %.3f before, %.3f after" $hold_before [sta::worst_slack -min -scene ff]]
+    puts $summary [timing_line "hold repaired"]
+}
+
 set resized 0
 dict for {name entry} $before {
     set inst [[ord::get_db_block] findInst $name]
@@ -175,6 +242,14 @@ dict for {name entry} $before {
     }
 }
 puts $summary "$resized cells resized"
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        puts $summary "added [$inst getName] [[$inst getMaster] getName]"
+        incr added
+    }
+}
+puts $summary "$added cells added"
 flush $summary
 
 legalize_changed $before sky130_fd_sc_hd__conb_1
