@@ -65,7 +65,7 @@ for level in hist_lane hist_top; do
     hist_lane) view hist_lane.gds "hist_lane layout, standard cells merged" ;;
     hist_top) view hist_top.gds "hist_top layout, the four hist_lane and eight SRAM layouts merged" ;;
   esac
-  view $level.lef "$level abstract with gate and diffusion antenna areas on every signal pin"
+  view $level.lef "$level abstract with the gate antenna area of every signal pin (0.06 um2 on an input with no gate behind it) and no diffusion area"
   for corner in $corners; do
     note="$level timing view at $corner, func mode, written with only this corner's libraries loaded"
     if [[ " $level_spefs " != *" $corner "* ]]; then
