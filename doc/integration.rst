@@ -12,15 +12,19 @@ come from the tester at 20 MHz.
 
 The behaviour at the ports and the register map are in "Interface of
 hist_top", and the floorplan and budgets are derived in "Histogram engine:
-specification", in their copies at release 2.1's tag ``v2.1``, which is the
-hand-off. Releases 2.0, 1.1 and 1.0.1 have their own copies at their own
-commits (release 1.0.1 has no ``REVISION`` register and no spare cells).
+specification", in their copies at release 2.1.1's tag ``v2.1.1``, which is
+the hand-off. Releases 2.1, 2.0, 1.1 and 1.0.1 have their own copies at
+their own commits (release 1.0.1 has no ``REVISION`` register and no spare
+cells).
 
 Every figure here comes from release 2.1 (run record "Release 2.1") unless
-the text names another release: ``make signoff`` in a build folder that began
+the text names another release; the section Release 2.1.1 gives the figures
+that release 2.1.1 changed, and its hand-off's figure file gives all of its
+own. Release 2.1 was built by ``make signoff`` in a build folder that began
 empty, which built both levels from synthesis to GDS, ran the whole
 ``signoff`` run of each level (SIGNOFF PASS at both) and then the project's
-own scripts, and ``make handoff`` on the same folder. Paths under ``build/``
+own scripts, and ``make handoff`` on the same folder; so was release 2.1.1
+(run record "Release 2.1.1"). Paths under ``build/``
 are those of that folder. Most tables are copied from the
 hand-off's generated figure file ``hist_top_integration_figures.txt``, which
 ``scripts/integration_figures.py`` writes from one-corner OpenROAD sessions
@@ -28,10 +32,72 @@ of ``scripts/integration_figures.tcl`` on the final databases and extracted
 SPEF of both levels, and from the reports of the two whole runs. Each table
 names its source.
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 (run record "Release 2.1.1") is the hand-off. It repairs
+antenna faults in release 2.1's layout: a rebuild of release 2.1's top had
+37 gate pins over the side-area rule in its GDS checked flat, 36 on nets
+from partition outputs, which ``signoff`` passed because it sees the
+partitions and SRAMs only through their LEFs (run record "GDS antenna
+check"). Its RTL, ``REVISION`` (0x21), pins, outline, supply pins, partition
+budgets and the partition's layout and timing views are release 2.1's. What
+changes for an integrator:
+
+- ``hist_lane.lef`` and ``hist_top.lef`` give each signal pin its gate area
+  only (0.06 um2 on an input with no gate behind it) and no diffusion area.
+  A chip-level antenna check so takes the chip's wire to a ``hist_top``
+  output as unprotected unless the chip protects it; the block's own wiring
+  is checked in its GDS.
+- The top is a new layout. A ``diode_2`` stands beside each of the 596
+  partition output pins that drive the top.
+- The port buffer of 28 timestamp inputs of lanes 2 and 3 was taken out by
+  the last setup repair, so each such port drives a long net driver
+  (``buf_8`` to ``buf_16``) within 50 um of the port; the figure file's pin
+  table gives each port's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.1.1
+   * - top cell area, placed cells of the top
+     - 106,667 um2, 11,594
+     - 107,765 um2, 12,074
+   * - flat utilization
+     - 44.918%
+     - 44.937%
+   * - antenna diodes at the top (spare islands' aside)
+     - 2,629
+     - 3,101 (596 of them beside the partition output pins)
+   * - gate pins over the antenna rule in the top's GDS checked flat
+       (``make gds-antenna``)
+     - 37 on a rebuild of release 2.1's flow (not release 2.1's own layout)
+     - 0
+   * - worst SRAM input slew at ss
+     - 0.322 ns
+     - 0.323 ns
+   * - partition budgets, least top side
+     - +0.057 ns (``u_lane2/ts_zone[5]``)
+     - +0.105 ns (``u_lane3/cfg_enable``), +0.141 ns on the timestamp inputs
+   * - top setup and hold (sign-off)
+     - +0.449 ns, +0.045 ns (ff)
+     - +0.589 ns, +0.031 ns (ff)
+   * - collar BIST capture registers against the top's mean ``clk``
+       arrival at ss
+     - -0.060 to +0.236 ns mean, +0.468 ns latest (``u_bin_collar2``)
+     - -0.025 to +0.303 ns mean, +0.556 ns latest (``u_bin_collar2``)
+   * - top registers more than 0.5 ns after the mean at ss
+     - 13, up to +0.777 ns
+     - 29, up to +0.792 ns (BIST registers of ``u_bin_collar1``,
+       ``u_bin_collar2`` and ``u_state_collar1``)
+
 Release 2.1
 -----------
 
-Release 2.1 (run record "Release 2.1") is the hand-off. It is a new layout
+Release 2.1 (run record "Release 2.1") was the hand-off before release
+2.1.1. It is a new layout
 of the top on release 2.0's partition, which is unchanged. Its changes of
 function are two. ``BIST_STATUS.DONE`` is cleared by an accepted start and
 belongs to the run started last, and a frame end held during a readout keeps
@@ -99,8 +165,9 @@ in 50 seconds at 8 threads.
    * - layout
      - ``hist_top.gds`` (partition and SRAM layouts merged), ``hist_lane.gds``
    * - abstracts
-     - ``hist_top.lef``, ``hist_lane.lef``, with antenna gate and diffusion
-       areas on every pin
+     - ``hist_top.lef``, ``hist_lane.lef``, with the antenna gate area of
+       every signal pin (0.06 um2 on an input with no gate behind it) and,
+       since release 2.1.1, no diffusion area (Release 2.1.1)
    * - timing views
      - ``hist_top_<corner>.lib`` and ``hist_lane_<corner>.lib`` for ss, tt and
        ff, func mode, each written in a session with only its corner loaded;

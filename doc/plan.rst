@@ -1502,7 +1502,15 @@ long net driver alone for 0.2 to 0.45 ns at ss. Eleven top sides of release
 2.1's first build missed their margin behind such pairs, ``u_lane3/cfg_enable``
 among them. The last setup repair therefore takes out the first buffer of a
 pair where the pin is short of its 0.1 ns setup margin and keeps 0.2 ns of
-hold at ff (run record "Release 2.1", Budget margin).
+hold at ff (run record "Release 2.1", Budget margin). Since release 2.1.1 it
+also takes out any buffer whose one load is another buffer within 50 um,
+the port buffer of a timestamp input before its long net driver among them,
+when its output is short of that margin and keeps the same hold, and then
+repairs hold at ff with 0.03 ns of margin, since the antenna rounds before
+it can load a clock branch. It reads the extracted wiring before the SDC, so
+that the ports are timed from the register nearest the mean clock arrival
+with wires (run record "GDS antenna check", The reference register and
+Third run).
 
 The scan pins carry nothing in the functional mode, and their whole paths are
 timed in the shift and capture modes by flat timing across both levels

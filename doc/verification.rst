@@ -1404,7 +1404,9 @@ three ``buf_1`` inputs on 250 um met2 wires and passes only when the bare
 wire and the wire whose driver joins on met3 are reported and the wire with
 a diode is not; it runs in CI (4 s). On a rebuild of release 2.1's top it
 found 37 gate pins over the rule (run antenna-check-2.1, 715 s, run record
-"GDS antenna check"). It has not run on a layout built with the repair.
+"GDS antenna check"). On the layouts built with the repair it found none
+(runs top-antenna-repair-2 and top-antenna-repair-3, 585 s and 686 s, the
+same record, and run record "Release 2.1.1"). ``make signoff`` runs it.
 
 Mutants
 -------

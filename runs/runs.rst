@@ -69,6 +69,18 @@ on this machine, and the slack is the top's sign-off setup slack at ss.
      - 44.918%
      - 2 h 44 min at 693fd3a, then 34 min at 50b6d63 in the same folder
      - "Release 2.1"
+   * - 2.1.1
+     - ``v2.1.1`` (design files of 453da94)
+     - 2026-12-28
+     - ``hist_lane`` SIGNOFF PASS (27), ``--release`` PASS (28);
+       ``hist_top`` SIGNOFF PASS (31), ``--release`` PASS (32); every own
+       script passes, ``make gds-antenna`` (no gate over the antenna rule)
+       and the per-pin budget check included
+     - +0.589 ns
+     - 44.937%
+     - 3 h 38 min, beside other runs (started at 8e06ec7, which differs
+       only in a stage that had not yet run)
+     - "Release 2.1.1"
 
 A release is rebuilt by checking out its tag, pointing ``build/`` at an empty
 folder, and running ``make signoff`` and then ``make handoff``. The detailed
@@ -1119,6 +1131,46 @@ was streamed.
      - antenna rounds: 0 nets; no GDS
      - not read
      - top-gds-antenna.rst
+   * - top-antenna-repair-2
+     - hist_top
+     - make signoff at commit 8e06ec7 in top-antenna-repair-1's folder (the top from the last setup repair on, 8 threads; the partition's whole signoff run)
+     - +0.423 (sign-off, ss)
+     - 0.000
+     - -0.019 at ff (u_state_collar1/u_test.check_value), SIGNOFF FAIL on slack alone
+     - 0
+     - router 0; signoff drc pass; make gds-antenna 0 gate pins over the rule (585 s); partition budgets 4 pin sides under the margin
+     - 44.9% flat
+     - top-gds-antenna.rst
+   * - top-antenna-repair-3
+     - hist_top
+     - make hist_top-final, the top's whole signoff run and the own scripts at commit 453da94 in the same folder (8 threads)
+     - +0.589 (sign-off, ss)
+     - 0.000
+     - +0.031 at ff, SIGNOFF PASS (32 checks)
+     - 0
+     - router 0; signoff drc pass; make gds-antenna 0 gate pins over the rule (686 s); partition budgets met, least top side +0.105 ns
+     - 44.9% flat
+     - top-gds-antenna.rst
+   * - lane-2.1.1-run
+     - hist_lane
+     - make signoff at commit 453da94 (started at 8e06ec7) in an empty folder, 8 threads; final database and views byte for byte those of release 2.1's partition
+     - +0.101 (sign-off, ss)
+     - 0.000
+     - +0.072 at ff, SIGNOFF PASS (27 checks)
+     - 0
+     - router 0; signoff drc pass
+     - as release 2.1
+     - release-2.1.1.rst
+   * - top-2.1.1-run
+     - hist_top
+     - the same make signoff, from synthesis to GDS, 8 threads; routed database to the last setup repair's byte for byte those of top-antenna-repair-3
+     - +0.589 (sign-off, ss)
+     - 0.000
+     - +0.031 at ff, SIGNOFF PASS (31 checks)
+     - 0
+     - router 0; signoff drc pass; make gds-antenna 0 gate pins over the rule (609 s)
+     - 44.937% flat
+     - release-2.1.1.rst
 
 Run lane-place-2 and top-place-1 are the state of commit 9903597 (lane RTL) and
 aababb6 (top RTL and flow).

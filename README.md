@@ -13,29 +13,30 @@ SRAMs with their March C- BIST collars, the APB register file, the subframe
 sequencer with a start register block for each lane, and the readout merger
 are placed at the top. Scan is full, with clock gating.
 
-![hist_top after detailed routing](runs/hist_top_route_2.1.png)
+![hist_top after detailed routing](runs/hist_top_route_2.1.1.png)
 
-The routed top of release 2.1 (3.09 x 1.94 mm) has the bin banks in the south
+The routed top of release 2.1.1 (3.09 x 1.94 mm) has the bin banks in the south
 row, the partitions in the middle row and the state memories in the north row.
 
 ## Targets and results
 
-Every figure comes from release 2.1 (tag `v2.1`; design files of commit
-50b6d63, built by `make signoff` in a build folder that began empty, run
-record "Release 2.1") unless its row names another run. The partition is
-release 2.0's, rebuilt byte for byte. Timing is sign-off timing on extracted
+Every figure comes from release 2.1.1 (tag `v2.1.1`; design files of commit
+453da94, built by `make signoff` in a build folder that began empty, run
+record "Release 2.1.1") unless its row names another run. The partition's
+layout is release 2.0's, rebuilt byte for byte; its abstract now gives its
+pins gate area only. Timing is sign-off timing on extracted
 parasitics with 5% OCV. SRAM timing rests on typical-only views and is an
 estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `clk` setup at ss 1.60 V 100 C | 13.333 ns | `hist_lane` +0.101 ns; `hist_top` +0.449 ns (`ts2_code[8]` into `u_lane2`); flat timing +0.421 ns (`u_lane2/ts_code[8]`), every path class met | `signoff`, `make flat-timing` |
-| hold | met at every corner | `hist_lane` +0.072 ns at ff; `hist_top` +0.045 ns at ff, +0.110 ns at tt | `signoff` |
-| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +12.99 ns, hold +0.072 ns; `hist_top` setup +13.92 ns, hold +0.045 ns at ff; flat timing across both levels met in both modes | `signoff`, `make flat-timing` |
-| partition budgets | each side of every pin keeps 0.05 ns of setup at ss and 0.02 ns of hold at ff, in every mode | met; least top side +0.057 ns (`u_lane2/ts_zone[5]`), least partition side +0.143 ns (`u_lane1/ts_code[8]`) at ss | `make partition-budgets` |
-| slew, capacitance | 1.5 ns, Liberty limits | none over at either level; every SRAM input at most 0.322 ns at ss | `signoff`, `make targets` |
-| clock pin slew, port register skew | 150 ps at tt; 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 112 ps, 0.210 ns; `hist_top` 118 ps, 0.335 ns (`clk`), 0.069 ns (`pclk`), at ss | `signoff` |
-| antenna, DRC, LVS | clean | clean at both levels by `signoff` (the top's LVS takes partitions and SRAMs as black boxes); not met in the layout: a rebuild of release 2.1's top has 37 gate pins over the antenna rule in its GDS checked flat, up to 3,024 on met4 against 400 (run antenna-check-2.1, run record "GDS antenna check") | `signoff`, `make gds-antenna` |
+| `clk` setup at ss 1.60 V 100 C | 13.333 ns | `hist_lane` +0.101 ns; `hist_top` +0.589 ns (`ts2_zone[1]` into `u_lane2`); flat timing +0.612 ns (`u_lane2/ts_code[8]`), every path class met | `signoff`, `make flat-timing` |
+| hold | met at every corner | `hist_lane` +0.072 ns at ff; `hist_top` +0.031 ns at ff, +0.054 ns at tt | `signoff` |
+| test modes (shift 20 MHz, capture) | met | `hist_lane` setup +12.99 ns, hold +0.072 ns; `hist_top` setup +13.95 ns, hold +0.031 ns at ff; flat timing across both levels met in both modes | `signoff`, `make flat-timing` |
+| partition budgets | each side of every pin keeps 0.05 ns of setup at ss and 0.02 ns of hold at ff, in every mode | met; least top side +0.105 ns (`u_lane3/cfg_enable`), of the timestamp inputs +0.141 ns (`u_lane2/ts_zone[3]`), least partition side +0.147 ns (`u_lane1/ts_code[8]`) at ss | `make partition-budgets` |
+| slew, capacitance | 1.5 ns, Liberty limits | none over at either level; every SRAM input at most 0.323 ns at ss | `signoff`, `make targets` |
+| clock pin slew, port register skew | 150 ps at tt; 0.3 ns (partition), 0.5 ns (top) | `hist_lane` 112 ps, 0.210 ns; `hist_top` 121 ps, 0.339 ns (`clk`), 0.070 ns (`pclk`), at ss | `signoff` |
+| antenna, DRC, LVS | clean | clean at both levels by `signoff` (the top's LVS takes partitions and SRAMs as black boxes); the top's GDS checked flat with the partitions' and SRAMs' own layout has no gate over the antenna rule (2,298,184 gate regions), where a rebuild of release 2.1's top had 37 (run record "GDS antenna check"); `signoff`'s own antenna check cannot see inside a macro (`signoff/pending`) | `signoff`, `make gds-antenna` |
 | throughput | 4 timestamps per cycle | 4.000 (goal at least 3.99) | bench `test=workload` |
 | count latency | at most 6 cycles | 6 | bench, every run |
 | rebase at half load | at most 1,280 cycles | 962; 1,040 with one busy zone | bench `test=rebase`, `test=directed` |
@@ -45,8 +46,8 @@ estimate.
 | collars | at most one 2:1 mux on a functional SRAM input, nothing before the capture register | 960 of 960 pins pass | `make collar-check` |
 | readout FIFO | 8 to 32 words | 16, absorbs 16 cycles of output stall in every case, 17 with the lanes in step | bench `test=readout` |
 | scan | at most 20 chains of 1,100 flops | 20 chains of at most 462 flops, every flop on a chain; shift and the reset pin rule pass on the final netlists | `make scan-shift`, `make targets` |
-| size | estimates of 15,000, 11,000 and 71,000 cells, replaced by the measured size (specification, Size) | partition 19,415 synthesized, 20,763 placed; top 5,624 and 11,594; 94,646 placed in all | `signoff` |
-| utilization | 40 to 45% flat | 44.918%, 4,856 um2 under the bound | `make targets` |
+| size | estimates of 15,000, 11,000 and 71,000 cells, replaced by the measured size (specification, Size) | partition 19,415 synthesized, 20,763 placed; top 5,624 and 12,074; 95,126 placed in all | `signoff` |
+| utilization | 40 to 45% flat | 44.937%, 3,759 um2 under the bound | `make targets` |
 | outline | about 1.6:1 | die 3,093.96 x 1,939.36 um (6.00 mm2, goal at most 6,000,310 um2, core 1.60:1); partition 720 x 361.76 um | `signoff` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.005%; top 0.46% (VDD), 0.43% (VSS) at 127.4 mW, an estimate | `signoff` |
 | coverage | 90% of lines and branches | `hist_top` 99.8% and 99.0%; `hist_lane` 100% and 99.7% | `signoff` |
@@ -55,40 +56,35 @@ estimate.
 
 ## State
 
-Release 2.1 (tag `v2.1`) is signed off and is the hand-off. It is a new
-run of the top, from synthesis to GDS, on release 2.0's partition, with two
-repairs in the top's RTL: `BIST_STATUS.DONE` is cleared by an accepted start
-(`REVISION` 0x21), and a frame end held during a readout keeps the lanes'
-inputs closed until its own readout has moved each lane's last zone.
-`make signoff` in a build folder that began empty, at commit 693fd3a and then
-in the same folder at commit 50b6d63, whose last setup repair takes out
-redundant pin buffers (only that stage and the ones after it ran again),
-gave SIGNOFF PASS for `hist_lane` (27 checks) and `hist_top` (31 checks), and
-every own script passed. `make handoff` wrote the 44 views, and `signoff
-run --release` passed at both levels (28 and 32 checks, at commit ce0ed35,
-which adds the recorded figures). Every release, with
-its build and figures, is listed in the run records
-([Runs, Releases](runs/runs.rst)), and release 2.1's in its own
-([run record "Release 2.1"](runs/release-2.1.rst)). Release 2.0 (commit
-2f17c45, tag `v2.0`) stays buildable from its tag.
+Release 2.1.1 (tag `v2.1.1`) is signed off and is the hand-off. It repairs
+the antenna faults of release 2.1's layout, which `signoff` passes because
+it sees the partitions and SRAMs only through their LEFs: a rebuild of
+release 2.1's top had 37 gate pins over the side-area rule in its GDS
+checked flat (run record "GDS antenna check"). The partition's abstract now
+gives its pins gate area only, the top puts a diode beside each of the 596
+partition output pins, and the top's last setup repair reads the extracted
+wiring before the SDC, takes out redundant buffers and repairs hold. The RTL
+is release 2.1's (`REVISION` 0x21), and so is the partition's layout. `make
+signoff` in a build folder that began empty, at commit 453da94, gave SIGNOFF
+PASS for `hist_lane` (27 checks) and `hist_top` (31 checks), and every own
+script passed, `make gds-antenna` (no gate over the rule) among them. `make
+handoff` wrote the views, and `signoff run --release` passed at both levels
+(28 and 32 checks, at commit a796b22). Every release, with its build and figures, is listed in
+the run records ([Runs, Releases](runs/runs.rst)), and release 2.1.1's in
+its own ([run record "Release 2.1.1"](runs/release-2.1.1.rst)). Releases 2.1
+(tag `v2.1`) and 2.0 (tag `v2.0`) stay buildable from their tags; release
+2.1's layout keeps the antenna faults.
 
-Since release 2.1, at commits da9338f to the present: the BIST run of the
-bench has decoder couplings from word 1 to word 0, which catch a sequencer
-whose descending elements stop at word 1 (fault `bist_down_end`, caught in
-the sign-off faults run at da9338f, 4 of 4; release 2.1's bench passes it).
-`make gds-antenna` checks the top's GDS flat with the partitions' and SRAMs'
-own layout, and found release 2.1's flow, rebuilt, over the antenna rule on
-37 gate pins that `signoff` passes (`signoff/pending` has a `tool:` row for
-that blind spot). The flow now gives the partition's abstract no diffusion
-area and puts a diode beside each partition output pin, but no build with
-that repair has finished (its first top run stopped in the last setup
-repair): release 2.1 is still the hand-off, and its
-layout breaks the antenna rule.
+The bench's BIST run also has decoder couplings from word 1 to word 0,
+which catch a sequencer whose descending elements stop at word 1 (fault
+`bist_down_end`, caught in the sign-off faults run, 4 of 4; release 2.1's
+bench passes it). No RTL changed.
 
 Closed:
 
 - [Specification](doc/plan.rst), [interface](doc/interface.rst),
-  [integration notes](doc/integration.rst) with release 2.1's figures, and
+  [integration notes](doc/integration.rst) with release 2.1's figures and
+  release 2.1.1's changes to them, and
   the [review table](doc/design_review.rst) (R1 to R20, P1 to P5, Q1 to Q5,
   E1 to E4).
 - The held frame end's repair (`input_hold` from the sequencer on the
@@ -101,7 +97,11 @@ Closed:
   release 2.1.
 - Both levels to GDS from one build folder, with the top's repair round,
   antenna rounds and a last setup repair on the routed database.
-- Partition budgets of release 2.0, which release 2.1's layout meets on
+- Antennas in the layout: diodes beside the partition output pins, the
+  partition's abstract with gate area only, and `make gds-antenna`, which
+  checks the top's GDS flat and found no gate over the rule in release
+  2.1.1 (run record "Release 2.1.1").
+- Partition budgets of release 2.0, which release 2.1.1's layout meets on
   every pin, with the top's flow working to them and a per-pin check on
   both sides in every mode.
 - The configuration registers fenced in a bank in the middle of the
@@ -110,26 +110,19 @@ Closed:
 - Spare islands (16 at the top, 8 in the partition) and `REVISION` (0x02C)
   from eight tie cells, for metal-only changes (integration notes,
   Metal-only changes). Each `lane_start` is fenced beside its lane.
-- SRAM inputs at most 0.5 ns at ss, and the collars' capture registers at
-  most 0.236 ns after the top's mean `clk` arrival on average at ss (the
-  latest +0.468 ns, in `u_bin_collar2`).
+- SRAM inputs at most 0.5 ns at ss, and the collars' BIST capture
+  registers at most 0.303 ns after the top's mean `clk` arrival on average
+  at ss (the latest +0.556 ns, in `u_bin_collar2`; release 2.1.1's figure
+  file).
 - `make handoff` writes the hand-off views, and every own check is seen
   failing on a bad input.
 
 Open:
 
-- Antennas in the layout. Release 2.1's flow, rebuilt (run
-  top-2.1-antenna), has 37 gate pins over the side-area rule in its GDS
-  checked flat, 36 of them on nets driven by partition outputs (run record
-  "GDS antenna check"); `signoff`'s antenna check, which sees the
-  partitions and SRAMs only through their LEFs, passed such layouts. The
-  repair (no diffusion area in the partition's abstract, a diode beside
-  each of the 596 partition output pins) is in the flow at commit 6377695,
-  but its first top run (top-antenna-repair-1) stopped in the last setup
-  repair, where `repair_timing` crashed (Signal 11) after starting at
-  -0.790 ns against -0.115 ns in the rebuild of release 2.1's flow. So the
-  repair is neither checked in the GDS nor signed off, and `make signoff`
-  does not pass with it. The partition's abstract changed with it (pin areas only).
+- `signoff`'s antenna check sees the partitions and SRAMs only through
+  their LEFs and so cannot judge nets across their edges: a `tool:` row in
+  `signoff/pending`, with `make gds-antenna` standing in. That check does
+  not check vias.
 - The top's flow does not repeat itself. `flow/hist_top/scan.tcl` removes
   the tie nets of `scan_out[16]` to `scan_out[19]` in the order of their
   object handles, whose text is a memory address, so two runs at the same
@@ -137,16 +130,17 @@ Open:
   different net ids, and different layouts from placement on (run record
   "Release 2.1", Repeatability). This is a likely cause of the rebuild of
   release 2.0 that came out different on another machine. A rebuild of
-  release 2.1 may not give its layout, and may miss the budget margin below.
-- The least top side of the timestamp inputs is +0.057 ns against a margin
-  of 0.05 ns, so a change of the top's layout can break it. The preview run
-  of release 2.1's top, without the pin buffer removal, missed it on 5 pin
-  sides and the release build's top before that removal on 11.
-- The release build ran in one folder at two commits: the last setup repair
-  and the stages after it were redone at commit 50b6d63 on the antenna
-  rounds' database of the run at commit 693fd3a. A build of commit 50b6d63
-  from an empty folder has not been run.
-- The buffer removal of the last setup repair repeats the shape of
+  release 2.1 may not give its layout. Release 2.1.1's build did repeat, byte
+  for byte from the routed database on, an earlier run of the same files in
+  another folder (run record "Release 2.1.1", Repeatability).
+- The least top side of the partition budgets is +0.105 ns
+  (`u_lane3/cfg_enable`) and of the timestamp inputs +0.141 ns, against a
+  margin of 0.05 ns. Both rest on the last setup repair's removal of
+  redundant buffers: without the buffer pairs (commit 8e06ec7), a build
+  missed the margin on 4 pin sides (run record "GDS antenna check", Second run).
+- Release 2.1.1's build began at commit 8e06ec7 and its worktree was moved
+  to commit 453da94 before the top reached the only stage that differs.
+- The buffer removals of the last setup repair repeat the shape of
   `remove_hold_cell` in the repair round (`flow/hist_top/eco.tcl`), which
   was left in place so that the repair round's stage did not change.
 - The antenna rounds can put a buffer beside a partition pin after the
@@ -163,17 +157,23 @@ Open:
 - Flat timing refers the top's port budgets to the mean clock of all
   registers, lanes included, and the top's two-corner flow sessions to
   another register, so the three views of a port path differ by up to
-  0.27 ns.
-- Thirteen top registers in `u_bin_collar0` to `u_bin_collar2` see `clk`
-  more than 0.5 ns after the mean at ss, up to +0.777 ns (BIST registers).
-  None of them is a capture register.
+  0.27 ns. The top's placement, global route and repair round stages read
+  the SDC before their parasitics, so their port register is picked from
+  arrivals without wires; one such pick lay 0.7 ns from the mean (run record
+  "GDS antenna check", The reference register). The last setup repair
+  reads the wiring first.
+- In release 2.1.1, 29 top registers in `u_bin_collar1`, `u_bin_collar2`
+  and `u_state_collar1` see `clk` more than 0.5 ns after the mean at ss, up
+  to +0.792 ns, all of them BIST registers; BIST capture registers of
+  `u_bin_collar2` are among them (up to +0.556 ns). Release 2.1 had 13, up
+  to +0.777 ns, none of them a capture register. Timing is met.
 - `test=held` covers a frame end held one to three edges after the last lane
   has opened, of the five edges in which it is held, and combines no output
   stall, stopped rebase or traffic outside zones 0 to 2 with it. The other
   runs judge timestamps after a held readout has started by a looser rule
   (verification notes, Held frame end).
 - Release 2.1 and its hand-off are unchanged: their layout keeps the antenna
-  faults above.
+  faults, repaired in release 2.1.1.
 - Two of the `DONE` checks, a refused start and a reset in mid-run, pass on
   release 2.0's RTL too, since release 2.0 never clears `DONE` on a start.
   They were seen to fail on a variant that clears it on any start write.
